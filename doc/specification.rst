@@ -1,0 +1,364 @@
+Piopio-ACB specification
+========================
+
+Piopio-ACB bonds eight CPRI links into one wideband carrier stream for the pool fabric. A carrier arrives striped across
+links that may run at different line rates and have different delays. Each link enters its own hardened partition,
+``acb_link``, which finds the frame structure, extracts the antenna-carrier containers and moves the samples into the
+core clock. The top, ``acb_top``, writes each link's samples into its own deskew SRAM, aligns the links on the
+hyperframe boundary and reads eight 32-bit IQ samples a beat onto the 256-bit pool bus.
+
+Ports and registers are specified in the Piopio-ACB interface document. This document gives the function, the
+pipeline, the floorplan and the clocking, and derives the main sizes and margins.
+
+Levels and clocks
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Cell estimate
+   * - partition
+     - ``acb_link``
+     - ``u_link0`` to ``u_link7``, west to east
+     - 22,000 each
+   * - top
+     - ``acb_top``
+     - one
+     - 16,000 of its own, 192,000 in all
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Level
+     - func period
+     - shift period
+     - Setup uncertainty
+     - Hold uncertainty
+   * - ``clk_core``
+     - both
+     - 1000 ps
+     - 10000 ps
+     - 30 ps
+     - 8 ps
+   * - ``rx_clk0`` to ``rx_clk7`` (``rx_clk`` in the partition)
+     - top
+     - 2712 ps
+     - 10000 ps
+     - 80 ps
+     - 8 ps
+   * - ``cfg_clk``
+     - top
+     - 10000 ps
+     - 10000 ps
+     - 300 ps
+     - 8 ps
+
+2712 ps is 368.64 MHz rounded down. The low line rate runs its ``rx_clk`` at 122.88 MHz on the same paths and has no
+mode of its own. The three clock families are asynchronous to each other. In the shift mode every clock runs at 100 MHz
+with ``scan_en`` and ``test_mode`` high.
+
+Each clock domain has its own active-low reset, asserted asynchronously and released through a synchronizer:
+``rst_core_n``, ``rx_rst_n0`` to ``rx_rst_n7`` (``rx_rst_n`` in the partition) and ``cfg_rst_n``. Scanned registers
+take a synchronous reset from the synchronizer output, because no ASAP7 scan flop has an asynchronous reset. In
+``test_mode`` the synchronizer outputs are held inactive.
+
+Line format
+-----------
+
+The PHY delivers one 64-bit word and eight control flags (one a byte, ``rx_ctrl[k]`` for ``rx_data[8k+7:8k]``) per
+``rx_clk`` cycle. The link's ``RATE`` register selects the frame geometry.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - High rate (``RATE`` = 0)
+     - Low rate (``RATE`` = 1)
+   * - Line rate, coding
+     - 24.33 Gb/s, 64b/66b
+     - 9.83 Gb/s, 8b/10b
+   * - Word clock
+     - 368.64 MHz
+     - 122.88 MHz
+   * - Words a basic frame
+     - 96
+     - 32
+   * - Control words at the start of a basic frame
+     - 6
+     - 2
+   * - IQ block a basic frame
+     - 90 words, 5760 bits, 180 samples
+     - 30 words, 1920 bits, 60 samples
+   * - Basic frames a hyperframe
+     - 256
+     - 256
+   * - Sample rate with every container in use
+     - 691.2 Msps
+     - 230.4 Msps
+
+A basic frame lasts 260.4 ns at both rates. A hyperframe starts with a word whose ``rx_ctrl`` is ``8'h01`` and whose
+``rx_data[7:0]`` is ``8'hBC`` (the K28.5 code); that word is word 0 of basic frame 0. IQ bit ``p`` of a basic frame is
+bit ``p mod 64`` of IQ word ``p / 64``, the IQ words being the words that follow the control words. An IQ sample is 32
+consecutive IQ bits, the lowest IQ bit in sample bit 0 (I in bits 15:0, Q in bits 31:16).
+
+Partition ``acb_link``
+----------------------
+
+The rx half runs on ``rx_clk`` and the core half on ``clk_core``. Every port is registered on the partition side.
+
+Framer
+~~~~~~
+
+The framer hunts for the hyperframe start code. On a code it starts a word count and expects the next code exactly one
+hyperframe later (24,576 words at the high rate, 8,192 at the low rate). When the code comes exactly there, the link
+is locked and that hyperframe is the first one extracted. A code at any other place restarts the count from that code.
+While locked the framer keeps its own count. At every expected hyperframe start without the code, and at every code
+away from an expected start, the miss count rises by one; a code at an expected start clears it. When the miss count
+reaches ``LOSS_THRESHOLD`` (a value of 0 acts as 1) the link goes back to hunting and its state shows lost. A disabled
+link is held hunting.
+
+Container extractor
+~~~~~~~~~~~~~~~~~~~
+
+The container table has 16 entries, each with a start (IQ bit position), a length in samples and an enable. Container
+``k`` covers IQ bits ``start`` to ``start + 32 * length - 1``. Software must give enabled entries ascending starts in
+index order, without overlap and inside the IQ block; any start bit is allowed. With another table the order of the
+extracted samples is not specified, but framing is not disturbed.
+
+The extractor keeps a 128-bit window of the two latest IQ words. Two 32-bit shifters, each with its own offset into
+the window, align up to two samples a word. At most two samples can end in one 64-bit word because samples do not
+overlap. For every IQ word in which one or two samples end, one link word is emitted with those samples, the earlier one
+in bits 31:0 and a count of 1 or 2; a single sample leaves bits 63:32 at zero. The first word of each hyperframe (the
+word holding the first sample of basic frame 0) carries the hyperframe flag. Extraction starts with the hyperframe at
+which the link locks and stops when it is lost or disabled.
+
+Elastic buffer
+~~~~~~~~~~~~~~
+
+``EB_DEPTH`` entries of flip-flops (parameter, 16 as built, 12 to 24 and even only) hold a 64-bit sample pair, the
+hyperframe flag and the count. Each entry has its own clock gate. The write and read pointers count through a cyclic
+Gray sequence of ``2 * EB_DEPTH`` codes and cross through two-stage synchronizers. The pointers, their synchronizers and
+the storage are placed together in one region so that every pointer bit meets 600 ps from its source flop to its first
+synchronizer stage, with at most 150 ps of spread a pointer.
+
+The buffer is reset when either domain is. Each half holds a synchronized copy of the other half's reset, so an rx
+reset alone or a core reset alone returns both pointers to their start, and the buffer stays empty until both halves are
+out of reset. No stale entry is read after either reset. A write into a full buffer is dropped and sets the sticky
+``STATUS.eb_overflow`` bit. The core half reads whenever a word is present, so the buffer runs nearly empty and cannot
+fill in operation.
+
+Core half
+~~~~~~~~~
+
+The core half pops one word a cycle whenever one is present and presents it on ``link_data``, ``link_count`` and
+``link_hyperframe`` with ``link_valid`` high for that cycle. When a word with the hyperframe flag is popped,
+``frame_count`` of that cycle is captured and shown on ``link_time`` from the same cycle until the next hyperframe word.
+``link_state`` is the framer state, synchronized: hunting (``2'b00``), locked (``2'b01``) or lost (``2'b11``). The codes
+change one bit a step. While the rx half is in reset, the core half shows lost at once.
+
+Register slice
+~~~~~~~~~~~~~~
+
+The link's registers live in ``clk_core`` and are reached over the csr bus from the top. The rx half keeps a shadow copy
+of ``RATE`` and the container table. Enabling is a handshake: when ``CONTROL.enable`` is set, the request crosses to the
+rx half, which loads its shadow copy and then acknowledges. When it is cleared, the rx half stops writing at a word
+boundary, returns the framer to hunting and withdraws its acknowledge. Writes to ``RATE`` and to the container table are
+refused, and set the sticky ``STATUS.refused`` bit, unless ``CONTROL.enable`` is clear and the acknowledge has been
+withdrawn. The shadow copy therefore never changes while the rx half reads it. An enable that waits for its acknowledge
+(for example with ``rx_clk`` stopped) shows in ``STATUS.pending``. After an rx reset alone the handshake repeats by
+itself, since ``CONTROL.enable`` is kept in the core domain.
+
+Top ``acb_top``
+---------------
+
+Write packer
+~~~~~~~~~~~~
+
+Beside each link's SRAM, a four-sample accumulator takes the one or two samples of each link word and builds 128-bit
+SRAM words, sample ``n`` of a word in bits ``32n+31:32n`` (lane ``n``). It restarts at each hyperframe word: a partly
+filled word is written first with its empty lanes at zero, and the hyperframe's first sample goes to lane 0. The address
+of that word is recorded as the link's hyperframe-start address, together with ``link_time``. Full words wait in a
+two-word write buffer and are written in the first cycle in which the SRAM is not read. Until the link is first made
+active, its write address runs free and no overflow is counted.
+
+Deskew SRAM
+~~~~~~~~~~~
+
+Each link has one ``fakeram_256x128`` behind the wrapper ``acb_sram_256x128``: 256 words of 128 bits, one access a
+cycle, 1,024 samples. Its span is 1.48 us at the high rate and 4.44 us at the low rate. The read address counter and
+the SRAM control registers are placed at the SRAM's pins.
+
+Alignment manager
+~~~~~~~~~~~~~~~~~
+
+The bonded links are those in ``BOND_LINKS``. For each link the manager keeps its delay, its latest hyperframe-start
+address and time, and whether it is active. Alignment is by address: all active links read their hyperframe-start words
+in the same beat, the hyperframe-start beat.
+
+First alignment waits until every bonded link is locked. From the first hyperframe word seen after that, each bonded
+link must deliver a hyperframe word within 4,444 cycles (one buffer span at the low rate); otherwise collection starts
+again with the next one. With times ``t_i`` and the earliest ``t_0``, each link's delay is ``d_i = t_i - t_0`` and the
+read delay is ``D = max(d_i) + 36 + ALIGN_RESERVE`` cycles. The 36-cycle margin is two SRAM words at the low rate
+(8 samples at 230.4 Msps, 34.7 ns), which also covers the high rate. When ``D`` exceeds ``DELAY_LIMIT`` the alignment
+fails, ``ALIGN_STATUS.failed`` is set and collection starts again. Otherwise the read delay is kept, and every collected
+link becomes active at the hyperframe-start beat due at ``t_0 + D``.
+
+For every later hyperframe, the beat falls due at the first active link's hyperframe time plus ``D`` minus that link's
+delay, so the output's hyperframe cadence follows the links and not the latest of them. The read delay is kept when any
+link is lost. A software request (``COMMAND.realign``) starts a full realignment, which waits for every bonded link as the
+first one does. When no bonded link is active any longer, a new alignment starts by itself over the bonded links that
+are locked, without waiting for links that are down.
+
+Loss and readmission
+~~~~~~~~~~~~~~~~~~~~
+
+An active link is lost, and drops out of the beats at once, when any of these happens:
+
+- its ``link_state`` leaves locked (sync loss or rx reset);
+- a beat has waited for its next word for longer than its ``WAIT_LIMIT`` cycles;
+- a write would overflow its deskew buffer;
+- a beat waits for its word while another active link's buffer holds 240 words or more (blocking).
+
+The wait limit is the longest gap between two completed 128-bit SRAM words that the link's container table can give,
+plus the synchronizer and packer delay (about 20 cycles). Note that a link with two samples a basic frame completes a
+word only every second basic frame (521 cycles), so the limit must be set from completed words and not from samples.
+The blocking rule drops a failed link before a healthy early link overflows: 16 words of headroom last 92 ns at the
+high rate, longer than the pipeline takes to issue the waiting beats. A lost link's samples go out as zero with their
+``pool_mask`` bits low, and the other links keep their timing.
+
+A lost bonded link whose framer is locked again is timestamped at its next hyperframe word. With the due time ``T`` of
+that hyperframe's start beat, the link is readmitted when ``t_j + 36 <= T``: its read address is set to that start word
+and it is active from that beat. Otherwise ``LINK_STATUS.realign`` tells software that the link needs a full
+realignment. A hyperframe word that arrives before ``T`` is known waits up to 4,444 cycles for it.
+
+Read scheduler
+~~~~~~~~~~~~~~
+
+A stripe table of up to 16 beats gives, for each of the eight output lanes, a valid bit and the source link and lane,
+and marks the links that advance to their next word after the beat. Within one beat the samples of one link come from
+one word, and the table must be built so. ``STRIPE_LENGTH`` beats repeat from beat 0 at each hyperframe-start beat, and
+``HYPERFRAME_BEATS`` beats make one hyperframe. The table and both counts have two copies. Software writes the
+inactive copy and sets ``COMMAND.commit``; the copies switch at the next hyperframe-start beat, which every active link
+shares. A write to the inactive copy while a commit is pending is refused with ``reg_error``.
+
+A beat reads link ``L`` when one of its lanes uses ``L`` and ``L`` has advanced (or a hyperframe has started) since its
+last read. A beat is issued when the hyperframe-start beat is due or the hyperframe is under way, a credit is available,
+every link that it reads is active and has its word written to the SRAM, and none of those links was read in the
+previous cycle. A link is never read in two consecutive cycles, so a waiting write gets the port the next cycle.
+
+Read pipeline
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Register
+     - Placed at
+   * - 0
+     - beat decision, per-link read enable and address
+     - SRAM pins
+   * - 1
+     - SRAM read (the macro's own register)
+     - SRAM
+   * - 2
+     - lane registers (8 links by 4 samples)
+     - centre
+   * - 3
+     - crossbar output
+     - centre
+   * - 4
+     - pool output register
+     - south edge
+
+The latency is four cycles against the limit of five, and an assertion in the RTL holds it. The spare cycle is for a
+register at each SRAM output if the read path from the far SRAMs does not close.
+
+Credits and the pool bus
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each beat takes one credit, and each ``pool_credit`` pulse returns one. With no credit the scheduler issues no beat and
+the deskew buffers fill. ``pool_ready`` is low while the core domain is in reset and until the credit counter has been
+cleared. A fall of ``pool_ready`` cancels every credit given before it. After ``pool_ready`` rises, the fabric gives one
+credit for each free entry of its buffer at once, and one more for each entry that it frees later.
+
+Register block
+~~~~~~~~~~~~~~
+
+The register port is a four-phase request and acknowledge handshake in ``cfg_clk``. Every port bit is registered at the
+west pins. The captured request is synchronized into ``clk_core``, the access runs there (a top register, or the csr bus
+to a partition), and its done flag is synchronized back. Address, write data and read data are held stable by the
+handshake, a qualified crossing. The cfg half holds a synchronized copy of ``rst_core_n``: an access that meets a core
+reset ends with ``reg_error``, and new requests wait until the core is out of reset. The core half accepts a request only
+after it has seen the request low since its own reset ended.
+
+Frame counter
+~~~~~~~~~~~~~
+
+A free-running 24-bit count of ``clk_core`` cycles is sent to every partition. It wraps after 16.8 ms, longer than
+any delay that it measures, and differences are taken modulo 2^24.
+
+Main sizes and margins
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+     - Derivation
+   * - Output rate, all links at the high rate
+     - 5,529.6 Msps
+     - 8 links times 691.2 Msps, 0.6912 beats a cycle
+   * - SRAM port occupancy a link
+     - 0.35
+     - 0.1728 word writes and 0.1728 word reads a cycle at the high rate
+   * - Deskew range
+     - 1.48 us (high), 4.44 us (low)
+     - 1,024 samples at 691.2 and 230.4 Msps
+   * - Elastic buffer depth
+     - 16 entries
+     - a word every 2.7 cycles is read within 2 synchronizer cycles plus the pointer path, so 4 entries are in use; the rest is margin for the accepted range
+   * - Stripe table
+     - 16 beats of 56 bits, two copies
+     - 8 lanes of 6 bits plus 8 advance bits
+   * - Read latency
+     - 4 cycles, limit 5
+     - the read pipeline above
+   * - Alignment margin
+     - 36 cycles
+     - two SRAM words at the low rate
+   * - Blocking headroom
+     - 16 words
+     - 92 ns at the high rate
+
+Clocking and floorplan
+----------------------
+
+``clk_core`` comes from the south pin. The budget is 250 ps from the pin to each partition's ``clk_core`` pin and
+250 ps inside the partition, with the top's own flops and SRAMs balanced to the partitions' flops. Flat insertion must
+stay at or below 595 ps and flat skew at or below 100 ps. ``rx_clk`` stays inside its partition, at most 350 ps and
+80 ps of skew. Gray pointer bits have at most 600 ps from source flop to first synchronizer and at most 150 ps spread a
+pointer.
+
+The top is a rectangle of about 520 by 190 um. The eight partitions (about 56 by 90 um each, 58% starting utilization)
+sit in a row on the north edge at a 64 um pitch with 8 um channels, link 0 west. Under each, in an 88 um middle band,
+sits its SRAM at the outer side of its slice, links 0 to 3 mirrored (FN) and 4 to 7 not (N), so that every SRAM's pins
+face the centre. The alignment manager, scheduler, lane registers and crossbar sit in the centre between links 3 and 4.
+A 12 um south band holds the pool output registers. The register port is on the west edge and the scan ports on the
+east edge. Partitions route on M1 to M5, the top up to M7.
+
+The static IR-drop limit of 3% is shared as 0.5% inside a partition and 2.5% at the top, with each SRAM taken as 3 mW.
+SLVT cells are at most 35% of the cells of each level; flops and the clock tree use LVT.
+
+Test
+----
+
+Each partition has four scan chains, two in ``rx_clk`` and two in ``clk_core``. The top has four ``clk_core`` chains and
+one ``cfg_clk`` chain, and all 37 chains reach top pins. Chains stay inside one clock domain, so no lockup latches are
+needed, and no chain ends on a synchronizer's first stage. Clock gates are ``ICGx1`` with their test enable on
+``scan_en``.
