@@ -145,13 +145,41 @@ Pool bus
 --------
 
 A beat is a cycle with ``pool_valid`` high. Lanes whose ``pool_mask`` bit is low carry zero. ``pool_hyperframe`` is high
-on the first beat of each hyperframe. Each beat uses one credit. The bonder counts ``pool_credit`` pulses from the cycle
-after ``pool_ready`` rises; pulses while ``pool_ready`` is low are ignored. A fall of ``pool_ready`` cancels every credit
+on the first beat of each hyperframe. Each beat uses one credit. The bonder counts every cycle in which ``pool_credit`` and
+``pool_ready`` are both high; a pulse while ``pool_ready`` is low is ignored. A fall of ``pool_ready`` cancels every credit
 given before it. After ``pool_ready`` rises, the fabric must give one credit for each free entry of its buffer at once,
-and one more for each entry that it frees later. The counter holds up to 255 credits.
+and one more for each entry that it frees later. The fabric must never hold more than 255 credits out; the counter
+saturates at 255.
 
-When the scheduler waits only for a credit, the beat appears on ``pool_valid`` six cycles after the cycle in which
-``pool_credit`` was high: one cycle for the credit input register, one for the counter and four for the read pipeline.
+When the scheduler waits only for a credit, the beat appears on ``pool_valid`` seven cycles after the cycle in which
+``pool_credit`` was high: the credit input register, the counter, the decision register and four edges of the read
+pipeline.
+
+Port budgets
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Budget outside the block
+     - Clock
+   * - ``rx_dataN``, ``rx_ctrlN``
+     - 950 ps input delay
+     - ``rx_clkN``
+   * - ``pool_data``, ``pool_valid``, ``pool_mask``, ``pool_hyperframe``, ``pool_ready``
+     - 450 ps output delay
+     - ``clk_core``
+   * - ``pool_credit``
+     - 500 ps input delay
+     - ``clk_core``
+   * - ``reg_*``
+     - 4 ns input and output delay
+     - ``cfg_clk``
+
+Every budget counts from the mean clock arrival at the block's registers on that clock, which stands for the fabric's
+and the PHY's own matched insertion delay. A partner whose insertion differs from the block's by some amount moves the
+budget by that amount, which the chip's timing must cover.
 
 Register port
 -------------
@@ -200,13 +228,13 @@ Top registers
    * - ``0x004``
      - ``DELAY_LIMIT``
      - RW
-     - 1400
+     - 1320
      - ``[15:0]`` largest read delay accepted, cycles
    * - ``0x005``
      - ``ALIGN_STATUS``
      - RO, W1C
      - 0
-     - ``[0]`` aligned, ``[1]`` failed (sticky, write 1 to clear), ``[15:8]`` active links, ``[23:16]`` links that need a realignment
+     - ``[0]`` aligned, ``[1]`` failed, set by a limit or a collection time-out (sticky, write 1 to clear), ``[15:8]`` active links, ``[23:16]`` links that need a realignment
    * - ``0x006``
      - ``READ_DELAY``
      - RO
@@ -245,7 +273,8 @@ Top registers
 
 A lane field is ``{valid, link[2:0], lane[1:0]}``. Reads of the stripe registers, ``STRIPE_LENGTH`` and
 ``HYPERFRAME_BEATS`` return the inactive copy. ``COMMAND.commit`` switches the copies at the next hyperframe-start beat
-and clears itself then; with no alignment it switches at once. ``COMMAND.realign`` clears itself when the new
+and clears itself then. With no alignment and no realignment pending it switches at once; while a realignment is
+pending it switches at the new alignment's first hyperframe-start beat. ``COMMAND.realign`` clears itself when the new
 alignment has collected its links.
 
 Partition registers
@@ -271,7 +300,7 @@ Partition registers
      - ``[0]`` 1 for the low rate
    * - ``0x02``
      - ``LOSS_THRESHOLD``
-     - RW
+     - RW, guarded
      - 2
      - ``[3:0]`` misses that end sync
    * - ``0x03``

@@ -145,9 +145,13 @@ Gray sequence of ``2 * EB_DEPTH`` codes and cross through two-stage synchronizer
 the storage are placed together in one region so that every pointer bit meets 600 ps from its source flop to its first
 synchronizer stage, with at most 150 ps of spread a pointer.
 
-The buffer is reset when either domain is. Each half holds a synchronized copy of the other half's reset, so an rx
-reset alone or a core reset alone returns both pointers to their start, and the buffer stays empty until both halves are
-out of reset. No stale entry is read after either reset. A write into a full buffer is dropped and sets the sticky
+The buffer is reset when either domain is. Each half holds a synchronized copy of the reset that the other half
+applies, asserted at once and released through a synchronizer, so an rx reset alone or a core reset alone returns both
+pointers to their start. Because the pointer registers reset at a clock edge, each half stays in reset until the other
+half's own reset has been released, which happens only after the other half's pointers have been clocked into their
+start value. The buffer therefore stays empty until both halves are out of reset, whatever the width of the reset
+pulse, and no stale entry is read after either reset. With ``rx_clk`` stopped the core half stays in reset and reads
+nothing. A write into a full buffer is dropped and sets the sticky
 ``STATUS.eb_overflow`` bit. The core half reads whenever a word is present, so the buffer runs nearly empty and cannot
 fill in operation.
 
@@ -158,16 +162,18 @@ The core half pops one word a cycle whenever one is present and presents it on `
 ``link_hyperframe`` with ``link_valid`` high for that cycle. When a word with the hyperframe flag is popped,
 ``frame_count`` of that cycle is captured and shown on ``link_time`` from the same cycle until the next hyperframe word.
 ``link_state`` is the framer state, synchronized: hunting (``2'b00``), locked (``2'b01``) or lost (``2'b11``). The codes
-change one bit a step. While the rx half is in reset, the core half shows lost at once.
+change one bit a step, except from lost to hunting when a lost link is disabled. The core half therefore takes a new
+state only after its synchronized code has been unchanged for two cycles. While the rx half is in reset, the core half
+shows lost at once.
 
 Register slice
 ~~~~~~~~~~~~~~
 
 The link's registers live in ``clk_core`` and are reached over the csr bus from the top. The rx half keeps a shadow copy
-of ``RATE`` and the container table. Enabling is a handshake: when ``CONTROL.enable`` is set, the request crosses to the
+of ``RATE``, ``LOSS_THRESHOLD`` and the container table. Enabling is a handshake: when ``CONTROL.enable`` is set, the request crosses to the
 rx half, which loads its shadow copy and then acknowledges. When it is cleared, the rx half stops writing at a word
-boundary, returns the framer to hunting and withdraws its acknowledge. Writes to ``RATE`` and to the container table are
-refused, and set the sticky ``STATUS.refused`` bit, unless ``CONTROL.enable`` is clear and the acknowledge has been
+boundary, returns the framer to hunting and withdraws its acknowledge. Writes to ``RATE``, ``LOSS_THRESHOLD`` and the container
+table are refused, and set the sticky ``STATUS.refused`` bit, unless ``CONTROL.enable`` is clear and the acknowledge has been
 withdrawn. The shadow copy therefore never changes while the rx half reads it. An enable that waits for its acknowledge
 (for example with ``rx_clk`` stopped) shows in ``STATUS.pending``. After an rx reset alone the handshake repeats by
 itself, since ``CONTROL.enable`` is kept in the core domain.
@@ -200,18 +206,28 @@ address and time, and whether it is active. Alignment is by address: all active 
 in the same beat, the hyperframe-start beat.
 
 First alignment waits until every bonded link is locked. From the first hyperframe word seen after that, each bonded
-link must deliver a hyperframe word within 4,444 cycles (one buffer span at the low rate); otherwise collection starts
-again with the next one. With times ``t_i`` and the earliest ``t_0``, each link's delay is ``d_i = t_i - t_0`` and the
-read delay is ``D = max(d_i) + 36 + ALIGN_RESERVE`` cycles. The 36-cycle margin is two SRAM words at the low rate
-(8 samples at 230.4 Msps, 34.7 ns), which also covers the high rate. When ``D`` exceeds ``DELAY_LIMIT`` the alignment
-fails, ``ALIGN_STATUS.failed`` is set and collection starts again. Otherwise the read delay is kept, and every collected
-link becomes active at the hyperframe-start beat due at ``t_0 + D``.
+link must deliver a hyperframe word within 4,444 cycles (one buffer span at the low rate). Otherwise
+``ALIGN_STATUS.failed`` is set and collection starts again with the next hyperframe word. With times ``t_i`` and the
+earliest ``t_0``, each link's delay is ``d_i = t_i - t_0`` and the read delay is ``D = max(d_i) + 36 + ALIGN_RESERVE``
+cycles, computed in 17 bits. The 36-cycle margin is two SRAM words at the low rate (8 samples at 230.4 Msps, 34.7 ns)
+with every container in use. A link whose container table fills its first SRAM word more slowly needs the difference in
+``ALIGN_RESERVE``, because its hyperframe-start word is complete only at its fourth sample. When ``D`` exceeds
+``DELAY_LIMIT`` the alignment fails, ``ALIGN_STATUS.failed`` is set and collection starts again. The reset value of
+``DELAY_LIMIT`` (1,320 cycles) keeps the earliest high-rate link below the blocking mark of 240 words at the start beat:
+(240 - 4) words at 0.1728 words a cycle is 1,365 cycles, less the 36-cycle margin. Otherwise the read delay is kept, and
+every collected link becomes active at the hyperframe-start beat due at ``t_0 + D``.
 
-For every later hyperframe, the beat falls due at the first active link's hyperframe time plus ``D`` minus that link's
-delay, so the output's hyperframe cadence follows the links and not the latest of them. The read delay is kept when any
-link is lost. A software request (``COMMAND.realign``) starts a full realignment, which waits for every bonded link as the
-first one does. When no bonded link is active any longer, a new alignment starts by itself over the bonded links that
-are locked, without waiting for links that are down.
+For every later hyperframe, the beat falls due at ``t_f + D - d_f``, where ``f`` is the active link whose hyperframe word
+for that hyperframe arrives first. Since every active link's delay is measured against one base, any active link gives
+the same due time, so the output's hyperframe cadence follows the links and not the latest of them. The read delay is
+kept when any link is lost.
+
+A software request (``COMMAND.realign``) starts a full realignment, which waits for every bonded link as the first
+alignment does. When no bonded link is active any longer and no realignment is pending, a new alignment starts by
+itself over the bonded links that are locked, without waiting for links that are down. It waits until at least one
+bonded link is locked. It keeps the larger of the old read delay and its own, so that a link that comes back later with
+its old delay still fits. A change of ``BOND_LINKS`` takes effect at once: a link taken out becomes inactive, and a link
+added is admitted as a lost link that has locked again.
 
 Loss and readmission
 ~~~~~~~~~~~~~~~~~~~~
@@ -230,10 +246,13 @@ The blocking rule drops a failed link before a healthy early link overflows: 16 
 high rate, longer than the pipeline takes to issue the waiting beats. A lost link's samples go out as zero with their
 ``pool_mask`` bits low, and the other links keep their timing.
 
-A lost bonded link whose framer is locked again is timestamped at its next hyperframe word. With the due time ``T`` of
-that hyperframe's start beat, the link is readmitted when ``t_j + 36 <= T``: its read address is set to that start word
-and it is active from that beat. Otherwise ``LINK_STATUS.realign`` tells software that the link needs a full
-realignment. A hyperframe word that arrives before ``T`` is known waits up to 4,444 cycles for it.
+A lost link's write address runs free, and no overflow is counted for it until it is active again. A lost bonded link
+whose ``link_state`` is locked (again, or still, when it was dropped by the wait limit, an overflow or the blocking
+rule) is timestamped at its next hyperframe word. With the due time ``T`` of that hyperframe's start beat, the link is
+readmitted when ``36 <= T - t_j <= D``. Its delay becomes ``d_j = t_j - (T - D)``, its read address is set to that start
+word, and it is active from that beat. Otherwise ``LINK_STATUS.realign`` tells software that the link needs a full
+realignment. A hyperframe word that arrives before ``T`` is known waits up to ``D`` cycles for it. A loss found in the
+cycle of a beat decision takes effect from the next decision.
 
 Read scheduler
 ~~~~~~~~~~~~~~
@@ -276,12 +295,16 @@ Read pipeline
      - south edge
 
 The latency is four cycles against the limit of five, and an assertion in the RTL holds it. The spare cycle is for a
-register at each SRAM output if the read path from the far SRAMs does not close.
+register at each SRAM output if the read path from the far SRAMs does not close. The kit's ``fakeram_256x128`` has a
+typical view only (218 ps from clock to ``rd_out``), so every figure on the SRAM paths is an estimate, timed with a 10%
+derate on the macro.
 
 Credits and the pool bus
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each beat takes one credit, and each ``pool_credit`` pulse returns one. With no credit the scheduler issues no beat and
+Each beat takes one credit, and each cycle with ``pool_credit`` high returns one. The credit goes through an input
+register and then the counter, so a beat that waits only for a credit is decided two cycles after the pulse and appears
+on ``pool_valid`` seven cycles after it. With no credit the scheduler issues no beat and
 the deskew buffers fill. ``pool_ready`` is low while the core domain is in reset and until the credit counter has been
 cleared. A fall of ``pool_ready`` cancels every credit given before it. After ``pool_ready`` rises, the fabric gives one
 credit for each free entry of its buffer at once, and one more for each entry that it frees later.

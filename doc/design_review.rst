@@ -1,0 +1,118 @@
+Design review
+=============
+
+The plan was reviewed before design work against the requirements alone, and again after the changes that the second
+set of cases below called for. Each row gives the failing case, its severity, the fix now in the Piopio-ACB
+specification, and the testbench run (``+test=NAME``) or sign-off check that covers it. A run is named here only when it
+exists in the testbench; its result is in the README's table of results.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Beats paced by the latest active link. Link 5 is latest and link 2 is 200 ns earlier. When link 5 is lost, the scheduler waits only for link 2 and bursts the backlog, so ``pool_hyperframe`` moves 200 ns earlier, and link 5 relocking with its old delay is never readmitted.
+     - serious
+     - A read delay is fixed at alignment and kept when a link is lost. The hyperframe-start beat falls due at an active link's time plus the read delay minus its delay. Readmission compares with the read delay.
+     - ``loss_readmit``
+   * - R2
+     - An rx reset alone moves the write pointer backwards. With the buffer empty at pointer 21, ``rx_rst_n3`` resets the write pointer to 0, five Gray bits at once, and the core pops 11 stale entries.
+     - serious
+     - The buffer resets when either domain does, each half holds a synchronized copy of the other's reset, the buffer stays empty until both are out of reset, and an rx reset shows lost at once.
+     - ``rx_reset``, ``core_reset``
+   * - R3
+     - A rate or container change on one link is not atomic. Moving link 3 to the low rate takes 24 register writes (1.2 us), so about 800 beats run on a mixed table, and with ``rx_clk3`` stopped the shadow copy never loads.
+     - serious
+     - A double stripe table switched by a commit at a common hyperframe-start beat, and an enable handshake with the rx half. Rate and table writes are refused until a disable is acknowledged.
+     - ``rate_change``
+   * - R4
+     - A core reset alone loses the pool credits. The counter holds nearly all credits, the reset clears it, and afterwards no beat is sent until every buffer overflows.
+     - serious
+     - ``pool_ready`` is low during a core reset and until the counter is cleared. The credit rule after it rises is stated exactly (case S1 below).
+     - ``core_reset``
+   * - R5
+     - First alignment needs every link to lock in the same hyperframe. With enables 9 us apart across a hyperframe boundary, four links fill their buffers unread and are marked lost.
+     - serious
+     - Write addresses run free with no overflow count until a link is first active, the first alignment waits for every bonded link to lock, and a full realignment can be requested.
+     - ``staggered``
+   * - R6
+     - The register port has no ``cfg_clk`` register, so every port path is a 1 ns ``clk_core`` path against a 4 ns ``cfg_clk`` budget.
+     - serious
+     - Every register port bit is registered in ``cfg_clk`` at the west pins, and the handshake crosses as a qualified crossing.
+     - sign-off timing of the top in func, port budgets on ``reg_*``
+   * - R7
+     - A register read acknowledged just before ``rst_core_n`` clears the read data returns 0 as valid data.
+     - moderate
+     - The cfg half holds a synchronized copy of ``rst_core_n``, such an access ends with ``reg_error``, new requests wait for the core, and the core accepts a request only after seeing it low.
+     - ``core_reset``
+   * - R8
+     - Underflow cannot be a loss condition, because the latest link runs at the empty mark and misses its next word at every basic-frame boundary.
+     - moderate
+     - A wait limit per link, set above the longest gap between completed SRAM words.
+     - ``workload`` (no loss with credits always available), ``loss_readmit`` (stopped ``rx_clk``)
+   * - R9
+     - One-sample link words break the write packer. Two groups of 89 samples leave two empty lanes a basic frame when link words are packed in pairs.
+     - moderate
+     - A four-sample accumulator packs by sample and restarts at each hyperframe start.
+     - ``containers``
+   * - R10
+     - SRAM supply pins cannot be reached from M6, since the SRAM's supply stripes are horizontal M4 and M6 is horizontal too.
+     - moderate
+     - A macro grid of M5 straps over each SRAM, with M4 to M5 and M5 to M6 connections clear of the pin channel.
+     - the flow's supply check in CI, sign-off grid and macros at the top
+   * - R11
+     - An 84 um band holds an 84 um SRAM with no halo, and the strip below it under links 6 and 7 is 21 um without logic.
+     - minor
+     - An 88 um middle band and a 12 um south band, for a top of about 520 by 190 um.
+     - the floorplan check script in CI
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A core reset can leave the pool bus without credits for good. With the fabric's 16-entry buffer empty, every credit is in the bonder's counter. If the fabric reads "returns all of them" as the held-back returns, it returns none, and no beat is ever sent.
+     - serious
+     - A fall of ``pool_ready`` cancels every earlier credit. After it rises the fabric gives one credit for each free entry at once, and one for each entry freed later.
+     - ``core_reset`` with a fabric model that follows the rule
+   * - S2
+     - Once every link is lost, none is readmitted. A 2 us credit stall overflows all eight buffers (691 samples a us into 1,024), and the next hyperframe-start beat never falls due because no link is active.
+     - serious
+     - When no bonded link is active, a new alignment starts by itself over the bonded links that are locked.
+     - ``credit_stall``
+   * - S3
+     - The wait limit drops healthy links with narrow containers. With two samples a basic frame, the longest sample gap is 258 ns, but a 128-bit word completes only every 521 ns, so a limit of 270 ns drops every link.
+     - moderate
+     - The wait limit is defined from the longest gap between completed 128-bit words, and the register is 16 bits wide (65 us).
+     - ``containers``
+   * - S4
+     - One realigning shifter loses samples when containers have small gaps. With one-sample containers at starts 0, 40, 80, 120 and 160, word 1 completes two samples that one shift cannot align, and sample D is corrupted.
+     - moderate
+     - Two 32-bit shifters with their own offsets into the 128-bit window, since at most two samples end in one word.
+     - ``containers``
+   * - S5
+     - When the latest link fails, a healthy early link can overflow first. With a backlog of 970 samples and a 100 ns wait limit on the latest link, the early link's 54 free places fill in 78 ns.
+     - serious
+     - A link whose word a beat waits for is dropped at once when another active link holds 240 words or more.
+     - ``loss_readmit``
+   * - S6
+     - Pool port constraints leave out the fabric's matching clock insertion. With 500 ps insertion on both sides, the hold fix on ``pool_credit`` pushes setup past the edge in silicon, and the output budget leaves 20 ps.
+     - serious
+     - Pool input and output delays count from the mean clock arrival at the registers, which stands for the fabric's matched insertion delay. The 450 ps and 500 ps values are kept.
+     - sign-off timing of the top in func, port budgets on ``pool_*``
