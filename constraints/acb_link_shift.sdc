@@ -1,0 +1,10 @@
+# Link partition, scan shift mode
+
+# Hold the scan controls in shift
+# Scan shift runs with scan_en and test_mode high, so only the chains and the clock gates' test enables are timed.
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
+
+set link_core_period 10000
+set link_rx_period 10000
+source [file join [file dirname [info script]] acb_link.sdc]

@@ -1,0 +1,120 @@
+# Link partition flow
+
+LINK_BUILD := $(BUILD)/acb_link
+export LINK_BUILD
+
+LINK_RTL = $(filter-out %/acb_sram_256x128.sv,$(sort $(wildcard rtl/common/*.sv))) $(sort $(wildcard rtl/link/*.sv))
+LINK_SDC := constraints/acb_link.sdc
+LINK_SETTINGS := flow/acb_link/settings.tcl
+LINK_COMMON := flow/common/liberty.tcl flow/common/cells.tcl flow/common/report.tcl $(LINK_SDC) $(LINK_SETTINGS)
+
+ALL_TARGETS += link-views link-check
+CI_TARGETS += link-ci
+
+.PHONY: link-synth link-floorplan link-place link-views link-check link-cases link-ci
+
+# Synthesis in ORFS
+# The platform overwrites DONT_USE_CELLS, so the list goes on the command line. DFFHQx4 has no scan twin.
+LINK_ORFS := $(abspath $(LINK_BUILD))/orfs
+LINK_ORFS_RESULTS := $(LINK_ORFS)/results/asap7/acb_link/base
+LINK_ORFS_MAKE := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(ACB_ROOT)/flow/acb_link/config.mk \
+    WORK_HOME=$(LINK_ORFS) NUM_CORES=$(THREADS) \
+    DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*'
+
+$(LINK_BUILD)/1_synth.inputs: FORCE
+	@$(STAMP) $@ flow/acb_link/config.mk $(LINK_RTL)
+
+$(LINK_BUILD)/1_synth.v: $(LINK_BUILD)/1_synth.inputs
+	@echo "link: synthesis of $(words $(LINK_RTL)) sources"
+	@test -f rtl/link/acb_link.sv || { echo "link: rtl/link/acb_link.sv is missing"; exit 1; }
+	$(LINK_ORFS_MAKE) clean_synth
+	$(LINK_ORFS_MAKE) $(LINK_ORFS_RESULTS)/1_2_yosys.v
+	mkdir -p $(LINK_BUILD)/reports $(LINK_BUILD)/logs
+	cp $(LINK_ORFS)/reports/asap7/acb_link/base/synth_stat.txt $(LINK_BUILD)/reports/1_synth_stat.txt
+	cp $(LINK_ORFS)/logs/asap7/acb_link/base/1_2_yosys.log $(LINK_BUILD)/logs/1_synth.log
+	cp $(LINK_ORFS_RESULTS)/1_2_yosys.v $@
+	@grep -E "Chip area|cells$$" $(LINK_BUILD)/reports/1_synth_stat.txt | tail -2
+
+link-synth: $(LINK_BUILD)/1_synth.v
+
+# Own stages in openroad
+# Each stage reads the database of the one before and writes its own, with the stamp of its inputs beside it.
+# $(1) stage, $(2) script, $(3) the database or netlist that it reads
+define link_stage
+$(LINK_BUILD)/$(1).inputs: $(3) FORCE
+	@$$(STAMP) $$@ $(2) $(LINK_COMMON) $(basename $(3)).inputs
+
+$(LINK_BUILD)/$(1).odb: $(LINK_BUILD)/$(1).inputs
+	@echo "link: stage $(1)"
+	@mkdir -p $(LINK_BUILD)/logs $(LINK_BUILD)/reports
+	$$(OPENROAD) $(firstword $(2)) 2>&1 | tee $(LINK_BUILD)/logs/$(1).log
+	@test -f $$@
+endef
+
+$(eval $(call link_stage,2_1_floorplan,flow/acb_link/floorplan.tcl flow/common/lef.tcl,$(LINK_BUILD)/1_synth.v))
+$(eval $(call link_stage,2_2_tap,flow/acb_link/tap.tcl,$(LINK_BUILD)/2_1_floorplan.odb))
+$(eval $(call link_stage,2_3_pdn,flow/acb_link/pdn.tcl,$(LINK_BUILD)/2_2_tap.odb))
+$(eval $(call link_stage,2_4_scan_swap,flow/acb_link/scan_swap.tcl flow/common/scan.tcl,$(LINK_BUILD)/2_3_pdn.odb))
+$(eval $(call link_stage,3_1_global_place,flow/acb_link/global_place.tcl,$(LINK_BUILD)/2_4_scan_swap.odb))
+$(eval $(call link_stage,3_2_scan_stitch,flow/acb_link/scan_stitch.tcl flow/common/scan.tcl,$(LINK_BUILD)/3_1_global_place.odb))
+$(eval $(call link_stage,3_3_repair,flow/acb_link/repair.tcl,$(LINK_BUILD)/3_2_scan_stitch.odb))
+$(eval $(call link_stage,3_4_detail_place,flow/acb_link/detail_place.tcl,$(LINK_BUILD)/3_3_repair.odb))
+
+link-floorplan: $(LINK_BUILD)/2_4_scan_swap.odb
+link-place: $(LINK_BUILD)/3_4_detail_place.odb
+
+# Views for the top, one openroad run a corner
+LINK_VIEWS := $(LINK_BUILD)/views/acb_link.lef $(foreach corner,ss tt ff,$(LINK_BUILD)/views/acb_link_$(corner).lib)
+
+$(LINK_BUILD)/views.inputs: $(LINK_BUILD)/3_4_detail_place.odb FORCE
+	@$(STAMP) $@ flow/acb_link/views.tcl $(LINK_COMMON) $(LINK_BUILD)/3_4_detail_place.inputs
+
+$(LINK_VIEWS) &: $(LINK_BUILD)/views.inputs
+	@echo "link: views"
+	@mkdir -p $(LINK_BUILD)/logs
+	for corner in SS TT FF; do \
+	    LINK_VIEW_CORNER=$$corner $(OPENROAD) flow/acb_link/views.tcl 2>&1 | tee $(LINK_BUILD)/logs/views_$$corner.log; \
+	done
+	@ls $(LINK_VIEWS) > /dev/null
+
+link-views: $(LINK_VIEWS)
+
+# Checks of the placed partition
+# $(1) database, $(2) log
+define link_floorplan_check
+CHECK_SETTINGS=$(LINK_SETTINGS) CHECK_DB=$(1) CHECK_FLOORPLAN_DB=$(LINK_BUILD)/2_1_floorplan.odb \
+	    $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(2)
+endef
+
+define link_stage_check
+CHECK_DB=$(1) CHECK_SDC=$(LINK_SDC) $(OPENROAD) flow/common/check_stage.tcl 2>&1 | tee $(2)
+endef
+
+link-check: $(LINK_BUILD)/3_4_detail_place.odb
+	@echo "link: floorplan and scan check of the placed partition"
+	$(call link_floorplan_check,$<,$(LINK_BUILD)/logs/check_floorplan.log)
+
+# Each check must fail on its bad input from tests/cases
+link-cases: $(LINK_BUILD)/3_2_scan_stitch.odb
+	@mkdir -p $(LINK_BUILD)/cases
+	@echo "link: floorplan check on a bad floorplan"
+	CASE_DB=$< CASE_OUT=$(LINK_BUILD)/cases/floorplan_bad.odb $(OPENROAD) tests/cases/floorplan_bad.tcl
+	CHECK_SETTINGS=$(LINK_SETTINGS) CHECK_DB=$(LINK_BUILD)/cases/floorplan_bad.odb \
+	    CHECK_FLOORPLAN_DB=$(LINK_BUILD)/2_1_floorplan.odb \
+	    flow/common/expect_fail.sh $(LINK_BUILD)/cases/floorplan_bad.log \
+	    "cells_in_core pin_margin pin_sides middle_rx_clk routing_layers chain_0_domain chain_2_domain" \
+	    $(OPENROAD) scripts/check_floorplan.tcl
+	@echo "link: stage check on a bad stage"
+	CASE_DB=$< CASE_OUT=$(LINK_BUILD)/cases/stage_bad.odb $(OPENROAD) tests/cases/stage_bad.tcl
+	CHECK_DB=$(LINK_BUILD)/cases/stage_bad.odb CHECK_SDC=tests/cases/stage_bad.sdc \
+	    flow/common/expect_fail.sh $(LINK_BUILD)/cases/stage_bad.log \
+	    "sdc_objects constrained exceptions macros supply_pins" \
+	    $(OPENROAD) flow/common/check_stage.tcl
+
+# CI: the flow through global placement and stitching, then the checks
+link-ci: $(LINK_BUILD)/3_2_scan_stitch.odb
+	@echo "link: stage check after global placement"
+	$(call link_stage_check,$<,$(LINK_BUILD)/logs/check_stage.log)
+	@echo "link: floorplan and scan check after global placement"
+	$(call link_floorplan_check,$<,$(LINK_BUILD)/logs/check_floorplan_ci.log)
+	$(MAKE) --no-print-directory link-cases
