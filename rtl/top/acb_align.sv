@@ -1,0 +1,547 @@
+// Alignment manager
+
+module acb_align (
+  input  logic          clk_core,
+  input  logic          core_rst_n,
+  input  logic [23:0]   frame_count,
+
+  // Hyperframe starts from the slices
+  input  logic [7:0]    start_event,
+  input  logic [191:0]  start_time,
+
+  // Scheduler
+  input  logic [7:0]    link_locked,
+  input  logic [7:0]    link_loss,
+  input  logic [31:0]   loss_event,
+  input  logic          start_beat,
+  output logic [7:0]    active_links,
+  output logic [7:0]    admit_links,
+  output logic [7:0]    deskew_active,
+  output logic          schedule_run,
+  output logic          start_due,
+  output logic          alignment_held,
+
+  // Registers
+  input  logic [7:0]    bond_links,
+  input  logic          command_realign,
+  input  logic [15:0]   align_reserve,
+  input  logic [15:0]   delay_limit,
+  input  logic [31:0]   loss_clear,
+  input  logic          align_failed_clear,
+  output logic          aligned,
+  output logic          align_failed,
+  output logic          realign_pending,
+  output logic [7:0]    realign_needed,
+  output logic [15:0]   read_delay,
+  output logic [127:0]  link_delay,
+  output logic [31:0]   loss_cause
+);
+
+  localparam logic [15:0] ALIGN_MARGIN = 16'd36;
+  localparam logic [23:0] READMIT_MARGIN = 24'd36;
+  localparam logic [23:0] SPAN_CYCLES = 24'd4444;
+
+  // The collection window stays open 32 cycles past the span, so that a start which
+  // arrived inside it can still leave the processing queue.
+  localparam logic [12:0] WINDOW_CYCLES = 13'd4476;
+
+  typedef enum logic [1:0] {
+    LOCK_WAIT,
+    COLLECT,
+    FINISH,
+    RUN
+  } mode_t;
+
+  typedef enum logic [2:0] {
+    FINISH_SPREAD,
+    FINISH_SUM,
+    FINISH_CHECK,
+    FINISH_DELAYS,
+    FINISH_ORIGIN,
+    FINISH_DUE
+  } finish_t;
+
+  typedef enum logic [2:0] {
+    PROCESS_IDLE,
+    PROCESS_ARITH,
+    PROCESS_SUM,
+    PROCESS_CHECK,
+    PROCESS_DECIDE
+  } process_t;
+
+  typedef enum logic [1:0] {
+    KIND_COLLECT,
+    KIND_DUE,
+    KIND_CANDIDATE
+  } kind_t;
+
+  mode_t              mode;
+  finish_t            finish_step;
+  process_t           process_state;
+  kind_t              process_kind;
+  logic               automatic_mode;
+
+  logic [23:0]        link_time [8];
+  logic [15:0]        delay [8];
+  logic [7:0]         pending;
+  logic [7:0]         candidate_wait;
+  logic [7:0]         target;
+  logic [7:0]         collected;
+  logic [12:0]        window_count;
+  logic               window_open;
+
+  logic [23:0]        reference_time;
+  logic signed [15:0] spread_min;
+  logic signed [15:0] spread_max;
+  logic [15:0]        spread;
+  logic [16:0]        delay_sum;
+  logic [2:0]         finish_link;
+  logic [23:0]        origin_time;
+
+  logic [23:0]        due_time;
+  logic [23:0]        first_time;
+  logic               start_taken;
+  // verilator lint_off UNUSEDSIGNAL
+  // Only the sign of the distance to the due time is used.
+  logic [23:0]        due_distance;
+  // verilator lint_on UNUSEDSIGNAL
+
+  logic [2:0]         process_link;
+  logic [23:0]        operand_time;
+  logic [15:0]        operand_delay;
+  logic [23:0]        result_a;
+  logic [23:0]        result_b;
+  logic [23:0]        adder_left;
+  logic [23:0]        adder_right;
+  logic               adder_add;
+  logic [23:0]        adder_sum;
+  logic [23:0]        check_left;
+  logic [23:0]        check_right;
+  logic [23:0]        check_difference;
+  logic [15:0]        finish_delay;
+
+  logic [7:0]         eligible_collect;
+  logic [7:0]         eligible_due;
+  logic [7:0]         eligible_candidate;
+  logic [7:0]         choice;
+  logic [2:0]         choice_link;
+  logic               choice_found;
+  logic               pick;
+  logic [7:0]         picked;
+
+  logic               locks_complete;
+  logic               collect_start;
+  logic               collect_timeout;
+  logic               collect_done;
+  logic               finish_fail;
+  logic               finish_done;
+  logic               bond_empty;
+  logic               restart_automatic;
+  logic               restart;
+
+  logic               decide;
+  logic               decide_collect;
+  logic               decide_due;
+  logic               decide_candidate;
+  logic               collect_first;
+  logic signed [15:0] collect_offset;
+  logic               due_accept;
+  logic               candidate_old;
+  logic               candidate_early;
+  logic               candidate_belongs;
+  logic               beat_gone;
+  logic [7:0]         admit_set;
+  logic [7:0]         realign_set;
+  logic [7:0]         wait_set;
+  logic [15:0]        readmit_delay;
+
+  // Keep the latest hyperframe time of each link
+  always_ff @(posedge clk_core) begin
+    if (!core_rst_n) begin
+      for (int link = 0; link < 8; link++) begin
+        link_time[link] <= '0;
+      end
+    end else begin
+      for (int link = 0; link < 8; link++) begin
+        if (start_event[link]) begin
+          link_time[link] <= start_time[24 * link +: 24];
+        end
+      end
+    end
+  end
+
+  // Decide the mode changes
+  assign locks_complete = automatic_mode ? |(bond_links & link_locked) : ((bond_links != 8'd0) && ((bond_links & ~link_locked) == 8'd0));
+  assign collect_start = (mode == LOCK_WAIT) && locks_complete;
+  assign collect_timeout = (mode == COLLECT) && window_open && (window_count == WINDOW_CYCLES);
+  assign collect_done = (mode == COLLECT) && (target != 8'd0) && (collected == target);
+  assign finish_fail = (mode == FINISH) && (finish_step == FINISH_CHECK) && (delay_sum > {1'b0, delay_limit});
+  assign finish_done = (mode == FINISH) && (finish_step == FINISH_DUE);
+  assign bond_empty = ((active_links | admit_links) & bond_links) == 8'd0;
+  assign restart_automatic = (mode == RUN) && bond_empty;
+  assign restart = command_realign || restart_automatic || collect_timeout || finish_fail;
+
+  assign aligned = (mode == RUN);
+  assign schedule_run = (mode == RUN);
+  assign alignment_held = (mode == RUN) || realign_pending || command_realign;
+
+  // Sequence the alignment
+  always_ff @(posedge clk_core) begin
+    if (!core_rst_n) begin
+      mode <= LOCK_WAIT;
+      automatic_mode <= 1'b0;
+      target <= '0;
+    end else if (restart) begin
+      mode <= LOCK_WAIT;
+      if (command_realign) begin
+        automatic_mode <= 1'b0;
+      end else if (restart_automatic) begin
+        automatic_mode <= 1'b1;
+      end
+    end else if (collect_start) begin
+      mode <= COLLECT;
+      target <= automatic_mode ? (bond_links & link_locked) : bond_links;
+    end else if (collect_done) begin
+      mode <= FINISH;
+    end else if (finish_done) begin
+      mode <= RUN;
+    end
+  end
+
+  // Time the collection window
+  always_ff @(posedge clk_core) begin
+    if (!core_rst_n) begin
+      window_open <= 1'b0;
+      window_count <= '0;
+    end else if (mode != COLLECT) begin
+      window_open <= 1'b0;
+      window_count <= '0;
+    end else if (decide_collect && collect_first) begin
+      window_open <= 1'b1;
+      window_count <= '0;
+    end else if (window_open) begin
+      window_count <= window_count + 13'd1;
+    end
+  end
+
+  // Choose the next hyperframe start to process
+  // Starts of active links go first, so that the due time is known before the
+  // readmission checks that compare against it.
+  assign eligible_collect = (mode == COLLECT) ? (target & ~collected) : 8'd0;
+  assign eligible_due = ((mode == RUN) && start_taken) ? active_links : 8'd0;
+  assign eligible_candidate = (mode == RUN) ? (bond_links & ~active_links & ~admit_links) : 8'd0;
+  assign choice = |(pending & eligible_due) ? (pending & eligible_due) : (pending & (eligible_collect | eligible_candidate));
+  assign choice_found = |choice;
+  assign pick = (process_state == PROCESS_IDLE) && choice_found;
+
+  always_comb begin
+    choice_link = '0;
+    for (int link = 7; link >= 0; link--) begin
+      if (choice[link]) begin
+        choice_link = 3'(link);
+      end
+    end
+  end
+
+  assign picked = pick ? (8'd1 << choice_link) : 8'd0;
+
+  // Queue the starts
+  // A start that is not eligible when it is looked at is dropped. It belongs to a link
+  // outside the collection, or to an active link whose hyperframe already has a due time.
+  always_ff @(posedge clk_core) begin
+    if (!core_rst_n) begin
+      pending <= '0;
+    end else begin
+      pending <= start_event | (pending & (eligible_collect | eligible_due | eligible_candidate) & ~picked) | (due_accept ? candidate_wait : 8'd0);
+    end
+  end
+
+  // Select the operands of the two shared subtractors
+  always_comb begin
+    adder_left = operand_time;
+    adder_right = reference_time;
+    adder_add = 1'b0;
+    if (process_state == PROCESS_SUM) begin
+      adder_right = result_a;
+      adder_add = 1'b1;
+    end else if (process_kind == KIND_DUE) begin
+      adder_left = {8'd0, read_delay};
+      adder_right = {8'd0, operand_delay};
+    end else if (process_kind == KIND_CANDIDATE) begin
+      adder_left = due_time;
+      adder_right = operand_time;
+    end
+    adder_sum = adder_add ? (adder_left + adder_right) : (adder_left - adder_right);
+  end
+
+  assign check_left = (process_state == PROCESS_CHECK) ? result_a : first_time;
+  assign check_right = (process_state == PROCESS_CHECK) ? due_time : operand_time;
+  assign check_difference = check_left - check_right;
+
+  // Run the time arithmetic, one start at a time
+  always_ff @(posedge clk_core) begin
+    if (!core_rst_n) begin
+      process_state <= PROCESS_IDLE;
+      process_kind <= KIND_COLLECT;
+      process_link <= '0;
+      operand_time <= '0;
+      operand_delay <= '0;
+      result_a <= '0;
+      result_b <= '0;
+    end else begin
+      case (process_state)
+        PROCESS_IDLE: begin
+          if (pick) begin
+            process_state <= PROCESS_ARITH;
+            process_link <= choice_link;
+            operand_time <= link_time[choice_link];
+            operand_delay <= delay[choice_link];
+            if (mode == COLLECT) begin
+              process_kind <= KIND_COLLECT;
+            end else if (eligible_due[choice_link]) begin
+              process_kind <= KIND_DUE;
+            end else begin
+              process_kind <= KIND_CANDIDATE;
+            end
+          end
+        end
+        PROCESS_ARITH: begin
+          result_a <= adder_sum;
+          result_b <= check_difference;
+          if (process_kind == KIND_DUE) begin
+            process_state <= PROCESS_SUM;
+          end else begin
+            process_state <= PROCESS_DECIDE;
+          end
+        end
+        PROCESS_SUM: begin
+          result_a <= adder_sum;
+          process_state <= PROCESS_CHECK;
+        end
+        PROCESS_CHECK: begin
+          result_b <= check_difference;
+          process_state <= PROCESS_DECIDE;
+        end
+        default: begin
+          process_state <= PROCESS_IDLE;
+        end
+      endcase
+    end
+  end
+
+  // Judge the processed start
+  assign decide = (process_state == PROCESS_DECIDE);
+  assign decide_collect = decide && (process_kind == KIND_COLLECT) && (mode == COLLECT) && !collect_timeout;
+  assign decide_due = decide && (process_kind == KIND_DUE) && (mode == RUN) && !restart;
+  // A candidate is checked for lock when it is judged, not when it is queued, because the
+  // first start of a relocked link can reach the centre ahead of its locked state.
+  assign decide_candidate = decide && (process_kind == KIND_CANDIDATE) && (mode == RUN) && !restart && eligible_candidate[process_link] && link_locked[process_link];
+
+  assign collect_first = (collected == 8'd0);
+  assign collect_offset = collect_first ? 16'sd0 : result_a[15:0];
+
+  // A new due time must lie more than 32,768 cycles after the last one, so that a start
+  // of an active link that comes after its own start beat is not taken for the next one.
+  assign due_accept = decide_due && start_taken && !result_b[23] && (result_b[22:15] != 8'd0);
+
+  // A start that waited more than the span for its due time is too old to be judged, and a
+  // start belongs to the current due time unless it lies 32,768 cycles or more after it.
+  assign candidate_old = !result_b[23] && (result_b > SPAN_CYCLES);
+  assign candidate_early = !result_a[23] && (result_a >= READMIT_MARGIN);
+  assign candidate_belongs = !result_a[23] || (result_a[22:15] == 8'hFF);
+  assign beat_gone = start_taken || start_beat;
+  assign readmit_delay = read_delay - result_a[15:0];
+
+  always_comb begin
+    admit_set = '0;
+    realign_set = '0;
+    wait_set = '0;
+    if (decide_candidate && !candidate_old) begin
+      if (candidate_early && !beat_gone) begin
+        admit_set[process_link] = 1'b1;
+      end else if (candidate_early) begin
+        wait_set[process_link] = 1'b1;
+      end else if (candidate_belongs) begin
+        realign_set[process_link] = 1'b1;
+      end else begin
+        wait_set[process_link] = 1'b1;
+      end
+    end
+  end
+
+  // Gather the collected times
+  always_ff @(posedge clk_core) begin
+    if (!core_rst_n) begin
+      collected <= '0;
+      reference_time <= '0;
+      spread_min <= '0;
+      spread_max <= '0;
+    end else if (mode != COLLECT || collect_timeout) begin
+      collected <= '0;
+    end else if (decide_collect) begin
+      collected[process_link] <= 1'b1;
+      if (collect_first) begin
+        reference_time <= operand_time;
+        spread_min <= '0;
+        spread_max <= '0;
+      end else if (collect_offset < spread_min) begin
+        spread_min <= collect_offset;
+      end else if (collect_offset > spread_max) begin
+        spread_max <= collect_offset;
+      end
+    end
+  end
+
+  // Derive the read delay and the first due time
+  always_ff @(posedge clk_core) begin
+    if (!core_rst_n) begin
+      finish_step <= FINISH_SPREAD;
+      finish_link <= '0;
+      spread <= '0;
+      delay_sum <= '0;
+      origin_time <= '0;
+      read_delay <= '0;
+    end else if (mode != FINISH || restart) begin
+      finish_step <= FINISH_SPREAD;
+      finish_link <= '0;
+    end else begin
+      case (finish_step)
+        FINISH_SPREAD: begin
+          spread <= spread_max - spread_min;
+          finish_step <= FINISH_SUM;
+        end
+        FINISH_SUM: begin
+          delay_sum <= {1'b0, spread} + {1'b0, ALIGN_MARGIN} + {1'b0, align_reserve};
+          finish_step <= FINISH_CHECK;
+        end
+        FINISH_CHECK: begin
+          read_delay <= delay_sum[15:0];
+          finish_step <= FINISH_DELAYS;
+        end
+        FINISH_DELAYS: begin
+          finish_link <= finish_link + 3'd1;
+          if (finish_link == 3'd7) begin
+            finish_step <= FINISH_ORIGIN;
+          end
+        end
+        FINISH_ORIGIN: begin
+          origin_time <= reference_time + {{8{spread_min[15]}}, spread_min};
+          finish_step <= FINISH_DUE;
+        end
+        default: begin
+          finish_step <= FINISH_SPREAD;
+        end
+      endcase
+    end
+  end
+
+  // Keep the delay of each link
+  assign finish_delay = delay[finish_link] - spread_min;
+
+  always_ff @(posedge clk_core) begin
+    if (!core_rst_n) begin
+      for (int link = 0; link < 8; link++) begin
+        delay[link] <= '0;
+      end
+    end else begin
+      for (int link = 0; link < 8; link++) begin
+        if (decide_collect && (process_link == 3'(link))) begin
+          delay[link] <= collect_offset;
+        end else if ((mode == FINISH) && (finish_step == FINISH_DELAYS) && (finish_link == 3'(link)) && target[link]) begin
+          delay[link] <= finish_delay;
+        end else if (admit_set[link]) begin
+          delay[link] <= readmit_delay;
+        end
+      end
+    end
+  end
+
+  for (genvar link = 0; link < 8; link++) begin : g_delay
+    assign link_delay[16 * link +: 16] = delay[link];
+  end
+
+  // Track the hyperframe-start beat
+  assign due_distance = frame_count - due_time;
+
+  always_ff @(posedge clk_core) begin
+    if (!core_rst_n) begin
+      due_time <= '0;
+      first_time <= '0;
+      start_taken <= 1'b1;
+      start_due <= 1'b0;
+    end else begin
+      start_due <= (mode == RUN) && !start_taken && !start_beat && !due_distance[23];
+      if (finish_done) begin
+        due_time <= origin_time + {8'd0, read_delay};
+        first_time <= reference_time;
+        start_taken <= 1'b0;
+      end else if (due_accept) begin
+        due_time <= result_a;
+        first_time <= operand_time;
+        start_taken <= 1'b0;
+      end else if (start_beat) begin
+        start_taken <= 1'b1;
+      end
+    end
+  end
+
+  // Admit and drop links
+  always_ff @(posedge clk_core) begin
+    if (!core_rst_n) begin
+      active_links <= '0;
+      admit_links <= '0;
+    end else if (restart) begin
+      active_links <= '0;
+      admit_links <= '0;
+    end else if (finish_done) begin
+      active_links <= '0;
+      admit_links <= target & ~link_loss;
+    end else if (start_beat) begin
+      active_links <= (active_links | admit_links) & ~link_loss & bond_links;
+      admit_links <= '0;
+    end else begin
+      active_links <= active_links & ~link_loss & bond_links;
+      admit_links <= (admit_links | admit_set) & ~link_loss & bond_links;
+    end
+  end
+
+  // Mark admitted links active at their slices too
+  // An admitted slice holds its read address on the start word and counts overflow, so a
+  // start word that is overwritten before its start beat drops the link instead of being read.
+  assign deskew_active = active_links | admit_links;
+
+  // Hold the starts that wait for the next due time
+  always_ff @(posedge clk_core) begin
+    if (!core_rst_n) begin
+      candidate_wait <= '0;
+    end else if (restart || (mode != RUN) || due_accept) begin
+      candidate_wait <= '0;
+    end else begin
+      candidate_wait <= (candidate_wait | wait_set) & bond_links & link_locked & ~active_links;
+    end
+  end
+
+  // Keep the status bits
+  always_ff @(posedge clk_core) begin
+    if (!core_rst_n) begin
+      realign_needed <= '0;
+      realign_pending <= 1'b0;
+      align_failed <= 1'b0;
+      loss_cause <= '0;
+    end else begin
+      if (command_realign || finish_done) begin
+        realign_needed <= '0;
+      end else begin
+        realign_needed <= (realign_needed | realign_set) & ~admit_set & bond_links;
+      end
+      if (command_realign) begin
+        realign_pending <= 1'b1;
+      end else if (finish_done) begin
+        realign_pending <= 1'b0;
+      end
+      align_failed <= (align_failed & ~align_failed_clear) | finish_fail;
+      loss_cause <= (loss_cause & ~loss_clear) | loss_event;
+    end
+  end
+
+endmodule
