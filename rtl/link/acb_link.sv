@@ -1,7 +1,7 @@
 // Link partition
 
 module acb_link #(
-  parameter int EB_DEPTH = 16
+  parameter int EB_DEPTH = 24
 ) (
   input  logic        rx_clk,
   input  logic        rx_rst_n,
@@ -30,11 +30,19 @@ module acb_link #(
   output logic [3:0]  scan_out
 );
 
+  // verilator lint_off SYNCASYNCNET
+  // Each domain reset is a synchronous reset in its own domain and is copied
+  // into the other domain by an asynchronous-assert reset synchronizer.
   logic              rx_rst_n_sync;
-  logic              rx_core_rst_n_sync;
-  logic              rx_buffer_rst_n;
   logic              core_rst_n_sync;
+  // verilator lint_on SYNCASYNCNET
+  logic              rx_core_rst_n_sync;
+  logic              rx_half_rst_n;
+  logic              rx_cascade_rst_n_sync;
+  logic              rx_buffer_rst_n;
   logic              core_rx_rst_n_sync;
+  logic              core_half_rst_n;
+  logic              core_cascade_rst_n_sync;
   logic              core_buffer_rst_n;
 
   logic [63:0]       word_data;
@@ -55,6 +63,7 @@ module acb_link #(
   logic              extract_hyperframe;
 
   logic              read_valid;
+  logic              read_advance;
   logic [65:0]       read_word;
   logic              overflow;
   logic              hyperframe_popped;
@@ -81,23 +90,44 @@ module acb_link #(
     .rst_n_out   (core_rst_n_sync)
   );
 
-  // Give each half a copy of the other half's reset
+  // Give each half a copy of the other domain's reset
   acb_reset_sync u_rx_core_reset_sync (
     .clk         (rx_clk),
-    .rst_n_async (rst_core_n),
+    .rst_n_async (core_rst_n_sync),
     .test_mode   (test_mode),
     .rst_n_out   (rx_core_rst_n_sync)
   );
 
   acb_reset_sync u_core_rx_reset_sync (
     .clk         (clk_core),
-    .rst_n_async (rx_rst_n),
+    .rst_n_async (rx_rst_n_sync),
     .test_mode   (test_mode),
     .rst_n_out   (core_rx_rst_n_sync)
   );
 
-  assign rx_buffer_rst_n = rx_rst_n_sync && rx_core_rst_n_sync;
-  assign core_buffer_rst_n = core_rst_n_sync && core_rx_rst_n_sync;
+  assign rx_half_rst_n = rx_rst_n_sync && rx_core_rst_n_sync;
+  assign core_half_rst_n = core_rst_n_sync && core_rx_rst_n_sync;
+
+  // Hold each half until the other half has been clocked in reset
+  // The pointers reset at a clock edge, so each half waits for the release
+  // of the other half's reset. That reset is taken before this stage,
+  // because copies of the applied resets would hold each other for good.
+  acb_reset_sync u_rx_cascade_reset_sync (
+    .clk         (rx_clk),
+    .rst_n_async (core_half_rst_n),
+    .test_mode   (test_mode),
+    .rst_n_out   (rx_cascade_rst_n_sync)
+  );
+
+  acb_reset_sync u_core_cascade_reset_sync (
+    .clk         (clk_core),
+    .rst_n_async (rx_half_rst_n),
+    .test_mode   (test_mode),
+    .rst_n_out   (core_cascade_rst_n_sync)
+  );
+
+  assign rx_buffer_rst_n = rx_half_rst_n && rx_cascade_rst_n_sync;
+  assign core_buffer_rst_n = core_half_rst_n && core_cascade_rst_n_sync;
 
   // Receive half
   acb_link_input_register u_input_register (
@@ -111,7 +141,8 @@ module acb_link #(
 
   acb_link_shadow u_shadow (
     .clk              (rx_clk),
-    .rst_n_sync       (rx_buffer_rst_n),
+    .rst_n_sync       (rx_rst_n_sync),
+    .half_rst_n       (rx_buffer_rst_n),
     .enable_request   (control_enable),
     .rate             (rate),
     .container_start  (container_start),
@@ -128,7 +159,7 @@ module acb_link #(
 
   acb_link_framer u_framer (
     .clk            (rx_clk),
-    .rst_n_sync     (rx_rst_n_sync),
+    .rst_n_sync     (rx_buffer_rst_n),
     .enable         (rx_enabled),
     .low_rate       (low_rate),
     .loss_threshold (shadow_threshold),
@@ -162,13 +193,16 @@ module acb_link #(
     .WIDTH (66)
   ) u_elastic_buffer (
     .rx_clk          (rx_clk),
-    .rx_rst_n_sync   (rx_buffer_rst_n),
+    .rx_rst_n_sync   (rx_rst_n_sync),
+    .write_rst_n     (rx_buffer_rst_n),
     .write_valid     (extract_valid && rx_enabled),
     .write_word      ({extract_count_two, extract_hyperframe, extract_data}),
     .clk_core        (clk_core),
-    .core_rst_n_sync (core_buffer_rst_n),
+    .core_rst_n_sync (core_rst_n_sync),
+    .read_rst_n      (core_buffer_rst_n),
     .scan_en         (scan_en),
     .read_valid      (read_valid),
+    .read_advance    (read_advance),
     .read_word       (read_word),
     .overflow        (overflow)
   );
@@ -178,8 +212,10 @@ module acb_link #(
     .clk               (clk_core),
     .rst_n_sync        (core_rst_n_sync),
     .rx_rst_n_sync     (core_rx_rst_n_sync),
+    .buffer_rst_n      (core_buffer_rst_n),
     .frame_count       (frame_count),
     .read_valid        (read_valid),
+    .read_advance      (read_advance),
     .read_word         (read_word),
     .framer_state      (framer_state),
     .link_data         (link_data),
@@ -202,6 +238,7 @@ module acb_link #(
     .csr_rdata         (csr_rdata),
     .link_state        (link_state),
     .enable_ack        (rx_enabled),
+    .rx_released       (core_buffer_rst_n),
     .overflow          (overflow),
     .hyperframe_popped (hyperframe_popped),
     .sync_lost         (sync_lost),

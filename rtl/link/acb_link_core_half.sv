@@ -4,8 +4,10 @@ module acb_link_core_half (
   input  logic        clk,
   input  logic        rst_n_sync,
   input  logic        rx_rst_n_sync,
+  input  logic        buffer_rst_n,
   input  logic [23:0] frame_count,
   input  logic        read_valid,
+  input  logic        read_advance,
   input  logic [65:0] read_word,
   input  logic [1:0]  framer_state,
   output logic [63:0] link_data,
@@ -19,6 +21,7 @@ module acb_link_core_half (
 );
 
   localparam logic [1:0] HUNTING = 2'b00;
+  localparam logic [1:0] LOCKED = 2'b01;
   localparam logic [1:0] LOST = 2'b11;
 
   logic [23:0] frame_count_q;
@@ -26,7 +29,6 @@ module acb_link_core_half (
   logic [1:0]  state_previous;
   logic [1:0]  state_stable;
   logic [1:0]  state_next;
-  logic        deliver;
 
   // Capture the frame count at the south pins
   always_ff @(posedge clk) begin
@@ -37,9 +39,6 @@ module acb_link_core_half (
     end
   end
 
-  // Drop a word that pops in the edge where an rx reset arrives
-  assign deliver = read_valid && rx_rst_n_sync;
-
   // Register the popped word
   always_ff @(posedge clk) begin
     if (!rst_n_sync) begin
@@ -47,16 +46,18 @@ module acb_link_core_half (
       link_hyperframe <= 1'b0;
       link_count <= 2'd0;
     end else begin
-      link_valid <= deliver;
-      link_hyperframe <= deliver && read_word[64];
-      link_count <= deliver ? (read_word[65] ? 2'd2 : 2'd1) : 2'd0;
+      link_valid <= read_valid;
+      link_hyperframe <= read_valid && read_word[64];
+      link_count <= read_valid ? (read_word[65] ? 2'd2 : 2'd1) : 2'd0;
     end
   end
 
+  // Load the data on every pop, because link_valid alone marks a delivered
+  // word, and this keeps the reset gate off the data enables
   always_ff @(posedge clk) begin
     if (!rst_n_sync) begin
       link_data <= '0;
-    end else if (deliver) begin
+    end else if (read_advance) begin
       link_data <= read_word[63:0];
     end
   end
@@ -65,7 +66,7 @@ module acb_link_core_half (
   always_ff @(posedge clk) begin
     if (!rst_n_sync) begin
       link_time <= '0;
-    end else if (deliver && read_word[64]) begin
+    end else if (read_valid && read_word[64]) begin
       link_time <= frame_count_q;
     end
   end
@@ -81,9 +82,11 @@ module acb_link_core_half (
   );
 
   // Take a state once two samples agree, because lost to hunting changes
-  // both bits and one sample may show locked in between
+  // both bits and one sample may show locked in between. Start again from
+  // hunting while the buffer's core half is in reset, so that no sample
+  // taken before the rx half was reset gets through.
   always_ff @(posedge clk) begin
-    if (!rst_n_sync) begin
+    if (!buffer_rst_n) begin
       state_previous <= HUNTING;
       state_stable <= HUNTING;
     end else begin
@@ -106,8 +109,10 @@ module acb_link_core_half (
   end
 
   // Report counter events
+  // Only a locked link counts as lost, because the rx half of a link that
+  // leaves reset after the core half also shows lost for a while.
   assign hyperframe_popped = link_valid && link_hyperframe;
-  assign sync_lost = (state_next == LOST) && (link_state != LOST);
+  assign sync_lost = (state_next == LOST) && (link_state == LOCKED);
 
   // Every valid word carries one or two samples
   assert property (@(posedge clk) disable iff (!rst_n_sync) (link_valid -> (link_count != 2'd0)));

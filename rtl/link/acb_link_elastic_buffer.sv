@@ -6,12 +6,15 @@ module acb_link_elastic_buffer #(
 ) (
   input  logic             rx_clk,
   input  logic             rx_rst_n_sync,
+  input  logic             write_rst_n,
   input  logic             write_valid,
   input  logic [WIDTH-1:0] write_word,
   input  logic             clk_core,
   input  logic             core_rst_n_sync,
+  input  logic             read_rst_n,
   input  logic             scan_en,
   output logic             read_valid,
+  output logic             read_advance,
   output logic [WIDTH-1:0] read_word,
   output logic             overflow
 );
@@ -35,6 +38,28 @@ module acb_link_elastic_buffer #(
 
   function automatic logic [POINTER_WIDTH-1:0] pointer_code(input logic [POINTER_WIDTH-1:0] position);
     return position ^ (position >> 1) ^ START_GRAY;
+  endfunction
+
+  function automatic logic [POINTER_WIDTH-1:0] position_of(input logic [POINTER_WIDTH-1:0] code);
+    logic [POINTER_WIDTH-1:0] reflected;
+    logic [POINTER_WIDTH-1:0] position;
+    reflected = code ^ START_GRAY;
+    position[POINTER_WIDTH-1] = reflected[POINTER_WIDTH-1];
+    for (int i = POINTER_WIDTH - 2; i >= 0; i--) begin
+      position[i] = position[i+1] ^ reflected[i];
+    end
+    return position;
+  endfunction
+
+  function automatic logic [POINTER_WIDTH:0] fill_level(input logic [POINTER_WIDTH-1:0] write_code, input logic [POINTER_WIDTH-1:0] read_code);
+    logic [POINTER_WIDTH:0] write_at;
+    logic [POINTER_WIDTH:0] read_at;
+    write_at = {1'b0, position_of(write_code)};
+    read_at = {1'b0, position_of(read_code)};
+    if (write_at < read_at) begin
+      write_at = write_at + (POINTER_WIDTH + 1)'(2 * DEPTH);
+    end
+    return write_at - read_at;
   endfunction
 
   logic [POINTER_WIDTH-1:0] write_position;
@@ -64,7 +89,7 @@ module acb_link_elastic_buffer #(
 
   // Advance the write pointer
   always_ff @(posedge rx_clk) begin
-    if (!rx_rst_n_sync) begin
+    if (!write_rst_n) begin
       write_position <= FIRST;
       full_position <= HALFWAY;
       write_gray <= '0;
@@ -82,7 +107,7 @@ module acb_link_elastic_buffer #(
   // Hold a dropped write until the core half has seen it, so that a
   // stopped clk_core, the usual cause of a full buffer, still reports it
   always_ff @(posedge rx_clk) begin
-    if (!rx_rst_n_sync) begin
+    if (!write_rst_n) begin
       overflow_flag <= 1'b0;
     end else if (write_valid && full) begin
       overflow_flag <= 1'b1;
@@ -119,6 +144,9 @@ module acb_link_elastic_buffer #(
   end
 
   // Cross the pointers
+  // The synchronizers take only their own domain's reset. Each half keeps
+  // their outputs out of use until its applied reset is released, by which
+  // time the other half's pointer has held its start code for a clock.
   acb_sync_bit #(
     .WIDTH (POINTER_WIDTH)
   ) u_read_gray_sync (
@@ -138,14 +166,17 @@ module acb_link_elastic_buffer #(
   );
 
   // Pop whenever a word is present
-  assign read_valid = read_gray != write_gray_synced;
+  // Only the delivered word is gated with the reset. The pointer's own
+  // reset wins anyway, and the gate then stays off the wide pop fanout.
+  assign read_advance = read_gray != write_gray_synced;
+  assign read_valid = read_rst_n && read_advance;
 
   always_ff @(posedge clk_core) begin
-    if (!core_rst_n_sync) begin
+    if (!read_rst_n) begin
       read_position <= FIRST;
       read_gray <= '0;
       read_slot <= DEPTH'(1);
-    end else if (read_valid) begin
+    end else if (read_advance) begin
       read_position <= advance(read_position);
       read_gray <= pointer_code(advance(read_position));
       read_slot <= {read_slot[DEPTH-2:0], read_slot[DEPTH-1]};
@@ -171,17 +202,21 @@ module acb_link_elastic_buffer #(
   );
 
   always_ff @(posedge clk_core) begin
-    if (!core_rst_n_sync) begin
+    if (!read_rst_n) begin
       overflow_seen <= 1'b0;
     end else begin
       overflow_seen <= overflow_synced;
     end
   end
 
-  assign overflow = overflow_synced && !overflow_seen;
+  assign overflow = read_rst_n && overflow_synced && !overflow_seen;
 
   // Pointers move one bit a step
-  assert property (@(posedge rx_clk) disable iff (!rx_rst_n_sync) ($countones(write_gray ^ $past(write_gray)) <= 1));
-  assert property (@(posedge clk_core) disable iff (!core_rst_n_sync) ($countones(read_gray ^ $past(read_gray)) <= 1));
+  assert property (@(posedge rx_clk) disable iff (!write_rst_n) ($countones(write_gray ^ $past(write_gray)) <= 1));
+  assert property (@(posedge clk_core) disable iff (!read_rst_n) ($countones(read_gray ^ $past(read_gray)) <= 1));
+
+  // Neither half sees more than DEPTH words, which a stale pointer would show
+  assert property (@(posedge rx_clk) disable iff (!write_rst_n) (fill_level(write_gray, read_gray_synced) <= (POINTER_WIDTH + 1)'(DEPTH)));
+  assert property (@(posedge clk_core) disable iff (!read_rst_n) (fill_level(write_gray_synced, read_gray) <= (POINTER_WIDTH + 1)'(DEPTH)));
 
 endmodule

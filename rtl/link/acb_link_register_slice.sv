@@ -13,6 +13,7 @@ module acb_link_register_slice (
   output logic [31:0]       csr_rdata,
   input  logic [1:0]        link_state,
   input  logic              enable_ack,
+  input  logic              rx_released,
   input  logic              overflow,
   input  logic              hyperframe_popped,
   input  logic              sync_lost,
@@ -40,6 +41,7 @@ module acb_link_register_slice (
   logic [12:0] wdata_low_q;
 
   logic        ack_synced;
+  logic        acknowledged;
   logic        guard_open;
   logic        write_strobe;
   logic        read_strobe;
@@ -81,26 +83,25 @@ module acb_link_register_slice (
     .q     (ack_synced)
   );
 
+  // Count the acknowledge only once the rx half is seen out of reset
+  // Until then the synchronizer may still hold an acknowledge that the rx
+  // half gave before its reset.
+  assign acknowledged = ack_synced && rx_released;
+
   // Decode the access
   assign write_strobe = select_q && write_q;
   assign read_strobe = select_q && !write_q;
   assign container_access = addr_q[7:4] == PAGE_CONTAINER;
-  assign guarded_access = container_access || (addr_q == ADDR_RATE);
-  assign guard_open = !control_enable && !ack_synced;
+  assign guarded_access = container_access || (addr_q == ADDR_RATE) || (addr_q == ADDR_LOSS_THRESHOLD);
+  assign guard_open = !control_enable && !acknowledged;
   assign refuse = write_strobe && guarded_access && !guard_open;
 
-  // Write the plain registers
+  // Write the enable
   always_ff @(posedge clk) begin
     if (!rst_n_sync) begin
       control_enable <= 1'b0;
-      loss_threshold <= 4'd2;
-    end else if (write_strobe) begin
-      if (addr_q == ADDR_CONTROL) begin
-        control_enable <= wdata_low_q[0];
-      end
-      if (addr_q == ADDR_LOSS_THRESHOLD) begin
-        loss_threshold <= wdata_low_q[3:0];
-      end
+    end else if (write_strobe && (addr_q == ADDR_CONTROL)) begin
+      control_enable <= wdata_low_q[0];
     end
   end
 
@@ -108,12 +109,16 @@ module acb_link_register_slice (
   always_ff @(posedge clk) begin
     if (!rst_n_sync) begin
       rate <= 1'b0;
+      loss_threshold <= 4'd2;
       container_start <= '0;
       container_length <= '0;
       container_enable <= '0;
     end else if (write_strobe && guard_open) begin
       if (addr_q == ADDR_RATE) begin
         rate <= wdata_low_q[0];
+      end
+      if (addr_q == ADDR_LOSS_THRESHOLD) begin
+        loss_threshold <= wdata_low_q[3:0];
       end
       if (container_access) begin
         container_start[addr_q[3:0]] <= wdata_low_q;
@@ -169,7 +174,7 @@ module acb_link_register_slice (
         ADDR_CONTROL: read_value[0] = control_enable;
         ADDR_RATE: read_value[0] = rate;
         ADDR_LOSS_THRESHOLD: read_value[3:0] = loss_threshold;
-        ADDR_STATUS: read_value[5:0] = {eb_overflow, refused, control_enable != ack_synced, ack_synced, link_state};
+        ADDR_STATUS: read_value[5:0] = {eb_overflow, refused, control_enable != acknowledged, acknowledged, link_state};
         ADDR_HYPERFRAMES: read_value[15:0] = hyperframes;
         ADDR_SYNC_LOSSES: read_value[15:0] = sync_losses;
         default: read_value = '0;

@@ -3,6 +3,7 @@
 module acb_link_shadow (
   input  logic              clk,
   input  logic              rst_n_sync,
+  input  logic              half_rst_n,
   input  logic              enable_request,
   input  logic              rate,
   input  logic [15:0][12:0] container_start,
@@ -17,10 +18,8 @@ module acb_link_shadow (
   output logic [3:0]        shadow_threshold
 );
 
-  logic       request_synced;
-  logic       load;
-  logic [3:0] threshold_synced;
-  logic [3:0] threshold_previous;
+  logic request_synced;
+  logic load;
 
   // Synchronize the enable request
   acb_sync_bit #(
@@ -33,23 +32,27 @@ module acb_link_shadow (
   );
 
   // Acknowledge once the copy is loaded, withdraw with the request
+  // The acknowledge is cleared by a reset of either half, so that the copy
+  // is loaded again from the registers that the core half holds after it.
   assign load = request_synced && !enabled;
 
   always_ff @(posedge clk) begin
-    if (!rst_n_sync) begin
+    if (!half_rst_n) begin
       enabled <= 1'b0;
     end else begin
       enabled <= request_synced;
     end
   end
 
-  // Copy the held rate and table
+  // Copy the held rate, threshold and table
   always_ff @(posedge clk) begin
-    if (!rst_n_sync) begin
+    if (!half_rst_n) begin
       low_rate <= 1'b0;
+      shadow_threshold <= 4'd2;
       shadow_enable <= '0;
     end else if (load) begin
       low_rate <= rate;
+      shadow_threshold <= loss_threshold;
       shadow_enable <= container_enable;
     end
   end
@@ -58,29 +61,6 @@ module acb_link_shadow (
     if (load) begin
       shadow_start <= container_start;
       shadow_length <= container_length;
-    end
-  end
-
-  // Take the loss threshold once two samples agree, because it may be
-  // written while the link runs and its bits can arrive in different cycles
-  acb_sync_bit #(
-    .WIDTH (4)
-  ) u_threshold_sync (
-    .clk   (clk),
-    .rst_n (rst_n_sync),
-    .d     (loss_threshold),
-    .q     (threshold_synced)
-  );
-
-  always_ff @(posedge clk) begin
-    if (!rst_n_sync) begin
-      threshold_previous <= '0;
-      shadow_threshold <= '0;
-    end else begin
-      threshold_previous <= threshold_synced;
-      if (threshold_synced == threshold_previous) begin
-        shadow_threshold <= threshold_synced;
-      end
     end
   end
 
