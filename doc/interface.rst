@@ -151,9 +151,9 @@ given before it. After ``pool_ready`` rises, the fabric must give one credit for
 and one more for each entry that it frees later. The fabric must never hold more than 255 credits out; the counter
 saturates at 255.
 
-When the scheduler waits only for a credit, the beat appears on ``pool_valid`` seven cycles after the cycle in which
-``pool_credit`` was high: the credit input register, the counter, the decision register and four edges of the read
-pipeline.
+When the scheduler waits only for a credit, the beat appears on ``pool_valid`` six cycles after the cycle in which
+``pool_credit`` was high: the credit input register, which the decision uses beside the counter, the decision register
+and four edges of the read pipeline.
 
 Port budgets
 ------------

@@ -302,9 +302,9 @@ derate on the macro.
 Credits and the pool bus
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each beat takes one credit, and each cycle with ``pool_credit`` high returns one. The credit goes through an input
-register and then the counter, so a beat that waits only for a credit is decided two cycles after the pulse and appears
-on ``pool_valid`` seven cycles after it. With no credit the scheduler issues no beat and
+Each beat takes one credit, and each cycle with ``pool_credit`` high returns one. The registered credit is offered to the
+decision beside the counter, so a beat that waits only for a credit is decided in the cycle after the pulse and appears
+on ``pool_valid`` six cycles after it. With no credit the scheduler issues no beat and
 the deskew buffers fill. ``pool_ready`` is low while the core domain is in reset and until the credit counter has been
 cleared. A fall of ``pool_ready`` cancels every credit given before it. After ``pool_ready`` rises, the fabric gives one
 credit for each free entry of its buffer at once, and one more for each entry that it frees later.
