@@ -249,8 +249,10 @@ high rate, longer than the pipeline takes to issue the waiting beats. A lost lin
 A lost link's write address runs free, and no overflow is counted for it until it is active again. A lost bonded link
 whose ``link_state`` is locked (again, or still, when it was dropped by the wait limit, an overflow or the blocking
 rule) is timestamped at its next hyperframe word. With the due time ``T`` of that hyperframe's start beat, the link is
-readmitted when ``36 <= T - t_j <= D``. Its delay becomes ``d_j = t_j - (T - D)``, its read address is set to that start
-word, and it is active from that beat. Otherwise ``LINK_STATUS.realign`` tells software that the link needs a full
+readmitted when ``32 <= T - t_j <= D + 4``. Both bounds allow four cycles beyond the alignment's own window, because a
+link's timestamp moves by a cycle or two between hyperframes through the elastic buffer's synchronizers, and the 36-cycle
+margin covers the loss at the lower bound. Its delay becomes ``d_j = t_j - (T - D)``, or zero when that is negative, its
+read address is set to that start word, and it is active from that beat. Otherwise ``LINK_STATUS.realign`` tells software that the link needs a full
 realignment. A hyperframe word that arrives before ``T`` is known waits up to ``D`` cycles for it. A loss found in the
 cycle of a beat decision takes effect from the next decision.
 

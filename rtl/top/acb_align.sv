@@ -38,8 +38,12 @@ module acb_align (
 );
 
   localparam logic [15:0] ALIGN_MARGIN = 16'd36;
-  localparam logic [23:0] READMIT_MARGIN = 24'd36;
-  localparam logic [23:0] SPAN_CYCLES = 24'd4444;
+
+  // Readmission accepts a start from 32 cycles before its due time, four cycles below the
+  // alignment margin, because a link's timestamp moves by one or two cycles between
+  // hyperframes through the elastic buffer's synchronizers.
+  localparam logic [23:0] READMIT_MARGIN = 24'd32;
+  localparam logic [16:0] READMIT_LATE = 17'd4;
 
   // The collection window stays open 32 cycles past the span, so that a start which
   // arrived inside it can still leave the processing queue.
@@ -55,6 +59,7 @@ module acb_align (
   typedef enum logic [2:0] {
     FINISH_SPREAD,
     FINISH_SUM,
+    FINISH_KEEP,
     FINISH_CHECK,
     FINISH_DELAYS,
     FINISH_ORIGIN,
@@ -99,7 +104,6 @@ module acb_align (
   logic [23:0]        origin_time;
 
   logic [23:0]        due_time;
-  logic [23:0]        first_time;
   logic               start_taken;
   // verilator lint_off UNUSEDSIGNAL
   // Only the sign of the distance to the due time is used.
@@ -110,14 +114,15 @@ module acb_align (
   logic [23:0]        operand_time;
   logic [15:0]        operand_delay;
   logic [23:0]        result_a;
-  logic [23:0]        result_b;
+  logic [8:0]         result_b;
   logic [23:0]        adder_left;
   logic [23:0]        adder_right;
   logic               adder_add;
   logic [23:0]        adder_sum;
-  logic [23:0]        check_left;
-  logic [23:0]        check_right;
+  // verilator lint_off UNUSEDSIGNAL
+  // Only the bits above 32,768 of the step between due times are used.
   logic [23:0]        check_difference;
+  // verilator lint_on UNUSEDSIGNAL
   logic [15:0]        finish_delay;
 
   logic [7:0]         eligible_collect;
@@ -146,8 +151,9 @@ module acb_align (
   logic               collect_first;
   logic signed [15:0] collect_offset;
   logic               due_accept;
-  logic               candidate_old;
   logic               candidate_early;
+  logic               candidate_recent;
+  logic               candidate_within;
   logic               candidate_belongs;
   logic               beat_gone;
   logic [7:0]         admit_set;
@@ -274,9 +280,7 @@ module acb_align (
     adder_sum = adder_add ? (adder_left + adder_right) : (adder_left - adder_right);
   end
 
-  assign check_left = (process_state == PROCESS_CHECK) ? result_a : first_time;
-  assign check_right = (process_state == PROCESS_CHECK) ? due_time : operand_time;
-  assign check_difference = check_left - check_right;
+  assign check_difference = result_a - due_time;
 
   // Run the time arithmetic, one start at a time
   always_ff @(posedge clk_core) begin
@@ -307,7 +311,6 @@ module acb_align (
         end
         PROCESS_ARITH: begin
           result_a <= adder_sum;
-          result_b <= check_difference;
           if (process_kind == KIND_DUE) begin
             process_state <= PROCESS_SUM;
           end else begin
@@ -319,7 +322,7 @@ module acb_align (
           process_state <= PROCESS_CHECK;
         end
         PROCESS_CHECK: begin
-          result_b <= check_difference;
+          result_b <= check_difference[23:15];
           process_state <= PROCESS_DECIDE;
         end
         default: begin
@@ -342,29 +345,34 @@ module acb_align (
 
   // A new due time must lie more than 32,768 cycles after the last one, so that a start
   // of an active link that comes after its own start beat is not taken for the next one.
-  assign due_accept = decide_due && start_taken && !result_b[23] && (result_b[22:15] != 8'd0);
+  assign due_accept = decide_due && start_taken && !result_b[8] && (result_b[7:0] != 8'd0);
 
-  // A start that waited more than the span for its due time is too old to be judged, and a
-  // start belongs to the current due time unless it lies 32,768 cycles or more after it.
-  assign candidate_old = !result_b[23] && (result_b > SPAN_CYCLES);
+  // A start belongs to the current due time unless it lies 32,768 cycles or more after it.
+  // Otherwise it waits for the next due time, and the window then rejects a start that
+  // came more than the read delay ahead of it.
+  // Both bounds allow four cycles, because a link's timestamp moves by a cycle or two
+  // between hyperframes through the elastic buffer's synchronizers. A start up to four
+  // cycles ahead of the earliest link's place is taken with a delay of zero.
   assign candidate_early = !result_a[23] && (result_a >= READMIT_MARGIN);
+  assign candidate_recent = (result_a[23:16] == 8'd0) && ({1'b0, result_a[15:0]} <= ({1'b0, read_delay} + READMIT_LATE));
+  assign candidate_within = candidate_early && candidate_recent;
   assign candidate_belongs = !result_a[23] || (result_a[22:15] == 8'hFF);
   assign beat_gone = start_taken || start_beat;
-  assign readmit_delay = read_delay - result_a[15:0];
+  assign readmit_delay = (result_a[15:0] > read_delay) ? 16'd0 : (read_delay - result_a[15:0]);
 
+  // A start inside the window whose beat went out before it was judged is dropped, and
+  // the link's next hyperframe word is judged instead.
   always_comb begin
     admit_set = '0;
     realign_set = '0;
     wait_set = '0;
-    if (decide_candidate && !candidate_old) begin
-      if (candidate_early && !beat_gone) begin
-        admit_set[process_link] = 1'b1;
-      end else if (candidate_early) begin
+    if (decide_candidate) begin
+      if (!candidate_belongs) begin
         wait_set[process_link] = 1'b1;
-      end else if (candidate_belongs) begin
+      end else if (!candidate_within) begin
         realign_set[process_link] = 1'b1;
-      end else begin
-        wait_set[process_link] = 1'b1;
+      end else if (!beat_gone) begin
+        admit_set[process_link] = 1'b1;
       end
     end
   end
@@ -412,6 +420,14 @@ module acb_align (
         end
         FINISH_SUM: begin
           delay_sum <= {1'b0, spread} + {1'b0, ALIGN_MARGIN} + {1'b0, align_reserve};
+          finish_step <= FINISH_KEEP;
+        end
+        // Keep the larger read delay after an automatic alignment, so that a link that
+        // comes back later with its old delay still fits. DELAY_LIMIT applies to the kept value.
+        FINISH_KEEP: begin
+          if (automatic_mode && ({1'b0, read_delay} > delay_sum)) begin
+            delay_sum <= {1'b0, read_delay};
+          end
           finish_step <= FINISH_CHECK;
         end
         FINISH_CHECK: begin
@@ -466,18 +482,15 @@ module acb_align (
   always_ff @(posedge clk_core) begin
     if (!core_rst_n) begin
       due_time <= '0;
-      first_time <= '0;
       start_taken <= 1'b1;
       start_due <= 1'b0;
     end else begin
       start_due <= (mode == RUN) && !start_taken && !start_beat && !due_distance[23];
       if (finish_done) begin
         due_time <= origin_time + {8'd0, read_delay};
-        first_time <= reference_time;
         start_taken <= 1'b0;
       end else if (due_accept) begin
         due_time <= result_a;
-        first_time <= operand_time;
         start_taken <= 1'b0;
       end else if (start_beat) begin
         start_taken <= 1'b1;
@@ -539,7 +552,7 @@ module acb_align (
       end else if (finish_done) begin
         realign_pending <= 1'b0;
       end
-      align_failed <= (align_failed & ~align_failed_clear) | finish_fail;
+      align_failed <= (align_failed & ~align_failed_clear) | finish_fail | collect_timeout;
       loss_cause <= (loss_cause & ~loss_clear) | loss_event;
     end
   end

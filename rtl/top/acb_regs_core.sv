@@ -58,7 +58,8 @@ module acb_regs_core (
     DECODE,
     EXECUTE,
     CSR_ACT,
-    CSR_READ
+    CSR_READ,
+    STRIPE_READ
   } core_state_t;
 
   core_state_t state;
@@ -74,6 +75,7 @@ module acb_regs_core (
   logic        top_region;
   logic        partition_region;
   logic        stripe_target;
+  logic        stripe_read;
   logic [6:0]  stripe_index;
   logic [7:0]  partition_index;
   logic [3:0]  partition_number;
@@ -96,7 +98,7 @@ module acb_regs_core (
 
   // Accept a request only after it has been seen low since reset
   assign accept = armed & request_seen & (state == IDLE);
-  assign complete = (state == EXECUTE && !partition_region) || (state == CSR_READ);
+  assign complete = (state == EXECUTE && !partition_region && !stripe_read) || (state == CSR_READ) || (state == STRIPE_READ);
 
   // A request that falls during its access rearms the port and gets no done, so a
   // later request is never answered with the earlier access.
@@ -161,6 +163,8 @@ module acb_regs_core (
     end
   end
 
+  assign stripe_read = stripe_target & ~command_write;
+
   // Read the top registers
   always_comb begin
     top_value = '0;
@@ -201,6 +205,8 @@ module acb_regs_core (
         EXECUTE: begin
           if (partition_region) begin
             state <= CSR_ACT;
+          end else if (stripe_read) begin
+            state <= STRIPE_READ;
           end else begin
             state <= IDLE;
           end
@@ -209,6 +215,9 @@ module acb_regs_core (
           state <= CSR_READ;
         end
         CSR_READ: begin
+          state <= IDLE;
+        end
+        STRIPE_READ: begin
           state <= IDLE;
         end
         default: begin
@@ -311,17 +320,20 @@ module acb_regs_core (
     end
   end
 
-  // Answer the access, the stripe table from its combinational read
+  // Answer the access
+  // The stripe table registers its read data, so a stripe read is answered one cycle
+  // after the address reaches the table.
   always_ff @(posedge clk_core) begin
-    if (state == EXECUTE && !partition_region) begin
+    if (state == EXECUTE && !partition_region && !stripe_read) begin
       access_error <= ~top_region | (stripe_target & command_write & stripe_write_refused);
       if (command_write) begin
         access_rdata <= '0;
-      end else if (stripe_target) begin
-        access_rdata <= stripe_rdata;
       end else begin
         access_rdata <= top_value;
       end
+    end else if (state == STRIPE_READ) begin
+      access_error <= 1'b0;
+      access_rdata <= stripe_rdata;
     end else if (state == CSR_READ) begin
       access_error <= 1'b0;
       access_rdata <= command_write ? 32'd0 : csr_value;

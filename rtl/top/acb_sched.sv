@@ -99,7 +99,6 @@ module acb_sched (
   logic             issue_end;
   logic [7:0]       waiting;
   logic [7:0]       other_full;
-  logic [7:0]       keep_links;
   logic [7:0]       lane_mask;
   logic [39:0]      lane_select;
   logic [7:0]       fresh_consumed;
@@ -207,6 +206,9 @@ module acb_sched (
   assign loss_blocking = waiting & other_full;
   assign link_loss = loss_state | loss_wait | loss_overflow | loss_blocking;
 
+  // Check that no beat reads a link that is lost in the same cycle
+  assert property (@(posedge clk_core) disable iff (!core_rst_n) !(issue && |(reads & link_loss)));
+
   always_comb begin
     for (int link = 0; link < 8; link++) begin
       loss_event[4 * link] = loss_state[link];
@@ -237,11 +239,12 @@ module acb_sched (
   end
 
   // Mask lanes of links that are not in the beat
-  assign keep_links = beat_links & ~link_loss;
-
+  // A loss found in this cycle takes effect from the next decision, so a beat still carries
+  // the lanes of a link lost now from the word read before. A beat that reads a lost link is
+  // blocked instead.
   always_comb begin
     for (int lane = 0; lane < 8; lane++) begin
-      lane_mask[lane] = current_entry[6 * lane + 5] & keep_links[current_entry[6 * lane + 2 +: 3]];
+      lane_mask[lane] = current_entry[6 * lane + 5] & beat_links[current_entry[6 * lane + 2 +: 3]];
       lane_select[5 * lane +: 5] = current_entry[6 * lane +: 5];
     end
   end

@@ -47,6 +47,7 @@ module acb_stripe_table (
   logic [1:0]            length_clk;
   logic [1:0]            beats_clk;
   logic [31:0]           read_select;
+  logic [31:0]           read_value;
   logic [31:0]           lookup_select;
   logic [767:0]          lanes_low;
   logic [1023:0]         lanes_high;
@@ -146,15 +147,26 @@ module acb_stripe_table (
   // Both read ports are AND-OR selections over one-hot word decodes, which map to fewer
   // cells than mux trees.
   always_comb begin
-    stripe_rdata = '0;
+    read_value = '0;
     for (int copy = 0; copy < 2; copy++) begin
       for (int beat = 0; beat < 16; beat++) begin
         read_select[16 * copy + beat] = (inactive_copy == 1'(copy)) & beat_word_address & (address_beat == 4'(beat));
-        stripe_rdata = stripe_rdata | ({32{read_select[16 * copy + beat] & address_high}} & lanes_high[32 * (16 * copy + beat) +: 32]);
-        stripe_rdata = stripe_rdata | ({32{read_select[16 * copy + beat] & ~address_high}} & {8'd0, lanes_low[24 * (16 * copy + beat) +: 24]});
+        read_value = read_value | ({32{read_select[16 * copy + beat] & address_high}} & lanes_high[32 * (16 * copy + beat) +: 32]);
+        read_value = read_value | ({32{read_select[16 * copy + beat] & ~address_high}} & {8'd0, lanes_low[24 * (16 * copy + beat) +: 24]});
       end
-      stripe_rdata = stripe_rdata | ({32{(inactive_copy == 1'(copy)) & (stripe_address == LENGTH_ADDRESS)}} & {28'd0, stripe_length[4 * copy +: 4]});
-      stripe_rdata = stripe_rdata | ({32{(inactive_copy == 1'(copy)) & (stripe_address == BEATS_ADDRESS)}} & {15'd0, hyperframe_beats[17 * copy +: 17]});
+      read_value = read_value | ({32{(inactive_copy == 1'(copy)) & (stripe_address == LENGTH_ADDRESS)}} & {28'd0, stripe_length[4 * copy +: 4]});
+      read_value = read_value | ({32{(inactive_copy == 1'(copy)) & (stripe_address == BEATS_ADDRESS)}} & {15'd0, hyperframe_beats[17 * copy +: 17]});
+    end
+  end
+
+  // Register the read data
+  // The register block sits at the west edge, too far for the address decode and the way
+  // back in one cycle, so it samples stripe_rdata one cycle after the address.
+  always_ff @(posedge clk_core) begin
+    if (!core_rst_n) begin
+      stripe_rdata <= '0;
+    end else begin
+      stripe_rdata <= read_value;
     end
   end
 
