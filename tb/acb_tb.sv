@@ -1,0 +1,1539 @@
+// Bonder top-level testbench
+
+module acb_tb;
+
+  import acb_model_pkg::*;
+
+  timeunit 1ps;
+  timeprecision 1ps;
+
+  localparam int ACK_TIMEOUT = 400;
+  localparam longint US = 64'd1_000_000;
+  localparam longint NS = 64'd1_000;
+
+  // Top register map
+  localparam int ID = 12'h000;
+  localparam int BOND_LINKS = 12'h001;
+  localparam int COMMAND = 12'h002;
+  localparam int ALIGN_RESERVE = 12'h003;
+  localparam int DELAY_LIMIT = 12'h004;
+  localparam int ALIGN_STATUS = 12'h005;
+  localparam int READ_DELAY = 12'h006;
+  localparam int STRIPE_LENGTH = 12'h007;
+  localparam int HYPERFRAME_BEATS = 12'h008;
+  localparam int LINK_STATUS = 12'h010;
+  localparam int WAIT_LIMIT = 12'h018;
+  localparam int STRIPE_A = 12'h040;
+  localparam int STRIPE_B = 12'h041;
+
+  // Partition register map
+  localparam int CONTROL = 8'h00;
+  localparam int RATE = 8'h01;
+  localparam int LOSS_THRESHOLD = 8'h02;
+  localparam int STATUS = 8'h03;
+  localparam int HYPERFRAMES = 8'h04;
+  localparam int SYNC_LOSSES = 8'h05;
+  localparam int CONTAINER = 8'h10;
+
+  localparam logic [31:0] ID_VALUE = 32'h41434201;
+
+  // Run settings
+  string test_name = "workload";
+  real period_ns = 1.0;
+  longint core_period = 1000;
+  longint core_phase = 0;
+  longint cfg_phase = 0;
+  bit clocks_set = 1'b0;
+  bit clocks_held = 1'b0;
+  longint watchdog = 400 * US;
+  int error_limit = 10;
+  int errors = 0;
+  int accesses = 0;
+  bit finishing = 1'b0;
+
+  // Clocks and resets
+  logic clk_core = 1'b0;
+  logic cfg_clk = 1'b0;
+  logic rst_core_n = 1'b0;
+  logic cfg_rst_n = 1'b0;
+  logic [7:0] rx_rst_n = '0;
+  logic [7:0] rx_clk;
+  logic [63:0] rx_data [LINKS];
+  logic [7:0] rx_ctrl [LINKS];
+  logic [7:0][31:0] source_hyperframe;
+
+  // Pool bus
+  logic [255:0] pool_data;
+  logic pool_valid;
+  logic [7:0] pool_mask;
+  logic pool_hyperframe;
+  logic pool_ready;
+  logic pool_credit;
+
+  // Register port
+  logic reg_req = 1'b0;
+  logic reg_write = 1'b0;
+  logic [11:0] reg_addr = '0;
+  logic [31:0] reg_wdata = '0;
+  logic reg_ack;
+  logic reg_error;
+  logic [31:0] reg_rdata;
+  logic [36:0] scan_out;
+
+  // Link settings of the run
+  rate_t link_rate [LINKS] = '{default: RATE_HIGH};
+  container_table_t link_table [LINKS] = '{default: '0};
+  longint link_skew [LINKS] = '{default: 0};
+  longint link_code [LINKS] = '{default: 0};
+  int link_delay [LINKS] = '{default: 0};
+  bit failed_allowed = 1'b0;
+  int align_reserve = 0;
+  int ready_falls = 0;
+
+  // Source requests
+  int source_command [LINKS] = '{default: 0};
+  int source_request [LINKS] = '{default: SOURCE_END};
+  rate_t source_rate [LINKS] = '{default: RATE_HIGH};
+  container_table_t source_table [LINKS] = '{default: '0};
+  longint source_time [LINKS] = '{default: 0};
+  int source_number [LINKS] = '{default: 0};
+  int source_lead [LINKS] = '{default: 0};
+  longint source_code [LINKS];
+
+  // Link sources
+  for (genvar i = 0; i < LINKS; i++) begin : g_link
+    acb_cpri_source u_source (
+      .link           (i),
+      .command        (source_command[i]),
+      .request        (source_request[i]),
+      .request_rate   (source_rate[i]),
+      .request_table  (source_table[i]),
+      .request_time   (source_time[i]),
+      .request_number (source_number[i]),
+      .request_lead   (source_lead[i]),
+      .grid_origin    (core_phase),
+      .grid_step      (core_period / 2),
+      .rx_clk         (rx_clk[i]),
+      .rx_data        (rx_data[i]),
+      .rx_ctrl        (rx_ctrl[i]),
+      .hyperframe     (source_hyperframe[i]),
+      .code_time      (source_code[i])
+    );
+  end
+
+  acb_top dut (
+    .rx_clk0         (rx_clk[0]),
+    .rx_clk1         (rx_clk[1]),
+    .rx_clk2         (rx_clk[2]),
+    .rx_clk3         (rx_clk[3]),
+    .rx_clk4         (rx_clk[4]),
+    .rx_clk5         (rx_clk[5]),
+    .rx_clk6         (rx_clk[6]),
+    .rx_clk7         (rx_clk[7]),
+    .rx_rst_n0       (rx_rst_n[0]),
+    .rx_rst_n1       (rx_rst_n[1]),
+    .rx_rst_n2       (rx_rst_n[2]),
+    .rx_rst_n3       (rx_rst_n[3]),
+    .rx_rst_n4       (rx_rst_n[4]),
+    .rx_rst_n5       (rx_rst_n[5]),
+    .rx_rst_n6       (rx_rst_n[6]),
+    .rx_rst_n7       (rx_rst_n[7]),
+    .rx_data0        (rx_data[0]),
+    .rx_data1        (rx_data[1]),
+    .rx_data2        (rx_data[2]),
+    .rx_data3        (rx_data[3]),
+    .rx_data4        (rx_data[4]),
+    .rx_data5        (rx_data[5]),
+    .rx_data6        (rx_data[6]),
+    .rx_data7        (rx_data[7]),
+    .rx_ctrl0        (rx_ctrl[0]),
+    .rx_ctrl1        (rx_ctrl[1]),
+    .rx_ctrl2        (rx_ctrl[2]),
+    .rx_ctrl3        (rx_ctrl[3]),
+    .rx_ctrl4        (rx_ctrl[4]),
+    .rx_ctrl5        (rx_ctrl[5]),
+    .rx_ctrl6        (rx_ctrl[6]),
+    .rx_ctrl7        (rx_ctrl[7]),
+    .clk_core        (clk_core),
+    .rst_core_n      (rst_core_n),
+    .pool_data       (pool_data),
+    .pool_valid      (pool_valid),
+    .pool_mask       (pool_mask),
+    .pool_hyperframe (pool_hyperframe),
+    .pool_ready      (pool_ready),
+    .pool_credit     (pool_credit),
+    .cfg_clk         (cfg_clk),
+    .cfg_rst_n       (cfg_rst_n),
+    .reg_req         (reg_req),
+    .reg_write       (reg_write),
+    .reg_addr        (reg_addr),
+    .reg_wdata       (reg_wdata),
+    .reg_ack         (reg_ack),
+    .reg_error       (reg_error),
+    .reg_rdata       (reg_rdata),
+    .test_mode       (1'b0),
+    .scan_en         (1'b0),
+    .scan_in         (37'd0),
+    .scan_out        (scan_out)
+  );
+
+  acb_pool_fabric u_fabric (
+    .clk_core    (clk_core),
+    .pool_ready  (pool_ready),
+    .pool_valid  (pool_valid),
+    .pool_credit (pool_credit)
+  );
+
+  acb_pool_monitor u_monitor (
+    .clk_core          (clk_core),
+    .pool_valid        (pool_valid),
+    .pool_data         (pool_data),
+    .pool_mask         (pool_mask),
+    .pool_hyperframe   (pool_hyperframe),
+    .source_hyperframe (source_hyperframe)
+  );
+
+  // Time to the next edge of a clock, counted from its phase
+  function automatic longint to_next_edge(longint phase, longint period);
+    longint offset;
+    offset = ($time - phase) % period;
+    return (offset == 0) ? 0 : period - offset;
+  endfunction
+
+  // Core and register clocks with random phases on the half-period grid of clk_core
+  initial begin
+    wait (clocks_set);
+    #(core_phase);
+    forever begin
+      if (clocks_held) begin
+        wait (!clocks_held);
+        #(to_next_edge(core_phase, core_period));
+      end
+      clk_core = 1'b1;
+      #(core_period / 2);
+      clk_core = 1'b0;
+      #(core_period - core_period / 2);
+    end
+  end
+
+  initial begin
+    wait (clocks_set);
+    #(cfg_phase);
+    forever begin
+      if (clocks_held) begin
+        wait (!clocks_held);
+        #(to_next_edge(cfg_phase, 10 * NS));
+      end
+      cfg_clk = 1'b1;
+      #(5 * NS);
+      cfg_clk = 1'b0;
+      #(5 * NS);
+    end
+  end
+
+  // Hold clk_core and cfg_clk while the links only hunt for their next start code. Nothing changes in
+  // those domains then, and the runs stay inside the time budget of the bench.
+  task automatic hold_clocks_until(longint release_time);
+    if (release_time <= $time + 1 * US) begin
+      return;
+    end
+    $display("PROGRESS %0t ps %s: clk_core and cfg_clk held until %0d ps", $time, test_name, release_time);
+    clocks_held = 1'b1;
+    #(release_time - $time);
+    clocks_held = 1'b0;
+    #(1 * US);
+  endtask
+
+  // Hold them until shortly before the first link locks
+  task automatic hold_until_lock(logic [7:0] links, int hyperframes);
+    longint earliest;
+    earliest = 0;
+    for (int i = 0; i < LINKS; i++) begin
+      if (links[i] && (earliest == 0 || link_code[i] < earliest)) begin
+        earliest = link_code[i];
+      end
+    end
+    hold_clocks_until(earliest + longint'(hyperframes) * longint'(hyperframe_ps(RATE_HIGH)) - 3 * US);
+  endtask
+
+  // Verdict
+  function automatic void fail(string message);
+    errors++;
+    $display("ERROR %0t ps %s: %s", $time, test_name, message);
+  endfunction
+
+  function automatic int total_errors();
+    return errors + u_monitor.errors + u_fabric.errors;
+  endfunction
+
+  task automatic finish_run();
+    int total;
+    if (finishing) begin
+      return;
+    end
+    finishing = 1'b1;
+    total = total_errors();
+    $display("SUMMARY %s: %0d beats, %0d lanes checked, %0d hyperframe starts, %0d spacings checked, %0d credits, %0d register accesses, %0d errors",
+             test_name, u_monitor.beats, u_monitor.lanes_checked, u_monitor.hyperframes, u_monitor.spacing_checks,
+             u_fabric.credits_given, accesses, total);
+    if (total == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %s: %0d failed checks", test_name, total);
+      $error("%0d checks failed in %s", total, test_name);
+    end
+    $finish;
+  endtask
+
+  initial begin
+    void'($value$plusargs("errors=%d", error_limit));
+    forever begin
+      #(1 * US);
+      if (total_errors() >= error_limit) begin
+        $display("ERROR %0t ps %s: stopping after %0d errors", $time, test_name, total_errors());
+        finish_run();
+      end
+    end
+  end
+
+  initial begin
+    #(watchdog);
+    fail($sformatf("watchdog: no verdict after %0d us", watchdog / US));
+    finish_run();
+  end
+
+  // Source controls
+  task automatic source_control(int link, int request, longint at, int number, int lead);
+    source_request[link] = request;
+    source_rate[link] = link_rate[link];
+    source_table[link] = link_table[link];
+    source_time[link] = at;
+    source_number[link] = number;
+    source_lead[link] = lead;
+    source_command[link]++;
+    #1;
+  endtask
+
+  task automatic source_clock(int link, rate_t rate, longint origin);
+    link_rate[link] = rate;
+    source_control(link, SOURCE_CLOCK, origin, 0, 0);
+  endtask
+
+  task automatic source_stop(int link);
+    source_control(link, SOURCE_STOP, 0, 0, 0);
+  endtask
+
+  task automatic source_begin(int link, longint code_at, int number);
+    source_control(link, SOURCE_BEGIN, code_at, number, 0);
+  endtask
+
+  task automatic source_spurious_code(int link);
+    source_control(link, SOURCE_SPURIOUS, 0, 0, 0);
+  endtask
+
+  task automatic source_restart(int link, longint code_at, int number, int lead_words);
+    source_control(link, SOURCE_RESTART, code_at, number, lead_words);
+  endtask
+
+  // Register port host, one process for every access
+  bit host_write = 1'b0;
+  int host_address = 0;
+  logic [31:0] host_data = '0;
+  logic [31:0] host_read = '0;
+  bit host_error = 1'b0;
+  bit host_at_edge = 1'b0;
+  int host_requests = 0;
+  int host_done = 0;
+
+  initial begin
+    int cycles;
+    forever begin
+      wait (host_requests != host_done);
+      if (!host_at_edge) begin
+        @(posedge cfg_clk);
+      end
+      host_at_edge = 1'b0;
+      reg_write <= host_write;
+      reg_addr <= 12'(host_address);
+      reg_wdata <= host_data;
+      reg_req <= 1'b1;
+      cycles = 0;
+      do begin
+        @(posedge cfg_clk);
+        cycles++;
+      end while (reg_ack !== 1'b1 && cycles < ACK_TIMEOUT);
+      host_read = reg_rdata;
+      host_error = reg_error;
+      if (reg_ack !== 1'b1) begin
+        fail($sformatf("no reg_ack for the %s of %03h", host_write ? "write" : "read", host_address));
+        host_error = 1'b1;
+      end
+      reg_req <= 1'b0;
+      cycles = 0;
+      do begin
+        @(posedge cfg_clk);
+        cycles++;
+      end while (reg_ack !== 1'b0 && cycles < ACK_TIMEOUT);
+      if (reg_ack !== 1'b0) begin
+        fail($sformatf("reg_ack stays high after the access to %03h", host_address));
+      end
+      accesses++;
+      host_done++;
+    end
+  end
+
+  // Access that raises its request at the next cfg_clk edge, or at the present one when at_edge is set
+  task automatic reg_access(bit write, int address, logic [31:0] data, output logic [31:0] read_data,
+                            output bit error, input bit at_edge);
+    host_write = write;
+    host_address = address;
+    host_data = data;
+    host_at_edge = at_edge;
+    host_requests++;
+    wait (host_done == host_requests);
+    read_data = host_read;
+    error = host_error;
+  endtask
+
+  task automatic write_register(int address, logic [31:0] data);
+    logic [31:0] unused;
+    bit error;
+    reg_access(1'b1, address, data, unused, error, 1'b0);
+    if (error) begin
+      fail($sformatf("write of %h to %03h ended with reg_error", data, address));
+    end
+  endtask
+
+  task automatic read_register(int address, output logic [31:0] data);
+    bit error;
+    reg_access(1'b0, address, 32'd0, data, error, 1'b0);
+    if (error) begin
+      fail($sformatf("read of %03h ended with reg_error", address));
+    end
+  endtask
+
+  task automatic expect_register(int address, logic [31:0] mask, logic [31:0] value, string what);
+    logic [31:0] data;
+    read_register(address, data);
+    if ((data & mask) != (value & mask)) begin
+      fail($sformatf("%s at %03h reads %h, expected %h under mask %h", what, address, data, value, mask));
+    end
+  endtask
+
+  task automatic expect_refused_access(bit write, int address, string what);
+    logic [31:0] data;
+    bit error;
+    reg_access(write, address, 32'hFFFF_FFFF, data, error, 1'b0);
+    if (!error) begin
+      fail($sformatf("%s at %03h ended without reg_error", what, address));
+    end
+  endtask
+
+  function automatic int link_register(int link, int offset);
+    return 12'h100 * (link + 1) + offset;
+  endfunction
+
+  // Wait for a condition on the pool bus, polling
+  task automatic wait_hyperframes(int count, longint timeout, string what);
+    longint deadline;
+    deadline = $time + timeout;
+    while (u_monitor.hyperframes < count && $time < deadline) begin
+      #(100 * NS);
+    end
+    if (u_monitor.hyperframes < count) begin
+      fail($sformatf("timed out waiting for %s", what));
+      finish_run();
+    end
+  endtask
+
+  task automatic wait_admission(int link, int count, longint timeout, string what);
+    longint deadline;
+    deadline = $time + timeout;
+    while (u_monitor.admissions[link] < count && $time < deadline) begin
+      #(100 * NS);
+    end
+    if (u_monitor.admissions[link] < count) begin
+      fail($sformatf("timed out waiting for %s", what));
+      finish_run();
+    end
+  endtask
+
+  task automatic wait_loss(int link, int count, longint timeout, string what);
+    longint deadline;
+    deadline = $time + timeout;
+    while (u_monitor.losses[link] < count && $time < deadline) begin
+      #(10 * NS);
+    end
+    if (u_monitor.losses[link] < count) begin
+      fail($sformatf("timed out waiting for %s", what));
+      finish_run();
+    end
+  endtask
+
+  // Start every clock and apply every reset
+  task automatic power_up(logic [7:0] low_links);
+    longint rx_origin;
+    rx_origin = longint'($urandom_range(0, 2712));
+    for (int i = 0; i < LINKS; i++) begin
+      link_rate[i] = low_links[i] ? RATE_LOW : RATE_HIGH;
+      source_clock(i, link_rate[i], rx_origin);
+    end
+    u_monitor.core_period_ps = real'(core_period);
+    u_monitor.hyperframe_period_ps = hyperframe_ps(RATE_HIGH);
+    #(200 * NS);
+
+    // Release every reset at its own random moment
+    fork
+      begin
+        #(longint'($urandom_range(0, 9999)));
+        rst_core_n = 1'b1;
+      end
+      begin
+        #(longint'($urandom_range(0, 9999)));
+        cfg_rst_n = 1'b1;
+      end
+      begin
+        for (int i = 0; i < LINKS; i++) begin
+          #(longint'($urandom_range(0, 2000)));
+          rx_rst_n[i] = 1'b1;
+        end
+      end
+    join
+    #(100 * NS);
+    u_fabric.monitoring = 1'b1;
+    u_monitor.monitoring = 1'b1;
+    $display("PROGRESS %0t ps %s: resets released", $time, test_name);
+  endtask
+
+  // Write a link's rate and container table, only what differs from the old table
+  task automatic configure_link(int link, rate_t rate, container_table_t table_in);
+    container_table_t old_table;
+    if (!table_legal(rate, table_in)) begin
+      fail($sformatf("the container table of link %0d breaks the rules for software", link));
+    end
+    old_table = link_table[link];
+    write_register(link_register(link, RATE), {31'd0, rate == RATE_LOW});
+    for (int k = 0; k < CONTAINERS; k++) begin
+      if (table_in[k] != old_table[k]) begin
+        write_register(link_register(link, CONTAINER + k), container_register(table_in[k]));
+      end
+    end
+    link_rate[link] = rate;
+    link_table[link] = table_in;
+    u_monitor.frame_samples[link] = frame_sample_count(table_in);
+  endtask
+
+  task automatic write_stripe(stripe_t stripe);
+    for (int b = 0; b <= int'(stripe.last); b++) begin
+      write_register(STRIPE_A + 2 * b, stripe_a(stripe.beats[b]));
+      write_register(STRIPE_B + 2 * b, stripe_b(stripe.beats[b]));
+    end
+    write_register(STRIPE_LENGTH, {28'd0, stripe.last});
+    write_register(HYPERFRAME_BEATS, {15'd0, stripe.hyperframe_beats});
+  endtask
+
+  // Commit with no alignment, which switches the copies at once
+  task automatic commit_at_once(stripe_t stripe);
+    write_register(COMMAND, 32'd2);
+    u_monitor.set_stripe(stripe, 1'b1);
+    expect_register(COMMAND, 32'h2, 32'h0, "commit with no alignment");
+  endtask
+
+  task automatic check_enables(logic [7:0] links);
+    logic [31:0] data;
+    for (int i = 0; i < LINKS; i++) begin
+      if (links[i]) begin
+        read_register(link_register(i, STATUS), data);
+        for (int tries = 0; tries < 20 && !data[2]; tries++) begin
+          read_register(link_register(i, STATUS), data);
+        end
+        if (!data[2]) begin
+          fail($sformatf("link %0d never acknowledged its enable, STATUS %h", i, data));
+        end
+      end
+    end
+  endtask
+
+  task automatic enable_links(logic [7:0] links);
+    for (int i = 0; i < LINKS; i++) begin
+      if (links[i]) begin
+        write_register(link_register(i, CONTROL), 32'd1);
+      end
+    end
+    check_enables(links);
+  endtask
+
+  // Begin the streams with their start codes after lead, each at its skew
+  task automatic start_streams(logic [7:0] links, longint lead);
+    longint base;
+    base = $time + lead;
+    for (int i = 0; i < LINKS; i++) begin
+      if (links[i]) begin
+        link_code[i] = base + link_skew[i];
+        source_begin(i, link_code[i], 0);
+      end
+    end
+    $display("PROGRESS %0t ps %s: streams begin, first start codes from %0d ps", $time, test_name, base);
+  endtask
+
+  task automatic set_small_skews();
+    for (int i = 0; i < LINKS; i++) begin
+      link_skew[i] = longint'($urandom_range(0, 12000));
+    end
+  endtask
+
+  // Enable the links and start their streams first, since locking takes a hyperframe
+  task automatic bring_up(logic [7:0] links, stripe_t stripe, int reserve);
+    for (int i = 0; i < LINKS; i++) begin
+      if (links[i]) begin
+        write_register(link_register(i, CONTROL), 32'd1);
+      end
+    end
+    start_streams(links, 1500 * NS);
+    check_enables(links);
+    write_stripe(stripe);
+    commit_at_once(stripe);
+    align_reserve = reserve;
+    if (reserve != 0) begin
+      write_register(ALIGN_RESERVE, reserve);
+    end
+    write_register(BOND_LINKS, {24'd0, links});
+  endtask
+
+  task automatic wait_first_alignment(logic [7:0] links);
+    logic [31:0] data;
+    int latest;
+    int earliest;
+    wait_hyperframes(1, 3 * 66700 * NS, "the first alignment");
+    if (u_monitor.first_start_mask != 8'(links)) begin
+      fail($sformatf("first hyperframe-start beat has mask %b, expected every bonded link %b",
+                     u_monitor.first_start_mask, links));
+    end
+    $display("PROGRESS %0t ps %s: aligned at hyperframe %0d", $time, test_name, u_monitor.expected_hyperframe);
+
+    // Read delay from the measured delays
+    latest = 0;
+    earliest = 1 << 16;
+    for (int i = 0; i < LINKS; i++) begin
+      if (links[i]) begin
+        read_register(LINK_STATUS + i, data);
+        link_delay[i] = int'(data[15:0]);
+        latest = (link_delay[i] > latest) ? link_delay[i] : latest;
+        earliest = (link_delay[i] < earliest) ? link_delay[i] : earliest;
+      end
+    end
+    if (earliest != 0) begin
+      fail($sformatf("the earliest bonded link has delay %0d, not 0", earliest));
+    end
+    expect_register(READ_DELAY, 32'hFFFF, latest + ALIGN_MARGIN + align_reserve,
+                    "read delay, latest delay plus 36 plus the reserve");
+  endtask
+
+  // Compare the alignment registers with the links expected active and lost
+  task automatic check_status(logic [7:0] active_links, logic [7:0] lost_links);
+    logic [31:0] data;
+    read_register(ALIGN_STATUS, data);
+    if (data[1] && !failed_allowed) begin
+      fail("ALIGN_STATUS.failed is set although every collection should have succeeded");
+    end
+    if (data[15:8] != active_links) begin
+      fail($sformatf("ALIGN_STATUS shows active links %b, expected %b", data[15:8], active_links));
+    end
+    if (data[0] != (active_links != 0)) begin
+      fail($sformatf("ALIGN_STATUS.aligned is %b", data[0]));
+    end
+    if (u_fabric.ready_falls != ready_falls) begin
+      fail($sformatf("pool_ready fell %0d times, expected %0d", u_fabric.ready_falls, ready_falls));
+    end
+    for (int i = 0; i < LINKS; i++) begin
+      read_register(LINK_STATUS + i, data);
+      if (data[16] != active_links[i]) begin
+        fail($sformatf("LINK_STATUS of link %0d shows active %b", i, data[16]));
+      end
+      if (!lost_links[i] && data[23:20] != 0) begin
+        fail($sformatf("LINK_STATUS of healthy link %0d has loss causes %b", i, data[23:20]));
+      end
+    end
+  endtask
+
+  task automatic check_no_losses(logic [7:0] links);
+    for (int i = 0; i < LINKS; i++) begin
+      if (links[i] && u_monitor.losses[i] != 0) begin
+        fail($sformatf("link %0d was dropped %0d times", i, u_monitor.losses[i]));
+      end
+    end
+  endtask
+
+  task automatic run_traffic(longint duration);
+    longint lanes;
+    lanes = u_monitor.lanes_checked;
+    #(duration);
+    if (u_monitor.lanes_checked == lanes) begin
+      fail("no lane was checked while traffic should run");
+    end
+  endtask
+
+  // Workload: every link at the high rate, every container in use
+  task automatic run_workload();
+    stripe_t stripe;
+    stripe = uniform_stripe(MAX_SAMPLES);
+    power_up(8'h00);
+    set_small_skews();
+    for (int i = 0; i < LINKS; i++) begin
+      configure_link(i, RATE_HIGH, full_table(RATE_HIGH, CONTAINERS));
+    end
+    u_monitor.progress_beats = 8 * MAX_SAMPLES;
+    u_monitor.measure_from = 4 * MAX_SAMPLES;
+    u_monitor.measure_to = 28 * MAX_SAMPLES;
+    u_monitor.measure_armed = 1'b1;
+    bring_up(8'hFF, stripe, 0);
+    wait_first_alignment(8'hFF);
+
+    // Measure 24 basic frames, a whole number of core cycles
+    for (int waited = 0; waited < 200 && !u_monitor.measure_done; waited++) begin
+      #(100 * NS);
+    end
+    if (!u_monitor.measure_done) begin
+      fail("the output rate window never closed");
+    end else begin
+      $display("FIGURE output_msps %0.1f", u_monitor.measured_msps);
+      if (u_monitor.measured_msps < 5529.0) begin
+        fail($sformatf("output rate %0.1f Msps is below 5529", u_monitor.measured_msps));
+      end
+    end
+    check_no_losses(8'hFF);
+    check_status(8'hFF, 8'h00);
+    for (int i = 0; i < LINKS; i++) begin
+      expect_register(link_register(i, HYPERFRAMES), 32'hFFFF, 32'd1, "hyperframe words popped");
+      expect_register(link_register(i, SYNC_LOSSES), 32'hFFFF, 32'd0, "sync losses");
+    end
+  endtask
+
+  // Mixed rates with large skews
+  task automatic run_mixed();
+    stripe_t stripe;
+    longint skews [LINKS];
+    logic [31:0] data;
+    int latest;
+    int earliest;
+    skews = '{0, 150, 420, 1000, 640, 80, 870, 300};
+    stripe = mixed_stripe(8'hAA);
+    failed_allowed = 1'b1;
+    power_up(8'hAA);
+    for (int i = 0; i < LINKS; i++) begin
+      link_skew[i] = skews[i] * NS + longint'($urandom_range(0, 999));
+      configure_link(i, link_rate[i], full_table(link_rate[i], (link_rate[i] == RATE_HIGH) ? 3 : 2));
+    end
+    u_monitor.progress_beats = 12 * 180;
+    bring_up(8'hFF, stripe, 0);
+    hold_until_lock(8'hFF, 1);
+    wait_first_alignment(8'hFF);
+
+    // Compare the measured delays with the skews
+    latest = 0;
+    earliest = 0;
+    for (int i = 0; i < LINKS; i++) begin
+      if (link_delay[i] > link_delay[latest]) begin
+        latest = i;
+      end
+      if (link_skew[i] < link_skew[earliest]) begin
+        earliest = i;
+      end
+    end
+    for (int i = 0; i < LINKS; i++) begin
+      int skew_cycles;
+      skew_cycles = int'((link_skew[i] - link_skew[earliest]) / core_period);
+      $display("PROGRESS %0t ps %s: link %0d skew %0d cycles, delay %0d", $time, test_name, i, skew_cycles,
+               link_delay[i]);
+      if (link_delay[i] < skew_cycles - 40 || link_delay[i] > skew_cycles + 40) begin
+        fail($sformatf("link %0d delay %0d is far from its skew of %0d cycles", i, link_delay[i], skew_cycles));
+      end
+    end
+
+    // The latest link locks after the earlier links' first hyperframe words, so the first collection times out
+    read_register(ALIGN_STATUS, data);
+    $display("PROGRESS %0t ps %s: ALIGN_STATUS %h", $time, test_name, data);
+    if (u_monitor.expected_hyperframe < 2) begin
+      fail("alignment at the first locked hyperframe, although the links locked a microsecond apart");
+    end
+    if (!data[1]) begin
+      fail("ALIGN_STATUS.failed is clear after a collection that timed out");
+    end
+    write_register(ALIGN_STATUS, 32'h2);
+    expect_register(ALIGN_STATUS, 32'h2, 32'h0, "ALIGN_STATUS.failed after write 1 to clear");
+    run_traffic(2 * US);
+    check_status(8'hFF, 8'h00);
+
+    // Stop the latest link's clock while the early links hold a large backlog
+    u_monitor.allow_loss[latest] = 1'b1;
+    source_stop(latest);
+    $display("PROGRESS %0t ps %s: rx_clk%0d stopped", $time, test_name, latest);
+    wait_loss(latest, 1, 5 * US, "the stopped link to be dropped");
+    run_traffic(2 * US);
+    read_register(LINK_STATUS + latest, data);
+    $display("PROGRESS %0t ps %s: stopped link loss causes %b", $time, test_name, data[23:20]);
+    if (data[23:20] == 0) begin
+      fail("the stopped link shows no loss cause");
+    end
+    check_status(~(8'd1 << latest), 8'd1 << latest);
+  endtask
+
+  // Link enables 9 us apart across a hyperframe boundary
+  task automatic run_staggered();
+    stripe_t stripe;
+    longint boundary;
+    stripe = uniform_stripe(60);
+    power_up(8'hFF);
+    set_small_skews();
+    link_skew[0] = 900 * NS;
+    for (int i = 0; i < LINKS; i++) begin
+      configure_link(i, RATE_LOW, full_table(RATE_LOW, 2));
+    end
+    u_monitor.progress_beats = 4 * 60 * 8;
+    write_stripe(stripe);
+    commit_at_once(stripe);
+    write_register(BOND_LINKS, 32'hFF);
+
+    // Enable link 0 before the boundary and the rest after it
+    enable_links(8'h01);
+    start_streams(8'hFF, 4500 * NS);
+    boundary = $time + 4500 * NS;
+    for (int i = 1; i < LINKS; i++) begin
+      while ($time < boundary + longint'(9 * i - 5) * US + 500 * NS) begin
+        #(100 * NS);
+      end
+      enable_links(8'(1 << i));
+      $display("PROGRESS %0t ps %s: link %0d enabled", $time, test_name, i);
+    end
+
+    // Link 0 locks a hyperframe ahead of the others
+    while ($time < link_code[0] + 66700 * NS + 2 * US) begin
+      #(1 * US);
+    end
+    expect_register(link_register(0, STATUS), 32'h3, {30'd0, STATE_LOCKED}, "state of the early link");
+    expect_register(link_register(7, STATUS), 32'h3, {30'd0, STATE_HUNTING}, "state of the last link");
+    if (u_monitor.hyperframes != 0) begin
+      fail("alignment before every bonded link was locked");
+    end
+    wait_first_alignment(8'hFF);
+    if (u_monitor.last_start_time < link_code[7] + 2 * 66600 * NS) begin
+      fail("the first alignment did not wait for the last link");
+    end
+    run_traffic(2 * US);
+    check_status(8'hFF, 8'h00);
+  endtask
+
+  // Loss and readmission of the latest link
+  task automatic run_loss();
+    stripe_t stripe;
+    logic [31:0] data;
+    int hyperframes;
+    int delay;
+    stripe = uniform_stripe(60);
+    power_up(8'hFF);
+
+    // Keep every link locked before the first hyperframe word, with link 7 clearly the latest
+    for (int i = 0; i < LINKS; i++) begin
+      link_skew[i] = longint'($urandom_range(0, 3000));
+      configure_link(i, RATE_LOW, full_table(RATE_LOW, 2));
+    end
+    link_skew[7] = 15 * NS;
+    u_monitor.progress_beats = 4 * 60 * 16;
+
+    // Drain the fabric at a third of the core clock, so that credits pace the catch-up after each start beat
+    u_fabric.drain_interval = 3;
+
+    // A reserve of 4 cycles covers the timestamp jitter of the latest link at readmission
+    bring_up(8'hFF, stripe, 4);
+    hold_until_lock(8'hFF, 1);
+    wait_first_alignment(8'hFF);
+    read_register(LINK_STATUS + 7, data);
+    delay = int'(data[15:0]);
+    $display("PROGRESS %0t ps %s: latest link delay %0d cycles", $time, test_name, delay);
+    #(3 * US);
+
+    // Drop the latest link through its wait limit
+    u_monitor.allow_loss[7] = 1'b1;
+    write_register(WAIT_LIMIT + 7, 32'd0);
+    wait_loss(7, 1, 5 * US, "the latest link to be dropped");
+    write_register(WAIT_LIMIT + 7, 32'd1000);
+    expect_register(LINK_STATUS + 7, 32'h0021_0000, 32'h0020_0000, "loss of the latest link by its wait limit");
+    write_register(LINK_STATUS + 7, 32'h0020_0000);
+    expect_register(LINK_STATUS + 7, 32'h0020_0000, 32'h0, "wait-limit cause after write 1 to clear");
+    u_monitor.allow_loss[7] = 1'b0;
+
+    // Readmit it at the next hyperframe with the cadence unchanged
+    hyperframes = u_monitor.hyperframes;
+    wait_hyperframes(hyperframes + 1, 70 * US, "the next hyperframe-start beat");
+    if (u_monitor.admissions[7] != 2) begin
+      fail("the latest link was not readmitted at the next hyperframe-start beat");
+    end
+    read_register(LINK_STATUS + 7, data);
+    if (data[17:16] != 2'b01) begin
+      fail($sformatf("LINK_STATUS of the readmitted latest link is %h", data));
+    end
+    $display("PROGRESS %0t ps %s: latest link readmitted, delay %0d cycles", $time, test_name, data[15:0]);
+    if (int'(data[15:0]) < delay - 2 || int'(data[15:0]) > delay + 2) begin
+      fail($sformatf("the latest link came back with delay %0d, not its old %0d", data[15:0], delay));
+    end
+    run_traffic(2 * US);
+    check_status(8'hFF, 8'h00);
+  endtask
+
+  // Reset of one link's rx domain in mid-traffic
+  task automatic run_rx_reset();
+    stripe_t stripe;
+    logic [31:0] data;
+    bit error;
+    stripe = uniform_stripe(60);
+    power_up(8'hFF);
+    set_small_skews();
+    for (int i = 0; i < LINKS; i++) begin
+      configure_link(i, RATE_LOW, full_table(RATE_LOW, 2));
+    end
+    write_register(link_register(1, LOSS_THRESHOLD), 32'd0);
+    u_monitor.progress_beats = 4 * 60 * 16;
+
+    // A reserve of 4 cycles covers the timestamp jitter of a readmitted latest link
+    bring_up(8'hFF, stripe, 4);
+    hold_until_lock(8'hFF, 1);
+    wait_first_alignment(8'hFF);
+    #(3 * US);
+
+    // Reset link 3 alone
+    u_monitor.allow_loss[3] = 1'b1;
+    rx_rst_n[3] = 1'b0;
+    $display("PROGRESS %0t ps %s: rx_rst_n3 asserted", $time, test_name);
+    #(300 * NS);
+    @(posedge rx_clk[3]);
+    rx_rst_n[3] <= 1'b1;
+
+    // Access in the first cfg_clk cycle after the reset ends
+    @(posedge cfg_clk);
+    reg_access(1'b0, link_register(3, STATUS), 32'd0, data, error, 1'b1);
+    if (error) begin
+      fail("the access just after the rx reset ended with reg_error");
+    end
+    if (data[1:0] == STATE_LOCKED) begin
+      fail($sformatf("link 3 shows locked just after its rx reset, STATUS %h", data));
+    end
+    wait_loss(3, 1, 2 * US, "link 3 to be dropped");
+    expect_register(LINK_STATUS + 3, 32'h0011_0000, 32'h0010_0000, "loss of link 3 by its state");
+    expect_register(link_register(3, STATUS), 32'h4, 32'h4, "enable acknowledged again after the rx reset");
+    u_monitor.allow_loss[3] = 1'b0;
+
+    // A misplaced start code ends sync at a threshold of 0, which acts as 1, but not at the default of 2
+    u_monitor.allow_loss[1] = 1'b1;
+    source_spurious_code(1);
+    source_spurious_code(2);
+    wait_loss(1, 1, 2 * US, "link 1 to lose sync");
+    #(1 * US);
+    expect_register(LINK_STATUS + 1, 32'h0011_0000, 32'h0010_0000, "loss of link 1 by its state");
+    expect_register(link_register(1, SYNC_LOSSES), 32'hFFFF, 32'd1, "sync losses of link 1");
+    expect_register(link_register(2, SYNC_LOSSES), 32'hFFFF, 32'd0, "sync losses of link 2");
+    expect_register(link_register(1, STATUS), 32'h3, {30'd0, STATE_LOST}, "state of link 1 after its sync loss");
+    u_monitor.allow_loss[1] = 1'b0;
+
+    // Take link 0 out of the bond and add it back, which readmits it at the next hyperframe
+    u_monitor.allow_loss[0] = 1'b1;
+    write_register(BOND_LINKS, 32'hFE);
+    wait_loss(0, 1, 2 * US, "link 0 to leave the bond");
+    expect_register(LINK_STATUS + 0, 32'h0001_0000, 32'h0, "link 0 out of the bond");
+    u_monitor.allow_loss[0] = 1'b0;
+    write_register(BOND_LINKS, 32'hFF);
+    wait_admission(0, 2, 70 * US, "readmission of link 0 to the bond");
+    $display("PROGRESS %0t ps %s: link 0 back in the bond", $time, test_name);
+
+    // Links 1 and 3 relock and are readmitted
+    wait_admission(3, 2, 140 * US, "readmission of link 3");
+    wait_admission(1, 2, 1 * US, "readmission of link 1");
+    $display("PROGRESS %0t ps %s: links 1 and 3 readmitted", $time, test_name);
+    run_traffic(2 * US);
+    check_status(8'hFF, 8'h0A);
+  endtask
+
+  // Reset of the core domain in mid-traffic
+  task automatic run_core_reset();
+    stripe_t stripe;
+    logic [31:0] data;
+    bit error;
+    int hyperframes;
+    stripe = uniform_stripe(60);
+    power_up(8'hFF);
+    set_small_skews();
+    for (int i = 0; i < LINKS; i++) begin
+      configure_link(i, RATE_LOW, full_table(RATE_LOW, 2));
+    end
+    u_monitor.progress_beats = 4 * 60 * 16;
+    bring_up(8'hFF, stripe, 0);
+    hold_until_lock(8'hFF, 1);
+    wait_first_alignment(8'hFF);
+    #(3 * US);
+
+    // A partition read that meets the reset
+    ready_falls = 1;
+    fork
+      reg_access(1'b0, link_register(0, HYPERFRAMES), 32'd0, data, error, 1'b0);
+      begin
+        @(posedge reg_req);
+        #(13 * NS);
+        u_monitor.monitoring = 1'b0;
+        u_fabric.stray_credits = 1'b1;
+        rst_core_n = 1'b0;
+        $display("PROGRESS %0t ps %s: rst_core_n asserted", $time, test_name);
+      end
+    join
+    if (!error) begin
+      fail("the read that met the core reset ended without reg_error");
+    end
+    repeat (20) @(posedge clk_core);
+    if (pool_ready !== 1'b0) begin
+      fail("pool_ready is not low during the core reset");
+    end
+    #(200 * NS);
+
+    // Access in the first cfg_clk cycle after the reset ends
+    @(posedge clk_core);
+    rst_core_n <= 1'b1;
+    @(posedge cfg_clk);
+    reg_access(1'b0, ID, 32'd0, data, error, 1'b1);
+    if (error || data != ID_VALUE) begin
+      fail($sformatf("the access just after the core reset returned %h, reg_error %b", data, error));
+    end
+
+    // Wait for pool_ready and start counting again
+    for (int waited = 0; waited < 2000 && pool_ready !== 1'b1; waited++) begin
+      @(posedge clk_core);
+    end
+    if (pool_ready !== 1'b1) begin
+      fail("pool_ready did not rise after the core reset");
+    end
+    u_fabric.stray_credits = 1'b0;
+    u_monitor.restart();
+    u_monitor.monitoring = 1'b1;
+    expect_register(BOND_LINKS, 32'hFF, 32'h0, "BOND_LINKS after the core reset");
+    expect_register(link_register(0, CONTROL), 32'h1, 32'h0, "CONTROL after the core reset");
+    expect_register(ALIGN_STATUS, 32'hFFFFFF, 32'h0, "ALIGN_STATUS after the core reset");
+
+    // Configure again; the streams keep their timing
+    for (int i = 0; i < LINKS; i++) begin
+      link_table[i] = '0;
+      configure_link(i, RATE_LOW, full_table(RATE_LOW, 2));
+    end
+    write_stripe(stripe);
+    commit_at_once(stripe);
+    write_register(BOND_LINKS, 32'hFF);
+    enable_links(8'hFF);
+    hold_until_lock(8'hFF, 3);
+    hyperframes = u_monitor.hyperframes;
+    wait_hyperframes(hyperframes + 1, 3 * 66700 * NS, "alignment after the core reset");
+    if (u_monitor.last_start_mask != 8'hFF) begin
+      fail($sformatf("after the core reset the first hyperframe-start beat has mask %b", u_monitor.last_start_mask));
+    end
+
+    // Spend every credit, so that a pulse counted while pool_ready was low would show as a beat too many
+    u_fabric.draining = 1'b0;
+    #(1 * US);
+    u_fabric.draining = 1'b1;
+    run_traffic(2 * US);
+    check_status(8'hFF, 8'h00);
+  endtask
+
+  // Reset of the register port in mid-traffic
+  task automatic run_cfg_reset();
+    stripe_t stripe;
+    logic [31:0] data;
+    bit error;
+    stripe = uniform_stripe(60);
+    power_up(8'hFF);
+    set_small_skews();
+    for (int i = 0; i < LINKS; i++) begin
+      configure_link(i, RATE_LOW, full_table(RATE_LOW, 2));
+    end
+    u_monitor.progress_beats = 4 * 60 * 16;
+    bring_up(8'hFF, stripe, 0);
+    hold_until_lock(8'hFF, 1);
+    wait_first_alignment(8'hFF);
+    #(2 * US);
+
+    // A write that the reset interrupts after it has reached the core
+    @(posedge cfg_clk);
+    reg_write <= 1'b1;
+    reg_addr <= 12'(WAIT_LIMIT + 2);
+    reg_wdata <= 32'd1234;
+    reg_req <= 1'b1;
+    repeat (3) @(posedge cfg_clk);
+    #(2 * NS);
+    cfg_rst_n = 1'b0;
+    reg_req = 1'b0;
+    $display("PROGRESS %0t ps %s: cfg_rst_n asserted", $time, test_name);
+    repeat (2) @(posedge cfg_clk);
+    if (reg_ack !== 1'b0) begin
+      fail("reg_ack is not low during the cfg reset");
+    end
+    #(100 * NS);
+
+    // Access in the first cycle after the reset ends
+    @(posedge cfg_clk);
+    cfg_rst_n <= 1'b1;
+    reg_access(1'b0, WAIT_LIMIT + 2, 32'd0, data, error, 1'b1);
+    if (error || data[15:0] != 16'd1234) begin
+      fail($sformatf("the access just after the cfg reset returned %h, reg_error %b", data, error));
+    end
+    expect_register(ID, 32'hFFFFFFFF, ID_VALUE, "ID after the cfg reset");
+    run_traffic(2 * US);
+    check_status(8'hFF, 8'h00);
+  endtask
+
+  // Credit stall until every link overflows, then automatic new alignment
+  task automatic run_stall();
+    stripe_t stripe;
+    logic [31:0] data;
+    int hyperframes;
+    int read_delay;
+    stripe = uniform_stripe(60);
+    power_up(8'hFF);
+    set_small_skews();
+    for (int i = 0; i < LINKS; i++) begin
+      configure_link(i, RATE_LOW, full_table(RATE_LOW, 2));
+    end
+    u_monitor.progress_beats = 4 * 60 * 16;
+    bring_up(8'hFF, stripe, 0);
+    hold_until_lock(8'hFF, 1);
+    wait_first_alignment(8'hFF);
+    #(2 * US);
+
+    read_register(READ_DELAY, data);
+    read_delay = int'(data[15:0]);
+
+    // Hold every fabric entry
+    u_monitor.allow_loss = 8'hFF;
+    u_fabric.draining = 1'b0;
+    $display("PROGRESS %0t ps %s: credits stop", $time, test_name);
+    #(4 * US);
+    read_register(ALIGN_STATUS, data);
+    for (int waited = 0; waited < 40 && data[15:8] != 0; waited++) begin
+      #(250 * NS);
+      read_register(ALIGN_STATUS, data);
+    end
+    if (data[15:8] != 0) begin
+      fail($sformatf("links %b are still active after the stall", data[15:8]));
+    end
+    $display("PROGRESS %0t ps %s: every link dropped", $time, test_name);
+    for (int i = 0; i < LINKS; i++) begin
+      expect_register(LINK_STATUS + i, 32'h0041_0000, 32'h0040_0000, "overflow loss after the stall");
+    end
+
+    // Return the credits; the links must come back by themselves
+    u_monitor.resync = 1'b1;
+    u_fabric.draining = 1'b1;
+    $display("PROGRESS %0t ps %s: credits return", $time, test_name);
+    u_monitor.allow_loss = 8'h00;
+    hyperframes = u_monitor.hyperframes;
+    wait_hyperframes(hyperframes + 1, 140 * US, "the new alignment after the stall");
+    if (u_monitor.last_start_mask != 8'hFF) begin
+      fail($sformatf("after the stall the first hyperframe-start beat has mask %b", u_monitor.last_start_mask));
+    end
+    read_register(READ_DELAY, data);
+    $display("PROGRESS %0t ps %s: read delay %0d cycles before the stall, %0d after", $time, test_name, read_delay,
+             data[15:0]);
+    if (int'(data[15:0]) < read_delay) begin
+      fail("the automatic alignment shortened the read delay");
+    end
+    run_traffic(2 * US);
+    check_status(8'hFF, 8'hFF);
+    for (int i = 0; i < LINKS; i++) begin
+      write_register(LINK_STATUS + i, 32'h00F0_0000);
+    end
+    for (int i = 0; i < LINKS; i++) begin
+      expect_register(LINK_STATUS + i, 32'h00F0_0000, 32'h0, "loss causes after write 1 to clear");
+    end
+  endtask
+
+  // Rate and stripe change of one link while the others run
+  task automatic run_rate_change();
+    stripe_t stripe;
+    stripe_t mixed;
+    container_table_t old_table;
+    logic [31:0] data;
+    int hyperframes;
+    longint code_at;
+    mixed = mixed_stripe(8'hDF);
+    stripe = uniform_stripe(60);
+    power_up(8'hDF);
+
+    // Link 5 starts at the high rate, 10 ns behind the others, so that it locks before their first
+    // hyperframe words and its own comes after their locks
+    for (int i = 0; i < LINKS; i++) begin
+      link_skew[i] = longint'($urandom_range(0, 3000));
+      configure_link(i, link_rate[i], full_table(link_rate[i], (i == 5) ? 3 : 2));
+    end
+    link_skew[5] = 10 * NS;
+    u_monitor.progress_beats = 12 * 180 * 4;
+
+    // A reserve of 40 cycles leaves room for the longer pipeline of the low rate
+    bring_up(8'hFF, mixed, 40);
+    hold_until_lock(8'hFF, 1);
+    wait_first_alignment(8'hFF);
+    #(2 * US);
+
+    // Guarded writes are refused while link 5 is enabled
+    old_table = link_table[5];
+    write_register(link_register(5, RATE), 32'd1);
+    write_register(link_register(5, CONTAINER), 32'd0);
+    expect_register(link_register(5, RATE), 32'h1, 32'h0, "RATE after a refused write");
+    expect_register(link_register(5, CONTAINER), 32'hFFFFFFFF, container_register(old_table[0]),
+                    "container after a refused write");
+    expect_register(link_register(5, STATUS), 32'h10, 32'h10, "STATUS.refused");
+    write_register(link_register(5, STATUS), 32'h10);
+    expect_register(link_register(5, STATUS), 32'h10, 32'h0, "STATUS.refused after write 1 to clear");
+
+    // Disable link 5 and wait for the handshake
+    u_monitor.allow_loss[5] = 1'b1;
+    write_register(link_register(5, CONTROL), 32'd0);
+    read_register(link_register(5, STATUS), data);
+    for (int tries = 0; tries < 20 && data[2]; tries++) begin
+      read_register(link_register(5, STATUS), data);
+    end
+    if (data[2]) begin
+      fail("link 5 never withdrew its acknowledge");
+    end
+    wait_loss(5, 1, 2 * US, "link 5 to be dropped");
+    source_stop(5);
+
+    // Load the low rate and its table, then enable with the clock stopped
+    configure_link(5, RATE_LOW, full_table(RATE_LOW, 2));
+    expect_register(link_register(5, RATE), 32'h1, 32'h1, "RATE written while disabled");
+    write_register(link_register(5, CONTROL), 32'd1);
+    expect_register(link_register(5, STATUS), 32'hC, 32'h8, "pending enable with rx_clk5 stopped");
+
+    // Restart the PHY at the low rate on the old hyperframe schedule
+    code_at = source_code[5] + longint'(hyperframe_ps(RATE_HIGH));
+    source_restart(5, code_at, int'(source_hyperframe[5]) + 1, 128);
+    while ($time < code_at - 500 * NS) begin
+      #(100 * NS);
+    end
+    expect_register(link_register(5, STATUS), 32'hC, 32'h4, "enable acknowledged at the low rate");
+
+    // New stripe table, committed for the boundary at which link 5 will be back
+    hyperframes = u_monitor.hyperframes;
+    wait_hyperframes(hyperframes + 1, 5 * US, "the hyperframe-start beat after the restart");
+    write_stripe(stripe);
+    write_register(COMMAND, 32'd2);
+    u_monitor.set_stripe(stripe, 1'b0);
+    expect_register(COMMAND, 32'h2, 32'h2, "commit pending");
+    expect_refused_access(1'b1, STRIPE_A, "stripe write while a commit is pending");
+    expect_refused_access(1'b1, STRIPE_B + 2, "stripe write while a commit is pending");
+    expect_refused_access(1'b1, STRIPE_LENGTH, "stripe length write while a commit is pending");
+    expect_register(STRIPE_A, 32'hFFFFFFFF, stripe_a(stripe.beats[0]), "stripe after a refused write");
+    expect_register(STRIPE_LENGTH, 32'hF, 32'd3, "stripe length after a refused write");
+    hyperframes = u_monitor.hyperframes;
+    wait_hyperframes(hyperframes + 1, 70 * US, "the hyperframe-start beat of the switch");
+    expect_register(COMMAND, 32'h2, 32'h0, "commit after the switch");
+
+    // Link 5 relocks at the low rate and is readmitted
+    wait_admission(5, 2, 1 * US, "readmission of link 5 at the low rate");
+    $display("PROGRESS %0t ps %s: link 5 readmitted at the low rate", $time, test_name);
+    run_traffic(2 * US);
+    check_status(8'hFF, 8'h20);
+  endtask
+
+  // Register port
+  task automatic run_registers();
+    logic [31:0] data;
+    stripe_t stripe;
+    int unassigned [6];
+    power_up(8'hFF);
+
+    // Reset values of the top
+    expect_register(ID, 32'hFFFFFFFF, ID_VALUE, "ID");
+    expect_register(BOND_LINKS, 32'hFFFFFFFF, 32'h0, "BOND_LINKS reset");
+    expect_register(COMMAND, 32'hFFFFFFFF, 32'h0, "COMMAND reset");
+    expect_register(ALIGN_RESERVE, 32'hFFFFFFFF, 32'h0, "ALIGN_RESERVE reset");
+    expect_register(DELAY_LIMIT, 32'hFFFFFFFF, 32'd1320, "DELAY_LIMIT reset");
+    expect_register(ALIGN_STATUS, 32'hFFFFFFFF, 32'h0, "ALIGN_STATUS reset");
+    expect_register(READ_DELAY, 32'hFFFFFFFF, 32'h0, "READ_DELAY reset");
+    expect_register(STRIPE_LENGTH, 32'hFFFFFFFF, 32'h0, "STRIPE_LENGTH reset");
+    expect_register(HYPERFRAME_BEATS, 32'hFFFFFFFF, 32'h0, "HYPERFRAME_BEATS reset");
+    for (int i = 0; i < LINKS; i++) begin
+      expect_register(LINK_STATUS + i, 32'hFFFFFFFF, 32'h0, "LINK_STATUS reset");
+      expect_register(WAIT_LIMIT + i, 32'hFFFFFFFF, 32'd1000, "WAIT_LIMIT reset");
+    end
+    for (int b = 0; b < STRIPE_BEATS; b++) begin
+      expect_register(STRIPE_A + 2 * b, 32'hFFFFFFFF, 32'h0, "STRIPE_A reset");
+      expect_register(STRIPE_B + 2 * b, 32'hFFFFFFFF, 32'h0, "STRIPE_B reset");
+    end
+    $display("PROGRESS %0t ps %s: top reset values read", $time, test_name);
+
+    // Read-write fields
+    write_register(BOND_LINKS, 32'hFFFFFFFF);
+    expect_register(BOND_LINKS, 32'hFFFFFFFF, 32'hFF, "BOND_LINKS field");
+    write_register(BOND_LINKS, 32'h0);
+    write_register(ALIGN_RESERVE, 32'hFFFF5A5A);
+    expect_register(ALIGN_RESERVE, 32'hFFFFFFFF, 32'h5A5A, "ALIGN_RESERVE field");
+    write_register(ALIGN_RESERVE, 32'h0);
+    write_register(DELAY_LIMIT, 32'h1234A5C3);
+    expect_register(DELAY_LIMIT, 32'hFFFFFFFF, 32'hA5C3, "DELAY_LIMIT field");
+    write_register(DELAY_LIMIT, 32'd1320);
+    for (int i = 0; i < LINKS; i++) begin
+      write_register(WAIT_LIMIT + i, 32'hFFFF0000 | (32'h1111 * (i + 1)));
+    end
+    for (int i = 0; i < LINKS; i++) begin
+      expect_register(WAIT_LIMIT + i, 32'hFFFFFFFF, 32'h1111 * (i + 1), "WAIT_LIMIT field");
+      write_register(WAIT_LIMIT + i, 32'd1000);
+    end
+
+    // Read-only registers ignore writes
+    write_register(ID, 32'h0);
+    expect_register(ID, 32'hFFFFFFFF, ID_VALUE, "ID after a write");
+    write_register(READ_DELAY, 32'hFFFFFFFF);
+    expect_register(READ_DELAY, 32'hFFFFFFFF, 32'h0, "READ_DELAY after a write");
+    write_register(ALIGN_STATUS, 32'hFFFFFFFF);
+    expect_register(ALIGN_STATUS, 32'hFFFFFFFF, 32'h0, "ALIGN_STATUS after a write");
+    write_register(LINK_STATUS + 3, 32'hFFFFFFFF);
+    expect_register(LINK_STATUS + 3, 32'hFFFFFFFF, 32'h0, "LINK_STATUS after a write");
+
+    // Two stripe copies switch at once with no alignment
+    stripe = uniform_stripe(60);
+    write_register(STRIPE_A + 6, 32'hFFFFFFFF);
+    write_register(STRIPE_B + 6, 32'hFFFFFFFF);
+    expect_register(STRIPE_A + 6, 32'hFFFFFFFF, 32'h00FFFFFF, "STRIPE_A fields");
+    expect_register(STRIPE_B + 6, 32'hFFFFFFFF, 32'hFFFFFFFF, "STRIPE_B fields");
+    write_register(STRIPE_LENGTH, 32'hFFFFFFFF);
+    write_register(HYPERFRAME_BEATS, 32'hFFFFFFFF);
+    expect_register(STRIPE_LENGTH, 32'hFFFFFFFF, 32'hF, "STRIPE_LENGTH field");
+    expect_register(HYPERFRAME_BEATS, 32'hFFFFFFFF, 32'h1FFFF, "HYPERFRAME_BEATS field");
+    write_register(COMMAND, 32'd2);
+    expect_register(COMMAND, 32'hFFFFFFFF, 32'h0, "commit with no alignment");
+    expect_register(STRIPE_A + 6, 32'hFFFFFFFF, 32'h0, "inactive STRIPE_A after a commit");
+    expect_register(STRIPE_LENGTH, 32'hFFFFFFFF, 32'h0, "inactive STRIPE_LENGTH after a commit");
+    write_stripe(stripe);
+    write_register(COMMAND, 32'd2);
+    expect_register(STRIPE_A + 6, 32'hFFFFFFFF, 32'h00FFFFFF, "inactive STRIPE_A after a second commit");
+    expect_register(STRIPE_B + 6, 32'hFFFFFFFF, 32'hFFFFFFFF, "inactive STRIPE_B after a second commit");
+    expect_register(STRIPE_LENGTH, 32'hFFFFFFFF, 32'hF, "inactive STRIPE_LENGTH after a second commit");
+    expect_register(HYPERFRAME_BEATS, 32'hFFFFFFFF, 32'h1FFFF, "inactive HYPERFRAME_BEATS after a second commit");
+
+    // Unassigned and unmapped addresses
+    unassigned = '{12'h009, 12'h00F, 12'h020, 12'h03F, 12'h060, 12'h0FF};
+    for (int n = 0; n < 6; n++) begin
+      write_register(unassigned[n], 32'hFFFFFFFF);
+      expect_register(unassigned[n], 32'hFFFFFFFF, 32'h0, "unassigned top address");
+    end
+    expect_refused_access(1'b0, 12'h900, "read of an unmapped address");
+    expect_refused_access(1'b1, 12'hA5A, "write of an unmapped address");
+    expect_refused_access(1'b0, 12'hFFF, "read of an unmapped address");
+    $display("PROGRESS %0t ps %s: top registers done", $time, test_name);
+
+    // Reset values of every partition
+    for (int i = 0; i < LINKS; i++) begin
+      expect_register(link_register(i, CONTROL), 32'hFFFFFFFF, 32'h0, "CONTROL reset");
+      expect_register(link_register(i, RATE), 32'hFFFFFFFF, 32'h0, "RATE reset");
+      expect_register(link_register(i, LOSS_THRESHOLD), 32'hFFFFFFFF, 32'd2, "LOSS_THRESHOLD reset");
+      expect_register(link_register(i, STATUS), 32'hFFFFFFFF, 32'h0, "STATUS reset");
+      expect_register(link_register(i, HYPERFRAMES), 32'hFFFFFFFF, 32'h0, "HYPERFRAMES reset");
+      expect_register(link_register(i, SYNC_LOSSES), 32'hFFFFFFFF, 32'h0, "SYNC_LOSSES reset");
+      for (int k = 0; k < CONTAINERS; k++) begin
+        expect_register(link_register(i, CONTAINER + k), 32'hFFFFFFFF, 32'h0, "CONTAINER reset");
+      end
+    end
+    $display("PROGRESS %0t ps %s: partition reset values read", $time, test_name);
+
+    // Distinct values in every partition
+    for (int i = 0; i < LINKS; i++) begin
+      write_register(link_register(i, RATE), 32'hFFFFFFFF);
+      write_register(link_register(i, LOSS_THRESHOLD), 32'hFFFFFFF0 | i);
+      write_register(link_register(i, CONTAINER), 32'hFFFFFFFF);
+      write_register(link_register(i, CONTAINER + 15), 32'h80000000 | (i << 16) | (i * 100));
+      write_register(link_register(i, 8'h06), 32'hFFFFFFFF);
+      write_register(link_register(i, 8'hFF), 32'hFFFFFFFF);
+    end
+    for (int i = 0; i < LINKS; i++) begin
+      expect_register(link_register(i, RATE), 32'hFFFFFFFF, 32'h1, "RATE field");
+      expect_register(link_register(i, LOSS_THRESHOLD), 32'hFFFFFFFF, i, "LOSS_THRESHOLD field");
+      expect_register(link_register(i, CONTAINER), 32'hFFFFFFFF, 32'h80FF1FFF, "CONTAINER fields");
+      expect_register(link_register(i, CONTAINER + 15), 32'hFFFFFFFF, 32'h80000000 | (i << 16) | (i * 100),
+                      "CONTAINER value");
+      expect_register(link_register(i, 8'h06), 32'hFFFFFFFF, 32'h0, "unassigned partition address");
+      expect_register(link_register(i, 8'hFF), 32'hFFFFFFFF, 32'h0, "unassigned partition address");
+    end
+
+    // Guarded writes while enabled
+    enable_links(8'h10);
+    expect_register(link_register(4, CONTROL), 32'h1, 32'h1, "CONTROL.enable");
+    expect_register(link_register(4, STATUS), 32'h1C, 32'h04, "STATUS of an enabled link");
+    write_register(link_register(4, RATE), 32'h0);
+    write_register(link_register(4, LOSS_THRESHOLD), 32'h9);
+    write_register(link_register(4, CONTAINER + 15), 32'h0);
+    expect_register(link_register(4, RATE), 32'h1, 32'h1, "RATE after a refused write");
+    expect_register(link_register(4, LOSS_THRESHOLD), 32'hF, 32'h4, "LOSS_THRESHOLD after a refused write");
+    expect_register(link_register(4, CONTAINER + 15), 32'hFFFFFFFF, 32'h80040190, "CONTAINER after a refused write");
+    expect_register(link_register(4, STATUS), 32'h10, 32'h10, "STATUS.refused");
+    write_register(link_register(4, STATUS), 32'h10);
+    expect_register(link_register(4, STATUS), 32'h10, 32'h0, "STATUS.refused after write 1 to clear");
+    write_register(link_register(4, CONTROL), 32'h0);
+    read_register(link_register(4, STATUS), data);
+    for (int tries = 0; tries < 20 && data[2]; tries++) begin
+      read_register(link_register(4, STATUS), data);
+    end
+    write_register(link_register(4, RATE), 32'h0);
+    expect_register(link_register(4, RATE), 32'h1, 32'h0, "RATE written after the disable");
+
+    // An enable with rx_clk stopped stays pending
+    source_stop(7);
+    #(100 * NS);
+    write_register(link_register(7, CONTROL), 32'h1);
+    #(1 * US);
+    expect_register(link_register(7, STATUS), 32'h0C, 32'h08, "pending enable with rx_clk7 stopped");
+    write_register(link_register(7, RATE), 32'h0);
+    expect_register(link_register(7, RATE), 32'h1, 32'h1, "RATE written while the enable is pending");
+    write_register(link_register(7, CONTROL), 32'h0);
+    expect_register(link_register(7, STATUS), 32'h0C, 32'h00, "withdrawn enable with rx_clk7 stopped");
+    source_clock(7, RATE_LOW, $time);
+    #(1 * US);
+    write_register(link_register(7, RATE), 32'h0);
+    expect_register(link_register(7, RATE), 32'h1, 32'h0, "RATE written after the clock returns");
+
+    // A realignment with no bonded link stays pending and holds a commit
+    write_register(COMMAND, 32'd1);
+    expect_register(COMMAND, 32'h3, 32'h1, "realignment pending");
+    write_register(STRIPE_A, 32'h0000_0A5A);
+    write_register(COMMAND, 32'd2);
+    expect_register(COMMAND, 32'h3, 32'h3, "commit held by the pending realignment");
+    expect_refused_access(1'b1, STRIPE_A, "stripe write while a commit is pending");
+    expect_refused_access(1'b1, HYPERFRAME_BEATS, "stripe count write while a commit is pending");
+    expect_register(STRIPE_A, 32'hFFFFFFFF, 32'h0000_0A5A, "stripe after a refused write");
+    write_register(COMMAND, 32'd3);
+    expect_register(COMMAND, 32'h3, 32'h3, "realign and commit in one write");
+  endtask
+
+  // Odd-length container groups and gapped one-sample containers
+  task automatic run_containers();
+    container_table_t odd;
+    container_table_t gapped;
+    stripe_t stripe;
+    int limit;
+    int reserve;
+    int largest_reserve;
+    odd = '0;
+    odd[0] = container(0, 89);
+    odd[1] = container(2880, 89);
+    gapped = '0;
+    for (int k = 0; k < 5; k++) begin
+      gapped[k] = container(40 * k, 1);
+    end
+    gapped[5] = container(192, 173);
+    stripe = uniform_stripe(178);
+    power_up(8'h00);
+    set_small_skews();
+    largest_reserve = 0;
+    for (int i = 0; i < LINKS; i++) begin
+      configure_link(i, RATE_HIGH, (i < 4) ? odd : gapped);
+      limit = wait_limit(RATE_HIGH, sample_map(RATE_HIGH, link_table[i]), real'(core_period));
+      write_register(WAIT_LIMIT + i, limit);
+      reserve = first_word_reserve(RATE_HIGH, sample_map(RATE_HIGH, link_table[i]), real'(core_period));
+      if (reserve > largest_reserve) begin
+        largest_reserve = reserve;
+      end
+      $display("PROGRESS %0t ps %s: link %0d wait limit %0d cycles, reserve %0d cycles", $time, test_name, i, limit,
+               reserve);
+    end
+    u_monitor.progress_beats = 8 * 178;
+    bring_up(8'hFF, stripe, largest_reserve);
+    hold_until_lock(8'hFF, 1);
+    wait_first_alignment(8'hFF);
+    run_traffic(5 * US);
+    check_status(8'hFF, 8'h00);
+  endtask
+
+  // Latency from a credit to its beat, with narrow containers
+  task automatic run_latency();
+    container_table_t narrow;
+    stripe_t stripe;
+    int limit;
+    int count;
+    int reserve;
+    int largest_reserve;
+    largest_reserve = 0;
+    stripe = uniform_stripe(2);
+    power_up(8'hFF);
+    set_small_skews();
+    for (int i = 0; i < LINKS; i++) begin
+      narrow = '0;
+      narrow[0] = container(64 * i + 7, 1);
+      narrow[1] = container(1000 + 96 * i, 1);
+      configure_link(i, RATE_LOW, narrow);
+      limit = wait_limit(RATE_LOW, sample_map(RATE_LOW, narrow), real'(core_period));
+      write_register(WAIT_LIMIT + i, limit);
+      reserve = first_word_reserve(RATE_LOW, sample_map(RATE_LOW, narrow), real'(core_period));
+      if (reserve > largest_reserve) begin
+        largest_reserve = reserve;
+      end
+    end
+    $display("PROGRESS %0t ps %s: wait limit %0d cycles from completed words, reserve %0d cycles", $time, test_name,
+             limit, largest_reserve);
+    u_monitor.progress_beats = 64;
+    bring_up(8'hFF, stripe, largest_reserve);
+    hold_until_lock(8'hFF, 1);
+    wait_first_alignment(8'hFF);
+
+    // Let the bonder spend its credits, then let words gather
+    u_fabric.manual = 1'b1;
+    for (int waited = 0; waited < 400 && u_fabric.outstanding != 0; waited++) begin
+      #(50 * NS);
+    end
+    if (u_fabric.outstanding != 0) begin
+      fail("the bonder kept its credits");
+    end
+    #(1200 * NS);
+
+    // Give single credits
+    for (int n = 0; n < 6; n++) begin
+      count = u_fabric.latency_count;
+      u_fabric.give_credit();
+      for (int waited = 0; waited < 100 && u_fabric.latency_count == count; waited++) begin
+        @(posedge clk_core);
+      end
+      if (u_fabric.latency_count == count) begin
+        fail("no beat after a single credit");
+      end
+      repeat (16) @(posedge clk_core);
+    end
+    $display("FIGURE latency_cycles %0d", u_fabric.latency_max);
+    if (u_fabric.latency_min != 6 || u_fabric.latency_max != 6) begin
+      fail($sformatf("credit to beat took %0d to %0d cycles, expected 6", u_fabric.latency_min, u_fabric.latency_max));
+    end
+    u_fabric.resume_credits();
+    run_traffic(2 * US);
+    check_status(8'hFF, 8'h00);
+  endtask
+
+  // Run selection
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    if ($value$plusargs("period_ns=%f", period_ns)) begin
+      core_period = longint'(period_ns * 1000.0);
+    end
+    core_phase = longint'($urandom_range(1, 1000)) * core_period / 1000;
+    cfg_phase = core_phase + longint'($urandom_range(0, 19)) * (core_period / 2);
+    clocks_set = 1'b1;
+    $display("PROGRESS 0 ps %s: run starts", test_name);
+    case (test_name)
+      "workload": run_workload();
+      "mixed": run_mixed();
+      "staggered": run_staggered();
+      "loss": run_loss();
+      "rx_reset": run_rx_reset();
+      "core_reset": run_core_reset();
+      "cfg_reset": run_cfg_reset();
+      "stall": run_stall();
+      "rate_change": run_rate_change();
+      "registers": run_registers();
+      "containers": run_containers();
+      "latency": run_latency();
+      default: fail($sformatf("no run named %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
