@@ -9,7 +9,6 @@ package acb_model_pkg;
   localparam int BASIC_FRAMES = 256;
   localparam int MAX_SAMPLES = 180;
   localparam int MAX_IQ_BITS = 5760;
-  localparam int SRAM_WORDS = 256;
   localparam int ALIGN_MARGIN = 36;
   localparam int PACKER_DELAY = 20;
 
@@ -27,7 +26,8 @@ package acb_model_pkg;
     SOURCE_STOP,
     SOURCE_BEGIN,
     SOURCE_RESTART,
-    SOURCE_SPURIOUS
+    SOURCE_SPURIOUS,
+    SOURCE_SKIP
   } source_request_t;
 
   // Line rates
@@ -174,7 +174,7 @@ package acb_model_pkg;
   endfunction
 
   function automatic logic [63:0] filler_word(int link, int frame, int word);
-    return {16'hF11E, 8'(link), 8'(frame), 16'(word), 16'hA55A};
+    return {16'hE5E5, 8'(link), 8'(frame), 16'(word), 16'hA55A};
   endfunction
 
   // IQ block of one basic frame, samples placed by the map
@@ -199,7 +199,10 @@ package acb_model_pkg;
     if (word == 0 && frame == 0) begin
       data[7:0] = START_CODE;
       ctrl = START_CTRL;
-    end else if (word == 0 && frame % 16 == 8) begin
+    end
+
+    // Send the code byte without its control flag in some basic frames, which the framer must ignore
+    if (word == 0 && frame % 16 == 8) begin
       data[7:0] = START_CODE;
     end
     return {ctrl, data};

@@ -37,8 +37,8 @@ module acb_cpri_source
   bit streaming = 1'b0;
   int position = 0;
   int frame = 0;
-  int codes_sent = 0;
   bit spurious_code = 1'b0;
+  bit skip_code = 1'b0;
   logic [MAX_IQ_BITS-1:0] block = '0;
 
   function automatic longint rise_time(longint origin, rate_t edge_rate, longint cycle);
@@ -82,7 +82,8 @@ module acb_cpri_source
     return rise_time(clock_origin, clock_rate, clock_cycle);
   endfunction
 
-  // Rising edges keep the exact period, falling edges share time steps with clk_core to save simulation time
+  // Rising edges keep the exact period. Falling edges are moved onto the half-period grid of clk_core,
+  // so that they share its time steps and the runs simulate faster.
   initial begin
     int generation;
     longint rise;
@@ -155,6 +156,7 @@ module acb_cpri_source
       SOURCE_BEGIN: begin_stream(request_rate, request_table, request_time, request_number);
       SOURCE_RESTART: restart_stream(request_rate, request_table, request_time, request_number, request_lead);
       SOURCE_SPURIOUS: spurious_code = 1'b1;
+      SOURCE_SKIP: skip_code = 1'b1;
       default: end_stream();
     endcase
   end
@@ -170,7 +172,6 @@ module acb_cpri_source
       if (position == 0) begin
         hyperframe = hyperframe + 1;
         code_time = $time;
-        codes_sent++;
       end
       offset = position % frame_words(rate);
       if (offset == 0) begin
@@ -180,6 +181,11 @@ module acb_cpri_source
         word = control_word(link, hyperframe, frame, offset);
       end else begin
         word = {8'h00, block[64*(offset-control_words(rate)) +: 64]};
+      end
+      if (skip_code && position == 0) begin
+        word[71:64] = 8'h00;
+        word[7:0] = 8'h00;
+        skip_code = 1'b0;
       end
       if (spurious_code && offset == 1) begin
         word[71:64] = START_CTRL;

@@ -18,7 +18,9 @@ module acb_pool_monitor
   bit monitoring = 1'b0;
   real core_period_ps = 1000.0;
   real hyperframe_period_ps = 0.0;
-  real cadence_tolerance = 4.0;
+  // A hyperframe time and a measured delay each move by up to two cycles through the elastic buffer's synchronizers,
+  // and the due time is the difference of two of each
+  real cadence_tolerance = 8.0;
   int progress_beats = 0;
 
   // Stripe copies
@@ -107,6 +109,7 @@ module acb_pool_monitor
       end
       spacing = real'(cycle - start_cycle);
       spacing_checks++;
+      $display("PROGRESS %0t ps pool: hyperframe-start beats %0d cycles apart", $time, cycle - start_cycle);
       if (spacing * core_period_ps < hyperframe_period_ps - cadence_tolerance * core_period_ps
           || spacing * core_period_ps > hyperframe_period_ps + cadence_tolerance * core_period_ps) begin
         fail($sformatf("hyperframe-start beats %0d cycles apart, expected %0.2f", cycle - start_cycle,

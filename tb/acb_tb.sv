@@ -327,6 +327,10 @@ module acb_tb;
     source_control(link, SOURCE_BEGIN, code_at, number, 0);
   endtask
 
+  task automatic source_skip_code(int link);
+    source_control(link, SOURCE_SKIP, 0, 0, 0);
+  endtask
+
   task automatic source_spurious_code(int link);
     source_control(link, SOURCE_SPURIOUS, 0, 0, 0);
   endtask
@@ -673,7 +677,7 @@ module acb_tb;
     end
   endtask
 
-  // Workload: every link at the high rate, every container in use
+  // Workload with every link at the high rate and every container in use
   task automatic run_workload();
     stripe_t stripe;
     stripe = uniform_stripe(MAX_SAMPLES);
@@ -799,6 +803,7 @@ module acb_tb;
     start_streams(8'hFF, 4500 * NS);
     boundary = $time + 4500 * NS;
     for (int i = 1; i < LINKS; i++) begin
+      hold_clocks_until(boundary + longint'(9 * i - 5) * US);
       while ($time < boundary + longint'(9 * i - 5) * US + 500 * NS) begin
         #(100 * NS);
       end
@@ -807,6 +812,7 @@ module acb_tb;
     end
 
     // Link 0 locks a hyperframe ahead of the others
+    hold_until_lock(8'h01, 1);
     while ($time < link_code[0] + 66700 * NS + 2 * US) begin
       #(1 * US);
     end
@@ -843,8 +849,7 @@ module acb_tb;
     // Drain the fabric at a third of the core clock, so that credits pace the catch-up after each start beat
     u_fabric.drain_interval = 3;
 
-    // A reserve of 4 cycles covers the timestamp jitter of the latest link at readmission
-    bring_up(8'hFF, stripe, 4);
+    bring_up(8'hFF, stripe, 0);
     hold_until_lock(8'hFF, 1);
     wait_first_alignment(8'hFF);
     read_register(LINK_STATUS + 7, data);
@@ -883,8 +888,13 @@ module acb_tb;
   // Reset of one link's rx domain in mid-traffic
   task automatic run_rx_reset();
     stripe_t stripe;
+    stripe_t reversed;
     logic [31:0] data;
     bit error;
+    int hyperframes;
+    int expected;
+    longint code_at;
+    longint earliest;
     stripe = uniform_stripe(60);
     power_up(8'hFF);
     set_small_skews();
@@ -894,17 +904,20 @@ module acb_tb;
     write_register(link_register(1, LOSS_THRESHOLD), 32'd0);
     u_monitor.progress_beats = 4 * 60 * 16;
 
-    // A reserve of 4 cycles covers the timestamp jitter of a readmitted latest link
-    bring_up(8'hFF, stripe, 4);
+    bring_up(8'hFF, stripe, 0);
     hold_until_lock(8'hFF, 1);
     wait_first_alignment(8'hFF);
     #(3 * US);
 
-    // Reset link 3 alone
+    // Reset link 3 alone, after which its PHY comes back 24 ns later, more than the readmission window allows
     u_monitor.allow_loss[3] = 1'b1;
     rx_rst_n[3] = 1'b0;
+    source_stop(3);
     $display("PROGRESS %0t ps %s: rx_rst_n3 asserted", $time, test_name);
     #(300 * NS);
+    code_at = source_code[3] + longint'(hyperframe_ps(RATE_LOW)) + 24 * NS;
+    source_restart(3, code_at, int'(source_hyperframe[3]) + 1,
+                   int'(((code_at - $time - 10 * NS) * period_denominator(RATE_LOW)) / period_numerator(RATE_LOW)));
     @(posedge rx_clk[3]);
     rx_rst_n[3] <= 1'b1;
 
@@ -926,6 +939,9 @@ module acb_tb;
     u_monitor.allow_loss[1] = 1'b1;
     source_spurious_code(1);
     source_spurious_code(2);
+
+    // A single missing start code is one miss, which the default threshold bears
+    source_skip_code(4);
     wait_loss(1, 1, 2 * US, "link 1 to lose sync");
     #(1 * US);
     expect_register(LINK_STATUS + 1, 32'h0011_0000, 32'h0010_0000, "loss of link 1 by its state");
@@ -944,10 +960,49 @@ module acb_tb;
     wait_admission(0, 2, 70 * US, "readmission of link 0 to the bond");
     $display("PROGRESS %0t ps %s: link 0 back in the bond", $time, test_name);
 
-    // Links 1 and 3 relock and are readmitted
-    wait_admission(3, 2, 140 * US, "readmission of link 3");
-    wait_admission(1, 2, 1 * US, "readmission of link 1");
-    $display("PROGRESS %0t ps %s: links 1 and 3 readmitted", $time, test_name);
+    // Link 1 relocks and is readmitted, link 3 is now too late and needs a full realignment
+    wait_admission(1, 2, 70 * US, "readmission of link 1");
+    $display("PROGRESS %0t ps %s: link 1 readmitted", $time, test_name);
+    #(2 * US);
+    if (u_monitor.admissions[3] != 1) begin
+      fail("link 3 was readmitted although it came back 24 ns later");
+    end
+    expect_register(LINK_STATUS + 3, 32'h0003_0000, 32'h0002_0000, "link 3 that needs a realignment");
+    expect_register(ALIGN_STATUS, 32'h00FF_FF01, 32'h0008_F701, "alignment with link 3 waiting for a realignment");
+    expect_register(link_register(4, SYNC_LOSSES), 32'hFFFF, 32'd0, "sync losses of link 4 after a missing code");
+
+    // Realign and commit a new stripe table in one write, which switches at the new alignment
+    reversed = uniform_stripe(60);
+    for (int b = 0; b < 4; b++) begin
+      for (int s = 0; s < LANES; s++) begin
+        reversed.beats[b].lanes[s] = lane_field(LANES - 1 - s, b);
+      end
+    end
+    write_stripe(reversed);
+    u_monitor.allow_loss = 8'hFF;
+    u_monitor.resync = 1'b1;
+    hyperframes = u_monitor.hyperframes;
+    write_register(COMMAND, 32'd3);
+    u_monitor.set_stripe(reversed, 1'b0);
+    expect_register(COMMAND, 32'h3, 32'h3, "realignment and commit pending");
+    wait_hyperframes(hyperframes + 1, 70 * US, "the realignment");
+    u_monitor.allow_loss = 8'h00;
+    if (u_monitor.last_start_mask != 8'hFF) begin
+      fail($sformatf("the realignment's first hyperframe-start beat has mask %b", u_monitor.last_start_mask));
+    end
+    expect_register(COMMAND, 32'h3, 32'h0, "COMMAND after the realignment");
+    read_register(LINK_STATUS + 3, data);
+    $display("PROGRESS %0t ps %s: realigned, link 3 delay %0d cycles", $time, test_name, data[15:0]);
+    earliest = source_code[3];
+    for (int i = 0; i < LINKS; i++) begin
+      if (source_code[i] < earliest) begin
+        earliest = source_code[i];
+      end
+    end
+    expected = int'((source_code[3] - earliest) / core_period);
+    if (data[17:16] != 2'b01 || int'(data[15:0]) < expected - 4 || int'(data[15:0]) > expected + 4) begin
+      fail($sformatf("LINK_STATUS of link 3 after the realignment is %h, expected a delay of %0d", data, expected));
+    end
     run_traffic(2 * US);
     check_status(8'hFF, 8'h0A);
   endtask
@@ -1015,7 +1070,7 @@ module acb_tb;
     expect_register(link_register(0, CONTROL), 32'h1, 32'h0, "CONTROL after the core reset");
     expect_register(ALIGN_STATUS, 32'hFFFFFF, 32'h0, "ALIGN_STATUS after the core reset");
 
-    // Configure again; the streams keep their timing
+    // Configure again while the streams keep their timing
     for (int i = 0; i < LINKS; i++) begin
       link_table[i] = '0;
       configure_link(i, RATE_LOW, full_table(RATE_LOW, 2));
@@ -1124,13 +1179,13 @@ module acb_tb;
       expect_register(LINK_STATUS + i, 32'h0041_0000, 32'h0040_0000, "overflow loss after the stall");
     end
 
-    // Return the credits; the links must come back by themselves
+    // Return the credits, after which the links must come back by themselves
     u_monitor.resync = 1'b1;
     u_fabric.draining = 1'b1;
     $display("PROGRESS %0t ps %s: credits return", $time, test_name);
-    u_monitor.allow_loss = 8'h00;
     hyperframes = u_monitor.hyperframes;
     wait_hyperframes(hyperframes + 1, 140 * US, "the new alignment after the stall");
+    u_monitor.allow_loss = 8'h00;
     if (u_monitor.last_start_mask != 8'hFF) begin
       fail($sformatf("after the stall the first hyperframe-start beat has mask %b", u_monitor.last_start_mask));
     end
