@@ -139,7 +139,7 @@ which the link locks and stops when it is lost or disabled.
 Elastic buffer
 ~~~~~~~~~~~~~~
 
-``EB_DEPTH`` entries of flip-flops (parameter, 16 as built, 12 to 24 and even only) hold a 64-bit sample pair, the
+``EB_DEPTH`` entries of flip-flops (parameter, 24 as built, 12 to 24 and even only) hold a 64-bit sample pair, the
 hyperframe flag and the count. Each entry has its own clock gate. The write and read pointers count through a cyclic
 Gray sequence of ``2 * EB_DEPTH`` codes and cross through two-stage synchronizers. The pointers, their synchronizers and
 the storage are placed together in one region so that every pointer bit meets 600 ps from its source flop to its first
@@ -346,8 +346,8 @@ Main sizes and margins
      - 1.48 us (high), 4.44 us (low)
      - 1,024 samples at 691.2 and 230.4 Msps
    * - Elastic buffer depth
-     - 16 entries
-     - a word every 2.7 cycles is read within 2 synchronizer cycles plus the pointer path, so 4 entries are in use; the rest is margin for the accepted range
+     - 24 entries
+     - a word every 2.7 cycles is read within the synchronizer and pointer delay, so about 4 entries are in use. Of the accepted depths (12 to 24), 24 comes nearest the partition's cell estimate (11,641 cells against 10,582 at 16 in the first synthesis), and the rest is margin
    * - Stripe table
      - 16 beats of 56 bits, two copies
      - 8 lanes of 6 bits plus 8 advance bits

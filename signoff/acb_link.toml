@@ -15,6 +15,10 @@ sdc = ["constraints/acb_link_func.sdc"]
 name = "shift"
 sdc = ["constraints/acb_link_shift.sdc"]
 
+# Kit SRAM of the top, simulated with the partition where it stands
+[[macro]]
+name = "fakeram_256x128"
+
 # Port budgets of the partition
 [[timing.port]]
 name = "rx_data*"
