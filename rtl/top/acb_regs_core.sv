@@ -244,8 +244,14 @@ module acb_regs_core (
       if (top_offset == 8'h04) begin
         delay_limit <= command_wdata[15:0];
       end
+      // Write through a decoded link index, because Yosys turns a part-select write
+      // with a variable base into a negative-offset select that Verilator reads as zero.
       if (wait_limit_target) begin
-        wait_limit[16 * link_index +: 16] <= command_wdata[15:0];
+        for (int link = 0; link < 8; link++) begin
+          if (link_index == 3'(link)) begin
+            wait_limit[16 * link +: 16] <= command_wdata[15:0];
+          end
+        end
       end
     end
   end
@@ -271,7 +277,11 @@ module acb_regs_core (
           align_failed_clear <= command_wdata[1];
         end
         if (link_status_target) begin
-          loss_clear[4 * link_index +: 4] <= command_wdata[23:20];
+          for (int link = 0; link < 8; link++) begin
+            if (link_index == 3'(link)) begin
+              loss_clear[4 * link +: 4] <= command_wdata[23:20];
+            end
+          end
         end
       end
     end
