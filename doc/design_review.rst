@@ -116,3 +116,83 @@ Second review
      - serious
      - Pool input and output delays count from the mean clock arrival at the registers, which stands for the fabric's matched insertion delay. The 450 ps and 500 ps values are kept.
      - sign-off timing of the top in func, port budgets on ``pool_*``
+
+Review of the changed plan
+--------------------------
+
+The specification that took the second set of fixes was reviewed again against the requirements alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - Readmission had no lower bound on the link's time. A link relocking 2,000 cycles early passes ``t_j + 36 <= T``, but by ``T`` it has written 352 words into a 256-word buffer, so its lanes carry samples 1,024 samples away from the others with ``pool_mask`` high.
+     - serious
+     - Readmission needs ``32 <= T - t_j <= D + 4``, otherwise the link is flagged for realignment. A lost link counts no overflow until it is active again.
+     - ``rx_reset`` (a link that comes back too late is flagged)
+   * - C2
+     - A readmitted link kept its old delay. When it is again the first active link, the due time moves by the change of its delay, and a healthy link waits past its wait limit.
+     - serious
+     - At readmission the link's delay becomes ``t_j - (T - D)``, clamped at zero, so every active link gives the same due time.
+     - ``loss``
+   * - C3
+     - The automatic alignment shrank the read delay. With ``d_1 = 500`` and both links dropped, a new alignment over link 0 alone sets ``D = 36`` and link 1 can never be readmitted.
+     - moderate
+     - The automatic alignment keeps the larger of the old and the new read delay, and waits until at least one bonded link is locked. A software realignment waits for every bonded link.
+     - ``stall``
+   * - C4
+     - The reset value of ``DELAY_LIMIT`` (1,400 cycles) put the earliest high-rate link above the 240-word blocking mark at the start beat, and the 36-cycle margin assumed full tables.
+     - moderate
+     - ``DELAY_LIMIT`` resets to 1,320 cycles, derived from the blocking mark. A table that fills its first word slowly needs the difference in ``ALIGN_RESERVE``.
+     - ``registers`` (reset value), ``rate_change`` (reserve)
+   * - C5
+     - A short reset of one domain could let the other half of the elastic buffer pop stale words, because the pointer registers reset only at a clock edge.
+     - moderate
+     - Each half stays in reset until the other half's own applied reset has been released, so the buffer stays empty until both pointers are at their start. With ``rx_clk`` stopped the core half stays in reset.
+     - ``rx_reset``, ``core_reset``
+   * - C6
+     - ``LOSS_THRESHOLD`` crossed into ``rx_clk`` without qualification, so a change from 8 to 7 could be captured as 0 and drop a healthy link.
+     - moderate
+     - ``LOSS_THRESHOLD`` is guarded like ``RATE`` and loaded into the shadow copy at the enable handshake.
+     - ``rx_reset`` (misplaced and missing start codes), sign-off crossings of the partition
+   * - C7
+     - Disabling a lost link changes ``link_state`` from ``11`` to ``00``, two bits at once, so the core could see a false locked code for a cycle.
+     - minor
+     - The core half takes a new state only after two equal samples.
+     - sign-off crossings of the partition
+   * - C8
+     - The stated credit-to-beat latency did not match the register chain.
+     - minor
+     - The registered credit is offered to the decision beside the counter, so the beat appears six cycles after the credit, as the interface now states.
+     - ``latency`` (``FIGURE latency_cycles``)
+   * - C9
+     - The read delay could exceed its 16-bit field, wrap and pass ``DELAY_LIMIT``.
+     - minor
+     - The read delay is computed and compared in 17 bits.
+     - not covered by a run
+   * - C10
+     - A collection time-out set no status, and a commit written with a realignment then stayed pending for good.
+     - moderate
+     - A time-out sets ``ALIGN_STATUS.failed``. A commit while a realignment is pending switches at the new alignment's first hyperframe-start beat.
+     - ``mixed`` (time-out), ``rx_reset`` (realign with commit)
+   * - C11
+     - Credit edge cases were not stated: the cycle in which ``pool_ready`` rises, and more than 255 credits.
+     - minor
+     - Every cycle with ``pool_credit`` and ``pool_ready`` both high counts, and the counter saturates at 255.
+     - ``core_reset`` (stray pulses while ``pool_ready`` is low); saturation not covered by a run
+   * - C12
+     - The port budgets and the clock arrival that they count from were missing from the interface.
+     - minor
+     - The interface gives every budget and counts it from the mean clock arrival at the block's registers.
+     - sign-off timing of the top, port budgets
+   * - C13
+     - The read path budget rested on the SRAM's typical-only model without saying so.
+     - minor
+     - SRAM path figures are marked as estimates and the macro is derated by 10%.
+     - sign-off timing of the top
