@@ -140,12 +140,12 @@ The specification that took the second set of fixes was reviewed again against t
      - A readmitted link kept its old delay. When it is again the first active link, the due time moves by the change of its delay, and a healthy link waits past its wait limit.
      - serious
      - At readmission the link's delay becomes ``t_j - (T - D)``, clamped at zero, so every active link gives the same due time.
-     - ``loss``
+     - ``loss`` (readmission of the latest link); a readmitted link that becomes the first active link is not covered by a run
    * - C3
      - The automatic alignment shrank the read delay. With ``d_1 = 500`` and both links dropped, a new alignment over link 0 alone sets ``D = 36`` and link 1 can never be readmitted.
      - moderate
      - The automatic alignment keeps the larger of the old and the new read delay, and waits until at least one bonded link is locked. A software realignment waits for every bonded link.
-     - ``stall``
+     - ``stall`` (automatic alignment after every link is lost); the kept read delay is not checked by a run
    * - C4
      - The reset value of ``DELAY_LIMIT`` (1,400 cycles) put the earliest high-rate link above the 240-word blocking mark at the start beat, and the 36-cycle margin assumed full tables.
      - moderate
@@ -155,7 +155,7 @@ The specification that took the second set of fixes was reviewed again against t
      - A short reset of one domain could let the other half of the elastic buffer pop stale words, because the pointer registers reset only at a clock edge.
      - moderate
      - Each half stays in reset until the other half's own applied reset has been released, so the buffer stays empty until both pointers are at their start. With ``rx_clk`` stopped the core half stays in reset.
-     - ``rx_reset``, ``core_reset``
+     - ``rx_reset``, ``core_reset`` (resets in mid-traffic); a short pulse at the low rate is not covered by a run
    * - C6
      - ``LOSS_THRESHOLD`` crossed into ``rx_clk`` without qualification, so a change from 8 to 7 could be captured as 0 and drop a healthy link.
      - moderate
