@@ -42,9 +42,11 @@ module acb_tb;
   real period_ns = 1.0;
   longint core_period = 1000;
   longint core_phase = 0;
+  longint cfg_period = 10 * NS;
   longint cfg_phase = 0;
   bit clocks_set = 1'b0;
   bit clocks_held = 1'b0;
+  bit core_held = 1'b0;
   longint watchdog = 400 * US;
   int error_limit = 10;
   int errors = 0;
@@ -205,8 +207,8 @@ module acb_tb;
     wait (clocks_set);
     #(core_phase);
     forever begin
-      if (clocks_held) begin
-        wait (!clocks_held);
+      if (clocks_held || core_held) begin
+        wait (!clocks_held && !core_held);
         #(to_next_edge(core_phase, core_period));
       end
       clk_core = 1'b1;
@@ -222,12 +224,12 @@ module acb_tb;
     forever begin
       if (clocks_held) begin
         wait (!clocks_held);
-        #(to_next_edge(cfg_phase, 10 * NS));
+        #(to_next_edge(cfg_phase, cfg_period));
       end
       cfg_clk = 1'b1;
-      #(5 * NS);
+      #(cfg_period / 2);
       cfg_clk = 1'b0;
-      #(5 * NS);
+      #(cfg_period - cfg_period / 2);
     end
   end
 
@@ -242,6 +244,18 @@ module acb_tb;
     #(release_time - $time);
     clocks_held = 1'b0;
     #(1 * US);
+  endtask
+
+  // Stop clk_core alone for a whole number of its cycles, the rx clocks and cfg_clk running on
+  task automatic hold_core_clock(longint cycles);
+    $display("PROGRESS %0t ps %s: clk_core stopped for %0d cycles", $time, test_name, cycles);
+    @(posedge clk_core);
+    #(core_period / 2);
+    core_held = 1'b1;
+    #(cycles * core_period);
+    core_held = 1'b0;
+    @(posedge clk_core);
+    $display("PROGRESS %0t ps %s: clk_core runs again", $time, test_name);
   endtask
 
   // Hold them until shortly before the first link locks
@@ -1013,6 +1027,8 @@ module acb_tb;
     logic [31:0] data;
     bit error;
     int hyperframes;
+    int number;
+    longint code_at;
     stripe = uniform_stripe(60);
     power_up(8'hFF);
     set_small_skews();
@@ -1025,13 +1041,16 @@ module acb_tb;
     wait_first_alignment(8'hFF);
     #(3 * US);
 
-    // A partition read that meets the reset
+    // A partition read that meets the reset, with rx_clk0 stopped just before it
     ready_falls = 1;
+    u_monitor.allow_loss[0] = 1'b1;
     fork
       reg_access(1'b0, link_register(0, HYPERFRAMES), 32'd0, data, error, 1'b0);
       begin
         @(posedge reg_req);
-        #(13 * NS);
+        #(3 * NS);
+        source_stop(0);
+        #(10 * NS);
         u_monitor.monitoring = 1'b0;
         u_fabric.stray_credits = 1'b1;
         rst_core_n = 1'b0;
@@ -1066,6 +1085,24 @@ module acb_tb;
     u_fabric.stray_credits = 1'b0;
     u_monitor.restart();
     u_monitor.monitoring = 1'b1;
+    u_monitor.allow_loss[0] = 1'b0;
+
+    // Link 0 cannot take the reset without rx_clk0, so its core half stays in reset and shows no acknowledge
+    read_register(link_register(0, STATUS), data);
+    if (data[3:2] != 2'b00 || data[1:0] == STATE_LOCKED) begin
+      fail($sformatf("link 0 with rx_clk0 stopped shows STATUS %h after the core reset", data));
+    end
+
+    // Restart link 0's PHY on its old hyperframe schedule
+    code_at = source_code[0];
+    number = int'(source_hyperframe[0]);
+    while (code_at < $time + 2 * US) begin
+      code_at += longint'(hyperframe_ps(RATE_LOW));
+      number++;
+    end
+    source_restart(0, code_at, number,
+                   int'(((code_at - $time - 10 * NS) * period_denominator(RATE_LOW)) / period_numerator(RATE_LOW)));
+    $display("PROGRESS %0t ps %s: rx_clk0 runs again", $time, test_name);
     expect_register(BOND_LINKS, 32'hFF, 32'h0, "BOND_LINKS after the core reset");
     expect_register(link_register(0, CONTROL), 32'h1, 32'h0, "CONTROL after the core reset");
     expect_register(ALIGN_STATUS, 32'hFFFFFF, 32'h0, "ALIGN_STATUS after the core reset");
@@ -1092,6 +1129,34 @@ module acb_tb;
     u_fabric.draining = 1'b1;
     run_traffic(2 * US);
     check_status(8'hFF, 8'h00);
+
+    // Reset link 1 alone while clk_core is stopped, a microsecond before its next start code. Its core half cannot
+    // leave reset without clk_core, so its rx half must not hunt, lock or write until clk_core runs again.
+    // The other links' clocks and cfg_clk are stopped as well, which keeps the long stop cheap to simulate.
+    u_monitor.monitoring = 1'b0;
+    for (int i = 0; i < LINKS; i++) begin
+      if (i != 1) begin
+        source_stop(i);
+      end
+    end
+    code_at = source_code[1] + longint'(hyperframe_ps(RATE_LOW));
+    if (code_at < $time + 2 * US) begin
+      code_at += longint'(hyperframe_ps(RATE_LOW));
+    end
+    fork
+      hold_clocks_until(code_at + longint'(hyperframe_ps(RATE_LOW)) + 2 * US);
+      begin
+        #(code_at - 1 * US - $time);
+        rx_rst_n[1] = 1'b0;
+        #(100 * NS);
+        rx_rst_n[1] = 1'b1;
+        $display("PROGRESS %0t ps %s: rx_rst_n1 pulsed with clk_core stopped", $time, test_name);
+      end
+    join
+    read_register(link_register(1, STATUS), data);
+    if (data[1:0] == STATE_LOCKED || data[5]) begin
+      fail($sformatf("link 1, reset while clk_core was stopped, shows STATUS %h", data));
+    end
   endtask
 
   // Reset of the register port in mid-traffic
@@ -1203,6 +1268,18 @@ module acb_tb;
     for (int i = 0; i < LINKS; i++) begin
       expect_register(LINK_STATUS + i, 32'h00F0_0000, 32'h0, "loss causes after write 1 to clear");
     end
+
+    // Stop clk_core alone while the links keep writing, so that every elastic buffer fills and drops words
+    u_monitor.monitoring = 1'b0;
+    for (int i = 0; i < LINKS; i++) begin
+      expect_register(link_register(i, STATUS), 32'h20, 32'h0, "STATUS.eb_overflow before clk_core stops");
+    end
+    hold_core_clock(1000);
+    for (int i = 0; i < LINKS; i++) begin
+      expect_register(link_register(i, STATUS), 32'h20, 32'h20, "STATUS.eb_overflow after clk_core stopped");
+      write_register(link_register(i, STATUS), 32'h20);
+      expect_register(link_register(i, STATUS), 32'h20, 32'h0, "STATUS.eb_overflow after write 1 to clear");
+    end
   endtask
 
   // Rate and stripe change of one link while the others run
@@ -1293,6 +1370,24 @@ module acb_tb;
     check_status(8'hFF, 8'h20);
   endtask
 
+  // Distinct start, length and enable for each container entry
+  function automatic logic [31:0] container_pattern(int k);
+    container_t entry;
+    entry.enable = k[0];
+    entry.length = 8'h5A ^ 8'(37 * k);
+    entry.start = 13'(397 * k + 5);
+    return container_register(entry);
+  endfunction
+
+  // Distinct lane fields for each stripe beat and copy
+  function automatic logic [31:0] stripe_pattern(int pass, int address);
+    return 32'(32'h9E37_79B9 * (2 * address + pass + 1)) ^ 32'h5A5A_C3C3;
+  endfunction
+
+  function automatic logic [31:0] stripe_field(int pass, int address);
+    return stripe_pattern(pass, address) & (address[0] ? 32'hFFFFFFFF : 32'h00FFFFFF);
+  endfunction
+
   // Register port
   task automatic run_registers();
     logic [31:0] data;
@@ -1369,6 +1464,22 @@ module acb_tb;
     expect_register(STRIPE_LENGTH, 32'hFFFFFFFF, 32'hF, "inactive STRIPE_LENGTH after a second commit");
     expect_register(HYPERFRAME_BEATS, 32'hFFFFFFFF, 32'h1FFFF, "inactive HYPERFRAME_BEATS after a second commit");
 
+    // Every beat of both copies, each read twice, and the first copy unchanged by writes to the second
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int address = 0; address < 2 * STRIPE_BEATS; address++) begin
+        write_register(STRIPE_A + address, stripe_pattern(pass, address));
+      end
+      for (int address = 0; address < 2 * STRIPE_BEATS; address++) begin
+        for (int n = 0; n < 2; n++) begin
+          expect_register(STRIPE_A + address, 32'hFFFFFFFF, stripe_field(pass, address), "stripe beat");
+        end
+      end
+      write_register(COMMAND, 32'd2);
+    end
+    for (int address = 0; address < 2 * STRIPE_BEATS; address++) begin
+      expect_register(STRIPE_A + address, 32'hFFFFFFFF, stripe_field(0, address), "stripe beat after two commits");
+    end
+
     // Unassigned and unmapped addresses
     unassigned = '{12'h009, 12'h00F, 12'h020, 12'h03F, 12'h060, 12'h0FF};
     for (int n = 0; n < 6; n++) begin
@@ -1394,6 +1505,28 @@ module acb_tb;
     end
     $display("PROGRESS %0t ps %s: partition reset values read", $time, test_name);
 
+    // Every container entry of every partition with every field bit set
+    for (int i = 0; i < LINKS; i++) begin
+      for (int k = 0; k < CONTAINERS; k++) begin
+        write_register(link_register(i, CONTAINER + k), 32'hFFFFFFFF);
+      end
+    end
+    for (int i = 0; i < LINKS; i++) begin
+      for (int k = 0; k < CONTAINERS; k++) begin
+        expect_register(link_register(i, CONTAINER + k), 32'hFFFFFFFF, 32'h80FF1FFF, "CONTAINER fields");
+      end
+    end
+
+    // Distinct values in every entry of partition 0, each read four times as cfg_clk drifts against clk_core
+    for (int k = 0; k < CONTAINERS; k++) begin
+      write_register(link_register(0, CONTAINER + k), 32'h7F00_E000 | container_pattern(k));
+    end
+    for (int k = 0; k < CONTAINERS; k++) begin
+      for (int n = 0; n < 4; n++) begin
+        expect_register(link_register(0, CONTAINER + k), 32'hFFFFFFFF, container_pattern(k), "CONTAINER entry");
+      end
+    end
+
     // Distinct values in every partition
     for (int i = 0; i < LINKS; i++) begin
       write_register(link_register(i, RATE), 32'hFFFFFFFF);
@@ -1412,6 +1545,9 @@ module acb_tb;
       expect_register(link_register(i, 8'h06), 32'hFFFFFFFF, 32'h0, "unassigned partition address");
       expect_register(link_register(i, 8'hFF), 32'hFFFFFFFF, 32'h0, "unassigned partition address");
     end
+
+    // Partition writes at offset 2 must not reach the top's COMMAND register
+    expect_register(COMMAND, 32'hFFFFFFFF, 32'h0, "COMMAND after partition writes");
 
     // Guarded writes while enabled
     enable_links(8'h10);
@@ -1462,7 +1598,49 @@ module acb_tb;
     expect_register(COMMAND, 32'h3, 32'h3, "realign and commit in one write");
   endtask
 
-  // Odd-length container groups and gapped one-sample containers
+  // Sixteen containers of 178 samples in all, with the 64 spare IQ bits placed differently on each link. The gap
+  // before one entry puts every later start off the 32-bit grid, and a gap of 37 bits leaves a whole IQ word without
+  // a sample. Entry 15 (68 samples) ends close to the end of the IQ block.
+  function automatic container_table_t scattered_table(int link);
+    container_table_t table_out;
+    int lengths [CONTAINERS];
+    int gap_entry;
+    int gap_bits;
+    int start;
+    lengths = '{9, 7, 5, 11, 3, 13, 1, 5, 6, 9, 4, 8, 10, 1, 18, 68};
+    case (link)
+      0: begin
+        gap_entry = 8;
+        gap_bits = 37;
+      end
+      1: begin
+        gap_entry = 0;
+        gap_bits = 5;
+      end
+      2: begin
+        gap_entry = 2;
+        gap_bits = 37;
+        lengths[9] = 12;
+        lengths[11] = 5;
+      end
+      default: begin
+        gap_entry = 4;
+        gap_bits = 6;
+      end
+    endcase
+    table_out = '0;
+    start = 0;
+    for (int k = 0; k < CONTAINERS; k++) begin
+      if (k == gap_entry) begin
+        start += gap_bits;
+      end
+      table_out[k] = container(start, lengths[k]);
+      start += 32 * lengths[k];
+    end
+    return table_out;
+  endfunction
+
+  // Scattered tables, gapped one-sample containers and odd-length container groups
   task automatic run_containers();
     container_table_t odd;
     container_table_t gapped;
@@ -1483,7 +1661,7 @@ module acb_tb;
     set_small_skews();
     largest_reserve = 0;
     for (int i = 0; i < LINKS; i++) begin
-      configure_link(i, RATE_HIGH, (i < 4) ? odd : gapped);
+      configure_link(i, RATE_HIGH, (i < 4) ? scattered_table(i) : (i < 6) ? gapped : odd);
       limit = wait_limit(RATE_HIGH, sample_map(RATE_HIGH, link_table[i]), real'(core_period));
       write_register(WAIT_LIMIT + i, limit);
       reserve = first_word_reserve(RATE_HIGH, sample_map(RATE_HIGH, link_table[i]), real'(core_period));
@@ -1568,6 +1746,10 @@ module acb_tb;
     void'($value$plusargs("test=%s", test_name));
     if ($value$plusargs("period_ns=%f", period_ns)) begin
       core_period = longint'(period_ns * 1000.0);
+    end
+    // The register run lets cfg_clk run 0.5% slow, so that its accesses meet clk_core at every phase
+    if (test_name == "registers") begin
+      cfg_period = 10050;
     end
     core_phase = longint'($urandom_range(1, 1000)) * core_period / 1000;
     cfg_phase = core_phase + longint'($urandom_range(0, 19)) * (core_period / 2);
