@@ -56,9 +56,9 @@ module acb_tb;
   // Clocks and resets
   logic clk_core = 1'b0;
   logic cfg_clk = 1'b0;
-  logic rst_core_n = 1'b0;
-  logic cfg_rst_n = 1'b0;
-  logic [7:0] rx_rst_n = '0;
+  logic rst_core_n = 1'b1;
+  logic cfg_rst_n = 1'b1;
+  logic [7:0] rx_rst_n = '1;
   logic [7:0] rx_clk;
   logic [63:0] rx_data [LINKS];
   logic [7:0] rx_ctrl [LINKS];
@@ -1751,6 +1751,10 @@ module acb_tb;
     if (test_name == "registers") begin
       cfg_period = 10050;
     end
+    // Assert every reset before the first clock edge, so that the reset synchronizers see a falling edge at power-up
+    rst_core_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    rx_rst_n = '0;
     core_phase = longint'($urandom_range(1, 1000)) * core_period / 1000;
     cfg_phase = core_phase + longint'($urandom_range(0, 19)) * (core_period / 2);
     clocks_set = 1'b1;
