@@ -43,6 +43,17 @@ output_pct = [0.0, 40.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
+# Unused bits of the register words
+[[allow]]
+what = "constant_output"
+names = ["csr_rdata[24]", "csr_rdata[25]", "csr_rdata[26]", "csr_rdata[27]", "csr_rdata[28]", "csr_rdata[29]", "csr_rdata[30]"]
+reason = "no partition register has a field in bits 30 to 24, so they read zero"
+
+[[allow]]
+what = "unread_input"
+names = ["csr_wdata[13]", "csr_wdata[14]", "csr_wdata[15]", "csr_wdata[24]", "csr_wdata[25]", "csr_wdata[26]", "csr_wdata[27]", "csr_wdata[28]", "csr_wdata[29]", "csr_wdata[30]"]
+reason = "no partition register has a field in bits 15 to 13 or 30 to 24"
+
 # Scan is stitched in the layout
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
