@@ -35,6 +35,28 @@ ci-function:
 
 CI_TARGETS += ci-function
 
+# Early sign-off of both levels
+# The top is synthesized against views of the placed partition, so CI needs no routed partition.
+LINK_EARLY_DIR := $(LINK_BUILD)/views_3_4_detail_place
+LINK_EARLY_VIEWS := $(LINK_EARLY_DIR)/acb_link.lef $(LINK_EARLY_DIR)/acb_link_ss.lib $(LINK_EARLY_DIR)/acb_link_ff.lib
+
+$(LINK_EARLY_VIEWS) &: $(LINK_BUILD)/3_4_detail_place.odb flow/acb_link/views.tcl
+	@echo "ci: early partition views from the placed database"
+	for corner in SS FF; do \
+	    LINK_VIEW_STAGE=3_4_detail_place LINK_VIEW_CORNER=$$corner $(OPENROAD) flow/acb_link/views.tcl; \
+	done
+
+ci-early: $(LINK_BUILD)/3_2_scan_stitch.odb $(LINK_EARLY_VIEWS)
+	@echo "ci: early sign-off of the placed partition"
+	signoff run signoff/acb_link.toml --early $(LINK_BUILD)/3_2_scan_stitch.odb -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/ci_link_early
+	@echo "ci: synthesis of the top against the early partition views"
+	$(MAKE) --no-print-directory top-synth TOP_LINK_LEF=$(LINK_EARLY_DIR)/acb_link.lef \
+	    TOP_LINK_LIB_SLOW=$(LINK_EARLY_DIR)/acb_link_ss.lib TOP_LINK_LIB_FAST=$(LINK_EARLY_DIR)/acb_link_ff.lib
+	@echo "ci: early sign-off of the synthesized top"
+	signoff run signoff/acb_top.toml --early $(BUILD)/acb_top/1_synth.v -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/ci_top_early
+
+CI_TARGETS += ci-early
+
 .PHONY: all ci FORCE
 all: $(ALL_TARGETS)
 ci: $(CI_TARGETS)

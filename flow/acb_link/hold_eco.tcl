@@ -1,0 +1,90 @@
+# Link partition hold repair on the routed wires
+
+# Read the routed database at the slow and fast corners
+source flow/acb_link/settings.tcl
+set flow_corners $repair_corners
+source flow/common/liberty.tcl
+source flow/common/report.tcl
+read_db $build/5_2_route.odb
+source flow/common/cells.tcl
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set block [ord::get_db_block]
+
+# Read the routed wires' parasitics at both corners
+foreach corner $flow_corners {
+    read_spef -corner $corner $build/5_2_route.spef
+}
+
+# Note each net's pins and each cell's place before the repair
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    return [lsort $pins]
+}
+set before_pins {}
+foreach net [$block getNets] {
+    dict set before_pins [$net getName] [net_pins $net]
+}
+set before_places {}
+foreach inst [$block getInsts] {
+    dict set before_places [$inst getName] [$inst getLocation]
+}
+
+# Repair hold with the extracted wires
+# The routed wires change hold by a few ps against the global routes, which a scan link between two gated
+# branches does not have to spare.
+global_route -start_incremental
+repair_timing -hold -hold_margin $hold_margin -verbose
+detailed_placement
+check_placement -verbose
+
+# Route again every net whose pins changed or whose cells moved
+# The router keeps a net's old wire, which would still reach the old pins, so those wires are taken out first.
+set rerouted 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set name [$net getName]
+    set changed [expr {![dict exists $before_pins $name] || [dict get $before_pins $name] ne [net_pins $net]}]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {$changed || ![dict exists $before_places [$inst getName]] ||
+            [dict get $before_places [$inst getName]] ne [$inst getLocation]} {
+            set changed 1
+            break
+        }
+    }
+    if {$changed && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr rerouted
+    }
+}
+puts "hold: took the wires of $rerouted nets out for routing again"
+global_route -end_incremental
+detailed_route -output_drc $build/reports/5_3_hold_drc.rpt -droute_end_iter $route_iterations -verbose 1
+global_connect
+
+# Count the router's remaining violations
+set markers [route_markers $build/reports/5_3_hold_drc.rpt]
+
+# Save the stage, then extract the new wires for its report
+write_db $build/5_3_hold.odb
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build/5_3_hold.spef
+foreach corner $flow_corners {
+    read_spef -corner $corner $build/5_3_hold.spef
+}
+report_stage 5_3_hold 1 ""
+report_clock_trees 5_3_hold $clock_budgets
+set channel [open $build/reports/5_3_hold.txt a]
+foreach line [list "report: 5_3_hold rerouted_nets $rerouted" "report: 5_3_hold drc_markers $markers"] {
+    puts $line
+    puts $channel $line
+}
+close $channel
