@@ -2,13 +2,14 @@
 
 TOP_BUILD := $(BUILD)/acb_top
 TOP_THREADS ?= 6
+TOP_CORES ?= 9-14
 export TOP_BUILD
 
 TOP_RTL_DIR ?= rtl/top
 TOP_RTL = $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard $(TOP_RTL_DIR)/*.sv))
 TOP_SDC := constraints/acb_top.sdc
 TOP_COMMON := flow/acb_top/setup.tcl flow/acb_top/acb_top_flow.sdc $(TOP_SDC)
-TOP_OPENROAD := openroad -no_init -no_splash -threads $(TOP_THREADS) -exit
+TOP_OPENROAD := taskset -c $(TOP_CORES) openroad -no_init -no_splash -threads $(TOP_THREADS) -exit
 
 # Partition views from the partition's own flow
 TOP_LINK_LEF ?= $(BUILD)/acb_link/views/acb_link.lef
@@ -17,9 +18,9 @@ TOP_LINK_LIB_FAST ?= $(BUILD)/acb_link/views/acb_link_ff.lib
 TOP_LINK_VIEWS = $(TOP_LINK_LEF) $(TOP_LINK_LIB_SLOW) $(TOP_LINK_LIB_FAST)
 export TOP_LINK_LEF TOP_LINK_LIB_SLOW TOP_LINK_LIB_FAST
 
-ALL_TARGETS += top-place
+ALL_TARGETS += top-place top-gds top-views
 
-.PHONY: top-synth top-floorplan top-place
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-gds top-views top-signoff
 
 # Synthesis in ORFS
 # The partitions are black boxes by their Liberty view. The platform overwrites DONT_USE_CELLS, so the list goes
@@ -57,7 +58,7 @@ $(TOP_BUILD)/$(1).inputs: $(3) FORCE
 $(TOP_BUILD)/$(1).odb: $(TOP_BUILD)/$(1).inputs
 	@echo "top: stage $(1)"
 	@mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/reports
-	$$(TOP_OPENROAD) $(2) 2>&1 | tee $(TOP_BUILD)/logs/$(1).log
+	$$(TOP_OPENROAD) $(firstword $(2)) 2>&1 | tee $(TOP_BUILD)/logs/$(1).log
 	@test -f $$@
 endef
 
@@ -70,6 +71,11 @@ $(eval $(call top_stage,3_1_global_place,flow/acb_top/global_place.tcl,$(TOP_BUI
 $(eval $(call top_stage,3_2_scan_stitch,flow/acb_top/scan_stitch.tcl,$(TOP_BUILD)/3_1_global_place.odb))
 $(eval $(call top_stage,3_3_repair,flow/acb_top/repair.tcl,$(TOP_BUILD)/3_2_scan_stitch.odb))
 $(eval $(call top_stage,3_4_detail_place,flow/acb_top/detail_place.tcl,$(TOP_BUILD)/3_3_repair.odb))
+$(eval $(call top_stage,4_1_cts,flow/acb_top/cts.tcl flow/acb_top/clocks.tcl,$(TOP_BUILD)/3_4_detail_place.odb))
+$(eval $(call top_stage,5_1_global_route,flow/acb_top/global_route.tcl flow/acb_top/clocks.tcl,$(TOP_BUILD)/4_1_cts.odb))
+$(eval $(call top_stage,5_2_route,flow/acb_top/detail_route.tcl,$(TOP_BUILD)/5_1_global_route.odb))
+$(eval $(call top_stage,5_3_fill,flow/acb_top/fill.tcl,$(TOP_BUILD)/5_2_route.odb))
+$(eval $(call top_stage,6_final,flow/acb_top/final.tcl flow/acb_top/clocks.tcl,$(TOP_BUILD)/5_3_fill.odb))
 
 top-floorplan: $(TOP_BUILD)/2_5_scan_swap.odb
 
@@ -80,3 +86,48 @@ $(TOP_BUILD)/reports/3_4_detail_place.txt: $(TOP_BUILD)/3_4_detail_place.odb flo
 	@test -f $@
 
 top-place: $(TOP_BUILD)/reports/3_4_detail_place.txt
+top-cts: $(TOP_BUILD)/4_1_cts.odb
+top-route: $(TOP_BUILD)/6_final.odb
+
+# GDS and picture of the routed top
+# The partitions' layout comes from their own stream, and the SRAM, which the kit ships without one, stays empty.
+TOP_LINK_GDS ?= $(BUILD)/acb_link/6_final.gds
+
+$(TOP_BUILD)/6_final.gds.inputs: $(TOP_BUILD)/6_final.odb $(TOP_LINK_GDS) FORCE
+	@$(STAMP) $@ flow/acb_top/stream_gds.py flow/acb_top/picture.py $(TOP_LINK_GDS) $(TOP_BUILD)/6_final.inputs
+
+$(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.gds.inputs
+	@echo "top: GDS"
+	klayout -zz -rd def_file=$(TOP_BUILD)/6_final.def -rd gds_file=$@ -rd link_lef=$(TOP_LINK_LEF) \
+	    -rd link_gds=$(TOP_LINK_GDS) -r flow/acb_top/stream_gds.py 2>&1 | tee $(TOP_BUILD)/logs/6_final_gds.log
+	klayout -zz -rd gds_file=$@ -rd png_file=$(TOP_BUILD)/reports/6_final.png -r flow/acb_top/picture.py \
+	    2>&1 | tee $(TOP_BUILD)/logs/6_final_png.log
+	@test -f $@
+
+top-gds: $(TOP_BUILD)/6_final.gds
+
+# Views for the chip, one openroad run a corner, from the final database
+TOP_LINK_LIB_TYPICAL ?= $(BUILD)/acb_link/views/acb_link_tt.lib
+export TOP_LINK_LIB_TYPICAL
+TOP_VIEWS := $(TOP_BUILD)/views/acb_top.lef $(TOP_BUILD)/views/acb_top.v $(TOP_BUILD)/views/acb_top.sdc \
+    $(foreach corner,ss tt ff,$(TOP_BUILD)/views/acb_top_$(corner).lib $(TOP_BUILD)/views/acb_top_$(corner).spef)
+
+$(TOP_BUILD)/views.inputs: $(TOP_BUILD)/6_final.odb $(TOP_LINK_LIB_TYPICAL) FORCE
+	@$(STAMP) $@ flow/acb_top/views.tcl constraints/acb_top_func.sdc $(TOP_SDC) $(TOP_LINK_LIB_TYPICAL) \
+	    $(TOP_BUILD)/6_final.inputs
+
+$(TOP_VIEWS) &: $(TOP_BUILD)/views.inputs
+	@echo "top: views"
+	@mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/views
+	for corner in SS TT FF; do \
+	    TOP_VIEW_CORNER=$$corner $(TOP_OPENROAD) flow/acb_top/views.tcl 2>&1 | tee $(TOP_BUILD)/logs/views_$$corner.log; \
+	done
+	cp $(TOP_BUILD)/6_final.v $(TOP_BUILD)/views/acb_top.v
+	cp $(TOP_BUILD)/6_final.sdc $(TOP_BUILD)/views/acb_top.sdc
+	@ls $(TOP_VIEWS) > /dev/null
+
+top-views: $(TOP_VIEWS)
+
+# Full sign-off of the top in both modes at every corner
+top-signoff: $(TOP_BUILD)/6_final.gds
+	signoff run signoff/acb_top.toml -j $(TOP_THREADS) --out $(TOP_BUILD)/signoff

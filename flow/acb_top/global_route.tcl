@@ -1,0 +1,51 @@
+# Top global routing
+
+source flow/acb_top/setup.tcl
+source flow/acb_top/clocks.tcl
+set ::clock_tree_built 1
+open_stage 4_1_cts
+set_routing_layers -signal M2-M7 -clock M5-M7
+set_wire_rc -clock -layer M5
+
+# Route on M2 to M7, the clocks on M5 to M7
+# The router keeps a quarter of every layer's tracks free for the detailed router.
+set_global_routing_layer_adjustment M2-M7 0.25
+pin_access
+utl::teeStringBegin
+global_route -congestion_report_file $build/reports/5_1_congestion.rpt -verbose
+set routed [utl::teeStringEnd]
+
+# Repair with the routed wires, then route the moved nets again
+estimate_parasitics -global_routing
+repair_design
+# Hold was repaired with the tree, so this round may add only a few buffers for the routed wires.
+repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -hold -hold_margin 0 -max_buffer_percent 5
+global_route -start_incremental
+detailed_placement
+utl::teeStringBegin
+global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_repair.rpt -verbose
+set rerouted [utl::teeStringEnd]
+global_connect
+
+# Check the antenna rules on the guides
+# ASAP7's technology LEF has no antenna rules, so this is expected to find nothing.
+set antennas [check_antennas -report_file $build/reports/5_1_antennas.txt]
+
+# Report the overflow of both routes from the router's summary
+estimate_parasitics -global_routing
+report_slack 5_1_global_route
+set channel [open $build/reports/5_1_global_route.txt a]
+foreach {route said} [list first $routed incremental $rerouted] {
+    if {![regexp -line {^Total\s+\d+\s+\d+\s+([0-9.]+)%\s+(\d+) / +(\d+) / +(\d+)} $said -> usage across along overflow]} {
+        error "global route: no congestion summary after the $route route"
+    }
+    set line "report: 5_1_global_route route $route usage_pct $usage overflow $overflow"
+    puts $line
+    puts $channel $line
+}
+puts $channel "report: 5_1_global_route antenna_violations $antennas"
+close $channel
+
+write_guides $build/5_1_global_route.guide
+save_stage 5_1_global_route

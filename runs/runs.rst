@@ -1,0 +1,60 @@
+Runs
+====
+
+One row a run that reached a stage worth keeping. Slack is at SS with 5% OCV and the specification's uncertainties
+(setup) and at FF (hold); before the clock tree, clocks are ideal and hold is not analysed. Area is the standard-cell
+area without taps and fill. The record that each row cites is beside this file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - clk_core WNS
+     - TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Cell area
+     - Record
+   * - link-1
+     - ``acb_link``, EB_DEPTH 16
+     - detailed placement
+     - +258.7 ps
+     - 0
+     - not analysed
+     - not routed
+     - not routed
+     - 1,696.5 um2
+     - Partition first synthesis and placement
+   * - top-1
+     - ``acb_top``
+     - detailed placement
+     - +5.8 ps
+     - 0
+     - not analysed
+     - not routed
+     - not routed
+     - 6,851 um2
+     - Top first placement
+   * - link-2
+     - ``acb_link``, EB_DEPTH 24
+     - GDS, first full sign-off
+     - +216.6 ps (crossings -6.8 ps in the flow's own report)
+     - 0 (crossings -130 ps)
+     - -1.9 ps (rx_clk, FF)
+     - 0
+     - 0 router markers
+     - 2,190.5 um2
+     - Partition first routed run
+   * - top-2
+     - ``acb_top``
+     - clock tree
+     - +14.3 ps
+     - 0
+     - -5.0 ps (FF, 142 endpoints)
+     - not routed
+     - not routed
+     - 
+     - Top first routed run
