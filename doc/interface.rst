@@ -317,7 +317,7 @@ Partition registers
      - ``SYNC_LOSSES``
      - RO
      - 0
-     - ``[15:0]`` transitions to lost, wrapping
+     - ``[15:0]`` losses of sync from locked (rx resets are not counted), wrapping
    * - ``0x10 + k``
      - ``CONTAINER``
      - RW, guarded
