@@ -63,3 +63,17 @@ centre logic cross that SRAM on M6 alone or through the 12 um south band, and th
 run should first cut the hold buffers, with a register tree of less skew and chains stitched along its leaves, and then
 give the centre logic more room beside the SRAM band. A register at each SRAM output would also shorten the buses, at
 the cost of the spare latency cycle.
+
+The flat clock script (``make check-flat-clock-early``) then timed both levels in one session: the top after its tree
+with placement-estimated wires, and the routed partition with its extracted parasitics in all eight places. It is an
+early figure, since the top is not routed::
+
+    insertion 548.6 ps (limit 595), skew 270.0 ps (limit 100)
+    partition flops 319.6 to 331.5 ps, top flops 375 to 530 ps, SRAMs 449.6 to 548.6 ps
+    setup at SS: worst clk_core +16.3 ps; hold at FF: clk_core -86.4 ps on 2,191 endpoints
+
+The partitions' flops sit about 120 ps earlier than the top's, because the trunk was balanced to the register tree's
+mean at the partition pins and not at the partitions' flops. The next tree must add the partition's own insertion
+(about 115 ps at SS) on the trunk side, and bring the SRAMs onto the registers' arrival. The cell report also found the
+top's 124 clock gates in RVT (the wrapper names the RVT cell) and SLVT repair buffers on clock nets, against the rule
+that flops and the clock tree use LVT.

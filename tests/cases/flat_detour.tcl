@@ -17,6 +17,9 @@ if {[llength $register] != 1} {
 set load [get_pins -of_objects $register -filter "lib_pin_name == CLK"]
 lassign [[sta::sta_to_db_inst $register] getLocation] x y
 
+# Take any fill out, so that the new buffers find room
+remove_fillers
+
 # Put the buffers between the tree and the pin, each new one next to the pin
 for {set count 0} {$count < 48} {incr count} {
     insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $load \

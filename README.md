@@ -24,8 +24,8 @@ SRAM model and are estimates. A dash means not yet measured.
 | Setup, rx_clk 2712 ps | slack >= 0 | passes in sign-off (+1,381 ps in the flow) | +1,141 ps after the clock tree |
 | Hold at FF | slack >= 0 | -1.9 ps on three scan-in pins (open) | -5.0 ps on 142 endpoints after the clock tree (open) |
 | Crossing bounds, Gray pointers | 600 ps, 150 ps spread | all crossings bounded at 600 ps and pass in sign-off; Gray delays by `scripts/gray_pointers.tcl` not yet recorded | - |
-| clk_core insertion, flat | <= 595 ps | 115 ps inside the partition (SS mean) | top registers 375 to 530 ps, partition pins 325 ps (estimate) |
-| clk_core skew, flat | <= 100 ps | 39 ps (all clocks, sign-off) | 155 ps at the top's registers (miss, open) |
+| clk_core insertion, flat | <= 595 ps | 115 ps inside the partition (SS mean) | 548.6 ps flat across both levels, early (`scripts/flat_clock.tcl` on the top's clock-tree database) |
+| clk_core skew, flat | <= 100 ps | 39 ps (all clocks, sign-off) | 155 ps at the top's registers; 270 ps flat across both levels, early (miss, open) |
 | rx_clk insertion and skew | <= 350 ps, <= 80 ps | 224 ps, 68 ps | no rx flops at the top |
 | Output rate, eight links at the high rate | >= 5,529 Msps | - | 5,529.6 Msps (bench `workload`) |
 | Read latency | <= 5 cycles | - | 4 pipeline edges (RTL assertion); credit to `pool_valid` 6 cycles at the ports |
@@ -52,8 +52,9 @@ Open, and listed in `signoff/pending` where sign-off judges them:
 - The top is not routed. Global routing overflows over link 3's SRAM (3,352 at the best trial), and the clock tree
   leaves 155 ps of skew at the top's registers and 325 ps from the pin to the partition pins, against 100 ps and the
   250 ps budget. About 20,000 hold buffers that the tree's skew calls for fill the centre and feed the congestion. The
-  top has no GDS, views or sign-off run yet, so neither level is signed off and the flat clock and timing scripts have
-  not run on a finished design.
+  top has no GDS, views or sign-off run yet, so neither level is signed off. The flat clock script, run early on the
+  top's clock-tree database, reads 548.6 ps of insertion and 270 ps of skew, with flat hold at -86.4 ps, and the top's
+  clock gates are RVT where the specification asks for LVT.
 - The cell estimates are not met: the partition is about half its estimate and the top's own logic 2.6 times its
   estimate, with neither padded nor cut.
 - The RTL is not yet frozen, and coverage is not yet in CI.
