@@ -45,3 +45,9 @@ failed:
      - open; it is written by the first run that passes
 
 The full run was not repeated after the two fixes, so they are shown by the reruns of those checks alone.
+
+The Gray pointer script then ran on the same final database with sign-off's extracted SS parasitics
+(``scripts/gray_pointers.tcl``, 16 checks, 0 misses)::
+
+    gray_pointers: ok   write_gray_spread: 61.6 ps between 96.0 and 157.6 ps over 6 bits, limit 150 ps
+    gray_pointers: ok   read_gray_spread: 78.2 ps between 108.3 and 186.4 ps over 6 bits, limit 150 ps

@@ -23,7 +23,7 @@ SRAM model and are estimates. A dash means not yet measured.
 | Setup, clk_core 1000 ps at SS | slack >= 0 | +178 ps (sign-off) | +14.3 ps after the clock tree (flow, placement parasitics) |
 | Setup, rx_clk 2712 ps | slack >= 0 | passes in sign-off (+1,381 ps in the flow) | +1,141 ps after the clock tree |
 | Hold at FF | slack >= 0 | -1.9 ps on three scan-in pins (open) | -5.0 ps on 142 endpoints after the clock tree (open) |
-| Crossing bounds, Gray pointers | 600 ps, 150 ps spread | all crossings bounded at 600 ps and pass in sign-off; Gray delays by `scripts/gray_pointers.tcl` not yet recorded | - |
+| Crossing bounds, Gray pointers | 600 ps, 150 ps spread | all crossings bounded at 600 ps and pass in sign-off; Gray bits at most 157.6 ps (write) and 186.4 ps (read), spread 61.6 and 78.2 ps (`scripts/gray_pointers.tcl`) | - |
 | clk_core insertion, flat | <= 595 ps | 115 ps inside the partition (SS mean) | 548.6 ps flat across both levels, early (`scripts/flat_clock.tcl` on the top's clock-tree database) |
 | clk_core skew, flat | <= 100 ps | 39 ps (all clocks, sign-off) | 155 ps at the top's registers; 270 ps flat across both levels, early (miss, open) |
 | rx_clk insertion and skew | <= 350 ps, <= 80 ps | 224 ps, 68 ps | no rx flops at the top |
