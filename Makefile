@@ -57,6 +57,13 @@ ci-early: $(LINK_BUILD)/3_2_scan_stitch.odb $(LINK_EARLY_VIEWS)
 
 CI_TARGETS += ci-early
 
+# Full sign-off of both levels, then the project's own scripts
+.PHONY: signoff
+signoff:
+	$(MAKE) --no-print-directory link-signoff
+	$(MAKE) --no-print-directory top-signoff
+	$(MAKE) --no-print-directory checks
+
 .PHONY: all ci FORCE
 all: $(ALL_TARGETS)
 ci: $(CI_TARGETS)
