@@ -70,7 +70,7 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It runs the lock, design, bench and mutant checks of both sign-off configurations, the partition's flow through global
-placement and scan stitching with its stage and floorplan checks (each also run on a bad input), and the early sign-off
-checks of both levels. `make` builds every level and view from the committed files, and `make signoff` runs the full
+placement and scan stitching with its stage and floorplan checks, the four-state reset simulation and the partition's
+scan shift (each check also run on a bad input), and the early sign-off checks of both levels. `make` builds every level and view from the committed files, and `make signoff` runs the full
 sign-off of both levels and the project's own scripts. Build products go to `build/`, which can be a link to a cache
 folder.
