@@ -30,7 +30,7 @@ final database.
      - ``build/acb_link/views/``
      - ``build/acb_top/views/``
 
-Each Liberty view is written in a tool session with only its own corner loaded and from constraints without a driving
+Each Liberty view is written by a tool run with only its own corner loaded and from constraints without a driving
 cell, so that the clock-to-output of one corner is not mixed into another and the driver is not counted twice. The top's
 views hold the eight partitions inside them. Note that the views rest on the kit's SRAM model, which has a typical
 corner only, so every figure on an SRAM path is an estimate.

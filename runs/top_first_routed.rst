@@ -64,7 +64,7 @@ run should first cut the hold buffers, with a register tree of less skew and cha
 give the centre logic more room beside the SRAM band. A register at each SRAM output would also shorten the buses, at
 the cost of the spare latency cycle.
 
-The flat clock script (``make check-flat-clock-early``) then timed both levels in one session: the top after its tree
+The flat clock script (``make check-flat-clock-early``) then timed both levels in one sta run: the top after its tree
 with placement-estimated wires, and the routed partition with its extracted parasitics in all eight places. It is an
 early figure, since the top is not routed::
 
