@@ -73,7 +73,7 @@ $(eval $(call link_stage,5_2_route,flow/acb_link/detail_route.tcl,$(LINK_BUILD)/
 $(eval $(call link_stage,5_4_fill,flow/acb_link/fill.tcl,$(LINK_BUILD)/5_3_hold.odb))
 $(eval $(call link_stage,6_final,flow/acb_link/final.tcl,$(LINK_BUILD)/5_4_fill.odb))
 
-# Hold repair on the routed wires, whose parasitics come from a session of their own
+# Hold repair on the routed wires, whose parasitics come from an openroad run of their own
 $(LINK_BUILD)/5_3_hold.inputs: $(LINK_BUILD)/5_2_route.odb FORCE
 	@$(STAMP) $@ flow/acb_link/hold_eco.tcl flow/acb_link/extract.tcl $(LINK_COMMON) $(LINK_BUILD)/5_2_route.inputs
 

@@ -6,7 +6,7 @@ source flow/common/liberty.tcl
 read_db $::env(EXTRACT_DB)
 
 # Extract the routed wires
-# The session ends here, because extraction drops the router's patches from the database.
+# The run ends here, because extraction drops the router's patches from the database.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $::env(EXTRACT_SPEF)
