@@ -91,17 +91,19 @@ link-route: $(LINK_BUILD)/6_final.odb
 
 # GDS and picture of the routed partition
 $(LINK_BUILD)/6_final.gds.inputs: $(LINK_BUILD)/6_final.odb FORCE
-	@$(STAMP) $@ flow/acb_link/stream_gds.py flow/acb_link/picture.py $(LINK_BUILD)/6_final.inputs
+	@$(STAMP) $@ flow/acb_link/stream_gds.py $(LINK_BUILD)/6_final.inputs
 
 $(LINK_BUILD)/6_final.gds: $(LINK_BUILD)/6_final.gds.inputs
 	@echo "link: GDS"
 	klayout -zz -rd def_file=$(LINK_BUILD)/6_final.def -rd gds_file=$@ -rd design=acb_link \
 	    -r flow/acb_link/stream_gds.py 2>&1 | tee $(LINK_BUILD)/logs/6_final_gds.log
-	klayout -zz -rd gds_file=$@ -rd png_file=$(LINK_BUILD)/reports/6_final.png -r flow/acb_link/picture.py \
-	    2>&1 | tee $(LINK_BUILD)/logs/6_final_png.log
 	@test -f $@
 
-link-gds: $(LINK_BUILD)/6_final.gds
+$(LINK_BUILD)/reports/6_final.png: $(LINK_BUILD)/6_final.gds flow/acb_link/picture.py
+	klayout -zz -rd gds_file=$< -rd png_file=$@ -r flow/acb_link/picture.py 2>&1 | tee $(LINK_BUILD)/logs/6_final_png.log
+	@test -f $@
+
+link-gds: $(LINK_BUILD)/6_final.gds $(LINK_BUILD)/reports/6_final.png
 
 # Views for the top, one openroad run a corner, from the final database
 LINK_VIEWS := $(LINK_BUILD)/views/acb_link.lef $(LINK_BUILD)/views/acb_link.v $(LINK_BUILD)/views/acb_link.sdc \

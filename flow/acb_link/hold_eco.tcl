@@ -31,7 +31,7 @@ foreach net [$block getNets] {
 }
 set before_places {}
 foreach inst [$block getInsts] {
-    dict set before_places [$inst getName] [$inst getLocation]
+    dict set before_places [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
 # Repair hold with the extracted wires
@@ -39,7 +39,22 @@ foreach inst [$block getInsts] {
 # branches does not have to spare.
 global_route -start_incremental
 repair_timing -hold -hold_margin $hold_margin -verbose
+
+# Legalize only the new and resized cells
+# Every other cell is locked, so that its wires stay where the router left them.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before_places $name] && [$inst getPlacementStatus] eq "PLACED" &&
+        [dict get $before_places $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
 detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # Route again every net whose pins changed or whose cells moved
@@ -54,7 +69,7 @@ foreach net [$block getNets] {
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
         if {$changed || ![dict exists $before_places [$inst getName]] ||
-            [dict get $before_places [$inst getName]] ne [$inst getLocation]} {
+            [lindex [dict get $before_places [$inst getName]] 0] ne [$inst getLocation]} {
             set changed 1
             break
         }
@@ -66,7 +81,30 @@ foreach net [$block getNets] {
 }
 puts "hold: took the wires of $rerouted nets out for routing again"
 global_route -end_incremental
-detailed_route -output_drc $build/reports/5_3_hold_drc.rpt -droute_end_iter $route_iterations -verbose 1
+
+# Route the new wires
+# The router can stop on a pin without an access point (DRT-1231) on a net that kept its wire. That net's wire is
+# then taken out too and the route started again.
+for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $build/reports/5_3_hold_drc.rpt -droute_end_iter $route_iterations \
+                           -verbose 1} error]
+    set said [utl::teeStringEnd]
+    if {!$failed} {
+        break
+    }
+    if {$attempt >= 10 || ![regexp {Pin (\S+) does not have access point} $said -> pin]} {
+        error "hold: detailed routing failed: $error"
+    }
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+    puts "hold: routing again without the wire of [$net getName], which reaches $pin"
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr rerouted
+    }
+}
 global_connect
 
 # Count the router's remaining violations

@@ -57,6 +57,8 @@ for cell in streamed.each_cell():
 if errors:
     sys.exit(1)
 
-# Write the stream
-streamed.write(gds_file)
+# Write the stream without dates, so that the same layout gives the same file
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+streamed.write(gds_file, save_options)
 print("stream_gds: wrote %s with %d cells" % (gds_file, streamed.cells()))

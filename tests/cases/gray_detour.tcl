@@ -5,6 +5,7 @@ source flow/acb_link/settings.tcl
 source flow/common/liberty.tcl
 read_db $::env(CASE_DB)
 source flow/common/cells.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -23,10 +24,18 @@ set load [get_pins -of_objects $sink -filter "lib_pin_name == D"]
 set bit_net [[[sta::sta_to_db_inst $sink] findITerm D] getNet]
 
 # Take the fill out, so that the new buffers find room, with the router following every edit
+# Every other cell is locked, so that its wires stay where they are.
 global_route -start_incremental
 remove_fillers
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
 
-# Lead the bit twice round the core's corners through eight buffers
+# Send the bit three times round the core's corners through twelve buffers
 # Each insert_buffer puts the new buffer between the chain so far and the D pin, so the chain runs in this order.
 set inset 2.0
 set west [expr {[$core xMin] / double($micron) + $inset}]
@@ -35,7 +44,7 @@ set south [expr {[$core yMin] / double($micron) + $inset}]
 set north [expr {[$core yMax] / double($micron) - $inset}]
 set corners [list [list $east $north] [list $west $north] [list $west $south] [list $east $south]]
 set count 0
-foreach place [concat $corners $corners] {
+foreach place [concat $corners $corners $corners] {
     insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $load -location $place \
         -buffer_name gray_detour_$count -net_name gray_detour_net_$count
     incr count
@@ -44,11 +53,15 @@ puts "case: inserted $count buffers before [get_full_name $load]"
 
 # Legalize, fill and route the new nets, and the bit's own net, whose wire still runs to the D pin
 detailed_placement
-odb::dbWire_destroy [$bit_net getWire]
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+if {[$bit_net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$bit_net getWire]
+}
 global_route -end_incremental
 filler_placement $fill_cells
 global_connect
-set_routing_layers -signal $signal_layers -clock $clock_layers
 detailed_route -droute_end_iter $route_iterations -verbose 0
 
 # Save the copy, then extract it
