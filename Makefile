@@ -23,15 +23,15 @@ include flow/acb_link/acb_link.mk
 -include scripts/checks.mk
 
 # Function checks of both configurations
-# The bench, its mutants and the design description need only the sources.
+# The bench, coverage, mutants and the design description need only the sources.
 SIGNOFF_THREADS ?= 8
 
 .PHONY: ci-function ci-early
 ci-function:
 	@echo "ci: function checks of the partition"
-	signoff run signoff/acb_link.toml --only lock,design,bench,mutants -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/ci_link_function
+	signoff run signoff/acb_link.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/ci_link_function
 	@echo "ci: function checks of the top"
-	signoff run signoff/acb_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/ci_top_function
+	signoff run signoff/acb_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/ci_top_function
 
 CI_TARGETS += ci-function
 

@@ -196,3 +196,45 @@ The specification that took the second set of fixes was reviewed again against t
      - minor
      - SRAM path figures are marked as estimates and the macro is derated by 10%.
      - sign-off timing of the top
+
+Review of the floorplan and clocking changes
+--------------------------------------------
+
+After the first synthesis and placement the partition outline, the top's size, the top's clock structure and the top
+grid were changed, and the readmission rule took its final form. The changed plan was reviewed once more against the
+requirements alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - Links 0 to 3 at the low rate and 4 to 7 at the high rate, with delays from 0 to 1,300 cycles and a reserve of 200, give ``D = 1,511``. A high-rate link that relocks with ``T - t_j = 1,500`` passes the upper bound of ``D + 4``, but by ``T`` it has written 276 words since its start word, so the start word has been overwritten and no overflow was counted while the link was lost.
+     - moderate
+     - No change to the RTL. The case needs ``DELAY_LIMIT`` raised above its reset value of 1,320 cycles, at which a high-rate link writes at most 229 words in ``D + 4`` cycles. The interface states that a ``DELAY_LIMIT`` above 1,365 cycles lets a readmitted high-rate link read an overwritten start word.
+     - not covered by a run
+   * - D2
+     - With the margin taken as two SRAM words at the high rate (11 cycles) and no reserve, the latest link would run at ``T - t = 11`` and fail the lower bound of 32 after an rx reset. With a reserve of 100, a link with a slow container table is admitted at 32 cycles, before its first word may be complete.
+     - minor
+     - The first case does not arise, because the margin is 36 cycles at every rate (two words at the low rate), so the latest link runs at ``T - t`` of at least 36. The second stands: the hyperframe-start beat then waits for that link's word, which delays one hyperframe's start beat for every link but loses no data.
+     - ``rx_reset`` (readmission of the latest link); the slow-table case is not covered by a run
+   * - D3
+     - Hanging each SRAM clock on its partition's trunk net clocks it about 115 ps before the registers at SS, which alone breaks the 100 ps flat skew limit. The read path's slack after placement shows that the early clock is not needed for setup.
+     - serious
+     - Each SRAM gets a branch of its own from its partition's trunk net, with buffers added until it arrives within the registers' spread. The SRAM inputs meet their 50 ps hold with delay cells.
+     - ``make check-flat-clock`` (flat insertion and skew over flops and SRAMs)
+   * - D4
+     - The partition outline was sized at ``EB_DEPTH = 24`` while the plan names 16 entries. At 16 the cell area falls by at least 156 um2 and the starting utilization to 52.6%.
+     - moderate
+     - None needed. The specification builds 24 entries, the accepted depth nearest the cell estimate, and the floorplan check holds the partition at that netlist.
+     - floorplan check of the partition in CI
+   * - D5
+     - The changed plan gave the top core as 519.48 by 154.17 um, 0.37 um short of the three bands (154.54 um).
+     - minor
+     - The figure was wrong in the plan's text only. The floorplan script rounds the bands up to whole rows and builds a 520.02 by 154.71 um core (573 rows) in a 522.18 by 156.87 um die, with four rows of margin.
+     - floorplan check of the top

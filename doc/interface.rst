@@ -277,6 +277,11 @@ and clears itself then. With no alignment and no realignment pending it switches
 pending it switches at the new alignment's first hyperframe-start beat. ``COMMAND.realign`` clears itself when the new
 alignment has collected its links.
 
+Keep ``DELAY_LIMIT`` at or below 1,365 cycles while any link runs at the high rate. A lost link's writes run on while
+it is out, and a high-rate link writes a whole buffer of 256 words in about 1,480 cycles, so above that limit a link can
+be readmitted (``T - t_j`` up to ``D + 4``) after its hyperframe-start word has been overwritten. Its first hyperframe
+then carries wrong samples with ``pool_mask`` high.
+
 Partition registers
 ~~~~~~~~~~~~~~~~~~~
 
