@@ -74,8 +74,20 @@ $(eval $(call top_stage,3_4_detail_place,flow/acb_top/detail_place.tcl,$(TOP_BUI
 $(eval $(call top_stage,4_1_cts,flow/acb_top/cts.tcl flow/acb_top/clocks.tcl,$(TOP_BUILD)/3_4_detail_place.odb))
 $(eval $(call top_stage,5_1_global_route,flow/acb_top/global_route.tcl flow/acb_top/clocks.tcl,$(TOP_BUILD)/4_1_cts.odb))
 $(eval $(call top_stage,5_2_route,flow/acb_top/detail_route.tcl,$(TOP_BUILD)/5_1_global_route.odb))
-$(eval $(call top_stage,5_3_fill,flow/acb_top/fill.tcl,$(TOP_BUILD)/5_2_route.odb))
-$(eval $(call top_stage,6_final,flow/acb_top/final.tcl flow/acb_top/clocks.tcl,$(TOP_BUILD)/5_3_fill.odb))
+$(eval $(call top_stage,5_4_fill,flow/acb_top/fill.tcl,$(TOP_BUILD)/5_3_hold.odb))
+$(eval $(call top_stage,6_final,flow/acb_top/final.tcl flow/acb_top/clocks.tcl,$(TOP_BUILD)/5_4_fill.odb))
+
+# Hold repair on the routed wires, whose parasitics come from an openroad run of their own
+$(TOP_BUILD)/5_3_hold.inputs: $(TOP_BUILD)/5_2_route.odb FORCE
+	@$(STAMP) $@ flow/acb_top/hold_eco.tcl flow/acb_top/extract.tcl $(TOP_COMMON) $(TOP_BUILD)/5_2_route.inputs
+
+$(TOP_BUILD)/5_3_hold.odb: $(TOP_BUILD)/5_3_hold.inputs
+	@echo "top: stage 5_3_hold"
+	@mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/reports
+	EXTRACT_DB=$(TOP_BUILD)/5_2_route.odb EXTRACT_SPEF=$(TOP_BUILD)/5_2_route.spef \
+	    $(TOP_OPENROAD) flow/acb_top/extract.tcl 2>&1 | tee $(TOP_BUILD)/logs/5_3_hold_extract.log
+	$(TOP_OPENROAD) flow/acb_top/hold_eco.tcl 2>&1 | tee $(TOP_BUILD)/logs/5_3_hold.log
+	@test -f $@
 
 top-floorplan: $(TOP_BUILD)/2_5_scan_swap.odb
 

@@ -26,61 +26,6 @@ proc core_registers {block} {
     return [lsort -unique $registers]
 }
 
-# Find the leaf net nearest a point, among those of the ungated register tree of clk_core
-proc ungated {net} {
-    for {set depth 0} {$depth < 32} {incr depth} {
-        if {[$net getName] eq "clk_core"} {
-            return 1
-        }
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver [$iterm getInst]
-            }
-        }
-        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
-            return 0
-        }
-        set net [[$driver findITerm A] getNet]
-    }
-    return 0
-}
-
-proc nearest_leaf {block x y registers} {
-    set wanted {}
-    foreach name $registers {
-        dict set wanted $name 1
-    }
-    set best ""
-    set best_distance 0
-    foreach inst [$block getInsts] {
-        if {![string match clkbuf* [$inst getName]]} {
-            continue
-        }
-        set net [[$inst findITerm Y] getNet]
-        set leaf 0
-        foreach iterm [$net getITerms] {
-            if {[dict exists $wanted [[$iterm getInst] getName]]} {
-                set leaf 1
-                break
-            }
-        }
-        if {!$leaf || ![ungated $net]} {
-            continue
-        }
-        lassign [$inst getLocation] buffer_x buffer_y
-        set distance [expr {abs($buffer_x - $x) + abs($buffer_y - $y)}]
-        if {$best eq "" || $distance < $best_distance} {
-            set best $net
-            set best_distance $distance
-        }
-    }
-    if {$best eq ""} {
-        error "no leaf net of the ungated register tree found"
-    }
-    return $best
-}
-
 # Read the partitions' own clk_core insertion at the slow corner
 # The partition view carries it as clock tree paths, the shortest and the longest, and the balance aims at their
 # midpoint. Where both are zero, the partition's routed tree at SS (112 to 150 ps in its global route report)
@@ -150,6 +95,16 @@ proc report_tree {stage registers link_pins internal} {
         set line [format "report: %s clk_core %s partition pins latency_ps %.1f to %.1f skew_ps %.1f" $stage $corner \
             [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] \
             [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]]
+        puts $line
+        puts $channel $line
+        set arrivals {}
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
+                lappend arrivals [pin_arrival [$inst findITerm clk] $side]
+            }
+        }
+        set line [format "report: %s clk_core %s SRAMs latency_ps %.1f to %.1f" $stage $corner \
+            [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
         puts $line
         puts $channel $line
     }

@@ -20,7 +20,7 @@ puts "top: [llength $core_registers] registers of the top on clk_core"
 
 # Take the partitions and the SRAMs off clk_core
 # The tree builder would put them on a macro tree of their own, clocked apart from the registers. The partitions get
-# the trunk below, and each SRAM joins the register tree next to it once that is built.
+# the trunk below, and each SRAM a delayed branch of it.
 set core_net [$block findNet clk_core]
 set partition_pins {}
 set sram_pins {}
@@ -39,13 +39,96 @@ puts "top: [llength $partition_pins] partition and [llength $sram_pins] SRAM clo
 # Build the register trees of clk_core and cfg_clk
 # The rx clocks reach only their partition and get no tree.
 clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer \
-    -sink_clustering_enable -sink_clustering_size 12 -sink_clustering_max_diameter 20 \
-    -repair_clock_nets -apply_ndr none
+    -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 30 \
+    -balance_levels -distance_between_buffers 60 -repair_clock_nets -apply_ndr none
+detailed_placement
+set ::clock_tree_built 1
+read_sdc flow/acb_top/acb_top_flow.sdc
+estimate_parasitics -placement
+lassign [core_arrivals $core_registers] register_mean register_min register_max
+puts [format "top: register tree %.1f to %.1f ps, mean %.1f ps" $register_min $register_max $register_mean]
+
+# Put a buffer between a clock net and all its loads
+proc buffer_loads {net master name} {
+    global block
+    set loads {}
+    set x 0
+    set y 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+            lassign [[$iterm getInst] getLocation] load_x load_y
+            incr x $load_x
+            incr y $load_y
+        }
+    }
+    set inst [odb::dbInst_create $block $master $name]
+    $inst setLocation [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]
+    $inst setPlacementStatus PLACED
+    set output [odb::dbNet_create $block ${name}_net]
+    $output setSigType CLOCK
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $output
+    }
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $output
+    return $output
+}
+
+# Pad the early leaves of the register tree
+# The builder left about 100 ps between its earliest and latest leaves at SS. Each leaf whose registers arrive more
+# than 15 ps before the 97th percentile of the first arrivals gets one BUFx4 in front of its loads, a round at a time,
+# which brings the spread to about 45 ps. The percentile stays fixed, so the rounds cannot chase their own delay.
+set pad_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set register_set {}
+foreach name $core_registers {
+    dict set register_set $name 1
+}
+set first_arrivals [lsort -real [lmap name $core_registers {pin_name_arrival $name/CLK max}]]
+set pad_target [lindex $first_arrivals [expr {int(0.97 * [llength $first_arrivals])}]]
+set padded_total 0
+for {set round 0} {$round < 6} {incr round} {
+    set early {}
+    foreach inst [$block getInsts] {
+        if {![regexp {^(BUF|ICG)} [[$inst getMaster] getName]]} {
+            continue
+        }
+        set net [[$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]] getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        set times {}
+        foreach iterm [$net getITerms] {
+            set load [[$iterm getInst] getName]
+            if {[dict exists $register_set $load] && [[$iterm getMTerm] getName] eq "CLK"} {
+                lappend times [pin_name_arrival $load/CLK max]
+            }
+        }
+        if {[llength $times] && [tcl::mathop::+ {*}$times] / [llength $times] < $pad_target - 15.0} {
+            lappend early $net
+        }
+    }
+    puts [format "top: pad round %d, %d leaves more than 15 ps before %.1f ps" $round [llength $early] $pad_target]
+    if {![llength $early]} {
+        break
+    }
+    foreach net $early {
+        buffer_loads $net $pad_master clk_core_pad_${round}_$padded_total
+        incr padded_total
+    }
+    global_connect
+    detailed_placement
+    estimate_parasitics -placement
+}
+lassign [core_arrivals $core_registers] register_mean register_min register_max
+puts [format "top: padded register tree %.1f to %.1f ps, mean %.1f ps, %d pad buffers" \
+    $register_min $register_max $register_mean $padded_total]
 
 # Place a buffer of the trunk
 proc trunk_buffer {name x y input output} {
     global block units buffer_master
-    set inst [odb::dbInst_create $block $buffer_master $name]
+    set inst [odb::dbInst_create $block $buffer_master ${name}_buffer]
     $inst setLocation [expr {round($x * $units)}] [expr {round($y * $units)}]
     $inst setPlacementStatus PLACED
     [$inst findITerm A] connect $input
@@ -120,12 +203,27 @@ foreach net [$block getNets] {
     }
 }
 
-# Hang each SRAM on the register tree leaf nearest its clock pin
+# Give each SRAM a branch of its own from the trunk net of its partition
+# The trunk arrives well before the registers, so each branch is delayed below, once the trunk is balanced.
+set sram_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set sram_branches {}
 foreach iterm $sram_pins {
     set box [$iterm getBBox]
-    set net [nearest_leaf $block [$box xMin] [$box yMin] $core_registers]
-    $iterm connect $net
-    puts "top: [[$iterm getInst] getName] clocked from [$net getName]"
+    set x [expr {[$box xMin] / double($units)}]
+    set nearest [lindex [lsort -real -index 0 [lmap net $level_nets point $level_points {
+        list [expr {abs($point - $x)}] $net
+    }]] 0 1]
+    set sram [[$iterm getInst] getName]
+    regsub -all {[^A-Za-z0-9]+} $sram _ label
+    set branch [clock_net clk_core_sram_$label]
+    set inst [odb::dbInst_create $block $sram_master clk_core_sram_${label}_buffer]
+    $inst setLocation [$box xMin] [expr {[$box yMin] - round(3.0 * $units)}]
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $nearest
+    [$inst findITerm Y] connect $branch
+    $iterm connect $branch
+    lappend sram_branches $iterm
+    puts "top: $sram clocked from [$nearest getName]"
 }
 
 # Give each rx clock a port buffer beside its partition
@@ -139,7 +237,7 @@ foreach link {0 1 2 3 4 5 6 7} {
     set output [clock_net rx_clk${link}_buffered]
     $iterm disconnect
     $iterm connect $output
-    trunk_buffer rx_clk${link}_port_buffer $x $y $port_net $output
+    trunk_buffer rx_clk${link}_port $x $y $port_net $output
 }
 global_connect
 
@@ -162,7 +260,7 @@ for {set round 0} {$round < 12} {incr round} {
         break
     }
     if {$gap > 0} {
-        set root [$block findInst clk_core_trunk_root]
+        set root [$block findInst clk_core_trunk_root_buffer]
         set input [[$root findITerm A] getNet]
         set delayed [clock_net clk_core_trunk_delay_$round]
         [$root findITerm A] disconnect
@@ -176,7 +274,7 @@ for {set round 0} {$round < 12} {incr round} {
         set loads {}
         foreach iterm [$core_net getITerms] {
             set name [[$iterm getInst] getName]
-            if {$name ne "clk_core_trunk_root" && ![string match clk_core_trunk_delay_* $name]} {
+            if {$name ne "clk_core_trunk_root_buffer" && ![string match clk_core_trunk_delay_* $name]} {
                 lappend loads $iterm
             }
         }
@@ -193,6 +291,34 @@ for {set round 0} {$round < 12} {incr round} {
     estimate_parasitics -placement
 }
 
+# Delay each SRAM branch to the early end of the registers
+# An SRAM clocked 20 ps before the earliest register keeps the flat skew inside the registers' own spread and
+# leaves its 50 ps input hold less to cover. Each round adds one BUFx4 in front of the SRAM's clock pin.
+lassign [core_arrivals $core_registers] register_mean register_min register_max
+set sram_target [expr {$register_min - 20.0}]
+for {set round 0} {$round < 12} {incr round} {
+    set early {}
+    foreach iterm $sram_branches {
+        if {[pin_arrival $iterm] < $sram_target - 8.0} {
+            lappend early $iterm
+        }
+    }
+    puts [format "top: SRAM round %d, %d SRAMs more than 8 ps before %.1f ps" $round [llength $early] $sram_target]
+    if {![llength $early]} {
+        break
+    }
+    foreach iterm $early {
+        regsub -all {[^A-Za-z0-9]+} [[$iterm getInst] getName] _ label
+        buffer_loads [$iterm getNet] $pad_master clk_core_sram_${label}_delay_$round
+    }
+    global_connect
+    detailed_placement
+    estimate_parasitics -placement
+}
+foreach iterm $sram_branches {
+    puts [format "top: %s clock at %.1f ps" [[$iterm getInst] getName] [pin_arrival $iterm]]
+}
+
 # Time the ports against the built tree
 set ::clock_tree_built 1
 read_sdc flow/acb_top/acb_top_flow.sdc
@@ -200,11 +326,14 @@ estimate_parasitics -placement
 report_tree 4_1_cts_tree $core_registers $link_pins $internal
 
 # Repair setup, then hold at both corners
-# The registers' spread of about 100 ps at FF leaves some 5,000 scan and SRAM inputs short of hold, which took
-# 11,000 buffers in one run and stopped at the default cap of a fifth of the cells (RSZ-0060). The cap is raised
-# and the SDC's hold uncertainty is the only margin.
+# About 2,500 scan inputs and every SRAM input are short of hold, by up to 50 ps. A BUFx2 gives about 10 ps at FF,
+# and with buffers alone one run took 20,000 of them, so the kit's delay cells are freed for hold repair only. The
+# buffer cap is raised above its default of a fifth of the cells (RSZ-0060), and the SDC's hold uncertainty is the
+# only margin.
 repair_timing -setup -setup_margin 10 -repair_tns 100
+unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}]
 repair_timing -hold -hold_margin 0 -max_buffer_percent 60
+set_dont_use [get_lib_cells {HB*xp67_ASAP7*}]
 
 # Legalize the repair buffers and connect their supplies
 detailed_placement

@@ -1,7 +1,7 @@
 # Top fill
 
 source flow/acb_top/setup.tcl
-open_stage 5_2_route
+open_stage 5_3_hold
 
 # Fill every gap in the rows
 # Decap cells go first, and the half-site filler closes what is left. With LVT fillers alone the placer stops
@@ -16,4 +16,4 @@ filler_placement $fill_cells
 check_placement -verbose
 global_connect
 
-save_stage 5_3_fill
+save_stage 5_4_fill

@@ -3,14 +3,22 @@
 source flow/acb_top/setup.tcl
 source flow/acb_top/clocks.tcl
 set ::clock_tree_built 1
-open_stage 5_3_fill
+open_stage 5_4_fill
 
 # Save the layout before extraction
 # extract_parasitics drops the router's patches, so the database and the DEF are written first.
 global_connect
 save_stage 6_final
 write_def $build/6_final.def
-write_verilog -remove_cells [find_physical_only_masters] $build/6_final.v
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        if {[$master getType] in {CORE_SPACER CORE_WELLTAP ENDCAP}} {
+            lappend physical [$master getName]
+        }
+    }
+}
+write_verilog -remove_cells $physical $build/6_final.v
 write_sdc -no_timestamp $build/6_final.sdc
 
 # Extract the routed wires

@@ -30,11 +30,14 @@ puts [format "top: partition %.2f x %.2f um, SRAM height %.2f um" $partition_wid
 # The north row holds the eight partitions with a channel between neighbours and one at each end. The middle band
 # holds the SRAMs with their halo above and below, and the south band the pool output registers. The core height
 # is rounded up to whole rows, and the extra goes to the south band.
+# The south band is 30 um tall and not 12, because the read buses from the outer SRAMs reach the centre under the
+# SRAMs of links 3 and 4. Over an SRAM only M6 runs east to west, and with a 12 um band the first global route
+# overflowed M4 and M6 at link 3's SRAM.
 set row_height 0.27
 set site_width 0.054
 set channel 8.0
 set halo 2.0
-set south_band 12.0
+set south_band 30.0
 set middle_band [expr {$sram_height + 2 * $halo}]
 set core_width [expr {8 * $partition_width + 9 * $channel}]
 set core_height [expr {$south_band + $middle_band + $partition_height}]

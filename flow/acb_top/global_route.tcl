@@ -8,8 +8,9 @@ set_routing_layers -signal M2-M7 -clock M5-M7
 set_wire_rc -clock -layer M5
 
 # Route on M2 to M7, the clocks on M5 to M7
-# The router keeps a quarter of every layer's tracks free for the detailed router.
-set_global_routing_layer_adjustment M2-M7 0.25
+# The router keeps 15% of every layer's tracks free for the detailed router. The top's wiring uses about a fifth of
+# the tracks overall, and a quarter held back overflowed at link 3's SRAM in the first run.
+set_global_routing_layer_adjustment M2-M7 0.15
 pin_access
 utl::teeStringBegin
 global_route -congestion_report_file $build/reports/5_1_congestion.rpt -verbose
@@ -20,7 +21,9 @@ estimate_parasitics -global_routing
 repair_design
 # Hold was repaired with the tree, so this round may add only a few buffers for the routed wires.
 repair_timing -setup -setup_margin 5 -repair_tns 100
+unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}]
 repair_timing -hold -hold_margin 0 -max_buffer_percent 5
+set_dont_use [get_lib_cells {HB*xp67_ASAP7*}]
 global_route -start_incremental
 detailed_placement
 utl::teeStringBegin

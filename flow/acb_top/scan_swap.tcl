@@ -37,6 +37,18 @@ foreach inst [$block getInsts] {
 }
 puts "top: $swapped flops swapped to SDFH"
 
+# Move the clock gates to LVT
+# The wrapper names the RVT gate, and the clock tree is LVT throughout, as the flops are.
+set gate_master [$db findMaster ICGx1_ASAP7_75t_L]
+set gates 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_R"} {
+        $inst swapMaster $gate_master
+        incr gates
+    }
+}
+puts "top: $gates clock gates moved to LVT"
+
 set left 0
 foreach inst [$block getInsts] {
     if {[regexp {^DFF} [[$inst getMaster] getName]]} {

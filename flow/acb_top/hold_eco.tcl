@@ -1,0 +1,125 @@
+# Top hold repair on the routed wires
+
+# Read the routed database at the slow and fast corners
+source flow/acb_top/setup.tcl
+source flow/acb_top/clocks.tcl
+set ::clock_tree_built 1
+open_stage 5_2_route
+set_routing_layers -signal M2-M7 -clock M5-M7
+set block [ord::get_db_block]
+
+# Read the routed wires' parasitics at both corners
+foreach corner {slow fast} {
+    read_spef -corner $corner $build/5_2_route.spef
+}
+
+# Note each net's pins and each cell's place before the repair
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    return [lsort $pins]
+}
+set before_pins {}
+foreach net [$block getNets] {
+    dict set before_pins [$net getName] [net_pins $net]
+}
+set before_places {}
+foreach inst [$block getInsts] {
+    dict set before_places [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+# Repair hold with the extracted wires
+# The routed wires change hold by a few ps against the global routes. The kit's delay cells are freed for this
+# repair alone, as in the clock tree stage.
+global_route -start_incremental
+unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}]
+repair_timing -hold -hold_margin 4 -verbose
+set_dont_use [get_lib_cells {HB*xp67_ASAP7*}]
+
+# Legalize only the new and resized cells
+# Every other cell is locked, so that its wires stay where the router left them.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before_places $name] && [$inst getPlacementStatus] eq "PLACED" &&
+        [dict get $before_places $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Route again every net whose pins changed or whose cells moved
+# The router keeps a net's old wire, which would still reach the old pins, so those wires are taken out first.
+set rerouted 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set name [$net getName]
+    set changed [expr {![dict exists $before_pins $name] || [dict get $before_pins $name] ne [net_pins $net]}]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {$changed || ![dict exists $before_places [$inst getName]] ||
+            [lindex [dict get $before_places [$inst getName]] 0] ne [$inst getLocation]} {
+            set changed 1
+            break
+        }
+    }
+    if {$changed && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr rerouted
+    }
+}
+puts "hold: took the wires of $rerouted nets out for routing again"
+global_route -end_incremental
+
+# Route the new wires
+# The router can stop on a pin without an access point (DRT-1231) on a net that kept its wire. That net's wire is
+# then taken out too and the route started again.
+for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $build/reports/5_3_hold_drc.rpt -droute_end_iter 20 \
+                           -verbose 1} error]
+    set said [utl::teeStringEnd]
+    if {!$failed} {
+        break
+    }
+    if {$attempt >= 10 || ![regexp {Pin (\S+) does not have access point} $said -> pin]} {
+        error "hold: detailed routing failed: $error"
+    }
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+    puts "hold: routing again without the wire of [$net getName], which reaches $pin"
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr rerouted
+    }
+}
+global_connect
+
+# Count the router's remaining violations
+set markers 0
+set channel [open $build/reports/5_3_hold_drc.rpt]
+while {[gets $channel line] >= 0} {
+    if {[string match "violation type:*" [string trim $line]]} {
+        incr markers
+    }
+}
+close $channel
+
+# Save the stage
+save_stage 5_3_hold
+set channel [open $build/reports/5_3_hold.txt w]
+foreach line [list "report: 5_3_hold rerouted_nets $rerouted" "report: 5_3_hold drc_markers $markers"] {
+    puts $line
+    puts $channel $line
+}
+close $channel
