@@ -62,6 +62,7 @@ CI_TARGETS += ci-early
 signoff:
 	$(MAKE) --no-print-directory link-signoff
 	$(MAKE) --no-print-directory top-signoff
+	$(MAKE) --no-print-directory link-gray
 	$(MAKE) --no-print-directory checks
 
 .PHONY: all ci FORCE

@@ -58,3 +58,23 @@ area without taps and fill. The record that each row cites is beside this file.
      - not routed
      - 
      - Top first routed run
+   * - link-3
+     - ``acb_link``, EB_DEPTH 24
+     - GDS, full sign-off with ``--record`` (SIGNOFF PASS)
+     - +178.1 ps
+     - 0
+     - +7.5 ps (FF)
+     - 0
+     - 0 router markers, DRC and LVS pass
+     - 2,195.8 um2
+     - ``runs/link_signoff.txt`` (check lines of the run), ``runs/signoff.csv``
+   * - top-3
+     - ``acb_top``
+     - global route
+     - -79.7 ps (+12.7 ps after the tree)
+     - -2,698.5 ps
+     - -34.9 ps (FF, 148 endpoints)
+     - 0
+     - not routed
+     - 8,367 um2
+     - Top clock tree and global route

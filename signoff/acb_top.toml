@@ -25,6 +25,7 @@ name = "acb_link"
 lef = "build/acb_link/views/acb_link.lef"
 gds = "build/acb_link/6_final.gds"
 lib = { slow = "build/acb_link/views/acb_link_ss.lib", typical = "build/acb_link/views/acb_link_tt.lib", fast = "build/acb_link/views/acb_link_ff.lib" }
+report = "build/acb_link/signoff/report.json"
 
 # Scan ports at the east edge, up to 500 um from link 0
 [[timing.port]]

@@ -6,58 +6,61 @@ partition (`acb_link`) that frames the line, extracts the antenna-carrier contai
 reads eight 32-bit IQ samples a beat onto a 256-bit credit-based bus to the pool fabric. The kit is ASAP7, at SS,
 0.63 V and 100 C with 5% OCV for setup and FF for hold.
 
-![Placed top](runs/acb_top_placed.png)
+![Top after global routing](runs/acb_top_global_route.png)
 
 The specification, the interface, the integration notes and the design review are in `doc/`. Run records are in
 `runs/`.
 
 ## Targets and results
 
-Figures come from the runs named in `runs/runs.rst`: the partition from its first routed run and full sign-off
-(run link-2, partition RTL as committed in 066fb4d, flow as committed in a510df4), the top from its clock-tree run
-(run top-2, commit df7a0f1) and the bench from commit df7a0f1. Figures on SRAM paths rest on the kit's typical-only
-SRAM model and are estimates. A dash means not yet measured.
+Figures come from the runs named in `runs/runs.rst`: the partition from its full sign-off run with `--record` (run
+link-3, recorded at commit 35a4fb9, figures in `runs/signoff.csv`), the top from its global route run (run top-3, flow
+as committed in 9f7fa71) and the bench from the partition's sign-off run. The top's mutant and coverage figures come from its function checks at commit df7a0f1, whose RTL is the frozen RTL. Figures on SRAM paths rest on the kit's
+typical-only SRAM model and are estimates. A dash means not yet measured.
 
 | Target | Limit | Partition `acb_link` | Top `acb_top` |
 |---|---|---|---|
-| Setup, clk_core 1000 ps at SS | slack >= 0 | +178 ps (sign-off) | +14.3 ps after the clock tree (flow, placement parasitics) |
-| Setup, rx_clk 2712 ps | slack >= 0 | passes in sign-off (+1,381 ps in the flow) | +1,141 ps after the clock tree |
-| Hold at FF | slack >= 0 | -1.9 ps on three scan-in pins (open) | -5.0 ps on 142 endpoints after the clock tree (open) |
+| Setup, clk_core 1000 ps at SS | slack >= 0 | +178 ps (sign-off) | -79.7 ps after global routing, +12.7 ps after the clock tree (flow; miss, open) |
+| Setup, rx_clk 2712 ps | slack >= 0 | passes in sign-off | +1,058 ps after global routing (flow) |
+| Hold at FF | slack >= 0 | +7.5 ps (sign-off) | -34.9 ps on 148 clk_core endpoints and -40.5 ps at rx inputs after global routing (flow; miss, open) |
 | Crossing bounds, Gray pointers | 600 ps, 150 ps spread | all crossings bounded at 600 ps and pass in sign-off; Gray bits at most 157.6 ps (write) and 186.4 ps (read), spread 61.6 and 78.2 ps (`scripts/gray_pointers.tcl`) | - |
-| clk_core insertion, flat | <= 595 ps | 115 ps inside the partition (SS mean) | 548.6 ps flat across both levels, early (`scripts/flat_clock.tcl` on the top's clock-tree database) |
-| clk_core skew, flat | <= 100 ps | 39 ps (all clocks, sign-off) | 155 ps at the top's registers; 270 ps flat across both levels, early (miss, open) |
+| clk_core insertion, flat | <= 595 ps | 101.6 ps inside the partition (SS, from its view) | top registers 501 to 546 ps, partition flops about 516 ps at SS after the tree (flow estimate; the flat script has not run on routed parasitics) |
+| clk_core skew, flat | <= 100 ps | 39 ps (all clocks, sign-off) | 44.5 ps at the top's registers, SRAMs at 490 ps after the tree (flow estimate) |
+| clk_core budget, pin to partition pin | 250 ps | - | 413 ps (miss, open) |
 | rx_clk insertion and skew | <= 350 ps, <= 80 ps | 224 ps, 68 ps | no rx flops at the top |
-| Output rate, eight links at the high rate | >= 5,529 Msps | - | 5,529.6 Msps (bench `workload`) |
+| Output rate, eight links at the high rate | >= 5,529 Msps | 5,529.6 Msps (bench `workload`) | same bench |
 | Read latency | <= 5 cycles | - | 4 pipeline edges (RTL assertion); credit to `pool_valid` 6 cycles at the ports |
-| Cells (estimates) | 22,000, 16,000, 192,000 | 11,707 at EB_DEPTH 24 | 41,712 of its own; 135,368 in all |
-| SLVT share | <= 35% of cells | 10.4% | 8.5% |
+| Cells (estimates) | 22,000, 16,000, 192,000 | 11,707 at EB_DEPTH 24 | 41,712 of its own at synthesis, 54,677 after global routing |
+| SLVT share | <= 35% of cells | 10.4% | 8.6% after placement |
 | Static IR drop | 0.5% partition, 2.5% top | 0.21% | - |
 | Starting utilization | 58% | 57.8% | - |
-| DRC, LVS | no class beyond a stock block's | 0 router markers, DRC and LVS pass | - |
+| Global route overflow | 0 | 0 | 0 |
+| DRC, LVS | no class beyond a stock block's | DRC and LVS pass | - |
 | Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 17 of 20 | 26 of 30, 20 of 20 |
-| Coverage | 90% of lines and branches | 99.3% lines, 99.2% branches (partition run) | 98.2%, 97.5% |
+| Coverage | 90% of lines and branches | 99.3% lines, 99.2% branches | 98.2%, 97.5% |
 
 ## Status
 
-Closed: the specification, interface, integration notes and design review; the full RTL of both levels; the reference
-model and the self-checking testbench (12 runs, all passing, with mutants above the bars); constraints for both modes
-at both levels; the partition from synthesis to GDS, with its first full sign-off run; the top through placement and
-its clk_core tree; the project's own check scripts; CI.
+The RTL is frozen at commit adcece3, the last commit that changed `rtl/`. A later RTL change needs a reason from a
+report, a review or a failing test.
 
-Open, and listed in `signoff/pending` where sign-off judges them:
+Closed: the specification, interface, integration notes and design review (with a review of the floorplan and clocking
+changes); the full RTL of both levels; the reference model and the self-checking testbench (12 runs, all passing, with
+mutants above the bars); constraints for both modes at both levels; the partition from synthesis to GDS and views,
+signed off (SIGNOFF PASS, recorded in `runs/signoff.csv`); the top through global routing with no overflow; the
+project's own check scripts; CI with coverage.
 
-- The partition's first full sign-off run is SIGNOFF FAIL. Its gate-level runs and structure check failed and have
-  been fixed since (the bench now asserts every reset before the first clock edge, and unused register bits are listed),
-  hold misses by 1.9 ps at FF on three scan-in pins, and `runs/signoff.csv` has no row yet.
-- The top is not routed. Global routing overflows over link 3's SRAM (3,352 at the best trial), and the clock tree
-  leaves 155 ps of skew at the top's registers and 325 ps from the pin to the partition pins, against 100 ps and the
-  250 ps budget. About 20,000 hold buffers that the tree's skew calls for fill the centre and feed the congestion. The
-  top has no GDS, views or sign-off run yet, so neither level is signed off. The flat clock script, run early on the
-  top's clock-tree database, reads 548.6 ps of insertion and 270 ps of skew, with flat hold at -86.4 ps, and the top's
-  clock gates are RVT where the specification asks for LVT.
+Open:
+
+- The top is not signed off and has no detailed route, GDS or views. After global routing it misses setup by 79.7 ps,
+  on SRAM write paths that hold repair filled with HB4xp67 delay cells (over 100 ps each at SS), and hold by up to
+  40.5 ps. `runs/top_global_route.rst` gives the cause and the next run's fixes. The flat timing and flat clock
+  scripts, the top's scan shift and the top's IR drop have not run on a routed top.
+- The top's trunk reaches the partition pins at 413 ps against the plan's 250 ps budget, because the partitions' flops
+  are balanced to the top's own 500 ps register tree. Flat insertion stays inside 595 ps in the flow's estimate.
 - The cell estimates are not met: the partition is about half its estimate and the top's own logic 2.6 times its
   estimate, with neither padded nor cut.
-- The RTL is not yet frozen, and coverage is not yet in CI.
+- `signoff/pending` is empty, because no full run of the top exists whose misses it could list.
 
 ## Tools and test command
 
@@ -69,7 +72,7 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the lock, design, bench and mutant checks of both sign-off configurations, the partition's flow through global
+It runs the lock, design, bench, coverage and mutant checks of both sign-off configurations, the partition's flow through global
 placement and scan stitching with its stage and floorplan checks, the four-state reset simulation and the partition's
 scan shift (each check also run on a bad input), and the early sign-off checks of both levels. `make` builds every level and view from the committed files, and `make signoff` runs the full
 sign-off of both levels and the project's own scripts. Build products go to `build/`, which can be a link to a cache
