@@ -370,12 +370,22 @@ stay at or below 595 ps and flat skew at or below 100 ps. ``rx_clk`` stays insid
 80 ps of skew. Gray pointer bits have at most 600 ps from source flop to first synchronizer and at most 150 ps spread a
 pointer.
 
-The top is a rectangle of about 520 by 190 um. The eight partitions (about 56 by 90 um each, 58% starting utilization)
-sit in a row on the north edge at a 64 um pitch with 8 um channels, link 0 west. Under each, in an 88 um middle band,
-sits its SRAM at the outer side of its slice, links 0 to 3 mirrored (FN) and 4 to 7 not (N), so that every SRAM's pins
-face the centre. The alignment manager, scheduler, lane registers and crossbar sit in the centre between links 3 and 4.
-A 12 um south band holds the pool output registers. The register port is on the west edge and the scan ports on the
-east edge. Partitions route on M1 to M5, the top up to M7.
+At the top, the tree builder builds the registers' tree from the pin, and its early leaves are then padded with one
+buffer each until they lie within 15 ps of the 97th percentile of the first arrivals. An own trunk drives the eight
+partition pins: a stem from the south pin to a row of branch buffers 4 um under the partitions, with two levels of
+branches so that every pin sees the same wire and buffers. Buffers at the trunk's root bring the partitions' flops
+(pin latency plus the partition's own insertion from its Liberty view) to the registers' mean. Each SRAM has a branch
+of its own from its partition's trunk net, delayed until it arrives with the early registers. Note that the top's
+register tree alone takes about 500 ps at SS, so the partition pins are reached at about 413 ps and not within the
+250 ps budget.
+
+The partition is 56 by 54.54 um (58% starting utilization at ``EB_DEPTH`` 24). The top is 522.18 by 174.96 um. The
+eight partitions sit in a row on the north edge at a 64 um pitch with 8 um channels, link 0 west. Under each, in an
+88 um middle band, sits its SRAM at the outer side of its slice, links 0 to 3 mirrored (FN) and 4 to 7 not (N), so
+that every SRAM's pins face the centre. The alignment manager, scheduler, lane registers and crossbar sit in the centre
+between links 3 and 4. A 30 um south band holds the pool output registers and carries the read buses of the outer
+SRAMs under the SRAM row, because over an SRAM only M6 runs east to west. The register port is on the west edge and
+the scan ports on the east edge. Partitions route on M1 to M5, the top up to M7.
 
 The static IR-drop limit of 3% is shared as 0.5% inside a partition and 2.5% at the top, with each SRAM taken as 3 mW.
 SLVT cells are at most 35% of the cells of each level; flops and the clock tree use LVT.
