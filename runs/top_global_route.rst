@@ -82,6 +82,14 @@ need more hold at FF and lose that much setup at SS. The remaining hold misses a
 (-34.9 ps) and rx inputs of the partitions (down to -40.5 ps at ``u_link2/rx_data[25]``), whose port budget counts
 from the ideal rx clock edge because the top has no rx register of its own.
 
+The flat clock script, run early on this database (``make check-flat-clock-early``: the top's wires estimated from
+placement, the routed partition with its extracted parasitics), reads::
+
+    flat_clock: ok   insertion: latest clk_core arrival 545.9 ps at u_read_path.u_sched.wait_remaining[0][6]$_SDFFCE_PN0P_/CLK, limit 595 ps
+    flat_clock: MISS skew: 111.0 ps from the earliest early arrival 434.8 ps at u_deskew7.u_sram.u_ram/clk to the latest 545.9 ps, limit 100 ps
+    flat_clock: MISS setup_clk_core: worst slack -71.4 ps at SS, u_deskew4.write_pointer[7]$_SDFFE_PN0P_/D, 68 failing endpoints
+    flat_clock: MISS hold_clk_core: worst slack -2.8 ps at FF, u_deskew1.g_entry[1].mask[2]$_DFF_P_/SI, 225 failing endpoints
+
 Next run
 --------
 

@@ -24,8 +24,8 @@ typical-only SRAM model and are estimates. A dash means not yet measured.
 | Setup, rx_clk 2712 ps | slack >= 0 | passes in sign-off | +1,058 ps after global routing (flow) |
 | Hold at FF | slack >= 0 | +7.5 ps (sign-off) | -34.9 ps on 148 clk_core endpoints and -40.5 ps at rx inputs after global routing (flow; miss, open) |
 | Crossing bounds, Gray pointers | 600 ps, 150 ps spread | all crossings bounded at 600 ps and pass in sign-off; Gray bits at most 157.6 ps (write) and 186.4 ps (read), spread 61.6 and 78.2 ps (`scripts/gray_pointers.tcl`) | - |
-| clk_core insertion, flat | <= 595 ps | 101.6 ps inside the partition (SS, from its view) | top registers 501 to 546 ps, partition flops about 516 ps at SS after the tree (flow estimate; the flat script has not run on routed parasitics) |
-| clk_core skew, flat | <= 100 ps | 39 ps (all clocks, sign-off) | 44.5 ps at the top's registers, SRAMs at 490 ps after the tree (flow estimate) |
+| clk_core insertion, flat | <= 595 ps | 101.6 ps inside the partition (SS, from its view) | 545.9 ps flat across both levels, early (`make check-flat-clock-early`: top at global route with wires estimated from placement, routed partition) |
+| clk_core skew, flat | <= 100 ps | 39 ps (all clocks, sign-off) | 111.0 ps flat, early, from an SRAM at 434.8 ps to a register at 545.9 ps (miss, open); 44.5 ps at the top's registers alone |
 | clk_core budget, pin to partition pin | 250 ps | - | 413 ps (miss, open) |
 | rx_clk insertion and skew | <= 350 ps, <= 80 ps | 224 ps, 68 ps | no rx flops at the top |
 | Output rate, eight links at the high rate | >= 5,529 Msps | 5,529.6 Msps (bench `workload`) | same bench |
