@@ -84,15 +84,35 @@ set_propagated_clock [all_clocks]
 set_timing_derate -late -cell_delay -net_delay 1.05
 
 # Read the parasitics
+# In this sta, every read_spef binds the corners to the parasitics of that read alone, so a read with -path for
+# each partition copy would keep only the last one. The copies' parasitics are joined to the top's in one flat file.
+set copies {}
+set plain {}
 foreach entry $spefs {
     set parts [split $entry =]
     if {[llength $parts] == 2} {
-        puts "gray_pointers: reading [lindex $parts 1] for [lindex $parts 0]"
-        read_spef -path [lindex $parts 0] [lindex $parts 1]
+        dict set copies [lindex $parts 0] [lindex $parts 1]
     } else {
-        puts "gray_pointers: reading $entry"
-        read_spef $entry
+        lappend plain $entry
     }
+}
+if {[dict size $copies]} {
+    set copy_files [lsort -unique [dict values $copies]]
+    if {[llength $plain] != 1 || [llength $copy_files] != 1} {
+        give_up input "a flat read needs one top SPEF and one SPEF for every partition copy"
+    }
+    set work [setting GRAY_WORK build/checks/gray_pointers]
+    file mkdir $work
+    puts "gray_pointers: joining $plain and [dict size $copies] copies of $copy_files"
+    if {[catch {exec python3 scripts/flat_spef.py --top [lindex $plain 0] --partition [lindex $copy_files 0] \
+                    --instances {*}[dict keys $copies] --out $work/flat.spef} said]} {
+        give_up input "the SPEF files could not be joined: $said"
+    }
+    set plain [list $work/flat.spef]
+}
+foreach entry $plain {
+    puts "gray_pointers: reading $entry"
+    read_spef $entry
 }
 
 # List the pins of nets that the parasitics leave out

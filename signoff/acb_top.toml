@@ -27,6 +27,12 @@ gds = "build/acb_link/6_final.gds"
 lib = { slow = "build/acb_link/views/acb_link_ss.lib", typical = "build/acb_link/views/acb_link_tt.lib", fast = "build/acb_link/views/acb_link_ff.lib" }
 report = "build/acb_link/signoff/report.json"
 
+# IR feed points, the chip grid's connections on every fourth M7 strap of a net (43.2 um apart) and at most 40 um
+# apart along it; written by flow/acb_top/power_sources.tcl (make top-power-sources)
+[power]
+sources.VDD = [["M7", 19.280, 18.353], ["M7", 19.280, 52.916], ["M7", 19.280, 87.480], ["M7", 19.280, 122.044], ["M7", 19.280, 156.607], ["M7", 62.480, 18.353], ["M7", 62.480, 52.916], ["M7", 62.480, 87.480], ["M7", 62.480, 122.044], ["M7", 62.480, 156.607], ["M7", 105.680, 18.353], ["M7", 105.680, 52.916], ["M7", 105.680, 87.480], ["M7", 105.680, 122.044], ["M7", 105.680, 156.607], ["M7", 148.880, 18.353], ["M7", 148.880, 52.916], ["M7", 148.880, 87.480], ["M7", 148.880, 122.044], ["M7", 148.880, 156.607], ["M7", 192.080, 18.353], ["M7", 192.080, 52.916], ["M7", 192.080, 87.480], ["M7", 192.080, 122.044], ["M7", 192.080, 156.607], ["M7", 235.280, 18.353], ["M7", 235.280, 52.916], ["M7", 235.280, 87.480], ["M7", 235.280, 122.044], ["M7", 235.280, 156.607], ["M7", 278.480, 18.353], ["M7", 278.480, 52.916], ["M7", 278.480, 87.480], ["M7", 278.480, 122.044], ["M7", 278.480, 156.607], ["M7", 321.680, 18.353], ["M7", 321.680, 52.916], ["M7", 321.680, 87.480], ["M7", 321.680, 122.044], ["M7", 321.680, 156.607], ["M7", 364.880, 18.353], ["M7", 364.880, 52.916], ["M7", 364.880, 87.480], ["M7", 364.880, 122.044], ["M7", 364.880, 156.607], ["M7", 408.080, 18.353], ["M7", 408.080, 52.916], ["M7", 408.080, 87.480], ["M7", 408.080, 122.044], ["M7", 408.080, 156.607], ["M7", 451.280, 18.353], ["M7", 451.280, 52.916], ["M7", 451.280, 87.480], ["M7", 451.280, 122.044], ["M7", 451.280, 156.607], ["M7", 494.480, 18.353], ["M7", 494.480, 52.916], ["M7", 494.480, 87.480], ["M7", 494.480, 122.044], ["M7", 494.480, 156.607]]
+sources.VSS = [["M7", 13.880, 18.353], ["M7", 13.880, 52.916], ["M7", 13.880, 87.480], ["M7", 13.880, 122.044], ["M7", 13.880, 156.607], ["M7", 57.080, 18.353], ["M7", 57.080, 52.916], ["M7", 57.080, 87.480], ["M7", 57.080, 122.044], ["M7", 57.080, 156.607], ["M7", 100.280, 18.353], ["M7", 100.280, 52.916], ["M7", 100.280, 87.480], ["M7", 100.280, 122.044], ["M7", 100.280, 156.607], ["M7", 143.480, 18.353], ["M7", 143.480, 52.916], ["M7", 143.480, 87.480], ["M7", 143.480, 122.044], ["M7", 143.480, 156.607], ["M7", 186.680, 18.353], ["M7", 186.680, 52.916], ["M7", 186.680, 87.480], ["M7", 186.680, 122.044], ["M7", 186.680, 156.607], ["M7", 229.880, 18.353], ["M7", 229.880, 52.916], ["M7", 229.880, 87.480], ["M7", 229.880, 122.044], ["M7", 229.880, 156.607], ["M7", 273.080, 18.353], ["M7", 273.080, 52.916], ["M7", 273.080, 87.480], ["M7", 273.080, 122.044], ["M7", 273.080, 156.607], ["M7", 316.280, 18.353], ["M7", 316.280, 52.916], ["M7", 316.280, 87.480], ["M7", 316.280, 122.044], ["M7", 316.280, 156.607], ["M7", 359.480, 18.353], ["M7", 359.480, 52.916], ["M7", 359.480, 87.480], ["M7", 359.480, 122.044], ["M7", 359.480, 156.607], ["M7", 402.680, 18.353], ["M7", 402.680, 52.916], ["M7", 402.680, 87.480], ["M7", 402.680, 122.044], ["M7", 402.680, 156.607], ["M7", 445.880, 18.353], ["M7", 445.880, 52.916], ["M7", 445.880, 87.480], ["M7", 445.880, 122.044], ["M7", 445.880, 156.607], ["M7", 489.080, 18.353], ["M7", 489.080, 52.916], ["M7", 489.080, 87.480], ["M7", 489.080, 122.044], ["M7", 489.080, 156.607]]
+
 # Scan ports at the east edge, up to 500 um from link 0
 [[timing.port]]
 name = "scan_*"

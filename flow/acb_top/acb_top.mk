@@ -143,3 +143,7 @@ top-views: $(TOP_VIEWS)
 # Full sign-off of the top in both modes at every corner
 top-signoff: $(TOP_BUILD)/6_final.gds
 	signoff run signoff/acb_top.toml -j $(TOP_THREADS) --out $(TOP_BUILD)/signoff
+
+# IR feed points for signoff/acb_top.toml, from the grid's M7 straps
+top-power-sources: $(TOP_BUILD)/2_4_pdn.odb
+	$(TOP_OPENROAD) flow/acb_top/power_sources.tcl 2>&1 | tee $(TOP_BUILD)/reports/power_sources.txt

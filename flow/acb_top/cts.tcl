@@ -125,6 +125,78 @@ lassign [core_arrivals $core_registers] register_mean register_min register_max
 puts [format "top: padded register tree %.1f to %.1f ps, mean %.1f ps, %d pad buffers" \
     $register_min $register_max $register_mean $padded_total]
 
+# Hang each SRAM on the free-running part of the register tree
+# A branch from the trunk tracks the corners as its long wires do, and the registers as their cells do: at SS it came
+# 50 ps before the registers and at FF within them, so the SRAMs' 50 ps input hold took strings of delay cells that
+# then broke setup at SS. A branch from a buffer of the register tree near the SRAM shares that buffer's path with
+# the registers, so both track the corners alike and the common path takes the derate out. Only nets that no clock
+# gate drives qualify, since the SRAM's clock runs free. The branch starts from the net whose driver is near the SRAM
+# and whose arrival leaves room for the branch buffer before the target, and the delay loop below fills the rest.
+set sram_target [expr {$register_min - 30.0}]
+set free_nets {}
+set pending [list $core_net]
+while {[llength $pending]} {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+            lappend free_nets [list $output [$inst findITerm Y]]
+            lappend pending $output
+        }
+    }
+}
+puts "top: [llength $free_nets] free-running nets in the register tree"
+set sram_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set sram_branches {}
+foreach iterm $sram_pins {
+    set box [$iterm getBBox]
+    set pin_x [expr {[$box xMin] / double($units)}]
+    set pin_y [expr {[$box yMin] / double($units)}]
+    set best {}
+    set best_cost 1e9
+    foreach entry $free_nets {
+        lassign $entry net driver
+        set arrival [pin_arrival $driver]
+        if {$arrival + 40.0 > $sram_target} {
+            continue
+        }
+        lassign [[$driver getInst] getLocation] x y
+        set distance [expr {abs($x / double($units) - $pin_x) + abs($y / double($units) - $pin_y)}]
+        # A micron of wire and two picoseconds of delay buffering weigh alike
+        set cost [expr {$distance + 0.5 * ($sram_target - 40.0 - $arrival)}]
+        if {$cost < $best_cost} {
+            set best_cost $cost
+            set best [list $net $arrival $distance]
+        }
+    }
+    if {![llength $best]} {
+        error "no free-running net of the register tree arrives before [format %.1f $sram_target] ps"
+    }
+    lassign $best tap tap_arrival tap_distance
+    set sram [[$iterm getInst] getName]
+    regsub -all {[^A-Za-z0-9]+} $sram _ label
+    set branch [odb::dbNet_create $block clk_core_sram_$label]
+    $branch setSigType CLOCK
+    set inst [odb::dbInst_create $block $sram_master clk_core_sram_${label}_buffer]
+    $inst setLocation [$box xMin] [expr {[$box yMin] - round(3.0 * $units)}]
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $tap
+    [$inst findITerm Y] connect $branch
+    $iterm connect $branch
+    lappend sram_branches $iterm
+    puts [format "top: %s clocked from %s (%.1f ps, %.1f um away)" $sram [$tap getName] $tap_arrival $tap_distance]
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
 # Place a buffer of the trunk
 proc trunk_buffer {name x y input output} {
     global block units buffer_master
@@ -203,29 +275,6 @@ foreach net [$block getNets] {
     }
 }
 
-# Give each SRAM a branch of its own from the trunk net of its partition
-# The trunk arrives well before the registers, so each branch is delayed below, once the trunk is balanced.
-set sram_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-set sram_branches {}
-foreach iterm $sram_pins {
-    set box [$iterm getBBox]
-    set x [expr {[$box xMin] / double($units)}]
-    set nearest [lindex [lsort -real -index 0 [lmap net $level_nets point $level_points {
-        list [expr {abs($point - $x)}] $net
-    }]] 0 1]
-    set sram [[$iterm getInst] getName]
-    regsub -all {[^A-Za-z0-9]+} $sram _ label
-    set branch [clock_net clk_core_sram_$label]
-    set inst [odb::dbInst_create $block $sram_master clk_core_sram_${label}_buffer]
-    $inst setLocation [$box xMin] [expr {[$box yMin] - round(3.0 * $units)}]
-    $inst setPlacementStatus PLACED
-    [$inst findITerm A] connect $nearest
-    [$inst findITerm Y] connect $branch
-    $iterm connect $branch
-    lappend sram_branches $iterm
-    puts "top: $sram clocked from [$nearest getName]"
-}
-
 # Give each rx clock a port buffer beside its partition
 # The partition covers the core under its pin, so the buffer stands in the channel west of the partition.
 foreach link {0 1 2 3 4 5 6 7} {
@@ -292,10 +341,10 @@ for {set round 0} {$round < 12} {incr round} {
 }
 
 # Delay each SRAM branch to the early end of the registers
-# An SRAM clocked 20 ps before the earliest register keeps the flat skew inside the registers' own spread and
-# leaves its 50 ps input hold less to cover. Each round adds one BUFx4 in front of the SRAM's clock pin.
-lassign [core_arrivals $core_registers] register_mean register_min register_max
-set sram_target [expr {$register_min - 20.0}]
+# An SRAM clocked 30 ps before the earliest register keeps the flat skew within 75 ps of the registers' latest
+# arrival and leaves its 50 ps input hold less to cover. Each round adds one BUFx4 in front of the SRAM's clock pin.
+# The target stays the one taken after padding, 30 ps before the earliest register; a register delay added by the
+# balance moves the SRAMs with the registers.
 for {set round 0} {$round < 12} {incr round} {
     set early {}
     foreach iterm $sram_branches {
@@ -329,10 +378,13 @@ report_tree 4_1_cts_tree $core_registers $link_pins $internal
 # About 2,500 scan inputs and every SRAM input are short of hold, by up to 50 ps. A BUFx2 gives about 10 ps at FF,
 # and with buffers alone one run took 20,000 of them, so the kit's delay cells are freed for hold repair only. The
 # buffer cap is raised above its default of a fifth of the cells (RSZ-0060), and the SDC's hold uncertainty is the
-# only margin.
+# only hold margin. HB4xp67 stays out: at SS it takes 110 to 170 ps, and a string of them that hold repair put on an
+# SRAM's write data at FF missed setup by 80 ps once the wires were routed. Hold repair also keeps 40 ps of setup
+# slack as a margin for the routed wires.
 repair_timing -setup -setup_margin 10 -repair_tns 100
-unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}]
-repair_timing -hold -hold_margin 0 -max_buffer_percent 60
+unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_R \
+    HB3xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_R}]
+repair_timing -hold -setup_margin 40 -hold_margin 0 -max_buffer_percent 60
 set_dont_use [get_lib_cells {HB*xp67_ASAP7*}]
 
 # Legalize the repair buffers and connect their supplies

@@ -16,15 +16,20 @@ utl::teeStringBegin
 global_route -congestion_report_file $build/reports/5_1_congestion.rpt -verbose
 set routed [utl::teeStringEnd]
 
-# Repair with the routed wires, then route the moved nets again
+# Repair with the routed wires, then route the changed nets again
+# The router follows the repair's changes only from -start_incremental on. In the run before, the repairs came ahead
+# of it; the incremental route then routed 30,000 nets anew, and setup fell from +5.6 ps after the repair to
+# -79.7 ps.
 estimate_parasitics -global_routing
-repair_design
-# Hold was repaired with the tree, so this round may add only a few buffers for the routed wires.
-repair_timing -setup -setup_margin 5 -repair_tns 100
-unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}]
-repair_timing -hold -hold_margin 0 -max_buffer_percent 5
-set_dont_use [get_lib_cells {HB*xp67_ASAP7*}]
 global_route -start_incremental
+repair_design
+# Hold was repaired with the tree, so this round adds buffers only for the routed wires, with the same delay cells
+# and setup margin as there.
+repair_timing -setup -setup_margin 5 -repair_tns 100
+unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_R \
+    HB3xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_R}]
+repair_timing -hold -setup_margin 20 -hold_margin 0 -max_buffer_percent 10
+set_dont_use [get_lib_cells {HB*xp67_ASAP7*}]
 detailed_placement
 utl::teeStringBegin
 global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_repair.rpt -verbose

@@ -32,10 +32,11 @@ foreach inst [$block getInsts] {
 
 # Repair hold with the extracted wires
 # The routed wires change hold by a few ps against the global routes. The kit's delay cells are freed for this
-# repair alone, as in the clock tree stage.
+# repair alone, as in the clock tree stage, HB4xp67 excepted.
 global_route -start_incremental
-unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}]
-repair_timing -hold -hold_margin 4 -verbose
+unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_R \
+    HB3xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_R}]
+repair_timing -hold -setup_margin 10 -hold_margin 4 -verbose
 set_dont_use [get_lib_cells {HB*xp67_ASAP7*}]
 
 # Legalize only the new and resized cells

@@ -1,8 +1,9 @@
 # Top power feed points
 
-# Read the final database
+# Read the grid
+# The straps are final once the grid stage has run, so the sources need no routed database.
 source flow/acb_top/setup.tcl
-read_db $build/6_final.odb
+read_db $build/2_4_pdn.odb
 
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
