@@ -30,10 +30,15 @@ foreach inst [$block getInsts] {
     dict set before_places [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
+# Repair setup with the extracted wires
+# The global routes left a few tens of ps of setup on long nets of the alignment manager, which sizing and
+# buffering mend here on the real wires.
+global_route -start_incremental
+repair_timing -setup -setup_margin 0 -repair_tns 100
+
 # Repair hold with the extracted wires
 # The routed wires change hold by a few ps against the global routes. The kit's delay cells are freed for this
 # repair alone, as in the clock tree stage, HB4xp67 excepted.
-global_route -start_incremental
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_R \
     HB3xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_R}]
 repair_timing -hold -setup_margin 10 -hold_margin 4 -verbose
