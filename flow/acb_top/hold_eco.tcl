@@ -87,8 +87,41 @@ puts "hold: took the wires of $rerouted nets out for routing again"
 global_route -end_incremental
 
 # Route the new wires
-# The router can stop on a pin without an access point (DRT-1231) on a net that kept its wire. That net's wire is
-# then taken out too and the route started again.
+# The router can stop on a pin without an access point (DRT-1231) on a net that kept its wire, where a moved or new
+# cell now stands beside it. Every such pin's cell and the cells within a micron of it then lose the wires of their
+# nets, and the route starts again. Taking out one pin's net a round cost five minutes a round on the top.
+proc free_neighbourhood {pin} {
+    global block rerouted
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+        error "hold: no cell for pin $pin"
+    }
+    set margin [expr {[$block getDbUnitsPerMicron] * 1}]
+    set box [$inst getBBox]
+    set x_min [expr {[$box xMin] - $margin}]
+    set x_max [expr {[$box xMax] + $margin}]
+    set y_min [expr {[$box yMin] - $margin}]
+    set y_max [expr {[$box yMax] + $margin}]
+    set freed 0
+    foreach other [$block getInsts] {
+        set other_box [$other getBBox]
+        if {[$other_box xMax] < $x_min || [$other_box xMin] > $x_max || [$other_box yMax] < $y_min ||
+            [$other_box yMin] > $y_max} {
+            continue
+        }
+        foreach iterm [$other getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+                continue
+            }
+            odb::dbWire_destroy [$net getWire]
+            incr rerouted
+            incr freed
+        }
+    }
+    puts "hold: routing again without the wires of $freed nets around $pin"
+}
 for {set attempt 1} {1} {incr attempt} {
     utl::teeStringBegin
     set failed [catch {detailed_route -output_drc $build/reports/5_3_hold_drc.rpt -droute_end_iter 20 \
@@ -97,16 +130,15 @@ for {set attempt 1} {1} {incr attempt} {
     if {!$failed} {
         break
     }
-    if {$attempt >= 10 || ![regexp {Pin (\S+) does not have access point} $said -> pin]} {
+    set pins {}
+    foreach {line pin} [regexp -all -inline -- {Pin (\S+) does not have access point} $said] {
+        lappend pins $pin
+    }
+    if {$attempt >= 6 || ![llength $pins]} {
         error "hold: detailed routing failed: $error"
     }
-    set slash [string last / $pin]
-    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
-    puts "hold: routing again without the wire of [$net getName], which reaches $pin"
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr rerouted
+    foreach pin [lsort -unique $pins] {
+        free_neighbourhood $pin
     }
 }
 global_connect
