@@ -78,3 +78,13 @@ area without taps and fill. The record that each row cites is beside this file.
      - not routed
      - 8,367 um2
      - Top clock tree and global route
+   * - top-4
+     - ``acb_top``
+     - detailed route (0 router markers); routed ECO, fill, GDS and sign-off not reached
+     - -33.5 ps after global routing (+12.7 ps after the tree)
+     - -145.6 ps
+     - -49.9 ps (FF, 182 endpoints, after global routing)
+     - 0
+     - 0 router markers
+     - 8,255 um2
+     - Top routed run

@@ -74,3 +74,46 @@ A trial of the tree with a BUFx12 tap beside the leaf's own buffer, so that the 
 beside this one (not committed): its SRAMs spread from 479 to 619 ps at SS, past the 595 ps flat insertion limit,
 because the branch delay was not measured before the delay loop. The branch needs a tap chosen by its measured
 arrival.
+
+Detailed route
+--------------
+
+The router started from the global routes with 30,550 violations after its first pass, then 8,690, 7,496, 487, 38,
+7 and 0, in 43.7 minutes at six threads. The routed top has 838,523 um of signal wire and 758,917 vias::
+
+    report: 5_2_route drc_markers 0
+    report: 5_2_route antenna_violations 0
+    report: 5_2_route unrouted_nets 0
+
+Routed ECO
+----------
+
+The routed ECO stage (5_3_hold) read the extracted wires and repaired setup first: 14 endpoints missed, and three
+threshold voltage swaps brought the worst to +12.7 ps on the extracted wires. Hold repair then found 1,570 endpoints
+within its 4 ps margin and ended at +2.9 ps (RSZ-0064: not every check within the margin). Its summary line reports
+11 hold buffers, while the legalization after it moved 1,503 new or changed cells; the two figures were not
+reconciled.
+The router then stopped on a pin without an access point (DRT-1231) five times in a row, each time on a flop beside a
+moved or new cell, and each try took about five minutes because the stage took out only that pin's net. That run was
+stopped. The stage now takes out the wires of every net within a micron of each such pin's cell, for all pins that
+a try names, and was started again from the routed database; its result was not in when this record was written.
+
+Not run on this top: fill, the final extraction and report, GDS, views, the top's full sign-off, the flat timing and
+flat clock scripts on routed parasitics, the top's scan shift and its IR drop.
+
+Trial of a tap buffer
+---------------------
+
+The trial tree described above (SRAM branches behind a BUFx12 beside the leaf's own buffer) was taken to global
+routing beside this run. It was worse on every count, so it was not committed::
+
+    report: 5_1_global_route setup slow clk_core   WNS    -90.2 ps TNS     -972.6 ps failing 21 of 20336
+    report: 5_1_global_route hold fast clk_core   WNS    -60.4 ps TNS    -7564.8 ps failing 591 of 20336
+
+Next run
+--------
+
+- Choose each SRAM's tap by the branch's measured arrival, with a buffer of its own beside the tap, and keep the
+  SRAMs between the earliest register and 595 ps.
+- Repair the long nets of the alignment manager before the tree, where setup after placement had only 12.7 ps.
+- Finish the routed ECO, fill, GDS and the top's sign-off run, leaving drc out until the rest passes.
