@@ -238,3 +238,40 @@ requirements alone.
      - minor
      - The figure was wrong in the plan's text only. The floorplan script rounds the bands up to whole rows and builds a 520.02 by 154.71 um core (573 rows) in a 522.18 by 156.87 um die, with four rows of margin.
      - floorplan check of the top
+
+Review of the SRAM clock branch
+-------------------------------
+
+The SRAM clock branches were then moved from the partitions' trunk nets to buffers of the register tree that no clock
+gate drives, delayed to arrive no earlier than 30 ps before the earliest register. The changed clocking text was
+reviewed against the requirements alone, with the clock arrivals of the first tree built this way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - With the SRAMs clocked up to 575 ps at SS against registers from 497 ps, an SRAM input launched by the earliest register needs up to 190 ps of data delay at SS and 178 ps at FF to meet its 50 ps hold, against 18 ps from the trunk branch, so hold padding grows on every SRAM input.
+     - serious
+     - The worst-case figure takes no common path into account, but the direction stands: hold buffers after the tree rose from 6,369 to 8,329. The branch gets a window in place of a floor, 30 to 10 ps before the earliest register, with its tap chosen by the branch's measured arrival.
+     - top sign-off timing (not run yet)
+   * - E2
+     - Adding 5% to the latest SRAM arrival (575 ps) gives 604 ps, over the 595 ps flat insertion limit, and the skew against the earliest register grows past 100 ps.
+     - moderate
+     - The flat clock script takes arrivals from sta with the constraints' derates already applied, so no further 5% is added. The latest SRAM then has 20 ps of margin to the insertion limit and 78.6 ps of spread at SS, which the window above reduces.
+     - ``make check-flat-clock`` (not run on this tree yet)
+   * - E3
+     - The SRAM's typical-only model understates its clock-to-output at SS if it scales like the register tree, and the later SRAM clock leaves the read path about 150 ps less than before.
+     - moderate
+     - No change. SRAM path figures stay marked as estimates with the 10% derate, and the read paths had setup slack after the tree.
+     - top sign-off timing (not run yet)
+   * - E4
+     - The clock budget of 250 ps to the partition pin disagrees with the built 411 ps.
+     - minor
+     - The budget is the plan's and is not relaxed. The miss is listed as open with its figure and cause.
+     - clock report of the tree stage

@@ -375,9 +375,10 @@ buffer each until they lie within 15 ps of the 97th percentile of the first arri
 partition pins: a stem from the south pin to a row of branch buffers 4 um under the partitions, with two levels of
 branches so that every pin sees the same wire and buffers. Buffers at the trunk's root bring the partitions' flops
 (pin latency plus the partition's own insertion from its Liberty view) to the registers' mean. Each SRAM has a branch
-of its own from its partition's trunk net, delayed until it arrives with the early registers. Note that the top's
-register tree alone takes about 500 ps at SS, so the partition pins are reached at about 413 ps and not within the
-250 ps budget.
+of its own from a buffer of the register tree that no clock gate drives, near the SRAM, so that the SRAM and the
+registers share most of their clock path and track the corners alike. The branch is delayed until it arrives no
+earlier than 30 ps before the earliest register. Note that the top's register tree alone takes about 500 ps at SS, so
+the partition pins are reached at about 411 ps and not within the 250 ps budget.
 
 The partition is 56 by 54.54 um (58% starting utilization at ``EB_DEPTH`` 24). The top is 522.18 by 174.96 um. The
 eight partitions sit in a row on the north edge at a 64 um pitch with 8 um channels, link 0 west. Under each, in an
