@@ -93,10 +93,13 @@ threshold voltage swaps brought the worst to +12.7 ps on the extracted wires. Ho
 within its 4 ps margin and ended at +2.9 ps (RSZ-0064: not every check within the margin). Its summary line reports
 11 hold buffers, while the legalization after it moved 1,503 new or changed cells; the two figures were not
 reconciled.
-The router then stopped on a pin without an access point (DRT-1231) five times in a row, each time on a flop beside a
-moved or new cell, and each try took about five minutes because the stage took out only that pin's net. That run was
-stopped. The stage now takes out the wires of every net within a micron of each such pin's cell, for all pins that
-a try names, and was started again from the routed database; its result was not in when this record was written.
+The router then stopped on a pin without an access point (DRT-1231) five times in a row, each time on a flop of the
+stripe table or the lanes whose net kept its wire, and each try took about five minutes because the stage took out
+only that pin's net. That run was stopped. The stage now takes out the wires of every net within a micron of each
+such pin's cell, for all pins that a try names, and was started again from the routed database. It stopped on the
+same pins in the same order, one a try (the router names only the first), and was still on its fifth try when this
+was recorded, so it did not finish. The next attempt must free those surroundings before the first try, around every
+cell that the repair added, resized or moved.
 
 Not run on this top: fill, the final extraction and report, GDS, views, the top's full sign-off, the flat timing and
 flat clock scripts on routed parasitics, the top's scan shift and its IR drop.
@@ -116,4 +119,5 @@ Next run
 - Choose each SRAM's tap by the branch's measured arrival, with a buffer of its own beside the tap, and keep the
   SRAMs between the earliest register and 595 ps.
 - Repair the long nets of the alignment manager before the tree, where setup after placement had only 12.7 ps.
+- Free the wires around every added, resized or moved cell before the routed ECO's first detailed route.
 - Finish the routed ECO, fill, GDS and the top's sign-off run, leaving drc out until the rest passes.

@@ -55,9 +55,9 @@ Open:
 
 - The top is not signed off and has no GDS or views. Run top-4 routed it in detail with 0 router markers, after a
   global route with setup at -33.5 ps (14 endpoints in the alignment manager) and hold at -49.9 ps (registers on
-  clock leaves loaded by an SRAM branch). Its routed ECO stage repaired both on the extracted wires and then stopped
-  on pins without access points; the stage was changed to free every such pin's surroundings at once and was running
-  again when these figures were taken. `runs/top_routed.rst` gives the causes and the next run's fixes. The flat
+  clock leaves loaded by an SRAM branch). Its routed ECO stage repaired both on the extracted wires (+12.7 ps setup, +2.9 ps
+  hold, before rerouting) and then stopped on pins without access points, one pin a try, five minutes a try, and it
+  did not finish. `runs/top_routed.rst` gives the causes and the next run's fixes. The flat
   timing and flat clock scripts, the top's scan shift and the top's IR drop have not run on a routed top.
 - The SRAM clocks now branch from the register tree and arrive at 504 to 575 ps at SS, after the earliest register,
   so the top's own clock spread is 78.6 ps. The early flat skew figure (111.0 ps) is from run top-3 and has not been
