@@ -1,6 +1,8 @@
 # Bonder top sign-off
 include = "signoff/acb_top.limits.toml"
 design = "design.json"
+# The top is large: every tool of the run gets three times its time-out
+patience = 3
 
 [files]
 synth = "build/acb_top/1_synth.v"

@@ -41,7 +41,7 @@ repair_timing -setup -setup_margin 0 -repair_tns 100
 # repair alone, as in the clock tree stage, HB4xp67 excepted.
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_R \
     HB3xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_R}]
-repair_timing -hold -setup_margin 10 -hold_margin 4 -verbose
+repair_timing -hold -setup_margin 10 -hold_margin 8 -verbose
 set_dont_use [get_lib_cells {HB*xp67_ASAP7*}]
 
 # Legalize only the new and resized cells
@@ -88,58 +88,39 @@ global_route -end_incremental
 
 # Route the new wires
 # The router can stop on a pin without an access point (DRT-1231) on a net that kept its wire, where a moved or new
-# cell now stands beside it. Every such pin's cell and the cells within a micron of it then lose the wires of their
-# nets, and the route starts again. Taking out one pin's net a round cost five minutes a round on the top.
-proc free_neighbourhood {pin} {
-    global block rerouted
-    set slash [string last / $pin]
-    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-    if {$inst eq "NULL"} {
-        error "hold: no cell for pin $pin"
-    }
-    set margin [expr {[$block getDbUnitsPerMicron] * 1}]
-    set box [$inst getBBox]
-    set x_min [expr {[$box xMin] - $margin}]
-    set x_max [expr {[$box xMax] + $margin}]
-    set y_min [expr {[$box yMin] - $margin}]
-    set y_max [expr {[$box yMax] + $margin}]
-    set freed 0
-    foreach other [$block getInsts] {
-        set other_box [$other getBBox]
-        if {[$other_box xMax] < $x_min || [$other_box xMin] > $x_max || [$other_box yMax] < $y_min ||
-            [$other_box yMin] > $y_max} {
-            continue
-        }
-        foreach iterm [$other getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
-                continue
-            }
-            odb::dbWire_destroy [$net getWire]
-            incr rerouted
-            incr freed
-        }
-    }
-    puts "hold: routing again without the wires of $freed nets around $pin"
+# cell now stands beside it. Freeing the wires round each such pin let the next round stop on another pin, five
+# minutes a round on the top, so after one stop every signal wire is taken out and the whole top is routed again on
+# the guides of the incremental global route.
+proc route_all {build} {
+    detailed_route -output_drc $build/reports/5_3_hold_drc.rpt -droute_end_iter 20 -verbose 1
 }
-for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $build/reports/5_3_hold_drc.rpt -droute_end_iter 20 \
-                           -verbose 1} error]
-    set said [utl::teeStringEnd]
-    if {!$failed} {
-        break
-    }
-    set pins {}
-    foreach {line pin} [regexp -all -inline -- {Pin (\S+) does not have access point} $said] {
-        lappend pins $pin
-    }
-    if {$attempt >= 6 || ![llength $pins]} {
+utl::teeStringBegin
+set failed [catch {route_all $build} error]
+set said [utl::teeStringEnd]
+set full_reroute 0
+if {$failed} {
+    if {![regexp {does not have access point} $said]} {
         error "hold: detailed routing failed: $error"
     }
-    foreach pin [lsort -unique $pins] {
-        free_neighbourhood $pin
+    set unguided 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && ![llength [$net getGuides]]} {
+            incr unguided
+        }
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr rerouted
+        }
     }
+    if {$unguided} {
+        error "hold: $unguided nets have no global route guide for the full reroute"
+    }
+    puts "hold: pin access failed in the incremental route; routing every signal net again on its guides"
+    set full_reroute 1
+    route_all $build
 }
 global_connect
 
@@ -156,7 +137,8 @@ close $channel
 # Save the stage
 save_stage 5_3_hold
 set channel [open $build/reports/5_3_hold.txt w]
-foreach line [list "report: 5_3_hold rerouted_nets $rerouted" "report: 5_3_hold drc_markers $markers"] {
+foreach line [list "report: 5_3_hold rerouted_nets $rerouted" "report: 5_3_hold full_reroute $full_reroute" \
+                  "report: 5_3_hold drc_markers $markers"] {
     puts $line
     puts $channel $line
 }
