@@ -21,6 +21,11 @@ set routed [utl::teeStringEnd]
 # of it; the incremental route then routed 30,000 nets anew, and setup fell from +5.6 ps after the repair to
 # -79.7 ps.
 estimate_parasitics -global_routing
+set block [ord::get_db_block]
+set before_places {}
+foreach inst [$block getInsts] {
+    dict set before_places [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
 global_route -start_incremental
 repair_design
 # Hold was repaired with the tree, so this round adds buffers only for the routed wires, with the same delay cells
@@ -30,7 +35,23 @@ unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_R HB2xp67_A
     HB3xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_R}]
 repair_timing -hold -setup_margin 20 -hold_margin 0 -max_buffer_percent 10
 set_dont_use [get_lib_cells {HB*xp67_ASAP7*}]
+# Legalize only the new and resized cells. Unlocked, the legalizer shifted cells all over the top (5,300 um in all)
+# to make room for the hold buffers, the incremental route then routed 27,000 nets anew, and setup fell from +6.9 ps
+# after the repair to -132.6 ps.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before_places $name] && [$inst getPlacementStatus] eq "PLACED" &&
+        [dict get $before_places $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
 detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
 utl::teeStringBegin
 global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_repair.rpt -verbose
 set rerouted [utl::teeStringEnd]
