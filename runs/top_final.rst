@@ -1,0 +1,71 @@
+Top run to GDS
+==============
+
+This run (top-5) rebuilt both levels from the committed files on an empty build folder: the partition at the flow of
+run link-3, then the top with the flow as committed in 6f78557, at six threads a level. The figures below are from
+that run's logs and reports.
+
+Partition
+---------
+
+The partition's flow gave the same databases as run link-3: its full sign-off run again gave SIGNOFF PASS
+(27 passed; setup +178.1 ps at SS, hold +7.5 ps at FF, IR and power as recorded, the record check within 2% of
+``runs/signoff.csv`` on all 17 figures). Its Gray pointer check (``make link-gray``) read 157.6 ps and 186.4 ps at
+most, spread 61.6 ps and 78.2 ps; its scan shift (``make check-scan-link``) passed all four chains; the four-state reset
+simulation (``make check-reset``) passed 39 outputs.
+
+Clock tree
+----------
+
+The tree stage gave exactly the figures of run top-4 (same placed database, same thread count)::
+
+    report: 4_1_cts clk_core slow registers latency_ps 496.7 to 544.1 mean 513.6 skew_ps 47.3
+    report: 4_1_cts clk_core slow partition pins latency_ps 410.5 to 411.1 skew_ps 0.6
+    report: 4_1_cts clk_core slow SRAMs latency_ps 504.0 to 575.3
+    report: 4_1_cts setup slow clk_core   WNS     12.7 ps TNS        0.0 ps failing 0 of 20336
+    report: 4_1_cts hold fast clk_core   WNS     -3.2 ps TNS      -51.4 ps failing 115 of 20336
+
+Global route
+------------
+
+The global route stage of run top-4's flow did not repeat run top-4's figures from the same tree: its repair left
++6.9 ps of setup and hold met, but the legalization after it, with every cell free, shifted cells over the whole top
+(5,303 um in all, 23.7 um at most) to make room for 901 hold buffers, the incremental route then routed 27,073 nets
+anew, and timing fell to -132.6 ps setup (35 endpoints) and -68.3 ps hold (322 endpoints). That database was not
+routed further. The stage now locks every cell that the repair neither added nor resized around the legalization, as
+the routed ECO stage already did; 1,109 cells were legalized and 1,431 nets routed anew::
+
+    report: 5_1_global_route setup slow clk_core   WNS    -29.8 ps TNS      -34.3 ps failing 2 of 20336
+    report: 5_1_global_route hold fast clk_core   WNS     -0.5 ps TNS       -0.5 ps failing 2 of 20336
+    report: 5_1_global_route hold fast rx_clk7    WNS    -30.3 ps TNS      -46.2 ps failing 3 of 76
+    report: 5_1_global_route cells 54679 cell_area_um2 8227
+    report: 5_1_global_route route first usage_pct 13.88 overflow 0
+    report: 5_1_global_route route incremental usage_pct 13.92 overflow 0
+
+Both setup misses end on the CSR read-back register ``u_regs_core.access_rdata``, whose select gathers the eight
+partitions' read data across the top: the worst starts at ``u_regs_core.csr_target[7]`` and passes three buffers on
+long wires (``place8558``, ``place8557``, ``wire19182``, 288 ps together) before the select. The rx hold misses are
+the rx inputs, whose budget counts from the ideal rx edge (see the README's open items); the routed ECO repairs them.
+
+Detailed route
+--------------
+
+The router went from 29,620 violations after its first pass to 8,368, 6,976, 288, 39, 12, 7, 7 and 0, in 38.2
+minutes at six threads, with 818,162 um of signal wire and 741,594 vias::
+
+    report: 5_2_route drc_markers 0
+    report: 5_2_route antenna_violations 0
+    report: 5_2_route unrouted_nets 0
+
+Routed ECO
+----------
+
+On the extracted wires one endpoint missed setup, and one threshold voltage swap brought it to +6.5 ps. Hold repair
+found 2,809 endpoints within its 8 ps margin and inserted 335 hold buffers (worst +8.0 ps on the extracted wires of
+5_2_route). The repair itself takes out the wires of the nets whose pins it changes, so the stage's own count of
+wires to take out read 0 (the partition's stage reads 0 for the same reason); no cell that the repair did not add
+moved.
+
+The incremental detailed route then ran two passes (4,653 and 430 violations) and stopped on a pin without an access
+point (DRT-1231, ``u_read_path.u_align.operand_time[6]/SI``), a flop that the repair did not touch. The stage then
+took out every signal wire and routed the whole top again on the guides of the incremental global route.
