@@ -88,3 +88,13 @@ area without taps and fill. The record that each row cites is beside this file.
      - 0 router markers
      - 8,255 um2
      - Top routed run
+   * - top-5
+     - ``acb_top``
+     - GDS, with 341 router markers left by the routed ECO's full reroute; sign-off run
+     - -8.0 ps (final report; -29.8 ps after global routing)
+     - -8.0 ps
+     - +2.0 ps (FF, final report)
+     - 0
+     - 341 router markers
+     - 8,450 um2
+     - Top run to GDS

@@ -69,3 +69,39 @@ moved.
 The incremental detailed route then ran two passes (4,653 and 430 violations) and stopped on a pin without an access
 point (DRT-1231, ``u_read_path.u_align.operand_time[6]/SI``), a flop that the repair did not touch. The stage then
 took out every signal wire and routed the whole top again on the guides of the incremental global route.
+The full reroute took 35.5 minutes and did not converge: 30,663 violations after its first pass, then 8,577, 7,593,
+783, 360 and 341, where it stayed for the remaining fifteen passes::
+
+    report: 5_3_hold rerouted_nets 54316
+    report: 5_3_hold full_reroute 1
+    report: 5_3_hold drc_markers 341
+
+The 341 markers are shorts (139), metal spacing (80, many of them to the VDD and VSS rails), end-of-line keep-out
+(94), end-of-line spacing (22) and cut spacing (6), on M2 to M5. They lie in the middle of the top (x 170 to 340 um,
+y 10 to 100 um), the read path and stripe table, where the 335 hold buffers went; the first detailed route of the
+same placement without those buffers, on the first global route's guides, reached 0. This database was taken on to
+fill, the final extraction and GDS as it is, so that the full sign-off run could judge it.
+
+Final report
+------------
+
+The final stage's report on the extracted wires of the ECO's route (``flow/acb_top/final.tcl``)::
+
+    report: 6_final setup slow clk_core   WNS     -8.0 ps TNS       -8.0 ps failing 1 of 20336
+    report: 6_final hold fast clk_core   WNS      2.0 ps TNS        0.0 ps failing 0 of 20336
+    report: 6_final hold fast cfg_clk    WNS     14.2 ps TNS        0.0 ps failing 0 of 213
+    report: 6_final hold fast rx_clk4    WNS      5.1 ps TNS        0.0 ps failing 0 of 76
+    report: 6_final setup slow path_delay WNS    706.1 ps TNS        0.0 ps failing 0 of 102
+    report: 6_final cells 57228 cell_area_um2 8450
+    report: 6_final clk_core slow registers latency_ps 470.9 to 602.7 mean 514.3 skew_ps 131.8
+    report: 6_final clk_core slow partition pins latency_ps 479.7 to 504.0 skew_ps 24.2
+    report: 6_final clk_core slow SRAMs latency_ps 500.1 to 534.9
+
+The clock figures moved from the tree stage's (registers 496.7 to 544.1 ps, partition pins 410.5 to 411.1 ps): the
+clock nets were routed again in the full reroute, and these figures come from their extracted wires where the tree
+stage's came from wires estimated at M5's resistance. The cause of the 131.8 ps register spread has not been read
+from the paths yet.
+
+The GDS (``make top-gds``) and its picture (``runs/acb_top_final.png``, drawn by ``flow/acb_top/picture.py``) were
+written from this database; in the picture the top's own area shows as one flat colour, and only the partitions and
+the SRAM outlines stand out, so it tells little of the top's routing.

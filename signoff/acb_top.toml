@@ -29,6 +29,27 @@ gds = "build/acb_link/6_final.gds"
 lib = { slow = "build/acb_link/views/acb_link_ss.lib", typical = "build/acb_link/views/acb_link_tt.lib", fast = "build/acb_link/views/acb_link_ff.lib" }
 report = "build/acb_link/signoff/report.json"
 
+# Clock-domain crossings of the top (Bonder specification, clocking: the CSR bridge between cfg_clk and clk_core)
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs_cfg.access_request", "u_regs_core.access_done"]
+reason = "CSR access request and done, a four-phase handshake between cfg_clk and clk_core"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "cfg_rst_n", "rx_rst_n*"]
+reason = "reset pins into their synchronizers, the top's own and the partitions'"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs_cfg.access_write", "u_regs_cfg.access_wdata*", "u_regs_cfg.access_address*"]
+reason = "CSR command, held from the request until done and taken under the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs_core.access_rdata*", "u_regs_core.access_error"]
+reason = "CSR read data and error, held from done until the next request and taken under the synchronized done"
+
 # IR feed points, the chip grid's connections on every fourth M7 strap of a net (43.2 um apart) and at most 40 um
 # apart along it; written by flow/acb_top/power_sources.tcl (make top-power-sources)
 [power]

@@ -6,7 +6,9 @@ partition (`acb_link`) that frames the line, extracts the antenna-carrier contai
 reads eight 32-bit IQ samples a beat onto a 256-bit credit-based bus to the pool fabric. The kit is ASAP7, at SS,
 0.63 V and 100 C with 5% OCV for setup and FF for hold.
 
-![Top after global routing, run top-3](runs/acb_top_global_route.png)
+![Top GDS, run top-5](runs/acb_top_final.png)
+
+![Partition GDS, run top-5's rebuild of link-3](runs/acb_link_final.png)
 
 The specification, the interface, the integration notes and the design review are in `doc/`. Run records are in
 `runs/`.
@@ -14,31 +16,33 @@ The specification, the interface, the integration notes and the design review ar
 ## Targets and results
 
 Figures come from the runs named in `runs/runs.rst`: the partition from its full sign-off run with `--record` (run
-link-3, recorded at commit 35a4fb9, figures in `runs/signoff.csv`), the top from its routed run (run top-4, flow as
-committed in 69d6338, record in `runs/top_routed.rst`) and the bench from the partition's sign-off run. The early flat
-clock figures come from run top-3 (flow 9f7fa71). The top's mutant and coverage figures come from its function checks at commit df7a0f1, whose RTL is the frozen RTL. Figures on SRAM paths rest on the kit's
-typical-only SRAM model and are estimates. A dash means not yet measured.
+link-3, recorded at commit 35a4fb9, figures in `runs/signoff.csv`; rebuilt from an empty build folder in run top-5 with
+the same figures), the top from run top-5 (flow as committed in 6f78557, record in `runs/top_final.rst`, sign-off
+run without the DRC deck and a DRC run of its own on that GDS) and the bench from the partition's sign-off run. The
+flat clock figures come from `make check-flat-clock` on run top-5's final netlists and extractions. The top's mutant
+and coverage figures come from its function checks at commit df7a0f1, whose RTL is the frozen RTL. Figures on SRAM
+paths rest on the kit's typical-only SRAM model and are estimates. A dash means not yet measured.
 
 | Target | Limit | Partition `acb_link` | Top `acb_top` |
 |---|---|---|---|
-| Setup, clk_core 1000 ps at SS | slack >= 0 | +178 ps (sign-off) | -33.5 ps after global routing, +12.7 ps after the routed ECO's setup repair on the extracted wires, before its reroute (flow; open) |
-| Setup, rx_clk 2712 ps | slack >= 0 | passes in sign-off | +1,094 ps after global routing (flow) |
-| Hold at FF | slack >= 0 | +7.5 ps (sign-off) | -49.9 ps on 182 clk_core endpoints and -15.2 ps at rx inputs after global routing; +2.9 ps after the routed ECO's hold repair, before its reroute (flow; open) |
+| Setup, clk_core 1000 ps at SS | slack >= 0 | +178 ps (sign-off) | -8.0 ps on 1 endpoint (sign-off, miss); -11.8 ps on 4 endpoints in flat timing |
+| Setup, rx_clk 2712 ps | slack >= 0 | passes in sign-off | passes in sign-off (+1,208 ps or more in the final report) |
+| Hold at FF | slack >= 0 | +7.5 ps (sign-off) | passes in sign-off (+2.0 ps clk_core in the final report); -3.6 ps on 1 endpoint in flat timing, inside a partition |
 | Crossing bounds, Gray pointers | 600 ps, 150 ps spread | all crossings bounded at 600 ps and pass in sign-off; Gray bits at most 157.6 ps (write) and 186.4 ps (read), spread 61.6 and 78.2 ps (`scripts/gray_pointers.tcl`) | - |
-| clk_core insertion, flat | <= 595 ps | 101.6 ps inside the partition (SS, from its view) | 545.9 ps flat across both levels, early (`make check-flat-clock-early`: top at global route with wires estimated from placement, routed partition) |
-| clk_core skew, flat | <= 100 ps | 39 ps (all clocks, sign-off) | 111.0 ps flat, early, from an SRAM at 434.8 ps to a register at 545.9 ps (miss, open); 44.5 ps at the top's registers alone |
-| clk_core budget, pin to partition pin | 250 ps | - | 411 ps (miss, open) |
+| clk_core insertion, flat | <= 595 ps | 101.6 ps inside the partition (SS, from its view) | 639.5 ps at a flop of link 4 (miss) |
+| clk_core skew, flat | <= 100 ps | 39 ps (all clocks, sign-off) | 228.6 ps, from 410.9 ps (early, a top register) to 639.5 ps (miss) |
+| clk_core budget, pin to partition pin | 250 ps | - | 479.7 to 504.0 ps in the final report (miss; 411 ps at the tree stage) |
 | rx_clk insertion and skew | <= 350 ps, <= 80 ps | 224 ps, 68 ps | no rx flops at the top |
 | Output rate, eight links at the high rate | >= 5,529 Msps | 5,529.6 Msps (bench `workload`) | same bench |
 | Read latency | <= 5 cycles | - | 4 pipeline edges (RTL assertion); credit to `pool_valid` 6 cycles at the ports |
-| Cells (estimates) | 22,000, 16,000, 192,000 | 11,707 at EB_DEPTH 24 | 41,712 of its own at synthesis, 54,976 after global routing |
+| Cells (estimates) | 22,000, 16,000, 192,000 | 11,707 at EB_DEPTH 24 | 41,712 of its own at synthesis, 57,228 in the final database |
 | SLVT share | <= 35% of cells | 10.4% | 8.6% after placement |
-| Static IR drop | 0.5% partition, 2.5% top | 0.21% | - |
+| Static IR drop | 0.5% partition, 2.5% top | 0.21% | 1.44% on VSS, 1.15% on VDD (sign-off) |
 | Starting utilization | 58% | 57.8% | - |
 | Global route overflow | 0 | 0 | 0 |
-| DRC, LVS | no class beyond a stock block's | DRC and LVS pass | 0 router markers after detailed routing; no GDS yet |
-| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 17 of 20 | 26 of 30, 20 of 20 |
-| Coverage | 90% of lines and branches | 99.3% lines, 99.2% branches | 98.2%, 97.5% |
+| DRC, LVS | no class beyond a stock block's | DRC and LVS pass | LVS: 8 shorts (each partition's constant csr_rdata[24..31] share one tie cell; miss); DRC: see Status; 341 router markers left by the routed ECO |
+| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 17 of 20 | 26 of 30, 20 of 20 (again in run top-5's sign-off run) |
+| Coverage | 90% of lines and branches | 99.3% lines, 99.2% branches | 98.9%, 98.3% (run top-5's sign-off run) |
 
 ## Status
 
@@ -48,26 +52,36 @@ report, a review or a failing test.
 Closed: the specification, interface, integration notes and design review (with a review of the floorplan and clocking
 changes); the full RTL of both levels; the reference model and the self-checking testbench (12 runs, all passing, with
 mutants above the bars); constraints for both modes at both levels; the partition from synthesis to GDS and views,
-signed off (SIGNOFF PASS, recorded in `runs/signoff.csv`); the top through detailed routing with no overflow and no
-router marker; the project's own check scripts; CI with coverage.
+signed off (SIGNOFF PASS, recorded in `runs/signoff.csv`, and again SIGNOFF PASS when rebuilt from an empty build
+folder in run top-5); the top from synthesis to GDS (run top-5); the project's own check scripts; CI with coverage.
 
-Open:
+Open (run top-5, `runs/top_final.rst`; each sign-off miss is a row of `signoff/pending`):
 
-- The top is not signed off and has no GDS or views. Run top-4 routed it in detail with 0 router markers, after a
-  global route with setup at -33.5 ps (14 endpoints in the alignment manager) and hold at -49.9 ps (registers on
-  clock leaves loaded by an SRAM branch). Its routed ECO stage repaired both on the extracted wires (+12.7 ps setup, +2.9 ps
-  hold, before rerouting) and then stopped on pins without access points, one pin a try, five minutes a try, and it
-  did not finish. `runs/top_routed.rst` gives the causes and the next run's fixes. The flat
-  timing and flat clock scripts, the top's scan shift and the top's IR drop have not run on a routed top.
-- The SRAM clocks now branch from the register tree and arrive at 504 to 575 ps at SS, after the earliest register,
-  so the top's own clock spread is 78.6 ps. The early flat skew figure (111.0 ps) is from run top-3 and has not been
-  measured again.
-- The top's trunk reaches the partition pins at 411 ps against the plan's 250 ps budget, because the partitions' flops
-  are balanced to the top's own 500 ps register tree. Flat insertion stays inside 595 ps in the flow's estimate.
+- The top is not signed off. Its sign-off run without the DRC deck (every other check, both modes, every corner;
+  23 passed) passed lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, placement, macros,
+  grid, routing, power, IR, corners, parasitics, sdc, constrained, exceptions, levels and goals, and failed on setup
+  (-8.0 ps, one endpoint), data slew (94 pins at SS), clock slew at TT (366 pins, worst 142 ps against 60 ps), LVS
+  (8 shorts, below), crossings and record (no `--record` row for the top). That run had no crossing entries; a
+  crossings run with the entries now in `signoff/acb_top.toml` leaves the two misses below. The DRC deck ran on the
+  same GDS in a run of its own; `runs/top_final.rst` gives what it reached.
+- The routed ECO added 335 hold buffers in the middle of the top; the incremental detailed route then stopped on a
+  pin without an access point, and the full reroute that follows such a stop ended with 341 router markers where
+  the first detailed route of the same placement had none. The clock and data slew misses come after that reroute,
+  with no repair after it.
+- Each partition drives its constant read-data bits csr_rdata[24..31] from one tie cell, so its ports are joined
+  inside it: LVS at the top finds 8 shorts and the crossings check reads the bits as asynchronous. The partition needs
+  a tie cell for each constant port, which means a new partition run and a new top run.
+- The crossings check takes the partitions' reset pins for loads that are no flip-flop, since it does not look inside
+  a hardened block: a 'tool:' row, with the partition's own crossings check standing in.
+- Flat clock (`make check-flat-clock`, run top-5): insertion 639.5 ps against 595 ps and skew 228.6 ps against 100 ps.
+  After the full reroute the partition pins see 480 to 504 ps (411 ps at the tree stage), so the partitions' flops
+  come at 596 to 640 ps, after the top's registers (470.9 to 602.7 ps). Flat timing: setup -11.8 ps on 4 endpoints,
+  hold -3.6 ps on 1.
+- The trunk budget to the partition pins (250 ps) is missed by design of the current tree, which balances the
+  partitions' flops to the top's 500 ps register tree.
 - The cell estimates are not met: the partition is about half its estimate and the top's own logic 2.6 times its
   estimate, with neither padded nor cut.
-- `signoff/pending` lists the project's own misses only, because no full run of the top exists whose misses it could
-  list.
+- Not run on the top of run top-5: its views (`make top-views`), the cell and SLVT report on the final database.
 
 ## Tools and test command
 
