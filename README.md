@@ -36,9 +36,9 @@ paths rest on the kit's typical-only SRAM model and are estimates. A dash means 
 | Output rate, eight links at the high rate | >= 5,529 Msps | 5,529.6 Msps (bench `workload`) | same bench |
 | Read latency | <= 5 cycles | - | 4 pipeline edges (RTL assertion); credit to `pool_valid` 6 cycles at the ports |
 | Cells (estimates) | 22,000, 16,000, 192,000 | 11,707 at EB_DEPTH 24 | 41,712 of its own at synthesis, 57,228 in the final database |
-| SLVT share | <= 35% of cells | 10.4% | 8.6% after placement |
+| SLVT share | <= 35% of cells | 10.4% | 6.9% in the final database (`make check-cells`, run top-5) |
 | Static IR drop | 0.5% partition, 2.5% top | 0.21% | 1.44% on VSS, 1.15% on VDD (sign-off) |
-| Starting utilization | 58% | 57.8% | - |
+| Starting utilization | 58% | 57.8% | 49.5% in the final database, cells, taps and SRAMs over the core |
 | Global route overflow | 0 | 0 | 0 |
 | DRC, LVS | no class beyond a stock block's | DRC and LVS pass | LVS: 8 shorts (each partition's constant csr_rdata[24..31] share one tie cell; miss); DRC: see Status; 341 router markers left by the routed ECO |
 | Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 17 of 20 | 26 of 30, 20 of 20 (again in run top-5's sign-off run) |
@@ -81,7 +81,8 @@ Open (run top-5, `runs/top_final.rst`; each sign-off miss is a row of `signoff/p
   partitions' flops to the top's 500 ps register tree.
 - The cell estimates are not met: the partition is about half its estimate and the top's own logic 2.6 times its
   estimate, with neither padded nor cut.
-- Not run on the top of run top-5: its views (`make top-views`), the cell and SLVT report on the final database.
+- The project's cell report (`make check-cells`, run top-5) finds clock-tree dummy loads that are not LVT at both levels
+  and four SLVT repair buffers on the top's clock nets.
 
 ## Tools and test command
 
