@@ -105,3 +105,80 @@ from the paths yet.
 The GDS (``make top-gds``) and its picture (``runs/acb_top_final.png``, drawn by ``flow/acb_top/picture.py``) were
 written from this database; in the picture the top's own area shows as one flat colour, and only the partitions and
 the SRAM outlines stand out, so it tells little of the top's routing.
+
+Sign-off run
+------------
+
+``signoff run signoff/acb_top.toml`` with every check but drc, both modes, every corner (``--out
+build/signoff/top_nodrc``, configuration as committed in 6f78557 plus a patience of 3), on the GDS above: SIGNOFF
+FAIL, 23 passed, failed crossings, lvs, slack, clocks, electrical and record; frozen, antenna, rebuilt and faults not
+applicable. Its figures line::
+
+    figures: bench_output_msps=5529.6 bench_latency_cycles=6 synth_cells=41696 die_area_um2=91361
+    core_area_um2=89859 cell_area_um2=8449.7 wire_length_um=8.1919e+05 power_mw=75.546 period_ns=1
+    setup_slack_ns=-0.008047 hold_slack_ns=0.001983 timed_endpoints=42356 exceptions=10 excepted_endpoints=408
+
+The misses, each a row of ``signoff/pending``::
+
+    FAIL  slack      setup/func/SS: -0.008047 ns, u_read_path.u_sched.under_way to
+                     u_read_path.u_sched.next_entry[47]; 1 of 20835 endpoints
+    FAIL  electrical slew/func/SS: 94 pins over; worst _37564_/Y 0.4301 ns (at most 0.32); 5 at TT and FF
+    FAIL  clocks     slew/func/TT: 142.11 ps (at most 60), u_deskew6.start_pointer[5]/CLK; 366 of 9272 pins over
+    FAIL  lvs        shorts: 8 shorts: csr_rdata[248] to csr_rdata[249] to csr_rdata[250] to csr_rdata[251], ...
+    FAIL  crossings  unlisted/func: 158 crossings with no [[crossing]] entry
+    FAIL  record     runs/signoff.csv has no row for acb_top
+
+IR drop passed at 1.44% on VSS and 1.15% on VDD (limit 2.5%) from the 60 feed points a net; power was 75.5 mW;
+mutants 26 of 30 and 20 of 20; coverage 98.9% of lines and 98.3% of branches; gatesim, equiv and rtl passed on the
+final netlist.
+
+The LVS shorts come from the partition: its netlist drives csr_rdata[24] from one TIELOx1 and assigns bits 25 to 31
+from it, so the eight ports are one net inside the partition's layout, while the top connects them to eight nets. The
+same bits have no timing arc in the partition's view, which is why the crossings check reads them as asynchronous.
+
+The configuration then got the top's crossing entries (CSR request and done as synchronizers, the reset pins, the
+held CSR command and read data as qualified). A crossings run with them (``--only crossings --out
+build/signoff/top_crossings``) failed on two items: the 56 crossings from the constant csr_rdata bits above, and the
+reset scheme, which takes the partitions' reset pins for loads that are no flip-flop, since the check does not look
+inside a hardened block (a 'tool:' row; the partition's own crossings check passed those resets).
+
+The DRC deck ran on the same GDS in a run of its own (``--only drc --out build/signoff/top_drc``, three cores). It
+splits the top into 191 windows; 71 had finished when this was recorded, and the run did not end in this run's time.
+In those 71 windows the deck reported 90,169 markers, most of them via-enclosure rules (V4.M5.AUX.2 29,574,
+V5.M6.AUX.2 18,870, V2.M3.AUX.2 14,850, V6.M7.AUX.2 8,008), M4.S.5 (7,354), LIG.S.4-5 (4,220) and M5.S.5 (1,480).
+These are counts of the deck's raw report; whether they are classes beyond a stock block's is the drc check's verdict,
+which did not come.
+
+Flat clock and flat timing
+--------------------------
+
+``make check-flat-clock`` on the final netlists and extractions of both levels (``scripts/flat_clock.tcl``)::
+
+    flat_clock: figure acb_top flop sinks 9180 late_arrival_ps 470.9 to 602.7
+    flat_clock: figure acb_top sram sinks 8 late_arrival_ps 500.1 to 534.9
+    flat_clock: figure u_link4 flop sinks 633 late_arrival_ps 627.5 to 639.5
+    flat_clock: MISS insertion: latest clk_core arrival 639.5 ps at u_link4/u_register_slice.wdata_low_q[3]/CLK, limit 595 ps
+    flat_clock: MISS skew: 228.6 ps from the earliest early arrival 410.9 ps at u_deskew1.g_entry[0].word[33]/CLK
+                to the latest 639.5 ps, limit 100 ps
+    flat_clock: MISS setup_clk_core: worst slack -11.8 ps at SS, u_regs_core.access_rdata[0]/D, 4 failing endpoints
+    flat_clock: MISS hold_clk_core: worst slack -3.6 ps at FF, u_link4/u_core_half.frame_count_q[2]/D, 1 failing endpoint
+
+The partitions' flops come at 596 to 640 ps, because the partition pins now see 480 to 504 ps on the rerouted trunk
+(411 ps at the tree stage). The early run of the same script on this run's global route (wires estimated from
+placement) read insertion 575.3 ps (pass) and skew 142.6 ps.
+
+Cell report
+-----------
+
+``make check-cells``: SLVT 6.9% of the top's 57,228 cells and 10.4% of the partition's 13,212; every flop LVT; four
+repair buffers on the top's clock nets SLVT, and clock dummy loads not all LVT at both levels (405 of 573 at the top,
+112 of 169 in the partition); utilization 49.5% at the top (cells, taps and SRAMs over the core); read latency 6
+cycles credit to valid.
+
+Next run
+--------
+
+- Give each constant output of the partition a tie cell of its own, then rebuild the partition and the top.
+- Keep the routed ECO's hold buffers out of the crowded middle, or repair hold at global route with the margin that
+  the routed wires need, so that the routed ECO stays small; after any full reroute, repair slew and setup again.
+- Read the clock slew misses and the trunk's 70 to 90 ps growth after the reroute before the next tree.
