@@ -182,3 +182,9 @@ Next run
 - Keep the routed ECO's hold buffers out of the crowded middle, or repair hold at global route with the margin that
   the routed wires need, so that the routed ECO stays small; after any full reroute, repair slew and setup again.
 - Read the clock slew misses and the trunk's 70 to 90 ps growth after the reroute before the next tree.
+
+Scan shift
+----------
+
+``make check-scan-top`` on the final databases of both levels: 37 chains traced with 9,266 scan flops at the top and
+3,055 in the partition, 2,495 cycles shifted in Icarus on every clock, 72 checks, 0 misses, PASS (about 45 minutes).

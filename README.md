@@ -53,7 +53,9 @@ Closed: the specification, interface, integration notes and design review (with 
 changes); the full RTL of both levels; the reference model and the self-checking testbench (12 runs, all passing, with
 mutants above the bars); constraints for both modes at both levels; the partition from synthesis to GDS and views,
 signed off (SIGNOFF PASS, recorded in `runs/signoff.csv`, and again SIGNOFF PASS when rebuilt from an empty build
-folder in run top-5); the top from synthesis to GDS (run top-5); the project's own check scripts; CI with coverage.
+folder in run top-5); the top from synthesis to GDS (run top-5); the top's scan shift through all 37 chains on its final netlist with the
+partition's in each instance (`make check-scan-top`, run top-5: 72 checks, 0 misses); the project's own check scripts;
+CI with coverage.
 
 Open (run top-5, `runs/top_final.rst`; each sign-off miss is a row of `signoff/pending`):
 
