@@ -188,3 +188,9 @@ Scan shift
 
 ``make check-scan-top`` on the final databases of both levels: 37 chains traced with 9,266 scan flops at the top and
 3,055 in the partition, 2,495 cycles shifted in Icarus on every clock, 72 checks, 0 misses, PASS (about 45 minutes).
+
+Views
+-----
+
+``make top-views`` wrote the top's LEF, netlist, SDC and, one openroad run a corner, its SS, TT and FF Liberty and
+SPEF from the final database. They were not read by any check in this run.
