@@ -90,7 +90,7 @@ area without taps and fill. The record that each row cites is beside this file.
      - Top routed run
    * - top-5
      - ``acb_top``
-     - GDS, with 341 router markers left by the routed ECO's full reroute; sign-off run without drc (23 passed, 6 failed), drc run not finished
+     - GDS, with 341 router markers left by the routed ECO's full reroute; sign-off run without drc (23 passed, 6 failed), drc in a run of its own (pass)
      - -8.0 ps (final report; -29.8 ps after global routing)
      - -8.0 ps
      - +2.0 ps (FF, final report)

@@ -142,12 +142,14 @@ build/signoff/top_crossings``) failed on two items: the 56 crossings from the co
 reset scheme, which takes the partitions' reset pins for loads that are no flip-flop, since the check does not look
 inside a hardened block (a 'tool:' row; the partition's own crossings check passed those resets).
 
-The DRC deck ran on the same GDS in a run of its own (``--only drc --out build/signoff/top_drc``, three cores). It
-splits the top into 191 windows; 71 had finished when this was recorded, and the run did not end in this run's time.
-In those 71 windows the deck reported 90,169 markers, most of them via-enclosure rules (V4.M5.AUX.2 29,574,
-V5.M6.AUX.2 18,870, V2.M3.AUX.2 14,850, V6.M7.AUX.2 8,008), M4.S.5 (7,354), LIG.S.4-5 (4,220) and M5.S.5 (1,480).
-These are counts of the deck's raw report; whether they are classes beyond a stock block's is the drc check's verdict,
-which did not come.
+The DRC deck ran on the same GDS in a run of its own (``--only drc --out build/signoff/top_drc``, three cores, 2,277
+s): PASS, 3 of 3 items. Its notes: the deck ran on 191 of the die's 954 windows (``--seed`` draws others); 140,788
+markers lie in 16 rules that stock blocks break too, and are not judged; the SRAMs, which have no layout, were taken
+as their LEF pins. Most of those markers are via-enclosure rules (V2.M3.AUX.2 to V6.M7.AUX.2), M4.S.5, LIG.S.4-5 and
+M5.S.5, counted from the windows' raw reports while the run went on.
+
+So every check of the top has run on this GDS, in two runs: drc in one, all others in the other. No single run with
+every check, and so no ``--record`` row, exists yet.
 
 Flat clock and flat timing
 --------------------------
