@@ -70,8 +70,9 @@ $(eval $(call link_stage,3_4_detail_place,flow/acb_link/detail_place.tcl,$(LINK_
 $(eval $(call link_stage,4_1_cts,flow/acb_link/cts.tcl,$(LINK_BUILD)/3_4_detail_place.odb))
 $(eval $(call link_stage,5_1_global_route,flow/acb_link/global_route.tcl,$(LINK_BUILD)/4_1_cts.odb))
 $(eval $(call link_stage,5_2_route,flow/acb_link/detail_route.tcl,$(LINK_BUILD)/5_1_global_route.odb))
-$(eval $(call link_stage,5_4_fill,flow/acb_link/fill.tcl,$(LINK_BUILD)/5_3_hold.odb))
-$(eval $(call link_stage,6_final,flow/acb_link/final.tcl,$(LINK_BUILD)/5_4_fill.odb))
+$(eval $(call link_stage,5_4_ties,flow/acb_link/ties.tcl,$(LINK_BUILD)/5_3_hold.odb))
+$(eval $(call link_stage,5_5_fill,flow/acb_link/fill.tcl,$(LINK_BUILD)/5_4_ties.odb))
+$(eval $(call link_stage,6_final,flow/acb_link/final.tcl,$(LINK_BUILD)/5_5_fill.odb))
 
 # Hold repair on the routed wires, whose parasitics come from an openroad run of their own
 $(LINK_BUILD)/5_3_hold.inputs: $(LINK_BUILD)/5_2_route.odb FORCE

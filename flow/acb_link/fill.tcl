@@ -1,10 +1,10 @@
 # Link partition fill
 
-# Read the routed database
+# Read the routed database with its tie cells
 source flow/acb_link/settings.tcl
 source flow/common/liberty.tcl
 source flow/common/report.tcl
-read_db $build/5_3_hold.odb
+read_db $build/5_4_ties.odb
 source flow/common/cells.tcl
 
 # Fill every gap in the rows
@@ -14,5 +14,5 @@ check_placement -verbose
 global_connect
 
 # Report and save the stage
-report_stage 5_4_fill 0
-write_db $build/5_4_fill.odb
+report_stage 5_5_fill 0
+write_db $build/5_5_fill.odb

@@ -5,7 +5,7 @@ source flow/acb_link/settings.tcl
 set flow_corners $repair_corners
 source flow/common/liberty.tcl
 source flow/common/report.tcl
-read_db $build/5_4_fill.odb
+read_db $build/5_5_fill.odb
 source flow/common/cells.tcl
 set ::clock_tree_built 1
 read_sdc $sdc_file
