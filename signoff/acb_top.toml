@@ -36,9 +36,15 @@ from = ["u_regs_cfg.access_request", "u_regs_core.access_done"]
 reason = "CSR access request and done, a four-phase handshake between cfg_clk and clk_core"
 
 [[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rx_rst_n*"]
+to = ["u_link*.rst_core_n", "u_link*.rx_rst_n"]
+reason = "reset pins of the hardened partitions: each partition takes rst_core_n and rx_rst_n into synchronizers of its own, whose reset scheme the partition's own sign-off judges"
+
+[[crossing]]
 scheme = "reset"
-from = ["rst_core_n", "cfg_rst_n", "rx_rst_n*"]
-reason = "reset pins into their synchronizers, the top's own and the partitions'"
+from = ["rst_core_n", "cfg_rst_n"]
+reason = "reset pins into the top's own synchronizers"
 
 [[crossing]]
 scheme = "qualified"
@@ -49,6 +55,12 @@ reason = "CSR command, held from the request until done and taken under the sync
 scheme = "qualified"
 from = ["u_regs_core.access_rdata*", "u_regs_core.access_error"]
 reason = "CSR read data and error, held from done until the next request and taken under the synchronized done"
+
+[[crossing]]
+scheme = "static"
+from = ["u_link*.csr_rdata"]
+to = ["u_regs_core.access_rdata"]
+reason = "only the partitions' read-data bits 30 to 24 reach here untimed: every register of the link map reads zero there, so each partition ties them low and they never change; the other bits are timed on clk_core"
 
 # IR feed points, the chip grid's connections on every fourth M7 strap of a net (43.2 um apart) and at most 40 um
 # apart along it; written by flow/acb_top/power_sources.tcl (make top-power-sources)
