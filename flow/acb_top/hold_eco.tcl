@@ -1,4 +1,4 @@
-# Top hold repair on the routed wires
+# Top routed ECO: clock slew, data slew, setup and hold on the extracted wires
 
 # Read the routed database at the slow and fast corners
 source flow/acb_top/setup.tcl
@@ -13,7 +13,7 @@ foreach corner {slow fast} {
     read_spef -corner $corner $build/5_2_route.spef
 }
 
-# Note each net's pins and each cell's place before the repair
+# Note each net's pins and each cell's place before the ECO
 proc net_pins {net} {
     set pins {}
     foreach iterm [$net getITerms] {
@@ -29,40 +29,182 @@ set before_places {}
 foreach inst [$block getInsts] {
     dict set before_places [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
+set link_pins {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "acb_link"} {
+        lappend link_pins [list 0 0 [$inst findITerm clk_core]]
+    }
+}
+set core_registers [core_registers $block]
+set internal [partition_insertion $::env(TOP_LINK_LIB_SLOW)]
+report_tree 5_3_hold_routed $core_registers $link_pins $internal
+global_route -start_incremental
+
+# Size up the clock buffers whose loads see a slow edge
+# The tree stage judged its pad buffers on wires estimated straight on M5; routed, some leaf wires detour, and a BUFx4
+# with 16 registers on such a wire gave its registers a 148 ps edge at TT, against sign-off's 60 ps. Each
+# round sizes every clock buffer whose worst register clock pin is over 65 ps at SS up one step of the kit's
+# buffers, and times again. On run top-5's routed pads the SS edge was 1.14 to 1.43 times the TT edge, so 65 ps at
+# SS stands for 46 to 57 ps at TT.
+set clock_sizes {BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L
+    BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set clock_slew_limit 65.0
+proc clock_pin_slew {name} {
+    return [get_property [get_pins $name] slew_max]
+}
+set sized 0
+for {set round 0} {$round < [llength $clock_sizes]} {incr round} {
+    set slow {}
+    foreach name $core_registers {
+        if {[clock_pin_slew $name/CLK] > $clock_slew_limit} {
+            set net [[[$block findInst $name] findITerm CLK] getNet]
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    dict set slow [[$iterm getInst] getName] 1
+                }
+            }
+        }
+    }
+    set steps 0
+    set stuck {}
+    foreach name [dict keys $slow] {
+        set inst [$block findInst $name]
+        set at [lsearch -exact $clock_sizes [[$inst getMaster] getName]]
+        if {$at < 0 || $at == [llength $clock_sizes] - 1} {
+            lappend stuck "$name ([[$inst getMaster] getName])"
+            continue
+        }
+        replace_cell $name [lindex $clock_sizes [expr {$at + 1}]]
+        incr steps
+    }
+    puts "eco: clock slew round $round, [dict size $slow] drivers over $clock_slew_limit ps, $steps sized up"
+    if {[llength $stuck]} {
+        puts "eco: [llength $stuck] clock drivers cannot be sized up, among them [join [lrange $stuck 0 4] {, }]"
+    }
+    incr sized $steps
+    if {!$steps} {
+        break
+    }
+}
+
+puts "eco: $sized clock buffer size steps"
+
+# Repair slew and capacitance on the extracted wires
+# The routed wires of some long data nets leave their loads over the kit's 320 ps limit at SS.
+repair_design -slew_margin 5 -cap_margin 5
 
 # Repair setup with the extracted wires
 # The global routes left a few tens of ps of setup on long nets of the alignment manager, which sizing and
 # buffering mend here on the real wires.
-global_route -start_incremental
 repair_timing -setup -setup_margin 0 -repair_tns 100
 
 # Repair hold with the extracted wires
-# The routed wires change hold by a few ps against the global routes. The kit's delay cells are freed for this
-# repair alone, as in the clock tree stage, HB4xp67 excepted.
+# The flow's hold figure on extracted wires equalled sign-off's in run top-5 (+2.0 ps both), so the margin covers
+# the new wires of this ECO only. The kit's delay cells are freed for this repair alone, as in the clock tree stage,
+# HB4xp67 excepted.
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_R \
     HB3xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_R}]
-repair_timing -hold -setup_margin 10 -hold_margin 8 -verbose
+repair_timing -hold -setup_margin 10 -hold_margin 5 -verbose
 set_dont_use [get_lib_cells {HB*xp67_ASAP7*}]
 
-# Legalize only the new and resized cells
-# Every other cell is locked, so that its wires stay where the router left them.
+# Split the loads of a clock buffer that the largest size does not mend
+# Such a buffer drives a leaf whose registers lie far apart on a detoured wire. A second buffer on the same input
+# takes the half of the loads beyond the median along the longer side of their box, and both get the tree's BUFx12.
+# The split comes after hold repair: its new nets have no extracted wires yet, so the timer takes their registers
+# for early (the earliest register read 429 ps against 470 ps before the split, in a trial on run top-5's routed
+# database), and hold repair would buffer the paths from them on that figure.
+proc clone_clock_driver {inst master} {
+    global block
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    set loads {}
+    foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [[$iterm getInst] getLocation] x y
+            lappend loads [list $iterm $x $y]
+        }
+    }
+    set xs [lmap load $loads {lindex $load 1}]
+    set ys [lmap load $loads {lindex $load 2}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set loads [lsort -integer -index $axis $loads]
+    set far [lrange $loads [expr {[llength $loads] / 2}] end]
+    set x 0
+    set y 0
+    foreach load $far {
+        incr x [lindex $load 1]
+        incr y [lindex $load 2]
+    }
+    set name "[$inst getName]_split"
+    set clone [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    $clone setLocation [expr {$x / [llength $far]}] [expr {$y / [llength $far]}]
+    $clone setPlacementStatus PLACED
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$clone findITerm A] connect $input
+    [$clone findITerm Y] connect $net
+    foreach load $far {
+        [lindex $load 0] disconnect
+        [lindex $load 0] connect $net
+    }
+    replace_cell [$inst getName] $master
+    return [llength $far]
+}
+set split 0
+foreach item $stuck {
+    set name [lindex $item 0]
+    if {[lsearch -exact $clock_sizes [[[$block findInst $name] getMaster] getName]] < 0} {
+        puts "eco: $name is no buffer of the tree and keeps its loads"
+        continue
+    }
+    set moved [clone_clock_driver [$block findInst $name] BUFx12_ASAP7_75t_L]
+    puts "eco: split $name, $moved loads to ${name}_split"
+    incr split
+}
+global_connect
+set over 0
+foreach name $core_registers {
+    if {[clock_pin_slew $name/CLK] > $clock_slew_limit} {
+        incr over
+    }
+}
+puts "eco: $sized clock buffer size steps, $split split, $over register clock pins still over $clock_slew_limit ps at SS"
+
+# Legalize only the new and resized cells, a site clear of their neighbours
+# Every other cell is locked, so that its wires stay where the router left them. A new cell set against a routed
+# cell took away the access point of its pin (DRT-1231 in run top-5), so the new and resized cells keep one site
+# free on each side.
 set locked {}
+set changed_cells {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before_places $name] && [$inst getPlacementStatus] eq "PLACED" &&
+    if {[$inst getPlacementStatus] ne "PLACED"} {
+        continue
+    }
+    if {[dict exists $before_places $name] &&
         [dict get $before_places $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
+    } else {
+        lappend changed_cells $name
     }
 }
+puts "eco: [llength $changed_cells] new or resized cells to legalize"
+foreach name $changed_cells {
+    dpl::set_padding_inst [$block findInst $name] 1 1
+}
 detailed_placement
+foreach name $changed_cells {
+    dpl::set_padding_inst [$block findInst $name] 0 0
+}
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 check_placement -verbose
 
 # Route again every net whose pins changed or whose cells moved
-# The router keeps a net's old wire, which would still reach the old pins, so those wires are taken out first.
+# repair_timing already takes out the wires of the nets whose pins it changes; the rest are taken out here.
 set rerouted 0
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} {
@@ -83,24 +225,55 @@ foreach net [$block getNets] {
         incr rerouted
     }
 }
-puts "hold: took the wires of $rerouted nets out for routing again"
+set unrouted 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL" &&
+        [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        incr unrouted
+    }
+}
+puts "eco: took the wires of $rerouted more nets out; $unrouted nets to route"
 global_route -end_incremental
 
 # Route the new wires
-# The router can stop on a pin without an access point (DRT-1231) on a net that kept its wire, where a moved or new
-# cell now stands beside it. Freeing the wires round each such pin let the next round stop on another pin, five
-# minutes a round on the top, so after one stop every signal wire is taken out and the whole top is routed again on
-# the guides of the incremental global route.
+# The router can still stop on a pin without an access point (DRT-1231) on a net that kept its wire, even with the
+# new cells a site clear (a trial on run top-5's routed database stopped so on two scan inputs). The wires of the
+# nets on every pin that it names are then taken out too and the route started again, four times at most; after
+# that, every signal wire is taken out and the whole top routed again on the guides of the incremental global route.
 proc route_all {build} {
     detailed_route -output_drc $build/reports/5_3_hold_drc.rpt -droute_end_iter 20 -verbose 1
 }
-utl::teeStringBegin
-set failed [catch {route_all $build} error]
-set said [utl::teeStringEnd]
 set full_reroute 0
-if {$failed} {
-    if {![regexp {does not have access point} $said]} {
-        error "hold: detailed routing failed: $error"
+for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {route_all $build} error]
+    set said [utl::teeStringEnd]
+    if {!$failed} {
+        break
+    }
+    set pins {}
+    foreach {match pin} [regexp -all -inline -- {Pin (\S+) does not have access point} $said] {
+        lappend pins $pin
+    }
+    set pins [lsort -unique $pins]
+    if {![llength $pins]} {
+        error "eco: detailed routing failed: $error"
+    }
+    if {$attempt <= 4} {
+        foreach pin $pins {
+            set slash [string last / $pin]
+            set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+            set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+            puts "eco: routing again without the wire of [$net getName], which reaches $pin"
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                incr rerouted
+            }
+        }
+        continue
+    }
+    if {$full_reroute} {
+        error "eco: the full reroute stopped on [join $pins {, }]"
     }
     set unguided 0
     foreach net [$block getNets] {
@@ -116,11 +289,10 @@ if {$failed} {
         }
     }
     if {$unguided} {
-        error "hold: $unguided nets have no global route guide for the full reroute"
+        error "eco: $unguided nets have no global route guide for the full reroute"
     }
-    puts "hold: pin access failed in the incremental route; routing every signal net again on its guides"
+    puts "eco: pin access failed $attempt times; routing every signal net again on its guides"
     set full_reroute 1
-    route_all $build
 }
 global_connect
 
@@ -137,8 +309,9 @@ close $channel
 # Save the stage
 save_stage 5_3_hold
 set channel [open $build/reports/5_3_hold.txt w]
-foreach line [list "report: 5_3_hold rerouted_nets $rerouted" "report: 5_3_hold full_reroute $full_reroute" \
-                  "report: 5_3_hold drc_markers $markers"] {
+foreach line [list "report: 5_3_hold clock_size_steps $sized" "report: 5_3_hold clock_splits $split" \
+                  "report: 5_3_hold rerouted_nets $rerouted" "report: 5_3_hold route_attempts $attempt" \
+                  "report: 5_3_hold full_reroute $full_reroute" "report: 5_3_hold drc_markers $markers"] {
     puts $line
     puts $channel $line
 }
