@@ -71,7 +71,7 @@ for {set round 0} {$round < [llength $clock_sizes]} {incr round} {
         set inst [$block findInst $name]
         set at [lsearch -exact $clock_sizes [[$inst getMaster] getName]]
         if {$at < 0 || $at == [llength $clock_sizes] - 1} {
-            lappend stuck "$name ([[$inst getMaster] getName])"
+            lappend stuck [list $name [[$inst getMaster] getName]]
             continue
         }
         replace_cell $name [lindex $clock_sizes [expr {$at + 1}]]
@@ -79,7 +79,8 @@ for {set round 0} {$round < [llength $clock_sizes]} {incr round} {
     }
     puts "eco: clock slew round $round, [dict size $slow] drivers over $clock_slew_limit ps, $steps sized up"
     if {[llength $stuck]} {
-        puts "eco: [llength $stuck] clock drivers cannot be sized up, among them [join [lrange $stuck 0 4] {, }]"
+        puts "eco: [llength $stuck] clock drivers cannot be sized up, among them\
+            [join [lmap item [lrange $stuck 0 4] {format "%s (%s)" {*}$item}] {, }]"
     }
     incr sized $steps
     if {!$steps} {
