@@ -98,3 +98,24 @@ area without taps and fill. The record that each row cites is beside this file.
      - 341 router markers
      - 8,450 um2
      - ``runs/top_final.rst``
+   * - link-4
+     - ``acb_link``, EB_DEPTH 24
+     - run link-3's routed database with a tie cell for each constant output; GDS, full sign-off (SIGNOFF PASS)
+     - +178.1 ps
+     - 0
+     - +7.5 ps (FF)
+     - 0
+     - 0 router markers, DRC and LVS pass
+     - 2,196.1 um2
+     - ``runs/top6.rst``
+   * - top-6
+     - ``acb_top``
+     - GDS from a rebuild against link-4's views, 391 router markers left by the routed ECO; full sign-off with
+       ``--record`` (25 passed; hold, clock slew and data slew misses)
+     - +0.9 ps (sign-off; -13.6 ps after global routing)
+     - 0
+     - -23.1 ps (sign-off, SS); -7.4 ps (FF, 19 endpoints)
+     - 0
+     - 391 router markers; DRC and LVS pass in sign-off
+     - 8,255 um2
+     - ``runs/top6.rst``, ``runs/top6_signoff.txt``, ``runs/signoff.csv``

@@ -6,43 +6,43 @@ partition (`acb_link`) that frames the line, extracts the antenna-carrier contai
 reads eight 32-bit IQ samples a beat onto a 256-bit credit-based bus to the pool fabric. The kit is ASAP7, at SS,
 0.63 V and 100 C with 5% OCV for setup and FF for hold.
 
-![Top GDS, run top-5](runs/acb_top_final.png)
+![Top GDS, run top-6](runs/acb_top_final.png)
 
-![Partition GDS, run top-5's rebuild of link-3](runs/acb_link_final.png)
+![Partition GDS, run link-4](runs/acb_link_final.png)
 
 The specification, the interface, the integration notes and the design review are in `doc/`. Run records are in
 `runs/`.
 
 ## Targets and results
 
-Figures come from the runs named in `runs/runs.rst`: the partition from its full sign-off run with `--record` (run
-link-3, recorded at commit 35a4fb9, figures in `runs/signoff.csv`; rebuilt from an empty build folder in run top-5 with
-the same figures), the top from run top-5 (flow as committed in 6f78557, record in `runs/top_final.rst`, sign-off
-run without the DRC deck and a DRC run of its own on that GDS) and the bench from the partition's sign-off run. The
-flat clock figures come from `make check-flat-clock` on run top-5's final netlists and extractions. The top's mutant
-and coverage figures come from its function checks at commit df7a0f1, whose RTL is the frozen RTL. Figures on SRAM
-paths rest on the kit's typical-only SRAM model and are estimates. A dash means not yet measured.
+Figures come from the runs named in `runs/runs.rst`: the partition from run link-4 (run link-3's routed database with a
+tie cell for each constant output; full sign-off run SIGNOFF PASS, within 2% of its `--record` row of run link-3 in
+`runs/signoff.csv`), the top from run top-6 (flow as committed in e69c139, record in `runs/top6.rst`, full sign-off
+run with `--record`, check lines in `runs/top6_signoff.txt`) and the bench from the sign-off runs. The flat clock and
+cell figures come from `make check-flat-clock` and `make check-cells` on run top-6's final netlists and extractions.
+The top's mutant and coverage figures come from run top-6's sign-off run, on the frozen RTL. Figures on SRAM paths
+rest on the kit's typical-only SRAM model and are estimates. A dash means not yet measured.
 
 | Target | Limit | Partition `acb_link` | Top `acb_top` |
 |---|---|---|---|
-| Setup, clk_core 1000 ps at SS | slack >= 0 | +178 ps (sign-off) | -8.0 ps on 1 endpoint (sign-off, miss); -11.8 ps on 4 endpoints in flat timing |
-| Setup, rx_clk 2712 ps | slack >= 0 | passes in sign-off | passes in sign-off (+1,208 ps or more in the final report) |
-| Hold at FF | slack >= 0 | +7.5 ps (sign-off) | passes in sign-off (+2.0 ps clk_core in the final report); -3.6 ps on 1 endpoint in flat timing, inside a partition |
+| Setup, clk_core 1000 ps at SS | slack >= 0 | +178 ps (sign-off) | +0.9 ps (sign-off); +0.9 ps in flat timing |
+| Setup, rx_clk 2712 ps | slack >= 0 | passes in sign-off | passes in sign-off (+1,148 ps or more in the final report) |
+| Hold at FF (sign-off: every corner) | slack >= 0 | +7.5 ps (sign-off) | misses in sign-off: -23.1 ps at SS (1 endpoint), -10.5 ps at TT (3), -7.4 ps at FF (19); -16.9 ps on 30 endpoints in flat timing |
 | Crossing bounds, Gray pointers | 600 ps, 150 ps spread | all crossings bounded at 600 ps and pass in sign-off; Gray bits at most 157.6 ps (write) and 186.4 ps (read), spread 61.6 and 78.2 ps (`scripts/gray_pointers.tcl`) | - |
-| clk_core insertion, flat | <= 595 ps | 101.6 ps inside the partition (SS, from its view) | 639.5 ps at a flop of link 4 (miss) |
-| clk_core skew, flat | <= 100 ps | 39 ps (all clocks, sign-off) | 228.6 ps, from 410.9 ps (early, a top register) to 639.5 ps (miss) |
-| clk_core budget, pin to partition pin | 250 ps | - | 479.7 to 504.0 ps in the final report (miss; 411 ps at the tree stage) |
+| clk_core insertion, flat | <= 595 ps | 101.6 ps inside the partition (SS, from its view) | 618.9 ps at a top register (miss) |
+| clk_core skew, flat | <= 100 ps | 39 ps (all clocks, sign-off) | 277.4 ps, from an SRAM clock at 341.5 ps to 618.9 ps (miss) |
+| clk_core budget, pin to partition pin | 250 ps | - | 418.1 to 454.9 ps in the final report (miss) |
 | rx_clk insertion and skew | <= 350 ps, <= 80 ps | 224 ps, 68 ps | no rx flops at the top |
 | Output rate, eight links at the high rate | >= 5,529 Msps | 5,529.6 Msps (bench `workload`) | same bench |
 | Read latency | <= 5 cycles | - | 4 pipeline edges (RTL assertion); credit to `pool_valid` 6 cycles at the ports |
-| Cells (estimates) | 22,000, 16,000, 192,000 | 11,707 at EB_DEPTH 24 | 41,712 of its own at synthesis, 57,228 in the final database |
-| SLVT share | <= 35% of cells | 10.4% | 6.9% in the final database (`make check-cells`, run top-5) |
+| Cells (estimates) | 22,000, 16,000, 192,000 | 11,707 at EB_DEPTH 24 (13,218 in the final database) | 41,712 of its own at synthesis, 54,915 in the final database |
+| SLVT share | <= 35% of cells | 10.4% | 7.2% in the final database (`make check-cells`, run top-6) |
 | Static IR drop | 0.5% partition, 2.5% top | 0.21% | 1.44% on VSS, 1.15% on VDD (sign-off) |
-| Starting utilization | 58% | 57.8% | 49.5% in the final database, cells, taps and SRAMs over the core |
+| Starting utilization | 58% | 57.8% | 49.5% in run top-5's final database, cells, taps and SRAMs over the core |
 | Global route overflow | 0 | 0 | 0 |
-| DRC, LVS | no class beyond a stock block's | DRC and LVS pass | LVS: 8 shorts (each partition's constant csr_rdata[24..31] share one tie cell; miss); DRC passes in sign-off (a run of its own); 341 router markers left by the routed ECO |
-| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 17 of 20 | 26 of 30, 20 of 20 (again in run top-5's sign-off run) |
-| Coverage | 90% of lines and branches | 99.3% lines, 99.2% branches | 98.9%, 98.3% (run top-5's sign-off run) |
+| DRC, LVS | no class beyond a stock block's | DRC and LVS pass | DRC and LVS pass in sign-off; 391 markers of the router's own left by the routed ECO |
+| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 17 of 20 | 26 of 30, 20 of 20 (run top-6's sign-off run) |
+| Coverage | 90% of lines and branches | 99.3% lines, 99.2% branches | 98.9%, 98.3% (run top-6's sign-off run) |
 
 ## Status
 
@@ -52,39 +52,36 @@ report, a review or a failing test.
 Closed: the specification, interface, integration notes and design review (with a review of the floorplan and clocking
 changes); the full RTL of both levels; the reference model and the self-checking testbench (12 runs, all passing, with
 mutants above the bars); constraints for both modes at both levels; the partition from synthesis to GDS and views,
-signed off (SIGNOFF PASS, recorded in `runs/signoff.csv`, and again SIGNOFF PASS when rebuilt from an empty build
-folder in run top-5); the top from synthesis to GDS (run top-5); the top's scan shift through all 37 chains on its final netlist with the
-partition's in each instance (`make check-scan-top`, run top-5: 72 checks, 0 misses); the project's own check scripts;
-CI with coverage.
+signed off (SIGNOFF PASS in run link-4, with a tie cell for each constant output; recorded in `runs/signoff.csv`);
+the top from synthesis to GDS with a full sign-off run in both modes at every corner, recorded with `--record`
+(run top-6); the top's crossings (the partitions' constant read-data bits and reset pins are listed with their
+reasons); LVS and DRC of the top in sign-off; the top's scan shift through all 37 chains on run top-6's final netlist with the
+partition's in each instance (`make check-scan-top`: 72 checks, 0 misses); the project's own check scripts; CI with
+coverage.
 
-Open (run top-5, `runs/top_final.rst`; each sign-off miss is a row of `signoff/pending`):
+Open (run top-6, `runs/top6.rst`; each sign-off miss is a row of `signoff/pending`):
 
-- The top is not signed off. Its sign-off run without the DRC deck (every other check, both modes, every corner;
-  23 passed) passed lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, placement, macros,
-  grid, routing, power, IR, corners, parasitics, sdc, constrained, exceptions, levels and goals, and failed on setup
-  (-8.0 ps, one endpoint), data slew (94 pins at SS), clock slew at TT (366 pins, worst 142 ps against 60 ps), LVS
-  (8 shorts, below), crossings and record (no `--record` row for the top). That run had no crossing entries; a
-  crossings run with the entries now in `signoff/acb_top.toml` leaves the two misses below. The drc check ran on the
-  same GDS in a run of its own and passed (191 of 954 windows; markers only in rules that stock blocks break too).
-- The routed ECO added 335 hold buffers in the middle of the top; the incremental detailed route then stopped on a
-  pin without an access point, and the full reroute that follows such a stop ended with 341 router markers where
-  the first detailed route of the same placement had none. The clock and data slew misses come after that reroute,
-  with no repair after it.
-- Each partition drives its constant read-data bits csr_rdata[24..31] from one tie cell, so its ports are joined
-  inside it: LVS at the top finds 8 shorts and the crossings check reads the bits as asynchronous. The partition needs
-  a tie cell for each constant port, which means a new partition run and a new top run.
-- The crossings check takes the partitions' reset pins for loads that are no flip-flop, since it does not look inside
-  a hardened block: a 'tool:' row, with the partition's own crossings check standing in.
-- Flat clock (`make check-flat-clock`, run top-5): insertion 639.5 ps against 595 ps and skew 228.6 ps against 100 ps.
-  After the full reroute the partition pins see 480 to 504 ps (411 ps at the tree stage), so the partitions' flops
-  come at 596 to 640 ps, after the top's registers (470.9 to 602.7 ps). Flat timing: setup -11.8 ps on 4 endpoints,
-  hold -3.6 ps on 1.
+- The top is not signed off: its full sign-off run passed 25 checks and misses hold at every corner (-23.1 ps at
+  SS on 1 endpoint, -10.5 ps at TT on 3, -7.4 ps at FF on 19), clock slew at TT (12 of 9,272 pins over 60 ps, worst
+  67.9 ps) and data slew (37 pins over 320 ps at SS, worst 351 ps).
+- The routed ECO (clock buffers sized on the extracted wires, data slew, setup and hold repair, 1,578 hold buffers)
+  left 391 markers of the router's own in the middle of the top: its incremental route stopped once on a pin without
+  an access point, and the second attempt stalled from its fifth pass on. Sign-off's routing, DRC and LVS checks
+  pass on that layout. The hold misses came with that route, and no repair ran after it.
+- The top's tree: the rebuild's tree stage left the registers 127.7 ps apart (47.3 ps in run top-5), and the routed
+  wires spread them to 184.7 ps; the trunk's routed wires put the partition pins 54 to 85 ps later than the tree
+  stage's estimate on M5.
+- Flat clock (`make check-flat-clock`, run top-6): insertion 618.9 ps against 595 ps, skew 277.4 ps against 100 ps
+  (an SRAM clock at 341.5 ps to a top register at 618.9 ps); flat setup +0.9 ps, flat hold -16.9 ps on 30 endpoints.
+  In a trial on run top-5's routed database, taking out three of the trunk's delay buffers brought the partition
+  pins to 406.7 to 433.6 ps; that trial's hold repair placed 1,794 buffers and its route stopped on a pin without an
+  access point, and the balance's own share of that was not separated, so it stayed out of the committed ECO.
 - The trunk budget to the partition pins (250 ps) is missed by design of the current tree, which balances the
-  partitions' flops to the top's 500 ps register tree.
+  partitions' flops to the top's register tree.
 - The cell estimates are not met: the partition is about half its estimate and the top's own logic 2.6 times its
   estimate, with neither padded nor cut.
-- The project's cell report (`make check-cells`, run top-5) finds clock-tree dummy loads that are not LVT at both levels
-  and four SLVT repair buffers on the top's clock nets.
+- The project's cell report (`make check-cells`, run top-6) finds clock-tree dummy loads that are not LVT at both levels
+  and two SLVT repair buffers on the top's clock nets.
 
 ## Tools and test command
 
