@@ -163,4 +163,5 @@ s), failed lvs, slack and record, open clocks and electrical. Its check lines ar
   coverage passed.
 
 The pending list was then rewritten for this run, and a run of lvs, slack, clocks, electrical and record alone
-(``--out build/signoff/top6_pending``) checked it.
+(``--out build/signoff/top6_pending``) checked it: lvs and record passed, and slack, clocks and electrical came out
+OPEN, each miss on a pending row (SIGNOFF PARTIAL, since the other checks were left out).
