@@ -74,7 +74,7 @@ $(eval $(call top_stage,3_4_detail_place,flow/acb_top/detail_place.tcl,$(TOP_BUI
 $(eval $(call top_stage,4_1_cts,flow/acb_top/cts.tcl flow/acb_top/clocks.tcl,$(TOP_BUILD)/3_4_detail_place.odb))
 $(eval $(call top_stage,5_1_global_route,flow/acb_top/global_route.tcl flow/acb_top/clocks.tcl,$(TOP_BUILD)/4_1_cts.odb))
 $(eval $(call top_stage,5_2_route,flow/acb_top/detail_route.tcl,$(TOP_BUILD)/5_1_global_route.odb))
-$(eval $(call top_stage,5_4_fill,flow/acb_top/fill.tcl,$(TOP_BUILD)/5_3_hold.odb))
+$(eval $(call top_stage,5_4_fill,flow/acb_top/fill.tcl,$(TOP_BUILD)/5_3_hold2.odb))
 $(eval $(call top_stage,6_final,flow/acb_top/final.tcl flow/acb_top/clocks.tcl,$(TOP_BUILD)/5_4_fill.odb))
 
 # Hold repair on the routed wires, whose parasitics come from an openroad run of their own
@@ -88,6 +88,21 @@ $(TOP_BUILD)/5_3_hold.odb: $(TOP_BUILD)/5_3_hold.inputs
 	    $(TOP_OPENROAD) flow/acb_top/extract.tcl 2>&1 | tee $(TOP_BUILD)/logs/5_3_hold_extract.log
 	$(TOP_OPENROAD) flow/acb_top/hold_eco.tcl 2>&1 | tee $(TOP_BUILD)/logs/5_3_hold.log
 	@test -f $@
+
+# A second round of the routed ECO on the first round's database, in a folder of its own
+# The first round's route can stall on markers that a short second route clears (run top-6: 391 markers to 0, and
+# 79 more hold buffers), so the same script runs again with the first round's result as its routed database.
+$(TOP_BUILD)/5_3_hold2.inputs: $(TOP_BUILD)/5_3_hold.odb FORCE
+	@$(STAMP) $@ flow/acb_top/hold_eco.tcl flow/acb_top/extract.tcl $(TOP_COMMON) $(TOP_BUILD)/5_3_hold.inputs
+
+$(TOP_BUILD)/5_3_hold2.odb: $(TOP_BUILD)/5_3_hold2.inputs
+	@echo "top: stage 5_3_hold2"
+	@mkdir -p $(TOP_BUILD)/round2/reports $(TOP_BUILD)/logs
+	cp $(TOP_BUILD)/5_3_hold.odb $(TOP_BUILD)/round2/5_2_route.odb
+	EXTRACT_DB=$(TOP_BUILD)/round2/5_2_route.odb EXTRACT_SPEF=$(TOP_BUILD)/round2/5_2_route.spef \
+	    $(TOP_OPENROAD) flow/acb_top/extract.tcl 2>&1 | tee $(TOP_BUILD)/logs/5_3_hold2_extract.log
+	TOP_BUILD=$(TOP_BUILD)/round2 $(TOP_OPENROAD) flow/acb_top/hold_eco.tcl 2>&1 | tee $(TOP_BUILD)/logs/5_3_hold2.log
+	cp $(TOP_BUILD)/round2/5_3_hold.odb $@
 
 top-floorplan: $(TOP_BUILD)/2_5_scan_swap.odb
 
