@@ -119,3 +119,14 @@ area without taps and fill. The record that each row cites is beside this file.
      - 391 router markers; DRC and LVS pass in sign-off
      - 8,255 um2
      - ``runs/top6.rst``, ``runs/top6_signoff.txt``, ``runs/signoff.csv``
+   * - top-7
+     - ``acb_top``
+     - run top-6 with a second round of the routed ECO; GDS; full sign-off with ``--record`` (SIGNOFF OPEN, 26
+       passed; hold, clock slew and data slew open)
+     - +0.8 ps (sign-off)
+     - 0
+     - -0.15 ps (sign-off, SS); -0.83 ps (FF, 2 endpoints)
+     - 0
+     - 0 router markers; DRC and LVS pass in sign-off
+     - 8,263 um2
+     - ``runs/top6.rst``, ``runs/top7_signoff.txt``, ``runs/signoff.csv``

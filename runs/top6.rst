@@ -1,5 +1,5 @@
-Run top-6: tied partition, top rebuilt, routed ECO on the clock edge
-======================================================================
+Runs top-6 and top-7: tied partition, top rebuilt, routed ECO on the clock edge
+===============================================================================
 
 This run gave the partition a tie cell for each constant output (run link-4), rebuilt the top from synthesis against
 the new partition views, and replaced the top's routed ECO. The figures below are from this run's logs and reports
@@ -165,3 +165,53 @@ s), failed lvs, slack and record, open clocks and electrical. Its check lines ar
 The pending list was then rewritten for this run, and a run of lvs, slack, clocks, electrical and record alone
 (``--out build/signoff/top6_pending``) checked it: lvs and record passed, and slack, clocks and electrical came out
 OPEN, each miss on a pending row (SIGNOFF PARTIAL, since the other checks were left out).
+
+Run top-7: a second round of the routed ECO
+-------------------------------------------
+
+The same ECO script, run again with run top-6's first-round database (5_3_hold) as its routed database and that
+database's own extraction, clears what the first round's route left. It ran by hand in a scratch folder
+(``openroad -threads 6``, ``flow/acb_top/hold_eco.tcl`` of e69c139 with only its first report's name changed), and
+its result was then put in place as stage 5_3_hold2 (``flow/acb_top/acb_top.mk`` as committed in 2ee827c, which runs
+the same script on the same inputs); ``make top-gds`` then made fill, the final database and the GDS from it.
+
+- The routed tree read as in run top-6's final report (registers 434.1 to 618.9 ps, partition pins 418.1 to
+  454.9 ps at SS).
+- Clock edge: 23 size steps and one split (clkbuf_leaf_127_clk_core_regs); 0 register clock pins over 65 ps at SS
+  after it, with the split's new nets not yet extracted.
+- Data slew: repair_design found 56 misses, resized 6 cells and put 2 buffers on 50 nets. Setup: no miss.
+- Hold (margin 5 ps): from -23.0 ps (-49.9 ps in all, with the margin), 82 endpoints and 79 hold buffers.
+- 105 new or resized cells legalized, 189 nets to route. The route took one attempt: 1,234, 66, 43 and 0
+  violations, 14.3 minutes. The stage took 21 minutes with its extraction.
+
+Final report (``flow/acb_top/final.tcl``)::
+
+    report: 6_final setup slow clk_core   WNS      0.8 ps TNS        0.0 ps failing 0 of 20336
+    report: 6_final hold fast clk_core   WNS     -0.8 ps TNS       -0.9 ps failing 2 of 20336
+    report: 6_final cells 54997 cell_area_um2 8263
+    report: 6_final clk_core slow registers latency_ps 434.2 to 618.6 mean 480.9 skew_ps 184.4
+    report: 6_final clk_core slow partition pins latency_ps 418.4 to 455.1 skew_ps 36.7
+
+Own checks on run top-7: flat clock (``make check-flat-clock``) 26 checks, 3 misses: insertion 618.6 ps, skew
+277.3 ps (an SRAM clock at 341.3 ps to 618.6 ps), flat hold -7.7 ps on 10 endpoints at FF (worst
+u_deskew7.u_sram.u_ram/addr_in[5]); flat setup +0.8 ps. Cell report (``make check-cells``): 9 checks, the same 3
+misses as in run top-6; SLVT 7.2% at the top.
+
+Sign-off run of run top-7: ``signoff run signoff/acb_top.toml --record`` on its final database and GDS, every
+check, both modes, every corner, patience 3 (``--out build/signoff/top7``, ten jobs): SIGNOFF OPEN, 26 passed (drc,
+lvs, crossings, routing, IR 1.44% on VSS and 1.15% on VDD, power 75.2 mW, mutants 26 of 30 and 20 of 20, coverage
+98.9% and 98.3% among them), open slack, clocks and electrical on the pending rows of run top-6, record not
+applicable (``--record`` wrote the 15 figures to ``runs/signoff.csv``). Check lines in ``runs/top7_signoff.txt``::
+
+    figures: bench_output_msps=5529.6 bench_latency_cycles=6 synth_cells=41696 die_area_um2=91361
+    core_area_um2=89859 cell_area_um2=8263.2 wire_length_um=8.2104e+05 power_mw=75.233 period_ns=1
+    setup_slack_ns=0.000799 hold_slack_ns=-0.000826 timed_endpoints=42356 exceptions=10 excepted_endpoints=408
+
+- slack: setup passes (+0.8 ps); hold -0.15 ps at SS (1 endpoint, u_deskew6.start_time[20] to
+  u_deskew6.g_lane[3].sample[28]/SI) and -0.83 ps at FF (2, worst u_deskew7.sram_addr[5] to its SRAM's addr_in[5]);
+  TT passes.
+- clocks: 7 of 9,272 clock pins over 60 ps at TT, worst 69.2 ps at u_read_path.u_stripe_table.g_copy[1].g_beat[11].
+  low_word[22].
+- electrical: 31 pins over 320 ps at SS (worst place8771/Y, 342.5 ps), 2 at TT and FF.
+
+The pending list was then rewritten with run top-7's figures.

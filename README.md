@@ -6,7 +6,7 @@ partition (`acb_link`) that frames the line, extracts the antenna-carrier contai
 reads eight 32-bit IQ samples a beat onto a 256-bit credit-based bus to the pool fabric. The kit is ASAP7, at SS,
 0.63 V and 100 C with 5% OCV for setup and FF for hold.
 
-![Top GDS, run top-6](runs/acb_top_final.png)
+![Top GDS, run top-7](runs/acb_top_final.png)
 
 ![Partition GDS, run link-4](runs/acb_link_final.png)
 
@@ -17,32 +17,33 @@ The specification, the interface, the integration notes and the design review ar
 
 Figures come from the runs named in `runs/runs.rst`: the partition from run link-4 (run link-3's routed database with a
 tie cell for each constant output; full sign-off run SIGNOFF PASS, within 2% of its `--record` row of run link-3 in
-`runs/signoff.csv`), the top from run top-6 (flow as committed in e69c139, record in `runs/top6.rst`, full sign-off
-run with `--record`, check lines in `runs/top6_signoff.txt`) and the bench from the sign-off runs. The flat clock and
-cell figures come from `make check-flat-clock` and `make check-cells` on run top-6's final netlists and extractions.
-The top's mutant and coverage figures come from run top-6's sign-off run, on the frozen RTL. Figures on SRAM paths
+`runs/signoff.csv`), the top from run top-7 (run top-6's databases and a second round of the routed ECO, flow as committed in 2ee827c,
+record in `runs/top6.rst`, full sign-off run with `--record`, check lines in `runs/top7_signoff.txt`) and the bench
+from the sign-off runs. The flat clock and cell figures come from `make check-flat-clock` and `make check-cells` on
+run top-7's final netlists and extractions. The top's mutant and coverage figures come from run top-7's sign-off
+run, on the frozen RTL. Figures on SRAM paths
 rest on the kit's typical-only SRAM model and are estimates. A dash means not yet measured.
 
 | Target | Limit | Partition `acb_link` | Top `acb_top` |
 |---|---|---|---|
-| Setup, clk_core 1000 ps at SS | slack >= 0 | +178 ps (sign-off) | +0.9 ps (sign-off); +0.9 ps in flat timing |
-| Setup, rx_clk 2712 ps | slack >= 0 | passes in sign-off | passes in sign-off (+1,148 ps or more in the final report) |
-| Hold at FF (sign-off: every corner) | slack >= 0 | +7.5 ps (sign-off) | misses in sign-off: -23.1 ps at SS (1 endpoint), -10.5 ps at TT (3), -7.4 ps at FF (19); -16.9 ps on 30 endpoints in flat timing |
+| Setup, clk_core 1000 ps at SS | slack >= 0 | +178 ps (sign-off) | +0.8 ps (sign-off); +0.8 ps in flat timing |
+| Setup, rx_clk 2712 ps | slack >= 0 | passes in sign-off | passes in sign-off |
+| Hold at FF (sign-off: every corner) | slack >= 0 | +7.5 ps (sign-off) | misses in sign-off: -0.15 ps at SS (1 endpoint), -0.83 ps at FF (2); -7.7 ps on 10 endpoints in flat timing |
 | Crossing bounds, Gray pointers | 600 ps, 150 ps spread | all crossings bounded at 600 ps and pass in sign-off; Gray bits at most 157.6 ps (write) and 186.4 ps (read), spread 61.6 and 78.2 ps (`scripts/gray_pointers.tcl`) | - |
-| clk_core insertion, flat | <= 595 ps | 101.6 ps inside the partition (SS, from its view) | 618.9 ps at a top register (miss) |
-| clk_core skew, flat | <= 100 ps | 39 ps (all clocks, sign-off) | 277.4 ps, from an SRAM clock at 341.5 ps to 618.9 ps (miss) |
-| clk_core budget, pin to partition pin | 250 ps | - | 418.1 to 454.9 ps in the final report (miss) |
+| clk_core insertion, flat | <= 595 ps | 101.6 ps inside the partition (SS, from its view) | 618.6 ps at a top register (miss) |
+| clk_core skew, flat | <= 100 ps | 39 ps (all clocks, sign-off) | 277.3 ps, from an SRAM clock at 341.3 ps to 618.6 ps (miss) |
+| clk_core budget, pin to partition pin | 250 ps | - | 418.4 to 455.1 ps in the final report (miss) |
 | rx_clk insertion and skew | <= 350 ps, <= 80 ps | 224 ps, 68 ps | no rx flops at the top |
 | Output rate, eight links at the high rate | >= 5,529 Msps | 5,529.6 Msps (bench `workload`) | same bench |
 | Read latency | <= 5 cycles | - | 4 pipeline edges (RTL assertion); credit to `pool_valid` 6 cycles at the ports |
-| Cells (estimates) | 22,000, 16,000, 192,000 | 11,707 at EB_DEPTH 24 (13,218 in the final database) | 41,712 of its own at synthesis, 54,915 in the final database |
-| SLVT share | <= 35% of cells | 10.4% | 7.2% in the final database (`make check-cells`, run top-6) |
+| Cells (estimates) | 22,000, 16,000, 192,000 | 11,707 at EB_DEPTH 24 (13,218 in the final database) | 41,712 of its own at synthesis, 54,997 in the final database |
+| SLVT share | <= 35% of cells | 10.4% | 7.2% in the final database (`make check-cells`, run top-7) |
 | Static IR drop | 0.5% partition, 2.5% top | 0.21% | 1.44% on VSS, 1.15% on VDD (sign-off) |
 | Starting utilization | 58% | 57.8% | 49.5% in run top-5's final database, cells, taps and SRAMs over the core |
 | Global route overflow | 0 | 0 | 0 |
-| DRC, LVS | no class beyond a stock block's | DRC and LVS pass | DRC and LVS pass in sign-off; 391 markers of the router's own left by the routed ECO |
-| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 17 of 20 | 26 of 30, 20 of 20 (run top-6's sign-off run) |
-| Coverage | 90% of lines and branches | 99.3% lines, 99.2% branches | 98.9%, 98.3% (run top-6's sign-off run) |
+| DRC, LVS | no class beyond a stock block's | DRC and LVS pass | DRC and LVS pass in sign-off; 0 router markers |
+| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 17 of 20 | 26 of 30, 20 of 20 (run top-7's sign-off run) |
+| Coverage | 90% of lines and branches | 99.3% lines, 99.2% branches | 98.9%, 98.3% (run top-7's sign-off run) |
 
 ## Status
 
@@ -54,25 +55,24 @@ changes); the full RTL of both levels; the reference model and the self-checking
 mutants above the bars); constraints for both modes at both levels; the partition from synthesis to GDS and views,
 signed off (SIGNOFF PASS in run link-4, with a tie cell for each constant output; recorded in `runs/signoff.csv`);
 the top from synthesis to GDS with a full sign-off run in both modes at every corner, recorded with `--record`
-(run top-6); the top's crossings (the partitions' constant read-data bits and reset pins are listed with their
-reasons); LVS and DRC of the top in sign-off; the top's scan shift through all 37 chains on run top-6's final netlist with the
-partition's in each instance (`make check-scan-top`: 72 checks, 0 misses); the project's own check scripts; CI with
-coverage.
+(run top-7: SIGNOFF OPEN, 26 checks passed, every miss on a pending row); the top's crossings (the partitions'
+constant read-data bits and reset pins are listed with their reasons); LVS and DRC of the top in sign-off; the top's
+scan shift through all 37 chains on the final netlist with the partition's in each instance (`make check-scan-top`);
+the project's own check scripts; CI with coverage.
 
-Open (run top-6, `runs/top6.rst`; each sign-off miss is a row of `signoff/pending`):
+Open (run top-7, `runs/top6.rst`; each sign-off miss is a row of `signoff/pending`):
 
-- The top is not signed off: its full sign-off run passed 25 checks and misses hold at every corner (-23.1 ps at
-  SS on 1 endpoint, -10.5 ps at TT on 3, -7.4 ps at FF on 19), clock slew at TT (12 of 9,272 pins over 60 ps, worst
-  67.9 ps) and data slew (37 pins over 320 ps at SS, worst 351 ps).
-- The routed ECO (clock buffers sized on the extracted wires, data slew, setup and hold repair, 1,578 hold buffers)
-  left 391 markers of the router's own in the middle of the top: its incremental route stopped once on a pin without
-  an access point, and the second attempt stalled from its fifth pass on. Sign-off's routing, DRC and LVS checks
-  pass on that layout. The hold misses came with that route, and no repair ran after it.
+- The top is not signed off: its full sign-off run passed 26 checks and left three open, each on its pending row:
+  hold (-0.15 ps at SS on 1 endpoint, -0.83 ps at FF on 2), clock slew at TT (7 of 9,272 pins over 60 ps, worst
+  69.2 ps) and data slew (31 pins over 320 ps at SS, worst 342.5 ps; 2 at TT and FF).
+- The routed ECO runs twice: the first round (clock buffers sized on the extracted wires, data slew, setup and hold
+  repair, 1,578 hold buffers) left 391 markers of the router's own after its route stalled; the second round
+  (79 hold buffers) routed 189 nets to 0 markers. No repair runs on the second round's wires.
 - The top's tree: the rebuild's tree stage left the registers 127.7 ps apart (47.3 ps in run top-5), and the routed
-  wires spread them to 184.7 ps; the trunk's routed wires put the partition pins 54 to 85 ps later than the tree
+  wires spread them to 184.4 ps; the trunk's routed wires put the partition pins 54 to 85 ps later than the tree
   stage's estimate on M5.
-- Flat clock (`make check-flat-clock`, run top-6): insertion 618.9 ps against 595 ps, skew 277.4 ps against 100 ps
-  (an SRAM clock at 341.5 ps to a top register at 618.9 ps); flat setup +0.9 ps, flat hold -16.9 ps on 30 endpoints.
+- Flat clock (`make check-flat-clock`, run top-7): insertion 618.6 ps against 595 ps, skew 277.3 ps against 100 ps
+  (an SRAM clock at 341.3 ps to a top register at 618.6 ps); flat setup +0.8 ps, flat hold -7.7 ps on 10 endpoints.
   In a trial on run top-5's routed database, taking out three of the trunk's delay buffers brought the partition
   pins to 406.7 to 433.6 ps; that trial's hold repair placed 1,794 buffers and its route stopped on a pin without an
   access point, and the balance's own share of that was not separated, so it stayed out of the committed ECO.
@@ -80,7 +80,7 @@ Open (run top-6, `runs/top6.rst`; each sign-off miss is a row of `signoff/pendin
   partitions' flops to the top's register tree.
 - The cell estimates are not met: the partition is about half its estimate and the top's own logic 2.6 times its
   estimate, with neither padded nor cut.
-- The project's cell report (`make check-cells`, run top-6) finds clock-tree dummy loads that are not LVT at both levels
+- The project's cell report (`make check-cells`, run top-7) finds clock-tree dummy loads that are not LVT at both levels
   and two SLVT repair buffers on the top's clock nets.
 
 ## Tools and test command
