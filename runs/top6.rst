@@ -195,7 +195,8 @@ Final report (``flow/acb_top/final.tcl``)::
 Own checks on run top-7: flat clock (``make check-flat-clock``) 26 checks, 3 misses: insertion 618.6 ps, skew
 277.3 ps (an SRAM clock at 341.3 ps to 618.6 ps), flat hold -7.7 ps on 10 endpoints at FF (worst
 u_deskew7.u_sram.u_ram/addr_in[5]); flat setup +0.8 ps. Cell report (``make check-cells``): 9 checks, the same 3
-misses as in run top-6; SLVT 7.2% at the top.
+misses as in run top-6; SLVT 7.2% at the top. Scan shift (``make check-scan-top``) on run top-7's final netlist: 72
+checks, 0 misses.
 
 Sign-off run of run top-7: ``signoff run signoff/acb_top.toml --record`` on its final database and GDS, every
 check, both modes, every corner, patience 3 (``--out build/signoff/top7``, ten jobs): SIGNOFF OPEN, 26 passed (drc,

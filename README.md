@@ -57,7 +57,8 @@ signed off (SIGNOFF PASS in run link-4, with a tie cell for each constant output
 the top from synthesis to GDS with a full sign-off run in both modes at every corner, recorded with `--record`
 (run top-7: SIGNOFF OPEN, 26 checks passed, every miss on a pending row); the top's crossings (the partitions'
 constant read-data bits and reset pins are listed with their reasons); LVS and DRC of the top in sign-off; the top's
-scan shift through all 37 chains on the final netlist with the partition's in each instance (`make check-scan-top`);
+scan shift through all 37 chains on run top-7's final netlist with the partition's in each instance
+(`make check-scan-top`: 72 checks, 0 misses);
 the project's own check scripts; CI with coverage.
 
 Open (run top-7, `runs/top6.rst`; each sign-off miss is a row of `signoff/pending`):
