@@ -1,14 +1,5 @@
 # Floorplan and scan check
 
-# Check the inputs
-foreach name {CHECK_SETTINGS CHECK_DB CHECK_FLOORPLAN_DB} {
-    if {![info exists ::env($name)] || ![file exists $::env($name)]} {
-        puts "check_floorplan: MISS input $name is not given or does not exist"
-        exit 1
-    }
-}
-source $::env(CHECK_SETTINGS)
-
 set checks 0
 set misses 0
 proc verdict {name ok detail} {
@@ -22,11 +13,17 @@ proc verdict {name ok detail} {
     }
 }
 
-# Read the placed design with its constraints
+proc require {name} {
+    if {![info exists ::env($name)] || ![file exists $::env($name)]} {
+        puts "check_floorplan: MISS input $name is not given or does not exist"
+        exit 1
+    }
+}
+
+# Read the placed design
+require CHECK_DB
 puts "check_floorplan: reading $::env(CHECK_DB)"
-source flow/common/liberty.tcl
 read_db $::env(CHECK_DB)
-read_sdc $sdc_file
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 proc um {value} {
@@ -35,6 +32,95 @@ proc um {value} {
 }
 set die [$block getDieArea]
 set core [$block getCoreArea]
+
+# Find the partitions and SRAMs
+set partitions {}
+set blocks {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend blocks $inst
+        if {[[$inst getMaster] getName] eq "acb_link"} {
+            lappend partitions $inst
+        }
+    }
+}
+
+# Top: channels beside the partitions
+if {[llength $partitions]} {
+    puts "check_floorplan: [$block getName] holds [llength $partitions] partitions and\
+        [expr {[llength $blocks] - [llength $partitions]}] other macros, checking the top's channels"
+
+    # Require every macro placed
+    set unplaced {}
+    foreach inst $blocks {
+        if {![$inst isPlaced]} {
+            lappend unplaced [$inst getName]
+        }
+    }
+    verdict macros_placed [expr {![llength $unplaced]}] "[llength $unplaced] unplaced [lrange $unplaced 0 4]"
+
+    # Keep each partition clear of the other macros
+    set overlaps {}
+    foreach partition $partitions {
+        set box [$partition getBBox]
+        foreach other $blocks {
+            set near [$other getBBox]
+            if {$other ne $partition && [$near xMin] < [$box xMax] && [$near xMax] > [$box xMin] &&
+                [$near yMin] < [$box yMax] && [$near yMax] > [$box yMin]} {
+                lappend overlaps [lsort [list [$partition getName] [$other getName]]]
+            }
+        }
+    }
+    set overlaps [lsort -unique $overlaps]
+    verdict partitions_apart [expr {![llength $overlaps]}] "[llength $overlaps] overlaps [lrange $overlaps 0 3]"
+
+    # Hold each channel to at most 12 um
+    # The channel on a partition's west, east or south side is the gap to the nearest partition or SRAM facing that
+    # side, or to the die edge where none does. The north sides abut the core edge and face only the pin margin.
+    proc facing {inst side blocks die} {
+        set box [$inst getBBox]
+        switch $side {
+            west {set gap [expr {[$box xMin] - [$die xMin]}]}
+            east {set gap [expr {[$die xMax] - [$box xMax]}]}
+            south {set gap [expr {[$box yMin] - [$die yMin]}]}
+        }
+        set neighbour "the die edge"
+        foreach other $blocks {
+            set near [$other getBBox]
+            set across_x [expr {[$near xMin] < [$box xMax] && [$near xMax] > [$box xMin]}]
+            set across_y [expr {[$near yMin] < [$box yMax] && [$near yMax] > [$box yMin]}]
+            switch $side {
+                west {set distance [expr {$across_y ? [$box xMin] - [$near xMax] : -1}]}
+                east {set distance [expr {$across_y ? [$near xMin] - [$box xMax] : -1}]}
+                south {set distance [expr {$across_x ? [$box yMin] - [$near yMax] : -1}]}
+            }
+            if {$distance >= 0 && $distance < $gap} {
+                set gap $distance
+                set neighbour [$other getName]
+            }
+        }
+        return [list $gap $neighbour]
+    }
+    set channel_limit 12.0
+    foreach partition $partitions {
+        foreach side {west east south} {
+            lassign [facing $partition $side $blocks $die] gap neighbour
+            set ok [expr {$gap <= round($channel_limit * $micron)}]
+            verdict "channel_[$partition getName]_$side" $ok [format "%.3f um to %s, %s %.1f um" [um $gap] \
+                $neighbour [expr {$ok ? "limit" : "wider than the limit of"}] $channel_limit]
+        }
+    }
+
+    puts "check_floorplan: $checks checks, $misses misses"
+    exit [expr {$misses ? 1 : 0}]
+}
+
+# Partition: settings and constraints
+require CHECK_SETTINGS
+require CHECK_FLOORPLAN_DB
+source $::env(CHECK_SETTINGS)
+source flow/common/liberty.tcl
+read_sdc $sdc_file
 
 # Outline and core margins
 set width [um [$die dx]]

@@ -8,7 +8,7 @@ CHECKS_STA := sta -no_init -no_splash -threads 4 -exit
 CHECKS_EXPECT_FAIL := flow/common/expect_fail.sh
 
 # Databases to check, the furthest stage of each level unless given
-CHECKS_STITCHED = 3_2_scan_stitch 3_3_repair 3_4_detail_place 4_1_cts 5_1_global_route 5_2_route 5_3_hold 5_4_ties 5_4_fill 5_5_fill 6_final
+CHECKS_STITCHED = 3_2_scan_stitch 3_3_repair 3_4_detail_place 4_1_cts 4_2_cts_repair 5_1_global_route 5_2_route 5_3_hold 5_3_eco 5_4_ties 5_4_fill 5_5_fill 6_final
 CHECKS_LINK_DB ?= $(lastword $(wildcard $(foreach stage,$(CHECKS_STITCHED),$(CHECKS_LINK)/$(stage).odb)))
 CHECKS_TOP_DB ?= $(lastword $(wildcard $(foreach stage,$(CHECKS_STITCHED),$(CHECKS_TOP)/$(stage).odb)))
 CHECKS_LINK_TREE_DB ?= $(lastword $(wildcard $(foreach stage,4_1_cts 5_1_global_route 5_2_route 5_3_hold 5_4_ties 5_4_fill 5_5_fill 6_final,\
@@ -16,10 +16,10 @@ CHECKS_LINK_TREE_DB ?= $(lastword $(wildcard $(foreach stage,4_1_cts 5_1_global_
 
 CI_TARGETS += checks-ci
 
-.PHONY: checks check-reset check-scan-link check-scan-top check-cells check-flat-clock check-flat-clock-early \
-    check-cases checks-ci
+.PHONY: checks check-reset check-scan-link check-scan-top check-floorplan-top check-cells check-flat-clock \
+    check-flat-clock-early check-cases check-floorplan-top-case checks-ci
 
-checks: check-reset check-scan-link check-scan-top check-cells check-flat-clock
+checks: check-reset check-scan-link check-scan-top check-floorplan-top check-cells check-flat-clock
 
 # Reset X check of the RTL
 check-reset:
@@ -38,6 +38,13 @@ check-scan-top:
 	@mkdir -p $(CHECKS_BUILD)
 	scripts/scan_shift --level acb_top --db "$(CHECKS_TOP_DB)" --link-db "$(CHECKS_LINK_DB)" \
 	    --build $(CHECKS_BUILD)/scan_shift/acb_top 2>&1 | tee $(CHECKS_BUILD)/scan_shift_acb_top.log
+
+# Channels between the top's partitions, SRAMs and die edges
+# The partition's own floorplan check runs in its flow (link-check).
+check-floorplan-top:
+	@mkdir -p $(CHECKS_BUILD)
+	@test -n "$(CHECKS_TOP_DB)" || { echo "checks: no placed top"; exit 1; }
+	CHECK_DB=$(CHECKS_TOP_DB) $(CHECKS_OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(CHECKS_BUILD)/floorplan_top.log
 
 # Bench latency run for the cell report
 CHECKS_BENCH_SOURCES = $(sort $(wildcard rtl/*/*.sv)) $(wildcard model/*.sv tb/*.sv) tests/run_bench.sh
@@ -92,7 +99,7 @@ check-flat-clock-early:
 # Each check must fail on its bad input from tests/cases
 CHECKS_CASES := $(CHECKS_BUILD)/cases
 
-check-cases: check-cases-quick
+check-cases: check-cases-quick check-floorplan-top-case
 	@echo "checks: flat clock check on a detoured clk_core branch"
 	@test -n "$(CHECKS_TOP_DB)" -a -n "$(CHECKS_LINK_TREE_DB)" || \
 	    { echo "checks: no placed top or no partition with its clock tree"; exit 1; }
@@ -104,6 +111,15 @@ check-cases: check-cases-quick
 	    $(CHECKS_EXPECT_FAIL) $(CHECKS_CASES)/flat_detour.log "insertion skew" $(CHECKS_STA) scripts/flat_clock.tcl
 	@grep -q 'MISS insertion: .*u_core_half.link_valid' $(CHECKS_CASES)/flat_detour.log || \
 	    { echo "checks: the latest clk_core sink is not the detoured register"; exit 1; }
+
+check-floorplan-top-case:
+	@mkdir -p $(CHECKS_CASES)
+	@echo "checks: floorplan check on a top with one partition moved"
+	@test -n "$(CHECKS_TOP_DB)" || { echo "checks: no placed top"; exit 1; }
+	CASE_DB=$(CHECKS_TOP_DB) CASE_OUT=$(CHECKS_CASES)/floorplan_channel.odb $(CHECKS_OPENROAD) \
+	    tests/cases/floorplan_channel.tcl 2>&1 | grep '^case:'
+	CHECK_DB=$(CHECKS_CASES)/floorplan_channel.odb $(CHECKS_EXPECT_FAIL) $(CHECKS_CASES)/floorplan_channel.log \
+	    "channel_u_link3_east channel_u_link4_west" $(CHECKS_OPENROAD) scripts/check_floorplan.tcl
 
 # The bad inputs that take a few minutes at most
 .PHONY: check-cases-quick

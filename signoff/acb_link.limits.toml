@@ -42,3 +42,8 @@ ir_drop_pct = 0.5
 [routing]
 top_layer = "M5"
 top_supply_layer = "M5"
+
+# Outline at the 58% starting utilization of the frozen RTL (56 by 54.54 um), one row of slack
+[[goal]]
+figure = "die_area_um2"
+max = 3070.0

@@ -93,3 +93,8 @@ macro_mw.fakeram_256x128 = 3.0
 [[goal]]
 figure = "bench_output_msps"
 min = 5529.0
+
+# Outline of the frozen floorplan: eight partitions in a row at 58%, 8 um channels, SRAM band and south band
+[[goal]]
+figure = "die_area_um2"
+max = 91400.0
