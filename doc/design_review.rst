@@ -275,3 +275,95 @@ reviewed against the requirements alone, with the clock arrivals of the first tr
      - minor
      - The budget is the plan's and is not relaxed. The miss is listed as open with its figure and cause.
      - clock report of the tree stage
+
+Review of the top's clock distribution
+--------------------------------------
+
+The top's register tree from the south pin, its padded leaves and the delayed trunk to the partitions were replaced by
+a distribution tree with matched branches, taps with local trees and computed stubs (the specification, Clocking and
+floorplan). The changed plan was reviewed against the requirements alone before its first run. The reviewer estimated
+every delay by hand, and the disposition of each finding follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - Flat skew is judged with the 5% derates on both arrivals and no common path credit, so about 0.1 times the
+       unshared insertion (22 ps at the planned 220 ps) adds to the raw skew, and 70 ps at the tree stage plus 30 ps for
+       routed wires would reach about 122 ps.
+     - serious
+     - The planned insertion is kept low (about 300 ps, against 595 ps), which keeps the derate's share near 30 ps.
+       The tree stage aims at 60 ps of raw skew, and the gate before detailed routing is the flat clock script's own
+       figure, derates included.
+     - ``make check-flat-clock-early`` at the tree stage and at global route
+   * - G2
+     - Taps equalized on their mean register arrival can each span 50 ps and together span 75 ps, and the builder
+       does not balance a clock gate's subtree against the ungated registers of its tap (the first trial of the plan
+       put a tap's gated registers about 100 ps after its ungated ones).
+     - moderate
+     - Taps are equalized on the midpoint of their earliest and latest register, and within each tap the ungated
+       subtree gets a computed count of delay buffers in front of it, from the difference of the two groups'
+       midpoints. No leaf is padded.
+     - tree report of the tree stage
+   * - G3
+     - The centre taps hung on the two inner branch points load the two halves unevenly and share only the root, so
+       the crossbar to pool output path carries more derate than a shared branch would.
+     - moderate
+     - Both centre taps hang on one branch of their own from the root, with as many buffers as the slice taps, so
+       they share everything but their tap buffer. The remaining load differences (ends without a south tap, the
+       shorter centre wires) are taken out by the tap equalization at SS and checked at FF by the hold analysis.
+     - tree report, flat clock script
+   * - G4
+     - The pool fabric's insertion must match the top's, and port budgets from an ideal clock would misstate the
+       credit and output paths.
+     - moderate
+     - No change. Every pool port budget counts from the mean clock arrival at the top's registers (the interface,
+       Port budgets), which moves with the tree, and the integration notes give the insertion that the fabric must
+       match.
+     - sign-off port budgets
+   * - G5
+     - The partition is sized for 58% at ``EB_DEPTH`` 24 while the first estimate planned 16.
+     - moderate
+     - No change. 24 is the accepted depth (the specification, Main sizes and margins), and the outline is frozen.
+     - floorplan check
+   * - G6
+     - The partition width and pitch are not on a common site and track grid, so pins of the eight copies land at
+       different track offsets.
+     - moderate
+     - No change. The outline is frozen, and sign-off's routing, DRC and LVS checks pass on the placed partitions.
+     - top sign-off
+   * - G7
+     - A scan chain that crossed clock domains would see up to 70 ps of skew in shift.
+     - moderate
+     - No change. Every chain stays in one clock domain (the specification, Test), and sign-off times the shift mode
+       at every corner.
+     - sign-off shift mode
+   * - G8
+     - The tree builder, repair and legalization could resize or move the placed distribution, and routing every
+       clock net on M6 and M7 would send leaves up via stacks that the builder did not estimate.
+     - moderate
+     - The distribution, taps and stubs are placed by script, then held FIRM and dont_touch. Each register and clock
+       gate is connected to its nearest tap by straight-line distance before the builder runs, and the builder runs on
+       the tap and clock gate nets only. The double-width rule is on the distribution's nets alone. Global routing
+       takes M6 and M7 for the clock nets that drive no register; the leaves route on the signal layers.
+     - global route report
+   * - G9
+     - One stub cannot serve both the partition pin and the SRAM, the partition's insertion could go stale, and the
+       gate before detailed routing had no numbers.
+     - minor
+     - Each north tap input feeds two stubs, one to the partition pin and one to the SRAM. The partition's insertion
+       is read from its current view at every build, and the build fails when the view lacks it. The gate is the flat
+       clock script at global route within its limits (insertion at most 595 ps and skew at most 100 ps).
+     - tree stage log
+   * - G10
+     - Without region boxes, slices 3 and 4 and the centre logic could overlap.
+     - minor
+     - The tap points are computed from the SRAM abstracts by query, and registers go to the nearest tap wherever
+       placement put them, so no region box is needed.
+     - tree stage log

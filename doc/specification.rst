@@ -361,24 +361,128 @@ Main sizes and margins
      - 16 words
      - 92 ns at the high rate
 
+The cell estimates in Levels and clocks were made before synthesis. The planned size is now that of synthesis at
+``EB_DEPTH`` 24, and neither level was padded or cut towards its estimate. The partition's figure is that of run
+link-4's netlist, and the top's that of run top-6's synthesis, whose netlist run top-7 kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Estimate
+     - Synthesis
+     - Reason for the difference
+   * - Partition ``acb_link``
+     - 22,000 cells
+     - 11,707 cells
+     - The estimate assumed two 97-way bit selects in the extractor. A sample that ends in IQ word ``t/2`` owns slot
+       ``t``, so the start's low five bits fix each shifter's offset and a 32-way select suffices.
+   * - Top ``acb_top``, own logic
+     - 16,000 cells
+     - 41,696 cells (41,712 instances with the eight partitions and eight SRAMs)
+     - The stripe table, the lane registers and crossbar, and the alignment manager are larger than estimated.
+   * - Chip
+     - about 192,000 cells
+     - 135,352 cells
+     - Eight partitions and the top's own logic.
+
+The top's channels are the gaps that carry only routing between a partition and its neighbour, its SRAM or the die
+edge. Each must be at most 12 um wide (``make check-floorplan-top``). The measured widths are from run top-7's final
+database, in which the partitions are snapped to a 0.048 um grid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel
+     - Planned
+     - Run top-7
+   * - Between neighbouring partitions
+     - 8 um
+     - 7.984 to 8.032 um
+   * - West and east end partition to the die edge
+     - 8 um and the 1.08 um pin margin
+     - 9.120 and 9.076 um
+   * - Partition to the SRAM under it
+     - 2 um halo
+     - 1.980 um
+
+The north edge of each partition faces only the 1.08 um pin margin. The rest of the middle band holds the top's own
+logic beside each SRAM and its 10 um pin channel, and the 30 um south band holds the pool output registers. Both
+bands are placement area and not channels, so the 12 um limit does not apply to them.
+
 Clocking and floorplan
 ----------------------
 
 ``clk_core`` comes from the south pin. The budget is 250 ps from the pin to each partition's ``clk_core`` pin and
 250 ps inside the partition, with the top's own flops and SRAMs balanced to the partitions' flops. Flat insertion must
-stay at or below 595 ps and flat skew at or below 100 ps. ``rx_clk`` stays inside its partition, at most 350 ps and
-80 ps of skew. Gray pointer bits have at most 600 ps from source flop to first synchronizer and at most 150 ps spread a
-pointer.
+stay at or below 595 ps and flat skew at or below 100 ps, at every flop and SRAM of both levels. ``rx_clk`` stays
+inside its partition, at most 350 ps and 80 ps of skew. Gray pointer bits have at most 600 ps from source flop to first
+synchronizer and at most 150 ps spread a pointer.
 
-At the top, the tree builder builds the registers' tree from the pin, and its early leaves are then padded with one
-buffer each until they lie within 15 ps of the 97th percentile of the first arrivals. An own trunk drives the eight
-partition pins: a stem from the south pin to a row of branch buffers 4 um under the partitions, with two levels of
-branches so that every pin sees the same wire and buffers. Buffers at the trunk's root bring the partitions' flops
-(pin latency plus the partition's own insertion from its Liberty view) to the registers' mean. Each SRAM has a branch
-of its own from a buffer of the register tree that no clock gate drives, near the SRAM, so that the SRAM and the
-registers share most of their clock path and track the corners alike. The branch is delayed until it arrives no
-earlier than 30 ps before the earliest register. Note that the top's register tree alone takes about 500 ps at SS, so
-the partition pins are reached at about 411 ps and not within the 250 ps budget.
+The top distributes ``clk_core`` in three parts, each balanced by construction.
+
+1. A distribution tree from the pin to 16 taps. A root buffer at the pin drives a stem north into the south band
+   (27 um from the south edge, under the SRAMs), where a binary tree with matched branches runs east and west, with
+   branch points midway between the points that they feed: 115.7 um and then 64 um out. Each second-level branch
+   point drives the taps of two slices, 32 um to either side. A slice's taps stand over the centre of its logic
+   (x = 49.4 + 64k um for links 0 to 3, and the mirror image for links 4 to 7): a north tap in the middle band
+   (y = 80 um) and, for links 1 to 6, a south tap in the south band (y = 20 um). The centre logic has a north and a
+   south tap on the die's centre line, both on one branch of their own from the root, with the same number of
+   buffers, so that they share all but their tap buffer. Every buffer of this tree is a BUFx24 (LVT) placed at its
+   computed point, held in place and kept from repair. Its wires use M6 (east and west) and M7 (north and south) at
+   double width and spacing, and global routing takes M6 and M7 for every clock net that drives no register, so that
+   the routed shape is the one that the tree stage estimated. The tree stage estimates clock wires as double-width M6
+   (7.5 ohm and 0.185 fF a micron).
+2. A local tree from each tap to the top registers and clock gates nearest to it, built by the tree builder with the
+   tap as its root, and a tree behind each clock gate. The tree builder does not balance a gate's registers against
+   the ungated registers of the same tap, which come about 100 ps earlier, so each ungated subtree gets a count of
+   delay buffers in front of it, computed from the difference of the two groups' midpoints. The taps are then
+   equalized on the midpoint of their earliest and latest register, by a computed count of delay buffers in front
+   of each tap buffer and the tap buffer size that comes nearest. No leaf is padded.
+3. Two stubs from each north tap's input, one to its slice's partition pin and one to its SRAM clock pin. A stub is a
+   chain of BUFx12 buffers whose count is computed so that the partition's flops (pin arrival plus the partition's
+   own insertion, read from its current view, 101.6 ps at SS) and the SRAM, 20 ps earlier, are centred on the
+   registers. The last buffer's size takes out the rest. The partition's insertion is thereby taken out in the stub,
+   and the rest of the tree does not wait for it.
+
+``cfg_clk`` and its registers get the tree builder's tree from the west pin. Every clock cell is LVT, including the
+clock gates, the tree builder adds no dummy loads, and no repair step puts an SLVT or undersized cell on a clock net.
+
+.. list-table:: ``clk_core`` budget at SS
+   :header-rows: 1
+
+   * - Part
+     - Planned
+     - Limit
+   * - Pin to tap input (three buffers, about 300 um of M6 and M7)
+     - 150 ps
+     -
+   * - Tap to registers (tap buffer and local tree)
+     - 130 ps
+     -
+   * - Tap input to partition pin (stub)
+     - 30 ps
+     -
+   * - Pin to partition pin
+     - 180 ps
+     - 250 ps
+   * - Inside the partition (its view)
+     - 101.6 ps
+     - 250 ps
+   * - Flat insertion, at the tree stage
+     - 280 ps
+     - 595 ps
+   * - Flat skew, at the tree stage, with the 5% derates
+     - 70 ps (about 40 ps of it raw)
+     - 100 ps
+   * - Margin for routed wires
+     - 30 ps of skew, 300 ps of insertion
+     -
+
+Flat skew is judged from the latest late arrival to the earliest early arrival with the 5% derates of the constraints
+and no common path credit, so about a tenth of the insertion is the derates' share. The insertion and skew are checked
+with the flat clock script at the tree stage and again at global route, and detailed routing starts only when both
+are within their limits there. Hold is checked at FF on the same trees.
 
 The partition is 56 by 54.54 um (58% starting utilization at ``EB_DEPTH`` 24). The top is 522.18 by 174.96 um. The
 eight partitions sit in a row on the north edge at a 64 um pitch with 8 um channels, link 0 west. Under each, in an
