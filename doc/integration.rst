@@ -1,15 +1,21 @@
 Piopio-ACB integration notes
 ============================
 
-These notes are for the team that places Piopio-ACB in the baseband pooling chip, which carries four bonders. The
-function, clocks and floorplan are in the Piopio-ACB specification, and the ports and registers in the Piopio-ACB
-interface document.
+``acb_top`` is a hard block of 522.18 by 174.96 um that bonds eight CPRI links into one stream for the pool fabric. The
+baseband pooling chip carries four of them. Each block holds eight link partitions (``acb_link``) in a row along its
+north edge, each under its own rx pins, and sends its output on a 256-bit bus from the middle of its south edge. These
+notes are for you if you place the block in the chip, connect its pins, clocks, resets and supplies, and close the
+chip's timing around it. The function is in the Piopio-ACB specification, and the ports and registers are in the
+Piopio-ACB interface document.
+
+The block described here is that of run top-7, with the partitions of run link-4, and it is not yet signed off (see
+What was not checked).
 
 Hand-off views
 --------------
 
-``make`` builds every view from the repository and the installed tools. The views of each level are written from its
-final database.
+``make`` builds every view from the repository and the installed tools, and the views of each level are written from
+its final database.
 
 .. list-table::
    :header-rows: 1
@@ -30,23 +36,357 @@ final database.
      - ``build/acb_link/views/``
      - ``build/acb_top/views/``
 
-Each Liberty view is written by a tool run with only its own corner loaded and from constraints without a driving
-cell, so that the clock-to-output of one corner is not mixed into another and the driver is not counted twice. The top's
-views hold the eight partitions inside them. Note that the views rest on the kit's SRAM model, which has a typical
-corner only, so every figure on an SRAM path is an estimate.
+The top's views were last written before run top-7's final database, so write them again with ``make top-views``
+before you use them. Each Liberty view is written with only its own corner loaded
+and without a driving cell at the inputs, so give every input the driver of your own netlist. The top's views hold
+the eight partitions inside them.
 
-Clocks and resets
------------------
+Pin map
+-------
 
-``clk_core`` enters at the middle of the south edge. The top's tree reaches every flop and SRAM, in both levels, within
-595 ps of the pin with at most 100 ps of skew, which matches the pool fabric next to the block. The port budgets of the
-pool bus count from the mean arrival of ``clk_core`` at the block's registers, so the fabric's flops must see the same
-insertion, and a difference must be covered by the chip's own timing. ``rx_clkN`` must come from link N's SerDes at the
-north edge, above partition N, and ``cfg_clk`` from the west.
+Every signal pin sits on the die edge. Positions are pin centres in um from the block's lower-left corner in its own
+orientation (R0), read from run top-7's final database. Pins on M5 are 0.024 um wide and reach 0.2 um into the block.
+Pins on M4 are 0.2 um long and 0.024 um high. The block uses every layer up to M7, and its LEF abstract blocks
+M1 to M7 over the whole block, so chip wires can cross it on M8 and M9 only.
 
-Release the resets in any order. Each domain's reset may be asserted alone at any time. The block ignores the register
-port while ``cfg_rst_n`` or ``rst_core_n`` is asserted, and the pool fabric must cancel its credits when ``pool_ready``
-falls and give one for each free buffer entry after it rises.
+.. list-table:: Pins by edge
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins
+     - Position along the edge
+   * - north
+     - M5
+     - ``rx_clkN``, ``rx_rst_nN``, ``rx_dataN``, ``rx_ctrlN``
+     - x = 12.252 to 509.292, each pin right above the partition pin that it feeds (table below)
+   * - south
+     - M5
+     - ``pool_data``, ``pool_mask``, ``pool_valid``, ``pool_hyperframe``, ``pool_ready``, ``pool_credit``,
+       ``clk_core``, ``rst_core_n``
+     - x = 111.084 to 411.084, about 1.1 um apart (table below)
+   * - west
+     - M4
+     - ``reg_*``, ``cfg_clk``, ``cfg_rst_n``
+     - y = 34.380 to 116.364, facing the port registers beside link 0's SRAM
+   * - east
+     - M4
+     - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
+     - y = 34.428 to 116.268
+   * - over the block
+     - M7
+     - ``VDD``, ``VSS``
+     - 48 straps of each net, the full height of the block (see Power)
+
+The north pins of link N lie over partition ``u_linkN``, whose west edge is at x = 9.12 + 64N um to within 0.04 um.
+
+.. list-table:: North edge, M5, y = 174.96
+   :header-rows: 1
+
+   * - Link
+     - ``rx_dataN`` (64)
+     - ``rx_ctrlN`` (8)
+     - ``rx_clkN``
+     - ``rx_rst_nN``
+   * - 0
+     - 12.252 to 60.636
+     - 17.628 to 61.308
+     - 37.116
+     - 36.444
+   * - 1
+     - 76.236 to 124.620
+     - 81.612 to 125.292
+     - 101.100
+     - 100.428
+   * - 2
+     - 140.220 to 188.604
+     - 145.596 to 189.276
+     - 165.084
+     - 164.412
+   * - 3
+     - 204.252 to 252.636
+     - 209.628 to 253.308
+     - 229.116
+     - 228.444
+   * - 4
+     - 268.236 to 316.620
+     - 273.612 to 317.292
+     - 293.100
+     - 292.428
+   * - 5
+     - 332.220 to 380.604
+     - 337.596 to 381.276
+     - 357.084
+     - 356.412
+   * - 6
+     - 396.252 to 444.636
+     - 401.628 to 445.308
+     - 421.116
+     - 420.444
+   * - 7
+     - 460.236 to 508.620
+     - 465.612 to 509.292
+     - 485.100
+     - 484.428
+
+The ``rx_dataN`` and ``rx_ctrlN`` bits interleave in the order of the partition's own pins. Read the bit order from
+the LEF abstract.
+
+The south edge carries the pool bus in lane order from west to east, each lane's 32 data bits followed by its mask
+bit, with the clock, reset and handshake pins between lanes 3 and 4.
+
+.. list-table:: South edge, M5, y = 0
+   :header-rows: 1
+
+   * - Pins
+     - x
+   * - lane 0: ``pool_data[31:0]``, ``pool_mask[0]``
+     - 111.084 to 145.644, 146.796
+   * - lane 1: ``pool_data[63:32]``, ``pool_mask[1]``
+     - 147.900 to 182.460, 183.564
+   * - lane 2: ``pool_data[95:64]``, ``pool_mask[2]``
+     - 184.716 to 219.276, 220.380
+   * - lane 3: ``pool_data[127:96]``, ``pool_mask[3]``
+     - 221.484 to 256.092, 257.196
+   * - ``pool_valid``, ``pool_hyperframe``, ``rst_core_n``
+     - 258.300, 259.404, 260.556
+   * - ``clk_core``
+     - 261.660
+   * - ``pool_credit``, ``pool_ready``
+     - 262.764, 263.868
+   * - lane 4: ``pool_data[159:128]``, ``pool_mask[4]``
+     - 264.972 to 299.580, 300.684
+   * - lane 5: ``pool_data[191:160]``, ``pool_mask[5]``
+     - 301.788 to 336.348, 337.500
+   * - lane 6: ``pool_data[223:192]``, ``pool_mask[6]``
+     - 338.604 to 373.164, 374.268
+   * - lane 7: ``pool_data[255:224]``, ``pool_mask[7]``
+     - 375.420 to 409.980, 411.084
+
+.. list-table:: West edge, M4, x = 0
+   :header-rows: 1
+
+   * - Pins
+     - y
+   * - ``reg_rdata[0]`` to ``reg_rdata[31]``
+     - 34.380 to 65.724
+   * - ``reg_ack``, ``reg_error``
+     - 66.780, 67.788
+   * - ``cfg_rst_n``, ``cfg_clk``
+     - 68.796, 69.804
+   * - ``reg_req``, ``reg_write``
+     - 70.812, 71.820
+   * - ``reg_addr[0]`` to ``reg_addr[11]``
+     - 72.828 to 83.964
+   * - ``reg_wdata[0]`` to ``reg_wdata[31]``
+     - 84.972 to 116.364
+
+On the east edge (M4, x = 522.18) each chain's ``scan_in[n]`` sits 1.1 um below its ``scan_out[n]``, and the pairs
+rise in chain order about 2.2 um apart, from ``scan_in[0]`` at y = 34.428 to ``scan_out[36]`` at y = 116.268.
+``test_mode`` (y = 75.900) and ``scan_en`` (y = 77.004) sit between chains 18 and 19.
+
+Clocks
+------
+
+``clk_core`` enters at the south pin. The top's tree carries it to every top register and SRAM and to each
+partition's ``clk_core`` pin, and the partition's own tree takes it on to the partition's flops. The top's
+``clk_core`` distribution is being redesigned (the specification, Clocking and floorplan). The figures in the table
+are those of run top-7, from the flat clock check (``make check-flat-clock``) on its final netlists and extractions,
+its final report and its sign-off run. All are arrivals from the ``clk_core`` pin at SS unless a row says otherwise.
+The flat figures are late arrivals with the constraints' 5% derate, and the skew runs from the earliest early arrival
+to the latest late one.
+
+.. list-table:: ``clk_core`` in run top-7
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - Run top-7
+   * - Flat insertion, latest arrival at any flop or SRAM of both levels
+     - 595 ps
+     - 618.6 ps at ``u_deskew5.g_lane[0].sample[4]`` (miss)
+   * - Flat skew, earliest early arrival to latest arrival
+     - 100 ps
+     - 277.3 ps, from 341.3 ps at the clock pin of ``u_deskew1``'s SRAM (miss)
+   * - Top registers
+     -
+     - 434.2 to 618.6 ps, mean 480.9 ps
+   * - SRAM clock pins
+     -
+     - 388.3 to 509.7 ps
+   * - Partition ``clk_core`` pins
+     - 250 ps
+     - 418.4 to 455.1 ps (miss)
+   * - Partition flops
+     -
+     - 534.7 to 587.4 ps
+   * - Mean arrival that the port budgets count from, at SS, TT and FF (sign-off)
+     -
+     - 450.2, 334.2 and 270.1 ps
+   * - Largest distance of the 276 registers on ``clk_core`` ports from that mean at SS (sign-off)
+     - 50 ps
+     - 42.9 ps
+
+The pool bus budgets count from the mean arrival of ``clk_core`` at the block's registers (the interface, Port budgets),
+as the sign-off run reads it in the table. The pool fabric must therefore clock the flops that capture ``pool_data``,
+``pool_valid``, ``pool_mask``, ``pool_hyperframe`` and ``pool_ready`` and launch ``pool_credit`` at that same insertion,
+measured from the point where your clock tree reaches the block's ``clk_core`` pin, at every corner. A fabric clock that
+is later than the mean takes the difference from the setup of ``pool_credit`` in the block and from the hold of the pool
+outputs in the fabric. An earlier one takes it from the setup of the pool outputs in the fabric and from the hold of
+``pool_credit``. Cover either in the chip's timing. When the redesigned tree is built, take the insertion from its own
+run and not from this table.
+
+``rx_clkN`` must come from link N's SerDes to its pin on the north edge, which lies over partition N. In run link-4's
+sign-off, the partition's rx input registers see ``rx_clk`` at a mean of 188.4 ps at SS (137.3 ps at TT, 109.4 ps at
+FF) from the partition pin, and the PHY's launching flops must match that arrival in the same way. The short wire from
+the top pin to the partition pin was not measured on its own. ``cfg_clk`` enters on the west edge. In run top-7's
+sign-off its 80 register-port registers see it at a mean of 136.5 ps at SS (101.6 ps at TT, 82.8 ps at FF), none
+more than 9.7 ps from it, and the register host must match that arrival.
+
+Port budgets
+------------
+
+Each budget is the delay allowed outside the block, counted from the mean arrival of its clock at the block's
+registers on that port. The sign-off configuration of the top holds the constraints to at least these budgets in
+both modes. Every input is timed with a ``BUFx4_ASAP7_75t_R`` driver and every output with a 10 fF load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Direction
+     - Budget outside the block (max, min)
+     - Clock
+   * - ``rx_dataN``, ``rx_ctrlN``
+     - in
+     - 950 ps, 0
+     - ``rx_clkN``
+   * - ``pool_data``, ``pool_valid``, ``pool_mask``, ``pool_hyperframe``, ``pool_ready``
+     - out
+     - 450 ps, 0
+     - ``clk_core``
+   * - ``pool_credit``
+     - in
+     - 500 ps, 0
+     - ``clk_core``
+   * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
+     - in
+     - 4000 ps, 0
+     - ``cfg_clk``
+   * - ``reg_ack``, ``reg_error``, ``reg_rdata``
+     - out
+     - 4000 ps, 0
+     - ``cfg_clk``
+   * - ``scan_in[n]``, ``scan_out[n]``
+     - in, out
+     - 20% of the chain clock's period (2000 ps in shift), 0
+     - the chain's clock (see Test)
+   * - ``scan_en``, ``test_mode``
+     - in
+     - static, held by case analysis in each mode
+     - none
+   * - ``rst_core_n``, ``cfg_rst_n``, ``rx_rst_nN``
+     - in
+     - no budget, 1000 ps from the pin to the synchronizers, no hold check
+     - none
+
+The scan budget is a fifth of the period because the east pins lie up to 500 um from the farthest chain ends.
+
+Power
+-----
+
+The block's supply pins are its M7 straps. Each net has 48 vertical straps, 0.544 um wide and 10.8 um apart, over
+the full height of the block (y = 1.071 to 173.889). The VSS straps stand at x = 3.08 + 10.8k and the VDD straps 5.4 um
+east of them (k = 0 to 47). The block's own grid runs under them on M1, M2, M5 and M6, and the partitions' M5 straps
+join the top's M6.
+
+Your grid must land on every fourth strap of each net, 43.2 um apart, at five points along each, so 60 points a net.
+
+.. list-table:: Feed points
+   :header-rows: 1
+
+   * - Net
+     - x (j = 0 to 11)
+     - y
+   * - VDD
+     - 19.28 + 43.2j
+     - 18.353, 52.916, 87.480, 122.044, 156.607
+   * - VSS
+     - 13.88 + 43.2j
+     - 18.353, 52.916, 87.480, 122.044, 156.607
+
+The static IR-drop limit of 3% is shared as 0.5% inside each partition and 2.5% at the top. Each level's analysis
+holds its supplies ideal at its feed points (the partition's at its M5 pins, the top's at the 60 points above). The
+drop in your grid down to the feed points is therefore outside the 3%, and you must budget it at the chip. Every SRAM
+is taken as 3 mW, the specification's figure, because the kit's SRAM model is an estimate.
+
+.. list-table:: Power and static IR drop at TT, testbench workload with all eight links at the high rate
+   :header-rows: 1
+
+   * - Level
+     - Run
+     - IR share
+     - VDD drop
+     - VSS drop
+     - Power
+   * - partition ``acb_link``
+     - link-4
+     - 0.5%
+     - 0.21% (1.44 mV)
+     - 0.21% (1.48 mV)
+     - 2.314 mW
+   * - top ``acb_top``
+     - top-7
+     - 2.5%
+     - 1.15% (8.04 mV, at ``u_deskew3``'s SRAM)
+     - 1.44% (10.1 mV, at ``u_deskew7``'s SRAM)
+     - 75.2 mW
+
+Of the top's 75.2 mW, the eight SRAMs count for 24 mW at 3 mW each and the eight partitions for 18.5 mW at run link-4's
+2.314 mW each. Added, the worst drops of the two levels come to 1.65% on VSS and 1.35% on VDD.
+
+Resets
+------
+
+Each clock domain has its own active-low reset. You can assert any of them at any time, alone or together, and
+release them in any order. Each is asserted asynchronously and released through a synchronizer in its own domain, so
+you need not time the release against a clock. In ``test_mode`` the synchronizer outputs are held inactive.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset asserted alone
+     - What happens
+   * - ``rx_rst_nN``
+     - Link N's rx half and its elastic buffer are cleared and ``rx_dataN`` is ignored. The partition shows the link
+       lost at once, so the top drops it if it is active, and the other links go on. After release the enable
+       handshake repeats by itself if ``CONTROL.enable`` is set, and the link locks again and is readmitted (the
+       specification, Loss and readmission).
+   * - ``rst_core_n``
+     - Every core register, the elastic buffers, the deskew buffers, the alignment and the credits are cleared.
+       ``pool_ready`` stays low until the credit counter is cleared. An access in progress ends with ``reg_error``
+       and new requests wait for the release. The rx halves stop extracting, since their enable is withdrawn. After
+       release the registers hold their reset values, so the bond must be brought up again.
+   * - ``cfg_rst_n``
+     - The register port's registers are cleared and ``reg_ack`` is low. A core access already started completes in
+       the core, which takes the next request only after it has seen ``reg_req`` low.
+
+Credits and the pool bus
+------------------------
+
+The block sends a beat only when it holds a credit, and each beat uses one. It counts a credit for every cycle in which
+``pool_credit`` and ``pool_ready`` are both high, so a pulse while ``pool_ready`` is low is lost. Your fabric must
+follow these rules at ``pool_ready``:
+
+- While ``pool_ready`` is low, send no credit. It is low during a core reset and until the credit counter has been
+  cleared.
+- When ``pool_ready`` falls, treat every credit given before the fall as cancelled.
+- When ``pool_ready`` rises, give one credit for each free entry of your buffer at once, and then one more for each
+  entry that you free.
+- Never hold more than 255 credits out. The counter saturates at 255.
+
+A beat that waits only for a credit appears on ``pool_valid`` six cycles after the cycle with ``pool_credit`` high.
+Without credits the deskew buffers fill, and links are lost when a buffer would overflow.
 
 Bringing up a bond
 ------------------
@@ -55,28 +395,132 @@ Bringing up a bond
    ``CONTROL.enable`` and poll ``STATUS`` until the acknowledge is set.
 2. Write ``WAIT_LIMIT`` for each link from the longest gap between completed 128-bit words of its table, and
    ``ALIGN_RESERVE`` for any table that fills its first word more slowly than a full table.
-3. Write the stripe table, ``STRIPE_LENGTH`` and ``HYPERFRAME_BEATS``, then set ``COMMAND.commit``. With no alignment it
-   takes effect at once.
-4. Write ``BOND_LINKS``. The first alignment waits until every bonded link is locked, and ``ALIGN_STATUS.aligned`` shows
-   when it is done.
+3. Write the stripe table, ``STRIPE_LENGTH`` and ``HYPERFRAME_BEATS``, then set ``COMMAND.commit``. With no alignment
+   and no realignment pending the commit takes effect at once.
+4. Write ``BOND_LINKS``. The first alignment waits until every bonded link is locked, and ``ALIGN_STATUS.aligned``
+   shows when it is done.
 
 To change one link's rate or table while the others run, clear its ``CONTROL.enable``, wait for the acknowledge to
-clear, rewrite it, enable it again, write the new stripe table into the inactive copy and commit. The copies switch at a
-hyperframe-start beat that every active link shares.
-
-Floorplan and power
--------------------
-
-The top is a rectangle with the eight partitions in a row on its north edge, link 0 west, each under its own rx pins.
-The pool bus leaves at the middle of the south edge, the register port on the west edge and the scan ports on the east
-edge. The top routes up to M7 and its supply straps on M6 and M7 are its power pins. The chip grid must feed them at
-its regular M7 pitch. The static IR-drop limit of 3% is shared as 0.5% inside each partition and 2.5% at the top, with
-each SRAM taken as 3 mW.
+clear, rewrite it and enable it again. Then write the new stripe table into the inactive copy and commit. The copies
+switch at a hyperframe-start beat that every active link shares.
 
 Test
 ----
 
-There are 37 scan chains, all between ``scan_in`` and ``scan_out`` pins at the east edge: four in each partition (two
-in ``rx_clkN``, two in ``clk_core``), four ``clk_core`` chains of the top and one ``cfg_clk`` chain. Shift at 100 MHz
-with ``scan_en`` and ``test_mode`` high. The scan flop of ASAP7 has only an inverted output, so every flop in a chain
-inverts the bit that it passes on, and test patterns must allow for it.
+The block has 37 scan chains, and every chain starts at ``scan_in[n]`` and ends at ``scan_out[n]`` on the east edge.
+Chains 4k to 4k+3 pass straight through partition ``u_linkk`` as its chains 0 to 3, with no top flop on them. Shift at
+100 MHz on every clock with ``scan_en`` and ``test_mode`` high. The ASAP7 scan flop has only an inverted output, so
+each flop inverts the bit that it passes on, and a chain with an odd number of flops delivers its input inverted.
+
+.. list-table:: Scan chains of run top-7 and run link-4
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flops
+     - First flop, after ``scan_in``
+     - Last flop, before ``scan_out``
+     - Output
+   * - 4k (k = 0 to 7)
+     - ``rx_clkk``
+     - 1,218
+     - ``u_linkk/u_shadow.shadow_length[60]``
+     - ``u_linkk/u_elastic_buffer.g_entry[3].entry[32]``
+     - true
+   * - 4k+1
+     - ``rx_clkk``
+     - 1,210
+     - ``u_linkk/u_elastic_buffer.g_entry[20].entry[34]``
+     - ``u_linkk/u_elastic_buffer.g_entry[8].entry[50]``
+     - true
+   * - 4k+2
+     - ``clk_core``
+     - 309
+     - ``u_linkk/u_register_slice.container_length[44]``
+     - ``u_linkk/u_register_slice.addr_q[7]``
+     - inverted
+   * - 4k+3
+     - ``clk_core``
+     - 318
+     - ``u_linkk/u_register_slice.container_start[96]``
+     - ``u_linkk/u_core_half.link_data[51]``
+     - true
+   * - 32
+     - ``clk_core``
+     - 2,294
+     - ``u_deskew7.g_entry[0].word[110]``
+     - ``u_deskew7.g_entry[0].word[107]``
+     - true
+   * - 33
+     - ``clk_core``
+     - 2,294
+     - ``u_deskew7.g_entry[0].word[58]``
+     - ``u_deskew7.g_entry[0].word[33]``
+     - true
+   * - 34
+     - ``clk_core``
+     - 2,295
+     - ``u_deskew7.g_entry[0].word[9]``
+     - ``u_read_path.u_lanes.g_link[6].landed_word[109]``
+     - inverted
+   * - 35
+     - ``clk_core``
+     - 2,295
+     - ``u_read_path.u_lanes.g_link[7].landed_word[94]``
+     - ``u_read_path.u_lanes.g_link[7].landed_word[66]``
+     - inverted
+   * - 36
+     - ``cfg_clk``
+     - 88
+     - ``u_regs_cfg.access_wdata[31]``
+     - ``u_regs_cfg.access_address[1]``
+     - true
+
+Flop names are given without the cell suffix that synthesis appends (for example ``$_DFF_P_``). The block holds
+33,706 scan flops, 9,266 of the top's own and 3,055 in each partition. The longest chain takes 2,295 shift cycles,
+23 us at 100 MHz. The top's chains 32 to 35 split its ``clk_core`` flops into four bands from north to south. The
+lengths and ends were read from run top-7's and run link-4's final databases, and ``make check-scan-top`` shifted
+every chain on run top-7's final netlist with the partition's netlist in each instance (72 checks, 0 misses).
+
+Estimates on the SRAM model
+---------------------------
+
+The kit's ``fakeram_256x128`` has a typical view only (218 ps from clock to ``rd_out``). The flow and sign-off use the
+typical view at every corner with a 10% derate in place of 5%. The following rest on it and are estimates:
+
+- every timing figure on a path into or out of an SRAM, in both levels' reports and in the top's Liberty views,
+  including run top-7's hold misses at ``u_deskew7``'s SRAM address pin (-0.83 ps at FF in sign-off, -7.7 ps in the
+  flat check) and the read path from the SRAMs to the lane registers
+- the power of each SRAM, taken as 3 mW, which is 24 mW of run top-7's 75.2 mW
+- the static IR drop, whose worst points in run top-7 both lie at SRAMs
+
+What was not checked
+--------------------
+
+Run top-7's sign-off run gave SIGNOFF OPEN (26 checks passed), with these items open on the project's pending list:
+
+- hold, -0.15 ps at SS on 1 endpoint and -0.83 ps at FF on 2
+- clock slew at TT, 7 of 9,272 clock pins over 60 ps, worst 69.2 ps
+- data slew, 31 pins over 320 ps at SS (worst 342.5 ps) and 2 at TT and FF
+
+The flat clock check of run top-7 misses insertion and skew (see Clocks) and finds hold at FF of -7.7 ps on 10
+endpoints. Flat setup passes with +0.8 ps.
+
+The following were not analysed, or were analysed only in part:
+
+- The top's sign-off times each partition through its Liberty view. The flat timing of both levels is the project's
+  own check and not a sign-off check.
+- One set of RC rules serves the slow and the fast corner, because the kit has only one.
+- ASAP7 has no LVS deck. LVS traced the GDS's metal and vias to the cells' pins and extracted no device. The top's
+  LVS traced the partitions and SRAMs to their pins only. The partition's own LVS passed in run link-4, and the SRAMs
+  have no layout.
+- DRC ran on 191 of the die's 954 windows, and 142,648 markers in 16 rules that stock blocks also break were not
+  judged. The kit has no antenna rules, so antennas were not checked.
+- IR drop is static only, with ideal supplies at the feed points. Dynamic drop and electromigration were not analysed.
+- Power comes from a simulation without cell delays, so glitch power is left out. It was found at TT only.
+- Equivalence compared the netlists with ``scan_en`` and ``test_mode`` low only, and not at the scan outputs.
+- Scan was checked by shifting only. No capture patterns were run and no fault coverage was measured.
+- The low line rate has no mode of its own. Its ``rx_clk`` runs on the same paths and is covered by the high rate's
+  2712 ps period.
+- Nothing at chip level was checked here: the pin map against the chip's floorplan, your grid's drop to the feed
+  points, the insertion of the pool fabric's and the PHYs' clock trees, and the reset tree.
