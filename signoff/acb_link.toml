@@ -19,6 +19,13 @@ sdc = ["constraints/acb_link_shift.sdc"]
 [[macro]]
 name = "fakeram_256x128"
 
+# Partition bench, which checks link words and link_time at the partition's own pins
+[[extra_bench]]
+top = "acb_link_tb"
+files = ["model/acb_model_pkg.sv", "tb/acb_cpri_source.sv", "tb/acb_link_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=words"]
+
 # Port budgets of the partition
 [[timing.port]]
 name = "rx_data*"

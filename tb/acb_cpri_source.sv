@@ -13,6 +13,7 @@ module acb_cpri_source
   input  int               request_lead,
   input  longint           grid_origin,
   input  longint           grid_step,
+  input  int               offset_ppb,
   output logic             rx_clk,
   output logic [63:0]      rx_data,
   output logic [7:0]       rx_ctrl,
@@ -25,6 +26,7 @@ module acb_cpri_source
 
   // Recovered clock
   rate_t clock_rate = RATE_HIGH;
+  real clock_scale = 1.0;
   longint clock_origin = 0;
   longint clock_cycle = 0;
   bit clock_running = 1'b0;
@@ -41,15 +43,20 @@ module acb_cpri_source
   bit skip_code = 1'b0;
   logic [MAX_IQ_BITS-1:0] block = '0;
 
+  // Word period with the clock's own frequency offset
+  function automatic real period_ps(rate_t edge_rate);
+    return word_period_ps(edge_rate) * clock_scale;
+  endfunction
+
   function automatic longint rise_time(longint origin, rate_t edge_rate, longint cycle);
-    return origin + (cycle * period_numerator(edge_rate)) / period_denominator(edge_rate);
+    return origin + longint'($floor(real'(cycle) * period_ps(edge_rate)));
   endfunction
 
   // Put the falling edge on the half-period grid of clk_core
   function automatic longint fall_time(longint rise, rate_t edge_rate);
     longint earliest;
     longint offset;
-    earliest = rise + period_numerator(edge_rate) / (3 * period_denominator(edge_rate));
+    earliest = rise + longint'($floor(period_ps(edge_rate) / 3.0));
     offset = (earliest - grid_origin) % grid_step;
     if (offset < 0) begin
       offset += grid_step;
@@ -58,12 +65,12 @@ module acb_cpri_source
   endfunction
 
   function automatic longint rising_edges_between(longint from_time, longint to_time, rate_t edge_rate);
-    return ((to_time - from_time) * period_denominator(edge_rate) + period_numerator(edge_rate) / 2)
-           / period_numerator(edge_rate);
+    return longint'($floor(real'(to_time - from_time) / period_ps(edge_rate) + 0.5));
   endfunction
 
-  // Start the clock with its first rising edge at origin
+  // Start the clock with its first rising edge at origin, taking the frequency offset
   task automatic start_clock(rate_t new_rate, longint origin);
+    clock_scale = 1.0 / (1.0 + real'(offset_ppb) * 1.0e-9);
     clock_rate = new_rate;
     clock_origin = origin;
     clock_cycle = 0;
@@ -128,7 +135,8 @@ module acb_cpri_source
   task automatic restart_stream(rate_t new_rate, container_table_t table_in, longint code_at, int number,
                                 int lead_words);
     longint origin;
-    origin = code_at - (longint'(lead_words) * period_numerator(new_rate)) / period_denominator(new_rate);
+    clock_scale = 1.0 / (1.0 + real'(offset_ppb) * 1.0e-9);
+    origin = code_at - longint'($floor(real'(lead_words) * period_ps(new_rate)));
     rate = new_rate;
     map = sample_map(new_rate, table_in);
     position = hyperframe_words(new_rate) - lead_words;

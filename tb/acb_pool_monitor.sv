@@ -80,6 +80,11 @@ module acb_pool_monitor
     end
   endtask
 
+  // Count the cycles of a clk_core stop, since the hyperframe cadence follows the links' own time
+  task automatic skip_cycles(longint count);
+    cycle += count;
+  endtask
+
   // Forget the hyperframe under way, for a new alignment or a reset
   task automatic restart();
     in_hyperframe = 1'b0;

@@ -37,6 +37,10 @@ module acb_tb;
 
   localparam logic [31:0] ID_VALUE = 32'h41434201;
 
+  // Frequency offsets of the recovered clocks, parts per billion
+  localparam int COMMON_PPB = 20000;
+  localparam int OWN_PPB = 1000;
+
   // Run settings
   string test_name = "workload";
   real period_ns = 1.0;
@@ -87,6 +91,8 @@ module acb_tb;
   container_table_t link_table [LINKS] = '{default: '0};
   longint link_skew [LINKS] = '{default: 0};
   longint link_code [LINKS] = '{default: 0};
+  int link_ppb [LINKS] = '{default: 0};
+  int common_ppb = 0;
   int link_delay [LINKS] = '{default: 0};
   bit failed_allowed = 1'b0;
   int align_reserve = 0;
@@ -115,6 +121,7 @@ module acb_tb;
       .request_lead   (source_lead[i]),
       .grid_origin    (core_phase),
       .grid_step      (core_period / 2),
+      .offset_ppb     (link_ppb[i]),
       .rx_clk         (rx_clk[i]),
       .rx_data        (rx_data[i]),
       .rx_ctrl        (rx_ctrl[i]),
@@ -254,6 +261,7 @@ module acb_tb;
     core_held = 1'b1;
     #(cycles * core_period);
     core_held = 1'b0;
+    u_monitor.skip_cycles(cycles);
     @(posedge clk_core);
     $display("PROGRESS %0t ps %s: clk_core runs again", $time, test_name);
   endtask
@@ -488,16 +496,24 @@ module acb_tb;
     end
   endtask
 
-  // Start every clock and apply every reset
+  // Hyperframe period of a link, with its frequency offset
+  function automatic real link_hyperframe_ps(int link);
+    return hyperframe_ps(RATE_HIGH) / (1.0 + real'(link_ppb[link]) * 1.0e-9);
+  endfunction
+
+  // Start every clock and apply every reset. Each recovered clock gets its own phase and its own frequency
+  // offset, a part shared by every link (the far end's reference against clk_core) and a smaller part of its own.
   task automatic power_up(logic [7:0] low_links);
-    longint rx_origin;
-    rx_origin = longint'($urandom_range(0, 2712));
+    common_ppb = int'($urandom_range(0, 2 * COMMON_PPB)) - COMMON_PPB;
     for (int i = 0; i < LINKS; i++) begin
+      link_ppb[i] = common_ppb + int'($urandom_range(0, 2 * OWN_PPB)) - OWN_PPB;
       link_rate[i] = low_links[i] ? RATE_LOW : RATE_HIGH;
-      source_clock(i, link_rate[i], rx_origin);
+      source_clock(i, link_rate[i], longint'($urandom_range(0, 8137)));
     end
+    $display("PROGRESS %0t ps %s: rx clock offsets %0d %0d %0d %0d %0d %0d %0d %0d ppb", $time, test_name,
+             link_ppb[0], link_ppb[1], link_ppb[2], link_ppb[3], link_ppb[4], link_ppb[5], link_ppb[6], link_ppb[7]);
     u_monitor.core_period_ps = real'(core_period);
-    u_monitor.hyperframe_period_ps = hyperframe_ps(RATE_HIGH);
+    u_monitor.hyperframe_period_ps = hyperframe_ps(RATE_HIGH) / (1.0 + real'(common_ppb) * 1.0e-9);
     #(200 * NS);
 
     // Release every reset at its own random moment
@@ -524,9 +540,9 @@ module acb_tb;
   endtask
 
   // Write a link's rate and container table, only what differs from the old table
-  task automatic configure_link(int link, rate_t rate, container_table_t table_in);
+  task automatic configure_link(int link, rate_t rate, container_table_t table_in, bit out_of_rule = 1'b0);
     container_table_t old_table;
-    if (!table_legal(rate, table_in)) begin
+    if (!out_of_rule && !table_legal(rate, table_in)) begin
       fail($sformatf("the container table of link %0d breaks the rules for software", link));
     end
     old_table = link_table[link];
@@ -929,7 +945,7 @@ module acb_tb;
     source_stop(3);
     $display("PROGRESS %0t ps %s: rx_rst_n3 asserted", $time, test_name);
     #(300 * NS);
-    code_at = source_code[3] + longint'(hyperframe_ps(RATE_LOW)) + 24 * NS;
+    code_at = source_code[3] + longint'(link_hyperframe_ps(3)) + 24 * NS;
     source_restart(3, code_at, int'(source_hyperframe[3]) + 1,
                    int'(((code_at - $time - 10 * NS) * period_denominator(RATE_LOW)) / period_numerator(RATE_LOW)));
     @(posedge rx_clk[3]);
@@ -1097,7 +1113,7 @@ module acb_tb;
     code_at = source_code[0];
     number = int'(source_hyperframe[0]);
     while (code_at < $time + 2 * US) begin
-      code_at += longint'(hyperframe_ps(RATE_LOW));
+      code_at += longint'(link_hyperframe_ps(0));
       number++;
     end
     source_restart(0, code_at, number,
@@ -1139,9 +1155,9 @@ module acb_tb;
         source_stop(i);
       end
     end
-    code_at = source_code[1] + longint'(hyperframe_ps(RATE_LOW));
+    code_at = source_code[1] + longint'(link_hyperframe_ps(1));
     if (code_at < $time + 2 * US) begin
-      code_at += longint'(hyperframe_ps(RATE_LOW));
+      code_at += longint'(link_hyperframe_ps(1));
     end
     fork
       hold_clocks_until(code_at + longint'(hyperframe_ps(RATE_LOW)) + 2 * US);
@@ -1151,6 +1167,14 @@ module acb_tb;
         #(100 * NS);
         rx_rst_n[1] = 1'b1;
         $display("PROGRESS %0t ps %s: rx_rst_n1 pulsed with clk_core stopped", $time, test_name);
+
+        // Access in the first cfg_clk cycle after the reset ends, which comes when the clocks run again
+        @(posedge cfg_clk);
+        reg_access(1'b0, link_register(1, STATUS), 32'd0, data, error, 1'b1);
+        if (error || data[1:0] == STATE_LOCKED || data[5]) begin
+          fail($sformatf("the access just after the rx reset of link 1 returned STATUS %h, reg_error %b", data,
+                         error));
+        end
       end
     join
     read_register(link_register(1, STATUS), data);
@@ -1340,7 +1364,7 @@ module acb_tb;
     expect_register(link_register(5, STATUS), 32'hC, 32'h8, "pending enable with rx_clk5 stopped");
 
     // Restart the PHY at the low rate on the old hyperframe schedule
-    code_at = source_code[5] + longint'(hyperframe_ps(RATE_HIGH));
+    code_at = source_code[5] + longint'(link_hyperframe_ps(5));
     source_restart(5, code_at, int'(source_hyperframe[5]) + 1, 128);
     while ($time < code_at - 500 * NS) begin
       #(100 * NS);
@@ -1640,11 +1664,15 @@ module acb_tb;
     return table_out;
   endfunction
 
-  // Scattered tables, gapped one-sample containers and odd-length container groups
+  // Scattered tables, gapped one-sample containers, odd-length container groups and a container longer than the
+  // IQ block, with short clk_core stops in mid-traffic
   task automatic run_containers();
     container_table_t odd;
     container_table_t gapped;
+    container_table_t oversized;
     stripe_t stripe;
+    stripe_t wide;
+    int hyperframes;
     int limit;
     int reserve;
     int largest_reserve;
@@ -1656,12 +1684,24 @@ module acb_tb;
       gapped[k] = container(40 * k, 1);
     end
     gapped[5] = container(192, 173);
+
+    // Link 5 has one container of 255 samples from bit 0, which breaks the rule that a container ends inside the
+    // IQ block. It covers the whole block, so the link must deliver the block's 180 samples and take none from the
+    // control words that follow.
+    oversized = '0;
+    oversized[0] = container(0, 255);
     stripe = uniform_stripe(178);
     power_up(8'h00);
+
+    // Link 6 runs one word behind link 7, with the same table, as the latest link. After a clk_core stop its words
+    // then complete in the cycles between those of link 7, and its words set the pace of the reads.
     set_small_skews();
+    link_skew[7] = 12 * NS;
+    link_skew[6] = 12 * NS + longint'(word_period_ps(RATE_HIGH));
     largest_reserve = 0;
     for (int i = 0; i < LINKS; i++) begin
-      configure_link(i, RATE_HIGH, (i < 4) ? scattered_table(i) : (i < 6) ? gapped : odd);
+      configure_link(i, RATE_HIGH, (i < 4) ? scattered_table(i) : (i == 4) ? gapped : (i == 5) ? oversized : odd,
+                     i == 5);
       limit = wait_limit(RATE_HIGH, sample_map(RATE_HIGH, link_table[i]), real'(core_period));
       write_register(WAIT_LIMIT + i, limit);
       reserve = first_word_reserve(RATE_HIGH, sample_map(RATE_HIGH, link_table[i]), real'(core_period));
@@ -1676,7 +1716,46 @@ module acb_tb;
     hold_until_lock(8'hFF, 1);
     wait_first_alignment(8'hFF);
     run_traffic(5 * US);
+
+    // Stop clk_core for 20 to 29 cycles, at most 11 words of each elastic buffer. Each buffer then passes a word a
+    // cycle, and the two-word write buffer of every slice must keep each word while reads take the SRAM port.
+    for (int n = 0; n < 4; n++) begin
+      hold_core_clock(20 + 3 * n);
+      run_traffic(1 * US);
+    end
+    check_no_losses(8'hFF);
     check_status(8'hFF, 8'h00);
+
+    // Bond links 4 to 7 alone, two lanes each, so that the beats read each of them every second cycle while they
+    // catch up after a stop. A word of link 7 then waits for the port behind a read while the next one arrives,
+    // and the next read holds that one back again. Links 0 to 3 leave the bond at once, and the new table takes
+    // over at the next hyperframe-start beat.
+    wide = '0;
+    wide.last = 4'd1;
+    wide.hyperframe_beats = 17'(2 * hyperframe_sram_words(178));
+    for (int b = 0; b < 2; b++) begin
+      for (int s = 0; s < LANES; s++) begin
+        wide.beats[b].lanes[s] = lane_field(4 + s / 2, 2 * b + s % 2);
+      end
+    end
+    wide.beats[1].advance = 8'hF0;
+    u_monitor.allow_loss = 8'h0F;
+    write_register(BOND_LINKS, 32'hF0);
+    for (int i = 0; i < 4; i++) begin
+      source_stop(i);
+    end
+    write_stripe(wide);
+    write_register(COMMAND, 32'd2);
+    u_monitor.set_stripe(wide, 1'b0);
+    hyperframes = u_monitor.hyperframes;
+    wait_hyperframes(hyperframes + 1, 70 * US, "the switch to two lanes a link");
+    expect_register(COMMAND, 32'h2, 32'h0, "commit after the switch to two lanes a link");
+    for (int n = 0; n < 8; n++) begin
+      hold_core_clock(20 + 3 * n);
+      run_traffic(500 * NS);
+    end
+    check_no_losses(8'hF0);
+    check_status(8'hF0, 8'h0F);
   endtask
 
   // Latency from a credit to its beat, with narrow containers

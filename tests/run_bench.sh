@@ -7,7 +7,8 @@ flow_home=${FLOW_HOME:-/opt/orfs/flow}
 build=${ACB_BENCH_BUILD:-$root/build/verif/bench}
 threads=${ACB_BENCH_THREADS:-4}
 seed=${ACB_BENCH_SEED:-1}
-runs=(workload mixed staggered loss rx_reset core_reset cfg_reset stall rate_change registers containers latency)
+runs=(workload mixed staggered loss rx_reset core_reset cfg_reset stall rate_change registers containers latency
+      link_words)
 if [ $# -gt 0 ]; then
     runs=("$@")
 fi
@@ -29,36 +30,55 @@ if [ -z "$icg_model" ]; then
     exit 1
 fi
 
-# Build once, with the options and optimization that sign-off uses
-rtl=(rtl/common/*.sv rtl/link/*.sv rtl/top/*.sv)
-bench=(model/acb_model_pkg.sv tb/acb_cpri_source.sv tb/acb_pool_fabric.sv tb/acb_pool_monitor.sv tb/acb_tb.sv)
-echo "run_bench: building in $build"
-start=$(date +%s%N)
-if ! verilator --cc --main --exe --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
-        -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --prefix Vbench --top-module acb_tb \
-        -o bench --x-initial unique --x-assign unique --output-groups "$threads" --output-split-cfuncs 1000 \
-        --Mdir "$build/obj" "$build/fakeram_256x128.v" "$icg_model" "${rtl[@]}" "${bench[@]}" \
-        > "$build/build.log" 2>&1; then
-    grep -m 5 '%Error' "$build/build.log" >&2 || tail -n 20 "$build/build.log" >&2
-    echo "run_bench: verilator failed, see $build/build.log" >&2
-    exit 1
+# Build a bench once, with the options and optimization that sign-off uses
+build_bench() {
+    local top=$1 dir=$2
+    shift 2
+    echo "run_bench: building $top in $dir"
+    start=$(date +%s%N)
+    if ! verilator --cc --main --exe --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+            -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --prefix Vbench --top-module "$top" \
+            -o bench --x-initial unique --x-assign unique --output-groups "$threads" --output-split-cfuncs 1000 \
+            --Mdir "$dir/obj" "$@" > "$dir/build.log" 2>&1; then
+        grep -m 5 '%Error' "$dir/build.log" >&2 || tail -n 20 "$dir/build.log" >&2
+        echo "run_bench: verilator failed, see $dir/build.log" >&2
+        exit 1
+    fi
+    if ! make -s -C "$dir/obj" -f Vbench.mk -j "$threads" OPT_FAST=-O1 OPT_GLOBAL=-O1 OBJCACHE= \
+            > "$dir/compile.log" 2>&1; then
+        tail -n 20 "$dir/compile.log" >&2
+        echo "run_bench: compilation failed, see $dir/compile.log" >&2
+        exit 1
+    fi
+    echo "run_bench: built $top in $(( ($(date +%s%N) - start) / 1000000 )) ms"
+}
+
+# Top bench, and the partition's own bench for the runs named link_*
+common=(rtl/common/acb_sync_bit.sv rtl/common/acb_reset_sync.sv rtl/common/acb_clock_gate.sv)
+model=(model/acb_model_pkg.sv tb/acb_cpri_source.sv)
+if printf '%s\n' "${runs[@]}" | grep -q -v '^link_'; then
+    build_bench acb_tb "$build" "$build/fakeram_256x128.v" "$icg_model" rtl/common/*.sv rtl/link/*.sv rtl/top/*.sv \
+        "${model[@]}" tb/acb_pool_fabric.sv tb/acb_pool_monitor.sv tb/acb_tb.sv
 fi
-if ! make -s -C "$build/obj" -f Vbench.mk -j "$threads" OPT_FAST=-O1 OPT_GLOBAL=-O1 OBJCACHE= \
-        > "$build/compile.log" 2>&1; then
-    tail -n 20 "$build/compile.log" >&2
-    echo "run_bench: compilation failed, see $build/compile.log" >&2
-    exit 1
+if printf '%s\n' "${runs[@]}" | grep -q '^link_'; then
+    mkdir -p "$build/link"
+    build_bench acb_link_tb "$build/link" "$icg_model" "${common[@]}" rtl/link/*.sv "${model[@]}" tb/acb_link_tb.sv
 fi
-echo "run_bench: built in $(( ($(date +%s%N) - start) / 1000000 )) ms"
 
 # Run each test from the project root
 failed=0
 total=0
 for name in "${runs[@]}"; do
     log=$build/$name.log
+    binary=$build/obj/bench
+    test=$name
+    if [[ $name == link_* ]]; then
+        binary=$build/link/obj/bench
+        test=${name#link_}
+    fi
     start=$(date +%s%N)
     set +e
-    "$build/obj/bench" "+verilator+seed+$seed" "+test=$name" +period_ns=1 > "$log" 2>&1
+    "$binary" "+verilator+seed+$seed" "+test=$test" +period_ns=1 > "$log" 2>&1
     code=$?
     set -e
     milliseconds=$(( ($(date +%s%N) - start) / 1000000 ))
