@@ -20,7 +20,9 @@ CI_TARGETS :=
 
 include flow/acb_link/acb_link.mk
 -include flow/acb_top/acb_top.mk
+-include flow/acb_top/pictures.mk
 -include scripts/checks.mk
+-include flow/handoff/handoff.mk
 
 # Function checks of both configurations
 # The bench, coverage, mutants and the design description need only the sources.
