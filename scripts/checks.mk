@@ -83,15 +83,16 @@ check-flat-clock:
 CHECKS_EARLY := $(CHECKS_BUILD)/flat_early
 CHECKS_EARLY_LINK = $(if $(wildcard $(CHECKS_FLAT_LINK).spef),$(CHECKS_FLAT_LINK),$(CHECKS_EARLY)/acb_link)
 
-# $(1) database, $(2) output prefix
+# $(1) database, $(2) output prefix, $(3) clock wire resistance and capacitance a micron, if not M5's
 define checks_flat_inputs
-INPUTS_DB=$(1) INPUTS_OUT=$(2) $(CHECKS_OPENROAD) scripts/flat_clock_inputs.tcl 2>&1 | grep '^flat_clock_inputs:'
+INPUTS_DB=$(1) INPUTS_OUT=$(2) INPUTS_CLOCK_RC="$(3)" $(CHECKS_OPENROAD) scripts/flat_clock_inputs.tcl 2>&1 | \
+    grep '^flat_clock_inputs:'
 endef
 
 check-flat-clock-early:
 	@test -n "$(CHECKS_TOP_DB)" -a -n "$(CHECKS_LINK_TREE_DB)" || \
 	    { echo "checks: no placed top or no partition with its clock tree"; exit 1; }
-	$(call checks_flat_inputs,$(CHECKS_TOP_DB),$(CHECKS_EARLY)/acb_top)
+	$(call checks_flat_inputs,$(CHECKS_TOP_DB),$(CHECKS_EARLY)/acb_top,0.0075 0.185)
 	$(if $(wildcard $(CHECKS_FLAT_LINK).spef),,$(call checks_flat_inputs,$(CHECKS_LINK_TREE_DB),$(CHECKS_EARLY)/acb_link))
 	$(call checks_flat_clock,$(CHECKS_EARLY)/acb_top,$(CHECKS_EARLY_LINK),$(CHECKS_EARLY)) 2>&1 | \
 	    tee $(CHECKS_BUILD)/flat_clock_early.log
@@ -106,7 +107,7 @@ check-cases: check-cases-quick check-floorplan-top-case
 	CASE_DB=$(CHECKS_LINK_TREE_DB) CASE_OUT=$(CHECKS_CASES)/flat_detour.odb $(CHECKS_OPENROAD) \
 	    tests/cases/flat_detour.tcl 2>&1 | grep '^case:'
 	$(call checks_flat_inputs,$(CHECKS_CASES)/flat_detour.odb,$(CHECKS_CASES)/flat_detour)
-	$(call checks_flat_inputs,$(CHECKS_TOP_DB),$(CHECKS_CASES)/flat_detour_top)
+	$(call checks_flat_inputs,$(CHECKS_TOP_DB),$(CHECKS_CASES)/flat_detour_top,0.0075 0.185)
 	$(call checks_flat_inputs_env,$(CHECKS_CASES)/flat_detour_top,$(CHECKS_CASES)/flat_detour,$(CHECKS_CASES)) \
 	    $(CHECKS_EXPECT_FAIL) $(CHECKS_CASES)/flat_detour.log "insertion skew" $(CHECKS_STA) scripts/flat_clock.tcl
 	@grep -q 'MISS insertion: .*u_core_half.link_valid' $(CHECKS_CASES)/flat_detour.log || \

@@ -30,8 +30,15 @@ foreach library [[ord::get_db] getLibs] {
 file mkdir [file dirname $::env(INPUTS_OUT)]
 write_verilog -remove_cells $physical $::env(INPUTS_OUT).v
 
-# Estimate the wires with the clock trunks on M5, as the trees were built
+# Estimate the clock wires as the level's tree stage did
+# The partition's tree was built on M5's figure, and the top's on double-width M6 (INPUTS_CLOCK_RC, ohm and fF a
+# micron in the kit's units).
 source $platform_dir/setRC.tcl
-set_wire_rc -clock -layer M5
+if {[info exists ::env(INPUTS_CLOCK_RC)] && $::env(INPUTS_CLOCK_RC) ne ""} {
+    lassign $::env(INPUTS_CLOCK_RC) resistance capacitance
+    set_wire_rc -clock -resistance $resistance -capacitance $capacitance
+} else {
+    set_wire_rc -clock -layer M5
+}
 estimate_parasitics -placement -spef_file $::env(INPUTS_OUT).spef
 puts "flat_clock_inputs: wrote $::env(INPUTS_OUT).v and .spef"

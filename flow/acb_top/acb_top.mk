@@ -72,37 +72,26 @@ $(eval $(call top_stage,3_2_scan_stitch,flow/acb_top/scan_stitch.tcl,$(TOP_BUILD
 $(eval $(call top_stage,3_3_repair,flow/acb_top/repair.tcl,$(TOP_BUILD)/3_2_scan_stitch.odb))
 $(eval $(call top_stage,3_4_detail_place,flow/acb_top/detail_place.tcl,$(TOP_BUILD)/3_3_repair.odb))
 $(eval $(call top_stage,4_1_cts,flow/acb_top/cts.tcl flow/acb_top/clocks.tcl,$(TOP_BUILD)/3_4_detail_place.odb))
-$(eval $(call top_stage,5_1_global_route,flow/acb_top/global_route.tcl flow/acb_top/clocks.tcl,$(TOP_BUILD)/4_1_cts.odb))
+$(eval $(call top_stage,4_2_cts_repair,flow/acb_top/cts_repair.tcl flow/acb_top/scan_reorder.tcl flow/acb_top/clocks.tcl,$(TOP_BUILD)/4_1_cts.odb))
+$(eval $(call top_stage,5_1_global_route,flow/acb_top/global_route.tcl flow/acb_top/clocks.tcl,$(TOP_BUILD)/4_2_cts_repair.odb))
 $(eval $(call top_stage,5_2_route,flow/acb_top/detail_route.tcl,$(TOP_BUILD)/5_1_global_route.odb))
-$(eval $(call top_stage,5_4_fill,flow/acb_top/fill.tcl,$(TOP_BUILD)/5_3_hold2.odb))
+$(eval $(call top_stage,5_4_fill,flow/acb_top/fill.tcl,$(TOP_BUILD)/5_3_eco.odb))
 $(eval $(call top_stage,6_final,flow/acb_top/final.tcl flow/acb_top/clocks.tcl,$(TOP_BUILD)/5_4_fill.odb))
 
-# Hold repair on the routed wires, whose parasitics come from an openroad run of their own
-$(TOP_BUILD)/5_3_hold.inputs: $(TOP_BUILD)/5_2_route.odb FORCE
-	@$(STAMP) $@ flow/acb_top/hold_eco.tcl flow/acb_top/extract.tcl $(TOP_COMMON) $(TOP_BUILD)/5_2_route.inputs
+# Routed ECO in rounds, each on the extracted wires of the round before
+# A round sizes the clock buffers, repairs slew, setup and hold and routes the changed nets; its result is extracted
+# again and must pass the gate in flow/acb_top/eco_check.tcl. Three rounds at most, and the stage fails if the last
+# one is not clean.
+$(TOP_BUILD)/5_3_eco.inputs: $(TOP_BUILD)/5_2_route.odb FORCE
+	@$(STAMP) $@ flow/acb_top/eco_rounds.sh flow/acb_top/hold_eco.tcl flow/acb_top/eco_check.tcl \
+	    flow/acb_top/extract.tcl $(TOP_COMMON) $(TOP_BUILD)/5_2_route.inputs
 
-$(TOP_BUILD)/5_3_hold.odb: $(TOP_BUILD)/5_3_hold.inputs
-	@echo "top: stage 5_3_hold"
-	@mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/reports
-	EXTRACT_DB=$(TOP_BUILD)/5_2_route.odb EXTRACT_SPEF=$(TOP_BUILD)/5_2_route.spef \
-	    $(TOP_OPENROAD) flow/acb_top/extract.tcl 2>&1 | tee $(TOP_BUILD)/logs/5_3_hold_extract.log
-	$(TOP_OPENROAD) flow/acb_top/hold_eco.tcl 2>&1 | tee $(TOP_BUILD)/logs/5_3_hold.log
+$(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_3_eco.inputs
+	@echo "top: stage 5_3_eco"
+	@mkdir -p $(TOP_BUILD)/logs
+	TOP_BUILD=$(TOP_BUILD) TOP_CORES=$(TOP_CORES) TOP_THREADS=$(TOP_THREADS) flow/acb_top/eco_rounds.sh 2>&1 | \
+	    tee $(TOP_BUILD)/logs/5_3_eco.log
 	@test -f $@
-
-# A second round of the routed ECO on the first round's database, in a folder of its own
-# The first round's route can stall on markers that a short second route clears (run top-6: 391 markers to 0, and
-# 79 more hold buffers), so the same script runs again with the first round's result as its routed database.
-$(TOP_BUILD)/5_3_hold2.inputs: $(TOP_BUILD)/5_3_hold.odb FORCE
-	@$(STAMP) $@ flow/acb_top/hold_eco.tcl flow/acb_top/extract.tcl $(TOP_COMMON) $(TOP_BUILD)/5_3_hold.inputs
-
-$(TOP_BUILD)/5_3_hold2.odb: $(TOP_BUILD)/5_3_hold2.inputs
-	@echo "top: stage 5_3_hold2"
-	@mkdir -p $(TOP_BUILD)/round2/reports $(TOP_BUILD)/logs
-	cp $(TOP_BUILD)/5_3_hold.odb $(TOP_BUILD)/round2/5_2_route.odb
-	EXTRACT_DB=$(TOP_BUILD)/round2/5_2_route.odb EXTRACT_SPEF=$(TOP_BUILD)/round2/5_2_route.spef \
-	    $(TOP_OPENROAD) flow/acb_top/extract.tcl 2>&1 | tee $(TOP_BUILD)/logs/5_3_hold2_extract.log
-	TOP_BUILD=$(TOP_BUILD)/round2 $(TOP_OPENROAD) flow/acb_top/hold_eco.tcl 2>&1 | tee $(TOP_BUILD)/logs/5_3_hold2.log
-	cp $(TOP_BUILD)/round2/5_3_hold.odb $@
 
 top-floorplan: $(TOP_BUILD)/2_5_scan_swap.odb
 
@@ -113,22 +102,20 @@ $(TOP_BUILD)/reports/3_4_detail_place.txt: $(TOP_BUILD)/3_4_detail_place.odb flo
 	@test -f $@
 
 top-place: $(TOP_BUILD)/reports/3_4_detail_place.txt
-top-cts: $(TOP_BUILD)/4_1_cts.odb
+top-cts: $(TOP_BUILD)/4_2_cts_repair.odb
 top-route: $(TOP_BUILD)/6_final.odb
 
-# GDS and picture of the routed top
+# GDS of the routed top
 # The partitions' layout comes from their own stream, and the SRAM, which the kit ships without one, stays empty.
 TOP_LINK_GDS ?= $(BUILD)/acb_link/6_final.gds
 
 $(TOP_BUILD)/6_final.gds.inputs: $(TOP_BUILD)/6_final.odb $(TOP_LINK_GDS) FORCE
-	@$(STAMP) $@ flow/acb_top/stream_gds.py flow/acb_top/picture.py $(TOP_LINK_GDS) $(TOP_BUILD)/6_final.inputs
+	@$(STAMP) $@ flow/acb_top/stream_gds.py $(TOP_LINK_GDS) $(TOP_BUILD)/6_final.inputs
 
 $(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.gds.inputs
 	@echo "top: GDS"
 	klayout -zz -rd def_file=$(TOP_BUILD)/6_final.def -rd gds_file=$@ -rd link_lef=$(TOP_LINK_LEF) \
 	    -rd link_gds=$(TOP_LINK_GDS) -r flow/acb_top/stream_gds.py 2>&1 | tee $(TOP_BUILD)/logs/6_final_gds.log
-	klayout -zz -rd gds_file=$@ -rd png_file=$(TOP_BUILD)/reports/6_final.png -r flow/acb_top/picture.py \
-	    2>&1 | tee $(TOP_BUILD)/logs/6_final_png.log
 	@test -f $@
 
 top-gds: $(TOP_BUILD)/6_final.gds

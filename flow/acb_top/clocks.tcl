@@ -61,7 +61,14 @@ proc pin_arrival {iterm {side max}} {
 }
 
 proc pin_name_arrival {name side} {
-    sta::worst_slack_cmd max
+    sta::worst_slack_cmd $side
+    return [pin_name_arrival_now $name $side]
+}
+
+# Arrival at a pin on the timing as it stands
+# Asking for the worst slack brings the timing up to date, and it costs a search of every endpoint, so a query over
+# thousands of pins asks for it once and then reads each pin with this.
+proc pin_name_arrival_now {name side} {
     set pin [sta::find_pin $name]
     if {$pin eq "NULL" || $pin eq ""} {
         error "no pin $name"
@@ -76,7 +83,8 @@ proc pin_name_arrival {name side} {
 
 # Mean, least and most arrival at the clk_core registers' clock pins
 proc core_arrivals {registers {side max}} {
-    set times [lmap name $registers {pin_name_arrival $name/CLK $side}]
+    sta::worst_slack_cmd $side
+    set times [lmap name $registers {pin_name_arrival_now $name/CLK $side}]
     set sum [tcl::mathop::+ {*}$times]
     return [list [expr {$sum / [llength $times]}] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
 }
@@ -161,4 +169,21 @@ proc report_slack {stage} {
     puts $line
     puts $channel $line
     close $channel
+}
+
+# Masters without signal pins, which a netlist for timing leaves out
+proc flat_physical_masters {} {
+    set physical {}
+    foreach library [[ord::get_db] getLibs] {
+        foreach master [$library getMasters] {
+            set signals 0
+            foreach mterm [$master getMTerms] {
+                incr signals [expr {[$mterm getSigType] ni {POWER GROUND}}]
+            }
+            if {!$signals} {
+                lappend physical [$master getName]
+            }
+        }
+    }
+    return $physical
 }

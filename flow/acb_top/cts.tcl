@@ -3,275 +3,164 @@
 source flow/acb_top/setup.tcl
 source flow/acb_top/clocks.tcl
 open_stage 3_4_detail_place
-set_routing_layers -signal M2-M7 -clock M5-M7
+set_routing_layers -signal M2-M7 -clock M6-M7
 
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
-set clock_buffer BUFx12_ASAP7_75t_L
-set buffer_master [[ord::get_db] findMaster $clock_buffer]
+set db [ord::get_db]
+set tap_master BUFx24_ASAP7_75t_L
+set stub_master BUFx12_ASAP7_75t_L
 
-# Estimate clock wires on M5
-# The platform's clock figure is 51 ohm/um, and M5 has 19.
-set_wire_rc -clock -layer M5
+# Estimate clock wires as double-width M6
+# The distribution's wires are M6 and M7 at double width, and the local trees' upper nets route on M6 and M7 too.
+# With M5's figure the distribution read about 60 ps slower than the centre's short branch, and the tap
+# equalization would have delayed the centre taps by that much.
+set_wire_rc -clock -resistance 0.0075 -capacitance 0.185
 
 # Note the clk_core registers before the tree
 set core_registers [core_registers $block]
 puts "top: [llength $core_registers] registers of the top on clk_core"
 
-# Take the partitions and the SRAMs off clk_core
-# The tree builder would put them on a macro tree of their own, clocked apart from the registers. The partitions get
-# the trunk below, and each SRAM a delayed branch of it.
+# Take every load off clk_core
 set core_net [$block findNet clk_core]
+set register_loads {}
 set partition_pins {}
 set sram_pins {}
 foreach iterm [$core_net getITerms] {
-    set master [[$iterm getInst] getMaster]
-    if {[$master getName] eq "acb_link"} {
+    if {![$iterm isInputSignal]} {
+        continue
+    }
+    set master [[[$iterm getInst] getMaster] getName]
+    if {$master eq "acb_link"} {
         lappend partition_pins $iterm
-        $iterm disconnect
-    } elseif {[$master getName] eq "fakeram_256x128"} {
+    } elseif {$master eq "fakeram_256x128"} {
         lappend sram_pins $iterm
-        $iterm disconnect
+    } elseif {[regexp {^(SDF|DFF|ICG)} $master]} {
+        lappend register_loads $iterm
+    } else {
+        error "clk_core drives [[$iterm getInst] getName] ($master), which the distribution has no place for"
     }
 }
-puts "top: [llength $partition_pins] partition and [llength $sram_pins] SRAM clock pins taken off clk_core"
+foreach iterm [concat $register_loads $partition_pins $sram_pins] {
+    $iterm disconnect
+}
+puts "top: [llength $register_loads] registers and clock gates, [llength $partition_pins] partition and\
+    [llength $sram_pins] SRAM clock pins taken off clk_core"
 
-# Build the register trees of clk_core and cfg_clk
-# The rx clocks reach only their partition and get no tree.
-clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer \
-    -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 30 \
-    -balance_levels -distance_between_buffers 60 -repair_clock_nets -apply_ndr none
-detailed_placement
-set ::clock_tree_built 1
-read_sdc flow/acb_top/acb_top_flow.sdc
-estimate_parasitics -placement
-lassign [core_arrivals $core_registers] register_mean register_min register_max
-puts [format "top: register tree %.1f to %.1f ps, mean %.1f ps" $register_min $register_max $register_mean]
-
-# Put a buffer between a clock net and all its loads
-proc buffer_loads {net master name} {
-    global block
-    set loads {}
-    set x 0
-    set y 0
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-            lappend loads $iterm
-            lassign [[$iterm getInst] getLocation] load_x load_y
-            incr x $load_x
-            incr y $load_y
-        }
-    }
-    set inst [odb::dbInst_create $block $master $name]
-    $inst setLocation [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]
+# Place a clock buffer and its output net
+# The net takes a name of its own, because sta misreads a SPEF whose net shares its driver's name.
+proc clock_buffer {name master x y input} {
+    global block units db
+    set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+    $inst setLocation [expr {round($x * $units)}] [expr {round($y * $units)}]
     $inst setPlacementStatus PLACED
     set output [odb::dbNet_create $block ${name}_net]
     $output setSigType CLOCK
-    foreach iterm $loads {
-        $iterm disconnect
-        $iterm connect $output
-    }
-    [$inst findITerm A] connect $net
+    [$inst findITerm A] connect $input
     [$inst findITerm Y] connect $output
     return $output
 }
 
-# Pad the early leaves of the register tree
-# The builder left about 100 ps between its earliest and latest leaves at SS. Each leaf whose registers arrive more
-# than 15 ps before the 97th percentile of the first arrivals gets one BUFx4 in front of its loads, a round at a time,
-# which brings the spread to about 45 ps. The percentile stays fixed, so the rounds cannot chase their own delay.
-set pad_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+# Find the slice columns
+# A slice's logic lies between its own SRAM and the next one, so links 0 to 2 take the midpoint of those edges and
+# link 3 the same pitch on. Links 4 to 7 mirror links 0 to 3 about the die's centre line.
+set die [$block getDieArea]
+set centre_x [expr {([$die xMin] + [$die xMax]) / 2.0 / $units}]
+set sram_boxes [lsort -real -index 0 [lmap iterm $sram_pins {
+    set box [[$iterm getInst] getBBox]
+    list [expr {[$box xMin] / double($units)}] [expr {[$box xMax] / double($units)}]
+}]]
+set pitch [expr {[lindex $sram_boxes 1 0] - [lindex $sram_boxes 0 0]}]
+set first_column [expr {([lindex $sram_boxes 0 1] + [lindex $sram_boxes 1 0]) / 2.0}]
+set columns {}
+foreach k {0 1 2 3} {
+    lappend columns [expr {$first_column + $k * $pitch}]
+}
+foreach k {3 2 1 0} {
+    lappend columns [expr {2.0 * $centre_x - [lindex $columns $k]}]
+}
+puts "top: slice columns [join [lmap x $columns {format %.2f $x}]] um, centre [format %.2f $centre_x] um"
+
+# Build the distribution tree in the south band
+# Every branch point stands midway between the two points that it feeds, so every slice's taps see the same wire and
+# the same buffers. The centre's taps hang on a branch of their own from the root, with as many buffers and shorter
+# wires, so that both share all but their tap buffer.
+set spine_y 27.0
+set north_y 80.0
+set south_y 20.0
+set port_box [[$block findBTerm clk_core] getBBox]
+set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $units}]
+set trunk [clock_buffer clk_core_root $tap_master $port_x 2.0 $core_net]
+set level1 {}
+foreach side {w e} x [list [expr {([lindex $columns 0] + [lindex $columns 3]) / 2.0}] \
+        [expr {([lindex $columns 4] + [lindex $columns 7]) / 2.0}]] {
+    lappend level1 [clock_buffer clk_core_branch1_$side $tap_master $x $spine_y $trunk]
+}
+set level2 {}
+foreach pair {{0 1} {2 3} {4 5} {6 7}} parent {0 0 1 1} {
+    lassign $pair a b
+    set x [expr {([lindex $columns $a] + [lindex $columns $b]) / 2.0}]
+    lappend level2 [clock_buffer clk_core_branch2_$a$b $tap_master $x $spine_y [lindex $level1 $parent]]
+}
+set centre1 [clock_buffer clk_core_branch1_c $tap_master $centre_x $spine_y $trunk]
+set centre2 [clock_buffer clk_core_branch2_c $tap_master $centre_x [expr {$spine_y + 2.0}] $centre1]
+
+# Place the taps
+# A north tap per slice and one for the centre serve the middle band. South taps serve the south band under links 3
+# to 5, where its logic lies; its few registers further out go to the nearest north tap, since a tap with a handful
+# of registers would need a long delay chain to meet the others.
+set taps {}
+foreach k {0 1 2 3 4 5 6 7} {
+    set x [lindex $columns $k]
+    set input [lindex $level2 [expr {$k / 2}]]
+    lappend taps [list n$k $x $north_y $input]
+    if {$k >= 3 && $k <= 5} {
+        lappend taps [list s$k $x $south_y $input]
+    }
+}
+lappend taps [list nc $centre_x $north_y $centre2]
+set tap_nets {}
+foreach tap $taps {
+    lassign $tap name x y input
+    dict set tap_nets $name [clock_buffer clk_core_tap_$name $tap_master $x $y $input]
+    dict set tap_points $name [list $x $y]
+    dict set tap_sources $name $input
+}
+
+# Hang each register and clock gate on its nearest tap
+dict for {name net} $tap_nets {
+    dict set tap_registers $name {}
+}
+foreach iterm $register_loads {
+    lassign [[$iterm getInst] getLocation] x y
+    set x [expr {$x / double($units)}]
+    set y [expr {$y / double($units)}]
+    set best ""
+    set best_distance 1e9
+    dict for {name point} $tap_points {
+        lassign $point tap_x tap_y
+        set distance [expr {hypot($x - $tap_x, $y - $tap_y)}]
+        if {$distance < $best_distance} {
+            set best $name
+            set best_distance $distance
+        }
+    }
+    $iterm connect [dict get $tap_nets $best]
+    dict lappend tap_loads $best [[$iterm getInst] getName]
+}
 set register_set {}
 foreach name $core_registers {
     dict set register_set $name 1
 }
-set first_arrivals [lsort -real [lmap name $core_registers {pin_name_arrival $name/CLK max}]]
-set pad_target [lindex $first_arrivals [expr {int(0.97 * [llength $first_arrivals])}]]
-set padded_total 0
-for {set round 0} {$round < 6} {incr round} {
-    set early {}
-    foreach inst [$block getInsts] {
-        if {![regexp {^(BUF|ICG)} [[$inst getMaster] getName]]} {
-            continue
-        }
-        set net [[$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]] getNet]
-        if {$net eq "NULL"} {
-            continue
-        }
-        set times {}
-        foreach iterm [$net getITerms] {
-            set load [[$iterm getInst] getName]
-            if {[dict exists $register_set $load] && [[$iterm getMTerm] getName] eq "CLK"} {
-                lappend times [pin_name_arrival $load/CLK max]
-            }
-        }
-        if {[llength $times] && [tcl::mathop::+ {*}$times] / [llength $times] < $pad_target - 15.0} {
-            lappend early $net
-        }
-    }
-    puts [format "top: pad round %d, %d leaves more than 15 ps before %.1f ps" $round [llength $early] $pad_target]
-    if {![llength $early]} {
-        break
-    }
-    foreach net $early {
-        buffer_loads $net $pad_master clk_core_pad_${round}_$padded_total
-        incr padded_total
-    }
-    global_connect
-    detailed_placement
-    estimate_parasitics -placement
-}
-lassign [core_arrivals $core_registers] register_mean register_min register_max
-puts [format "top: padded register tree %.1f to %.1f ps, mean %.1f ps, %d pad buffers" \
-    $register_min $register_max $register_mean $padded_total]
-
-# Hang each SRAM on the free-running part of the register tree
-# A branch from the trunk tracks the corners as its long wires do, and the registers as their cells do: at SS it came
-# 50 ps before the registers and at FF within them, so the SRAMs' 50 ps input hold took strings of delay cells that
-# then broke setup at SS. A branch from a buffer of the register tree near the SRAM shares that buffer's path with
-# the registers, so both track the corners alike and the common path takes the derate out. Only nets that no clock
-# gate drives qualify, since the SRAM's clock runs free. The branch starts from the net whose driver is near the SRAM
-# and whose arrival leaves room for the branch buffer before the target, and the delay loop below fills the rest.
-set sram_target [expr {$register_min - 30.0}]
-set free_nets {}
-set pending [list $core_net]
-while {[llength $pending]} {
-    set pending [lassign $pending net]
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
-            continue
-        }
-        set inst [$iterm getInst]
-        if {![string match BUF* [[$inst getMaster] getName]]} {
-            continue
-        }
-        set output [[$inst findITerm Y] getNet]
-        if {$output ne "NULL"} {
-            lappend free_nets [list $output [$inst findITerm Y]]
-            lappend pending $output
-        }
-    }
-}
-puts "top: [llength $free_nets] free-running nets in the register tree"
-set sram_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-set sram_branches {}
-foreach iterm $sram_pins {
-    set box [$iterm getBBox]
-    set pin_x [expr {[$box xMin] / double($units)}]
-    set pin_y [expr {[$box yMin] / double($units)}]
-    set best {}
-    set best_cost 1e9
-    foreach entry $free_nets {
-        lassign $entry net driver
-        set arrival [pin_arrival $driver]
-        if {$arrival + 40.0 > $sram_target} {
-            continue
-        }
-        lassign [[$driver getInst] getLocation] x y
-        set distance [expr {abs($x / double($units) - $pin_x) + abs($y / double($units) - $pin_y)}]
-        # A micron of wire and two picoseconds of delay buffering weigh alike
-        set cost [expr {$distance + 0.5 * ($sram_target - 40.0 - $arrival)}]
-        if {$cost < $best_cost} {
-            set best_cost $cost
-            set best [list $net $arrival $distance]
-        }
-    }
-    if {![llength $best]} {
-        error "no free-running net of the register tree arrives before [format %.1f $sram_target] ps"
-    }
-    lassign $best tap tap_arrival tap_distance
-    set sram [[$iterm getInst] getName]
-    regsub -all {[^A-Za-z0-9]+} $sram _ label
-    set branch [odb::dbNet_create $block clk_core_sram_$label]
-    $branch setSigType CLOCK
-    set inst [odb::dbInst_create $block $sram_master clk_core_sram_${label}_buffer]
-    $inst setLocation [$box xMin] [expr {[$box yMin] - round(3.0 * $units)}]
-    $inst setPlacementStatus PLACED
-    [$inst findITerm A] connect $tap
-    [$inst findITerm Y] connect $branch
-    $iterm connect $branch
-    lappend sram_branches $iterm
-    puts [format "top: %s clocked from %s (%.1f ps, %.1f um away)" $sram [$tap getName] $tap_arrival $tap_distance]
-}
-global_connect
-detailed_placement
-estimate_parasitics -placement
-
-# Place a buffer of the trunk
-proc trunk_buffer {name x y input output} {
-    global block units buffer_master
-    set inst [odb::dbInst_create $block $buffer_master ${name}_buffer]
-    $inst setLocation [expr {round($x * $units)}] [expr {round($y * $units)}]
-    $inst setPlacementStatus PLACED
-    [$inst findITerm A] connect $input
-    [$inst findITerm Y] connect $output
-    return $inst
+dict for {name loads} $tap_loads {
+    puts "top: tap $name at [join [lmap v [dict get $tap_points $name] {format %.1f $v}]] um, [llength $loads] loads"
 }
 
-proc clock_net {name} {
-    global block
-    set net [odb::dbNet_create $block $name]
-    $net setSigType CLOCK
-    return $net
-}
-
-# Build the clk_core trunk to the partitions
-# Eight pins in a row call for two levels of branches, at two pitches and one, over a vertical stem from the south
-# pin. Each branch point stands midway between the pins that it feeds, so every pin sees the same wire and the same buffers. The trunk
-# runs just below the partitions, in the free strips between the SRAMs.
-set link_pins {}
-foreach iterm $partition_pins {
-    set box [$iterm getBBox]
-    lappend link_pins [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}] [expr {[$box yMin] / double($units)}] $iterm]
-}
-set link_pins [lsort -real -index 0 $link_pins]
-set branch_y [expr {[lindex $link_pins 0 1] - 4.0}]
-set port_box [[$block findBTerm clk_core] getBBox]
-set stem_x [expr {([lindex $link_pins 0 0] + [lindex $link_pins end 0]) / 2.0}]
-set stem_y [expr {[$port_box yMax] / double($units) + 2.0}]
-
-set stem_net [clock_net clk_core_trunk_stem]
-trunk_buffer clk_core_trunk_root $stem_x $stem_y $core_net $stem_net
-set top_net [clock_net clk_core_trunk_top]
-trunk_buffer clk_core_trunk_top $stem_x $branch_y $stem_net $top_net
-set level_nets [list $top_net]
-set level_points [list $stem_x]
-set pitch [expr {([lindex $link_pins end 0] - [lindex $link_pins 0 0]) / 7.0}]
-foreach level {1 2} offset [list [expr {2 * $pitch}] $pitch] {
-    set next_nets {}
-    set next_points {}
-    set branch 0
-    foreach net $level_nets x $level_points {
-        foreach side {-1 1} {
-            set branch_x [expr {$x + $side * $offset}]
-            set output [clock_net clk_core_trunk_${level}_$branch]
-            trunk_buffer clk_core_trunk_${level}_$branch $branch_x $branch_y $net $output
-            lappend next_nets $output
-            lappend next_points $branch_x
-            incr branch
-        }
-    }
-    set level_nets $next_nets
-    set level_points $next_points
-}
-foreach link_pin $link_pins {
-    lassign $link_pin x y iterm
-    set nearest [lindex [lsort -real -index 0 [lmap net $level_nets point $level_points {
-        list [expr {abs($point - $x)}] $net
-    }]] 0 1]
-    $iterm connect $nearest
-}
-foreach net $level_nets {
-    if {[llength [$net getITerms]] != 3} {
-        error "trunk net [$net getName] feeds [expr {[llength [$net getITerms]] - 1}] partitions, not two"
-    }
-}
-
-# Put double width and spacing on the trunk
-create_ndr -name clock_trunk -spacing {M5:M7:2S} -width {M5:M7:2W}
+# Put double width and spacing on the distribution
+create_ndr -name clock_distribution -spacing {M6:M7:2S} -width {M6:M7:2W}
 foreach net [$block getNets] {
-    if {[string match clk_core_trunk_* [$net getName]]} {
-        assign_ndr -ndr clock_trunk -net [$net getName]
+    if {[regexp {^clk_core_(root|branch)} [$net getName]]} {
+        assign_ndr -ndr clock_distribution -net [$net getName]
     }
 }
 
@@ -283,117 +172,468 @@ foreach link {0 1 2 3 4 5 6 7} {
     set partition [[$iterm getInst] getBBox]
     set x [expr {[$partition xMin] / double($units) - 4.5}]
     set y [expr {[$partition yMax] / double($units) - 3.0}]
-    set output [clock_net rx_clk${link}_buffered]
     $iterm disconnect
-    $iterm connect $output
-    trunk_buffer rx_clk${link}_port $x $y $port_net $output
+    $iterm connect [clock_buffer rx_clk${link}_port BUFx12_ASAP7_75t_L $x $y $port_net]
 }
 global_connect
-
-# Legalize the new buffers
 detailed_placement
-estimate_parasitics -placement
 
-# Balance the trunk against the registers
-# The partitions' flops lag their clk_core pin by the insertion that their Liberty gives. A buffer near the root of
-# the trunk or of the register tree, whichever is early, closes the gap to within half a buffer delay.
-set internal [partition_insertion $::env(TOP_LINK_LIB_SLOW)]
-for {set round 0} {$round < 12} {incr round} {
-    lassign [core_arrivals $core_registers] register_mean register_min register_max
-    set link_arrivals [lmap link_pin $link_pins {pin_arrival [lindex $link_pin 2]}]
-    set link_mean [expr {[tcl::mathop::+ {*}$link_arrivals] / [llength $link_arrivals] + $internal}]
-    set gap [expr {$register_mean - $link_mean}]
-    puts [format "top: balance round %d registers %.1f ps, partition flops %.1f ps, gap %.1f ps" \
-        $round $register_mean $link_mean $gap]
-    if {abs($gap) < 10.0} {
-        break
+# Build the local trees from the taps and behind the clock gates, and the cfg_clk tree from its pin
+# One call takes every root, because a second call in the same session fails in the builder's characterization
+# (CTS-0065). Dummy loads stay out, because the builder takes them from every threshold voltage.
+set root_nets [lmap net [dict values $tap_nets] {$net getName}]
+foreach iterm $register_loads {
+    set inst [$iterm getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        lappend root_nets [[[$inst findITerm GCLK] getNet] getName]
     }
-    if {$gap > 0} {
-        set root [$block findInst clk_core_trunk_root_buffer]
-        set input [[$root findITerm A] getNet]
-        set delayed [clock_net clk_core_trunk_delay_$round]
-        [$root findITerm A] disconnect
-        [$root findITerm A] connect $delayed
-        lassign [$root getLocation] x y
-        trunk_buffer clk_core_trunk_delay_$round [expr {$x / double($units)}] [expr {$y / double($units) + 1.0}] \
-            $input $delayed
-        assign_ndr -ndr clock_trunk -net [$delayed getName]
-    } else {
-        set delayed [clock_net clk_core_register_delay_$round]
-        set loads {}
-        foreach iterm [$core_net getITerms] {
-            set name [[$iterm getInst] getName]
-            if {$name ne "clk_core_trunk_root_buffer" && ![string match clk_core_trunk_delay_* $name]} {
-                lappend loads $iterm
-            }
-        }
-        foreach load $loads {
-            $load disconnect
-            $load connect $delayed
-        }
-        lassign [[[lindex $loads 0] getInst] getLocation] x y
-        trunk_buffer clk_core_register_delay_$round [expr {$x / double($units)}] [expr {$y / double($units) + 1.0}] \
-            $core_net $delayed
-    }
-    global_connect
-    detailed_placement
-    estimate_parasitics -placement
 }
-
-# Delay each SRAM branch to the early end of the registers
-# An SRAM clocked 30 ps before the earliest register keeps the flat skew within 75 ps of the registers' latest
-# arrival and leaves its 50 ps input hold less to cover. Each round adds one BUFx4 in front of the SRAM's clock pin.
-# The target stays the one taken after padding, 30 ps before the earliest register; a register delay added by the
-# balance moves the SRAMs with the registers.
-for {set round 0} {$round < 12} {incr round} {
-    set early {}
-    foreach iterm $sram_branches {
-        if {[pin_arrival $iterm] < $sram_target - 8.0} {
-            lappend early $iterm
-        }
-    }
-    puts [format "top: SRAM round %d, %d SRAMs more than 8 ps before %.1f ps" $round [llength $early] $sram_target]
-    if {![llength $early]} {
-        break
-    }
-    foreach iterm $early {
-        regsub -all {[^A-Za-z0-9]+} [[$iterm getInst] getName] _ label
-        buffer_loads [$iterm getNet] $pad_master clk_core_sram_${label}_delay_$round
-    }
-    global_connect
-    detailed_placement
-    estimate_parasitics -placement
-}
-foreach iterm $sram_branches {
-    puts [format "top: %s clock at %.1f ps" [[$iterm getInst] getName] [pin_arrival $iterm]]
-}
-
-# Time the ports against the built tree
+lappend root_nets cfg_clk
+# Clusters of up to 32 registers within 50 um, and of up to 8 clock gates within 60 um, keep a gate's registers two
+# levels under it and the gates two levels under their tap, where clusters of 16 within 30 um gave three of each.
+clock_tree_synthesis -clk_nets [join $root_nets " "] -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L \
+    -sink_clustering_enable -sink_clustering_size 32 -sink_clustering_max_diameter 50 \
+    -macro_clustering_size 8 -macro_clustering_max_diameter 60 -balance_levels \
+    -repair_clock_nets -apply_ndr none -dont_use_dummy_load
+detailed_placement
 set ::clock_tree_built 1
 read_sdc flow/acb_top/acb_top_flow.sdc
 estimate_parasitics -placement
+
+# Find the registers under a clock net
+proc registers_below {net} {
+    set registers {}
+    set nets [list $net]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^(ICG|BUF)} $master]} {
+                set output [$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]]
+                if {[$output getNet] ne "NULL"} {
+                    lappend nets [$output getNet]
+                }
+            } elseif {[regexp {^(SDF|DFF)} $master]} {
+                lappend registers [$inst getName]
+            }
+        }
+    }
+    return $registers
+}
+
+# Mean, least and most arrival at a tap's registers
+proc tap_arrival {name} {
+    global tap_nets
+    sta::worst_slack_cmd max
+    set times [lmap register [registers_below [dict get $tap_nets $name]] {pin_name_arrival_now $register/CLK max}]
+    return [list [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [tcl::mathfunc::min {*}$times] \
+        [tcl::mathfunc::max {*}$times] [llength $times]]
+}
+
+dict for {name net} $tap_nets {
+    set tap_inst [$block findInst clk_core_tap_$name]
+    lassign [tap_arrival $name] mean least most count
+    puts [format "top: tap %-3s input %.1f ps, %d registers %.1f to %.1f ps, mean %.1f ps" $name \
+        [pin_arrival [$tap_inst findITerm A]] $count $least $most $mean]
+}
+lassign [core_arrivals $core_registers] register_mean register_min register_max
+puts [format "top: registers %.1f to %.1f ps, mean %.1f ps" $register_min $register_max $register_mean]
+
+# Put a buffer in front of a pin, on the pin's net
+proc buffer_before {iterm master name x y} {
+    global block
+    set net [$iterm getNet]
+    $iterm disconnect
+    set output [clock_buffer $name $master $x $y $net]
+    $iterm connect $output
+    return $output
+}
+
+proc tap_middle {name} {
+    lassign [tap_arrival $name] mean least most
+    return $mean
+}
+
+proc legalize_clock_cells {} {
+    global_connect
+    detailed_placement
+    estimate_parasitics -placement
+}
+
+# Split the registers under a clock net into gated and ungated ones
+proc gated_split {net} {
+    set gated {}
+    set ungated {}
+    set nets [list [list $net 0]]
+    while {[llength $nets]} {
+        set nets [lassign $nets entry]
+        lassign $entry net behind_gate
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match ICG* $master]} {
+                lappend nets [list [[$inst findITerm GCLK] getNet] 1]
+            } elseif {[string match BUF* $master]} {
+                lappend nets [list [[$inst findITerm Y] getNet] $behind_gate]
+            } elseif {[regexp {^(SDF|DFF)} $master]} {
+                if {$behind_gate} {
+                    lappend gated [$inst getName]
+                } else {
+                    lappend ungated [$inst getName]
+                }
+            }
+        }
+    }
+    return [list $gated $ungated]
+}
+
+proc middle_arrival {registers} {
+    sta::worst_slack_cmd max
+    set times [lmap register $registers {pin_name_arrival_now $register/CLK max}]
+    return [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2.0}]
+}
+
+# List the branches of a tap: each clock gate, and each subtree that no gate drives
+# A branch is its input pin and the registers under it.
+proc tap_branches {net} {
+    set branches {}
+    set nets [list $net]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || ![regexp {^(ICG|BUF)} [[$inst getMaster] getName]]} {
+                continue
+            }
+            set gate [string match ICG* [[$inst getMaster] getName]]
+            set output [$inst findITerm [expr {$gate ? "GCLK" : "Y"}]]
+            lassign [gated_split [$output getNet]] gated ungated
+            if {$gate} {
+                lappend branches [list $iterm [concat $gated $ungated]]
+            } elseif {![llength $gated]} {
+                lappend branches [list $iterm $ungated]
+            } else {
+                lappend nets [$output getNet]
+            }
+        }
+    }
+    return $branches
+}
+
+# Balance the branches of each tap
+# The builder balances neither a clock gate's registers against the ungated registers of its tap nor one gate's
+# tree against another's, and a tap's branches came 80 ps apart (32 registers behind a gate against 128). Each branch
+# gets delay buffers in front of its input, a count computed from its gap to the tap's latest branch. The first
+# pass takes a buffer for 26 ps, a little more than it gives, and the second adds or takes out one where a branch is
+# still off by more than half the delay that its buffers gave.
+set delay_master BUFx12_ASAP7_75t_L
+set balance_serial 0
+proc delay_branch {iterm count} {
+    global delay_master units balance_serial
+    lassign [[$iterm getInst] getLocation] x y
+    for {set index 0} {$index < $count} {incr index} {
+        buffer_before $iterm $delay_master clk_core_balance_[incr balance_serial] \
+            [expr {$x / double($units)}] [expr {$y / double($units) + 1.0}]
+    }
+}
+
+# Take out the balance buffer next to a branch input
+proc undelay_branch {iterm} {
+    set driver [net_driver [$iterm getNet]]
+    set input [[$driver findITerm A] getNet]
+    set output [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $input
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $output
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    error "net [$net getName] has no driver"
+}
+
+proc branch_middles {} {
+    global tap_nets
+    sta::worst_slack_cmd max
+    set middles {}
+    dict for {name net} $tap_nets {
+        foreach branch [tap_branches $net] {
+            lassign $branch iterm registers
+            dict set middles [lindex $registers 0] [list $name $iterm [middle_arrival $registers]]
+        }
+    }
+    return $middles
+}
+
+set before [branch_middles]
+set references {}
+dict for {key entry} $before {
+    lassign $entry name iterm middle
+    if {![dict exists $references $name] || $middle > [lindex [dict get $before [dict get $references $name]] 2]} {
+        dict set references $name $key
+    }
+}
+set counts {}
+dict for {key entry} $before {
+    lassign $entry name iterm middle
+    set count [expr {int(([lindex [dict get $before [dict get $references $name]] 2] - $middle) / 26.0)}]
+    dict set counts $key $count
+    delay_branch $iterm $count
+}
+legalize_clock_cells
+
+# Correct each branch against its tap's latest branch, which kept no buffer
+proc reference_targets {middles} {
+    global references
+    set targets {}
+    dict for {name key} $references {
+        dict set targets $name [lindex [dict get $middles $key] 2]
+    }
+    return $targets
+}
+set after [branch_middles]
+set targets [reference_targets $after]
+set added 0
+set removed 0
+dict for {key entry} $after {
+    lassign $entry name iterm middle
+    set count [dict get $counts $key]
+    set each [expr {$count ? ($middle - [lindex [dict get $before $key] 2]) / $count : 24.0}]
+    set gap [expr {[dict get $targets $name] - $middle}]
+    if {$gap > 0.5 * $each} {
+        delay_branch $iterm 1
+        dict incr counts $key
+        incr added
+    } elseif {$count && -$gap > 0.5 * $each} {
+        undelay_branch $iterm
+        dict incr counts $key -1
+        incr removed
+    }
+}
+legalize_clock_cells
+
+# Size each branch's last balance buffer to its tap's latest branch
+# A buffer step is about 24 ps, so the counts leave a branch up to 12 ps off, and the size of the buffer next to the
+# branch input takes most of that out. Each size is judged by the arrival at the branch input.
+set final [branch_middles]
+set targets [reference_targets $final]
+set balance_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+    BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+dict for {key entry} $final {
+    lassign $entry name iterm middle
+    set driver [net_driver [$iterm getNet]]
+    if {![string match clk_core_balance_* [$driver getName]]} {
+        continue
+    }
+    set start [pin_arrival $iterm]
+    set want [expr {[dict get $targets $name] - $middle}]
+    set best [[$driver getMaster] getName]
+    set best_error [expr {abs($want)}]
+    foreach master $balance_sizes {
+        $driver swapMaster [$db findMaster $master]
+        set error [expr {abs($want - ([pin_arrival $iterm] - $start))}]
+        if {$error < $best_error} {
+            set best $master
+            set best_error $error
+        }
+    }
+    $driver swapMaster [$db findMaster $best]
+}
+legalize_clock_cells
+puts "top: [tcl::mathop::+ {*}[dict values $counts]] balance buffers on [dict size $counts] branches, $added added\
+    and $removed taken out in the second pass"
+
+# Build the stubs to the partitions and SRAMs
+# A stub leaves its slice's north tap input and runs to the pin through a chain of buffers, as many as the needed
+# delay takes: the partition's flops (pin plus the partition's own insertion) and the SRAM 5 ps early are centred
+# on the registers. An SRAM clocked earlier would ease its 50 ps input hold but widen the flat skew by as much. The
+# stubs go in before the taps are equalized, since they load the distribution, and are trimmed after it.
+set internal [partition_insertion $::env(TOP_LINK_LIB_SLOW)]
+set register_middle [tcl::mathfunc::max {*}[lmap name [dict keys $tap_nets] {tap_middle $name}]]
+set stub_delay 25.0
+proc sink_near {net x y} {
+    global units
+    set best ""
+    set best_distance 1e9
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [[$iterm getInst] getLocation] sink_x sink_y
+            set distance [expr {abs($sink_x / double($units) - $x) + abs($sink_y / double($units) - $y)}]
+            if {$distance < $best_distance} {
+                set best $iterm
+                set best_distance $distance
+            }
+        }
+    }
+    return $best
+}
+proc sort_by_x {iterms} {
+    global units
+    return [lmap pair [lsort -real -index 0 [lmap iterm $iterms {
+        list [expr {[[$iterm getBBox] xMin] / double($units)}] $iterm
+    }]] {lindex $pair 1}]
+}
+set stubs {}
+foreach kind {partition sram} pins [list [sort_by_x $partition_pins] [sort_by_x $sram_pins]] \
+        offset [list $internal 5.0] {
+    foreach k {0 1 2 3 4 5 6 7} iterm $pins {
+        set source [dict get $tap_sources n$k]
+        set source_arrival [pin_arrival [sink_near $source {*}[dict get $tap_points n$k]]]
+        set needed [expr {$register_middle - $offset - $source_arrival}]
+        set count [expr {max(1, round($needed / $stub_delay))}]
+        lassign [dict get $tap_points n$k] start_x start_y
+        set box [$iterm getBBox]
+        set end_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}]
+        set end_y [expr {[$box yMin] / double($units) - 3.0}]
+        set net $source
+        for {set index 0} {$index < $count} {incr index} {
+            set fraction [expr {($index + 1.0) / $count}]
+            set x [expr {$start_x + ($end_x - $start_x) * $fraction}]
+            set y [expr {$start_y + 1.0 + ($end_y - $start_y - 1.0) * $fraction}]
+            set net [clock_buffer clk_core_${kind}${k}_stub$index $stub_master $x $y $net]
+        }
+        $iterm connect $net
+        dict set stubs $kind$k [list $iterm $count $offset]
+    }
+}
+legalize_clock_cells
+
+# Equalize the taps
+# Each tap's registers are centred on those of the latest tap. An early tap gets delay buffers in front of its tap
+# buffer, counted as for the branches, and then the tap buffer size that comes nearest.
+set middles {}
+dict for {name net} $tap_nets {
+    dict set middles $name [tap_middle $name]
+}
+set target [tcl::mathfunc::max {*}[dict values $middles]]
+puts [format "top: tap target %.1f ps" $target]
+set delays {}
+dict for {name middle} $middles {
+    set count [expr {int(($target - $middle) / 26.0)}]
+    dict set delays $name $count
+    delay_branch [[$block findInst clk_core_tap_$name] findITerm A] $count
+}
+legalize_clock_cells
+
+# Add or take out one delay buffer where a tap is still off by more than half its buffers' delay
+dict for {name count} $delays {
+    set middle [tap_middle $name]
+    set each [expr {$count ? ($middle - [dict get $middles $name]) / $count : 24.0}]
+    set input [[$block findInst clk_core_tap_$name] findITerm A]
+    if {$target - $middle > 0.5 * $each} {
+        delay_branch $input 1
+        dict incr delays $name
+    } elseif {$count && $middle - $target > 0.5 * $each} {
+        undelay_branch $input
+        dict incr delays $name -1
+    }
+}
+legalize_clock_cells
+
+# Size each tap buffer to the target
+set tap_sizes {BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx10_ASAP7_75t_L
+    BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+dict for {name count} $delays {
+    set tap [$block findInst clk_core_tap_$name]
+    set output [$tap findITerm Y]
+    set start [pin_arrival $output]
+    set middle [tap_middle $name]
+    set best [[$tap getMaster] getName]
+    set best_error [expr {abs($target - $middle)}]
+    foreach master $tap_sizes {
+        $tap swapMaster [$db findMaster $master]
+        set error [expr {abs($target - ($middle + [pin_arrival $output] - $start))}]
+        if {$error < $best_error} {
+            set best $master
+            set best_error $error
+        }
+    }
+    $tap swapMaster [$db findMaster $best]
+    puts [format "top: tap %-3s %d delay buffers, %s, %.1f ps from the target" $name $count $best $best_error]
+}
+legalize_clock_cells
+
+# Aim the stubs at the equalized registers
+lassign [core_arrivals $core_registers] register_mean register_min register_max
+foreach {key stub} $stubs {
+    lassign $stub iterm count offset
+    dict set stubs $key [list $iterm $count [expr {$register_mean - $offset}]]
+}
+
+# Shorten each stub that came out late by whole buffers
+# The count above takes a buffer's delay from the estimate, so a stub can be a buffer or two long. Each late stub
+# loses as many buffers from its end as its own measured delay a buffer gives, and keeps at least one.
+foreach {key stub} $stubs {
+    lassign $stub iterm count target
+    set base clk_core_${key}_stub
+    set start [pin_arrival [[$block findInst ${base}0] findITerm A]]
+    set end [pin_arrival $iterm]
+    set each [expr {($end - $start) / $count}]
+    set extra [expr {min($count - 1, round(($end - $target) / $each))}]
+    if {$extra < 1} {
+        continue
+    }
+    set keep [expr {$count - $extra}]
+    $iterm disconnect
+    $iterm connect [$block findNet $base[expr {$keep - 1}]_net]
+    for {set index $keep} {$index < $count} {incr index} {
+        odb::dbInst_destroy [$block findInst $base$index]
+        odb::dbNet_destroy [$block findNet $base${index}_net]
+    }
+    dict set stubs $key [list $iterm $keep $target]
+    puts [format "top: %s stub shortened from %d to %d buffers (%.1f ps a buffer)" $key $count $keep $each]
+}
+legalize_clock_cells
+
+# Size each stub's last buffer to its target
+foreach {key stub} $stubs {
+    lassign $stub iterm count target
+    set inst [$block findInst [regsub {_net$} [[$iterm getNet] getName] ""]]
+    set best [[$inst getMaster] getName]
+    set best_error [expr {abs([pin_arrival $iterm] - $target)}]
+    foreach master {BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+            BUFx4f_ASAP7_75t_L} {
+        $inst swapMaster [$db findMaster $master]
+        set error [expr {abs([pin_arrival $iterm] - $target)}]
+        if {$error < $best_error} {
+            set best $master
+            set best_error $error
+        }
+    }
+    $inst swapMaster [$db findMaster $best]
+    puts [format "top: %s stub of %d buffers, %s last, %.1f ps at the pin against %.1f ps" $key $count $best \
+        [pin_arrival $iterm] $target]
+}
+legalize_clock_cells
+
+# Keep the distribution, taps and stubs where they stand
+foreach inst [$block getInsts] {
+    if {[regexp {^(clk_core_(root|branch|tap|partition|sram|balance)|rx_clk[0-7]_port)} [$inst getName]]} {
+        $inst setPlacementStatus FIRM
+        set_dont_touch [$inst getName]
+    }
+}
+
+# Report the taps and the tree at both corners
+dict for {name net} $tap_nets {
+    set tap_inst [$block findInst clk_core_tap_$name]
+    lassign [tap_arrival $name] mean least most count
+    puts [format "top: tap %-3s input %.1f ps, %d registers %.1f to %.1f ps, mean %.1f ps" $name \
+        [pin_arrival [$tap_inst findITerm A]] $count $least $most $mean]
+}
+set link_pins [lmap iterm [sort_by_x $partition_pins] {list 0 0 $iterm}]
 report_tree 4_1_cts_tree $core_registers $link_pins $internal
 
-# Repair setup, then hold at both corners
-# About 2,500 scan inputs and every SRAM input are short of hold, by up to 50 ps. A BUFx2 gives about 10 ps at FF,
-# and with buffers alone one run took 20,000 of them, so the kit's delay cells are freed for hold repair only. The
-# buffer cap is raised above its default of a fifth of the cells (RSZ-0060), and the SDC's hold uncertainty is the
-# only hold margin. HB4xp67 stays out: at SS it takes 110 to 170 ps, and a string of them that hold repair put on an
-# SRAM's write data at FF missed setup by 80 ps once the wires were routed. Hold repair also keeps 40 ps of setup
-# slack as a margin for the routed wires.
-repair_timing -setup -setup_margin 10 -repair_tns 100
-unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_R \
-    HB3xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_R}]
-repair_timing -hold -setup_margin 40 -hold_margin 0 -max_buffer_percent 60
-set_dont_use [get_lib_cells {HB*xp67_ASAP7*}]
-
-# Legalize the repair buffers and connect their supplies
-detailed_placement
-optimize_mirroring
-check_placement -verbose
-global_connect
-
-estimate_parasitics -placement
-report_tree 4_1_cts $core_registers $link_pins $internal
-report_slack 4_1_cts
 save_stage 4_1_cts

@@ -1,7 +1,7 @@
 # Top fill
 
 source flow/acb_top/setup.tcl
-open_stage 5_3_hold2
+open_stage 5_3_eco
 
 # Fill every gap in the rows
 # Decap cells go first, and the half-site filler closes what is left. With LVT fillers alone the placer stops

@@ -3,11 +3,11 @@
 source flow/acb_top/setup.tcl
 source flow/acb_top/clocks.tcl
 set ::clock_tree_built 1
-open_stage 4_1_cts
-set_routing_layers -signal M2-M7 -clock M5-M7
-set_wire_rc -clock -layer M5
+open_stage 4_2_cts_repair
+set_routing_layers -signal M2-M7 -clock M6-M7
+set_wire_rc -clock -resistance 0.0075 -capacitance 0.185
 
-# Route on M2 to M7, the clocks on M5 to M7
+# Route on M2 to M7, the clock nets that drive no register on M6 and M7
 # The router keeps 15% of every layer's tracks free for the detailed router. The top's wiring uses about a fifth of
 # the tracks overall, and a quarter held back overflowed at link 3's SRAM in the first run.
 set_global_routing_layer_adjustment M2-M7 0.15
@@ -62,7 +62,17 @@ global_connect
 set antennas [check_antennas -report_file $build/reports/5_1_antennas.txt]
 
 # Report the overflow of both routes from the router's summary
-estimate_parasitics -global_routing
+# The netlist and the routes' parasitics go beside the database, for the flat clock check at this stage.
+estimate_parasitics -global_routing -spef_file $build/5_1_global_route.spef
+write_verilog -remove_cells [flat_physical_masters] $build/5_1_global_route.v
+set core_registers [core_registers $block]
+set link_pins {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "acb_link"} {
+        lappend link_pins [list 0 0 [$inst findITerm clk_core]]
+    }
+}
+report_tree 5_1_global_route $core_registers $link_pins [partition_insertion $::env(TOP_LINK_LIB_SLOW)]
 report_slack 5_1_global_route
 set channel [open $build/reports/5_1_global_route.txt a]
 foreach {route said} [list first $routed incremental $rerouted] {

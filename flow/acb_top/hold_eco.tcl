@@ -5,7 +5,7 @@ source flow/acb_top/setup.tcl
 source flow/acb_top/clocks.tcl
 set ::clock_tree_built 1
 open_stage 5_2_route
-set_routing_layers -signal M2-M7 -clock M5-M7
+set_routing_layers -signal M2-M7 -clock M6-M7
 set block [ord::get_db_block]
 
 # Read the routed wires' parasitics at both corners
@@ -41,14 +41,13 @@ report_tree 5_3_hold_routed $core_registers $link_pins $internal
 global_route -start_incremental
 
 # Size up the clock buffers whose loads see a slow edge
-# The tree stage judged its pad buffers on wires estimated straight on M5; routed, some leaf wires detour, and a BUFx4
-# with 16 registers on such a wire gave its registers a 148 ps edge at TT, against sign-off's 60 ps. Each
-# round sizes every clock buffer whose worst register clock pin is over 65 ps at SS up one step of the kit's
-# buffers, and times again. On run top-5's routed pads the SS edge was 1.14 to 1.43 times the TT edge, so 65 ps at
-# SS stands for 46 to 57 ps at TT.
+# Routed leaf wires can detour, and a BUFx4 with 16 registers on such a wire gave its registers a 148 ps edge at TT in
+# run top-5, against sign-off's 60 ps. Each round sizes every clock buffer whose worst register clock pin is over
+# 55 ps at SS up one step of the kit's buffers, and times again. The SS edge is the larger (1.14 to 1.43 times the TT
+# edge on run top-5's routed leaves), and the ECO's gate asks for 58 ps at SS, which leaves the sizing a margin.
 set clock_sizes {BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L
     BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
-set clock_slew_limit 65.0
+set clock_slew_limit 55.0
 proc clock_pin_slew {name} {
     return [get_property [get_pins $name] slew_max]
 }

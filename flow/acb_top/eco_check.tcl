@@ -1,0 +1,80 @@
+# Top ECO gate on an extracted database
+
+source flow/acb_top/setup.tcl
+source flow/acb_top/clocks.tcl
+set ::clock_tree_built 1
+read_db $::env(ECO_CHECK_DB)
+read_sdc flow/acb_top/acb_top_flow.sdc
+source $::platform/setRC.tcl
+foreach corner {slow fast} {
+    read_spef -corner $corner $::env(ECO_CHECK_SPEF)
+}
+set block [ord::get_db_block]
+
+# Margins over sign-off's limits
+# The gate asks a little more than sign-off, because sign-off extracts the wires again with its own rules.
+set setup_margin 1.0
+set hold_margin 1.0
+set clock_slew_limit 58.0
+set misses 0
+proc gate {name ok detail} {
+    global misses
+    puts [format "eco_check: %-4s %-12s %s" [expr {$ok ? "pass" : "MISS"}] $name $detail]
+    if {!$ok} {
+        incr misses
+    }
+}
+
+# Find the worst slack of every path group at a corner
+proc worst_slack {side corner} {
+    set paths [find_timing_paths -path_delay $side -corner $corner -group_path_count 1 -sort_by_slack]
+    if {![llength $paths]} {
+        error "no $side paths at the $corner corner"
+    }
+    return [tcl::mathfunc::min {*}[lmap path $paths {get_property $path slack}]]
+}
+
+# Check setup at SS and hold at both corners
+set setup [worst_slack max slow]
+gate setup [expr {$setup >= $setup_margin}] [format "worst %.2f ps at SS, margin %.1f ps" $setup $setup_margin]
+foreach corner {slow fast} {
+    set hold [worst_slack min $corner]
+    gate hold_$corner [expr {$hold >= $hold_margin}] [format "worst %.2f ps, margin %.1f ps" $hold $hold_margin]
+}
+
+# Check slew, capacitance and fanout against the libraries
+# The SS edge stands for the slowest corner that sign-off reads.
+set slews [sta::max_slew_violation_count]
+set capacitances [sta::max_capacitance_violation_count]
+set fanouts [sta::max_fanout_violation_count]
+gate slew [expr {$slews == 0}] "$slews pins over their limit"
+gate capacitance [expr {$capacitances == 0}] "$capacitances pins over their limit"
+gate fanout [expr {$fanouts == 0}] "$fanouts pins over their limit"
+
+# Check the clock edge at every register
+# Sign-off holds register clock pins to 60 ps at TT, and the SS edge is the larger, so it stands in with a margin.
+set worst 0.0
+set worst_pin ""
+set over 0
+foreach inst [$block getInsts] {
+    if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+        continue
+    }
+    set pin [get_pins [$inst getName]/CLK]
+    set slew [get_property $pin slew_max]
+    if {$slew > $clock_slew_limit} {
+        incr over
+    }
+    if {$slew > $worst} {
+        set worst $slew
+        set worst_pin [$inst getName]
+    }
+}
+gate clock_slew [expr {$over == 0}] [format "%d register clock pins over %.0f ps at SS, worst %.1f ps at %s" \
+    $over $clock_slew_limit $worst $worst_pin]
+
+if {$misses} {
+    puts "eco_check: $misses misses"
+    exit 1
+}
+puts "eco_check: clean"
