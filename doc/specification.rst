@@ -421,29 +421,35 @@ synchronizer and at most 150 ps spread a pointer.
 
 The top distributes ``clk_core`` in three parts, each balanced by construction.
 
-1. A distribution tree from the pin to 16 taps. A root buffer at the pin drives a stem north into the south band
+1. A distribution tree from the pin to 12 taps. A root buffer at the pin drives a stem north into the south band
    (27 um from the south edge, under the SRAMs), where a binary tree with matched branches runs east and west, with
    branch points midway between the points that they feed: 115.7 um and then 64 um out. Each second-level branch
    point drives the taps of two slices, 32 um to either side. A slice's taps stand over the centre of its logic
    (x = 49.4 + 64k um for links 0 to 3, and the mirror image for links 4 to 7): a north tap in the middle band
-   (y = 80 um) and, for links 1 to 6, a south tap in the south band (y = 20 um). The centre logic has a north and a
-   south tap on the die's centre line, both on one branch of their own from the root, with the same number of
-   buffers, so that they share all but their tap buffer. Every buffer of this tree is a BUFx24 (LVT) placed at its
-   computed point, held in place and kept from repair. Its wires use M6 (east and west) and M7 (north and south) at
-   double width and spacing, and global routing takes M6 and M7 for every clock net that drives no register, so that
-   the routed shape is the one that the tree stage estimated. The tree stage estimates clock wires as double-width M6
-   (7.5 ohm and 0.185 fF a micron).
+   (y = 80 um) and, for links 3 to 5, whose slices hold the south band's logic, a south tap (y = 20 um). The centre
+   logic has a north tap on the die's centre line, on a branch of its own from the root with the same number of
+   buffers. The few south band registers outside links 3 to 5 go to the nearest north tap, because a tap with a
+   handful of registers would need a long delay chain to meet the others. Every buffer of this tree is a BUFx24
+   (LVT) placed at its computed point, held in place and kept from repair. Its wires use M6 (east and west) and M7
+   (north and south) at double width and spacing, and global routing takes M6 and M7 for every clock net that
+   drives no register, so that the routed shape is the one that the tree stage estimated. The tree stage estimates
+   clock wires as double-width M6 (7.5 ohm and 0.185 fF a micron).
 2. A local tree from each tap to the top registers and clock gates nearest to it, built by the tree builder with the
-   tap as its root, and a tree behind each clock gate. The tree builder does not balance a gate's registers against
-   the ungated registers of the same tap, which come about 100 ps earlier, so each ungated subtree gets a count of
-   delay buffers in front of it, computed from the difference of the two groups' midpoints. The taps are then
-   equalized on the midpoint of their earliest and latest register, by a computed count of delay buffers in front
-   of each tap buffer and the tap buffer size that comes nearest. No leaf is padded.
-3. Two stubs from each north tap's input, one to its slice's partition pin and one to its SRAM clock pin. A stub is a
-   chain of BUFx12 buffers whose count is computed so that the partition's flops (pin arrival plus the partition's
-   own insertion, read from its current view, 101.6 ps at SS) and the SRAM, 20 ps earlier, are centred on the
-   registers. The last buffer's size takes out the rest. The partition's insertion is thereby taken out in the stub,
-   and the rest of the tree does not wait for it.
+   tap as its root, and a tree behind each clock gate, with clusters of up to 32 registers within 50 um and of up to
+   8 clock gates within 60 um. The tree builder balances neither a gate's registers against the ungated registers
+   of its tap nor one gate's tree against another's, so a tap's branches (each clock gate, and each subtree that no
+   gate drives) came up to 80 ps apart. Each branch therefore gets a count of delay buffers in front of its input,
+   computed from its gap to the tap's latest branch, and the taps are then equalized on the midpoint of their
+   earliest and latest register in the same way, with the tap buffer size that comes nearest. The count is made in
+   two passes: a first at 26 ps a buffer, and a second that adds one buffer where the measured delay left a branch
+   early by more than 0.6 of a buffer. No leaf is padded.
+3. Two stubs from each north tap's input, before any delay buffer, one to its slice's partition pin and one to its
+   SRAM clock pin. A stub is a chain of BUFx12 buffers whose count is computed so that the partition's flops (pin
+   arrival plus the partition's own insertion, read from its current view, 101.6 ps at SS) are centred on the
+   registers and the SRAM comes 5 ps before their midpoint. A stub that comes out late loses whole buffers from its
+   end, and the last buffer's size takes out the rest. The partition's insertion is thereby taken out in the stub,
+   and the rest of the tree does not wait for it. An SRAM clocked earlier would ease its 50 ps input hold but widen
+   the flat skew by as much.
 
 ``cfg_clk`` and its registers get the tree builder's tree from the west pin. Every clock cell is LVT, including the
 clock gates, the tree builder adds no dummy loads, and no repair step puts an SLVT or undersized cell on a clock net.

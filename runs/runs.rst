@@ -130,3 +130,15 @@ area without taps and fill. The record that each row cites is beside this file.
      - 0 router markers; DRC and LVS pass in sign-off
      - 8,263 um2
      - ``runs/top6.rst``, ``runs/top7_signoff.txt``, ``runs/signoff.csv``
+   * - top-8
+     - ``acb_top``
+     - new clock distribution from run top-7's placement; routed ECO stopped after three rounds (gate crashed in
+       its fanout count, 129 router markers); no fill, GDS or sign-off. Hold buffers: 3,931 after the tree, 936,
+       59 and 2 in the ECO rounds
+     - -1.1 ps after global routing; +1.77 ps after the third ECO round (own extraction)
+     - -1.1 ps after global routing
+     - +4.98 ps (FF, own extraction after the third ECO round)
+     - 0
+     - 129 router markers after the third ECO round
+     - 7,660 um2 (global route)
+     - ``runs/top8.rst``

@@ -36,7 +36,7 @@ rest on the kit's typical-only SRAM model and are estimates. A dash means not ye
 | rx_clk insertion and skew | <= 350 ps, <= 80 ps | 224 ps, 68 ps | no rx flops at the top |
 | Output rate, eight links at the high rate | >= 5,529 Msps | 5,529.6 Msps (bench `workload`) | same bench |
 | Read latency | <= 5 cycles | - | 4 pipeline edges (RTL assertion); credit to `pool_valid` 6 cycles at the ports |
-| Cells (estimates) | 22,000, 16,000, 192,000 | 11,707 at EB_DEPTH 24 (13,218 in the final database) | 41,712 of its own at synthesis, 54,997 in the final database |
+| Cells (estimates) | 22,000, 16,000, 192,000 | 11,707 at EB_DEPTH 24 (13,218 in the final database) | 41,696 of its own at synthesis, 54,997 in the final database |
 | SLVT share | <= 35% of cells | 10.4% | 7.2% in the final database (`make check-cells`, run top-7) |
 | Static IR drop | 0.5% partition, 2.5% top | 0.21% | 1.44% on VSS, 1.15% on VDD (sign-off) |
 | Starting utilization | 58% | 57.8% | 49.5% in run top-5's final database, cells, taps and SRAMs over the core |
@@ -61,7 +61,18 @@ scan shift through all 37 chains on run top-7's final netlist with the partition
 (`make check-scan-top`: 72 checks, 0 misses);
 the project's own check scripts; CI with coverage.
 
-Open (run top-7, `runs/top6.rst`; each sign-off miss is a row of `signoff/pending`):
+Open (run top-7, `runs/top6.rst`; each sign-off miss is a row of `signoff/pending`). The design is not signed off.
+
+Run top-8 (`runs/top8.rst`, flow as committed in 34a2505) replaced the top's clock tree with the distribution of the
+specification (Clocking and floorplan) and reordered the scan chains by clock leaf. It brought the register skew at the
+tree stage from 127.7 to 42.6 ps and the hold buffers after the tree to 3,931, but the skew grew to 75.2 ps at global
+route and 97.7 ps routed, because the tree stage estimates the leaves' wires as double-width M6. Its routed ECO
+stopped after three rounds: the ECO's own gate crashed in sta's fanout count after its timing items (setup +1.77 ps,
+hold +4.98 ps at FF in the third round), and 129 router markers remained. Run top-8 reached no GDS or sign-off, so the
+figures in the table above are still run top-7's, made by the flow of 2ee827c, which the current flow no longer
+rebuilds. The rebalance on global-route parasitics and a gate that does not crash are the next work.
+
+Run top-7's open items:
 
 - The top is not signed off: its full sign-off run passed 26 checks and left three open, each on its pending row:
   hold (-0.15 ps at SS on 1 endpoint, -0.83 ps at FF on 2), clock slew at TT (7 of 9,272 pins over 60 ps, worst
