@@ -42,14 +42,35 @@ foreach corner {slow fast} {
     gate hold_$corner [expr {$hold >= $hold_margin}] [format "worst %.2f ps, margin %.1f ps" $hold $hold_margin]
 }
 
-# Check slew, capacitance and fanout against the libraries
+# Check slew and capacitance against the libraries
 # The SS edge stands for the slowest corner that sign-off reads.
 set slews [sta::max_slew_violation_count]
 set capacitances [sta::max_capacitance_violation_count]
-set fanouts [sta::max_fanout_violation_count]
 gate slew [expr {$slews == 0}] "$slews pins over their limit"
 gate capacitance [expr {$capacitances == 0}] "$capacitances pins over their limit"
-gate fanout [expr {$fanouts == 0}] "$fanouts pins over their limit"
+
+# Check that no fanout limit applies
+# Neither the kit's Liberty nor the SDCs set a fanout limit, so sign-off has none to judge. sta's own fanout count
+# crashed on this database (run top-8, in each of three rounds), so the gate asks the constraints instead: a limit
+# set there fails it, since it would then need a count.
+set limits 0
+foreach sdc [glob flow/acb_top/acb_top_flow.sdc constraints/acb_top*.sdc] {
+    set channel [open $sdc]
+    incr limits [regexp -all -line {^\s*set_max_fanout} [read $channel]]
+    close $channel
+}
+gate fanout [expr {$limits == 0}] "$limits fanout limits in the constraints"
+
+# Check the router's markers
+set markers 0
+set channel [open $::env(ECO_CHECK_DRC)]
+while {[gets $channel line] >= 0} {
+    if {[string match "violation type:*" [string trim $line]]} {
+        incr markers
+    }
+}
+close $channel
+gate markers [expr {$markers == 0}] "$markers router markers"
 
 # Check the clock edge at every register
 # Sign-off holds register clock pins to 60 ps at TT, and the SS edge is the larger, so it stands in with a margin.

@@ -35,7 +35,8 @@ for round in $(seq 1 "$rounds"); do
     spef=$folder/5_3_hold.spef
     echo "eco: extracting round $round's result"
     extract "$database" "$spef" "$folder/extract.log"
-    if ECO_CHECK_DB=$database ECO_CHECK_SPEF=$spef "${openroad_run[@]}" flow/acb_top/eco_check.tcl \
+    if ECO_CHECK_DB=$database ECO_CHECK_SPEF=$spef ECO_CHECK_DRC=$folder/reports/5_3_hold_drc.rpt \
+            "${openroad_run[@]}" flow/acb_top/eco_check.tcl \
             > "$folder/check.log" 2>&1; then
         grep '^eco_check:' "$folder/check.log"
         cp "$database" "$build/5_3_eco.odb"

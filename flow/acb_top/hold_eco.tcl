@@ -51,10 +51,18 @@ set clock_slew_limit 55.0
 proc clock_pin_slew {name} {
     return [get_property [get_pins $name] slew_max]
 }
+# Every register of the top, cfg_clk's too: run top-8's gate found cfg_clk registers at 63 ps after three rounds
+# that had sized clk_core's tree alone.
+set clocked_registers {}
+foreach inst [$block getInsts] {
+    if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+        lappend clocked_registers [$inst getName]
+    }
+}
 set sized 0
 for {set round 0} {$round < [llength $clock_sizes]} {incr round} {
     set slow {}
-    foreach name $core_registers {
+    foreach name $clocked_registers {
         if {[clock_pin_slew $name/CLK] > $clock_slew_limit} {
             set net [[[$block findInst $name] findITerm CLK] getNet]
             foreach iterm [$net getITerms] {
@@ -92,6 +100,91 @@ puts "eco: $sized clock buffer size steps"
 # Repair slew and capacitance on the extracted wires
 # The routed wires of some long data nets leave their loads over the kit's 320 ps limit at SS.
 repair_design -slew_margin 5 -cap_margin 5
+
+# Size up the drivers of the nets whose edge is still slow
+# With the wires read from SPEF, repair_design takes each net for repaired without buffering it (EST-0027: it falls
+# back to wire load models): in run top-8's third round it found 50 slew misses and left 29, at the outputs of
+# placement's repair buffers and the loads of their long routed wires. Sizing a driver keeps its net's wires, so
+# the extracted figures stay valid. Each pass sizes every driver of a missing pin one step up within its family
+# and Vt, and times again, eight passes at most; a driver without a larger size, or a macro's, is listed.
+set slew_limit 315.0
+proc slew_violators {} {
+    utl::teeStringBegin
+    report_check_types -max_slew -violators
+    set said [utl::teeStringEnd]
+    set pins {}
+    foreach line [split $said "\n"] {
+        if {[regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)} $line match pin limit slew slack]} {
+            lappend pins [list $pin $limit $slew]
+        }
+    }
+    return $pins
+}
+proc larger_size {master} {
+    if {![regexp {^([A-Z0-9]+?)x([0-9p]+)(f?)_ASAP7_75t_([LRS]L?V?T?)$} $master match family strength fast vt]} {
+        return ""
+    }
+    set now [string map {p .} $strength]
+    set best ""
+    set best_strength 1e9
+    foreach lib [[ord::get_db] getLibs] {
+        foreach candidate [$lib getMasters] {
+            set name [$candidate getName]
+            if {![regexp "^${family}x(\[0-9\]+)(f?)_ASAP7_75t_${vt}\$" $name match size]} {
+                continue
+            }
+            if {$size > $now && $size < $best_strength} {
+                set best $name
+                set best_strength $size
+            }
+        }
+    }
+    return $best
+}
+set slew_steps 0
+for {set pass 0} {$pass < 8} {incr pass} {
+    set drivers {}
+    foreach item [slew_violators] {
+        lassign $item pin limit slew
+        if {$slew <= $slew_limit} {
+            continue
+        }
+        set slash [string last / $pin]
+        set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+        if {$inst eq "NULL"} {
+            continue
+        }
+        set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                dict set drivers [[$iterm getInst] getName] 1
+            }
+        }
+    }
+    set steps 0
+    set stuck {}
+    foreach name [dict keys $drivers] {
+        set master [[[$block findInst $name] getMaster] getName]
+        set larger [larger_size $master]
+        if {$larger eq ""} {
+            lappend stuck "$name ($master)"
+            continue
+        }
+        if {[catch {replace_cell $name $larger} error]} {
+            lappend stuck "$name ($master: $error)"
+            continue
+        }
+        incr steps
+    }
+    puts "eco: slew pass $pass, [dict size $drivers] drivers of pins over $slew_limit ps, $steps sized up"
+    if {[llength $stuck]} {
+        puts "eco: cannot size up [join [lrange $stuck 0 9] {, }]"
+    }
+    incr slew_steps $steps
+    if {!$steps} {
+        break
+    }
+}
 
 # Repair setup with the extracted wires
 # The global routes left a few tens of ps of setup on long nets of the alignment manager, which sizing and
@@ -164,7 +257,7 @@ foreach item $stuck {
 }
 global_connect
 set over 0
-foreach name $core_registers {
+foreach name $clocked_registers {
     if {[clock_pin_slew $name/CLK] > $clock_slew_limit} {
         incr over
     }
@@ -203,8 +296,10 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Route again every net whose pins changed or whose cells moved
-# repair_timing already takes out the wires of the nets whose pins it changes; the rest are taken out here.
+# Route again every net whose pins changed or that reaches a new, moved or resized cell
+# repair_timing already takes out the wires of the nets whose pins it changes; the rest are taken out here. A resized
+# cell that kept its place has its pins elsewhere: in run top-8 the old wires of the clock buffers sized up in the
+# first round stayed on the new masters' pins, and most of that round's 4,128 router markers were on such nets.
 set rerouted 0
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} {
@@ -215,7 +310,7 @@ foreach net [$block getNets] {
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
         if {$changed || ![dict exists $before_places [$inst getName]] ||
-            [lindex [dict get $before_places [$inst getName]] 0] ne [$inst getLocation]} {
+            [dict get $before_places [$inst getName]] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
             set changed 1
             break
         }
@@ -294,24 +389,84 @@ for {set attempt 1} {1} {incr attempt} {
     puts "eco: pin access failed $attempt times; routing every signal net again on its guides"
     set full_reroute 1
 }
-global_connect
 
-# Count the router's remaining violations
-set markers 0
-set channel [open $build/reports/5_3_hold_drc.rpt]
-while {[gets $channel line] >= 0} {
-    if {[string match "violation type:*" [string trim $line]]} {
-        incr markers
+# Count the router's remaining violations and the signal nets that they name
+proc router_markers {report} {
+    set markers 0
+    set nets {}
+    set channel [open $report]
+    while {[gets $channel line] >= 0} {
+        set line [string trim $line]
+        if {[string match "violation type:*" $line]} {
+            incr markers
+        } elseif {[string match "srcs:*" $line]} {
+            # Names keep their backslashes, as the database has them
+            foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+                lappend nets $name
+            }
+        }
     }
+    close $channel
+    return [list $markers [lsort -unique $nets]]
 }
-close $channel
+
+# Route the nets at the remaining markers again
+# The router's later passes leave a marker alone once its repair stops gaining, and a marker on a net that kept its
+# wire stays. Each pass takes out the wires of every signal net that a marker names and routes them again on their
+# guides, three passes at most; the gate that follows the round fails on any marker left.
+set marker_passes 0
+lassign [router_markers $build/reports/5_3_hold_drc.rpt] markers marker_nets
+while {$markers > 0 && $marker_passes < 3} {
+    incr marker_passes
+    set taken 0
+    foreach name $marker_nets {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr taken
+        }
+    }
+    puts "eco: marker pass $marker_passes, $markers markers, wires of $taken nets taken out"
+    if {!$taken} {
+        break
+    }
+    for {set pass_attempt 1} {1} {incr pass_attempt} {
+        utl::teeStringBegin
+        set failed [catch {route_all $build} error]
+        set said [utl::teeStringEnd]
+        if {!$failed} {
+            break
+        }
+        set pins [lsort -unique [lmap {match pin} [regexp -all -inline -- {Pin (\S+) does not have access point} \
+            $said] {set pin}]]
+        if {![llength $pins] || $pass_attempt > 3} {
+            error "eco: detailed routing of marker pass $marker_passes failed: $error"
+        }
+        foreach pin $pins {
+            set slash [string last / $pin]
+            set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+            set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+            puts "eco: routing again without the wire of [$net getName], which reaches $pin"
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+    }
+    lassign [router_markers $build/reports/5_3_hold_drc.rpt] markers marker_nets
+}
+global_connect
 
 # Save the stage
 save_stage 5_3_hold
 set channel [open $build/reports/5_3_hold.txt w]
 foreach line [list "report: 5_3_hold clock_size_steps $sized" "report: 5_3_hold clock_splits $split" \
+                  "report: 5_3_hold slew_size_steps $slew_steps" \
                   "report: 5_3_hold rerouted_nets $rerouted" "report: 5_3_hold route_attempts $attempt" \
-                  "report: 5_3_hold full_reroute $full_reroute" "report: 5_3_hold drc_markers $markers"] {
+                  "report: 5_3_hold full_reroute $full_reroute" "report: 5_3_hold marker_passes $marker_passes" \
+                  "report: 5_3_hold drc_markers $markers"] {
     puts $line
     puts $channel $line
 }
