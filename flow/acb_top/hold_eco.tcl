@@ -162,23 +162,23 @@ for {set pass 0} {$pass < 8} {incr pass} {
         }
     }
     set steps 0
-    set stuck {}
+    set slew_stuck {}
     foreach name [dict keys $drivers] {
         set master [[[$block findInst $name] getMaster] getName]
         set larger [larger_size $master]
         if {$larger eq ""} {
-            lappend stuck "$name ($master)"
+            lappend slew_stuck "$name ($master)"
             continue
         }
         if {[catch {replace_cell $name $larger} error]} {
-            lappend stuck "$name ($master: $error)"
+            lappend slew_stuck "$name ($master: $error)"
             continue
         }
         incr steps
     }
     puts "eco: slew pass $pass, [dict size $drivers] drivers of pins over $slew_limit ps, $steps sized up"
-    if {[llength $stuck]} {
-        puts "eco: cannot size up [join [lrange $stuck 0 9] {, }]"
+    if {[llength $slew_stuck]} {
+        puts "eco: cannot size up [join [lrange $slew_stuck 0 9] {, }]"
     }
     incr slew_steps $steps
     if {!$steps} {
@@ -296,10 +296,8 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Route again every net whose pins changed or that reaches a new, moved or resized cell
-# repair_timing already takes out the wires of the nets whose pins it changes; the rest are taken out here. A resized
-# cell that kept its place has its pins elsewhere: in run top-8 the old wires of the clock buffers sized up in the
-# first round stayed on the new masters' pins, and most of that round's 4,128 router markers were on such nets.
+# Count the nets whose pins changed or that reach a new, moved or resized cell
+# Their wires are taken out here, and every other signal wire below, before the route.
 set rerouted 0
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} {
@@ -330,143 +328,51 @@ foreach net [$block getNets] {
 puts "eco: took the wires of $rerouted more nets out; $unrouted nets to route"
 global_route -end_incremental
 
-# Route the new wires
-# The router can still stop on a pin without an access point (DRT-1231) on a net that kept its wire, even with the
-# new cells a site clear (a trial on run top-5's routed database stopped so on two scan inputs). The wires of the
-# nets on every pin that it names are then taken out too and the route started again, four times at most; after
-# that, every signal wire is taken out and the whole top routed again on the guides of the incremental global route.
+# Route every signal net again on the guides of the incremental global route
+# Routed incrementally, around the wires that the ECO kept, the router stopped at 4,128 markers in run top-8's first
+# round and at 4,335 in run top-9's, shorts and spacing on M2 to M7 that its later passes left alone, and taking out
+# the wires of every net that a marker named and routing them again (three passes) left all 4,335. The first
+# detailed route of the same guides ends with none, so each round takes out every signal wire, keeps the guides and
+# routes the whole top again.
 proc route_all {build} {
     detailed_route -output_drc $build/reports/5_3_hold_drc.rpt -droute_end_iter 20 -verbose 1
 }
-set full_reroute 0
-for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {route_all $build} error]
-    set said [utl::teeStringEnd]
-    if {!$failed} {
-        break
-    }
-    set pins {}
-    foreach {match pin} [regexp -all -inline -- {Pin (\S+) does not have access point} $said] {
-        lappend pins $pin
-    }
-    set pins [lsort -unique $pins]
-    if {![llength $pins]} {
-        error "eco: detailed routing failed: $error"
-    }
-    if {$attempt <= 4} {
-        foreach pin $pins {
-            set slash [string last / $pin]
-            set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-            set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
-            puts "eco: routing again without the wire of [$net getName], which reaches $pin"
-            if {[$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-                incr rerouted
-            }
-        }
+set unguided 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
         continue
     }
-    if {$full_reroute} {
-        error "eco: the full reroute stopped on [join $pins {, }]"
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && ![llength [$net getGuides]]} {
+        incr unguided
     }
-    set unguided 0
-    foreach net [$block getNets] {
-        if {[$net getSigType] in {POWER GROUND}} {
-            continue
-        }
-        if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && ![llength [$net getGuides]]} {
-            incr unguided
-        }
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            incr rerouted
-        }
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr rerouted
     }
-    if {$unguided} {
-        error "eco: $unguided nets have no global route guide for the full reroute"
-    }
-    puts "eco: pin access failed $attempt times; routing every signal net again on its guides"
-    set full_reroute 1
 }
-
-# Count the router's remaining violations and the signal nets that they name
-proc router_markers {report} {
-    set markers 0
-    set nets {}
-    set channel [open $report]
-    while {[gets $channel line] >= 0} {
-        set line [string trim $line]
-        if {[string match "violation type:*" $line]} {
-            incr markers
-        } elseif {[string match "srcs:*" $line]} {
-            # Names keep their backslashes, as the database has them
-            foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
-                lappend nets $name
-            }
-        }
-    }
-    close $channel
-    return [list $markers [lsort -unique $nets]]
+if {$unguided} {
+    error "eco: $unguided nets have no global route guide"
 }
-
-# Route the nets at the remaining markers again
-# The router's later passes leave a marker alone once its repair stops gaining, and a marker on a net that kept its
-# wire stays. Each pass takes out the wires of every signal net that a marker names and routes them again on their
-# guides, three passes at most; the gate that follows the round fails on any marker left.
-set marker_passes 0
-lassign [router_markers $build/reports/5_3_hold_drc.rpt] markers marker_nets
-while {$markers > 0 && $marker_passes < 3} {
-    incr marker_passes
-    set taken 0
-    foreach name $marker_nets {
-        set net [$block findNet $name]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-            continue
-        }
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            incr taken
-        }
-    }
-    puts "eco: marker pass $marker_passes, $markers markers, wires of $taken nets taken out"
-    if {!$taken} {
-        break
-    }
-    for {set pass_attempt 1} {1} {incr pass_attempt} {
-        utl::teeStringBegin
-        set failed [catch {route_all $build} error]
-        set said [utl::teeStringEnd]
-        if {!$failed} {
-            break
-        }
-        set pins [lsort -unique [lmap {match pin} [regexp -all -inline -- {Pin (\S+) does not have access point} \
-            $said] {set pin}]]
-        if {![llength $pins] || $pass_attempt > 3} {
-            error "eco: detailed routing of marker pass $marker_passes failed: $error"
-        }
-        foreach pin $pins {
-            set slash [string last / $pin]
-            set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-            set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
-            puts "eco: routing again without the wire of [$net getName], which reaches $pin"
-            if {[$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-            }
-        }
-    }
-    lassign [router_markers $build/reports/5_3_hold_drc.rpt] markers marker_nets
-}
+puts "eco: routing every signal net again on its guides"
+route_all $build
 global_connect
+
+# Count the router's remaining violations
+set markers 0
+set channel [open $build/reports/5_3_hold_drc.rpt]
+while {[gets $channel line] >= 0} {
+    if {[string match "violation type:*" [string trim $line]]} {
+        incr markers
+    }
+}
+close $channel
 
 # Save the stage
 save_stage 5_3_hold
 set channel [open $build/reports/5_3_hold.txt w]
 foreach line [list "report: 5_3_hold clock_size_steps $sized" "report: 5_3_hold clock_splits $split" \
                   "report: 5_3_hold slew_size_steps $slew_steps" \
-                  "report: 5_3_hold rerouted_nets $rerouted" "report: 5_3_hold route_attempts $attempt" \
-                  "report: 5_3_hold full_reroute $full_reroute" "report: 5_3_hold marker_passes $marker_passes" \
-                  "report: 5_3_hold drc_markers $markers"] {
+                  "report: 5_3_hold rerouted_nets $rerouted" "report: 5_3_hold drc_markers $markers"] {
     puts $line
     puts $channel $line
 }
