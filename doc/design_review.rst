@@ -367,3 +367,83 @@ every delay by hand, and the disposition of each finding follows.
      - The tap points are computed from the SRAM abstracts by query, and registers go to the nearest tap wherever
        placement put them, so no region box is needed.
      - tree stage log
+
+Review of the clock budgets
+---------------------------
+
+The ``clk_core`` budgets were derived anew from the flat insertion and skew limits for the distribution as built (the
+specification, Clocking and floorplan). That section was reviewed against the requirements alone. The reviewer
+checked the arithmetic against the plan's own figures, and the disposition of each finding follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - A tree balanced to the 51 ps spread on global-route parasitics fails once routed: run top-8's register spread
+       grew by 22.5 ps from global route to the routed wires, which would give 120 ps of flat skew.
+     - serious
+     - Open. The budget now states that no skew margin is left for routing. The balance on parasitics at least as late
+       as the global routes is not written, and the flat clock skew stays on its pending row.
+     - flat clock script (pending)
+   * - H2
+     - The distribution is matched by buffer count but not by wire length or load: the centre tap's branch is about
+       80 um against 292 um for a slice's north tap, and the inner branch points drive three or four taps against two,
+       so an error in the wire estimate becomes skew between taps (18 ps against 44 to 59 ps at global route).
+     - serious
+     - Open. This is the cause recorded in the specification for the centre tap's early registers; a matched-length
+       centre branch or a rebalance on the global routes would remove it.
+     - global-route trial (runs/top9.rst)
+   * - H3
+     - The branch balance works in steps of about 26 ps and its second pass leaves up to a buffer's delay of error on a
+       branch, half of the 51 ps spread.
+     - serious
+     - Partly addressed in the flow: the last balance buffer of each branch is sized to its tap's latest branch after
+       the two passes (BUFx2 to BUFx24), which the reviewed text did not state. The residual is not bounded by a stated
+       tolerance.
+     - tree stage log
+   * - H4
+     - The tree stage estimates every clock wire as double-width M6, so the leaves on M2 to M5 and their via stacks are
+       underestimated, and the local trees are balanced on wrong parasitics.
+     - minor
+     - Open. OpenROAD takes one clock wire figure for every clock net; the fix is the rebalance on global-route
+       parasitics (H1).
+     - global-route trial (runs/top9.rst)
+   * - H5
+     - The stub rule used 101.6 ps of partition insertion while the derivation used 92.8 to 119.6 ps, which mixes the
+       rise and fall figures of the view.
+     - minor
+     - Fixed in the specification: the rising edge's 92.8 to 110.5 ps, midpoint 101.6 ps, as the flow reads the view;
+       the stubs are recomputed from the view in use.
+     - specification
+   * - H6
+     - It was unclear whether the stubs start before or after a tap's equalizing buffers.
+     - minor
+     - No change. The specification's third part states that the stubs leave the north tap's input before any delay
+       buffer, and the tree stage trims the stubs after the tap equalization.
+     - tree stage log
+   * - H7
+     - The tree-stage flat skew of 104.9 ps came from another tree, while run top-8's own figures give about 85 ps.
+     - minor
+     - Fixed: the table gives both and says which tree each comes from. The flat clock script was not run on run
+       top-8's tree stage.
+     - specification
+   * - H8
+     - The 489 ps lower bound, the 390 ps cap on tap inputs and "within the registers' range" reject designs that meet
+       the flat limits, and the pin and SRAM targets had no tolerance.
+     - minor
+     - Fixed: the bound and the cap are gone, the binding window is stated for all sinks together, the rows are
+       targets of the construction, and the partition pin target has a 10 ps tolerance.
+     - specification
+   * - H9
+     - The SRAM is clocked 5 ps before the registers' midpoint for a reason that holds only when it is the earliest
+       sink; clocking it up to 20 ps earlier inside the window would ease its 50 ps input hold at no cost in skew.
+     - minor
+     - No change for this build. The SRAM's input hold was met by hold buffers; moving the SRAM target is left for the
+       rebalance of H1.
+     - sign-off hold

@@ -20,7 +20,7 @@ export TOP_LINK_LEF TOP_LINK_LIB_SLOW TOP_LINK_LIB_FAST
 
 ALL_TARGETS += top-place top-gds top-views
 
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-gds top-views top-signoff
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-gds top-views top-signoff top-trial-gr-clock
 
 # Synthesis in ORFS
 # The partitions are black boxes by their Liberty view. The platform overwrites DONT_USE_CELLS, so the list goes
@@ -149,3 +149,9 @@ top-signoff: $(TOP_BUILD)/6_final.gds
 # IR feed points for signoff/acb_top.toml, from the grid's M7 straps
 top-power-sources: $(TOP_BUILD)/2_4_pdn.odb
 	$(TOP_OPENROAD) flow/acb_top/power_sources.tcl 2>&1 | tee $(TOP_BUILD)/reports/power_sources.txt
+
+# Trial: clock arrivals on the tree stage's estimate against the global routes, for runs/
+# It reads the tree-repaired database and writes only its log.
+top-trial-gr-clock: $(TOP_BUILD)/4_2_cts_repair.odb
+	@mkdir -p $(BUILD)/trials
+	$(TOP_OPENROAD) flow/acb_top/trials/gr_clock_shift.tcl 2>&1 | tee $(BUILD)/trials/gr_clock_shift.log
