@@ -83,7 +83,7 @@ $(eval $(call top_stage,6_final,flow/acb_top/final.tcl flow/acb_top/clocks.tcl,$
 # again and must pass the gate in flow/acb_top/eco_check.tcl. Three rounds at most, and the stage fails if the last
 # one is not clean.
 $(TOP_BUILD)/5_3_eco.inputs: $(TOP_BUILD)/5_2_route.odb FORCE
-	@$(STAMP) $@ flow/acb_top/eco_rounds.sh flow/acb_top/hold_eco.tcl flow/acb_top/eco_check.tcl \
+	@$(STAMP) $@ flow/acb_top/eco_rounds.sh flow/acb_top/hold_eco.tcl flow/acb_top/eco_check.tcl flow/acb_top/vt_eco.tcl \
 	    flow/acb_top/extract.tcl $(TOP_COMMON) $(TOP_BUILD)/5_2_route.inputs
 
 $(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_3_eco.inputs

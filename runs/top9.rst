@@ -1,0 +1,80 @@
+Run top-9: the routed ECO on run top-8's routed top
+===================================================
+
+Run top-8 stopped in its routed ECO: the ECO's gate crashed in sta's fanout count, and the router kept 129 markers
+after three rounds. This run takes run top-8's routed database unchanged (flow of 34a2505 up to ``5_2_route``) and
+runs the ECO stage again with the fixes below. The partition is run link-4's, whose full sign-off passed again with
+signoff 1.6d and the current bench on this run's commit (SIGNOFF PASS, 28 checks passed).
+
+Causes and fixes
+----------------
+
+- The gate crashed in ``sta::max_fanout_violation_count``. Neither the kit's Liberty nor the constraints set a fanout
+  limit, so the gate now checks that no ``set_max_fanout`` stands in the constraints, and it counts the router's
+  markers as a gate item of its own. On run top-8's third round it ran to the end and failed on 129 markers, 29 data
+  slew pins and 10 ``cfg_clk`` register clock pins (worst 63.3 ps at SS).
+- The clock slew sizing looked at ``clk_core`` registers only. It now takes every register, and the ``cfg_clk`` leaf
+  of those ten pins was split in the first round.
+- ``repair_design`` on SPEF parasitics falls back to wire load models (EST-0027) and takes long routed nets for
+  repaired. A pass now sizes up the driver of every pin over 315 ps at SS, one step at a time in its family and Vt,
+  up to eight passes. On run top-8's third round this took the 29 pins to 2.
+- The incremental detailed route stopped at thousands of markers. A first attempt rerouted every net on a resized
+  cell and then, in up to three passes, every net that a marker named: the route stopped at 4,335 markers and the
+  three passes left all of them. Each round now takes out every signal wire, keeps the incremental global route's
+  guides and routes the whole top again (about 40 minutes at 6 threads), which ended with 0 markers every time.
+
+ECO rounds
+----------
+
+Figures are from each round's own extraction (``flow/acb_top/eco_check.tcl``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Hold buffers
+     - Clock buffer steps, splits
+     - Slew driver steps
+     - Markers
+     - Gate on its own extraction
+   * - 1
+     - 936
+     - 171, 42
+     - 33
+     - 0
+     - setup -6.70 ps; hold +4.49 ps at SS, -8.81 ps at FF; 17 slew pins; 41 register clock pins over 58 ps at SS
+       (worst 73.2 ps)
+   * - 2
+     - 112
+     - 15, 4
+     - 5
+     - 0
+     - setup -12.99 ps; hold +14.63 ps at SS, -3.05 ps at FF; 2 slew pins; clock slew passes (worst 57.5 ps)
+ROUND3_ROW
+
+Routing the whole top again clears the markers but moves every wire, so each round's repair meets new wires: the
+repair's setup margin of 0 ps left -6.7 and then -13.0 ps on the new routes, and the hold margin of 5 ps left -8.8 and
+-3.1 ps at FF. Register skew at SS stayed at 94.8 to 97.7 ps (run top-8's routed 97.7 ps), with the partition pins at
+397.0 to 417.9 ps and the SRAMs at 501.3 to 524.4 ps.
+
+Trials
+------
+
+Incremental route on a clean database. Round 2's result (0 markers) was given a third round by a copy of the ECO
+script that routes incrementally when fewer than 1,000 nets have lost their wires, with a setup margin of 3 ps. The
+repair touched 59 nets (15 hold buffers, 5 clock buffer steps, 2 slew steps), and the router stopped at 443 markers
+(239 shorts, 141 end-of-line keep-outs) from its 3rd to its 20th pass, most of them on the resized clock buffers'
+leaf nets and their neighbours. The router takes the wires that a net kept as fixed, so a new wire that finds no
+room shorts them. The trial was stopped there, and the flow keeps the full reroute.
+
+Arrivals on the global routes (``make top-trial-gr-clock``, on run top-8's tree): every tap input came 44 to 59 ps
+later on the global routes than on the tree stage's double-width M6 estimate, except the centre tap's (288.4 to
+306.8 ps), and the registers' spread inside a tap grew by 5 to 12 ps::
+
+    trial: tap n3  input  163.5 ->  214.7  mean  454.9 ->  523.4  range  438.6.. 470.3 ->  503.3.. 545.3  n 2579
+    trial: tap n2  input  197.5 ->  256.7  mean  466.6 ->  532.1  range  454.0.. 478.6 ->  517.6.. 548.8  n 1487
+    trial: tap nc  input  288.4 ->  306.8  mean  457.4 ->  478.9  range  453.8.. 462.7 ->  473.6.. 484.0  n 294
+
+The centre tap's short branch is what puts its registers earliest, and the largest taps' inner spread is what puts
+theirs latest. The specification (Clocking and floorplan) takes these figures into its budget; the rebalance on the
+global routes' parasitics that they call for is not written.
