@@ -68,10 +68,23 @@ for round in $(seq 1 "$rounds"); do
     fi
     database=$folder/5_3_hold.odb
     spef=$folder/5_3_hold.spef
+    if [ -f "$folder/judged" ] && [ "$(cat "$folder/judged")" = "$stamp" ]; then
+        echo "eco: round $round was judged on these inputs"
+        grep '^eco_check:' "$folder/check.log"
+        if grep -q '^eco_check: clean' "$folder/check.log"; then
+            cp "$folder/5_3_hold.odb" "$build/5_3_eco.odb"
+            cp "$folder/5_3_hold.spef" "$build/5_3_eco.spef"
+            echo "eco: clean after round $round"
+            exit 0
+        fi
+        continue
+    fi
     if judge "$folder"; then
+        echo "$stamp" > "$folder/judged"
         echo "eco: clean after round $round"
         exit 0
     fi
+    echo "$stamp" > "$folder/judged"
 done
 
 # Close a small setup miss by threshold voltage alone

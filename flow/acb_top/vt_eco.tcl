@@ -26,8 +26,11 @@ foreach inst [$block getInsts] {
 # Swap threshold voltages on the failing setup paths
 # A swap keeps the cell's footprint and pins, so every routed wire stays as it is and the extraction stays valid.
 # Every other move is left out, because it would move or add cells and need a new route, which moves every wire.
+# The resizer's swap reports each changed net to the global router, which must be in its incremental mode.
+global_route -start_incremental
 repair_timing -setup -setup_margin 3 -repair_tns 100 -sequence "vt_swap" -skip_last_gasp -skip_pin_swap \
     -skip_gate_cloning -skip_size_down -skip_buffering -skip_buffer_removal
+global_route -end_incremental
 
 # Check that no cell moved, changed size or changed its pins
 set swapped 0
