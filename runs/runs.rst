@@ -142,3 +142,15 @@ area without taps and fill. The record that each row cites is beside this file.
      - 129 router markers after the third ECO round
      - 7,660 um2 (global route)
      - ``runs/top8.rst``
+   * - top-9
+     - ``acb_top``
+     - run top-8's routed database through the routed ECO (three full-reroute rounds and a threshold voltage step,
+       flow of 847a060), fill, final and GDS; full sign-off run: two open nets on M1 fail LVS and parasitics. Hold
+       buffers 936, 112 and 15 in the ECO rounds
+     - +4.0 ps (final report; +3.97 ps on the ECO gate's extraction)
+     - 0
+     - +4.2 ps (final report, FF); -1.0 ps at FF in flat timing (8 SRAM write-data endpoints)
+     - 0
+     - 0 router markers; 2 open nets in sign-off's LVS
+     - 7,770 um2
+     - ``runs/top9.rst``

@@ -6,7 +6,9 @@ partition (`acb_link`) that frames the line, extracts the antenna-carrier contai
 reads eight 32-bit IQ samples a beat onto a 256-bit credit-based bus to the pool fabric. The kit is ASAP7, at SS,
 0.63 V and 100 C with 5% OCV for setup and FF for hold.
 
-![Top GDS, run top-7](runs/acb_top_final.png)
+![Top standard cells by unit, run top-9](runs/acb_top_units.png)
+
+![Top clk_core nets by layer, run top-9](runs/acb_top_clock_nets.png)
 
 ![Partition GDS, run link-4](runs/acb_link_final.png)
 
@@ -30,9 +32,9 @@ rest on the kit's typical-only SRAM model and are estimates. A dash means not ye
 | Setup, rx_clk 2712 ps | slack >= 0 | passes in sign-off | passes in sign-off |
 | Hold at FF (sign-off: every corner) | slack >= 0 | +7.5 ps (sign-off) | misses in sign-off: -0.15 ps at SS (1 endpoint), -0.83 ps at FF (2); -7.7 ps on 10 endpoints in flat timing |
 | Crossing bounds, Gray pointers | 600 ps, 150 ps spread | all crossings bounded at 600 ps and pass in sign-off; Gray bits at most 157.6 ps (write) and 186.4 ps (read), spread 61.6 and 78.2 ps (`scripts/gray_pointers.tcl`) | - |
-| clk_core insertion, flat | <= 595 ps | 101.6 ps inside the partition (SS, from its view) | 618.6 ps at a top register (miss) |
-| clk_core skew, flat | <= 100 ps | 39 ps (all clocks, sign-off) | 277.3 ps, from an SRAM clock at 341.3 ps to 618.6 ps (miss) |
-| clk_core budget, pin to partition pin | 250 ps | - | 418.4 to 455.1 ps in the final report (miss) |
+| clk_core insertion, flat | <= 595 ps | 101.6 ps inside the partition (SS, from its view) | 568.1 ps at a top register (run top-9, `make check-flat-clock`) |
+| clk_core skew, flat | <= 100 ps | 39 ps (all clocks, sign-off) | 151.2 ps, from 416.9 ps (early) to 568.1 ps (run top-9, miss) |
+| clk_core budget, pin to partition pin | registers' midpoint less 101.6 ps, within 10 ps (specification, Clocking and floorplan) | - | 397.0 to 415.9 ps against 408.3 to 428.3 ps (run top-9 final report, miss) |
 | rx_clk insertion and skew | <= 350 ps, <= 80 ps | 224 ps, 68 ps | no rx flops at the top |
 | Output rate, eight links at the high rate | >= 5,529 Msps | 5,529.6 Msps (bench `workload`) | same bench |
 | Read latency | <= 5 cycles | - | 4 pipeline edges (RTL assertion); credit to `pool_valid` 6 cycles at the ports |
@@ -61,16 +63,28 @@ scan shift through all 37 chains on run top-7's final netlist with the partition
 (`make check-scan-top`: 72 checks, 0 misses);
 the project's own check scripts; CI with coverage.
 
-Open (run top-7, `runs/top6.rst`; each sign-off miss is a row of `signoff/pending`). The design is not signed off.
+Open (runs top-7 and top-9, `runs/top6.rst`, `runs/top9.rst`; each sign-off miss is a row of `signoff/pending`). The design is not signed off. Run top-9's figures come from the flow as committed in 847a060 (ECO stage) on run top-8's routed database (flow of 34a2505).
 
 Run top-8 (`runs/top8.rst`, flow as committed in 34a2505) replaced the top's clock tree with the distribution of the
 specification (Clocking and floorplan) and reordered the scan chains by clock leaf. It brought the register skew at the
 tree stage from 127.7 to 42.6 ps and the hold buffers after the tree to 3,931, but the skew grew to 75.2 ps at global
-route and 97.7 ps routed, because the tree stage estimates the leaves' wires as double-width M6. Its routed ECO
-stopped after three rounds: the ECO's own gate crashed in sta's fanout count after its timing items (setup +1.77 ps,
-hold +4.98 ps at FF in the third round), and 129 router markers remained. Run top-8 reached no GDS or sign-off, so the
-figures in the table above are still run top-7's, made by the flow of 2ee827c, which the current flow no longer
-rebuilds. The rebalance on global-route parasitics and a gate that does not crash are the next work.
+route and 97.7 ps routed. A trial on its tree (`make top-trial-gr-clock`) showed why: on the global routes every tap
+input came 44 to 59 ps later than the tree stage's estimate, the centre tap's only 18 ps, and the largest taps' inner
+spread grew. The specification now derives the budgets from the flat limits and records this; the rebalance on the
+global routes that it calls for is not written.
+
+Run top-9 (`runs/top9.rst`) ran the routed ECO again on run top-8's routed database. Its gate now runs to the end and
+counts router markers, a driver sizing pass closes the data slews that `repair_design` leaves on extracted wires, and
+every round routes the whole top again, since the incremental detailed route left thousands of markers (and 443 on a
+59-net change in a trial). Three rounds ended with 0 markers each, but every new route moved setup and hold by up to
+13 ps; the third round passed every gate item but setup (-1.29 ps at SS). A last step swaps threshold voltages on the failing path alone, which keeps every wire: it swapped
+one cell and the gate passed (setup +3.97 ps, hold +4.25 ps at FF, clock slew at most 56.3 ps at SS). The run reached
+GDS. Its full sign-off run (`signoff run signoff/acb_top.toml --record`, started on these databases) found two nets
+open on M1 after the full reroute (`_12173_`, `net5844`), which fail LVS and the parasitics check and which neither
+the router's markers nor the ECO gate show; slack and data slew now pass there, and their pending rows are gone. The
+flat clock script on run top-9 passes insertion (568.1 ps against 595 ps) and setup (+4.0 ps) and misses skew
+(151.2 ps), hold (-1.0 ps at FF on 8 SRAM write-data endpoints) and parasitics (the two open nets). The figures in
+the table below are still run top-7's except where a row names run top-9.
 
 Run top-7's open items:
 
