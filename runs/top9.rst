@@ -147,7 +147,16 @@ first checks::
     FAIL  slack        42 of 43 items passed, 504 s
             fail pending/hold/*: nothing fails under the pending row acb_top:slack:hold/*: remove the row
 
-Hold and data slew now pass in sign-off, so their pending rows were removed. The two open nets are new: the router
+Later in the same run::
+
+    PASS  ir           2 of 2 items passed, 1088 s
+    FAIL  clocks       16 of 17 items passed, 1257 s
+            fail pending/slew/*: nothing fails under the pending row acb_top:clocks:slew/*: remove the row
+    PASS  constrained  19 of 19 items passed, 1258 s
+    PASS  sdc          29 of 29 items passed, 1260 s
+
+Hold, data slew and clock slew now pass in sign-off, so their pending rows were removed. DRC, routing, mutants and
+the record had not reported when this record was written. The two open nets are new: the router
 ended every round with 0 markers, and the ECO gate counts markers but does not look for opens, so the stage passed
 them on. Which round left them was not traced. The ECO gate needs a connectivity item, and the nets a route of their
 own; neither was done in this run.

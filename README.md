@@ -81,7 +81,7 @@ every round routes the whole top again, since the incremental detailed route lef
 one cell and the gate passed (setup +3.97 ps, hold +4.25 ps at FF, clock slew at most 56.3 ps at SS). The run reached
 GDS. Its full sign-off run (`signoff run signoff/acb_top.toml --record`, started on these databases) found two nets
 open on M1 after the full reroute (`_12173_`, `net5844`), which fail LVS and the parasitics check and which neither
-the router's markers nor the ECO gate show; slack and data slew now pass there, and their pending rows are gone. The
+the router's markers nor the ECO gate show; slack, data slew and clock slew (with port skew, the clocks check) now pass there, and their pending rows are gone. The
 flat clock script on run top-9 passes insertion (568.1 ps against 595 ps) and setup (+4.0 ps) and misses skew
 (151.2 ps), hold (-1.0 ps at FF on 8 SRAM write-data endpoints) and parasitics (the two open nets). The figures in
 the table below are still run top-7's except where a row names run top-9.
