@@ -5,7 +5,7 @@ export LINK_BUILD
 
 # Threads and cores
 # Every link run uses the same six threads, so that placement and routing repeat from run to run. They are held to
-# cores of their own, clear of the top's 9 to 14.
+# cores 3 to 8; the top, which starts from the partition's views, takes 5 to 14 after them.
 LINK_THREADS := 6
 LINK_CORES ?= 3-8
 LINK_OPENROAD := taskset -c $(LINK_CORES) openroad -no_init -no_splash -threads $(LINK_THREADS) -exit

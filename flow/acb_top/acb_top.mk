@@ -1,8 +1,13 @@
 # Bonder top flow
 
 TOP_BUILD := $(BUILD)/acb_top
-TOP_THREADS ?= 6
-TOP_CORES ?= 9-14
+
+# Threads and cores
+# Every top run uses the same ten threads, so that placement and routing repeat from run to run; a stage's result
+# depends on the count. They are held to cores 5 to 14, which leaves 0 to 4 to the partition's sign-off and the
+# project's checks while the top is built. Runs top-3 to top-9 used six threads on cores 9 to 14.
+TOP_THREADS ?= 10
+TOP_CORES ?= 5-14
 export TOP_BUILD
 
 TOP_RTL_DIR ?= rtl/top
@@ -79,12 +84,13 @@ $(eval $(call top_stage,5_4_fill,flow/acb_top/fill.tcl,$(TOP_BUILD)/5_3_eco.odb)
 $(eval $(call top_stage,6_final,flow/acb_top/final.tcl flow/acb_top/clocks.tcl,$(TOP_BUILD)/5_4_fill.odb))
 
 # Routed ECO in rounds, each on the extracted wires of the round before
-# A round sizes the clock buffers, repairs slew, setup and hold and routes the changed nets; its result is extracted
-# again and must pass the gate in flow/acb_top/eco_check.tcl. Three rounds at most, and the stage fails if the last
-# one is not clean.
+# A round sizes the clock buffers, repairs slew, setup and hold and routes the top again; its result is extracted
+# again and must pass the gate in flow/acb_top/eco_check.tcl. Three rounds at most, then up to four finishing steps
+# (a threshold voltage swap for a small setup miss, a new route of open nets), and the stage fails if the last result
+# is not clean.
 $(TOP_BUILD)/5_3_eco.inputs: $(TOP_BUILD)/5_2_route.odb FORCE
 	@$(STAMP) $@ flow/acb_top/eco_rounds.sh flow/acb_top/hold_eco.tcl flow/acb_top/eco_check.tcl flow/acb_top/vt_eco.tcl \
-	    flow/acb_top/extract.tcl $(TOP_COMMON) $(TOP_BUILD)/5_2_route.inputs
+	    flow/acb_top/eco_open.tcl flow/acb_top/extract.tcl $(TOP_COMMON) $(TOP_BUILD)/5_2_route.inputs
 
 $(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_3_eco.inputs
 	@echo "top: stage 5_3_eco"
@@ -94,6 +100,28 @@ $(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_3_eco.inputs
 	@test -f $@
 
 top-floorplan: $(TOP_BUILD)/2_5_scan_swap.odb
+
+# The ECO's gate must fail on a bad input: the routed top with one buffer moved off its wires
+# Its two nets are then open, and the gate must name them and fail its parasitics item.
+.PHONY: top-eco-check-case
+top-eco-check-case: $(TOP_BUILD)/5_3_eco.odb
+	@mkdir -p $(TOP_BUILD)/cases
+	CASE_DB=$< CASE_OUT=$(TOP_BUILD)/cases/eco_open_bad.odb $(TOP_OPENROAD) tests/cases/eco_open_bad.tcl 2>&1 | \
+	    tee $(TOP_BUILD)/cases/eco_open_bad_case.log | grep '^eco_open_bad:'
+	EXTRACT_DB=$(TOP_BUILD)/cases/eco_open_bad.odb EXTRACT_SPEF=$(TOP_BUILD)/cases/eco_open_bad.spef \
+	    $(TOP_OPENROAD) flow/acb_top/extract.tcl > $(TOP_BUILD)/cases/eco_open_bad_extract.log 2>&1
+	: > $(TOP_BUILD)/cases/eco_open_bad_drc.rpt
+	! ECO_CHECK_DB=$(TOP_BUILD)/cases/eco_open_bad.odb ECO_CHECK_SPEF=$(TOP_BUILD)/cases/eco_open_bad.spef \
+	    ECO_CHECK_DRC=$(TOP_BUILD)/cases/eco_open_bad_drc.rpt $(TOP_OPENROAD) flow/acb_top/eco_check.tcl \
+	    > $(TOP_BUILD)/cases/eco_open_bad.log 2>&1
+	grep '^eco_check:' $(TOP_BUILD)/cases/eco_open_bad.log
+	grep -q '^eco_check: MISS parasitics' $(TOP_BUILD)/cases/eco_open_bad.log
+	for net in $$(sed -n 's/^eco_open_bad: moved .*, net //p' $(TOP_BUILD)/cases/eco_open_bad_case.log); do \
+	    grep -qxF "eco_check: open $$net" $(TOP_BUILD)/cases/eco_open_bad.log || \
+	        { echo "top: the gate does not name the open net $$net"; exit 1; }; \
+	done
+	@echo "top: the ECO gate failed on the moved buffer and named its nets"
+
 
 # Report of the placed top: slack per clock at the slow corner, the SRAM read paths, cells, area and chains
 $(TOP_BUILD)/reports/3_4_detail_place.txt: $(TOP_BUILD)/3_4_detail_place.odb flow/acb_top/report.tcl

@@ -72,6 +72,62 @@ while {[gets $channel line] >= 0} {
 close $channel
 gate markers [expr {$markers == 0}] "$markers router markers"
 
+# Check that the extraction reaches every pin of every net
+# A net whose routed wires miss one of its pins is open in the layout. Run top-9's full reroute left two such nets
+# on M1 with 0 router markers, and the gate passed them on to sign-off's LVS. sta lists the drivers whose nets the
+# SPEF leaves without parasitics, and those whose nets have pins outside their network (partially annotated). A
+# driver without parasitics is open only where its net has a load: unused inputs and the dummy loads' outputs have
+# none (179 such drivers on the partition's routed database, none of them with a load). Each open net gets an 'open'
+# line, which the stage's open-net step reads.
+proc driver_net {name} {
+    global block
+    if {[string first / $name] < 0} {
+        set port [$block findBTerm $name]
+        if {$port eq "NULL"} {
+            error "eco_check: driver $name of the annotation report is neither a pin nor a port"
+        }
+        return [$port getNet]
+    }
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} {
+        error "eco_check: driver $name of the annotation report is neither a pin nor a port"
+    }
+    return [sta::sta_to_db_net [get_nets -of_objects $pin]]
+}
+utl::teeStringBegin
+report_parasitic_annotation -report_unannotated
+set said [utl::teeStringEnd]
+set counts {}
+set section ""
+set open_nets {}
+foreach line [split $said "\n"] {
+    if {[regexp {^Found (\d+) (unannotated|partially unannotated) drivers} $line match count kind]} {
+        dict set counts $kind $count
+        set section $kind
+    } elseif {[regexp {^ (\S+)$} $line match driver]} {
+        if {$section eq ""} {
+            error "eco_check: unparsed line in the annotation report: $line"
+        }
+        set net [driver_net $driver]
+        if {$net eq "NULL" || $net eq ""} {
+            continue
+        }
+        set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+        if {$section eq "partially unannotated" || $pins > 1} {
+            dict set open_nets [$net getName] 1
+        }
+    }
+}
+if {[dict size $counts] != 2} {
+    error "eco_check: the parasitic annotation report has no driver counts"
+}
+foreach name [dict keys $open_nets] {
+    puts "eco_check: open $name"
+}
+gate parasitics [expr {[dict size $open_nets] == 0}] [format \
+    "%d open nets; %d drivers without parasitics, %d partially annotated" [dict size $open_nets] \
+    [dict get $counts unannotated] [dict get $counts "partially unannotated"]]
+
 # Check the clock edge at every register
 # Sign-off holds register clock pins to 60 ps at TT, and the SS edge is the larger, so it stands in with a margin.
 set worst 0.0

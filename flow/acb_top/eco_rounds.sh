@@ -37,6 +37,18 @@ round_stamp() {
     } | sha256sum | awk '{print $1}'
 }
 
+# Tell whether a verdict misses only what a finishing step mends
+# A finishing step keeps every wire but a few: the threshold voltage step swaps cells on the failing setup paths,
+# for a miss of less than 10 ps, and the open-net step routes the nets that the gate found open again.
+finishable() {
+    local log=$1
+    grep -q '^eco_check: MISS' "$log" || return 1
+    if grep '^eco_check: MISS' "$log" | grep -qvE 'MISS (setup|parasitics) '; then
+        return 1
+    fi
+    awk '/^eco_check: MISS setup/ {if ($5 <= -10.0) bad = 1} END {exit bad}' "$log"
+}
+
 # Run a round of the ECO on the previous result, then judge the new wires
 # Each round works in a folder of its own, where the ECO script finds its routed database and writes its result.
 database=$build/5_2_route.odb
@@ -77,42 +89,58 @@ for round in $(seq 1 "$rounds"); do
             echo "eco: clean after round $round"
             exit 0
         fi
-        continue
-    fi
-    if judge "$folder"; then
+    elif judge "$folder"; then
         echo "$stamp" > "$folder/judged"
         echo "eco: clean after round $round"
         exit 0
+    else
+        echo "$stamp" > "$folder/judged"
     fi
-    echo "$stamp" > "$folder/judged"
+    if finishable "$folder/check.log"; then
+        echo "eco: round $round misses only what a finishing step mends"
+        break
+    fi
 done
 
-# Close a small setup miss by threshold voltage alone
-# Every round routes the whole top again, and the new wires move setup by up to 13 ps (run top-9), so a last round
-# of the same kind would miss again. Where only setup misses, and by less than 10 ps, a last step swaps threshold
-# voltages on the failing paths, which keeps every wire, and the result is judged on a new extraction.
-last=$build/eco$rounds
-if grep -q '^eco_check: MISS' "$last/check.log" && ! grep '^eco_check: MISS' "$last/check.log" | grep -qv ' setup ' &&
-        awk '/^eco_check: MISS setup/ {exit !($5 > -10.0)}' "$last/check.log"; then
-    folder=$build/eco_vt
+# Finish a result that misses only a small setup figure or open nets
+# Every round routes the whole top again, and the new wires move setup by up to 13 ps (run top-9), so a further round
+# of the same kind would miss again. Where only setup misses, by less than 10 ps, a threshold voltage step swaps cells
+# on the failing paths (flow/acb_top/vt_eco.tcl), which keeps every wire. Where the gate finds open nets, the open-net
+# step routes those nets alone again (flow/acb_top/eco_open.tcl); run top-9's full reroute left two, on M1. Each
+# step's result is extracted and judged again, four steps at most.
+verdict=$folder/check.log
+for step in 1 2 3 4; do
+    finishable "$verdict" || break
+    if grep -q '^eco_check: MISS setup ' "$verdict"; then
+        kind=vt
+        script=flow/acb_top/vt_eco.tcl
+    else
+        kind=open
+        script=flow/acb_top/eco_open.tcl
+    fi
+    previous=$(dirname "$verdict")
+    folder=$build/eco_${step}_$kind
     rm -rf "$folder"
     mkdir -p "$folder/reports"
     cp "$database" "$folder/5_2_route.odb"
     cp "$spef" "$folder/5_2_route.spef"
-    cp "$last/reports/5_3_hold_drc.rpt" "$folder/reports/5_3_hold_drc.rpt"
-    echo "eco: threshold voltage step on round $rounds's result"
-    TOP_BUILD=$folder "${openroad_run[@]}" flow/acb_top/vt_eco.tcl > "$folder/eco.log" 2>&1 || {
-        echo "eco: the threshold voltage step failed, see $folder/eco.log"
+    cp "$previous/reports/5_3_hold_drc.rpt" "$folder/reports/5_3_hold_drc.rpt"
+    echo "eco: finishing step $step ($kind) on $(basename "$previous")'s result"
+    TOP_BUILD=$folder ECO_OPEN_NETS=$verdict "${openroad_run[@]}" "$script" > "$folder/eco.log" 2>&1 || {
+        echo "eco: finishing step $step failed, see $folder/eco.log"
         tail -5 "$folder/eco.log"
         exit 1
     }
     grep '^report:' "$folder/eco.log" || true
-    echo "eco: extracting the threshold voltage step's result"
+    echo "eco: extracting step $step's result"
     extract "$folder/5_3_hold.odb" "$folder/5_3_hold.spef" "$folder/extract.log"
+    database=$folder/5_3_hold.odb
+    spef=$folder/5_3_hold.spef
     if judge "$folder"; then
-        echo "eco: clean after the threshold voltage step"
+        echo "eco: clean after finishing step $step"
         exit 0
     fi
-fi
-echo "eco: not clean after $rounds rounds"
+    verdict=$folder/check.log
+done
+echo "eco: not clean after $rounds rounds and the finishing steps"
 exit 1
