@@ -154,3 +154,14 @@ area without taps and fill. The record that each row cites is beside this file.
      - 0 router markers; 2 open nets in sign-off's LVS
      - 7,770 um2
      - ``runs/top9.rst``
+   * - link-5
+     - ``acb_link``, EB_DEPTH 24
+     - rebuilt by ``make`` from an empty build folder on a new machine (commit 9a038c6, flow of run link-4): the
+       same final figures as run link-4; full sign-off run SIGNOFF PASS (28 passed, record check 17 of 17)
+     - +178.1 ps (sign-off)
+     - 0
+     - +7.5 ps (sign-off, FF)
+     - 0
+     - 0 router markers, DRC and LVS pass
+     - 2,196.1 um2
+     - this table; ``runs/top10.rst``
