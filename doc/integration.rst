@@ -9,7 +9,9 @@ chip's timing around it. The function is in the Piopio-ACB specification, and th
 Piopio-ACB interface document.
 
 The block described here is that of run top-7, with the partitions of run link-4, and it is not yet signed off (see
-What was not checked).
+What was not checked). The current build is run top-10 with the partitions of run link-5 (the same partition
+layout); its clock, timing and sign-off figures are in the run record of run top-10 and the README, and the figures
+below have not yet been brought to it.
 
 Hand-off views
 --------------

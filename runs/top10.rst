@@ -58,3 +58,79 @@ extraction leaves open (sta's parasitic annotation report).
      - 0
      - setup +2.95 ps; hold +15.88 ps at SS, +2.56 ps at FF; 1 slew pin; clock slew passes (worst 56.1 ps); no open
        net
+   * - 3
+     - 13
+     - 2, 0
+     - 1
+     - 0
+     - clean: setup +4.42 ps; hold +15.64 ps at SS, +3.92 ps at FF; slew and capacitance pass; clock slew worst
+       56.0 ps at SS; no open net
+
+The stage ended clean after its third round, so neither finishing step ran. Each round routed the whole top again
+and took 45 to 52 minutes with its extraction and gate (about 53 at six threads in run top-9); the whole stage took
+2 hours 24 minutes. No round left an open net, where run top-9's run of the same flow at six threads had two after its rounds;
+the gate's new item read 0 partially annotated drivers and 1 driver without parasitics and no load in every round.
+
+Trial of the open-net step
+--------------------------
+
+The step was tried on this run's routed database (``5_2_route.odb``) with two nets listed as open, at five threads on
+cores 0 to 4 while the ECO ran. The router stopped twice on DRT-1231 (a scan input of ``u_deskew1``, then a data input
+of the read path's stripe table, neither on a listed net) after six to eight minutes each, and the step then routed
+every signal net again. That route ended with 25 markers, so on a real open the step would have failed the stage's
+gate on markers. The step stays as written, since no run has needed it; an open that a round leaves still stops the
+stage, and it does not reach sign-off unseen.
+
+Final database
+--------------
+
+Fill, the final stage and the GDS followed (``make top-gds``). From the final stage's own report::
+
+    report: 6_final setup slow clk_core   WNS      4.4 ps TNS        0.0 ps failing 0 of 20336
+    report: 6_final hold fast clk_core   WNS      3.9 ps TNS        0.0 ps failing 0 of 20336
+    report: 6_final cells 49139 cell_area_um2 7769
+    report: 6_final clk_core slow registers latency_ps 469.1 to 573.4 mean 521.4 skew_ps 104.4
+    report: 6_final clk_core slow partition pins latency_ps 400.1 to 418.9 skew_ps 18.8
+    report: 6_final clk_core slow SRAMs latency_ps 504.4 to 524.8
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run top-9 (final)
+     - Run top-10 (final)
+   * - Hold buffers in the routed ECO
+     - 936, 112 and 15, and one threshold voltage swap
+     - 941, 110 and 13
+   * - Setup, hold at FF (final report)
+     - +4.0 ps, +4.2 ps
+     - +4.4 ps, +3.9 ps
+   * - Register skew at SS
+     - 96.3 ps
+     - 104.4 ps
+   * - Latest register at SS
+     - 568.1 ps
+     - 573.4 ps
+   * - Partition pins at SS
+     - 397.0 to 415.9 ps
+     - 400.1 to 418.9 ps
+   * - Open nets
+     - 2 (found by sign-off)
+     - 0 (ECO gate and sign-off)
+
+Flat clock
+----------
+
+``make check-flat-clock`` on the final netlists and extractions of both levels (log excerpt)::
+
+    flat_clock: ok   parasitics: 0 drivers without full parasitics , 1353 without a net or tied
+    flat_clock: ok   sinks: 14252 clk_core sinks timed, 0 without a clk_core arrival
+    flat_clock: ok   insertion: latest clk_core arrival 573.4 ps at u_read_path.u_stripe_table.g_copy[0].g_beat[14].low_word[11]$_DFF_P_/CLK, limit 595 ps
+    flat_clock: MISS skew: 159.2 ps from the earliest early arrival 414.3 ps at u_read_path.u_align.realign_needed[6]$_SDFF_PP0_/CLK to the latest 573.4 ps, limit 100 ps
+    flat_clock: ok   setup_clk_core: worst slack 4.4 ps at SS, u_read_path.u_align.operand_time[3]$_SDFFE_PN0P_/D, 0 failing endpoints
+    flat_clock: MISS hold_clk_core: worst slack -0.7 ps at FF, u_deskew4.u_sram.u_ram/wd_in[122], 5 failing endpoints
+    flat_clock: 26 checks, 2 misses, FAIL
+
+Insertion is met and the parasitics item now passes; skew (159.2 ps, run top-9 151.2 ps) and hold at one SRAM's write
+data (-0.7 ps, the pin of run top-9's -1.0 ps) stay open on their pending rows. The earliest arrival is again a
+register of the centre tap, as the trial on run top-8's tree predicted.
