@@ -165,3 +165,15 @@ area without taps and fill. The record that each row cites is beside this file.
      - 0 router markers, DRC and LVS pass
      - 2,196.1 um2
      - this table; ``runs/top10.rst``
+   * - top-10
+     - ``acb_top``
+     - rebuilt by ``make`` from an empty build folder against run link-5's views, at ten threads (commit 9a038c6; the
+       ECO ended clean after three full-reroute rounds with no open net); fill, final, GDS; full sign-off run with
+       ``--record`` (27 passed; lvs and parasitics failed only on run top-9's stale pending rows, and passed alone without them). Hold buffers 3,931 after the tree, 941, 110 and 13 in the ECO rounds
+     - +4.4 ps (final report and flat timing)
+     - 0
+     - +3.9 ps (final report, FF); -0.7 ps at FF in flat timing (5 SRAM write-data endpoints)
+     - 0
+     - 0 router markers; DRC and LVS pass in sign-off
+     - 7,769 um2
+     - ``runs/top10.rst``, ``runs/signoff.csv``

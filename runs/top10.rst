@@ -134,3 +134,14 @@ Flat clock
 Insertion is met and the parasitics item now passes; skew (159.2 ps, run top-9 151.2 ps) and hold at one SRAM's write
 data (-0.7 ps, the pin of run top-9's -1.0 ps) stay open on their pending rows. The earliest arrival is again a
 register of the centre tap, as the trial on run top-8's tree predicted.
+
+Sign-off
+--------
+
+The first full sign-off run (``signoff run signoff/acb_top.toml -j 10 --record``, cores 5 to 14, 27 minutes) on the
+final databases passed 27 checks: slack (setup +4.4 ps, hold +3.9 ps, both modes, every corner), electrical, clocks,
+DRC, routing, gatesim, equivalence, IR (1.45%), power (76.2 mW), bench, coverage (98.7% lines, 98.1% branches) and
+mutants (27 of 30, 20 of 20 in control) among them. It failed lvs and parasitics only on run top-9's pending rows for
+the two open nets, under which nothing failed any more; its check lines are in ``runs/top10_signoff.txt``, and it wrote
+its figures to ``runs/signoff.csv``. With those two rows taken out, a run of the two checks alone (``--only
+lvs,parasitics``) passed both: lvs 7 of 7 items, parasitics 3 of 3.

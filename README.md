@@ -6,108 +6,80 @@ partition (`acb_link`) that frames the line, extracts the antenna-carrier contai
 reads eight 32-bit IQ samples a beat onto a 256-bit credit-based bus to the pool fabric. The kit is ASAP7, at SS,
 0.63 V and 100 C with 5% OCV for setup and FF for hold.
 
-![Top standard cells by unit, run top-9](runs/acb_top_units.png)
+![Top standard cells by unit, run top-10](runs/acb_top_units.png)
 
-![Top clk_core nets by layer, run top-9](runs/acb_top_clock_nets.png)
-
-![Partition GDS, run link-4](runs/acb_link_final.png)
-
-The specification, the interface, the integration notes and the design review are in `doc/`. Run records are in
-`runs/`.
+The specification, the interface, the integration notes, the design review and the hand-off release notes are in
+`doc/`. Run records are in `runs/`, with the pictures of run top-10: the clk_core nets by layer
+(`runs/acb_top_clock_nets.png`), the global route's usage map (`runs/acb_top_congestion.png`) and the partition's
+GDS (`runs/acb_link_final.png`, run link-4, whose layout run link-5 repeats).
 
 ## Targets and results
 
-Figures come from the runs named in `runs/runs.rst`: the partition from run link-4 (run link-3's routed database with a
-tie cell for each constant output; full sign-off run SIGNOFF PASS, within 2% of its `--record` row of run link-3 in
-`runs/signoff.csv`), the top from run top-7 (run top-6's databases and a second round of the routed ECO, flow as committed in 2ee827c,
-record in `runs/top6.rst`, full sign-off run with `--record`, check lines in `runs/top7_signoff.txt`) and the bench
-from the sign-off runs. The flat clock and cell figures come from `make check-flat-clock` and `make check-cells` on
-run top-7's final netlists and extractions. The top's mutant and coverage figures come from run top-7's sign-off
-run, on the frozen RTL. Figures on SRAM paths
-rest on the kit's typical-only SRAM model and are estimates. A dash means not yet measured.
+Figures come from runs link-5 and top-10 (`runs/top10.rst`): both levels built by `make` from an empty build folder
+on commits 9a038c6 (up to the top's routed ECO) and 96a052a (the ECO's finishing step, which this run did not need),
+and the sign-off runs on their final databases. The flat clock and cell figures come from `make check-flat-clock`
+and `make check-cells` on run top-10's final netlists and extractions. Figures on SRAM paths rest on the kit's
+typical-only SRAM model and are estimates.
 
-| Target | Limit | Partition `acb_link` | Top `acb_top` |
+| Target | Limit | Partition `acb_link` (run link-5) | Top `acb_top` (run top-10) |
 |---|---|---|---|
-| Setup, clk_core 1000 ps at SS | slack >= 0 | +178 ps (sign-off) | +0.8 ps (sign-off); +0.8 ps in flat timing |
+| Setup, clk_core 1000 ps at SS | slack >= 0 | +178.1 ps (sign-off) | +4.4 ps (sign-off); +4.4 ps in flat timing |
 | Setup, rx_clk 2712 ps | slack >= 0 | passes in sign-off | passes in sign-off |
-| Hold at FF (sign-off: every corner) | slack >= 0 | +7.5 ps (sign-off) | misses in sign-off: -0.15 ps at SS (1 endpoint), -0.83 ps at FF (2); -7.7 ps on 10 endpoints in flat timing |
-| Crossing bounds, Gray pointers | 600 ps, 150 ps spread | all crossings bounded at 600 ps and pass in sign-off; Gray bits at most 157.6 ps (write) and 186.4 ps (read), spread 61.6 and 78.2 ps (`scripts/gray_pointers.tcl`) | - |
-| clk_core insertion, flat | <= 595 ps | 101.6 ps inside the partition (SS, from its view) | 568.1 ps at a top register (run top-9, `make check-flat-clock`) |
-| clk_core skew, flat | <= 100 ps | 39 ps (all clocks, sign-off) | 151.2 ps, from 416.9 ps (early) to 568.1 ps (run top-9, miss) |
-| clk_core budget, pin to partition pin | registers' midpoint less 101.6 ps, within 10 ps (specification, Clocking and floorplan) | - | 397.0 to 415.9 ps against 408.3 to 428.3 ps (run top-9 final report, miss) |
-| rx_clk insertion and skew | <= 350 ps, <= 80 ps | 224 ps, 68 ps | no rx flops at the top |
+| Hold at FF (sign-off: every corner) | slack >= 0 | +7.5 ps (sign-off) | +3.9 ps (sign-off, every corner); -0.7 ps on 5 SRAM write-data endpoints at FF in flat timing (miss) |
+| Crossing bounds, Gray pointers | 600 ps, 150 ps spread | all crossings bounded at 600 ps and pass in sign-off; Gray bits at most 157.6 ps (write) and 186.4 ps (read), spread 61.6 and 78.2 ps (`scripts/gray_pointers.tcl`) | crossings pass in sign-off |
+| clk_core insertion, flat | <= 595 ps | 101.6 ps inside the partition (SS, from its view) | 573.4 ps at a top register (`make check-flat-clock`) |
+| clk_core skew, flat | <= 100 ps | 29.9 ps inside the partition (SS, final report) | 159.2 ps, from 414.3 ps (early) to 573.4 ps (miss) |
+| clk_core budget, pin to partition pin | registers' midpoint less 101.6 ps, within 10 ps (specification, Clocking and floorplan) | - | 400.1 to 418.9 ps against 409.7 to 429.7 ps (final report, miss) |
+| rx_clk insertion and skew | <= 350 ps, <= 80 ps | 224.3 ps, 68.7 ps (SS, final report) | no rx flops at the top |
 | Output rate, eight links at the high rate | >= 5,529 Msps | 5,529.6 Msps (bench `workload`) | same bench |
 | Read latency | <= 5 cycles | - | 4 pipeline edges (RTL assertion); credit to `pool_valid` 6 cycles at the ports |
-| Cells (estimates) | 22,000, 16,000, 192,000 | 11,707 at EB_DEPTH 24 (13,218 in the final database) | 41,696 of its own at synthesis, 54,997 in the final database |
-| SLVT share | <= 35% of cells | 10.4% | 7.2% in the final database (`make check-cells`, run top-7) |
-| Static IR drop | 0.5% partition, 2.5% top | 0.21% | 1.44% on VSS, 1.15% on VDD (sign-off) |
-| Starting utilization | 58% | 57.8% | 49.5% in run top-5's final database, cells, taps and SRAMs over the core |
+| Cells (estimates) | 22,000, 16,000, 192,000 | 11,707 at EB_DEPTH 24 (13,218 in the final database) | 41,712 of its own at synthesis, 49,139 in the final database |
+| SLVT share | <= 35% of cells | 10.4% | 7.4% in the final database (`make check-cells`) |
+| Static IR drop | 0.5% partition, 2.5% top | 0.21% | 1.45% (sign-off) |
+| Starting utilization | 58% | 57.8% | 49.5% in run top-5's final database (not measured again) |
 | Global route overflow | 0 | 0 | 0 |
-| DRC, LVS | no class beyond a stock block's | DRC and LVS pass | DRC and LVS pass in sign-off; 0 router markers |
-| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 17 of 20 | 26 of 30, 20 of 20 (run top-7's sign-off run) |
-| Coverage | 90% of lines and branches | 99.3% lines, 99.2% branches | 98.9%, 98.3% (run top-7's sign-off run) |
+| DRC, LVS | no class beyond a stock block's | DRC and LVS pass in sign-off | DRC and LVS pass in sign-off; 0 router markers |
+| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 | 27 of 30, 20 of 20 (sign-off) |
+| Coverage | 90% of lines and branches | 99.3% lines, 99.2% branches | 98.7% lines, 98.1% branches (sign-off) |
 
 ## Status
 
 The RTL is frozen at commit adcece3, the last commit that changed `rtl/`. A later RTL change needs a reason from a
 report, a review or a failing test.
 
-Closed: the specification, interface, integration notes and design review (with a review of the floorplan and clocking
-changes); the full RTL of both levels; the reference model and the self-checking testbench (12 runs, all passing, with
-mutants above the bars); constraints for both modes at both levels; the partition from synthesis to GDS and views,
-signed off (SIGNOFF PASS in run link-4, with a tie cell for each constant output; recorded in `runs/signoff.csv`);
-the top from synthesis to GDS with a full sign-off run in both modes at every corner, recorded with `--record`
-(run top-7: SIGNOFF OPEN, 26 checks passed, every miss on a pending row); the top's crossings (the partitions'
-constant read-data bits and reset pins are listed with their reasons); LVS and DRC of the top in sign-off; the top's
-scan shift through all 37 chains on run top-7's final netlist with the partition's in each instance
-(`make check-scan-top`: 72 checks, 0 misses);
-the project's own check scripts; CI with coverage.
+Signed off: the partition. Run link-5 (`make` from an empty build folder) gave SIGNOFF PASS in its full sign-off
+run (28 checks passed, record within its bounds on all 17 figures), with the Gray pointer script, the four-state
+reset simulation and the partition's scan shift passing.
 
-Open (runs top-7 and top-9, `runs/top6.rst`, `runs/top9.rst`; each sign-off miss is a row of `signoff/pending`). The design is not signed off. Run top-9's figures come from the flow as committed in 847a060 (ECO stage) on run top-8's routed database (flow of 34a2505).
+Not signed off: the top. Run top-10's first full sign-off run (`signoff run signoff/acb_top.toml --record`,
+`runs/top10.rst`, check lines in `runs/top10_signoff.txt`) passed 27 checks and failed lvs and parasitics only on run
+top-9's pending rows for its two open nets, under which nothing failed any more: the ECO gate now finds open nets,
+and no round of run top-10 left one. With those rows taken out, a run of the two checks alone passed both. The
+flat clock script still misses skew and hold, and the rows below stay open, so the top is not signed off.
 
-Run top-8 (`runs/top8.rst`, flow as committed in 34a2505) replaced the top's clock tree with the distribution of the
-specification (Clocking and floorplan) and reordered the scan chains by clock leaf. It brought the register skew at the
-tree stage from 127.7 to 42.6 ps and the hold buffers after the tree to 3,931, but the skew grew to 75.2 ps at global
-route and 97.7 ps routed. A trial on its tree (`make top-trial-gr-clock`) showed why: on the global routes every tap
-input came 44 to 59 ps later than the tree stage's estimate, the centre tap's only 18 ps, and the largest taps' inner
-spread grew. The specification now derives the budgets from the flat limits and records this; the rebalance on the
-global routes that it calls for is not written.
+Closed as well: the specification, interface, integration notes and design review; the full RTL of both levels; the
+reference model and the self-checking testbench with the mutant and coverage bars met; constraints for both modes at
+both levels; both levels from synthesis to GDS in one `make` from an empty build folder, at pinned thread counts
+(partition six threads, top ten); the top's routed ECO as one scripted stage with a gate and a failing stop; the
+project's own check scripts, each seen to fail on a bad input; CI with coverage.
 
-Run top-9 (`runs/top9.rst`) ran the routed ECO again on run top-8's routed database. Its gate now runs to the end and
-counts router markers, a driver sizing pass closes the data slews that `repair_design` leaves on extracted wires, and
-every round routes the whole top again, since the incremental detailed route left thousands of markers (and 443 on a
-59-net change in a trial). Three rounds ended with 0 markers each, but every new route moved setup and hold by up to
-13 ps; the third round passed every gate item but setup (-1.29 ps at SS). A last step swaps threshold voltages on the failing path alone, which keeps every wire: it swapped
-one cell and the gate passed (setup +3.97 ps, hold +4.25 ps at FF, clock slew at most 56.3 ps at SS). The run reached
-GDS. Its full sign-off run (`signoff run signoff/acb_top.toml --record`, started on these databases) found two nets
-open on M1 after the full reroute (`_12173_`, `net5844`), which fail LVS and the parasitics check and which neither
-the router's markers nor the ECO gate show; slack, data slew and clock slew (with port skew, the clocks check) now pass there, and their pending rows are gone. The
-flat clock script on run top-9 passes insertion (568.1 ps against 595 ps) and setup (+4.0 ps) and misses skew
-(151.2 ps), hold (-1.0 ps at FF on 8 SRAM write-data endpoints) and parasitics (the two open nets). The figures in
-the table below are still run top-7's except where a row names run top-9.
+Open, each on a row of `signoff/pending` with its figure and cause:
 
-Run top-7's open items:
-
-- The top is not signed off: its full sign-off run passed 26 checks and left three open, each on its pending row:
-  hold (-0.15 ps at SS on 1 endpoint, -0.83 ps at FF on 2), clock slew at TT (7 of 9,272 pins over 60 ps, worst
-  69.2 ps) and data slew (31 pins over 320 ps at SS, worst 342.5 ps; 2 at TT and FF).
-- The routed ECO runs twice: the first round (clock buffers sized on the extracted wires, data slew, setup and hold
-  repair, 1,578 hold buffers) left 391 markers of the router's own after its route stalled; the second round
-  (79 hold buffers) routed 189 nets to 0 markers. No repair runs on the second round's wires.
-- The top's tree: the rebuild's tree stage left the registers 127.7 ps apart (47.3 ps in run top-5), and the routed
-  wires spread them to 184.4 ps; the trunk's routed wires put the partition pins 54 to 85 ps later than the tree
-  stage's estimate on M5.
-- Flat clock (`make check-flat-clock`, run top-7): insertion 618.6 ps against 595 ps, skew 277.3 ps against 100 ps
-  (an SRAM clock at 341.3 ps to a top register at 618.6 ps); flat setup +0.8 ps, flat hold -7.7 ps on 10 endpoints.
-  In a trial on run top-5's routed database, taking out three of the trunk's delay buffers brought the partition
-  pins to 406.7 to 433.6 ps; that trial's hold repair placed 1,794 buffers and its route stopped on a pin without an
-  access point, and the balance's own share of that was not separated, so it stayed out of the committed ECO.
-- The trunk budget to the partition pins (250 ps) is missed by design of the current tree, which balances the
-  partitions' flops to the top's register tree.
+- Flat clk_core skew: 159.2 ps against 100 ps (`make check-flat-clock`, run top-10), from a centre-tap register at
+  414.3 ps (early) to a read-path register at 573.4 ps. Three attempts are recorded: the trunk of run top-7
+  (277.3 ps), the designed distribution of runs top-8 and top-9 (151.2 ps, the best), and its rebuild in run top-10
+  (159.2 ps). The distribution reads 44 to 59 ps later on the global routes than the tree stage's estimate, the centre
+  tap only 18 ps, and the spread inside the largest taps grows on routed wires; the rebalance on the global routes'
+  parasitics that the specification calls for is not written.
+- Flat hold: -0.7 ps at FF on 5 SRAM write-data endpoints (`u_deskew4`, `wd_in[122]`) in the flat script, where the
+  top's own sign-off passes hold at every corner; the difference between the two readings was not traced.
+- Trunk budget: the partition pins at 400.1 to 418.9 ps against the derived 409.7 to 429.7 ps (up to 9.6 ps early).
+- Cell report (`make check-cells` on runs link-5 and top-10): the partition's clock tree dummy loads are not all LVT
+  (112 of 169), and one repair buffer on the top's clock nets is SLVT (1 of 1,702 clock cells).
 - The cell estimates are not met: the partition is about half its estimate and the top's own logic 2.6 times its
   estimate, with neither padded nor cut.
-- The project's cell report (`make check-cells`, run top-7) finds clock-tree dummy loads that are not LVT at both levels
-  and two SLVT repair buffers on the top's clock nets.
+- The hand-off (`make handoff`) was last built on runs link-4 and top-7 (`runs/handoff.rst`) and not yet on runs
+  link-5 and top-10, and release 1.0 is not made: it needs the top signed off.
 
 ## Tools and test command
 
