@@ -11,13 +11,14 @@ reads eight 32-bit IQ samples a beat onto a 256-bit credit-based bus to the pool
 The specification, the interface, the integration notes, the design review and the hand-off release notes are in
 `doc/`. Run records are in `runs/`, with the pictures of run top-10: the clk_core nets by layer
 (`runs/acb_top_clock_nets.png`), the global route's usage map (`runs/acb_top_congestion.png`) and the partition's
-GDS (`runs/acb_link_final.png`, run link-4, whose layout run link-5 repeats).
+GDS (`runs/acb_link_final.png`, run link-4, whose final figures run link-5 repeats).
 
 ## Targets and results
 
 Figures come from runs link-5 and top-10 (`runs/top10.rst`): both levels built by `make` from an empty build folder
-on commits 9a038c6 (up to the top's routed ECO) and 96a052a (the ECO's finishing step, which this run did not need),
-and the sign-off runs on their final databases. The flat clock and cell figures come from `make check-flat-clock`
+at commit 9a038c6 (the ECO's open-net step changed in 96a052a while the ECO ran; the run did not call it), and the
+sign-off runs on their final databases. Since the stage's inputs changed, the next `make` judges the ECO's kept rounds
+again and redoes the stages after it. The flat clock and cell figures come from `make check-flat-clock`
 and `make check-cells` on run top-10's final netlists and extractions. Figures on SRAM paths rest on the kit's
 typical-only SRAM model and are estimates.
 
