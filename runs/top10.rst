@@ -145,3 +145,9 @@ mutants (27 of 30, 20 of 20 in control) among them. It failed lvs and parasitics
 the two open nets, under which nothing failed any more; its check lines are in ``runs/top10_signoff.txt``, and it wrote
 its figures to ``runs/signoff.csv``. With those two rows taken out, a run of the two checks alone (``--only
 lvs,parasitics``) passed both: lvs 7 of 7 items, parasitics 3 of 3.
+
+The gate's new item was run once on a bad input (``make top-eco-check-case``, on this run's ``5_3_eco.odb``): with
+the first placed buffer by name (``clkbuf_0_cfg_clk``) moved 3 um off its wires, it failed on parasitics ("2 open
+nets; 1 drivers without parasitics, 2 partially annotated") and named both of the buffer's nets, ``net10829`` and
+``clknet_0_cfg_clk``; every other item passed. A first attempt picked a fixed buffer of the distribution, which odb
+does not move (ODB-0359), and the case now takes placed buffers only.

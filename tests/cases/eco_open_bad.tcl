@@ -1,13 +1,14 @@
 # Bad routed top for the ECO gate: a cell off its wires
 
 # Read the routed top from CASE_DB and write a copy with one buffer moved to CASE_OUT
-# The buffer moves 3 um along its row, so that the routed wires of its nets end where its pins were and both nets
-# are open, as the two nets of run top-9 were on M1.
+# The buffer, the first placed one by name (the distribution's buffers are fixed), moves 3 um along its row, so
+# that the routed wires of its nets end where its pins were and both nets are open, as run top-9's two were on M1.
 source flow/acb_top/setup.tcl
 read_db $::env(CASE_DB)
 set block [ord::get_db_block]
 set names [lsort [lmap inst [$block getInsts] {
-    expr {[string match BUFx*_ASAP7_75t_* [[$inst getMaster] getName]] ? [$inst getName] : [continue]}
+    expr {[string match BUFx*_ASAP7_75t_* [[$inst getMaster] getName]] &&
+          [$inst getPlacementStatus] eq "PLACED" ? [$inst getName] : [continue]}
 }]]
 if {![llength $names]} {
     error "eco_open_bad: no buffer in $::env(CASE_DB)"
