@@ -169,7 +169,7 @@ area without taps and fill. The record that each row cites is beside this file.
      - ``acb_top``
      - rebuilt by ``make`` from an empty build folder against run link-5's views, at ten threads (commit 9a038c6; the
        ECO ended clean after three full-reroute rounds with no open net); fill, final, GDS; full sign-off run with
-       ``--record`` (27 passed; lvs and parasitics failed only on run top-9's stale pending rows, and passed alone without them). Hold buffers 3,931 after the tree, 941, 110 and 13 in the ECO rounds
+       ``--record`` (first run: 27 passed, lvs and parasitics failed only on run top-9's stale pending rows; second run without them: SIGNOFF PASS, 29 passed). Hold buffers 3,931 after the tree, 941, 110 and 13 in the ECO rounds
      - +4.4 ps (final report and flat timing)
      - 0
      - +3.9 ps (final report, FF); -0.7 ps at FF in flat timing (5 SRAM write-data endpoints)

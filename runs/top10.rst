@@ -133,7 +133,8 @@ Flat clock
 
 Insertion is met and the parasitics item now passes; skew (159.2 ps, run top-9 151.2 ps) and hold at one SRAM's write
 data (-0.7 ps, the pin of run top-9's -1.0 ps) stay open on their pending rows. The earliest arrival is again a
-register of the centre tap, as the trial on run top-8's tree predicted.
+register of the read path's alignment logic (``u_read_path.u_align``), as in run top-9; which tap drives it was not
+read in this run.
 
 Sign-off
 --------
@@ -151,3 +152,8 @@ the first placed buffer by name (``clkbuf_0_cfg_clk``) moved 3 um off its wires,
 nets; 1 drivers without parasitics, 2 partially annotated") and named both of the buffer's nets, ``net10829`` and
 ``clknet_0_cfg_clk``; every other item passed. A first attempt picked a fixed buffer of the distribution, which odb
 does not move (ODB-0359), and the case now takes placed buffers only.
+
+The second full sign-off run, with those two rows out of ``signoff/pending`` (same command, 26 minutes), gave
+``SIGNOFF PASS acb_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record``. Its check lines are in
+``runs/top10_signoff2.txt``; it wrote the same figures to ``runs/signoff.csv``. Both levels are now signed off by the
+sign-off command; the flat clock script's skew and hold items and the other rows of ``signoff/pending`` stay open.
