@@ -17,7 +17,7 @@ CHECKS_LINK_TREE_DB ?= $(lastword $(wildcard $(foreach stage,4_1_cts 5_1_global_
 CI_TARGETS += checks-ci
 
 .PHONY: checks check-reset check-scan-link check-scan-top check-floorplan-top check-cells check-flat-clock \
-    check-flat-clock-early check-cases check-floorplan-top-case checks-ci
+    check-flat-clock-early check-cases check-floorplan-top-case check-flat-hold-case checks-ci
 
 checks: check-reset check-scan-link check-scan-top check-floorplan-top check-cells check-flat-clock
 
@@ -72,10 +72,23 @@ checks_flat_inputs_env = FLAT_TOP_NETLIST=$(1).v FLAT_TOP_SPEF=$(1).spef FLAT_LI
     FLAT_LINK_SPEF=$(2).spef FLAT_WORK=$(3)
 checks_flat_clock = $(call checks_flat_inputs_env,$(1),$(2),$(3)) $(CHECKS_STA) scripts/flat_clock.tcl
 
+# Both corners side by side, each in an sta run of its own with its own joined SPEF, into one log
+# $(1) top prefix, $(2) partition prefix, $(3) work folder, $(4) log
+define checks_flat_clock_both
+pids=; for corner in SS FF; do \
+    FLAT_CORNER=$$corner $(call checks_flat_clock,$(1),$(2),$(3)/$$corner) > $(3)_$$corner.log 2>&1 & \
+    pids="$$pids $$!"; \
+done; \
+failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
+cat $(3)_SS.log $(3)_FF.log > $(4); grep '^flat_clock: \(ok\|MISS\|figure\|[0-9]* checks\)' $(4); \
+grep -q '^flat_clock: [0-9]* checks, 0 misses, PASS' $(3)_SS.log && \
+grep -q '^flat_clock: [0-9]* checks, 0 misses, PASS' $(3)_FF.log && [ $$failed = 0 ]
+endef
+
 check-flat-clock:
 	@mkdir -p $(CHECKS_BUILD)
-	$(call checks_flat_clock,$(CHECKS_FLAT_TOP),$(CHECKS_FLAT_LINK),$(CHECKS_BUILD)/flat_clock) 2>&1 | \
-	    tee $(CHECKS_BUILD)/flat_clock.log
+	$(call checks_flat_clock_both,$(CHECKS_FLAT_TOP),$(CHECKS_FLAT_LINK),$(CHECKS_BUILD)/flat_clock,\
+	    $(CHECKS_BUILD)/flat_clock.log)
 
 # Early flat run on whatever exists
 # The top's furthest database, with wires estimated from placement in place of extracted SPEF, and the partition's
@@ -94,13 +107,13 @@ check-flat-clock-early:
 	    { echo "checks: no placed top or no partition with its clock tree"; exit 1; }
 	$(call checks_flat_inputs,$(CHECKS_TOP_DB),$(CHECKS_EARLY)/acb_top,0.0075 0.185)
 	$(if $(wildcard $(CHECKS_FLAT_LINK).spef),,$(call checks_flat_inputs,$(CHECKS_LINK_TREE_DB),$(CHECKS_EARLY)/acb_link))
-	$(call checks_flat_clock,$(CHECKS_EARLY)/acb_top,$(CHECKS_EARLY_LINK),$(CHECKS_EARLY)) 2>&1 | \
-	    tee $(CHECKS_BUILD)/flat_clock_early.log
+	$(call checks_flat_clock_both,$(CHECKS_EARLY)/acb_top,$(CHECKS_EARLY_LINK),$(CHECKS_EARLY)/flat,\
+	    $(CHECKS_BUILD)/flat_clock_early.log)
 
 # Each check must fail on its bad input from tests/cases
 CHECKS_CASES := $(CHECKS_BUILD)/cases
 
-check-cases: check-cases-quick check-floorplan-top-case
+check-cases: check-cases-quick check-floorplan-top-case check-flat-hold-case
 	@echo "checks: flat clock check on a detoured clk_core branch"
 	@test -n "$(CHECKS_TOP_DB)" -a -n "$(CHECKS_LINK_TREE_DB)" || \
 	    { echo "checks: no placed top or no partition with its clock tree"; exit 1; }
@@ -112,6 +125,17 @@ check-cases: check-cases-quick check-floorplan-top-case
 	    $(CHECKS_EXPECT_FAIL) $(CHECKS_CASES)/flat_detour.log "insertion skew" $(CHECKS_STA) scripts/flat_clock.tcl
 	@grep -q 'MISS insertion: .*u_core_half.link_valid' $(CHECKS_CASES)/flat_detour.log || \
 	    { echo "checks: the latest clk_core sink is not the detoured register"; exit 1; }
+
+# The FF run on the final top with its hold delay cells swapped for plain buffers of the same pins
+check-flat-hold-case:
+	@mkdir -p $(CHECKS_CASES)/flat_hold
+	@echo "checks: flat clock check at FF on a top whose HB3xp67 hold cells are BUFx2"
+	sed 's/^ HB3xp67_ASAP7_75t_R /  BUFx2_ASAP7_75t_R /' $(CHECKS_FLAT_TOP).v > $(CHECKS_CASES)/flat_hold/acb_top.v
+	@test "$$(grep -c '^  BUFx2_ASAP7_75t_R ' $(CHECKS_CASES)/flat_hold/acb_top.v)" -gt 0 || \
+	    { echo "checks: the top's netlist has no HB3xp67_ASAP7_75t_R cell to swap"; exit 1; }
+	FLAT_CORNER=FF FLAT_TOP_NETLIST=$(CHECKS_CASES)/flat_hold/acb_top.v FLAT_TOP_SPEF=$(CHECKS_FLAT_TOP).spef \
+	    FLAT_LINK_NETLIST=$(CHECKS_FLAT_LINK).v FLAT_LINK_SPEF=$(CHECKS_FLAT_LINK).spef FLAT_WORK=$(CHECKS_CASES)/flat_hold \
+	    $(CHECKS_EXPECT_FAIL) $(CHECKS_CASES)/flat_hold.log "hold_clk_core" $(CHECKS_STA) scripts/flat_clock.tcl
 
 check-floorplan-top-case:
 	@mkdir -p $(CHECKS_CASES)

@@ -1,4 +1,9 @@
 # Flat clk_core tree and timing of both levels
+# Each run loads one corner, named by FLAT_CORNER: SS (the default) judges insertion, skew and setup, and FF judges
+# hold. With both corners in one session, FF timing differed from that of a session with FF alone: on run top-10's
+# path to one SRAM write-data pin, the root buffer's load read 65.0 fF against 66.4 and the launch clock came 8.5 ps
+# earlier, so hold read -0.7 ps against +5.3 ps, the figure that sign-off, which times one corner at a time, gives
+# the top on that pin. sta also warns there of arcs of the kit's FF cells that its SS cells lack.
 
 set started [clock seconds]
 set checks 0
@@ -60,17 +65,21 @@ if {$missing} {
     finish
 }
 
-# Read the cells at SS and FF
+# Read the cells at the run's corner
 # sta has no suppress_message, which the kit's Liberty list calls to quiet one warning. The SRAM has only its
 # typical view, which serves both corners.
 if {[info commands suppress_message] eq ""} {
     proc suppress_message {args} {}
 }
-set flow_corners {SS FF}
-source flow/common/liberty.tcl
-foreach corner $flow_corners {
-    read_liberty -corner $corner $platform_dir/lib/NLDM/fakeram_256x128.lib
+set corner [setting FLAT_CORNER SS]
+if {$corner ni {SS FF}} {
+    verdict corner 0 "FLAT_CORNER of '$corner' is neither SS nor FF"
+    finish
 }
+puts "flat_clock: corner $corner"
+set flow_corners [list $corner]
+source flow/common/liberty.tcl
+read_liberty -corner $corner $platform_dir/lib/NLDM/fakeram_256x128.lib
 
 # Link the top with the partition's netlist under each acb_link instance
 foreach name {top_netlist link_netlist} {
@@ -162,8 +171,7 @@ foreach link {0 1 2 3 4 5 6 7} {
 }
 
 # Find the clk_core arrival at every flop and SRAM clock pin
-# Each sink's late arrival of its active edge is taken from the clk_core pin. The property gives the latest over
-# both corners, which is that of SS, the slow corner.
+# Each sink's late arrival of its active edge is taken from the clk_core pin, at the run's corner.
 progress "timing the clk_core sinks"
 set arrivals {}
 set unreached {}
@@ -189,68 +197,72 @@ foreach level [concat acb_top $partitions] {
     foreach kind {flop sram} {
         set group [lsearch -all -inline -exact -index 2 [lsearch -all -inline -exact -index 3 $sorted $kind] $level]
         if {[llength $group]} {
-            puts [format "flat_clock: figure %s %s sinks %d late_arrival_ps %.1f to %.1f" $level $kind \
+            puts [format "flat_clock: figure %s %s %s sinks %d late_arrival_ps %.1f to %.1f" $corner $level $kind \
                       [llength $group] [lindex $group 0 0] [lindex $group end 0]]
         }
     }
 }
 
 # Judge insertion and skew at SS as the flow's clock reports give them
-# The latency report takes the latest late arrival and the earliest early arrival over the same sinks, with the
-# derates of the constraints, so its skew holds the on-chip variation of the whole tree.
-sta::redirect_string_begin
-report_clock_latency -clocks clk_core -scenes SS -digits 1
-set report [split [sta::redirect_string_end] "\n"]
-set rising [lsearch -exact $report "rise -> rise"]
-set network {}
-set latency {}
-set skew ""
-foreach line [lrange $report $rising+1 end] {
-    if {[regexp {^(\S+) -> } $line]} {
-        break
-    }
-    if {[regexp {^\s*([-0-9.]+) +network latency (\S+)$} $line -> value pin]} {
-        lappend network $value $pin
-    } elseif {[regexp {^\s*([-0-9.]+)\s+([-0-9.]+) latency$} $line -> early late]} {
-        set latency [list $early $late]
-    } elseif {[regexp {^\s*([-0-9.]+) skew$} $line -> skew]} {
-        break
-    }
-}
-if {$rising < 0 || [llength $network] != 4 || [llength $latency] != 2 || $skew eq ""} {
-    verdict latency_report 0 "no rising clk_core latency and skew in: [join [lrange $report 0 12] { | }]"
-    finish
-}
-lassign $network early_value early_pin late_value late_pin
-verdict insertion [expr {[lindex $latency 1] <= [dict get $limits insertion]}] [format \
-    "latest clk_core arrival %.1f ps at %s, limit %s ps" [lindex $latency 1] $late_pin [dict get $limits insertion]]
-verdict skew [expr {$skew <= [dict get $limits skew]}] [format \
-    "%.1f ps from the earliest early arrival %.1f ps at %s to the latest %.1f ps, limit %s ps" $skew \
-    [lindex $latency 0] $early_pin [lindex $latency 1] [dict get $limits skew]]
-
-# Time setup at SS and hold at FF across the hierarchy
-# Each path group gives its worst endpoint, and a group whose worst slack is negative is a miss.
-progress "timing setup at SS and hold at FF"
-foreach {side scene label} {max SS setup min FF hold} {
-    set groups [lsort [lmap clock [all_clocks] {get_name $clock}]]
-    if {$side eq "max"} {
-        lappend groups {path delay}
-    }
-    foreach group $groups {
-        set paths [find_timing_paths -path_group [list $group] -path_delay $side -scenes $scene \
-                       -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
-        set item ${label}_[string map {" " _} $group]
-        if {![llength $paths]} {
-            verdict $item 0 "no $label path in group $group at $scene"
-            continue
+# The FF run goes on to hold.
+if {$corner eq "SS"} {
+    # The latency report takes the latest late arrival and the earliest early arrival over the same sinks, with the
+    # derates of the constraints, so its skew holds the on-chip variation of the whole tree.
+    sta::redirect_string_begin
+    report_clock_latency -clocks clk_core -scenes SS -digits 1
+    set report [split [sta::redirect_string_end] "\n"]
+    set rising [lsearch -exact $report "rise -> rise"]
+    set network {}
+    set latency {}
+    set skew ""
+    foreach line [lrange $report $rising+1 end] {
+        if {[regexp {^(\S+) -> } $line]} {
+            break
         }
-        set path [lindex $paths 0]
-        set slack [get_property $path slack]
-        set endpoint [get_full_name [get_property $path endpoint]]
-        set failing [llength [find_timing_paths -path_group [list $group] -path_delay $side -scenes $scene \
-                                  -group_path_count 100000 -endpoint_path_count 1 -slack_max -1e-6]]
-        verdict $item [expr {$slack >= 0}] [format "worst slack %.1f ps at %s, %s, %d failing endpoints" $slack \
-            $scene $endpoint $failing]
+        if {[regexp {^\s*([-0-9.]+) +network latency (\S+)$} $line -> value pin]} {
+            lappend network $value $pin
+        } elseif {[regexp {^\s*([-0-9.]+)\s+([-0-9.]+) latency$} $line -> early late]} {
+            set latency [list $early $late]
+        } elseif {[regexp {^\s*([-0-9.]+) skew$} $line -> skew]} {
+            break
+        }
     }
+    if {$rising < 0 || [llength $network] != 4 || [llength $latency] != 2 || $skew eq ""} {
+        verdict latency_report 0 "no rising clk_core latency and skew in: [join [lrange $report 0 12] { | }]"
+        finish
+    }
+    lassign $network early_value early_pin late_value late_pin
+    verdict insertion [expr {[lindex $latency 1] <= [dict get $limits insertion]}] [format \
+        "latest clk_core arrival %.1f ps at %s, limit %s ps" [lindex $latency 1] $late_pin [dict get $limits insertion]]
+    verdict skew [expr {$skew <= [dict get $limits skew]}] [format \
+        "%.1f ps from the earliest early arrival %.1f ps at %s to the latest %.1f ps, limit %s ps" $skew \
+        [lindex $latency 0] $early_pin [lindex $latency 1] [dict get $limits skew]]
+}
+
+# Time setup at SS or hold at FF across the hierarchy
+# Each path group gives its worst endpoint, and a group whose worst slack is negative is a miss.
+set side [dict get {SS max FF min} $corner]
+set scene $corner
+set label [dict get {SS setup FF hold} $corner]
+progress "timing $label at $corner"
+set groups [lsort [lmap clock [all_clocks] {get_name $clock}]]
+if {$side eq "max"} {
+    lappend groups {path delay}
+}
+foreach group $groups {
+    set paths [find_timing_paths -path_group [list $group] -path_delay $side -scenes $scene \
+                   -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
+    set item ${label}_[string map {" " _} $group]
+    if {![llength $paths]} {
+        verdict $item 0 "no $label path in group $group at $scene"
+        continue
+    }
+    set path [lindex $paths 0]
+    set slack [get_property $path slack]
+    set endpoint [get_full_name [get_property $path endpoint]]
+    set failing [llength [find_timing_paths -path_group [list $group] -path_delay $side -scenes $scene \
+                              -group_path_count 100000 -endpoint_path_count 1 -slack_max -1e-6]]
+    verdict $item [expr {$slack >= 0}] [format "worst slack %.1f ps at %s, %s, %d failing endpoints" $slack \
+        $scene $endpoint $failing]
 }
 finish

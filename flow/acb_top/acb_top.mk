@@ -25,7 +25,8 @@ export TOP_LINK_LEF TOP_LINK_LIB_SLOW TOP_LINK_LIB_FAST
 
 ALL_TARGETS += top-place top-gds top-views
 
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-gds top-views top-signoff top-trial-gr-clock
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-gds top-views top-signoff top-trial-gr-clock \
+    top-trial-routed-balance
 
 # Synthesis in ORFS
 # The partitions are black boxes by their Liberty view. The platform overwrites DONT_USE_CELLS, so the list goes
@@ -183,3 +184,16 @@ top-power-sources: $(TOP_BUILD)/2_4_pdn.odb
 top-trial-gr-clock: $(TOP_BUILD)/4_2_cts_repair.odb
 	@mkdir -p $(BUILD)/trials
 	$(TOP_OPENROAD) flow/acb_top/trials/gr_clock_shift.tcl 2>&1 | tee $(BUILD)/trials/gr_clock_shift.log
+
+# Trial: the clk_core tree balanced again on the routed ECO's extracted wires, routed and extracted, then timed flat
+# It reads 5_3_eco.odb and its SPEF and writes only into build/trials/routed_balance; the flat clock script then runs
+# on its netlist and SPEF with the partition's final ones, for runs/. The target fails when either flat run stops
+# short of its verdict, not on the verdict's misses, which are the trial's figures.
+TRIAL_BALANCE := $(BUILD)/trials/routed_balance
+top-trial-routed-balance: $(TOP_BUILD)/5_3_eco.odb
+	@mkdir -p $(TRIAL_BALANCE)
+	TRIAL_OUT=$(TRIAL_BALANCE) $(TOP_OPENROAD) flow/acb_top/trials/routed_balance.tcl 2>&1 | \
+	    tee $(TRIAL_BALANCE)/trial.log | grep -E '^trial:|^\[ERROR'
+	$(call checks_flat_clock_both,$(TRIAL_BALANCE)/trial,$(BUILD)/acb_link/6_final,$(TRIAL_BALANCE)/flat,\
+	    $(TRIAL_BALANCE)/flat_clock.log) || { grep -q '^flat_clock: [0-9]* checks' $(TRIAL_BALANCE)/flat_SS.log && \
+	    grep -q '^flat_clock: [0-9]* checks' $(TRIAL_BALANCE)/flat_FF.log; }
