@@ -120,7 +120,7 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Delay of one BUFx12 that drives the next one a micron away, from the balance chains of the tree stage
+# Delay of one BUFx12 that drives the next one, from the balance chains of the tree stage
 set steps {}
 foreach inst [$block getInsts] {
     if {![string match clk_core_balance_* [$inst getName]] ||
@@ -165,28 +165,111 @@ proc clock_buffer {name master x y input} {
 global_route -start_incremental
 set serial 0
 set added 0
-set predicted {}
-foreach unit $units_list {
-    lassign $unit iterm middle least most name
-    set count [expr {round(($target - $middle) / $step)}]
+
+# Put count delay buffers in front of a unit's input pin, beside it
+proc delay_unit {iterm name count} {
+    global units serial added
     set box [$iterm getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}]
     set y [expr {[$box yMin] / double($units)}]
-    if {[string match partition/* $name] || [string match sram/* $name]} {
-        # Below the macro's pin, where the tree stage ends its stubs
-        set y [expr {$y - 3.0}]
-    } else {
-        set y [expr {$y + 1.0}]
-    }
+    # Below a macro's pin, where the tree stage ends its stubs; above any other
+    set y [expr {[string match partition/* $name] || [string match sram/* $name] ? $y - 3.0 : $y + 1.0}]
+    # The tree stage's balance buffers are kept from repair, so each is freed while its input moves
+    set held [[$iterm getInst] isDoNotTouch]
+    [$iterm getInst] setDoNotTouch 0
+    set chain {}
     for {set index 0} {$index < $count} {incr index} {
         set net [$iterm getNet]
         $iterm disconnect
-        $iterm connect [clock_buffer clk_core_rebalance_[incr serial] BUFx12_ASAP7_75t_L $x $y $net]
+        set buffer clk_core_rebalance_[incr serial]
+        $iterm connect [clock_buffer $buffer BUFx12_ASAP7_75t_L $x $y $net]
+        lappend chain $buffer
         incr added
     }
-    set shift [expr {$count * $step}]
+    [$iterm getInst] setDoNotTouch $held
+    return $chain
+}
+proc chain_delay {chain iterm} {
+    sta::worst_slack_cmd max
+    set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    return [expr {[pin_name_arrival_now $pin max] - [pin_name_arrival_now [lindex $chain 0]/A max]}]
+}
+
+# Calibrate the last buffer's size on one clock gate's chain
+# Whole BUFx12 steps leave a unit up to half a step off, so each chain's last buffer takes the size that comes nearest.
+set sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+    BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set calibration ""
+foreach unit $units_list {
+    lassign $unit iterm middle least most name
+    if {[string match ICG* [[[$iterm getInst] getMaster] getName]] && round(($target - $middle) / $step) >= 3} {
+        set calibration $unit
+        break
+    }
+}
+if {$calibration eq ""} {
+    error "trial: no clock gate needs three buffers or more, so no chain to calibrate on"
+}
+lassign $calibration iterm middle least most name
+set chain [delay_unit $iterm $name 2]
+set last [$block findInst [lindex $chain end]]
+set reference [chain_delay $chain $iterm]
+set offsets {}
+foreach master $sizes {
+    $last swapMaster [$db findMaster $master]
+    dict set offsets $master [expr {[chain_delay $chain $iterm] - $reference}]
+}
+$last swapMaster [$db findMaster BUFx12_ASAP7_75t_L]
+puts "trial: two BUFx12 on $name give [format %.1f $reference] ps; the last one's size adds\
+    [join [lmap {master offset} $offsets {format "%s %+.1f" [regsub {_ASAP7_75t_L} $master {}] $offset}] {, }] ps"
+set calibrated_name $name
+set calibrated_chain $chain
+
+# Count in the calibrated chain's step
+# The tree stage's chains are a first estimate only: their buffers drive sized and larger neighbours, and two new
+# BUFx12 a micron apart gave less than twice their median.
+set step [expr {$reference / 2.0}]
+puts [format "trial: BUFx12 step %.1f ps at SS in the new chains" $step]
+
+# Centre every unit: the count of buffers and the last one's size that come nearest to the target
+set predicted {}
+foreach unit $units_list {
+    lassign $unit iterm middle least most name
+    set nearest [expr {round(($target - $middle) / $step)}]
+    set best_count 0
+    set best_master BUFx12_ASAP7_75t_L
+    set best_error [expr {abs($target - $middle)}]
+    foreach count [list [expr {$nearest - 1}] $nearest [expr {$nearest + 1}]] {
+        if {$count < 1} {
+            continue
+        }
+        dict for {master offset} $offsets {
+            set error [expr {abs($target - $middle - $count * $step - $offset)}]
+            if {$error < $best_error} {
+                set best_count $count
+                set best_master $master
+                set best_error $error
+            }
+        }
+    }
+    if {$name eq $calibrated_name} {
+        set chain $calibrated_chain
+        if {$best_count > 2} {
+            set chain [concat $chain [delay_unit $iterm $name [expr {$best_count - 2}]]]
+        } elseif {$best_count < 2} {
+            error "trial: the calibrated unit $name wants $best_count buffers"
+        }
+    } else {
+        set chain [delay_unit $iterm $name $best_count]
+    }
+    set shift 0.0
+    if {$best_count} {
+        [$block findInst [lindex $chain end]] swapMaster [$db findMaster $best_master]
+        set shift [expr {$best_count * $step + [dict get $offsets $best_master]}]
+    }
     lappend predicted [list [expr {$least + $shift}] [expr {$most + $shift}]]
-    puts [format "trial: unit %-70s %6.1f to %6.1f ps, %d buffers" $name $least $most $count]
+    puts [format "trial: unit %-70s %6.1f to %6.1f ps, %d buffers, last %s, %.1f ps off" $name $least $most \
+        $best_count [regsub {_ASAP7_75t_L} $best_master {}] $best_error]
 }
 set low [tcl::mathfunc::min {*}[lmap range $predicted {lindex $range 0}]]
 set high [tcl::mathfunc::max {*}[lmap range $predicted {lindex $range 1}]]
