@@ -8,10 +8,9 @@ notes are for you if you place the block in the chip, connect its pins, clocks, 
 chip's timing around it. The function is in the Piopio-ACB specification, and the ports and registers are in the
 Piopio-ACB interface document.
 
-The block described here is that of run top-7, with the partitions of run link-4, and it is not yet signed off (see
-What was not checked). The current build is run top-10 with the partitions of run link-5 (the same partition
-layout); its clock, timing and sign-off figures are in the run record of run top-10 and the README, and the figures
-below have not yet been brought to it.
+The block described here is that of run top-10, with the partitions of run link-5. Both levels are signed off by the
+project's sign-off command, and a few items stay open (see What was not checked). Where a figure below could not yet be
+read from runs top-10 and link-5, it names the earlier run that it comes from.
 
 Hand-off views
 --------------
@@ -38,18 +37,19 @@ its final database.
      - ``build/acb_link/views/``
      - ``build/acb_top/views/``
 
-The top's views were last written before run top-7's final database, so write them again with ``make top-views``
-before you use them. Each Liberty view is written with only its own corner loaded
-and without a driving cell at the inputs, so give every input the driver of your own netlist. The top's views hold
-the eight partitions inside them.
+The partition's views were written from run link-5's final database and the top's from run top-10's. Each Liberty
+view is written with only its own corner loaded and without a driving cell at the inputs, so give every input the
+driver of your own netlist. The top's views hold the eight partitions inside them. The hand-off package (``make
+handoff``) of release 1.0 was built from runs link-5 and top-10.
 
 Pin map
 -------
 
 Every signal pin sits on the die edge. Positions are pin centres in um from the block's lower-left corner in its own
-orientation (R0), read from run top-7's final database. Pins on M5 are 0.024 um wide and reach 0.2 um into the block.
-Pins on M4 are 0.2 um long and 0.024 um high. The block uses every layer up to M7, and its LEF abstract blocks
-M1 to M7 over the whole block, so chip wires can cross it on M8 and M9 only.
+orientation (R0), read from run top-10's final database, where they stand as in run top-7's. Pins on M5 are
+0.024 um wide and reach 0.2 um into the block. Pins on M4 are 0.2 um long and 0.024 um high. The block uses every
+layer up to M7, and its LEF abstract (run top-10's) blocks M1 to M7 over the whole block, so chip wires can cross it
+on M8 and M9 only.
 
 .. list-table:: Pins by edge
    :header-rows: 1
@@ -192,58 +192,61 @@ Clocks
 
 ``clk_core`` enters at the south pin. The top's tree carries it to every top register and SRAM and to each
 partition's ``clk_core`` pin, and the partition's own tree takes it on to the partition's flops. The top's
-``clk_core`` distribution is being redesigned (the specification, Clocking and floorplan). The figures in the table
-are those of run top-7, from the flat clock check (``make check-flat-clock``) on its final netlists and extractions,
-its final report and its sign-off run. All are arrivals from the ``clk_core`` pin at SS unless a row says otherwise.
-The flat figures are late arrivals with the constraints' 5% derate, and the skew runs from the earliest early arrival
-to the latest late one.
+distribution is the one that the specification describes (Clocking and floorplan): a matched tree from the pin to
+twelve taps, a local tree from each tap, and stubs from the taps to the partition pins and SRAMs. Run top-10 built it
+unchanged from runs top-8 and top-9, and the flat skew is open. The figures in the table are those of run top-10,
+from the flat clock check (``make check-flat-clock``) on the final netlists and extractions of runs top-10 and link-5,
+which times SS and FF each in an sta run of its own, from run top-10's final report, and from its sign-off in the
+``make signoff`` run of the release record. All are arrivals from the
+``clk_core`` pin at SS unless a row says otherwise. The flat figures are late arrivals with the constraints' 5%
+derate, and the skew runs from the earliest early arrival to the latest late one.
 
-.. list-table:: ``clk_core`` in run top-7
+.. list-table:: ``clk_core`` in run top-10
    :header-rows: 1
 
    * - Figure
      - Target
-     - Run top-7
+     - Run top-10
    * - Flat insertion, latest arrival at any flop or SRAM of both levels
      - 595 ps
-     - 618.6 ps at ``u_deskew5.g_lane[0].sample[4]`` (miss)
+     - 573.4 ps at ``u_read_path.u_stripe_table.g_copy[0].g_beat[14].low_word[11]`` (met)
    * - Flat skew, earliest early arrival to latest arrival
      - 100 ps
-     - 277.3 ps, from 341.3 ps at the clock pin of ``u_deskew1``'s SRAM (miss)
+     - 159.2 ps, from 414.3 ps at ``u_read_path.u_align.realign_needed[6]`` (miss)
    * - Top registers
      -
-     - 434.2 to 618.6 ps, mean 480.9 ps
+     - 469.1 to 573.4 ps, mean 521.4 ps (mean from the final report)
    * - SRAM clock pins
      -
-     - 388.3 to 509.7 ps
-   * - Partition ``clk_core`` pins
-     - 250 ps
-     - 418.4 to 455.1 ps (miss)
+     - 504.4 to 524.8 ps
+   * - Partition ``clk_core`` pins (final report)
+     - the registers' midpoint less the partition's 101.6 ps, within 10 ps: 409.7 to 429.7 ps; at most 484.5 ps
+     - 400.1 to 418.9 ps, up to 9.6 ps early (miss)
    * - Partition flops
      -
-     - 534.7 to 587.4 ps
+     - 508.6 to 538.8 ps
    * - Mean arrival that the port budgets count from, at SS, TT and FF (sign-off)
      -
-     - 450.2, 334.2 and 270.1 ps
+     - 488.4, 381.8 and 320.7 ps
    * - Largest distance of the 276 registers on ``clk_core`` ports from that mean at SS (sign-off)
      - 50 ps
-     - 42.9 ps
+     - 41.1 ps (44.1 ps at FF)
 
 The pool bus budgets count from the mean arrival of ``clk_core`` at the block's registers (the interface, Port budgets),
-as the sign-off run reads it in the table. The pool fabric must therefore clock the flops that capture ``pool_data``,
+as the sign-off run reads it. The pool fabric must therefore clock the flops that capture ``pool_data``,
 ``pool_valid``, ``pool_mask``, ``pool_hyperframe`` and ``pool_ready`` and launch ``pool_credit`` at that same insertion,
 measured from the point where your clock tree reaches the block's ``clk_core`` pin, at every corner. A fabric clock that
 is later than the mean takes the difference from the setup of ``pool_credit`` in the block and from the hold of the pool
 outputs in the fabric. An earlier one takes it from the setup of the pool outputs in the fabric and from the hold of
-``pool_credit``. Cover either in the chip's timing. When the redesigned tree is built, take the insertion from its own
-run and not from this table.
+``pool_credit``. Cover either in the chip's timing.
 
-``rx_clkN`` must come from link N's SerDes to its pin on the north edge, which lies over partition N. In run link-4's
-sign-off, the partition's rx input registers see ``rx_clk`` at a mean of 188.4 ps at SS (137.3 ps at TT, 109.4 ps at
-FF) from the partition pin, and the PHY's launching flops must match that arrival in the same way. The short wire from
-the top pin to the partition pin was not measured on its own. ``cfg_clk`` enters on the west edge. In run top-7's
-sign-off its 80 register-port registers see it at a mean of 136.5 ps at SS (101.6 ps at TT, 82.8 ps at FF), none
-more than 9.7 ps from it, and the register host must match that arrival.
+``rx_clkN`` must come from link N's SerDes to its pin on the north edge, which lies over partition N. In run link-5's
+sign-off (the ``make signoff`` run of the release record), the partition's 76 rx input registers see ``rx_clk`` at a
+mean of 188.4 ps at SS (137.3 ps at TT, 109.4 ps at FF) from the partition pin, none more than 15.7 ps from it, and
+the PHY's launching flops must match that arrival in the same way. The short wire from the top pin to the partition
+pin was not measured on its own. ``cfg_clk`` enters on the west edge. In run top-10's sign-off its 80 register-port
+registers see it at a mean of 140.2 ps at SS (103.6 ps at TT, 84.0 ps at FF), none more than 7.5 ps from it, and the
+register host must match that arrival.
 
 Port budgets
 ------------
@@ -332,20 +335,20 @@ is taken as 3 mW, the specification's figure, because the kit's SRAM model is an
      - VSS drop
      - Power
    * - partition ``acb_link``
-     - link-4
+     - link-5
      - 0.5%
      - 0.21% (1.44 mV)
      - 0.21% (1.48 mV)
      - 2.314 mW
    * - top ``acb_top``
-     - top-7
+     - top-10
      - 2.5%
-     - 1.15% (8.04 mV, at ``u_deskew3``'s SRAM)
-     - 1.44% (10.1 mV, at ``u_deskew7``'s SRAM)
-     - 75.2 mW
+     - 1.15% (8.02 mV, at ``u_deskew7``'s SRAM)
+     - 1.45% (10.2 mV, at ``u_deskew7``'s SRAM)
+     - 76.2 mW
 
-Of the top's 75.2 mW, the eight SRAMs count for 24 mW at 3 mW each and the eight partitions for 18.5 mW at run link-4's
-2.314 mW each. Added, the worst drops of the two levels come to 1.65% on VSS and 1.35% on VDD.
+Of the top's 76.2 mW, the eight SRAMs count for 24 mW at 3 mW each and the eight partitions for 18.5 mW at run link-5's
+2.314 mW each. Added, the worst drops of the two levels come to 1.66% on VSS and 1.35% on VDD.
 
 Resets
 ------
@@ -414,7 +417,7 @@ Chains 4k to 4k+3 pass straight through partition ``u_linkk`` as its chains 0 to
 100 MHz on every clock with ``scan_en`` and ``test_mode`` high. The ASAP7 scan flop has only an inverted output, so
 each flop inverts the bit that it passes on, and a chain with an odd number of flops delivers its input inverted.
 
-.. list-table:: Scan chains of run top-7 and run link-4
+.. list-table:: Scan chains of run top-10 and run link-5
    :header-rows: 1
 
    * - Chain
@@ -481,8 +484,9 @@ each flop inverts the bit that it passes on, and a chain with an odd number of f
 Flop names are given without the cell suffix that synthesis appends (for example ``$_DFF_P_``). The block holds
 33,706 scan flops, 9,266 of the top's own and 3,055 in each partition. The longest chain takes 2,295 shift cycles,
 23 us at 100 MHz. The top's chains 32 to 35 split its ``clk_core`` flops into four bands from north to south. The
-lengths and ends were read from run top-7's and run link-4's final databases, and ``make check-scan-top`` shifted
-every chain on run top-7's final netlist with the partition's netlist in each instance (72 checks, 0 misses).
+lengths, ends and clocks were read from run top-10's and run link-5's final databases. ``make check-scan-top`` shifted
+every chain on run top-10's final netlist, with run link-5's netlist in each partition instance (72 checks, 0 misses),
+and the partition's own shift passed on run link-5 (6 checks, 0 misses).
 
 Estimates on the SRAM model
 ---------------------------
@@ -491,22 +495,30 @@ The kit's ``fakeram_256x128`` has a typical view only (218 ps from clock to ``rd
 typical view at every corner with a 10% derate in place of 5%. The following rest on it and are estimates:
 
 - every timing figure on a path into or out of an SRAM, in both levels' reports and in the top's Liberty views,
-  including run top-7's hold misses at ``u_deskew7``'s SRAM address pin (-0.83 ps at FF in sign-off, -7.7 ps in the
-  flat check) and the read path from the SRAMs to the lane registers
-- the power of each SRAM, taken as 3 mW, which is 24 mW of run top-7's 75.2 mW
-- the static IR drop, whose worst points in run top-7 both lie at SRAMs
+  including the read path from the SRAMs to the lane registers
+- the power of each SRAM, taken as 3 mW, which is 24 mW of run top-10's 76.2 mW
+- the static IR drop, whose worst points in run top-10 both lie at ``u_deskew7``'s SRAM
 
 What was not checked
 --------------------
 
-Run top-7's sign-off run gave SIGNOFF OPEN (26 checks passed), with these items open on the project's pending list:
+Both levels are signed off by the project's sign-off command on their final databases, in the ``make signoff`` run of
+the release record: run link-5 gave SIGNOFF PASS with 28 checks passed, and run top-10 SIGNOFF PASS with 30 passed
+(frozen, antenna, rebuilt and faults not applicable). In run top-10's sign-off, setup (+4.4 ps) and hold (+3.9 ps)
+pass in both modes at every corner. The block is still not signed off as a whole, because these items stay open on
+the project's pending list:
 
-- hold, -0.15 ps at SS on 1 endpoint and -0.83 ps at FF on 2
-- clock slew at TT, 7 of 9,272 clock pins over 60 ps, worst 69.2 ps
-- data slew, 31 pins over 320 ps at SS (worst 342.5 ps) and 2 at TT and FF
+- flat ``clk_core`` skew, 159.2 ps against 100 ps (run top-10, see Clocks). Balanced again on run top-10's routed
+  wires, as a trial with timing left unrepaired, it came to 111.5 ps.
+- the trunk budget: the partition ``clk_core`` pins at 400.1 to 418.9 ps at SS against the derived 409.7 to 429.7 ps,
+  up to 9.6 ps early (run top-10's final report)
+- clock cells' threshold voltage (``make check-cells`` on runs link-5 and top-10): 112 of the partition's 169 clock
+  tree dummy loads are not LVT, and one repair buffer on the top's clock nets (``wire10835``) is SLVT
 
-The flat clock check of run top-7 misses insertion and skew (see Clocks) and finds hold at FF of -7.7 ps on 10
-endpoints. Flat setup passes with +0.8 ps.
+The flat clock check of run top-10 misses only skew. Insertion (573.4 ps), setup (+4.4 ps at SS) and hold (+3.9 ps on
+``clk_core`` at FF) pass. The check now times each corner in an sta run of its own; an earlier reading of run top-10
+with both corners loaded in one session gave -0.7 ps of hold at an SRAM write-data pin, which came from loading both
+corners together and does not appear when FF is timed alone.
 
 The following were not analysed, or were analysed only in part:
 
@@ -514,10 +526,11 @@ The following were not analysed, or were analysed only in part:
   own check and not a sign-off check.
 - One set of RC rules serves the slow and the fast corner, because the kit has only one.
 - ASAP7 has no LVS deck. LVS traced the GDS's metal and vias to the cells' pins and extracted no device. The top's
-  LVS traced the partitions and SRAMs to their pins only. The partition's own LVS passed in run link-4, and the SRAMs
+  LVS traced the partitions and SRAMs to their pins only. The partition's own LVS passed in run link-5, and the SRAMs
   have no layout.
-- DRC ran on 191 of the die's 954 windows, and 142,648 markers in 16 rules that stock blocks also break were not
-  judged. The kit has no antenna rules, so antennas were not checked.
+- DRC passed in the sign-off of runs link-5 and top-10. At the top it ran on 191 of the die's 954 windows, and
+  142,119 markers in 16 rules that stock blocks also break were not judged. The kit has no antenna rules, so antennas
+  were not checked.
 - IR drop is static only, with ideal supplies at the feed points. Dynamic drop and electromigration were not analysed.
 - Power comes from a simulation without cell delays, so glitch power is left out. It was found at TT only.
 - Equivalence compared the netlists with ``scan_en`` and ``test_mode`` low only, and not at the scan outputs.

@@ -57,8 +57,8 @@ copies their reports and does not make them:
 
 .. code-block:: sh
 
-   make link-signoff top-signoff link-gray check-flat-clock
-   make handoff HANDOFF_LINK_RUN=link-4 HANDOFF_TOP_RUN=top-7
+   make signoff
+   make handoff HANDOFF_LINK_RUN=link-5 HANDOFF_TOP_RUN=top-10
 
 The run names go into the manifest, and ``make handoff`` stops at once without them. Each target depends on the
 final databases, ``build/acb_link/6_final.odb`` and ``build/acb_top/6_final.odb``, so make rebuilds a database, its
@@ -69,7 +69,7 @@ changes. The timing models, abstracts, SPEF and the netlist without supply pins 
 The reports are taken from where the flow writes them. The hand-off stops if one is missing, if a sign-off summary
 does not name the database as it stands (by its sha256), or if the Gray pointer or flat clock report is older than a
 database it reads. A sign-off run kept in a folder of its own is named with ``HANDOFF_TOP_SIGNOFF`` or
-``HANDOFF_LINK_SIGNOFF`` (run top-7's is ``build/signoff/top7``). The hand-off's own openroad and sta runs use
+``HANDOFF_LINK_SIGNOFF``. The hand-off's own openroad and sta runs use
 ``HANDOFF_CORES`` (4-7) and ``HANDOFF_THREADS`` (4).
 
 Constraints
@@ -131,9 +131,8 @@ once without the derates, and requires it to fail on unconstrained endpoints and
 Release figures
 ---------------
 
-Slack is in ps. The figures below are from the hand-off check of runs link-4 and top-7 (Hand-off check on runs
-link-4 and top-7), where the hand-off and sign-off agreed to within 0.001 ps. Once the release is built, replace
-these rows with the final run's figures and name its runs in the last column.
+Slack is in ps. The figures below are from the hand-off check of runs link-5 and top-10 (run record Sign-off,
+hand-off and release runs on runs link-5 and top-10), where the hand-off and sign-off agreed to 0.000 ps.
 
 .. list-table::
    :header-rows: 1
@@ -151,32 +150,32 @@ these rows with the final run's figures and name its runs in the last column.
      - 24.781
      - 371.770
      - 7.503
-     - link-4
+     - link-5
    * - ``acb_link``
      - shift
      - 178.053
      - 24.781
      - 371.770
      - 7.503
-     - link-4
+     - link-5
    * - ``acb_top``
      - func
-     - 0.799
-     - -0.146
-     - 331.436
-     - -0.826
-     - top-7, link-4
+     - 4.423
+     - 15.644
+     - 270.377
+     - 3.919
+     - top-10, link-5
    * - ``acb_top``
      - shift
-     - 701.272
-     - -0.146
-     - 778.725
-     - -0.826
-     - top-7, link-4
+     - 715.920
+     - 15.644
+     - 813.825
+     - 3.919
+     - top-10, link-5
 
-In runs link-4 and top-7, the partition's sign-off passed and the top's was open (hold at SS and FF, clock pin
-slew at TT and data slew at every corner). The Gray pointer report had 16 checks and no miss, and the flat clock
-report had 3 misses of 26 checks (clk_core insertion, skew and hold).
+In runs link-5 and top-10, both levels' sign-off passed (28 checks at the partition, 30 at the top). The Gray
+pointer report had 16 checks and no miss. The flat clock report, one sta run at SS and one at FF, missed clk_core
+skew (159.2 ps against 100 ps) and passed its other 28 checks, so the block as a whole is not signed off.
 
 What was not checked
 --------------------

@@ -526,6 +526,16 @@ parasitics, with the centre tap delayed by about 35 ps and the spread inside the
 tree stage alone, balanced on its own estimate, cannot reach it. The insertion and skew are checked with the flat
 clock script at the tree stage, at global route and on the final databases. Hold is checked at FF on the same trees.
 
+The balance made again on routed parasitics was tried on run top-10's routed wires, as a trial outside the flow: delay
+chains in front of every gate branch, partition pin and SRAM pin brought the late arrivals of all sinks to 545.8 to
+589.1 ps and the flat skew to 111.5 ps, against 159.2 ps before, with setup and hold left unrepaired. The derate
+takes more than the figure above allows for. On routed wires the earliest sink's early arrival was 0.875 to 0.883 of
+its late one, not 0.905, because early paths also see sharper edges, so at about 550 ps the derate alone takes about
+68 ps and the late arrivals may spread over only about 32 ps. A routed spread that small has not been reached: the
+widest single gate branch spreads its registers over 24.9 ps, and the route after the balance added about 10 ps to
+the 33.3 ps that the balance had predicted. Meeting 100 ps therefore needs less insertion, which shrinks the derate's
+share, as well as a tighter routed balance.
+
 The partition is 56 by 54.54 um (58% starting utilization at ``EB_DEPTH`` 24). The top is 522.18 by 174.96 um. The
 eight partitions sit in a row on the north edge at a 64 um pitch with 8 um channels, link 0 west. Under each, in an
 88 um middle band, sits its SRAM at the outer side of its slice, links 0 to 3 mirrored (FN) and 4 to 7 not (N), so

@@ -164,7 +164,7 @@ area without taps and fill. The record that each row cites is beside this file.
      - 0
      - 0 router markers, DRC and LVS pass
      - 2,196.1 um2
-     - this table; ``runs/top10.rst``
+     - this table; ``runs/top10.rst``, ``runs/release.rst``
    * - top-10
      - ``acb_top``
      - rebuilt by ``make`` from an empty build folder against run link-5's views, at ten threads (commit 9a038c6; the
@@ -172,8 +172,20 @@ area without taps and fill. The record that each row cites is beside this file.
        ``--record`` (first run: 27 passed, lvs and parasitics failed only on run top-9's stale pending rows; second run without them: SIGNOFF PASS, 29 passed). Hold buffers 3,931 after the tree, 941, 110 and 13 in the ECO rounds
      - +4.4 ps (final report and flat timing)
      - 0
-     - +3.9 ps (final report, FF); -0.7 ps at FF in flat timing (5 SRAM write-data endpoints)
+     - +3.9 ps (final report, FF); flat timing -0.7 ps at FF with both corners in one sta session, +3.9 ps with FF
+       alone (commit 9753a9c)
      - 0
      - 0 router markers; DRC and LVS pass in sign-off
      - 7,769 um2
-     - ``runs/top10.rst``, ``runs/signoff.csv``
+     - ``runs/top10.rst``, ``runs/top10_flat.rst``, ``runs/release.rst``, ``runs/signoff.csv``
+   * - top-10 trial
+     - ``acb_top``
+     - run top-10's ECO result with the clock balanced again on its extracted wires (260 delay buffers), routed again
+       (0 markers) and extracted; no repair. Flat skew 111.5 ps, insertion 589.1 ps
+     - -52.3 ps (flat timing, 79 endpoints)
+     - not summed
+     - -14.5 ps (flat timing, FF, 350 endpoints)
+     - not run
+     - 0 router markers
+     - not measured
+     - ``runs/top10_flat.rst``

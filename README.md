@@ -8,6 +8,10 @@ reads eight 32-bit IQ samples a beat onto a 256-bit credit-based bus to the pool
 
 ![Top standard cells by unit, run top-10](runs/acb_top_units.png)
 
+Release 1.0 (tag `v1.0`): both levels pass the sign-off command, the hand-off is built and checked, and the block is
+not signed off as a whole, because the flat clk_core skew (159.2 ps against 100 ps), the trunk budget and the clock
+cells' threshold voltage stay open (see Status).
+
 The specification, the interface, the integration notes, the design review and the hand-off release notes are in
 `doc/`. Run records are in `runs/`, with the pictures of run top-10: the clk_core nets by layer
 (`runs/acb_top_clock_nets.png`), the global route's usage map (`runs/acb_top_congestion.png`) and the partition's
@@ -16,20 +20,20 @@ GDS (`runs/acb_link_final.png`, run link-4, whose final figures run link-5 repea
 ## Targets and results
 
 Figures come from runs link-5 and top-10 (`runs/top10.rst`): both levels built by `make` from an empty build folder
-at commit 9a038c6 (the ECO's open-net step changed in 96a052a while the ECO ran; the run did not call it), and the
-sign-off runs on their final databases. Since the stage's inputs changed, the next `make` judges the ECO's kept rounds
-again and redoes the stages after it. The flat clock and cell figures come from `make check-flat-clock`
-and `make check-cells` on run top-10's final netlists and extractions. Figures on SRAM paths rest on the kit's
-typical-only SRAM model and are estimates.
+at commit 9a038c6, with the final databases unchanged since. `make signoff` was then run in one piece from a clean
+checkout at commit 9753a9c (moved to ad39600 during the run), with `build/` linked to the build cache
+(`runs/release.rst`): it rebuilt nothing, ran the full sign-off of both levels, the Gray pointer script and the
+project's checks, and gave the figures below. Figures on SRAM paths rest on the kit's typical-only SRAM model and are
+estimates.
 
 | Target | Limit | Partition `acb_link` (run link-5) | Top `acb_top` (run top-10) |
 |---|---|---|---|
 | Setup, clk_core 1000 ps at SS | slack >= 0 | +178.1 ps (sign-off) | +4.4 ps (sign-off, SIGNOFF PASS); +4.4 ps in flat timing |
 | Setup, rx_clk 2712 ps | slack >= 0 | passes in sign-off | passes in sign-off |
-| Hold at FF (sign-off: every corner) | slack >= 0 | +7.5 ps (sign-off) | +3.9 ps (sign-off, every corner); -0.7 ps on 5 SRAM write-data endpoints at FF in flat timing (miss) |
+| Hold at FF (sign-off: every corner) | slack >= 0 | +7.5 ps (sign-off) | +3.9 ps (sign-off, every corner); +3.9 ps in flat timing at FF |
 | Crossing bounds, Gray pointers | 600 ps, 150 ps spread | all crossings bounded at 600 ps and pass in sign-off; Gray bits at most 157.6 ps (write) and 186.4 ps (read), spread 61.6 and 78.2 ps (`scripts/gray_pointers.tcl`) | crossings pass in sign-off |
 | clk_core insertion, flat | <= 595 ps | 101.6 ps inside the partition (SS, from its view) | 573.4 ps at a top register (`make check-flat-clock`) |
-| clk_core skew, flat | <= 100 ps | 29.9 ps inside the partition (SS, final report) | 159.2 ps, from 414.3 ps (early) to 573.4 ps (miss) |
+| clk_core skew, flat | <= 100 ps | 29.9 ps inside the partition (SS, final report) | 159.2 ps, from 414.3 ps (early) to 573.4 ps (miss); 111.5 ps in a trial balanced on the routed wires, with timing unrepaired |
 | clk_core budget, pin to partition pin | registers' midpoint less 101.6 ps, within 10 ps (specification, Clocking and floorplan) | - | 400.1 to 418.9 ps against 409.7 to 429.7 ps (final report, miss) |
 | rx_clk insertion and skew | <= 350 ps, <= 80 ps | 224.3 ps, 68.7 ps (SS, final report) | no rx flops at the top |
 | Output rate, eight links at the high rate | >= 5,529 Msps | 5,529.6 Msps (bench `workload`) | same bench |
@@ -45,46 +49,49 @@ typical-only SRAM model and are estimates.
 
 ## Status
 
+The design is not signed off: both levels pass the sign-off command, but the project's flat clock script misses the
+flat skew, and three more items stay open (below).
+
 The RTL is frozen at commit adcece3, the last commit that changed `rtl/`. A later RTL change needs a reason from a
 report, a review or a failing test.
 
-Signed off, both levels, each by a full sign-off run on its final databases:
+Signed off by the sign-off command, both levels, in the one `make signoff` run from a clean checkout
+(`runs/release.rst`):
 
-- The partition: run link-5 (`make` from an empty build folder) gave SIGNOFF PASS (28 checks passed, record within
-  its bounds on all 17 figures), with the Gray pointer script, the four-state reset simulation and the partition's
-  scan shift passing.
-- The top: run top-10's second full sign-off run (`signoff run signoff/acb_top.toml -j 10 --record`, check lines in
-  `runs/top10_signoff2.txt`) gave SIGNOFF PASS (29 checks passed). Its first run (`runs/top10_signoff.txt`) had
-  failed lvs and parasitics only on run top-9's pending rows for two open nets, under which nothing failed any more:
-  the ECO gate now finds open nets, and no round of run top-10 left one. Those rows were then taken out.
+- The partition, run link-5: SIGNOFF PASS (28 checks passed, record within its bounds on all 17 figures).
+- The top, run top-10: SIGNOFF PASS (30 checks passed, record within its bounds), with setup +4.4 ps, hold +3.9 ps
+  at FF, static IR drop 1.45% and 76.2 mW.
 
-The sign-off runs and the project's checks ran as separate commands on this build, not as one `make signoff`. The
-project's flat clock script still misses skew and hold (below): those targets stay open although both levels pass
-sign-off.
+The same run passed the Gray pointer script (16 checks), the four-state reset simulation (39), the scan shift of the
+partition (6) and through all 37 chains from the top's pins (72), and the floorplan check (26). It failed on the cell report (2 misses) and the flat
+clock script (skew), both below. The release runs (`signoff run signoff/NAME.toml --release`) then gave SIGNOFF PASS
+at both levels, and `make handoff` built the hand-off from the two final databases, with its check in plain sta
+agreeing with sign-off's worst setup and hold to 0.000 ps in both modes at SS and FF. Release 1.0 (tag `v1.0`) is
+this state, open items included.
 
 Closed as well: the specification, interface, integration notes and design review; the full RTL of both levels; the
 reference model and the self-checking testbench with the mutant and coverage bars met; constraints for both modes at
 both levels; both levels from synthesis to GDS in one `make` from an empty build folder, at pinned thread counts
-(partition six threads, top ten); the top's routed ECO as one scripted stage with a gate and a failing stop; the
+(partition six threads, top ten); the top's routed ECO as one scripted stage with a gate and a failing stop; flat
+timing, which now times each corner in a run of its own and passes setup and hold (`runs/top10_flat.rst`); the
 project's own check scripts, each seen to fail on a bad input; CI with coverage.
 
 Open, each on a row of `signoff/pending` with its figure and cause:
 
-- Flat clk_core skew: 159.2 ps against 100 ps (`make check-flat-clock`, run top-10), from a register of the read path's
-  alignment logic at 414.3 ps (early) to a read-path register at 573.4 ps. Two designs were tried: the trunk of run
-  top-7 (277.3 ps) and the designed distribution of runs top-8 and top-9 (151.2 ps, the best), rebuilt unchanged in
-  run top-10 (159.2 ps). The distribution reads 44 to 59 ps later on the global routes than the tree stage's estimate, the centre
-  tap only 18 ps, and the spread inside the largest taps grows on routed wires; the rebalance on the global routes'
-  parasitics that the specification calls for is not written.
-- Flat hold: -0.7 ps at FF on 5 SRAM write-data endpoints (`u_deskew4`, `wd_in[122]`) in the flat script, where the
-  top's own sign-off passes hold at every corner; the difference between the two readings was not traced.
+- Flat clk_core skew: 159.2 ps against 100 ps (`make check-flat-clock`, run top-10), from a register of the read
+  path's alignment logic at 414.3 ps (early) to a read-path register at 573.4 ps. Three designs were tried: the trunk
+  of run top-7 (277.3 ps), the distribution of runs top-8 to top-10 balanced at the tree stage (151.2 ps in run top-9,
+  159.2 ps in run top-10), and that distribution balanced again on run top-10's routed wires (a trial, 111.5 ps, the
+  best, with setup -52.3 ps and hold -14.5 ps left unrepaired; `runs/top10_flat.rst`). With the constraints' 5%
+  derate, the early arrival at a sink is about 0.875 of its late one, so at the trial's earliest sink (545.8 ps late)
+  the derate takes about 68 ps of the 100 ps, and the late arrivals of all 14,252 sinks must lie within about 32 ps. The measure
+  takes no credit for the part of the tree that two sinks share. The late arrivals alone spread over 104.3 ps in run
+  top-10 and over 43.3 ps in the trial.
 - Trunk budget: the partition pins at 400.1 to 418.9 ps against the derived 409.7 to 429.7 ps (up to 9.6 ps early).
 - Cell report (`make check-cells` on runs link-5 and top-10): the partition's clock tree dummy loads are not all LVT
   (112 of 169), and one repair buffer on the top's clock nets is SLVT (1 of 1,702 clock cells).
 - The cell estimates are not met: the partition is about half its estimate and the top's own logic 2.6 times its
   estimate, with neither padded nor cut.
-- The hand-off (`make handoff`) was last built on runs link-4 and top-7 (`runs/handoff.rst`) and not yet on runs
-  link-5 and top-10, and release 1.0 is not made: it needs the top signed off.
 
 ## Tools and test command
 
