@@ -134,7 +134,8 @@ Flat clock
 Insertion is met and the parasitics item now passes; skew (159.2 ps, run top-9 151.2 ps) and hold at one SRAM's write
 data (-0.7 ps, the pin of run top-9's -1.0 ps) stay open on their pending rows. The earliest arrival is again a
 register of the read path's alignment logic (``u_read_path.u_align``), as in run top-9; which tap drives it was not
-read in this run.
+read in this run. The hold miss was later traced to the flat script loading both corners in one sta session; timed
+with FF alone, flat hold is +3.9 ps (``runs/top10_flat.rst``).
 
 Sign-off
 --------
