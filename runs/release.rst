@@ -109,3 +109,11 @@ time, which copied the finished report and wrote the manifest again.
 No run found an unconstrained endpoint. The top's four runs each name 16 endpoints that only a ``set_max_delay``
 bounds (the partitions' ``rst_core_n`` among them), as in the runs on link-4 and top-7. The check's bad case
 (``make handoff-check-bad``) was not run again here.
+
+make
+----
+
+``make`` in the same checkout at commit 4c05ce9, on cores 10 to 14, ended with exit status 0 and rebuilt no stage of
+either level: every stamp matched. What ran reads the databases only: the partition's picture, the Gray pointer
+script and its bad case, the partition's floorplan check and the report of the placed top, which make found older
+than its database.
