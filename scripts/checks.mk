@@ -8,10 +8,10 @@ CHECKS_STA := sta -no_init -no_splash -threads 4 -exit
 CHECKS_EXPECT_FAIL := flow/common/expect_fail.sh
 
 # Databases to check, the furthest stage of each level unless given
-CHECKS_STITCHED = 3_2_scan_stitch 3_3_repair 3_4_detail_place 4_1_cts 4_2_cts_repair 5_1_global_route 5_2_route 5_3_hold 5_3_eco 5_4_ties 5_4_fill 5_5_fill 6_final
+CHECKS_STITCHED = 3_2_scan_stitch 3_3_repair 3_4_detail_place 4_1_cts 4_2_cts_repair 5_1_global_route 5_2_route 5_3_hold 5_3_eco 5_4_ties 5_4_fill 5_5_fill 5_6_clock_vt 6_final
 CHECKS_LINK_DB ?= $(lastword $(wildcard $(foreach stage,$(CHECKS_STITCHED),$(CHECKS_LINK)/$(stage).odb)))
 CHECKS_TOP_DB ?= $(lastword $(wildcard $(foreach stage,$(CHECKS_STITCHED),$(CHECKS_TOP)/$(stage).odb)))
-CHECKS_LINK_TREE_DB ?= $(lastword $(wildcard $(foreach stage,4_1_cts 5_1_global_route 5_2_route 5_3_hold 5_4_ties 5_4_fill 5_5_fill 6_final,\
+CHECKS_LINK_TREE_DB ?= $(lastword $(wildcard $(foreach stage,4_1_cts 5_1_global_route 5_2_route 5_3_hold 5_4_ties 5_4_fill 5_5_fill 5_6_clock_vt 6_final,\
     $(CHECKS_LINK)/$(stage).odb)))
 
 CI_TARGETS += checks-ci

@@ -72,7 +72,8 @@ $(eval $(call link_stage,5_1_global_route,flow/acb_link/global_route.tcl,$(LINK_
 $(eval $(call link_stage,5_2_route,flow/acb_link/detail_route.tcl,$(LINK_BUILD)/5_1_global_route.odb))
 $(eval $(call link_stage,5_4_ties,flow/acb_link/ties.tcl,$(LINK_BUILD)/5_3_hold.odb))
 $(eval $(call link_stage,5_5_fill,flow/acb_link/fill.tcl,$(LINK_BUILD)/5_4_ties.odb))
-$(eval $(call link_stage,6_final,flow/acb_link/final.tcl,$(LINK_BUILD)/5_5_fill.odb))
+$(eval $(call link_stage,5_6_clock_vt,flow/acb_link/clock_vt.tcl,$(LINK_BUILD)/5_5_fill.odb))
+$(eval $(call link_stage,6_final,flow/acb_link/final.tcl,$(LINK_BUILD)/5_6_clock_vt.odb))
 
 # Hold repair on the routed wires, whose parasitics come from an openroad run of their own
 $(LINK_BUILD)/5_3_hold.inputs: $(LINK_BUILD)/5_2_route.odb FORCE

@@ -1,11 +1,11 @@
 # Link partition final database
 
-# Read the filled database at the slow and fast corners
+# Read the database with its clock cells at LVT, at the slow and fast corners
 source flow/acb_link/settings.tcl
 set flow_corners $repair_corners
 source flow/common/liberty.tcl
 source flow/common/report.tcl
-read_db $build/5_5_fill.odb
+read_db $build/5_6_clock_vt.odb
 source flow/common/cells.tcl
 set ::clock_tree_built 1
 read_sdc $sdc_file

@@ -191,10 +191,15 @@ foreach iterm $register_loads {
 lappend root_nets cfg_clk
 # Clusters of up to 32 registers within 50 um, and of up to 8 clock gates within 60 um, keep a gate's registers two
 # levels under it and the gates two levels under their tap, where clusters of 16 within 30 um gave three of each.
+# The builder's repair of the root nets takes buffers of any threshold voltage (run top-10: an SLVT BUFx6f on the
+# cfg_clk net from its pin), so the RVT and SLVT cells are barred while it runs, and the stage's own list comes back.
+set_dont_use [get_lib_cells {*_ASAP7_75t_R *_ASAP7_75t_SL}]
 clock_tree_synthesis -clk_nets [join $root_nets " "] -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L \
     -sink_clustering_enable -sink_clustering_size 32 -sink_clustering_max_diameter 50 \
     -macro_clustering_size 8 -macro_clustering_max_diameter 60 -balance_levels \
     -repair_clock_nets -apply_ndr none -dont_use_dummy_load
+unset_dont_use [get_lib_cells {*_ASAP7_75t_R *_ASAP7_75t_SL}]
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 detailed_placement
 set ::clock_tree_built 1
 read_sdc flow/acb_top/acb_top_flow.sdc
