@@ -447,3 +447,99 @@ checked the arithmetic against the plan's own figures, and the disposition of ea
      - No change for this build. The SRAM's input hold was met by hold buffers; moving the SRAM target is left for the
        rebalance of H1.
      - sign-off hold
+
+Review of the routed clock trim
+-------------------------------
+
+A fourth part was added to the top's ``clk_core`` distribution: a trim on the routed wires that gives every clock
+cell its LVT twin and brings each early partition pin into its budget window (the specification, Clocking and
+floorplan). The changed clocking text was reviewed against the requirements alone before the trim's first run, and
+the disposition of each finding follows. Figures of run top-11 are from ``runs/top11.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - The window of 10 ps either side is wider than the flat skew allows: the partition's own insertion spans
+       17.7 ps, so two pins at opposite edges spread the partition flops over 37.7 ps, more than the about 32 ps of
+       late spread that the derate leaves at 550 ps.
+     - serious
+     - No change to the window, which is a target of the construction. The binding limit is the flat skew, judged by
+       the flat clock script on every sink, and it stays on its pending row. In run top-11's first pass the pins
+       came within 8.8 ps of each other.
+     - flat clock script (pending)
+   * - T2
+     - The full route after the trim moves the pins and the registers' midpoint again, by more than the 3 ps guard.
+     - serious
+     - Measured instead of assumed: in run top-11's first pass the routed pins came 1.7 to 2.9 ps later than
+       predicted, and the midpoint moved by 0.5 ps, so every pin ended inside its window. The guard is kept at 3 ps.
+     - final report, ``runs/top11.rst``
+   * - T3
+     - A full route throws away a clean routed ECO, with no way back.
+     - serious
+     - Partly adopted. The trim's result is judged by the same gate as a round, then by one more round and the
+       finishing steps, and the stage fails if it is not clean; there is no silent return to the untrimmed result.
+       An incremental route of the changed nets alone is not used: on this top it stopped on pins without an access
+       point and left markers (runs top-9 and top-10).
+     - ECO gate
+   * - T4
+     - The gate checks neither flat limit, so a trim that made the flat figures worse would pass it.
+     - serious
+     - Open. The flat clock script needs the partition's final netlist and extraction and runs on the final
+       databases (``make check-flat-clock``), after the stage.
+     - flat clock script
+   * - T5
+     - The delay steps are coarse, and the new nets' wires are not in the prediction.
+     - moderate
+     - No change to the rule. Leaving the pin as it is counts among the choices, and run top-11's error (1.7 to
+       2.9 ps late) is recorded.
+     - ``runs/top11.rst``
+   * - T6
+     - A pin over the window has no remedy, since no stub is shortened.
+     - moderate
+     - Open. No pin was over its window before or after the trim in run top-11.
+     - final report
+   * - T7
+     - The window is set at SS, while a later partition clock costs hold at FF on paths into the partition.
+     - moderate
+     - Adopted in the gate. In run top-11's first pass sign-off found hold at FF of -2.6 ps on ``scan_in[30]`` into
+       link 7, which the gate passed at +1.9 ps: a port path counts from the register nearest the mean arrival, and
+       sign-off picked one 4.5 ps earlier on its own extraction. The stage now also times hold with FF alone, with
+       5 ps more margin on port paths, and a shortfall of under 10 ps gets delay cells.
+     - ECO gate, sign-off
+   * - T8
+     - A later partition clock costs setup on the partition's output paths.
+     - minor
+     - No change. The least setup slack on such paths was 23.8 ps (link 7) before the trim, against up to 21.5 ps
+       of delay, and the gate's setup check judges the result.
+     - ECO gate
+   * - T9
+     - A threshold voltage swap after the balance shifts the branches that were balanced with the old cell.
+     - moderate
+     - No effect in run top-11: the only cell swapped was on ``cfg_clk``, which has no balance. The cause, the tree
+       builder's repair of a root net, is barred from RVT and SLVT cells at the tree stage in the next build of the
+       top, which needs the tree stage run again.
+     - cell report
+   * - T10
+     - A small buffer at the pin slows the partition's clock edge and so its own insertion.
+     - minor
+     - No change. The pins' slew in run top-11's first pass was 9.6 to 19.1 ps at SS, near that of the untrimmed
+       pins (13.8 and 14.3 ps).
+     - sign-off electrical check
+   * - T11
+     - The SRAM stubs move with the routed wires as well and are not trimmed.
+     - moderate
+     - Not adopted. The SRAM pins have no window of their own in the budget; the flat limits judge them.
+     - flat clock script
+   * - T12
+     - The new buffers' nets have no global route guides for the router.
+     - minor
+     - Already so in the flow: the global router's incremental mode is started before the changes and closed after
+       them, and the route fails on a net without guides.
+     - trim log

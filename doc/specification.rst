@@ -452,9 +452,17 @@ The top distributes ``clk_core`` in three parts, each balanced by construction.
    end, and the last buffer's size takes out the rest. The partition's insertion is thereby taken out in the stub,
    and the rest of the tree does not wait for it. An SRAM clocked earlier would ease its 50 ps input hold but widen
    the flat skew by as much.
+4. A trim on the routed wires, once the routed ECO is clean. It reads that result's extraction and gives every cell
+   on a clock network its LVT twin, which has the same footprint and pins, so that its wires stay. Each partition pin
+   that stands outside its window (below) less 3 ps, kept for the new route, gets one LVT buffer in front of it, or
+   another size for its stub's last buffer, whichever the timer puts nearest the window's centre. The stubs are
+   counted on the tree stage's estimate, and the routed wires move the pins against the registers by up to about
+   10 ps, so only the routed wires can place a pin inside a 20 ps window. Where a pin changed, the top is routed
+   again, extracted and judged as an ECO round is, and a miss there gets one more round. No stub is shortened here.
 
 ``cfg_clk`` and its registers get the tree builder's tree from the west pin. Every clock cell is LVT, including the
-clock gates, the tree builder adds no dummy loads, and no repair step puts an SLVT or undersized cell on a clock net.
+clock gates, the tree builder adds no dummy loads, and no repair step puts an SLVT or undersized cell on a clock net:
+the tree builder's repair of a root net takes buffers of any threshold voltage, and the trim gives each its LVT twin.
 
 The budgets follow from the two flat limits. Every figure here is a late arrival at SS with the constraints' 5%
 derate, as the flow's clock reports and the flat clock script give them:
@@ -486,7 +494,7 @@ derate, as the flow's clock reports and the flat clock script give them:
      - at most 540 ps, a spread of at most 51 ps
      - 439.8 to 482.4 ps
      - 473.6 to 548.8 ps
-   * - Pin to partition pin (stub), the ``clock_trunk_budget`` row
+   * - Pin to partition pin (stub, trimmed on the routed wires), the ``clock_trunk_budget`` row
      - the registers' midpoint less 101.6 ps, within 10 ps; at most 484.5 ps
      - 348.4 to 354.0 ps
      - 395.8 to 412.4 ps

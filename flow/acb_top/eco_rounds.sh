@@ -12,17 +12,36 @@ extract() {
 }
 
 # Judge a round's result, and keep it as the stage's result when clean
+# The gate times both corners in one session; hold is judged again with the fast corner alone, as sign-off does.
 judge() {
-    local folder=$1
-    if ECO_CHECK_DB=$folder/5_3_hold.odb ECO_CHECK_SPEF=$folder/5_3_hold.spef \
-            ECO_CHECK_DRC=$folder/reports/5_3_hold_drc.rpt "${openroad_run[@]}" flow/acb_top/eco_check.tcl \
-            > "$folder/check.log" 2>&1; then
-        grep '^eco_check:' "$folder/check.log"
+    local folder=$1 status=0
+    ECO_CHECK_DB=$folder/5_3_hold.odb ECO_CHECK_SPEF=$folder/5_3_hold.spef \
+        ECO_CHECK_DRC=$folder/reports/5_3_hold_drc.rpt "${openroad_run[@]}" flow/acb_top/eco_check.tcl \
+        > "$folder/check_both.log" 2>&1 || status=1
+    ECO_CHECK_DB=$folder/5_3_hold.odb ECO_CHECK_SPEF=$folder/5_3_hold.spef \
+        "${openroad_run[@]}" flow/acb_top/eco_hold.tcl > "$folder/check_hold.log" 2>&1 || status=1
+    grep '^eco_check:' "$folder/check_both.log" | grep -vE '^eco_check: (clean|[0-9]+ misses)$' > "$folder/check.log" || true
+    grep '^eco_check:' "$folder/check_hold.log" >> "$folder/check.log" || true
+    if ! grep -qE '^eco_check: (clean|[0-9]+ misses)$' "$folder/check_both.log"; then
+        echo "eco: the check in $folder stopped"
+        tail -5 "$folder/check_both.log"
+        echo "eco_check: stopped" >> "$folder/check.log"
+        status=1
+    fi
+    if ! grep -qE '^eco_check: (pass|MISS) hold_alone' "$folder/check_hold.log"; then
+        echo "eco: the FF hold check in $folder stopped"
+        tail -5 "$folder/check_hold.log"
+        echo "eco_check: stopped" >> "$folder/check.log"
+        status=1
+    fi
+    grep '^eco_check:' "$folder/check.log" | grep -v 'hold_endpoint' || true
+    if [ "$status" = 0 ]; then
+        echo "eco_check: clean" >> "$folder/check.log"
+        echo "eco_check: clean"
         cp "$folder/5_3_hold.odb" "$build/5_3_eco.odb"
         cp "$folder/5_3_hold.spef" "$build/5_3_eco.spef"
         return 0
     fi
-    grep '^eco_check:' "$folder/check.log" || { echo "eco: the check in $folder stopped"; tail -5 "$folder/check.log"; }
     return 1
 }
 
@@ -39,20 +58,25 @@ round_stamp() {
 
 # Tell whether a verdict misses only what a finishing step mends
 # A finishing step keeps every wire but a few: the threshold voltage step swaps cells on the failing setup paths,
-# for a miss of less than 10 ps, and the open-net step routes the nets that the gate found open again.
+# for a miss of less than 10 ps, the hold step puts a delay cell in front of each endpoint that misses at FF alone by
+# less than 10 ps, and the open-net step routes the nets that the gate found open again.
 finishable() {
     local log=$1
     grep -q '^eco_check: MISS' "$log" || return 1
-    if grep '^eco_check: MISS' "$log" | grep -qvE 'MISS (setup|parasitics) '; then
+    if grep -q '^eco_check: stopped' "$log"; then
         return 1
     fi
-    awk '/^eco_check: MISS setup/ {if ($5 <= -10.0) bad = 1} END {exit bad}' "$log"
+    if grep '^eco_check: MISS' "$log" | grep -qvE 'MISS (setup|parasitics|hold_alone) '; then
+        return 1
+    fi
+    awk '/^eco_check: MISS (setup|hold_alone) / {if ($5 <= -10.0) bad = 1} END {exit bad}' "$log"
 }
 
 # Run a round of the ECO on the previous result, then judge the new wires
 # Each round works in a folder of its own, where the ECO script finds its routed database and writes its result.
 database=$build/5_2_route.odb
 spef=$build/eco0/5_2_route.spef
+clean=""
 mkdir -p "$build/eco0"
 echo "eco: extracting the routed top"
 extract "$database" "$spef" "$build/eco0/extract.log"
@@ -80,21 +104,24 @@ for round in $(seq 1 "$rounds"); do
     fi
     database=$folder/5_3_hold.odb
     spef=$folder/5_3_hold.spef
-    if [ -f "$folder/judged" ] && [ "$(cat "$folder/judged")" = "$stamp" ]; then
+    judged_key="$stamp $(sha256sum flow/acb_top/eco_hold.tcl flow/acb_top/eco_rounds.sh | awk '{print $1}' | tr '\n' ' ')"
+    if [ -f "$folder/judged" ] && [ "$(cat "$folder/judged")" = "$judged_key" ]; then
         echo "eco: round $round was judged on these inputs"
         grep '^eco_check:' "$folder/check.log"
         if grep -q '^eco_check: clean' "$folder/check.log"; then
             cp "$folder/5_3_hold.odb" "$build/5_3_eco.odb"
             cp "$folder/5_3_hold.spef" "$build/5_3_eco.spef"
             echo "eco: clean after round $round"
-            exit 0
+            clean=$folder
+            break
         fi
     elif judge "$folder"; then
-        echo "$stamp" > "$folder/judged"
+        echo "$judged_key" > "$folder/judged"
         echo "eco: clean after round $round"
-        exit 0
+        clean=$folder
+        break
     else
-        echo "$stamp" > "$folder/judged"
+        echo "$judged_key" > "$folder/judged"
     fi
     if finishable "$folder/check.log"; then
         echo "eco: round $round misses only what a finishing step mends"
@@ -107,40 +134,123 @@ done
 # of the same kind would miss again. Where only setup misses, by less than 10 ps, a threshold voltage step swaps cells
 # on the failing paths (flow/acb_top/vt_eco.tcl), which keeps every wire. Where the gate finds open nets, the open-net
 # step routes those nets alone again (flow/acb_top/eco_open.tcl); run top-9's full reroute left two, on M1. Each
-# step's result is extracted and judged again, four steps at most.
-verdict=$folder/check.log
-for step in 1 2 3 4; do
-    finishable "$verdict" || break
-    if grep -q '^eco_check: MISS setup ' "$verdict"; then
-        kind=vt
-        script=flow/acb_top/vt_eco.tcl
-    else
-        kind=open
-        script=flow/acb_top/eco_open.tcl
-    fi
-    previous=$(dirname "$verdict")
-    folder=$build/eco_${step}_$kind
+# step's result is extracted and judged again, four steps at most. The arguments are the verdict, the database and
+# SPEF that it judged, and the prefix of the steps' folders; a clean result is named in $clean.
+finish() {
+    local verdict=$1 database=$2 spef=$3 prefix=$4
+    local step kind script previous folder
+    for step in 1 2 3 4; do
+        finishable "$verdict" || return 1
+        if grep -q '^eco_check: MISS hold_alone ' "$verdict"; then
+            kind=hold
+            script=flow/acb_top/hold_fix.tcl
+        elif grep -q '^eco_check: MISS setup ' "$verdict"; then
+            kind=vt
+            script=flow/acb_top/vt_eco.tcl
+        else
+            kind=open
+            script=flow/acb_top/eco_open.tcl
+        fi
+        previous=$(dirname "$verdict")
+        folder=$build/${prefix}_${step}_$kind
+        rm -rf "$folder"
+        mkdir -p "$folder/reports"
+        cp "$database" "$folder/5_2_route.odb"
+        cp "$spef" "$folder/5_2_route.spef"
+        cp "$previous/reports/5_3_hold_drc.rpt" "$folder/reports/5_3_hold_drc.rpt"
+        echo "eco: finishing step $step ($kind) on $(basename "$previous")'s result"
+        TOP_BUILD=$folder ECO_OPEN_NETS=$verdict ECO_HOLD_LIST=$verdict "${openroad_run[@]}" "$script" \
+                > "$folder/eco.log" 2>&1 || {
+            echo "eco: finishing step $step failed, see $folder/eco.log"
+            tail -5 "$folder/eco.log"
+            exit 1
+        }
+        if [ "$kind" = hold ]; then
+            grep -E '^(hold fix|report):' "$folder/eco.log" || true
+            TOP_BUILD=$folder ECO_OPEN_NETS=$folder/hold_nets.txt "${openroad_run[@]}" flow/acb_top/eco_open.tcl \
+                > "$folder/route.log" 2>&1 || {
+                echo "eco: the route of finishing step $step failed, see $folder/route.log"
+                tail -5 "$folder/route.log"
+                exit 1
+            }
+            grep '^report:' "$folder/route.log" || true
+        fi
+        grep '^report:' "$folder/eco.log" || true
+        echo "eco: extracting step $step's result"
+        extract "$folder/5_3_hold.odb" "$folder/5_3_hold.spef" "$folder/extract.log"
+        database=$folder/5_3_hold.odb
+        spef=$folder/5_3_hold.spef
+        if judge "$folder"; then
+            echo "eco: clean after finishing step $step"
+            clean=$folder
+            return 0
+        fi
+        verdict=$folder/check.log
+    done
+    return 1
+}
+if [ -z "$clean" ]; then
+    finish "$folder/check.log" "$database" "$spef" eco || {
+        echo "eco: not clean after $rounds rounds and the finishing steps"
+        exit 1
+    }
+fi
+
+# Trim the clock on the clean result
+# flow/acb_top/clock_trim.tcl gives every clock cell its LVT twin and brings each early partition pin into its window,
+# then routes the top again where a pin changed. Its result is extracted and judged like a round's. A small setup miss
+# or open nets go to the finishing steps; any other miss gets one more round of the ECO, then the finishing steps.
+folder=$build/eco_trim
+stamp=$(round_stamp "$clean/5_3_hold.odb" "$clean/5_3_hold.spef" flow/acb_top/clock_trim.tcl)
+if [ -f "$folder/round.stamp" ] && [ "$(cat "$folder/round.stamp")" = "$stamp" ] && \
+        [ -f "$folder/5_3_hold.odb" ] && [ -f "$folder/5_3_hold.spef" ]; then
+    echo "eco: the clock trim has unchanged inputs, its result is kept"
+    grep -E '^(report|trim):' "$folder/eco.log" | grep -v '^trim: routing' || true
+else
     rm -rf "$folder"
     mkdir -p "$folder/reports"
-    cp "$database" "$folder/5_2_route.odb"
-    cp "$spef" "$folder/5_2_route.spef"
-    cp "$previous/reports/5_3_hold_drc.rpt" "$folder/reports/5_3_hold_drc.rpt"
-    echo "eco: finishing step $step ($kind) on $(basename "$previous")'s result"
-    TOP_BUILD=$folder ECO_OPEN_NETS=$verdict "${openroad_run[@]}" "$script" > "$folder/eco.log" 2>&1 || {
-        echo "eco: finishing step $step failed, see $folder/eco.log"
+    cp "$clean/5_3_hold.odb" "$folder/5_2_route.odb"
+    cp "$clean/5_3_hold.spef" "$folder/5_2_route.spef"
+    cp "$clean/reports/5_3_hold_drc.rpt" "$folder/reports/5_3_hold_drc.rpt"
+    echo "eco: clock trim on $(basename "$clean")'s result"
+    TOP_BUILD=$folder "${openroad_run[@]}" flow/acb_top/clock_trim.tcl > "$folder/eco.log" 2>&1 || {
+        echo "eco: the clock trim failed, see $folder/eco.log"
         tail -5 "$folder/eco.log"
         exit 1
     }
-    grep '^report:' "$folder/eco.log" || true
-    echo "eco: extracting step $step's result"
+    grep -E '^(report|trim):' "$folder/eco.log" | grep -v '^trim: routing' || true
+    echo "eco: extracting the trim's result"
     extract "$folder/5_3_hold.odb" "$folder/5_3_hold.spef" "$folder/extract.log"
-    database=$folder/5_3_hold.odb
-    spef=$folder/5_3_hold.spef
-    if judge "$folder"; then
-        echo "eco: clean after finishing step $step"
-        exit 0
-    fi
-    verdict=$folder/check.log
-done
-echo "eco: not clean after $rounds rounds and the finishing steps"
+    echo "$stamp" > "$folder/round.stamp"
+fi
+if judge "$folder"; then
+    echo "eco: clean after the clock trim"
+    exit 0
+fi
+if finish "$folder/check.log" "$folder/5_3_hold.odb" "$folder/5_3_hold.spef" eco_trim; then
+    exit 0
+fi
+database=$folder/5_3_hold.odb
+spef=$folder/5_3_hold.spef
+folder=$build/eco_trim_round
+rm -rf "$folder"
+mkdir -p "$folder/reports"
+cp "$database" "$folder/5_2_route.odb"
+cp "$spef" "$folder/5_2_route.spef"
+echo "eco: a round after the clock trim"
+TOP_BUILD=$folder "${openroad_run[@]}" flow/acb_top/hold_eco.tcl > "$folder/eco.log" 2>&1 || {
+    echo "eco: the round after the clock trim failed, see $folder/eco.log"
+    tail -5 "$folder/eco.log"
+    exit 1
+}
+grep '^report:' "$folder/eco.log" | tail -20 || true
+extract "$folder/5_3_hold.odb" "$folder/5_3_hold.spef" "$folder/extract.log"
+if judge "$folder"; then
+    echo "eco: clean after the round after the clock trim"
+    exit 0
+fi
+if finish "$folder/check.log" "$folder/5_3_hold.odb" "$folder/5_3_hold.spef" eco_trim_round; then
+    exit 0
+fi
+echo "eco: not clean after the clock trim, its round and the finishing steps"
 exit 1

@@ -1,0 +1,104 @@
+Run top-11: the clock trim on the routed wires, and hold judged at FF alone
+==========================================================================
+
+Run top-11 is run top-10's top carried on from its routed database (``5_2_route.odb``) by ``make``, against run
+link-5's views. The three routed ECO rounds kept their results, since their inputs did not change;
+the stage then gained two steps, and fill, the final stage, the GDS and sign-off followed. Figures are from the
+stage's log (``build/acb_top/logs/5_3_eco.log``), the final report and sign-off.
+
+Clock trim
+----------
+
+The routed wires left six of eight partition pins early of their window (the specification, Clocking and
+floorplan: the top registers' midpoint less the partition's 101.6 ps, within 10 ps), and the tree builder's repair
+of the ``cfg_clk`` net from its pin had put an SLVT buffer on it. The trim (``flow/acb_top/clock_trim.tcl``) reads the
+clean ECO result's extraction, gives every clock cell its LVT twin, and puts one LVT buffer in front of each early pin,
+or another size on its stub's last buffer, whichever the timer puts nearest the window's centre. The top is then
+routed again and judged as a round is. From the stage's log::
+
+    report: 5_3_trim clock_cells 1702 swapped_to_lvt 1
+    trim: swapped wire10835 (BUFx6f_ASAP7_75t_SL) to LVT
+    report: 5_3_trim registers 469.1 to 573.4 ps at SS, partition pin window 409.6 to 429.6 ps, centre 419.6 ps
+    trim: u_link0 pin at 408.2 ps, one buffer in front of it, BUFx12f, predicted 423.8 ps
+    trim: u_link2 pin at 418.9 ps, inside the window
+    trim: u_link7 pin at 400.1 ps, one buffer in front of it, BUFx3, predicted 419.5 ps
+    report: 5_3_trim partition_pins_trimmed 6 over_window 0
+    report: 5_3_trim rerouted 51876 drc_markers 0
+
+In this first pass the new route ended with 0 markers and the gate passed (setup +3.19 ps, hold +1.92 ps at FF).
+The routed pins came 1.7 to 2.9 ps later than predicted, because the new buffers' short nets have no wires in the
+prediction, and every pin ended inside its window (final report: 418.7 to 427.5 ps against 410.1 to 430.1 ps). A
+first try had marked the new buffers do-not-touch before connecting their supplies, which ``global_connect`` then
+passed over (ODB-0383); the stage was run again with the mark set after the connection.
+
+.. list-table:: Partition pins, late arrival at SS
+   :header-rows: 1
+
+   * - Pin
+     - Run top-10
+     - Predicted
+     - First pass (final report)
+   * - ``u_link0``
+     - 408.2 ps
+     - 423.8 ps
+     - 426.0 ps
+   * - ``u_link1``
+     - 406.8 ps
+     - 422.3 ps
+     - 425.2 ps
+   * - ``u_link2``
+     - 418.9 ps
+     - not trimmed
+     - 419.2 ps
+   * - ``u_link3``
+     - 418.2 ps
+     - not trimmed
+     - 418.7 ps
+   * - ``u_link4``
+     - 404.0 ps
+     - 420.8 ps
+     - 422.6 ps
+   * - ``u_link5``
+     - 409.0 ps
+     - 425.8 ps
+     - 427.5 ps
+   * - ``u_link6``
+     - 401.3 ps
+     - 419.4 ps
+     - 421.6 ps
+   * - ``u_link7``
+     - 400.1 ps
+     - 419.5 ps
+     - 421.6 ps
+
+Hold at FF alone
+----------------
+
+The first sign-off of the trimmed top missed hold at FF by 2.6 ps on two endpoints, ``scan_in[30]`` to
+``u_link7/scan_in[2]`` and ``scan_in[27]`` to ``u_link6/scan_in[3]``, where the stage's gate had read +1.9 ps. The
+trim had made link 7's clock 10.5 ps later at FF. A path from an input port counts from the clock arrival at the
+register nearest the mean arrival, and sign-off picks that register on its own extraction: its reference
+(``u_deskew5.read_pointer[7]``, 300.6 ps) came 4.5 ps earlier than the gate's (``u_read_path.u_lanes.crossbar_data[23]``,
+305.1 ps). The gate's session loads both corners, but loading FF alone gave the same +1.9 ps, so the corners were not
+the cause here. That sign-off run was stopped once its timing check had failed, before its DRC; its other finished
+checks passed.
+
+The stage now judges hold a second time with FF alone (``flow/acb_top/eco_hold.tcl``), with 5 ps more margin on
+paths from an input port, and a shortfall of under 10 ps gets a finishing step (``flow/acb_top/hold_fix.tcl``): one
+delay cell in front of each endpoint's driving buffer, routed with the open-net step. Placing the cell at the
+partition pin itself cost ``u_link7/rx_data[44]`` 4.5 ps of slack in a first try, because the partition's view asks
+more hold of the delay cell's slower edge; in front of the driving buffer it passed.
+
+With the new check, run top-10's third round missed only at FF alone (3 rx_data endpoints, worst +3.92 ps against
+the 6 ps port margin), and the hold step mended it in one step (3 delay cells, 6 nets routed with 0 markers). The
+trim then ran on that result, and its second route came out differently from the first: setup -2.61 ps at SS, 2
+register clock pins at 59.4 ps against the gate's 58 ps, and 4 endpoints under their hold margin at FF alone. These
+are not a finishing step's to mend, so the stage went on to its round after the trim.
+
+Final database and sign-off
+---------------------------
+
+The round after the trim had not ended when this record was written.
+
+Not run on run top-11: the hand-off (``make handoff``) and the release runs (``--release``); the integration and
+release notes keep release 1.0's figures (runs top-10 and link-5).

@@ -12,6 +12,12 @@ Release 1.0 (tag `v1.0`): both levels pass the sign-off command, the hand-off is
 not signed off as a whole, because the flat clk_core skew (159.2 ps against 100 ps), the trunk budget and the clock
 cells' threshold voltage stay open (see Status).
 
+After the release the top's routed ECO stage gained a clock trim on the routed wires (every clock cell LVT, the
+partition pins brought into their budget window) and a second hold check with the FF corner alone, with delay cells
+for a small miss (the specification, Clocking and floorplan; `runs/top11.rst`). Run top-11, the first run of that
+stage, had not finished at this commit, so every figure below is still that of runs link-5 and top-10, and `make
+signoff` at this commit builds the top again from its routed ECO stage on.
+
 The specification, the interface, the integration notes, the design review and the hand-off release notes are in
 `doc/`. Run records are in `runs/`, with the pictures of run top-10: the clk_core nets by layer
 (`runs/acb_top_clock_nets.png`), the global route's usage map (`runs/acb_top_congestion.png`) and the partition's
