@@ -98,7 +98,23 @@ are not a finishing step's to mend, so the stage went on to its round after the 
 Final database and sign-off
 ---------------------------
 
-The round after the trim had not ended when this record was written.
+The round after the trim (a full round of ``flow/acb_top/hold_eco.tcl``, 3 clock buffer size steps, routed again
+with 0 markers) left setup -2.18 ps and 2 endpoints under their hold margin at FF alone. Three finishing steps
+followed: delay cells in front of the drivers of ``u_link6/rx_ctrl[6]`` and ``u_link7/rx_data[42]`` (4 nets routed
+again, 0 markers), a threshold voltage swap of 3 cells for setup, after which the extraction found 12 open nets, and
+the open-net step, which routed those 12 nets again with 0 markers. Its result passed the gate::
+
+    eco_check: pass setup        worst 4.89 ps at SS, margin 1.0 ps
+    eco_check: pass hold_slow    worst 16.11 ps, margin 1.0 ps
+    eco_check: pass hold_fast    worst 3.80 ps, margin 1.0 ps
+    eco_check: pass clock_slew   0 register clock pins over 58 ps at SS, worst 56.1 ps
+    eco_check: pass hold_alone   worst 3.80 ps at FF alone, margins 1.0 ps and 6.0 ps from a port
+    eco_check: clean
+
+At the round's start the partition pins stood at 418.1 to 427.4 ps and the registers at 469.9 to 573.6 ps at SS.
+
+Not run on this result: fill, the final stage, the GDS, sign-off, the flat clock script and the cell report. The
+stage's result is in the build cache, and ``make signoff`` goes on from it.
 
 Not run on run top-11: the hand-off (``make handoff``) and the release runs (``--release``); the integration and
 release notes keep release 1.0's figures (runs top-10 and link-5).

@@ -15,8 +15,10 @@ cells' threshold voltage stay open (see Status).
 After the release the top's routed ECO stage gained a clock trim on the routed wires (every clock cell LVT, the
 partition pins brought into their budget window) and a second hold check with the FF corner alone, with delay cells
 for a small miss (the specification, Clocking and floorplan; `runs/top11.rst`). Run top-11, the first run of that
-stage, had not finished at this commit, so every figure below is still that of runs link-5 and top-10, and `make
-signoff` at this commit builds the top again from its routed ECO stage on.
+stage, ended the stage clean (setup +4.89 ps, hold +3.80 ps at FF alone in its gate), but its fill, final stage, GDS
+and sign-off have not been run, so every figure below is still that of runs link-5 and top-10, and `make signoff` at
+this commit builds the top again from its routed ECO stage on. Its first pass brought every partition pin inside its
+window and left no non-LVT clock cell at the top (`runs/top11.rst`); both pending rows stay until sign-off.
 
 The specification, the interface, the integration notes, the design review and the hand-off release notes are in
 `doc/`. Run records are in `runs/`, with the pictures of run top-10: the clk_core nets by layer
