@@ -229,7 +229,13 @@ proc clone_clock_driver {inst master} {
         incr x [lindex $load 1]
         incr y [lindex $load 2]
     }
+    # A buffer split in an earlier round may be split again: its clone then takes the next free number.
     set name "[$inst getName]_split"
+    set count 1
+    while {[$block findInst $name] ne "NULL" || [$block findNet ${name}_net] ne "NULL"} {
+        incr count
+        set name "[$inst getName]_split$count"
+    }
     set clone [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
     $clone setLocation [expr {$x / [llength $far]}] [expr {$y / [llength $far]}]
     $clone setPlacementStatus PLACED
@@ -242,7 +248,7 @@ proc clone_clock_driver {inst master} {
         [lindex $load 0] connect $net
     }
     replace_cell [$inst getName] $master
-    return [llength $far]
+    return [list [llength $far] $name]
 }
 set split 0
 foreach item $stuck {
@@ -251,8 +257,8 @@ foreach item $stuck {
         puts "eco: $name is no buffer of the tree and keeps its loads"
         continue
     }
-    set moved [clone_clock_driver [$block findInst $name] BUFx12_ASAP7_75t_L]
-    puts "eco: split $name, $moved loads to ${name}_split"
+    lassign [clone_clock_driver [$block findInst $name] BUFx12_ASAP7_75t_L] moved clone
+    puts "eco: split $name, $moved loads to $clone"
     incr split
 }
 global_connect
