@@ -94,7 +94,7 @@ $(eval $(call top_stage,6_final,flow/acb_top/final.tcl flow/acb_top/clocks.tcl,$
 $(TOP_BUILD)/5_3_eco.inputs: $(TOP_BUILD)/5_2_route.odb FORCE
 	@$(STAMP) $@ flow/acb_top/eco_rounds.sh flow/acb_top/hold_eco.tcl flow/acb_top/eco_check.tcl flow/acb_top/vt_eco.tcl \
 	    flow/acb_top/eco_open.tcl flow/acb_top/clock_trim.tcl flow/acb_top/eco_hold.tcl flow/acb_top/hold_fix.tcl \
-	    flow/acb_top/extract.tcl $(TOP_COMMON) $(TOP_BUILD)/5_2_route.inputs
+	    flow/acb_top/slew_fix.tcl flow/acb_top/extract.tcl $(TOP_COMMON) $(TOP_BUILD)/5_2_route.inputs
 
 $(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_3_eco.inputs
 	@echo "top: stage 5_3_eco"

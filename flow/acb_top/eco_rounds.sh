@@ -59,17 +59,19 @@ round_stamp() {
 # Tell whether a verdict misses only what a finishing step mends
 # A finishing step keeps every wire but a few: the threshold voltage step swaps cells on the failing setup paths,
 # for a miss of less than 10 ps, the hold step puts a delay cell in front of each endpoint that misses at FF alone by
-# less than 10 ps, and the open-net step routes the nets that the gate found open again.
+# less than 10 ps, the slew step sizes up the drivers of at most 10 pins over their slew limit, and the open-net step
+# routes the nets that the gate found open again.
 finishable() {
     local log=$1
     grep -q '^eco_check: MISS' "$log" || return 1
     if grep -q '^eco_check: stopped' "$log"; then
         return 1
     fi
-    if grep '^eco_check: MISS' "$log" | grep -qvE 'MISS (setup|parasitics|hold_alone) '; then
+    if grep '^eco_check: MISS' "$log" | grep -qvE 'MISS (setup|parasitics|hold_alone|slew) '; then
         return 1
     fi
-    awk '/^eco_check: MISS (setup|hold_alone) / {if ($5 <= -10.0) bad = 1} END {exit bad}' "$log"
+    awk '/^eco_check: MISS (setup|hold_alone) / {if ($5 <= -10.0) bad = 1}
+         /^eco_check: MISS slew / {if ($4 > 10) bad = 1} END {exit bad}' "$log"
 }
 
 # Run a round of the ECO on the previous result, then judge the new wires
@@ -141,7 +143,10 @@ finish() {
     local step kind script previous folder
     for step in 1 2 3 4; do
         finishable "$verdict" || return 1
-        if grep -q '^eco_check: MISS hold_alone ' "$verdict"; then
+        if grep -q '^eco_check: MISS slew ' "$verdict"; then
+            kind=slew
+            script=flow/acb_top/slew_fix.tcl
+        elif grep -q '^eco_check: MISS hold_alone ' "$verdict"; then
             kind=hold
             script=flow/acb_top/hold_fix.tcl
         elif grep -q '^eco_check: MISS setup ' "$verdict"; then
@@ -165,9 +170,9 @@ finish() {
             tail -5 "$folder/eco.log"
             exit 1
         }
-        if [ "$kind" = hold ]; then
-            grep -E '^(hold fix|report):' "$folder/eco.log" || true
-            TOP_BUILD=$folder ECO_OPEN_NETS=$folder/hold_nets.txt "${openroad_run[@]}" flow/acb_top/eco_open.tcl \
+        if [ "$kind" = hold ] || [ "$kind" = slew ]; then
+            grep -E '^(hold fix|slew fix|report):' "$folder/eco.log" || true
+            TOP_BUILD=$folder ECO_OPEN_NETS=$folder/${kind}_nets.txt "${openroad_run[@]}" flow/acb_top/eco_open.tcl \
                 > "$folder/route.log" 2>&1 || {
                 echo "eco: the route of finishing step $step failed, see $folder/route.log"
                 tail -5 "$folder/route.log"
