@@ -515,6 +515,10 @@ the project's pending list:
 - clock cells' threshold voltage (``make check-cells`` on runs link-5 and top-10): 112 of the partition's 169 clock
   tree dummy loads are not LVT, and one repair buffer on the top's clock nets (``wire10835``) is SLVT
 
+After release 1.0, run top-11 trimmed the top's clock on its routed wires: its partition pins came to 418.9 to 426.8
+ps, inside their window, every top clock cell is LVT, and the top again gave SIGNOFF PASS (setup +4.9 ps, hold +3.8 ps
+at FF). This hand-off is not built from run top-11, so the figures in these notes stay those of run top-10.
+
 The flat clock check of run top-10 misses only skew. Insertion (573.4 ps), setup (+4.4 ps at SS) and hold (+3.9 ps on
 ``clk_core`` at FF) pass. The check now times each corner in an sta run of its own; an earlier reading of run top-10
 with both corners loaded in one session gave -0.7 ps of hold at an SRAM write-data pin, which came from loading both

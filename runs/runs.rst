@@ -189,3 +189,28 @@ area without taps and fill. The record that each row cites is beside this file.
      - 0 router markers
      - not measured
      - ``runs/top10_flat.rst``
+   * - top-11
+     - ``acb_top``
+     - run top-10 carried on from its routed database by ``make`` (commits 00891b1 and 0be0d62): ECO rounds 1 to 3
+       kept, a hold step, the clock trim (every clock cell LVT; six partition stubs with one buffer each), one round
+       after it, hold, threshold voltage and open-net steps; fill, final, GDS; full sign-off SIGNOFF PASS (30 passed).
+       Hold buffers 941, 110 and 13 (rounds kept from run top-10), 3 and 2 delay cells in the hold steps, 10 in the
+       round after the trim. Partition pins 418.9 to 426.8 ps against 409.8 to 429.8 ps; flat skew 159.2 ps
+     - +4.9 ps (sign-off, final report and flat timing)
+     - 0
+     - +3.8 ps (sign-off, every corner; flat timing at FF)
+     - 0
+     - 0 router markers; DRC and LVS pass in sign-off
+     - 7,772 um2
+     - ``runs/top11.rst``
+   * - link-6
+     - ``acb_link``, EB_DEPTH 24
+     - run link-5's flow with a stage after fill that gives every clock cell its LVT twin (branch ``next``, commit
+       3c06718): 112 dummy loads swapped; full sign-off SIGNOFF PASS (28 passed). Not yet in main's flow
+     - +178.1 ps (sign-off)
+     - 0
+     - +7.5 ps (sign-off, FF)
+     - 0
+     - 0 router markers, DRC and LVS pass
+     - 2,196.1 um2
+     - ``runs/link6.rst``

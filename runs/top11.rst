@@ -95,8 +95,8 @@ trim then ran on that result, and its second route came out differently from the
 register clock pins at 59.4 ps against the gate's 58 ps, and 4 endpoints under their hold margin at FF alone. These
 are not a finishing step's to mend, so the stage went on to its round after the trim.
 
-Final database and sign-off
----------------------------
+The round after the trim and the finishing steps
+------------------------------------------------
 
 The round after the trim (a full round of ``flow/acb_top/hold_eco.tcl``, 3 clock buffer size steps, routed again
 with 0 markers) left setup -2.18 ps and 2 endpoints under their hold margin at FF alone. Three finishing steps
@@ -113,8 +113,45 @@ the open-net step, which routed those 12 nets again with 0 markers. Its result p
 
 At the round's start the partition pins stood at 418.1 to 427.4 ps and the registers at 469.9 to 573.6 ps at SS.
 
-Not run on this result: fill, the final stage, the GDS, sign-off, the flat clock script and the cell report. The
-stage's result is in the build cache, and ``make signoff`` goes on from it.
+Hold buffers and delay cells in the stage: 941, 110 and 13 in rounds 1 to 3 (kept from run top-10), 3 delay cells
+in the hold step after round 3, 6 trim buffers on the partition stubs, 10 hold buffers in the round after the trim
+and 2 delay cells in its hold step.
+
+Fill, final stage, GDS and sign-off
+-----------------------------------
+
+``make top-signoff`` at commit 0be0d62 went on from the cached ECO result through fill, the final stage, the GDS
+and the views, then ran the top's full sign-off::
+
+    PASS  slack        42 of 42 items passed
+    PASS  record       17 of 17 items passed
+    SIGNOFF PASS acb_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    figures: ... cell_area_um2=7771.6 wire_length_um=7.9849e+05 power_mw=76.278 period_ns=1
+             setup_slack_ns=0.004885 hold_slack_ns=0.003803 ...
+
+Hold by corner in sign-off: +16.1 ps at SS, +8.7 ps at TT, +3.8 ps at FF; static IR drop 1.45%; 0 DRC and router
+markers; mutants 27 of 30 and 20 of 20 control. The final report (``6_final_clocks.txt``)::
+
+    report: 6_final clk_core slow registers latency_ps 469.2 to 573.6 mean 521.5 skew_ps 104.4
+    report: 6_final clk_core slow partition pins latency_ps 418.9 to 426.8 skew_ps 7.9
+    report: 6_final clk_core slow SRAMs latency_ps 504.3 to 525.7
+    report: 6_final clk_core partition insertion_ps 101.6 (slow)
+
+The partition pins (418.9 to 426.8 ps) lie inside their window, the registers' midpoint 521.4 ps less 101.6 ps within
+10 ps: 409.8 to 429.8 ps. The trunk budget is met.
+
+The project's checks on the final databases (``make checks``, then ``make link-gray``):
+
+- reset simulation 39 checks, partition scan shift 6, scan through all 37 chains from the top's pins 72, floorplan
+  26, Gray pointers 16: all pass;
+- cell report: 9 checks, 1 miss, the partition's dummy loads (112 of 169 not LVT, run link-5). The top's 1,708 clock
+  cells are all LVT (``acb_top.clock_tree_lvt``), so that half of the row is closed;
+- flat clock script: setup +4.9 ps at SS and hold +3.8 ps at FF, each corner in an sta run of its own, insertion
+  573.6 ps (limit 595 ps), skew 159.2 ps (limit 100 ps, miss), from ``u_read_path.u_align.realign_needed[6]`` at 414.4
+  ps early to 573.6 ps late. The trim moved the partition pins, not the top registers, so the skew is run top-10's.
+
+The pictures beside this file (``acb_top_units.png``, ``acb_top_clock_nets.png``) are drawn from this run's final
+database; the congestion map stays run top-10's, whose global route this run kept.
 
 Not run on run top-11: the hand-off (``make handoff``) and the release runs (``--release``); the integration and
 release notes keep release 1.0's figures (runs top-10 and link-5).

@@ -1,0 +1,42 @@
+Run link-6: the partition's clock cells to LVT after fill
+=========================================================
+
+Run link-6 is the partition built by ``make`` on branch ``next`` (commit 3c06718, merged with main as 2f561a7) from
+run link-5's flow with one more stage, ``5_6_clock_vt`` (``flow/acb_link/clock_vt.tcl`` on that branch). The stage
+reads the filled database and gives every cell on the clock networks its LVT twin, the tree builder's dummy loads
+included, which run link-5 left RVT and SLVT (112 of 169; the cell report's ``acb_link.clock_loads_lvt`` miss). The
+swap keeps every wire, since the twins share their footprints. Figures are from the stage's and final stage's
+reports and from the partition's full sign-off.
+
+From the stage's report::
+
+    report: 5_6_clock_vt clock_cells 558 swapped_to_lvt 112
+    report: 5_6_clock_vt slvt_cells 1300 slvt_pct 9.8
+
+Final report (``6_final.txt``), against run link-5's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run link-5
+     - Run link-6
+   * - SLVT cells
+     - 1,373 (10.4%)
+     - 1,300 (9.8%)
+   * - Hold, clk_core at FF
+     - +7.5 ps (sign-off)
+     - +6.5 ps (final report), +7.5 ps (sign-off)
+   * - ``path_delay`` group in the flow's own report
+     - -6.3 ps
+     - -1.7 ps (8 endpoints)
+
+Sign-off (``signoff run signoff/acb_link.toml``, 6 jobs on five cores): SIGNOFF PASS, 28 passed, with setup
++178.1 ps and hold +7.5 ps at FF, the same worst figures as run link-5. The flow's own ``path_delay`` figure is a
+bound of the flow's constraints that sign-off passed on both runs.
+
+The partition's views change by a fraction of a picosecond on the clock arcs (for example 92.80 to 92.58 ps on one
+SS arc), and the top is synthesized against them, so the top must be built again from synthesis on these views. That
+rebuild, with the top's tree stage barring RVT and SLVT cells while it repairs its root nets, has reached the routed
+database and its ECO stage; it has not been signed off, so the stage is not in main's flow, and run top-11 stands on
+run link-5.
