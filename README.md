@@ -28,8 +28,9 @@ and the partition's GDS (`runs/acb_link_final.png`, run link-4, whose final figu
 
 Figures come from runs link-5 and top-11. Run link-5 is the partition built by `make` from an empty build folder at
 commit 9a038c6 and signed off in the release run (`runs/release.rst`). Run top-11 (`runs/top11.rst`) is run top-10's
-top carried on from its routed database by `make top-signoff` at commit 0be0d62, which ran the ECO stage, fill, the
-final stage, the GDS and the top's full sign-off; `make checks` and `make link-gray` then ran on the final databases
+top carried on from its routed database by `make`: its ECO stage ran at commit 00891b1, and `make top-signoff` at
+commit 0be0d62 went on from that stage's result through fill, the final stage, the GDS and the top's full sign-off;
+`make checks` and `make link-gray` then ran on the final databases
 of both levels. Figures on SRAM paths rest on the kit's typical-only SRAM model and are estimates.
 
 | Target | Limit | Partition `acb_link` (run link-5) | Top `acb_top` (run top-11) |
