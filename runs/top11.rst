@@ -153,5 +153,25 @@ The project's checks on the final databases (``make checks``, then ``make link-g
 The pictures beside this file (``acb_top_units.png``, ``acb_top_clock_nets.png``) are drawn from this run's final
 database; the congestion map stays run top-10's, whose global route this run kept.
 
+``make signoff`` from a clean checkout
+-------------------------------------
+
+A clean clone of commit 546bb46, with ``build/`` linked to the build cache, an empty ``HOME`` and the make run pinned
+to five cores, ran ``make signoff``. It rebuilt no stage and gave::
+
+    SIGNOFF PASS acb_link: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS acb_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+    gray_pointers: 16 checks, 0 misses
+    reset_xcheck: 39 checks, 0 misses, PASS
+    scan_shift: 6 checks, 0 misses, PASS
+    scan_shift: 72 checks, 0 misses, PASS
+    check_floorplan: 26 checks, 0 misses
+    cell_report: 9 checks, 1 misses, FAIL
+
+The lock check had nothing to compare in the clone's folder, where the locked limits are not beside the checkout,
+and was not applicable there; it passed in the run in the working checkout above. ``make signoff`` stops at the first
+failing check script, so ``make check-flat-clock`` was run after it in the same clone: 16 checks and 1 miss at SS
+(skew 159.2 ps), 13 checks and 0 misses at FF, the figures above.
+
 Not run on run top-11: the hand-off (``make handoff``) and the release runs (``--release``); the integration and
 release notes keep release 1.0's figures (runs top-10 and link-5).

@@ -68,9 +68,11 @@ Signed off by the sign-off command:
   `make signoff` run from a clean checkout of release 1.0 (`runs/release.rst`).
 - The top, run top-11: SIGNOFF PASS (30 checks passed, record within its bounds), with setup +4.9 ps, hold +3.8 ps
   at FF, static IR drop 1.45% and 76.3 mW, from `make top-signoff` at commit 0be0d62 in the checkout with its build
-  cache (`runs/top11.rst`). A `make signoff` from a clean checkout has not been run on run top-11.
+  cache (`runs/top11.rst`), and SIGNOFF PASS again (29 passed, lock not applicable outside the working folder) in a
+`make signoff` from a clean checkout of commit 546bb46 with `build/` linked to the build cache, which rebuilt nothing.
 
-On run top-11's and run link-5's final databases, `make checks` and `make link-gray` passed the Gray pointer script
+On run top-11's and run link-5's final databases, `make checks` and `make link-gray` (and the same scripts in that
+clean checkout's `make signoff`, with `make check-flat-clock` run after it) passed the Gray pointer script
 (16 checks), the four-state reset simulation (39), the scan shift of the partition (6) and through all 37 chains from
 the top's pins (72), and the floorplan check (26). They failed on the cell report (1 miss) and the flat clock script
 (skew), both below; the flat clock script's setup (+4.9 ps at SS) and hold (+3.8 ps at FF) pass.
