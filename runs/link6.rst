@@ -40,3 +40,11 @@ SS arc), and the top is synthesized against them, so the top must be built again
 rebuild, with the top's tree stage barring RVT and SLVT cells while it repairs its root nets, has reached the routed
 database and its ECO stage; it has not been signed off, so the stage is not in main's flow, and run top-11 stands on
 run link-5.
+
+That rebuild's ECO round 1 ended with setup +7.12 ps, hold -11.64 ps at FF alone on 35 endpoints, 20 slew pins and 49
+register clock pins over the stage's 58 ps, close to run top-10's round 1. Round 2 then stopped with a script error
+(``invalid command name "NULL"``): a clock buffer that round 1 had split was still over the slew limit, and its second
+clone was given the name of the first, which already existed. The ECO script on branch ``next`` now gives such a clone
+the next free name (commit 5db916f), and the stage started again from round 1, since a round's stamp covers its
+script. Main's ECO script still has this fault; it did not arise in runs top-10 and top-11, whose rounds split no
+buffer twice, and main gets the fix with the branch.
