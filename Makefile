@@ -60,12 +60,13 @@ ci-early: $(LINK_BUILD)/3_2_scan_stitch.odb $(LINK_EARLY_VIEWS)
 CI_TARGETS += ci-early
 
 # Full sign-off of both levels, then the project's own scripts
+# The scripts run on past a failing one (make -k), so that one run shows every script's result; any failure still
+# fails the target.
 .PHONY: signoff
 signoff:
 	$(MAKE) --no-print-directory link-signoff
 	$(MAKE) --no-print-directory top-signoff
-	$(MAKE) --no-print-directory link-gray
-	$(MAKE) --no-print-directory checks
+	$(MAKE) --no-print-directory -k link-gray checks
 
 .PHONY: all ci FORCE
 all: $(ALL_TARGETS)
