@@ -202,7 +202,7 @@ area without taps and fill. The record that each row cites is beside this file.
      - 0
      - 0 router markers; DRC and LVS pass in sign-off
      - 7,772 um2
-     - ``runs/top11.rst``
+     - ``runs/top11.rst``, ``runs/signoff.csv``
    * - link-6
      - ``acb_link``, EB_DEPTH 24
      - run link-5's flow with a stage after fill that gives every clock cell its LVT twin (branch ``next``, commit

@@ -173,5 +173,9 @@ and was not applicable there; it passed in the run in the working checkout above
 failing check script, so ``make check-flat-clock`` was run after it in the same clone: 16 checks and 1 miss at SS
 (skew 159.2 ps), 13 checks and 0 misses at FF, the figures above.
 
+The top's figures in ``runs/signoff.csv`` were then written from run top-11 by a sign-off run with ``--record`` in
+the working checkout (SIGNOFF PASS, 29 passed, the record check not applicable in a recording run); they were run
+top-10's before.
+
 Not run on run top-11: the hand-off (``make handoff``) and the release runs (``--release``); the integration and
 release notes keep release 1.0's figures (runs top-10 and link-5).
