@@ -48,3 +48,34 @@ clone was given the name of the first, which already existed. The ECO script on 
 the next free name (commit 5db916f), and the stage started again from round 1, since a round's stamp covers its
 script. Main's ECO script still has this fault; it did not arise in runs top-10 and top-11, whose rounds split no
 buffer twice, and main gets the fix with the branch.
+
+Started again, round 1 repeated its first figures exactly, and rounds 2 and 3 followed:
+
+.. list-table:: ECO rounds of the top rebuilt on run link-6's views (gate verdicts)
+   :header-rows: 1
+
+   * - Round
+     - Setup at SS
+     - Hold at FF alone
+     - Slew pins
+     - Register clock pins over 58 ps
+   * - 1
+     - +7.12 ps
+     - -11.64 ps, 35 endpoints under margin
+     - 20
+     - 49, worst 70.8 ps
+   * - 2
+     - +13.30 ps
+     - -6.59 ps, 6 endpoints
+     - 2
+     - 0
+   * - 3
+     - +2.85 ps
+     - +4.71 ps, 5 port endpoints under the 6 ps port margin
+     - 1 (``place8627/Y``, 321.7 ps against 320 ps)
+     - 0
+
+The stage then stopped as written, since a slew miss was no finishing step's to mend and three rounds were spent.
+Branch ``next`` now has a slew finishing step (commit 83128ed, ``flow/acb_top/slew_fix.tcl``): it sizes up the
+drivers of at most 10 pins over 315 ps, legalizes them alone and routes their nets again, as the hold step does. It
+had not been through a run when this record was written; the stage was started again with it.
