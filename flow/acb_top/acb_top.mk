@@ -87,14 +87,16 @@ $(eval $(call top_stage,6_final,flow/acb_top/final.tcl flow/acb_top/clocks.tcl,$
 # Routed ECO in rounds, each on the extracted wires of the round before
 # A round sizes the clock buffers, repairs slew, setup and hold and routes the top again; its result is extracted
 # again and must pass the gate in flow/acb_top/eco_check.tcl, and hold at FF alone (flow/acb_top/eco_hold.tcl).
-# Three rounds at most, then up to four finishing steps (a threshold voltage swap for a small setup miss, delay cells
-# for a small hold miss, a new route of open nets). The clean result then gets the clock trim
+# Three rounds at most, then up to four finishing steps (larger clock buffers for a few slow register clock edges,
+# larger drivers for a few slew misses, delay cells for a small hold miss, a threshold voltage swap for a small setup
+# miss, a new route of open nets). The clean result then gets the clock trim
 # (flow/acb_top/clock_trim.tcl: LVT clock cells, partition pins into their window), judged again, with one more
 # round and the finishing steps where it misses. The stage fails if the last result is not clean.
 $(TOP_BUILD)/5_3_eco.inputs: $(TOP_BUILD)/5_2_route.odb FORCE
 	@$(STAMP) $@ flow/acb_top/eco_rounds.sh flow/acb_top/hold_eco.tcl flow/acb_top/eco_check.tcl flow/acb_top/vt_eco.tcl \
 	    flow/acb_top/eco_open.tcl flow/acb_top/clock_trim.tcl flow/acb_top/eco_hold.tcl flow/acb_top/hold_fix.tcl \
-	    flow/acb_top/slew_fix.tcl flow/acb_top/extract.tcl $(TOP_COMMON) $(TOP_BUILD)/5_2_route.inputs
+	    flow/acb_top/slew_fix.tcl flow/acb_top/clock_slew_fix.tcl flow/acb_top/extract.tcl $(TOP_COMMON) \
+	    $(TOP_BUILD)/5_2_route.inputs
 
 $(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_3_eco.inputs
 	@echo "top: stage 5_3_eco"

@@ -59,7 +59,8 @@ round_stamp() {
 # Tell whether a verdict misses only what a finishing step mends
 # A finishing step keeps every wire but a few: the threshold voltage step swaps cells on the failing setup paths,
 # for a miss of less than 10 ps, the hold step puts a delay cell in front of each endpoint that misses at FF alone by
-# less than 10 ps, the slew step sizes up the drivers of at most 10 pins over their slew limit, and the open-net step
+# less than 10 ps, the slew step sizes up the drivers of at most 10 pins over their slew limit, the clock slew step
+# sizes up the clock buffers of at most 10 register clock pins over the gate's edge limit, and the open-net step
 # routes the nets that the gate found open again.
 finishable() {
     local log=$1
@@ -67,11 +68,11 @@ finishable() {
     if grep -q '^eco_check: stopped' "$log"; then
         return 1
     fi
-    if grep '^eco_check: MISS' "$log" | grep -qvE 'MISS (setup|parasitics|hold_alone|slew) '; then
+    if grep '^eco_check: MISS' "$log" | grep -qvE 'MISS (setup|parasitics|hold_alone|slew|clock_slew) '; then
         return 1
     fi
     awk '/^eco_check: MISS (setup|hold_alone) / {if ($5 <= -10.0) bad = 1}
-         /^eco_check: MISS slew / {if ($4 > 10) bad = 1} END {exit bad}' "$log"
+         /^eco_check: MISS (slew|clock_slew) / {if ($4 > 10) bad = 1} END {exit bad}' "$log"
 }
 
 # Run a round of the ECO on the previous result, then judge the new wires
@@ -138,12 +139,17 @@ done
 # step routes those nets alone again (flow/acb_top/eco_open.tcl); run top-9's full reroute left two, on M1. Each
 # step's result is extracted and judged again, four steps at most. The arguments are the verdict, the database and
 # SPEF that it judged, and the prefix of the steps' folders; a clean result is named in $clean.
+# The clock slew step goes first, since a larger clock buffer moves its registers' clock and so their setup and hold.
+# A step whose inputs, verdict and scripts are unchanged keeps its result, as a round does.
 finish() {
     local verdict=$1 database=$2 spef=$3 prefix=$4
-    local step kind script previous folder
+    local step kind script previous folder stamp judged_key
     for step in 1 2 3 4; do
         finishable "$verdict" || return 1
-        if grep -q '^eco_check: MISS slew ' "$verdict"; then
+        if grep -q '^eco_check: MISS clock_slew ' "$verdict"; then
+            kind=clock
+            script=flow/acb_top/clock_slew_fix.tcl
+        elif grep -q '^eco_check: MISS slew ' "$verdict"; then
             kind=slew
             script=flow/acb_top/slew_fix.tcl
         elif grep -q '^eco_check: MISS hold_alone ' "$verdict"; then
@@ -158,37 +164,62 @@ finish() {
         fi
         previous=$(dirname "$verdict")
         folder=$build/${prefix}_${step}_$kind
-        rm -rf "$folder"
-        mkdir -p "$folder/reports"
-        cp "$database" "$folder/5_2_route.odb"
-        cp "$spef" "$folder/5_2_route.spef"
-        cp "$previous/reports/5_3_hold_drc.rpt" "$folder/reports/5_3_hold_drc.rpt"
-        echo "eco: finishing step $step ($kind) on $(basename "$previous")'s result"
-        TOP_BUILD=$folder ECO_OPEN_NETS=$verdict ECO_HOLD_LIST=$verdict "${openroad_run[@]}" "$script" \
-                > "$folder/eco.log" 2>&1 || {
-            echo "eco: finishing step $step failed, see $folder/eco.log"
-            tail -5 "$folder/eco.log"
-            exit 1
-        }
-        if [ "$kind" = hold ] || [ "$kind" = slew ]; then
-            grep -E '^(hold fix|slew fix|report):' "$folder/eco.log" || true
-            TOP_BUILD=$folder ECO_OPEN_NETS=$folder/${kind}_nets.txt "${openroad_run[@]}" flow/acb_top/eco_open.tcl \
-                > "$folder/route.log" 2>&1 || {
-                echo "eco: the route of finishing step $step failed, see $folder/route.log"
-                tail -5 "$folder/route.log"
+        stamp=$(round_stamp "$database" "$spef" "$script")
+        stamp=$(echo "$stamp $(sha256sum "$verdict" flow/acb_top/eco_open.tcl | awk '{print $1}' | tr '\n' ' ')" |
+            sha256sum | awk '{print $1}')
+        if [ -f "$folder/round.stamp" ] && [ "$(cat "$folder/round.stamp")" = "$stamp" ] && \
+                [ -f "$folder/5_3_hold.odb" ] && [ -f "$folder/5_3_hold.spef" ]; then
+            echo "eco: finishing step $step ($kind) has unchanged inputs, its result is kept"
+            grep -E '^(hold fix|slew fix|clock slew fix|report):' "$folder/eco.log" "$folder/route.log" \
+                2>/dev/null | sed 's/^[^:]*log://' || true
+        else
+            rm -rf "$folder"
+            mkdir -p "$folder/reports"
+            cp "$database" "$folder/5_2_route.odb"
+            cp "$spef" "$folder/5_2_route.spef"
+            cp "$previous/reports/5_3_hold_drc.rpt" "$folder/reports/5_3_hold_drc.rpt"
+            echo "eco: finishing step $step ($kind) on $(basename "$previous")'s result"
+            TOP_BUILD=$folder ECO_OPEN_NETS=$verdict ECO_HOLD_LIST=$verdict "${openroad_run[@]}" "$script" \
+                    > "$folder/eco.log" 2>&1 || {
+                echo "eco: finishing step $step failed, see $folder/eco.log"
+                tail -5 "$folder/eco.log"
                 exit 1
             }
-            grep '^report:' "$folder/route.log" || true
+            if [ "$kind" = hold ] || [ "$kind" = slew ] || [ "$kind" = clock ]; then
+                grep -E '^(hold fix|slew fix|clock slew fix|report):' "$folder/eco.log" || true
+                TOP_BUILD=$folder ECO_OPEN_NETS=$folder/${kind}_nets.txt "${openroad_run[@]}" \
+                    flow/acb_top/eco_open.tcl > "$folder/route.log" 2>&1 || {
+                    echo "eco: the route of finishing step $step failed, see $folder/route.log"
+                    tail -5 "$folder/route.log"
+                    exit 1
+                }
+                grep '^report:' "$folder/route.log" || true
+            fi
+            grep '^report:' "$folder/eco.log" || true
+            echo "eco: extracting step $step's result"
+            extract "$folder/5_3_hold.odb" "$folder/5_3_hold.spef" "$folder/extract.log"
+            echo "$stamp" > "$folder/round.stamp"
         fi
-        grep '^report:' "$folder/eco.log" || true
-        echo "eco: extracting step $step's result"
-        extract "$folder/5_3_hold.odb" "$folder/5_3_hold.spef" "$folder/extract.log"
         database=$folder/5_3_hold.odb
         spef=$folder/5_3_hold.spef
-        if judge "$folder"; then
+        judged_key="$stamp $(sha256sum flow/acb_top/eco_hold.tcl flow/acb_top/eco_rounds.sh | awk '{print $1}' | tr '\n' ' ')"
+        if [ -f "$folder/judged" ] && [ "$(cat "$folder/judged")" = "$judged_key" ]; then
+            echo "eco: finishing step $step was judged on these inputs"
+            grep '^eco_check:' "$folder/check.log" | grep -v 'hold_endpoint' || true
+            if grep -q '^eco_check: clean' "$folder/check.log"; then
+                cp "$folder/5_3_hold.odb" "$build/5_3_eco.odb"
+                cp "$folder/5_3_hold.spef" "$build/5_3_eco.spef"
+                echo "eco: clean after finishing step $step"
+                clean=$folder
+                return 0
+            fi
+        elif judge "$folder"; then
+            echo "$judged_key" > "$folder/judged"
             echo "eco: clean after finishing step $step"
             clean=$folder
             return 0
+        else
+            echo "$judged_key" > "$folder/judged"
         fi
         verdict=$folder/check.log
     done
@@ -232,24 +263,34 @@ if judge "$folder"; then
     echo "eco: clean after the clock trim"
     exit 0
 fi
+# The trim's verdict and the verdict of the round after it are judged again at each start of the stage, about five
+# minutes each; a finishing step keeps its verdict while its inputs are unchanged.
 if finish "$folder/check.log" "$folder/5_3_hold.odb" "$folder/5_3_hold.spef" eco_trim; then
     exit 0
 fi
 database=$folder/5_3_hold.odb
 spef=$folder/5_3_hold.spef
 folder=$build/eco_trim_round
-rm -rf "$folder"
-mkdir -p "$folder/reports"
-cp "$database" "$folder/5_2_route.odb"
-cp "$spef" "$folder/5_2_route.spef"
-echo "eco: a round after the clock trim"
-TOP_BUILD=$folder "${openroad_run[@]}" flow/acb_top/hold_eco.tcl > "$folder/eco.log" 2>&1 || {
-    echo "eco: the round after the clock trim failed, see $folder/eco.log"
-    tail -5 "$folder/eco.log"
-    exit 1
-}
-grep '^report:' "$folder/eco.log" | tail -20 || true
-extract "$folder/5_3_hold.odb" "$folder/5_3_hold.spef" "$folder/extract.log"
+stamp=$(round_stamp "$database" "$spef" flow/acb_top/hold_eco.tcl)
+if [ -f "$folder/round.stamp" ] && [ "$(cat "$folder/round.stamp")" = "$stamp" ] && \
+        [ -f "$folder/5_3_hold.odb" ] && [ -f "$folder/5_3_hold.spef" ]; then
+    echo "eco: the round after the clock trim has unchanged inputs, its result is kept"
+    grep '^report:' "$folder/eco.log" | tail -20 || true
+else
+    rm -rf "$folder"
+    mkdir -p "$folder/reports"
+    cp "$database" "$folder/5_2_route.odb"
+    cp "$spef" "$folder/5_2_route.spef"
+    echo "eco: a round after the clock trim"
+    TOP_BUILD=$folder "${openroad_run[@]}" flow/acb_top/hold_eco.tcl > "$folder/eco.log" 2>&1 || {
+        echo "eco: the round after the clock trim failed, see $folder/eco.log"
+        tail -5 "$folder/eco.log"
+        exit 1
+    }
+    grep '^report:' "$folder/eco.log" | tail -20 || true
+    extract "$folder/5_3_hold.odb" "$folder/5_3_hold.spef" "$folder/extract.log"
+    echo "$stamp" > "$folder/round.stamp"
+fi
 if judge "$folder"; then
     echo "eco: clean after the round after the clock trim"
     exit 0
