@@ -77,5 +77,8 @@ Started again, round 1 repeated its first figures exactly, and rounds 2 and 3 fo
 
 The stage then stopped as written, since a slew miss was no finishing step's to mend and three rounds were spent.
 Branch ``next`` now has a slew finishing step (commit 83128ed, ``flow/acb_top/slew_fix.tcl``): it sizes up the
-drivers of at most 10 pins over 315 ps, legalizes them alone and routes their nets again, as the hold step does. It
-had not been through a run when this record was written; the stage was started again with it.
+drivers of at most 10 pins over 315 ps, legalizes them alone and routes their nets again, as the hold step does. The
+stage was started again with it (run top-12, ``runs/top12.rst``): rounds 1 to 3 kept their results, and the slew step
+resized ``place8627`` from BUFx5 to BUFx6f and routed its 2 nets again with 0 markers, after which the gate read slew
+0 pins, setup +2.86 ps and only the 5 port endpoints under their hold margin at FF alone, which the hold step then
+mended.

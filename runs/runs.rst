@@ -214,3 +214,18 @@ area without taps and fill. The record that each row cites is beside this file.
      - 0 router markers, DRC and LVS pass
      - 2,196.1 um2
      - ``runs/link6.rst``
+   * - top-12
+     - ``acb_top``
+     - rebuilt by ``make`` from synthesis against run link-6's views, tree stage barring RVT and SLVT on its root nets
+       (branch ``next``); ECO rounds 1 to 3, slew and hold steps, the clock trim (8 partition stubs, no swap needed),
+       a slew step that left 5 markers, one round after the trim, which missed the gate on 3 register clock pins at
+       58.2 ps (58 ps at SS) and 5 port hold endpoints: the stage failed (commit 77a9f7a). Started again at commit
+       7c37604 with a clock slew step; not finished. Hold buffers 3,955 after the tree, 894, 95 and 16 in the rounds,
+       5 delay cells, 7 in the round after the trim. No fill, GDS or sign-off
+     - +12.84 ps (gate, round after the trim)
+     - 0
+     - +4.66 ps (gate, FF alone; 5 port endpoints under the 6 ps port margin)
+     - 0
+     - 0 router markers (round after the trim)
+     - not measured
+     - ``runs/top12.rst``

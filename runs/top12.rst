@@ -1,0 +1,116 @@
+Run top-12: the top rebuilt on run link-6's views
+=================================================
+
+Run top-12 is the top built by ``make`` on branch ``next`` from synthesis against run link-6's views, whose
+partition gives every clock cell its LVT twin after fill (``runs/link6.rst``). Its tree stage bars RVT and SLVT
+cells while the tree builder repairs its root nets (commit 3c06718). Its routed ECO stage ran at commits 5db916f
+(a clock buffer split twice takes the next free name) and 83128ed (the slew finishing step), and was started again by
+``make top-signoff`` at commit 77a9f7a and, with a clock slew finishing step, at commit 7c37604. Figures are from the stage's log (``build/acb_top/logs/5_3_eco.log``), the
+final report and sign-off.
+
+ECO rounds
+----------
+
+.. list-table:: Gate verdicts of the routed ECO stage
+   :header-rows: 1
+
+   * - Step
+     - Setup at SS
+     - Hold at FF alone
+     - Other misses
+     - Hold buffers or cells
+   * - Round 1
+     - +7.12 ps
+     - -11.64 ps, 35 endpoints under margin
+     - 20 slew pins, 49 register clock pins over 58 ps
+     - 894
+   * - Round 2
+     - +13.30 ps
+     - -6.59 ps, 6 endpoints
+     - 2 slew pins
+     - 95
+   * - Round 3
+     - +2.85 ps
+     - +4.71 ps, 5 port endpoints under the 6 ps port margin
+     - 1 slew pin (``place8627/Y``, 321.7 ps)
+     - 16
+   * - Slew step
+     - +2.86 ps
+     - +4.71 ps, the same 5 port endpoints
+     - none
+     - ``place8627`` BUFx5 to BUFx6f, 2 nets, 0 markers
+   * - Hold step
+     - +2.86 ps
+     - +4.71 ps, clean
+     - none (gate clean)
+     - 5 delay cells, 10 nets, 0 markers
+
+The tree stage had put 3,955 hold buffers in. The registers' late arrivals at SS in round 3 spread from 466.7 to
+554.1 ps (87.4 ps), against 469.2 to 573.6 ps (104.4 ps) in run top-11, and the partition pins stood at 388.4 to
+397.5 ps, early of their window.
+
+Clock trim
+----------
+
+From the stage's log::
+
+    report: 5_3_trim clock_cells 1694 swapped_to_lvt 0
+    report: 5_3_trim registers 466.2 to 554.1 ps at SS, partition pin window 398.6 to 418.6 ps, centre 408.6 ps
+    trim: u_link0 pin at 392.7 ps, one buffer in front of it, BUFx12f, predicted 409.3 ps
+    trim: u_link3 pin at 388.4 ps, one buffer in front of it, BUFx3, predicted 408.4 ps
+    report: 5_3_trim partition_pins_trimmed 8 over_window 0
+    report: 5_3_trim rerouted 51864 drc_markers 0
+
+No clock cell needed a swap: the tree stage had used LVT cells alone. All eight pins got a buffer. The trim's gate
+read setup +1.47 ps, hold +4.16 ps at FF alone with 4 port endpoints under their margin, and one slew pin
+(``place8751/A``, 324.4 ps).
+
+The slew step on the trim's result sized ``_37447_`` from INVx4 to INVx5 and routed its two nets again. The route
+ended with 5 markers (2 shorts and 3 end-of-line keep-outs on M2), all between the inverter's output
+``csr_wdata[8]``, which reaches from about x 183 um to x 259 um, and two neighbouring nets, both after the first
+attempt and after the open-net step had routed every signal net again on the kept guides. Why the router left the
+same shorts twice was not read further. Markers are not a finishing step's to mend, so the stage went on to its round
+after the trim, as written.
+
+Round after the trim
+--------------------
+
+The round after the trim (``flow/acb_top/hold_eco.tcl``: 1 clock buffer size step, 1 slew size step, 7 hold buffers,
+the whole top routed again with 0 markers) left the partition pins at 410.1 to 415.6 ps, inside their window, and
+the registers at 465.9 to 554.6 ps at SS. Its gate::
+
+    eco_check: pass setup        worst 12.84 ps at SS, margin 1.0 ps
+    eco_check: pass hold_slow    worst 9.34 ps, margin 1.0 ps
+    eco_check: pass hold_fast    worst 4.66 ps, margin 1.0 ps
+    eco_check: pass slew         0 pins over their limit
+    eco_check: pass markers      0 router markers
+    eco_check: MISS clock_slew   3 register clock pins over 58 ps at SS, worst 58.2 ps at u_deskew5.start_pointer\[8\]$_SDFFE_PN0P_
+    eco_check: MISS hold_alone   worst 4.66 ps at FF alone, 5 endpoints under their margin (1.0 ps, 6.0 ps from a port)
+    eco: not clean after the clock trim, its round and the finishing steps
+
+The round had sized the leaf buffer for 55 ps on the trim's wires; the new route of the whole top then gave its
+registers a slower edge. A clock edge miss was no finishing step's to mend, so the stage failed as written, after
+about 3 h 45 min of this session's part of it (from finishing step 1 before the trim to the last gate).
+
+Clock slew step
+---------------
+
+The stage gains a clock slew finishing step (``flow/acb_top/clock_slew_fix.tcl``, commit 7c37604 on branch
+``next``): for at most 10 tree buffers whose register clock pins are over 57 ps at SS on the extracted wires, one
+step up the tree's LVT buffer sizes, legalized alone, its two nets routed again by the open-net step. It goes before
+the other finishing steps, since a larger clock buffer moves its registers' setup and hold. On the failing round's
+result, run alone on five threads::
+
+    clock slew fix: pass 0, clkbuf_leaf_4_clk_core_tap_n5_net_regs from BUFx16f_ASAP7_75t_L to BUFx24_ASAP7_75t_L for 6 pins, worst u_deskew5.start_pointer\[8\]$_SDFFE_PN0P_/CLK at 58.2 ps
+    report: 5_3_clock_slew_fix cells 1 nets 2
+
+The same commit lets the finishing steps and the round after the trim keep their results while their inputs,
+verdict and scripts are unchanged, as the rounds already did; before it, every start of the stage ran them again,
+about three hours of the work above (the trim itself already kept its result). The first start with it runs them once more, since they have no stamps yet.
+
+State of the run
+----------------
+
+The stage was started again at commit 7c37604 and had not finished when this record was written: fill, the final
+stage, the GDS and sign-off have not run, so run top-12 has no sign-off figures, and run top-11 (on run link-5)
+stays the top's signed-off run.

@@ -103,8 +103,11 @@ Open, each on a row of `signoff/pending` with its figure and cause:
   pins, so its skew is run top-10's.
 - Cell report (`make check-cells` on runs link-5 and top-11): the partition's clock tree dummy loads are not all LVT
   (112 of 169). Every clock cell of the top is LVT since run top-11. A partition stage that swaps the dummy loads is
-  built and signed off at the partition (run link-6, `runs/link6.rst`), but the top has not yet been rebuilt and
-  signed off on its views, so it is not in the default flow.
+  built and signed off at the partition (run link-6, `runs/link6.rst`), but the top has not yet been signed off on
+  its views, so it is not in the default flow. The top rebuilt on them (run top-12, `runs/top12.rst`, on branch
+  `next`) failed its routed ECO stage after the clock trim's round: 3 register clock pins at 58.2 ps against the
+  stage's 58 ps at SS (sign-off's limit is 60 ps at TT) and 5 port hold endpoints under the stage's margin. The stage
+  now has a clock slew finishing step, and the run was started again; fill, GDS and sign-off have not run.
 - The cell estimates are not met: the partition is about half its estimate and the top's own logic 2.6 times its
   estimate, with neither padded nor cut.
 
