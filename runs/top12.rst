@@ -104,6 +104,19 @@ result, run alone on five threads::
     clock slew fix: pass 0, clkbuf_leaf_4_clk_core_tap_n5_net_regs from BUFx16f_ASAP7_75t_L to BUFx24_ASAP7_75t_L for 6 pins, worst u_deskew5.start_pointer\[8\]$_SDFFE_PN0P_/CLK at 58.2 ps
     report: 5_3_clock_slew_fix cells 1 nets 2
 
+The open-net step then routed the two nets in its first attempt with 0 markers, and the stage's gate on that result,
+extracted again (the same scripts run by hand in a trial folder, not by the stage), read::
+
+    eco_check: pass setup        worst 12.92 ps at SS, margin 1.0 ps
+    eco_check: pass hold_fast    worst 4.66 ps, margin 1.0 ps
+    eco_check: pass slew         0 pins over their limit
+    eco_check: pass markers      0 router markers
+    eco_check: pass clock_slew   0 register clock pins over 58 ps at SS, worst 57.0 ps at u_deskew2.sram_addr\[6\]$_SDFF_PN0_
+    eco_check: clean
+    eco_check: MISS hold_alone   worst 4.66 ps at FF alone, 5 endpoints under their margin (1.0 ps, 6.0 ps from a port)
+
+That leaves the 5 port endpoints at FF alone, which the hold step mends, as it did before the trim.
+
 The same commit lets the finishing steps and the round after the trim keep their results while their inputs,
 verdict and scripts are unchanged, as the rounds already did; before it, every start of the stage ran them again,
 about three hours of the work above (the trim itself already kept its result). The first start with it runs them once more, since they have no stamps yet.
