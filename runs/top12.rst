@@ -117,6 +117,21 @@ extracted again (the same scripts run by hand in a trial folder, not by the stag
 
 That leaves the 5 port endpoints at FF alone, which the hold step mends, as it did before the trim.
 
+The flat clock script (``make check-flat-clock`` with ``CHECKS_FLAT_TOP`` set to a netlist written from that trial
+database and its extraction, and run link-6's final partition) read::
+
+    flat_clock: figure SS acb_top flop sinks 9180 late_arrival_ps 466.0 to 554.6
+    flat_clock: figure SS u_link0 flop sinks 633 late_arrival_ps 516.4 to 528.4
+    flat_clock: ok   insertion: latest clk_core arrival 554.6 ps at u_deskew5.g_lane[2].sample[10]$_DFF_P_/CLK, limit 595 ps
+    flat_clock: MISS skew: 143.0 ps from the earliest early arrival 411.6 ps at u_read_path.u_align.candidate_wait[1]$_SDFF_PP0_/CLK to the latest 554.6 ps, limit 100 ps
+    flat_clock: ok   setup_clk_core: worst slack 12.9 ps at SS, u_deskew4.read_pointer[5]$_SDFF_PN0_/D, 0 failing endpoints
+    flat_clock: ok   hold_clk_core: worst slack 4.7 ps at FF, u_deskew1.u_sram.u_ram/wd_in[106], 0 failing endpoints
+
+The skew is 143.0 ps against run top-11's 159.2 ps, still a miss: the top registers' late arrivals spread over 88.6
+ps, against about 32 ps that the measure leaves (``signoff/pending``, ``flat_clock_skew``). The hold step and fill
+add no clock cell, so the finished run should read about the same; this figure is from the trial, not from a final
+database.
+
 The same commit lets the finishing steps and the round after the trim keep their results while their inputs,
 verdict and scripts are unchanged, as the rounds already did; before it, every start of the stage ran them again,
 about three hours of the work above (the trim itself already kept its result). The first start with it runs them once more, since they have no stamps yet.
