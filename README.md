@@ -100,7 +100,8 @@ Open, each on a row of `signoff/pending` with its figure and cause:
   sink (545.8 ps late) the derate takes about 68 ps of the 100 ps, and the late arrivals of all 14,252 sinks must lie
   within about 32 ps. The measure takes no credit for the part of the tree that two sinks share. The late arrivals
   alone spread over 104.3 ps in run top-10 and over 43.3 ps in the trial. Run top-11's trim moved only the partition
-  pins, so its skew is run top-10's.
+  pins, so its skew is run top-10's. The top rebuilt on run link-6's views (run top-12, not finished) read 143.0 ps on a trial of its
+  routed ECO result (`runs/top12.rst`), its registers' late arrivals spread over 88.6 ps.
 - Cell report (`make check-cells` on runs link-5 and top-11): the partition's clock tree dummy loads are not all LVT
   (112 of 169). Every clock cell of the top is LVT since run top-11. A partition stage that swaps the dummy loads is
   built and signed off at the partition (run link-6, `runs/link6.rst`), but the top has not yet been signed off on
