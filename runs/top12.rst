@@ -139,6 +139,12 @@ about three hours of the work above (the trim itself already kept its result). T
 State of the run
 ----------------
 
-The stage was started again at commit 7c37604 and had not finished when this record was written: fill, the final
-stage, the GDS and sign-off have not run, so run top-12 has no sign-off figures, and run top-11 (on run link-5)
-stays the top's signed-off run.
+The stage was started again at commit 7c37604. Rounds 1 to 3 kept their results; the finishing steps before the
+trim ran again with the same figures, and the trim's stamp then matched, so the trim kept its result: those steps
+repeat exactly at ten threads. The trim's slew step again left the same 5 markers, and the round after the trim the
+same 3 register clock pins at 58.2 ps. The clock slew step then gave the trial's result (the same buffer, 0 markers,
+clock slew worst 57.0 ps, only the 5 port endpoints missing at FF alone), and the hold step put 5 delay cells in
+front of their drivers (worst -0.45 ps against the 6 ps port margin). That step was routing when this record was
+written: its gate, fill, the final stage, the GDS and sign-off have not run, so run top-12 has no sign-off figures,
+and run top-11 (on run link-5) stays the top's signed-off run. Every step that finished keeps its stamp, so the next
+start of the stage goes on from the hold step.
