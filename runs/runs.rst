@@ -220,12 +220,13 @@ area without taps and fill. The record that each row cites is beside this file.
        (branch ``next``); ECO rounds 1 to 3, slew and hold steps, the clock trim (8 partition stubs, no swap needed),
        a slew step that left 5 markers, one round after the trim, which missed the gate on 3 register clock pins at
        58.2 ps (58 ps at SS) and 5 port hold endpoints: the stage failed (commit 77a9f7a). Started again at commit
-       7c37604 with a clock slew step; not finished. Hold buffers 3,955 after the tree, 894, 95 and 16 in the rounds,
-       5 delay cells, 7 in the round after the trim. No fill, GDS or sign-off
-     - +12.84 ps (gate, round after the trim)
+       7c37604 with a clock slew step (one leaf buffer) and a hold step (5 delay cells): ECO clean; fill, final, GDS;
+       sign-off not yet read. Hold buffers 3,955 after the tree, 894, 95 and 16 in the rounds, 5 delay cells, 7 in
+       the round after the trim, 5 delay cells. Partition pins 410.0 to 415.4 ps against 398.8 to 418.8 ps
+     - +12.9 ps (final report)
      - 0
-     - +4.66 ps (gate, FF alone; 5 port endpoints under the 6 ps port margin)
+     - +4.7 ps (final report, FF)
      - 0
-     - 0 router markers (round after the trim)
-     - not measured
+     - 0 router markers
+     - 7,771 um2
      - ``runs/top12.rst``

@@ -144,7 +144,17 @@ trim ran again with the same figures, and the trim's stamp then matched, so the 
 repeat exactly at ten threads. The trim's slew step again left the same 5 markers, and the round after the trim the
 same 3 register clock pins at 58.2 ps. The clock slew step then gave the trial's result (the same buffer, 0 markers,
 clock slew worst 57.0 ps, only the 5 port endpoints missing at FF alone), and the hold step put 5 delay cells in
-front of their drivers (worst -0.45 ps against the 6 ps port margin). That step was routing when this record was
-written: its gate, fill, the final stage, the GDS and sign-off have not run, so run top-12 has no sign-off figures,
-and run top-11 (on run link-5) stays the top's signed-off run. Every step that finished keeps its stamp, so the next
-start of the stage goes on from the hold step.
+front of their drivers (worst -0.45 ps against the 6 ps port margin), routed with 0 markers. Its gate was clean
+(setup +12.92 ps, hold +4.66 ps at FF alone, clock slew worst 57.0 ps), and ``make top-signoff`` went on through
+fill, the final stage and the GDS. Final report::
+
+    report: 6_final setup slow clk_core   WNS     12.9 ps TNS        0.0 ps failing 0 of 20336
+    report: 6_final hold fast clk_core   WNS      4.7 ps TNS        0.0 ps failing 0 of 20336
+    report: 6_final cells 49149 cell_area_um2 7771
+    report: 6_final clk_core slow registers latency_ps 466.0 to 554.6 mean 501.7 skew_ps 88.5
+    report: 6_final clk_core slow partition pins latency_ps 410.0 to 415.4 skew_ps 5.5
+
+The partition pins lie inside their window (the registers' midpoint 510.3 ps less 101.5 ps, within 10 ps: 398.8 to
+418.8 ps). The top's full sign-off was running when this record was written; its verdict, the project's checks and
+the flat clock script on the final databases have not been read, so run top-12 is not yet signed off and run top-11
+(on run link-5) stays the top's signed-off run. Every ECO step keeps its stamp.

@@ -100,7 +100,7 @@ Open, each on a row of `signoff/pending` with its figure and cause:
   sink (545.8 ps late) the derate takes about 68 ps of the 100 ps, and the late arrivals of all 14,252 sinks must lie
   within about 32 ps. The measure takes no credit for the part of the tree that two sinks share. The late arrivals
   alone spread over 104.3 ps in run top-10 and over 43.3 ps in the trial. Run top-11's trim moved only the partition
-  pins, so its skew is run top-10's. The top rebuilt on run link-6's views (run top-12, not finished) read 143.0 ps on a trial of its
+  pins, so its skew is run top-10's. The top rebuilt on run link-6's views (run top-12, not signed off) read 143.0 ps on a trial of its
   routed ECO result (`runs/top12.rst`), its registers' late arrivals spread over 88.6 ps.
 - Cell report (`make check-cells` on runs link-5 and top-11): the partition's clock tree dummy loads are not all LVT
   (112 of 169). Every clock cell of the top is LVT since run top-11. A partition stage that swaps the dummy loads is
@@ -108,7 +108,8 @@ Open, each on a row of `signoff/pending` with its figure and cause:
   its views, so it is not in the default flow. The top rebuilt on them (run top-12, `runs/top12.rst`, on branch
   `next`) failed its routed ECO stage after the clock trim's round: 3 register clock pins at 58.2 ps against the
   stage's 58 ps at SS (sign-off's limit is 60 ps at TT) and 5 port hold endpoints under the stage's margin. The stage
-  now has a clock slew finishing step, and the run was started again; fill, GDS and sign-off have not run.
+  now has a clock slew finishing step; started again, it ended clean, and fill, the final stage and the GDS followed
+  (final report: setup +12.9 ps, hold +4.7 ps at FF). The top's sign-off on it had not been read at this commit.
 - The cell estimates are not met: the partition is about half its estimate and the top's own logic 2.6 times its
   estimate, with neither padded nor cut.
 
