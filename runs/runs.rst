@@ -221,12 +221,13 @@ area without taps and fill. The record that each row cites is beside this file.
        a slew step that left 5 markers, one round after the trim, which missed the gate on 3 register clock pins at
        58.2 ps (58 ps at SS) and 5 port hold endpoints: the stage failed (commit 77a9f7a). Started again at commit
        7c37604 with a clock slew step (one leaf buffer) and a hold step (5 delay cells): ECO clean; fill, final, GDS;
-       sign-off not yet read. Hold buffers 3,955 after the tree, 894, 95 and 16 in the rounds, 5 delay cells, 7 in
-       the round after the trim, 5 delay cells. Partition pins 410.0 to 415.4 ps against 398.8 to 418.8 ps
-     - +12.9 ps (final report)
+       full sign-off SIGNOFF PASS (30 passed); cell report passes in full; flat skew 143.0 ps. Hold buffers 3,955
+       after the tree, 894, 95 and 16 in the rounds, 5 delay cells, 7 in the round after the trim, 5 delay cells.
+       Partition pins 410.0 to 415.4 ps against 398.8 to 418.8 ps
+     - +12.9 ps (sign-off, final report and flat timing)
      - 0
-     - +4.7 ps (final report, FF)
+     - +4.7 ps (sign-off, every corner; flat timing at FF)
      - 0
-     - 0 router markers
+     - 0 router markers; DRC and LVS pass in sign-off
      - 7,771 um2
-     - ``runs/top12.rst``
+     - ``runs/top12.rst``, ``runs/signoff.csv``

@@ -155,6 +155,50 @@ fill, the final stage and the GDS. Final report::
     report: 6_final clk_core slow partition pins latency_ps 410.0 to 415.4 skew_ps 5.5
 
 The partition pins lie inside their window (the registers' midpoint 510.3 ps less 101.5 ps, within 10 ps: 398.8 to
-418.8 ps). The top's full sign-off was running when this record was written; its verdict, the project's checks and
-the flat clock script on the final databases have not been read, so run top-12 is not yet signed off and run top-11
-(on run link-5) stays the top's signed-off run. Every ECO step keeps its stamp.
+418.8 ps). Every ECO step keeps its stamp.
+
+Sign-off
+--------
+
+``make top-signoff`` at commit 7c37604 went on from the GDS to the top's full sign-off (``signoff run
+signoff/acb_top.toml -j 10``, both modes, every corner), whose record check compared its figures with run top-11's in
+``runs/signoff.csv``::
+
+    SIGNOFF PASS acb_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+with setup +12.9 ps and hold +4.7 ps (worst of every corner), static IR drop 1.45% (VSS, 10.2 mV at ``u_deskew7``'s
+SRAM), power 76.1 mW, 27 of 30 mutants and 20 of 20 control mutants caught (survivors 12, 13 and 24), 98.7% of lines
+and 98.1% of branches covered. Its check lines are in ``runs/top12_signoff.txt``. The top's figures in
+``runs/signoff.csv`` were then written from run top-12 by a second full run with ``--record`` (SIGNOFF PASS, 29
+passed, the record check not applicable in a recording run, the same figures).
+
+Project checks
+--------------
+
+``make -k link-gray checks`` on the final databases of runs link-6 and top-12 (branch ``next``, commit f234e7e)::
+
+    gray_pointers: 16 checks, 0 misses
+    reset_xcheck: 39 checks, 0 misses, PASS
+    scan_shift: 6 checks, 0 misses, PASS
+    scan_shift: 72 checks, 0 misses, PASS
+    check_floorplan: 26 checks, 0 misses
+    cell_report: 9 checks, 0 misses, PASS
+    flat_clock: MISS skew: 143.0 ps from the earliest early arrival 411.6 ps at u_read_path.u_align.candidate_wait[1]$_SDFF_PP0_/CLK to the latest 554.6 ps, limit 100 ps
+    flat_clock: 16 checks, 1 misses, FAIL
+    flat_clock: 13 checks, 0 misses, PASS
+
+The cell report passes in full for the first time: every clock cell of both levels is LVT, the partition's 169 dummy
+loads included (``acb_link.clock_loads_lvt``), and the top's 1,702 clock buffers and gates (``acb_top.clock_tree_lvt``);
+SLVT cells are 9.8% of the partition and 7.4% of the top. The flat clock script's SS run passes insertion (554.6 ps,
+limit 595 ps) and setup (+12.9 ps) and misses the skew, its FF run passes hold (+4.7 ps on clk_core); the figures are
+those of the trial on the ECO result above, since the hold step and fill added no clock cell. The registers of the
+top spread from 466.0 to 554.6 ps at SS, the SRAMs from 491.4 to 502.1 ps and the partitions' flops from 516.4 to
+533.9 ps. The skew stays on the pending row ``flat_clock_skew``.
+
+Pictures
+--------
+
+``make top-pictures RUN=top-12`` drew the top's standard cells by unit (``runs/acb_top_units.png``) and the clk_core
+nets by layer (``runs/acb_top_clock_nets.png``), both from the final database, and the global route's usage map
+(``runs/acb_top_congestion.png``) from its global route. Its usage report reads 40.1% over the die (M6 55%) and 0
+GCells over capacity; the SRAM pin channels read 28.2% to 35.1% and the link input channels 27.2% to 32.0%.
