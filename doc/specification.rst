@@ -447,11 +447,11 @@ The top distributes ``clk_core`` in three parts, each balanced by construction.
    BUFx24) to come nearest to its tap's latest branch. No leaf is padded.
 3. Two stubs from each north tap's input, before any delay buffer, one to its slice's partition pin and one to its
    SRAM clock pin. A stub is a chain of BUFx12 buffers whose count is computed so that the partition's flops (pin
-   arrival plus the partition's own insertion, read from its current view, 101.6 ps at SS) are centred on the
-   registers and the SRAM comes 5 ps before their midpoint. A stub that comes out late loses whole buffers from its
-   end, and the last buffer's size takes out the rest. The partition's insertion is thereby taken out in the stub,
-   and the rest of the tree does not wait for it. An SRAM clocked earlier would ease its 50 ps input hold but widen
-   the flat skew by as much.
+   arrival plus the partition's own insertion, read from its current view, 101.6 ps at SS, 101.5 ps in run link-6's)
+   are centred on the registers and the SRAM comes 5 ps before their midpoint. A stub that comes out late loses
+   whole buffers from its end, and the last buffer's size takes out the rest. The partition's insertion is thereby
+   taken out in the stub, and the rest of the tree does not wait for it. An SRAM clocked earlier would ease its 50 ps
+   input hold but widen the flat skew by as much.
 4. A trim on the routed wires, once the routed ECO is clean. It reads that result's extraction and gives every cell
    on a clock network its LVT twin, which has the same footprint and pins, so that its wires stay. Each partition pin
    that stands outside its window (below) less 3 ps, kept for the new route, gets one LVT buffer in front of it, or
@@ -462,7 +462,12 @@ The top distributes ``clk_core`` in three parts, each balanced by construction.
 
 ``cfg_clk`` and its registers get the tree builder's tree from the west pin. Every clock cell is LVT, including the
 clock gates, the tree builder adds no dummy loads, and no repair step puts an SLVT or undersized cell on a clock net:
-the tree builder's repair of a root net takes buffers of any threshold voltage, and the trim gives each its LVT twin.
+the tree stage bars RVT and SLVT cells while the tree builder repairs its root nets, and the trim gives any clock
+cell that is still not LVT its LVT twin (none in run top-12). The partition's tree builder adds dummy loads to balance its leaves and takes them of any threshold voltage, so the
+partition's flow gives every cell on its clock networks its LVT twin after fill, with the same footprint and wires.
+Where the routed ECO's last round leaves a few register clock pins over the stage's clock slew limit, the driving
+leaf buffer takes the next larger LVT size and only its nets are routed again; no buffer is added to a clock net
+there.
 
 The budgets follow from the two flat limits. Every figure here is a late arrival at SS with the constraints' 5%
 derate, as the flow's clock reports and the flat clock script give them:
