@@ -420,7 +420,8 @@ stay at or below 595 ps and flat skew at or below 100 ps, at every flop and SRAM
 inside its partition, at most 350 ps and 80 ps of skew. Gray pointer bits have at most 600 ps from source flop to first
 synchronizer and at most 150 ps spread a pointer.
 
-The top distributes ``clk_core`` in three parts, each balanced by construction.
+The top distributes ``clk_core`` in three parts, each balanced by construction, and a fourth step trims it on the
+routed wires.
 
 1. A distribution tree from the pin to 12 taps. A root buffer at the pin drives a stem north into the south band
    (27 um from the south edge, under the SRAMs), where a binary tree with matched branches runs east and west, with

@@ -190,8 +190,9 @@ Project checks
 The cell report passes in full for the first time: every clock cell of both levels is LVT, the partition's 169 dummy
 loads included (``acb_link.clock_loads_lvt``), and the top's 1,702 clock buffers and gates (``acb_top.clock_tree_lvt``);
 SLVT cells are 9.8% of the partition and 7.4% of the top. The flat clock script's SS run passes insertion (554.6 ps,
-limit 595 ps) and setup (+12.9 ps) and misses the skew, its FF run passes hold (+4.7 ps on clk_core); the figures are
-those of the trial on the ECO result above, since the hold step and fill added no clock cell. The registers of the
+limit 595 ps) and setup (+12.9 ps) and misses the skew, its FF run passes hold (+4.7 ps on clk_core). These are the
+figures of the trial on the ECO result above, read again on the final databases; the hold step and fill added no
+clock cell. The registers of the
 top spread from 466.0 to 554.6 ps at SS, the SRAMs from 491.4 to 502.1 ps and the partitions' flops from 516.4 to
 533.9 ps. The skew stays on the pending row ``flat_clock_skew``.
 
