@@ -8,9 +8,9 @@ notes are for you if you place the block in the chip, connect its pins, clocks, 
 chip's timing around it. The function is in the Piopio-ACB specification, and the ports and registers are in the
 Piopio-ACB interface document.
 
-The block described here is that of run top-10, with the partitions of run link-5. Both levels are signed off by the
-project's sign-off command, and a few items stay open (see What was not checked). Where a figure below could not yet be
-read from runs top-10 and link-5, it names the earlier run that it comes from.
+The block described here is that of run top-12, with the partitions of run link-6. Both levels are signed off by the
+project's sign-off command, and the flat clock skew stays open (see What was not checked). Where a figure below could
+not yet be read from runs top-12 and link-6, it names the earlier run that it comes from.
 
 Hand-off views
 --------------
@@ -37,19 +37,19 @@ its final database.
      - ``build/acb_link/views/``
      - ``build/acb_top/views/``
 
-The partition's views were written from run link-5's final database and the top's from run top-10's. Each Liberty
+The partition's views were written from run link-6's final database and the top's from run top-12's. Each Liberty
 view is written with only its own corner loaded and without a driving cell at the inputs, so give every input the
 driver of your own netlist. The top's views hold the eight partitions inside them. The hand-off package (``make
-handoff``) of release 1.0 was built from runs link-5 and top-10.
+handoff``) of release 1.1 was built from runs link-6 and top-12, and that of release 1.0 from runs link-5 and top-10.
 
 Pin map
 -------
 
 Every signal pin sits on the die edge. Positions are pin centres in um from the block's lower-left corner in its own
-orientation (R0), read from run top-10's final database, where they stand as in run top-7's. Pins on M5 are
+orientation (R0), read from run top-12's final database, where they stand as in run top-7's. Pins on M5 are
 0.024 um wide and reach 0.2 um into the block. Pins on M4 are 0.2 um long and 0.024 um high. The block uses every
-layer up to M7, and its LEF abstract (run top-10's) blocks M1 to M7 over the whole block, so chip wires can cross it
-on M8 and M9 only.
+layer up to M7, and its LEF abstract (run top-12's, in the hand-off of release 1.1) blocks M1 to M7 over the whole
+block, so chip wires can cross it on M8 and M9 only.
 
 .. list-table:: Pins by edge
    :header-rows: 1
@@ -193,44 +193,45 @@ Clocks
 ``clk_core`` enters at the south pin. The top's tree carries it to every top register and SRAM and to each
 partition's ``clk_core`` pin, and the partition's own tree takes it on to the partition's flops. The top's
 distribution is the one that the specification describes (Clocking and floorplan): a matched tree from the pin to
-twelve taps, a local tree from each tap, and stubs from the taps to the partition pins and SRAMs. Run top-10 built it
-unchanged from runs top-8 and top-9, and the flat skew is open. The figures in the table are those of run top-10,
-from the flat clock check (``make check-flat-clock``) on the final netlists and extractions of runs top-10 and link-5,
-which times SS and FF each in an sta run of its own, from run top-10's final report, and from its sign-off in the
-``make signoff`` run of the release record. All are arrivals from the
+twelve taps, a local tree from each tap, and stubs from the taps to the partition pins and SRAMs. Run top-12 built
+the same distribution as runs top-8 to top-11, and its routed ECO stage then trimmed it on the routed wires with one
+buffer in front of each partition pin, which brought the pins into their window. The flat skew is open. The figures in
+the table are those of run top-12, from the flat clock check (``make check-flat-clock``) on the final netlists and
+extractions of runs top-12 and link-6, which times SS and FF each in an sta run of its own, from run top-12's final
+report, and from its full sign-off (``make top-signoff``, ``runs/top12.rst``). All are arrivals from the
 ``clk_core`` pin at SS unless a row says otherwise. The flat figures are late arrivals with the constraints' 5%
 derate, and the skew runs from the earliest early arrival to the latest late one.
 
-.. list-table:: ``clk_core`` in run top-10
+.. list-table:: ``clk_core`` in run top-12
    :header-rows: 1
 
    * - Figure
      - Target
-     - Run top-10
+     - Run top-12
    * - Flat insertion, latest arrival at any flop or SRAM of both levels
      - 595 ps
-     - 573.4 ps at ``u_read_path.u_stripe_table.g_copy[0].g_beat[14].low_word[11]`` (met)
+     - 554.6 ps at ``u_deskew5.g_lane[2].sample[10]`` (met)
    * - Flat skew, earliest early arrival to latest arrival
      - 100 ps
-     - 159.2 ps, from 414.3 ps at ``u_read_path.u_align.realign_needed[6]`` (miss)
+     - 143.0 ps, from 411.6 ps at ``u_read_path.u_align.candidate_wait[1]`` (miss)
    * - Top registers
      -
-     - 469.1 to 573.4 ps, mean 521.4 ps (mean from the final report)
+     - 466.0 to 554.6 ps, mean 501.7 ps (mean from the final report)
    * - SRAM clock pins
      -
-     - 504.4 to 524.8 ps
+     - 491.4 to 502.1 ps
    * - Partition ``clk_core`` pins (final report)
-     - the registers' midpoint less the partition's 101.6 ps, within 10 ps: 409.7 to 429.7 ps; at most 484.5 ps
-     - 400.1 to 418.9 ps, up to 9.6 ps early (miss)
+     - the registers' midpoint less the partition's 101.5 ps, within 10 ps: 398.8 to 418.8 ps; at most 484.6 ps
+     - 410.0 to 415.4 ps (met)
    * - Partition flops
      -
-     - 508.6 to 538.8 ps
+     - 516.4 to 533.9 ps
    * - Mean arrival that the port budgets count from, at SS, TT and FF (sign-off)
      -
-     - 488.4, 381.8 and 320.7 ps
+     - 469.7, 364.7 and 304.9 ps
    * - Largest distance of the 276 registers on ``clk_core`` ports from that mean at SS (sign-off)
      - 50 ps
-     - 41.1 ps (44.1 ps at FF)
+     - 28.6 ps (32.0 ps at FF)
 
 The pool bus budgets count from the mean arrival of ``clk_core`` at the block's registers (the interface, Port budgets),
 as the sign-off run reads it. The pool fabric must therefore clock the flops that capture ``pool_data``,
@@ -240,13 +241,13 @@ is later than the mean takes the difference from the setup of ``pool_credit`` in
 outputs in the fabric. An earlier one takes it from the setup of the pool outputs in the fabric and from the hold of
 ``pool_credit``. Cover either in the chip's timing.
 
-``rx_clkN`` must come from link N's SerDes to its pin on the north edge, which lies over partition N. In run link-5's
-sign-off (the ``make signoff`` run of the release record), the partition's 76 rx input registers see ``rx_clk`` at a
-mean of 188.4 ps at SS (137.3 ps at TT, 109.4 ps at FF) from the partition pin, none more than 15.7 ps from it, and
-the PHY's launching flops must match that arrival in the same way. The short wire from the top pin to the partition
-pin was not measured on its own. ``cfg_clk`` enters on the west edge. In run top-10's sign-off its 80 register-port
-registers see it at a mean of 140.2 ps at SS (103.6 ps at TT, 84.0 ps at FF), none more than 7.5 ps from it, and the
-register host must match that arrival.
+``rx_clkN`` must come from link N's SerDes to its pin on the north edge, which lies over partition N. In run link-6's
+sign-off (``runs/link6.rst``), the partition's 76 rx input registers see ``rx_clk`` at a mean of 188.4 ps at SS
+(137.3 ps at TT, 109.4 ps at FF) from the partition pin, none more than 15.7 ps from it, and the PHY's launching flops
+must match that arrival in the same way. The short wire from the top pin to the partition pin was not measured on its
+own. ``cfg_clk`` enters on the west edge. In run top-12's sign-off its 80 register-port registers see it at a mean of
+132.5 ps at SS (98.8 ps at TT, 80.4 ps at FF), none more than 10.3 ps from it, and the register host must match that
+arrival.
 
 Port budgets
 ------------
@@ -323,7 +324,8 @@ Your grid must land on every fourth strap of each net, 43.2 um apart, at five po
 The static IR-drop limit of 3% is shared as 0.5% inside each partition and 2.5% at the top. Each level's analysis
 holds its supplies ideal at its feed points (the partition's at its M5 pins, the top's at the 60 points above). The
 drop in your grid down to the feed points is therefore outside the 3%, and you must budget it at the chip. Every SRAM
-is taken as 3 mW, the specification's figure, because the kit's SRAM model is an estimate.
+is given 3 mW, the specification's figure, because the kit's SRAM model is an estimate, and the sign-off run adds it
+to the model's own power (below).
 
 .. list-table:: Power and static IR drop at TT, testbench workload with all eight links at the high rate
    :header-rows: 1
@@ -335,20 +337,22 @@ is taken as 3 mW, the specification's figure, because the kit's SRAM model is an
      - VSS drop
      - Power
    * - partition ``acb_link``
-     - link-5
+     - link-6
      - 0.5%
      - 0.21% (1.44 mV)
      - 0.21% (1.48 mV)
-     - 2.314 mW
+     - 2.309 mW
    * - top ``acb_top``
-     - top-10
+     - top-12
      - 2.5%
-     - 1.15% (8.02 mV, at ``u_deskew7``'s SRAM)
+     - 1.15% (8.03 mV, at ``u_deskew7``'s SRAM)
      - 1.45% (10.2 mV, at ``u_deskew7``'s SRAM)
-     - 76.2 mW
+     - 76.1 mW
 
-Of the top's 76.2 mW, the eight SRAMs count for 24 mW at 3 mW each and the eight partitions for 18.5 mW at run link-5's
-2.314 mW each. Added, the worst drops of the two levels come to 1.66% on VSS and 1.35% on VDD.
+Of the top's 76.1 mW, the eight partitions count for 18.5 mW at run link-6's 2.309 mW each, and the top's cells for
+33.7 mW, of which 22.7 mW is the SRAM model's own power. The sign-off run then adds the specification's 3 mW for each
+SRAM, 24 mW, so the SRAMs are counted twice and the figure is high by up to 22.7 mW (run top-12's power report, by
+instance). Added, the worst drops of the two levels come to 1.66% on VSS and 1.35% on VDD.
 
 Resets
 ------
@@ -417,7 +421,7 @@ Chains 4k to 4k+3 pass straight through partition ``u_linkk`` as its chains 0 to
 100 MHz on every clock with ``scan_en`` and ``test_mode`` high. The ASAP7 scan flop has only an inverted output, so
 each flop inverts the bit that it passes on, and a chain with an odd number of flops delivers its input inverted.
 
-.. list-table:: Scan chains of run top-10 and run link-5
+.. list-table:: Scan chains of run top-12 and run link-6
    :header-rows: 1
 
    * - Chain
@@ -453,40 +457,40 @@ each flop inverts the bit that it passes on, and a chain with an odd number of f
    * - 32
      - ``clk_core``
      - 2,294
-     - ``u_deskew7.g_entry[0].word[110]``
-     - ``u_deskew7.g_entry[0].word[107]``
+     - ``u_deskew7.g_entry[0].word[122]``
+     - ``u_deskew7.g_entry[0].word[111]``
      - true
    * - 33
      - ``clk_core``
      - 2,294
      - ``u_deskew7.g_entry[0].word[58]``
-     - ``u_deskew7.g_entry[0].word[33]``
+     - ``u_deskew7.g_entry[0].word[26]``
      - true
    * - 34
      - ``clk_core``
      - 2,295
-     - ``u_deskew7.g_entry[0].word[9]``
-     - ``u_read_path.u_lanes.g_link[6].landed_word[109]``
+     - ``u_deskew7.g_entry[0].word[2]``
+     - ``u_read_path.u_lanes.g_link[6].landed_word[114]``
      - inverted
    * - 35
      - ``clk_core``
      - 2,295
-     - ``u_read_path.u_lanes.g_link[7].landed_word[94]``
-     - ``u_read_path.u_lanes.g_link[7].landed_word[66]``
+     - ``u_read_path.u_lanes.g_link[7].landed_word[121]``
+     - ``u_read_path.u_lanes.g_link[7].landed_word[101]``
      - inverted
    * - 36
      - ``cfg_clk``
      - 88
-     - ``u_regs_cfg.access_wdata[31]``
-     - ``u_regs_cfg.access_address[1]``
+     - ``u_regs_cfg.access_wdata[0]``
+     - ``u_regs_cfg.reg_rdata[13]``
      - true
 
 Flop names are given without the cell suffix that synthesis appends (for example ``$_DFF_P_``). The block holds
 33,706 scan flops, 9,266 of the top's own and 3,055 in each partition. The longest chain takes 2,295 shift cycles,
 23 us at 100 MHz. The top's chains 32 to 35 split its ``clk_core`` flops into four bands from north to south. The
-lengths, ends and clocks were read from run top-10's and run link-5's final databases. ``make check-scan-top`` shifted
-every chain on run top-10's final netlist, with run link-5's netlist in each partition instance (72 checks, 0 misses),
-and the partition's own shift passed on run link-5 (6 checks, 0 misses).
+lengths, ends and clocks were read from run top-12's and run link-6's final databases. ``make check-scan-top`` shifted
+every chain on run top-12's final netlist, with run link-6's netlist in each partition instance (72 checks, 0 misses),
+and the partition's own shift passed on run link-6 (6 checks, 0 misses).
 
 Estimates on the SRAM model
 ---------------------------
@@ -496,33 +500,28 @@ typical view at every corner with a 10% derate in place of 5%. The following res
 
 - every timing figure on a path into or out of an SRAM, in both levels' reports and in the top's Liberty views,
   including the read path from the SRAMs to the lane registers
-- the power of each SRAM, taken as 3 mW, which is 24 mW of run top-10's 76.2 mW
-- the static IR drop, whose worst points in run top-10 both lie at ``u_deskew7``'s SRAM
+- the power of each SRAM, taken as 3 mW (24 mW of run top-12's 76.1 mW) on top of the model's own 2.8 mW
+- the static IR drop, whose worst points in run top-12 both lie at ``u_deskew7``'s SRAM
 
 What was not checked
 --------------------
 
-Both levels are signed off by the project's sign-off command on their final databases, in the ``make signoff`` run of
-the release record: run link-5 gave SIGNOFF PASS with 28 checks passed, and run top-10 SIGNOFF PASS with 30 passed
-(frozen, antenna, rebuilt and faults not applicable). In run top-10's sign-off, setup (+4.4 ps) and hold (+3.9 ps)
-pass in both modes at every corner. The block is still not signed off as a whole, because these items stay open on
-the project's pending list:
+Both levels are signed off by the project's sign-off command on their final databases. Run link-6 gave SIGNOFF PASS
+with 28 checks passed (``runs/link6.rst``), and run top-12 SIGNOFF PASS with 30 passed, the record check included
+(frozen, antenna, rebuilt and faults not applicable, ``runs/top12.rst``). In run top-12's sign-off, setup (+12.9 ps)
+and hold (+4.7 ps) pass in both modes at every corner. The cell report (``make check-cells``) passes at both levels,
+with every clock cell LVT, the partition's 169 dummy loads included. The trunk budget is closed, because the partition
+``clk_core`` pins stand at 410.0 to 415.4 ps at SS, inside their window of 398.8 to 418.8 ps (run top-12's final
+report).
 
-- flat ``clk_core`` skew, 159.2 ps against 100 ps (run top-10, see Clocks). Balanced again on run top-10's routed
-  wires, as a trial with timing left unrepaired, it came to 111.5 ps.
-- the trunk budget: the partition ``clk_core`` pins at 400.1 to 418.9 ps at SS against the derived 409.7 to 429.7 ps,
-  up to 9.6 ps early (run top-10's final report)
-- clock cells' threshold voltage (``make check-cells`` on runs link-5 and top-10): 112 of the partition's 169 clock
-  tree dummy loads are not LVT, and one repair buffer on the top's clock nets (``wire10835``) is SLVT
+The block is still not signed off as a whole, because the flat ``clk_core`` skew stays open on the project's pending
+list. It is 143.0 ps against 100 ps in run top-12, from the earliest early arrival at 411.6 ps to the latest arrival at
+554.6 ps (see Clocks). Balanced again on run top-10's routed wires, as a trial with timing left unrepaired, it came to
+111.5 ps. The flat clock check of run top-12 misses only skew. Insertion (554.6 ps), setup (+12.9 ps at SS) and hold
+(+4.7 ps on ``clk_core`` at FF) pass.
 
-After release 1.0, run top-11 trimmed the top's clock on its routed wires: its partition pins came to 418.9 to 426.8
-ps, inside their window, every top clock cell is LVT, and the top again gave SIGNOFF PASS (setup +4.9 ps, hold +3.8 ps
-at FF). This hand-off is not built from run top-11, so the figures in these notes stay those of run top-10.
-
-The flat clock check of run top-10 misses only skew. Insertion (573.4 ps), setup (+4.4 ps at SS) and hold (+3.9 ps on
-``clk_core`` at FF) pass. The check now times each corner in an sta run of its own; an earlier reading of run top-10
-with both corners loaded in one session gave -0.7 ps of hold at an SRAM write-data pin, which came from loading both
-corners together and does not appear when FF is timed alone.
+Run top-11, the first to trim the clock on the routed wires, was made after release 1.0 on run link-5's views and was
+not handed off.
 
 The following were not analysed, or were analysed only in part:
 
@@ -530,10 +529,10 @@ The following were not analysed, or were analysed only in part:
   own check and not a sign-off check.
 - One set of RC rules serves the slow and the fast corner, because the kit has only one.
 - ASAP7 has no LVS deck. LVS traced the GDS's metal and vias to the cells' pins and extracted no device. The top's
-  LVS traced the partitions and SRAMs to their pins only. The partition's own LVS passed in run link-5, and the SRAMs
+  LVS traced the partitions and SRAMs to their pins only. The partition's own LVS passed in run link-6, and the SRAMs
   have no layout.
-- DRC passed in the sign-off of runs link-5 and top-10. At the top it ran on 191 of the die's 954 windows, and
-  142,119 markers in 16 rules that stock blocks also break were not judged. The kit has no antenna rules, so antennas
+- DRC passed in the sign-off of runs link-6 and top-12. At the top it ran on 191 of the die's 954 windows, and
+  143,501 markers in 17 rules that stock blocks also break were not judged. The kit has no antenna rules, so antennas
   were not checked.
 - IR drop is static only, with ideal supplies at the feed points. Dynamic drop and electromigration were not analysed.
 - Power comes from a simulation without cell delays, so glitch power is left out. It was found at TT only.

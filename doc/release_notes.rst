@@ -58,7 +58,7 @@ copies their reports and does not make them:
 .. code-block:: sh
 
    make signoff
-   make handoff HANDOFF_LINK_RUN=link-5 HANDOFF_TOP_RUN=top-10
+   make handoff HANDOFF_LINK_RUN=link-6 HANDOFF_TOP_RUN=top-12
 
 The run names go into the manifest, and ``make handoff`` stops at once without them. Each target depends on the
 final databases, ``build/acb_link/6_final.odb`` and ``build/acb_top/6_final.odb``, so make rebuilds a database, its
@@ -106,9 +106,9 @@ from the project's constraints after reading them as sign-off does, so they cont
 
 The kit's ICG cells carry a ``when`` condition on their clock arc, and OpenSTA passes no rising edge through a gate
 whose SE is held at 1. In shift mode, where case analysis holds the test enable high, this leaves every register
-behind a clock gate untimed (1,584 endpoints in the partition and 7,018 in the top at SS). Sign-off reads the
-sequential libraries with that condition removed from the timing groups, and so do the hand-off scripts, from
-copies in ``build/handoff/work/liberty``. If you time the hand-off in OpenSTA, do the same.
+behind a clock gate untimed (1,584 endpoints in the partition and 7,018 in the top at SS, counted on runs link-4
+and top-7). Sign-off reads the sequential libraries with that condition removed from the timing groups, and so do the
+hand-off scripts, from copies in ``build/handoff/work/liberty``. If you time the hand-off in OpenSTA, do the same.
 
 Check
 -----
@@ -131,8 +131,9 @@ once without the derates, and requires it to fail on unconstrained endpoints and
 Release figures
 ---------------
 
-Slack is in ps. The figures below are from the hand-off check of runs link-5 and top-10 (run record Sign-off,
-hand-off and release runs on runs link-5 and top-10), where the hand-off and sign-off agreed to 0.000 ps.
+Release 1.1 is built from runs link-6 and top-12, and release 1.0 was built from runs link-5 and top-10. Slack is in
+ps. The figures below are from the hand-off check of release 1.1 (run record Release 1.1 on runs link-6 and top-12),
+where the hand-off and sign-off agreed to 0.000 ps.
 
 .. list-table::
    :header-rows: 1
@@ -146,36 +147,38 @@ hand-off and release runs on runs link-5 and top-10), where the hand-off and sig
      - Runs
    * - ``acb_link``
      - func
-     - 178.053
+     - 178.052
      - 24.781
      - 371.770
      - 7.503
-     - link-5
+     - link-6
    * - ``acb_link``
      - shift
-     - 178.053
+     - 178.052
      - 24.781
      - 371.770
      - 7.503
-     - link-5
+     - link-6
    * - ``acb_top``
      - func
-     - 4.423
-     - 15.644
-     - 270.377
-     - 3.919
-     - top-10, link-5
+     - 12.917
+     - 9.341
+     - 322.375
+     - 4.659
+     - top-12, link-6
    * - ``acb_top``
      - shift
-     - 715.920
-     - 15.644
-     - 813.825
-     - 3.919
-     - top-10, link-5
+     - 701.753
+     - 9.341
+     - 823.653
+     - 4.659
+     - top-12, link-6
 
-In runs link-5 and top-10, both levels' sign-off passed (28 checks at the partition, 30 at the top). The Gray
-pointer report had 16 checks and no miss. The flat clock report, one sta run at SS and one at FF, missed clk_core
-skew (159.2 ps against 100 ps) and passed its other 28 checks, so the block as a whole is not signed off.
+In runs link-6 and top-12, both levels' sign-off passed (28 checks at the partition, 30 at the top), and so did both
+release runs. The Gray pointer report had 16 checks and no miss. The flat clock report, one sta run at SS and one at
+FF, missed clk_core skew (143.0 ps against 100 ps) and passed its other 28 checks, so the block as a whole is not
+signed off. Release 1.0's top (run top-10) had setup +4.4 ps and hold +3.9 ps at FF, a flat skew of 159.2 ps, its
+partition pins up to 9.6 ps early of their window, and 112 of the partition's 169 clock tree dummy loads not LVT.
 
 What was not checked
 --------------------

@@ -206,14 +206,14 @@ area without taps and fill. The record that each row cites is beside this file.
    * - link-6
      - ``acb_link``, EB_DEPTH 24
      - run link-5's flow with a stage after fill that gives every clock cell its LVT twin (branch ``next``, commit
-       3c06718): 112 dummy loads swapped; full sign-off SIGNOFF PASS (28 passed). Not yet in main's flow
+       3c06718, in main's flow since 8877d91): 112 dummy loads swapped; full sign-off SIGNOFF PASS (28 passed)
      - +178.1 ps (sign-off)
      - 0
      - +7.5 ps (sign-off, FF)
      - 0
      - 0 router markers, DRC and LVS pass
      - 2,196.1 um2
-     - ``runs/link6.rst``
+     - ``runs/link6.rst``, ``runs/release11.rst``
    * - top-12
      - ``acb_top``
      - rebuilt by ``make`` from synthesis against run link-6's views, tree stage barring RVT and SLVT on its root nets
@@ -230,4 +230,4 @@ area without taps and fill. The record that each row cites is beside this file.
      - 0
      - 0 router markers; DRC and LVS pass in sign-off
      - 7,771 um2
-     - ``runs/top12.rst``, ``runs/signoff.csv``
+     - ``runs/top12.rst``, ``runs/release11.rst``, ``runs/signoff.csv``

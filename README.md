@@ -8,11 +8,13 @@ reads eight 32-bit IQ samples a beat onto a 256-bit credit-based bus to the pool
 
 ![Top standard cells by unit, run top-12](runs/acb_top_units.png)
 
-Release 1.0 (tag `v1.0`, runs link-5 and top-10): both levels pass the sign-off command, the hand-off is built and
-checked, and the block is not signed off as a whole, because the flat clk_core skew (159.2 ps against 100 ps), the
-trunk budget and the clock cells' threshold voltage stay open.
+Release 1.1 (tag `v1.1`, runs link-6 and top-12): both levels pass the sign-off command in one `make signoff` from a
+clean checkout and in the release runs, the hand-off is built and checked, and every project script passes but the
+flat clock script, so the block is not signed off as a whole: the flat clk_core skew (143.0 ps against 100 ps) stays
+open. Release 1.0 (tag `v1.0`, runs link-5 and top-10) had the trunk budget and the clock cells' threshold voltage
+open as well.
 
-Since the release, the top's routed ECO stage trims the clock on the routed wires (every clock cell LVT, the partition
+Since release 1.0, the top's routed ECO stage trims the clock on the routed wires (every clock cell LVT, the partition
 pins brought into their budget window), checks hold with the FF corner alone and mends small misses with finishing
 steps (the specification, Clocking and floorplan; `runs/top11.rst`). The partition gives every clock cell, its tree's
 dummy loads included, its LVT twin after fill (run link-6, `runs/link6.rst`), and the top built on those views (run
@@ -77,19 +79,23 @@ On run top-12's and run link-6's final databases, `make checks` and `make link-g
 the top's pins (72), the floorplan check (26) and the cell report (9). They failed on the flat clock script (skew),
 below; its insertion (554.6 ps), setup (+12.9 ps at SS) and hold (+4.7 ps at FF) pass.
 
-Release 1.0 (tag `v1.0`) is runs link-5 and top-10: `make signoff` in one piece from a clean checkout, the release
-runs (`signoff run signoff/NAME.toml --release`) with SIGNOFF PASS at both levels, and the hand-off from those two
-final databases, with its check in plain sta agreeing with sign-off's worst setup and hold to 0.000 ps in both modes
-at SS and FF (`runs/release.rst`). The hand-off and the release runs have not been made again from runs link-6 and
-top-12.
+Release 1.1 (tag `v1.1`) is runs link-6 and top-12 (`runs/release11.rst`): `make signoff` in one piece from a clean
+checkout of commit 8877d91 with `build/` linked to the build cache, which rebuilt nothing and gave the verdicts and
+script results above (SIGNOFF PASS at both levels, the flat skew the only miss); the release runs (`signoff run
+signoff/NAME.toml --release`) at commit 33a1e86 with SIGNOFF PASS at both levels and the locked files compared; and
+the hand-off from the two final databases, whose check in plain sta agrees with sign-off's worst setup and hold to
+0.000 ps in both modes at SS and FF. Release 1.0 (tag `v1.0`) was made in the same way from runs link-5 and top-10
+(`runs/release.rst`).
 
 Closed as well: the specification, interface, integration notes and design review; the full RTL of both levels; the
 reference model and the self-checking testbench with the mutant and coverage bars met; constraints for both modes at
 both levels; both levels from synthesis to GDS in one `make` from an empty build folder, at pinned thread counts
-(partition six threads, top ten); the top's routed ECO as one scripted stage with a gate and a failing stop; the
-trunk budget (partition pins inside their window since run top-11); every clock cell LVT at both levels (run
-top-12); flat timing, which times each corner in a run of its own and passes setup and hold
-(`runs/top10_flat.rst`); the project's own check scripts, each seen to fail on a bad input; CI with coverage.
+(partition six threads, top ten), as runs link-5 and top-10 were built (run top-12 was built by `make` from synthesis,
+but its routed ECO stage was started again at later commits after it had stopped on a script fault or a failing
+gate, so one `make` from an empty folder at the current commit has not been run); the top's routed ECO as one scripted stage with a gate and a failing
+stop; the trunk budget (partition pins inside their window since run top-11); every clock cell LVT at both levels (run
+top-12); flat timing, which times each corner in a run of its own and passes setup and hold (`runs/top10_flat.rst`);
+the project's own check scripts, each seen to fail on a bad input; CI with coverage.
 
 Open, on a row of `signoff/pending` with its figure and cause:
 
