@@ -104,6 +104,14 @@ No run found an unconstrained endpoint. The top's four runs each name 16 endpoin
 bounds (the partitions' ``rst_core_n`` among them), as in release 1.0. The check's bad case (``make
 handoff-check-bad``) was not run again here.
 
+make
+----
+
+``make`` in the checkout of commit 33a1e86, on cores 0 to 8, from 06:55 to 07:29, ended with exit status 0 and rebuilt
+no stage of either level: every stamp matched. What ran reads the databases only: the partition's picture, the Gray
+pointer script and its bad case (a detoured pointer bit, routed again, which took most of the time) and the reports of
+the placed top.
+
 CI
 --
 
