@@ -196,6 +196,22 @@ clock cell. The registers of the
 top spread from 466.0 to 554.6 ps at SS, the SRAMs from 491.4 to 502.1 ps and the partitions' flops from 516.4 to
 533.9 ps. The skew stays on the pending row ``flat_clock_skew``.
 
+Flat clock before detailed routing
+----------------------------------
+
+``make check-flat-clock-early`` was run afterwards on run top-12's tree stage (``4_2_cts_repair``) and global route
+(``5_1_global_route``) databases, each with its own ``CHECKS_BUILD``, against run link-6's final partition. Both
+estimate the top's clock wires from the placement as double-width M6, as the tree stage does::
+
+    tree stage:    insertion 483.2 ps, skew 102.3 ps (MISS), top registers 436.6 to 483.2 ps at SS
+    global route:  insertion 483.9 ps, skew 100.0 ps (ok),   top registers 439.2 to 483.9 ps at SS
+
+Both miss the specification's aim for the tree stage (about 540 ps and 70 ps), and the flow went on to detailed
+routing without this check as a gate. On the routed wires the same tree came to 554.6 ps and 143.0 ps, with the top
+registers' spread grown from 46.6 ps to 88.6 ps: the estimate is about 70 ps early and the routed wires widen the
+spread, which is the cause recorded on the pending row. Hold at FF in these early runs (-2.3 and -0.2 ps at SRAM
+write-data pins) is before the routed ECO's hold repair.
+
 Pictures
 --------
 
