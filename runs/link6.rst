@@ -82,3 +82,28 @@ stage was started again with it (run top-12, ``runs/top12.rst``): rounds 1 to 3 
 resized ``place8627`` from BUFx5 to BUFx6f and routed its 2 nets again with 0 markers, after which the gate read slew
 0 pins, setup +2.86 ps and only the 5 port endpoints under their hold margin at FF alone, which the hold step then
 mended.
+
+Rebuilt from an empty build folder
+----------------------------------
+
+The partition was built again by ``make build/acb_link/6_final.odb`` in a clean checkout of commit 3a74108 with an
+empty build folder of its own, at its pinned six threads on cores 9 to 14 (07:02 to 09:12). Against run link-6:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Result
+     - Comparison
+   * - Final report (``6_final.txt``)
+     - identical
+   * - Final netlist (``6_final.v``)
+     - identical
+   * - Final DEF and SPEF
+     - identical apart from their header lines (date and design path)
+   * - Synthesis netlist (``1_synth.v``)
+     - differs only in the source paths of its ``src`` attributes
+   * - Databases (``.odb``)
+     - differ in their bytes, which carry those paths, so the checksums in a hand-off manifest are those of the run
+       that made them
+
+So run link-6 is what ``make`` builds from the committed files. The top was not built again from an empty folder.

@@ -91,11 +91,13 @@ Closed as well: the specification, interface, integration notes and design revie
 reference model and the self-checking testbench with the mutant and coverage bars met; constraints for both modes at
 both levels; both levels from synthesis to GDS in one `make` from an empty build folder, at pinned thread counts
 (partition six threads, top ten), as runs link-5 and top-10 were built (run top-12 was built by `make` from synthesis,
-but its routed ECO stage was started again at later commits after it had stopped on a script fault or a failing
-gate, so one `make` from an empty folder at the current commit has not been run); the top's routed ECO as one scripted stage with a gate and a failing
-stop; the trunk budget (partition pins inside their window since run top-11); every clock cell LVT at both levels (run
-top-12); flat timing, which times each corner in a run of its own and passes setup and hold (`runs/top10_flat.rst`);
-the project's own check scripts, each seen to fail on a bad input; CI with coverage.
+but its routed ECO stage was started again at later commits after it had stopped on a script fault or a failing gate,
+so one `make` of the top from an empty folder at the current commit has not been run; the partition was built again so
+at commit 3a74108 and gave run link-6's final report, netlist, DEF and SPEF exactly, `runs/link6.rst`); the top's
+routed ECO as one scripted stage with a gate and a failing stop; the trunk budget (partition pins inside their window
+since run top-11); every clock cell LVT at both levels (run top-12); flat timing, which times each corner in a run of
+its own and passes setup and hold (`runs/top10_flat.rst`); the project's own check scripts, each seen to fail on a bad
+input; CI with coverage.
 
 Open, on a row of `signoff/pending` with its figure and cause:
 
