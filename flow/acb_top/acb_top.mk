@@ -25,7 +25,7 @@ export TOP_LINK_LEF TOP_LINK_LIB_SLOW TOP_LINK_LIB_FAST
 
 ALL_TARGETS += top-place top-gds top-views
 
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-gds top-views top-signoff top-trial-gr-clock \
+.PHONY: top-synth top-floorplan top-place top-cts top-clock-gate top-route top-gds top-views top-signoff top-trial-gr-clock \
     top-trial-routed-balance
 
 # Synthesis in ORFS
@@ -81,8 +81,66 @@ $(eval $(call top_stage,4_1_cts,flow/acb_top/cts.tcl flow/acb_top/clocks.tcl,$(T
 $(eval $(call top_stage,4_2_cts_repair,flow/acb_top/cts_repair.tcl flow/acb_top/scan_reorder.tcl flow/acb_top/clocks.tcl,$(TOP_BUILD)/4_1_cts.odb))
 $(eval $(call top_stage,5_1_global_route,flow/acb_top/global_route.tcl flow/acb_top/clocks.tcl,$(TOP_BUILD)/4_2_cts_repair.odb))
 $(eval $(call top_stage,5_2_route,flow/acb_top/detail_route.tcl,$(TOP_BUILD)/5_1_global_route.odb))
-$(eval $(call top_stage,5_4_fill,flow/acb_top/fill.tcl,$(TOP_BUILD)/5_3_eco.odb))
-$(eval $(call top_stage,6_final,flow/acb_top/final.tcl flow/acb_top/clocks.tcl,$(TOP_BUILD)/5_4_fill.odb))
+
+# Flat clock gate ahead of detailed routing
+# The flat clock script runs on the tree stage's database, with the clock wires estimated as the tree stage does,
+# and on the global routes' netlist and parasitics, each with the partition's final netlist and SPEF and with its
+# limits tightened to the stage's aim (the specification, Clocking and floorplan). Detailed routing waits for the
+# gate, which does not enter the route's stamp: a pass lets the route go on, and a routed top is not routed again for
+# a new gate result.
+TOP_GATE := $(TOP_BUILD)/clock_gate
+TOP_GATE_LINK := $(BUILD)/acb_link/6_final
+TOP_GATE_TREE_AIM := 540 70
+TOP_GATE_ROUTE_AIM := 585 90
+top_gate_limits = FLAT_INSERTION_LIMIT_PS=$(word 1,$(1)) FLAT_SKEW_LIMIT_PS=$(word 2,$(1))
+TOP_GATE_LOGS = 4_2_cts_repair $(TOP_GATE_TREE_AIM) $(TOP_GATE)/4_2_cts_repair/flat_early/flat_SS.log \
+    5_1_global_route $(TOP_GATE_ROUTE_AIM) $(TOP_GATE)/5_1_global_route/flat_clock_SS.log
+
+# The aims join the stamp through a file that is rewritten only when they change
+$(TOP_BUILD)/clock_gate.aims: FORCE
+	@mkdir -p $(@D) && { echo "$(TOP_GATE_LOGS)" | cmp -s - $@ || echo "$(TOP_GATE_LOGS)" > $@; }
+
+$(TOP_BUILD)/clock_gate.inputs: $(TOP_BUILD)/5_1_global_route.odb $(TOP_GATE_LINK).spef $(TOP_BUILD)/clock_gate.aims FORCE
+	@$(STAMP) $@ flow/acb_top/clock_gate.sh scripts/flat_clock.tcl scripts/flat_clock_inputs.tcl signoff/pending \
+	    $(TOP_BUILD)/clock_gate.aims $(TOP_BUILD)/5_1_global_route.inputs $(BUILD)/acb_link/6_final.inputs
+
+$(TOP_BUILD)/clock_gate.pass: $(TOP_BUILD)/clock_gate.inputs
+	@echo "top: flat clock gate ahead of detailed routing"
+	@rm -rf $@ $(TOP_GATE) && mkdir -p $(TOP_GATE)/5_1_global_route $(TOP_BUILD)/logs
+	-$(call top_gate_limits,$(TOP_GATE_TREE_AIM)) taskset -c $(TOP_CORES) $(MAKE) --no-print-directory \
+	    check-flat-clock-early CHECKS_TOP_DB=$(TOP_BUILD)/4_2_cts_repair.odb CHECKS_BUILD=$(TOP_GATE)/4_2_cts_repair
+	ln -s $(abspath $(TOP_BUILD))/5_1_global_route.v $(TOP_GATE)/5_1_global_route/acb_top.v
+	ln -s $(abspath $(TOP_BUILD))/5_1_global_route_slow.spef $(TOP_GATE)/5_1_global_route/acb_top.spef
+	-$(call top_gate_limits,$(TOP_GATE_ROUTE_AIM)) taskset -c $(TOP_CORES) $(MAKE) --no-print-directory \
+	    check-flat-clock CHECKS_FLAT_TOP=$(TOP_GATE)/5_1_global_route/acb_top CHECKS_FLAT_LINK=$(TOP_GATE_LINK) \
+	    CHECKS_BUILD=$(TOP_GATE)/5_1_global_route
+	flow/acb_top/clock_gate.sh signoff/pending $(TOP_BUILD)/reports/5_1_global_route.txt $(TOP_GATE_LOGS) | \
+	    tee $(TOP_BUILD)/logs/clock_gate.log
+	@touch $@
+
+$(TOP_BUILD)/5_2_route.odb: | $(TOP_BUILD)/clock_gate.pass
+
+top-clock-gate: $(TOP_BUILD)/clock_gate.pass
+
+# The gate must fail on bad inputs: without the pending skew row, on runs at the specified limits, and on a run cut
+# short
+.PHONY: top-clock-gate-case
+top-clock-gate-case: $(TOP_BUILD)/clock_gate.pass
+	@mkdir -p $(TOP_BUILD)/cases/clock_gate
+	: > $(TOP_BUILD)/cases/clock_gate/pending
+	$(CHECKS_EXPECT_FAIL) $(TOP_BUILD)/cases/clock_gate/no_pending.log "4_2_cts_repair_skew 5_1_global_route_skew" \
+	    flow/acb_top/clock_gate.sh $(TOP_BUILD)/cases/clock_gate/pending $(TOP_BUILD)/reports/5_1_global_route.txt \
+	    $(TOP_GATE_LOGS)
+	sed -e '/limit tightened to/d' -e 's/^flat_clock: ok   insertion: \(.*\), limit 540 ps/flat_clock: MISS insertion: \1, limit 595 ps/' \
+	    $(TOP_GATE)/4_2_cts_repair/flat_early/flat_SS.log > $(TOP_BUILD)/cases/clock_gate/specified_SS.log
+	$(CHECKS_EXPECT_FAIL) $(TOP_BUILD)/cases/clock_gate/specified.log \
+	    "4_2_cts_repair_insertion_aim 4_2_cts_repair_skew_aim 4_2_cts_repair_insertion" \
+	    flow/acb_top/clock_gate.sh signoff/pending $(TOP_BUILD)/reports/5_1_global_route.txt \
+	    4_2_cts_repair $(TOP_GATE_TREE_AIM) $(TOP_BUILD)/cases/clock_gate/specified_SS.log
+	head -n 20 $(TOP_GATE)/5_1_global_route/flat_clock_SS.log > $(TOP_BUILD)/cases/clock_gate/short_SS.log
+	$(CHECKS_EXPECT_FAIL) $(TOP_BUILD)/cases/clock_gate/short.log "5_1_global_route_finished overflow" \
+	    flow/acb_top/clock_gate.sh signoff/pending $(TOP_BUILD)/cases/clock_gate/pending \
+	    5_1_global_route $(TOP_GATE_ROUTE_AIM) $(TOP_BUILD)/cases/clock_gate/short_SS.log
 
 # Routed ECO in rounds, each on the extracted wires of the round before
 # A round sizes the clock buffers, repairs slew, setup and hold and routes the top again; its result is extracted
