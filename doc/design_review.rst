@@ -543,3 +543,75 @@ the disposition of each finding follows. Figures of run top-11 are from ``runs/t
      - Already so in the flow: the global router's incremental mode is started before the changes and closed after
        them, and the route fails on a net without guides.
      - trim log
+
+Review of the gate ahead of detailed routing
+--------------------------------------------
+
+A gate was added ahead of the top's detailed routing: the flat clock script at the tree stage and on the global
+routes' parasitics, with its limits tightened to an aim at each (the specification, Clocking and floorplan). The
+changed clocking text, in its first form with aims of 540 ps and 70 ps at the tree stage and 585 ps and 90 ps at
+global route and an unbounded skew waiver, was reviewed against the requirements alone, and the disposition of each
+finding follows. The reviewer found no fault in judging the routed result by the global routes' parasitics, in the
+585 ps insertion aim there, in stopping the route on an insertion miss or overflow, or in leaving setup to the routed
+ECO.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G10
+     - While the flat skew is pending the waiver has no bound, so a tree at 200 ps would still be routed.
+     - serious
+     - Adopted. A skew over the aim is waived only up to the pending row's routed figure plus 10 ps (153.0 ps with
+       run top-12's row), and stops the route above it.
+     - ``make top-clock-gate-case`` (a pending row at 120.0 ps)
+   * - G11
+     - 10 ps of skew kept at global route rests on run top-12 alone. Detailed routing added 22.5 ps of register spread
+       in run top-8, so a tree at 89 ps could end near 111 ps.
+     - serious
+     - Adopted. The skew aim at global route is 77 ps, which keeps 23 ps.
+     - gate log
+   * - G12
+     - 55 ps of insertion kept at the tree stage is less than the growth seen, 66.4 ps in run top-8 and 76.6 ps in
+       run top-12, so a tree at 535 ps would reach about 610 ps at global route.
+     - moderate
+     - Adopted. The tree stage's insertion aim is 518 ps, 77 ps below 595 ps. The check at global route would have
+       stopped such a tree as well.
+     - gate log
+   * - G13
+     - A tree balanced on the global routes' parasitics, with the centre tap delayed against the others, reads a
+       spread of 26 to 41 ps on the tree stage's estimate, which with the derate exceeds 70 ps even if it would pass
+       at global route.
+     - moderate
+     - No change while no balance is made at global route. The flow has none today, and both checks judge the same
+       tree. A balance at global route would make the tree stage's skew check a report only.
+     - 
+   * - G14
+     - It is unclear whether the gate judges the global routes before or after a change to the tree.
+     - moderate
+     - Adopted in the text. The global routes' parasitics are written at the end of the stage, after its repair and
+       incremental route, and those are what the gate reads.
+     - specification
+   * - G15
+     - "Every sink timed" passes when a partition is read as a timing model, whose flops are then missing.
+     - moderate
+     - Adopted. The gate also requires timed flops of the top and of all eight partitions and the eight SRAMs. The
+       partition is the final netlist and SPEF that the stubs were computed against, since both follow its stamps.
+     - ``make top-clock-gate-case`` (SRAM figures removed)
+   * - G16
+     - Hold at FF between the levels is not in the gate.
+     - moderate
+     - Partly adopted. The gate reads the FF run as well, requires it to finish and prints its hold misses, and the
+       routed ECO repairs hold with its own gate at FF. It does not stop the route on hold: run top-12 read -26.4 ps
+       on 39 endpoints at global route and ended at +4.7 ps in sign-off.
+     - ECO gate, sign-off
+   * - G17
+     - "The aim" is not defined.
+     - minor
+     - Adopted. The specification gives the aims in a table.
+     - specification

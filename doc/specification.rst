@@ -540,16 +540,35 @@ parasitics, with the centre tap delayed by about 35 ps and the spread inside the
 tree stage alone, balanced on its own estimate, cannot reach it. The insertion and skew are checked with the flat
 clock script at the tree stage, at global route and on the final databases. Hold is checked at FF on the same trees.
 
-Detailed routing waits for a gate on the first two of these checks (``make top-clock-gate``). At the tree stage the
-script estimates the clock wires as the tree builder did, with its limits tightened to 540 ps of insertion and 70 ps
-of skew, which keeps 55 ps and 30 ps for the growth to routed wires. At global route it reads the global routes' own
-parasitics. These came within a few picoseconds of the routed result in run top-12 (insertion 559.8 ps against
-554.6 ps, skew 144.9 ps against 143.0 ps), so the limits there are tightened only to 585 ps and 90 ps, and 10 ps of
-each is kept for detailed routing and the routed ECO. The tree stage's estimate was 76.6 ps early on the same tree,
-so the check at global route is the one that predicts the result. The gate also needs a global route without
-overflow and a finished run with every sink timed. Setup and hold misses at these points are printed and left to the
-routed ECO. While the flat skew stands on the pending list (row ``flat_clock_skew``), a skew over the aim is printed
-as waived and the route goes on. An insertion over the aim still stops it.
+Detailed routing waits for a gate on the first two of these checks (``make top-clock-gate``). The gate runs the
+flat clock script at both corners with its limits tightened to the stage's aim:
+
+.. list-table:: Aims of the gate ahead of detailed routing, at SS
+   :header-rows: 1
+
+   * - Check
+     - Clock wires
+     - Insertion
+     - Skew
+   * - Tree stage
+     - placement estimate, as the tree builder saw them
+     - 518 ps
+     - 70 ps
+   * - Global route
+     - the global routes' own parasitics, after the stage's repair and incremental route
+     - 585 ps
+     - 77 ps
+
+The tree stage's estimate came 66.4 ps early against the global routes in run top-8 (482.4 against 548.8 ps) and
+76.6 ps early in run top-12 (483.2 against 559.8 ps), so its insertion aim keeps 77 ps below 595 ps. Its skew aim is
+the specification's 70 ps. The global routes' parasitics came within 5.2 ps of the routed insertion in run top-12
+(559.8 against 554.6 ps), so their insertion aim keeps 10 ps. For skew they came within 1.9 ps in run top-12 (144.9
+against 143.0 ps), but detailed routing added 22.5 ps to the registers' spread in run top-8, so the skew aim keeps
+23 ps. The gate also needs a global route without overflow, a finished run at both corners, and timed flops of the
+top and of all eight partitions and the eight SRAMs. Setup and hold misses at these points are printed and left to
+the routed ECO, which repairs hold, and to sign-off. While the flat skew stands on the pending list (row
+``flat_clock_skew``), a skew over the aim is printed as waived up to that row's routed figure plus 10 ps, and the route
+goes on. Any other miss stops it.
 
 The balance made again on routed parasitics was tried on run top-10's routed wires, as a trial outside the flow: delay
 chains in front of every gate branch, partition pin and SRAM pin brought the late arrivals of all sinks to 545.8 to

@@ -212,6 +212,127 @@ registers' spread grown from 46.6 ps to 88.6 ps: the estimate is about 70 ps ear
 spread, which is the cause recorded on the pending row. Hold at FF in these early runs (-2.3 and -0.2 ps at SRAM
 write-data pins) is before the routed ECO's hold repair.
 
+Flat clock gate
+---------------
+
+The flow's gate ahead of detailed routing (``make top-clock-gate``, commit eb69104) was then run on run top-12's
+databases in the build cache, held to cores 0 to 4; it added no stage and changed none. Its check at
+global route reads the global routes' own parasitics (``5_1_global_route_slow.spef``), where the early run above read
+the placement estimate of the same database::
+
+    clock_gate: ok   overflow: 0 GCells over capacity after the incremental route
+    clock_gate: ok   4_2_cts_repair_insertion: latest clk_core arrival 483.2 ps at u_read_path.u_align.link_time[0][12]$_SDFFCE_PN0P_/CLK, limit 540 ps
+    clock_gate: waived 4_2_cts_repair_skew: 102.3 ps from the earliest early arrival 380.9 ps at u_read_path.u_stripe_table.g_copy[0].g_beat[8].low_word[13]$_DFF_P_/CLK to the latest 483.2 ps, limit 70 ps (pending row flat_clock_skew)
+    clock_gate: ok   5_1_global_route_insertion: latest clk_core arrival 559.8 ps at u_deskew5.g_lane[2].sample[10]$_DFF_P_/CLK, limit 585 ps
+    clock_gate: waived 5_1_global_route_skew: 144.9 ps from the earliest early arrival 414.9 ps at u_read_path.u_align.candidate_wait[1]$_SDFF_PP0_/CLK to the latest 559.8 ps, limit 90 ps (pending row flat_clock_skew)
+    clock_gate: left to the routed ECO: setup_clk_core: worst slack -22.5 ps at SS, u_deskew4.read_pointer[8]$_SDFF_PN0_/D, 11 failing endpoints
+    clock_gate: 9 checks, 0 misses, PASS
+
+.. list-table:: Flat clk_core figures at SS on the same tree
+   :header-rows: 1
+
+   * - Wires
+     - Insertion
+     - Skew
+     - Top registers
+     - Partition flops
+   * - Tree stage, placement estimate (double-width M6)
+     - 483.2 ps
+     - 102.3 ps
+     - 436.6 to 483.2 ps
+     - 455.0 to 473.6 ps
+   * - Global route, its own parasitics
+     - 559.8 ps
+     - 144.9 ps
+     - 470.2 to 559.8 ps
+     - 496.1 to 524.4 ps
+   * - Final, extracted
+     - 554.6 ps
+     - 143.0 ps
+     - 466.0 to 554.6 ps
+     - 516.4 to 533.9 ps
+
+The global routes' parasitics came within 5.2 ps of the extracted insertion and 1.9 ps of the skew, with the same
+earliest and latest registers, while the tree stage's estimate was 71 to 76 ps early. The check at global route is
+therefore the one that predicts the routed tree, and the gate holds it to 585 ps and 90 ps. A balance made again on
+the global routes' parasitics would see the routed spread before detailed routing. It would still meet the derate's
+share described in the specification, as the trial on routed wires did (111.5 ps).
+
+On a bad input the gate fails (``make top-clock-gate-case``): with an empty pending list it misses both skew items,
+on a tree-stage run made at the specified limits it misses both aim items and the insertion, and on a global-route run
+cut after 20 lines, with no route report, it misses the finished item and the overflow.
+
+Clock arrivals on the global routes
+-----------------------------------
+
+To find where the spread comes from, ``make top-trial-gr-clock`` timed run top-12's tree (``4_2_cts_repair``) on the
+tree stage's estimate and again on a global route made as the stage's first one is (five threads on cores 0 to 4,
+without the stage's repair, so its figures differ a little from the stage's own). Register arrivals at SS by tap:
+
+.. list-table:: Late arrivals at SS in ps, tree stage estimate against global routes (six of the twelve taps)
+   :header-rows: 1
+
+   * - Tap
+     - Registers
+     - Tap input, estimate
+     - Tap input, routes
+     - Registers, estimate
+     - Registers, routes
+   * - nc (centre)
+     - 289
+     - 287.4
+     - 304.2
+     - 453.8 to 461.1
+     - 472.2 to 484.0
+   * - n2
+     - 1,492
+     - 197.2
+     - 241.8
+     - 438.8 to 468.2
+     - 490.8 to 525.2
+   * - n3
+     - 2,543
+     - 163.5
+     - 202.1
+     - 436.6 to 467.8
+     - 486.3 to 529.1
+   * - n5
+     - 1,691
+     - 167.1
+     - 205.4
+     - 440.2 to 476.7
+     - 486.4 to 560.4
+   * - n6
+     - 534
+     - 226.7
+     - 276.9
+     - 439.2 to 470.4
+     - 494.4 to 540.5
+   * - n1
+     - 556
+     - 223.3
+     - 269.6
+     - 451.4 to 483.2
+     - 503.7 to 540.5
+
+Every tap input came 37 to 50 ps later on the global routes, except the centre tap's (17 ps), whose branch is short.
+Inside the taps the registers' spread grew from 7 to 37 ps to 11 to 74 ps. The widest single branch is tap n5's ungated subtree
+(1,264 registers, 488.1 to 560.4 ps), which holds the latest register of the flat check. The earliest are the centre
+tap's.
+
+The wires explain the growth inside the taps. ``make top-trial-clock-layers`` on the final DEF::
+
+    clock_layers: upper nets 814, 14185 um (M2 2%, M3 5%, M4 6%, M5 10%, M6 39%, M7 39%), 15.1 ohm/um
+    clock_layers: leaf nets 898, 36683 um (M2 29%, M3 36%, M4 23%, M5 6%, M6 6%, M7 1%), 32.8 ohm/um
+
+The leaf nets, which drive the registers, are routed as the router routes signals, mostly on M2 to M4, while global
+routing keeps M6 and M7 for the clock nets that drive no register. At the layers' minimum width their wires have
+32.8 ohm a micron, 4.4 times the 7.5 ohm that the tree builder and the branch balance estimate. A long leaf is
+therefore slower than the builder saw, and its registers come late against those of a short leaf on the same tap. A
+fourth design would need the local trees built on wires that route as estimated (leaf nets on the clock layers, or
+an estimate of the leaf wires at their routed layers), and the balance made on the global routes' parasitics, as well
+as less insertion (the specification, Clocking and floorplan). It was not built.
+
 Pictures
 --------
 

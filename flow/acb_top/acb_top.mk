@@ -26,7 +26,7 @@ export TOP_LINK_LEF TOP_LINK_LIB_SLOW TOP_LINK_LIB_FAST
 ALL_TARGETS += top-place top-gds top-views
 
 .PHONY: top-synth top-floorplan top-place top-cts top-clock-gate top-route top-gds top-views top-signoff top-trial-gr-clock \
-    top-trial-routed-balance
+    top-trial-routed-balance top-trial-clock-layers
 
 # Synthesis in ORFS
 # The partitions are black boxes by their Liberty view. The platform overwrites DONT_USE_CELLS, so the list goes
@@ -81,6 +81,8 @@ $(eval $(call top_stage,4_1_cts,flow/acb_top/cts.tcl flow/acb_top/clocks.tcl,$(T
 $(eval $(call top_stage,4_2_cts_repair,flow/acb_top/cts_repair.tcl flow/acb_top/scan_reorder.tcl flow/acb_top/clocks.tcl,$(TOP_BUILD)/4_1_cts.odb))
 $(eval $(call top_stage,5_1_global_route,flow/acb_top/global_route.tcl flow/acb_top/clocks.tcl,$(TOP_BUILD)/4_2_cts_repair.odb))
 $(eval $(call top_stage,5_2_route,flow/acb_top/detail_route.tcl,$(TOP_BUILD)/5_1_global_route.odb))
+$(eval $(call top_stage,5_4_fill,flow/acb_top/fill.tcl,$(TOP_BUILD)/5_3_eco.odb))
+$(eval $(call top_stage,6_final,flow/acb_top/final.tcl flow/acb_top/clocks.tcl,$(TOP_BUILD)/5_4_fill.odb))
 
 # Flat clock gate ahead of detailed routing
 # The flat clock script runs on the tree stage's database, with the clock wires estimated as the tree stage does,
@@ -90,8 +92,8 @@ $(eval $(call top_stage,5_2_route,flow/acb_top/detail_route.tcl,$(TOP_BUILD)/5_1
 # a new gate result.
 TOP_GATE := $(TOP_BUILD)/clock_gate
 TOP_GATE_LINK := $(BUILD)/acb_link/6_final
-TOP_GATE_TREE_AIM := 540 70
-TOP_GATE_ROUTE_AIM := 585 90
+TOP_GATE_TREE_AIM := 518 70
+TOP_GATE_ROUTE_AIM := 585 77
 top_gate_limits = FLAT_INSERTION_LIMIT_PS=$(word 1,$(1)) FLAT_SKEW_LIMIT_PS=$(word 2,$(1))
 TOP_GATE_LOGS = 4_2_cts_repair $(TOP_GATE_TREE_AIM) $(TOP_GATE)/4_2_cts_repair/flat_early/flat_SS.log \
     5_1_global_route $(TOP_GATE_ROUTE_AIM) $(TOP_GATE)/5_1_global_route/flat_clock_SS.log
@@ -122,25 +124,31 @@ $(TOP_BUILD)/5_2_route.odb: | $(TOP_BUILD)/clock_gate.pass
 
 top-clock-gate: $(TOP_BUILD)/clock_gate.pass
 
-# The gate must fail on bad inputs: without the pending skew row, on runs at the specified limits, and on a run cut
-# short
+# The gate must fail on bad inputs: without the pending skew row or with a lower figure on it, on a run at the
+# specified limits without its SRAMs, and on a run cut short without its FF run
+TOP_GATE_CASES := $(TOP_BUILD)/cases/clock_gate
 .PHONY: top-clock-gate-case
 top-clock-gate-case: $(TOP_BUILD)/clock_gate.pass
-	@mkdir -p $(TOP_BUILD)/cases/clock_gate
-	: > $(TOP_BUILD)/cases/clock_gate/pending
-	$(CHECKS_EXPECT_FAIL) $(TOP_BUILD)/cases/clock_gate/no_pending.log "4_2_cts_repair_skew 5_1_global_route_skew" \
-	    flow/acb_top/clock_gate.sh $(TOP_BUILD)/cases/clock_gate/pending $(TOP_BUILD)/reports/5_1_global_route.txt \
+	@rm -rf $(TOP_GATE_CASES) && mkdir -p $(TOP_GATE_CASES)
+	: > $(TOP_GATE_CASES)/pending
+	$(CHECKS_EXPECT_FAIL) $(TOP_GATE_CASES)/no_pending.log "4_2_cts_repair_skew 5_1_global_route_skew" \
+	    flow/acb_top/clock_gate.sh $(TOP_GATE_CASES)/pending $(TOP_BUILD)/reports/5_1_global_route.txt $(TOP_GATE_LOGS)
+	sed 's/^\(flat_clock_skew  *run [^:]*: \)[0-9.]* ps/\1120.0 ps/' signoff/pending > $(TOP_GATE_CASES)/pending_low
+	$(CHECKS_EXPECT_FAIL) $(TOP_GATE_CASES)/pending_low.log "5_1_global_route_skew" \
+	    flow/acb_top/clock_gate.sh $(TOP_GATE_CASES)/pending_low $(TOP_BUILD)/reports/5_1_global_route.txt \
 	    $(TOP_GATE_LOGS)
-	sed -e '/limit tightened to/d' -e 's/^flat_clock: ok   insertion: \(.*\), limit 540 ps/flat_clock: MISS insertion: \1, limit 595 ps/' \
-	    $(TOP_GATE)/4_2_cts_repair/flat_early/flat_SS.log > $(TOP_BUILD)/cases/clock_gate/specified_SS.log
-	$(CHECKS_EXPECT_FAIL) $(TOP_BUILD)/cases/clock_gate/specified.log \
-	    "4_2_cts_repair_insertion_aim 4_2_cts_repair_skew_aim 4_2_cts_repair_insertion" \
+	sed -e '/limit tightened to/d' -e '/figure SS acb_top sram/d' \
+	    -e 's/^flat_clock: ok   insertion: \(.*\), limit [0-9]* ps/flat_clock: MISS insertion: \1, limit 480 ps/' \
+	    $(TOP_GATE)/4_2_cts_repair/flat_early/flat_SS.log > $(TOP_GATE_CASES)/specified_SS.log
+	cp $(TOP_GATE)/4_2_cts_repair/flat_early/flat_FF.log $(TOP_GATE_CASES)/specified_FF.log
+	$(CHECKS_EXPECT_FAIL) $(TOP_GATE_CASES)/specified.log \
+	    "4_2_cts_repair_insertion_aim 4_2_cts_repair_skew_aim 4_2_cts_repair_levels 4_2_cts_repair_insertion" \
 	    flow/acb_top/clock_gate.sh signoff/pending $(TOP_BUILD)/reports/5_1_global_route.txt \
-	    4_2_cts_repair $(TOP_GATE_TREE_AIM) $(TOP_BUILD)/cases/clock_gate/specified_SS.log
-	head -n 20 $(TOP_GATE)/5_1_global_route/flat_clock_SS.log > $(TOP_BUILD)/cases/clock_gate/short_SS.log
-	$(CHECKS_EXPECT_FAIL) $(TOP_BUILD)/cases/clock_gate/short.log "5_1_global_route_finished overflow" \
-	    flow/acb_top/clock_gate.sh signoff/pending $(TOP_BUILD)/cases/clock_gate/pending \
-	    5_1_global_route $(TOP_GATE_ROUTE_AIM) $(TOP_BUILD)/cases/clock_gate/short_SS.log
+	    4_2_cts_repair $(TOP_GATE_TREE_AIM) $(TOP_GATE_CASES)/specified_SS.log
+	head -n 20 $(TOP_GATE)/5_1_global_route/flat_clock_SS.log > $(TOP_GATE_CASES)/short_SS.log
+	$(CHECKS_EXPECT_FAIL) $(TOP_GATE_CASES)/short.log "5_1_global_route_SS_finished 5_1_global_route_FF_finished overflow" \
+	    flow/acb_top/clock_gate.sh signoff/pending $(TOP_GATE_CASES)/pending \
+	    5_1_global_route $(TOP_GATE_ROUTE_AIM) $(TOP_GATE_CASES)/short_SS.log
 
 # Routed ECO in rounds, each on the extracted wires of the round before
 # A round sizes the clock buffers, repairs slew, setup and hold and routes the top again; its result is extracted
@@ -247,6 +255,11 @@ top-power-sources: $(TOP_BUILD)/2_4_pdn.odb
 top-trial-gr-clock: $(TOP_BUILD)/4_2_cts_repair.odb
 	@mkdir -p $(BUILD)/trials
 	$(TOP_OPENROAD) flow/acb_top/trials/gr_clock_shift.tcl 2>&1 | tee $(BUILD)/trials/gr_clock_shift.log
+
+# Trial: routed clock wire length by layer, leaf nets apart, from the final DEF
+top-trial-clock-layers: $(TOP_BUILD)/6_final.odb
+	@mkdir -p $(BUILD)/trials
+	python3 flow/acb_top/trials/clock_layers.py $(TOP_BUILD)/6_final.def | tee $(BUILD)/trials/clock_layers.log
 
 # Trial: the clk_core tree balanced again on the routed ECO's extracted wires, routed and extracted, then timed flat
 # It reads 5_3_eco.odb and its SPEF and writes only into build/trials/routed_balance; the flat clock script then runs

@@ -94,7 +94,11 @@ both levels; both levels from synthesis to GDS in one `make` from an empty build
 but its routed ECO stage was started again at later commits after it had stopped on a script fault or a failing gate,
 so one `make` of the top from an empty folder at the current commit has not been run; the partition was built again so
 at commit 3a74108 and gave run link-6's final report, netlist, DEF and SPEF exactly, `runs/link6.rst`); the top's
-routed ECO as one scripted stage with a gate and a failing stop; the trunk budget (partition pins inside their window
+routed ECO as one scripted stage with a gate and a failing stop; a gate ahead of detailed routing
+(`make top-clock-gate`), which runs the flat clock script at the tree stage and on the global routes' parasitics with
+its limits tightened to the specification's aim and stops the route on an insertion over it, on overflow or on a run
+that did not finish (the skew aim is waived while the flat skew is pending; on run top-12 it passed with 483.2 ps and
+559.8 ps of insertion, `runs/top12.rst`); the trunk budget (partition pins inside their window
 since run top-11); every clock cell LVT at both levels (run top-12); flat timing, which times each corner in a run of
 its own and passes setup and hold (`runs/top10_flat.rst`); the project's own check scripts, each seen to fail on a bad
 input; CI with coverage.
@@ -110,7 +114,8 @@ Open, on a row of `signoff/pending` with its figure and cause:
   one, so at the trial's earliest sink (545.8 ps late) the derate takes about 68 ps of the 100 ps, and the late
   arrivals of all 14,252 sinks must lie within about 32 ps. The measure takes no credit for the part of the tree that
   two sinks share. In run top-12 the top's registers' late arrivals spread over 88.6 ps (466.0 to 554.6 ps), and the
-  partitions' flops lie at 516.4 to 533.9 ps.
+  partitions' flops lie at 516.4 to 533.9 ps. The global routes' parasitics read the same tree at 144.9 ps of skew
+  and 559.8 ps of insertion, within 5.2 ps of the routed figures, so the routed skew is known before detailed routing.
 
 Not met, and not a pending row: the cell estimates. The partition is about half its estimate and the top's own logic
 2.6 times its estimate, with neither padded nor cut.
