@@ -215,18 +215,21 @@ write-data pins) is before the routed ECO's hold repair.
 Flat clock gate
 ---------------
 
-The flow's gate ahead of detailed routing (``make top-clock-gate``, commit eb69104) was then run on run top-12's
-databases in the build cache, held to cores 0 to 4; it added no stage and changed none. Its check at
-global route reads the global routes' own parasitics (``5_1_global_route_slow.spef``), where the early run above read
-the placement estimate of the same database::
+The flow's gate ahead of detailed routing (``make top-clock-gate``, in its reviewed form of commit afda98c) was then
+run on run top-12's databases in the build cache, held to cores 0 to 4. It added no stage and changed none. Its check
+at global route reads the global routes' own parasitics (``5_1_global_route_slow.spef``), where the early run above
+read the placement estimate of the same database::
 
     clock_gate: ok   overflow: 0 GCells over capacity after the incremental route
-    clock_gate: ok   4_2_cts_repair_insertion: latest clk_core arrival 483.2 ps at u_read_path.u_align.link_time[0][12]$_SDFFCE_PN0P_/CLK, limit 540 ps
+    clock_gate: pending flat_clock_skew at 143.0 ps, skew waived up to 143.0 + 10 ps
+    clock_gate: ok   4_2_cts_repair_insertion: latest clk_core arrival 483.2 ps at u_read_path.u_align.link_time[0][12]$_SDFFCE_PN0P_/CLK, limit 518 ps
     clock_gate: waived 4_2_cts_repair_skew: 102.3 ps from the earliest early arrival 380.9 ps at u_read_path.u_stripe_table.g_copy[0].g_beat[8].low_word[13]$_DFF_P_/CLK to the latest 483.2 ps, limit 70 ps (pending row flat_clock_skew)
+    clock_gate: left to the routed ECO: hold_clk_core: worst slack -2.3 ps at FF, u_deskew5.u_sram.u_ram/wd_in[87], 16 failing endpoints
     clock_gate: ok   5_1_global_route_insertion: latest clk_core arrival 559.8 ps at u_deskew5.g_lane[2].sample[10]$_DFF_P_/CLK, limit 585 ps
-    clock_gate: waived 5_1_global_route_skew: 144.9 ps from the earliest early arrival 414.9 ps at u_read_path.u_align.candidate_wait[1]$_SDFF_PP0_/CLK to the latest 559.8 ps, limit 90 ps (pending row flat_clock_skew)
+    clock_gate: waived 5_1_global_route_skew: 144.9 ps from the earliest early arrival 414.9 ps at u_read_path.u_align.candidate_wait[1]$_SDFF_PP0_/CLK to the latest 559.8 ps, limit 77 ps (pending row flat_clock_skew)
     clock_gate: left to the routed ECO: setup_clk_core: worst slack -22.5 ps at SS, u_deskew4.read_pointer[8]$_SDFF_PN0_/D, 11 failing endpoints
-    clock_gate: 9 checks, 0 misses, PASS
+    clock_gate: left to the routed ECO: hold_clk_core: worst slack -26.4 ps at FF, u_deskew5.g_lane[3].sample[1]$_DFF_P_/SI, 39 failing endpoints
+    clock_gate: 13 checks, 0 misses, PASS
 
 .. list-table:: Flat clk_core figures at SS on the same tree
    :header-rows: 1
@@ -254,13 +257,15 @@ the placement estimate of the same database::
 
 The global routes' parasitics came within 5.2 ps of the extracted insertion and 1.9 ps of the skew, with the same
 earliest and latest registers, while the tree stage's estimate was 71 to 76 ps early. The check at global route is
-therefore the one that predicts the routed tree, and the gate holds it to 585 ps and 90 ps. A balance made again on
+therefore the one that predicts the routed tree, and the gate holds it to 585 ps and 77 ps. A balance made again on
 the global routes' parasitics would see the routed spread before detailed routing. It would still meet the derate's
 share described in the specification, as the trial on routed wires did (111.5 ps).
 
-On a bad input the gate fails (``make top-clock-gate-case``): with an empty pending list it misses both skew items,
-on a tree-stage run made at the specified limits it misses both aim items and the insertion, and on a global-route run
-cut after 20 lines, with no route report, it misses the finished item and the overflow.
+On bad inputs the gate fails (``make top-clock-gate-case``, 4 of 4 cases). With an empty pending list it misses both
+skew items. With the pending row's figure set to 120.0 ps it misses the skew at global route (144.9 ps over 130 ps).
+On a tree-stage run made at the specified limits, without its SRAM figures and with an insertion miss, it misses both
+aim items, the levels item and the insertion. On a global-route run cut after 20 lines, without its FF run and with
+no route report, it misses both finished items and the overflow.
 
 Clock arrivals on the global routes
 -----------------------------------

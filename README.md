@@ -97,8 +97,8 @@ at commit 3a74108 and gave run link-6's final report, netlist, DEF and SPEF exac
 routed ECO as one scripted stage with a gate and a failing stop; a gate ahead of detailed routing
 (`make top-clock-gate`), which runs the flat clock script at the tree stage and on the global routes' parasitics with
 its limits tightened to the specification's aim and stops the route on an insertion over it, on overflow or on a run
-that did not finish (the skew aim is waived while the flat skew is pending; on run top-12 it passed with 483.2 ps and
-559.8 ps of insertion, `runs/top12.rst`); the trunk budget (partition pins inside their window
+that did not finish (while the flat skew is pending, a skew over the aim is waived up to the pending figure plus
+10 ps; on run top-12 it passed with 483.2 ps and 559.8 ps of insertion, `runs/top12.rst`); the trunk budget (partition pins inside their window
 since run top-11); every clock cell LVT at both levels (run top-12); flat timing, which times each corner in a run of
 its own and passes setup and hold (`runs/top10_flat.rst`); the project's own check scripts, each seen to fail on a bad
 input; CI with coverage.
