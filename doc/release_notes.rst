@@ -107,7 +107,7 @@ from the project's constraints after reading them as sign-off does, so they cont
 The kit's ICG cells carry a ``when`` condition on their clock arc, and OpenSTA passes no rising edge through a gate
 whose SE is held at 1. In shift mode, where case analysis holds the test enable high, this leaves every register
 behind a clock gate untimed (1,584 endpoints in the partition and 7,018 in the top at SS, counted on runs link-4
-and top-7). Sign-off reads the sequential libraries with that condition removed from the timing groups, and so do the
+and top-7 and again, with the same counts, on runs link-6 and top-12). Sign-off reads the sequential libraries with that condition removed from the timing groups, and so do the
 hand-off scripts, from copies in ``build/handoff/work/liberty``. If you time the hand-off in OpenSTA, do the same.
 
 Check

@@ -118,6 +118,20 @@ CI
 ``.ci/run`` in a clean clone of commit 8877d91 with an empty home folder, on cores 0 to 4, ran ``make ci`` to the end
 (05:13 to 05:32), with no failing step.
 
+Shift-mode endpoints behind clock gates
+---------------------------------------
+
+The release notes count the endpoints that OpenSTA leaves untimed in shift mode when it reads the kit's sequential
+libraries as shipped. The count was first made on runs link-4 and top-7. It was made again on this release's hand-off
+by running ``flow/handoff/check.tcl`` at SS in shift mode for each level, with ``HANDOFF_SEQ_DIR`` pointing at links to
+the kit's own SEQ libraries in place of the hand-off's copies::
+
+    handoff_check: MISS unconstrained: 1584 unconstrained endpoints, such as scan_out[0]
+    handoff_check: MISS unconstrained: 7018 unconstrained endpoints, such as scan_out[32], and 16 more that only set_max_delay bounds, such as u_link0/rst_core_n
+
+The counts are those of runs link-4 and top-7. The check fails there as it should, since the hand-off's own run reads
+the copies without the clock arc's condition.
+
 What this release leaves open
 -----------------------------
 

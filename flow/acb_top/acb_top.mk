@@ -26,7 +26,7 @@ export TOP_LINK_LEF TOP_LINK_LIB_SLOW TOP_LINK_LIB_FAST
 ALL_TARGETS += top-place top-gds top-views
 
 .PHONY: top-synth top-floorplan top-place top-cts top-clock-gate top-route top-gds top-views top-signoff top-trial-gr-clock \
-    top-trial-routed-balance top-trial-clock-layers
+    top-trial-routed-balance top-trial-clock-layers top-trial-leaf-rc
 
 # Synthesis in ORFS
 # The partitions are black boxes by their Liberty view. The platform overwrites DONT_USE_CELLS, so the list goes
@@ -255,6 +255,13 @@ top-power-sources: $(TOP_BUILD)/2_4_pdn.odb
 top-trial-gr-clock: $(TOP_BUILD)/4_2_cts_repair.odb
 	@mkdir -p $(BUILD)/trials
 	$(TOP_OPENROAD) flow/acb_top/trials/gr_clock_shift.tcl 2>&1 | tee $(BUILD)/trials/gr_clock_shift.log
+
+# Trial: the tree built on the leaf nets' routed wire figure, timed on the tree stage's estimate and on global routes
+# It copies the placed top and writes only into build/trials/leaf_rc.
+top-trial-leaf-rc: $(TOP_BUILD)/3_4_detail_place.odb
+	@mkdir -p $(BUILD)/trials
+	TOP_THREADS=$(TOP_THREADS) TOP_CORES=$(TOP_CORES) flow/acb_top/trials/leaf_rc.sh $(TOP_BUILD) \
+	    $(BUILD)/trials/leaf_rc/acb_top 2>&1 | tee $(BUILD)/trials/leaf_rc.log
 
 # Trial: routed clock wire length by layer, leaf nets apart, from the final DEF
 top-trial-clock-layers: $(TOP_BUILD)/6_final.odb
