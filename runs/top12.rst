@@ -333,10 +333,45 @@ The wires explain the growth inside the taps. ``make top-trial-clock-layers`` on
 The leaf nets, which drive the registers, are routed as the router routes signals, mostly on M2 to M4, while global
 routing keeps M6 and M7 for the clock nets that drive no register. At the layers' minimum width their wires have
 32.8 ohm a micron, 4.4 times the 7.5 ohm that the tree builder and the branch balance estimate. A long leaf is
-therefore slower than the builder saw, and its registers come late against those of a short leaf on the same tap. A
-fourth design would need the local trees built on wires that route as estimated (leaf nets on the clock layers, or
-an estimate of the leaf wires at their routed layers), and the balance made on the global routes' parasitics, as well
-as less insertion (the specification, Clocking and floorplan). It was not built.
+therefore slower than the builder saw, and its registers come late against those of a short leaf on the same tap.
+
+A trial then built the tree stage on the leaf nets' figure instead (``make top-trial-leaf-rc``: the tree stage and its
+repair with the clock wires estimated at 32.8 ohm and 0.172 fF a micron, on run top-12's placed top, five threads on
+cores 0 to 4, then the same timing on a global route). One figure for every clock net misjudges the distribution,
+whose wires are wide M6 and M7, so the taps' equalization went astray (registers 311.5 to 584.6 ps at the tree
+stage). Inside the taps, on the global routes, the registers' spread was no better:
+
+.. list-table:: Registers' spread inside a tap at SS on the global routes, in ps
+   :header-rows: 1
+
+   * - Tap
+     - Run top-12's tree
+     - Tree on the leaf figure
+   * - n2
+     - 34.4
+     - 51.1
+   * - n3
+     - 42.8
+     - 67.7
+   * - n5
+     - 74.0
+     - 50.8
+   * - n6
+     - 46.1
+     - 96.1
+   * - n1
+     - 36.8
+     - 37.0
+   * - nc
+     - 11.8
+     - 16.4
+
+The tree builder made as many buffers on the same levels as in run top-12 (1,096), and the spread came out wider in
+four of these six taps and narrower in one. Which of the steps made on the new figure (the builder's choice of
+buffers, the branch balance or the taps' equalization) widened it was not read further. A better estimate for the
+whole tree alone therefore did not close the spread. A fourth design would
+need leaf nets that route as estimated (on the clock layers, under their own rule) or a balance of the leaves on the
+global routes' parasitics, together with less insertion (the specification, Clocking and floorplan). It was not built.
 
 Pictures
 --------
