@@ -231,3 +231,16 @@ area without taps and fill. The record that each row cites is beside this file.
      - 0 router markers; DRC and LVS pass in sign-off
      - 7,771 um2
      - ``runs/top12.rst``, ``runs/release11.rst``, ``runs/signoff.csv``
+   * - top-12 trial
+     - ``acb_top``
+     - run top-12's placed top with the tree stage and its repair estimating every clock wire at the leaf nets'
+       routed 32.8 ohm and 0.172 fF a micron (``make top-trial-leaf-rc``, five threads), then globally routed as the
+       stage's first route. Registers 311.5 to 584.6 ps at the tree stage; on the global routes the spread inside a
+       tap was wider in four of six taps (n6 96.1 ps against 46.1 ps)
+     - not timed
+     - not summed
+     - not analysed
+     - not read
+     - not routed
+     - not measured
+     - ``runs/top12.rst``
