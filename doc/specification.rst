@@ -560,8 +560,8 @@ flat clock script at both corners with its limits tightened to the stage's aim:
      - 77 ps
 
 The tree stage's estimate came 66.4 ps early against the global routes in run top-8 (482.4 against 548.8 ps) and
-76.6 ps early in run top-12 (483.2 against 559.8 ps), so its insertion aim keeps 77 ps below 595 ps. Its skew aim is
-the specification's 70 ps. The global routes' parasitics came within 5.2 ps of the routed insertion in run top-12
+76.6 ps early in run top-12 (483.2 against 559.8 ps), so its insertion aim keeps 77 ps below 595 ps. Its skew aim
+keeps 30 ps below 100 ps. The global routes' parasitics came within 5.2 ps of the routed insertion in run top-12
 (559.8 against 554.6 ps), so their insertion aim keeps 10 ps. For skew they came within 1.9 ps in run top-12 (144.9
 against 143.0 ps), but detailed routing added 22.5 ps to the registers' spread in run top-8, so the skew aim keeps
 23 ps. The gate also needs a global route without overflow, a finished run at both corners, and timed flops of the

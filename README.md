@@ -98,8 +98,8 @@ routed ECO as one scripted stage with a gate and a failing stop; a gate ahead of
 (`make top-clock-gate`), which runs the flat clock script at the tree stage and on the global routes' parasitics with
 its limits tightened to the specification's aim and stops the route on an insertion over it, on overflow or on a run
 that did not finish (while the flat skew is pending, a skew over the aim is waived up to the pending figure plus
-10 ps; on run top-12 it passed with 483.2 ps and 559.8 ps of insertion, `runs/top12.rst`); the trunk budget (partition pins inside their window
-since run top-11); every clock cell LVT at both levels (run top-12); flat timing, which times each corner in a run of
+10 ps; on run top-12 it passed with 483.2 ps and 559.8 ps of insertion, `runs/top12.rst`); the trunk budget
+(partition pins inside their window since run top-11); every clock cell LVT at both levels (run top-12); flat timing, which times each corner in a run of
 its own and passes setup and hold (`runs/top10_flat.rst`); the project's own check scripts, each seen to fail on a bad
 input; CI with coverage.
 
@@ -116,6 +116,9 @@ Open, on a row of `signoff/pending` with its figure and cause:
   two sinks share. In run top-12 the top's registers' late arrivals spread over 88.6 ps (466.0 to 554.6 ps), and the
   partitions' flops lie at 516.4 to 533.9 ps. The global routes' parasitics read the same tree at 144.9 ps of skew
   and 559.8 ps of insertion, within 5.2 ps of the routed figures, so the routed skew is known before detailed routing.
+  There, single branches spread their registers over up to 72.3 ps, because the leaf nets route mostly on M2 to M4 at
+  about 4.4 times the wire resistance that the tree was built on. A trial tree built on the leaf nets' figure spread
+  them no less (`runs/top12.rst`).
 
 Not met, and not a pending row: the cell estimates. The partition is about half its estimate and the top's own logic
 2.6 times its estimate, with neither padded nor cut.
