@@ -373,6 +373,37 @@ whole tree alone therefore did not close the spread. A fourth design would
 need leaf nets that route as estimated (on the clock layers, under their own rule) or a balance of the leaves on the
 global routes' parasitics, together with less insertion (the specification, Clocking and floorplan). It was not built.
 
+Rebuilt from an empty folder
+----------------------------
+
+The top was then built again from an empty folder by ``make top-signoff`` in a separate clone of commit afda98c, on
+ten threads on cores 5 to 14, beside the partition that had been rebuilt from an empty folder at commit 3a74108
+(``runs/link6.rst``), whose stamps matched, so that it was not built again. A first start at commit 7e6228f, ahead
+of the gate, was stopped in the tree stage so that the build would run the gate, and a second at commit eb69104
+stopped at once at the top's sign-off target, because that commit had dropped the rules of the fill and final
+stages. The stages that the first start had finished (synthesis to detailed placement) were kept, since the later
+commits did not change their inputs. Each result was compared with run top-12's, SPEF files without their header
+lines:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Against run top-12
+   * - Synthesis netlist
+     - equal but for the source paths in its attributes
+   * - Tree stage and its repair (``4_2_cts_repair.odb``)
+     - equal byte for byte
+   * - Gate ahead of detailed routing
+     - the same 13 verdicts and figures
+   * - Global and detailed routing
+     - the same stage reports, and the routed top's extraction equal
+   * - ECO rounds 1 to 3, the slew and hold steps, the clock trim
+     - every extraction equal, and every gate log equal
+
+The build had reached the trim's slew step when this record was written, and it was not run to its end then, so the
+routed ECO's last steps, fill, the final stage and sign-off of the rebuilt top are still to be compared.
+
 Pictures
 --------
 

@@ -91,9 +91,11 @@ Closed as well: the specification, interface, integration notes and design revie
 reference model and the self-checking testbench with the mutant and coverage bars met; constraints for both modes at
 both levels; both levels from synthesis to GDS in one `make` from an empty build folder, at pinned thread counts
 (partition six threads, top ten), as runs link-5 and top-10 were built (run top-12 was built by `make` from synthesis,
-but its routed ECO stage was started again at later commits after it had stopped on a script fault or a failing gate,
-so one `make` of the top from an empty folder at the current commit has not been run; the partition was built again so
-at commit 3a74108 and gave run link-6's final report, netlist, DEF and SPEF exactly, `runs/link6.rst`); the top's
+but its routed ECO stage was started again at later commits after it had stopped on a script fault or a failing gate;
+the partition was built again from an empty folder at commit 3a74108 and gave run link-6's final report, netlist, DEF
+and SPEF exactly, `runs/link6.rst`; the top, built again so at commit afda98c, gave run top-12's results exactly up to
+and including the clock trim of its routed ECO stage, and has not yet been run to its end, so one `make` of the top
+from an empty folder is not complete, `runs/top12.rst`); the top's
 routed ECO as one scripted stage with a gate and a failing stop; a gate ahead of detailed routing
 (`make top-clock-gate`), which runs the flat clock script at the tree stage and on the global routes' parasitics with
 its limits tightened to the specification's aim and stops the route on an insertion over it, on overflow or on a run
