@@ -19,7 +19,8 @@ Top ports
      - in
      - 1
      - 
-     - recovered clock of link N (0 to 7), 368.64 or 122.88 MHz
+     - recovered clock of link N (0 to 7), 368.64 or 122.88 MHz. The lines of bonded links must be locked to one
+       frequency, as CPRI links from one master are. Their phases may differ and wander by a few cycles.
    * - ``rx_rst_nN``
      - in
      - 1
@@ -234,7 +235,7 @@ Top registers
      - ``ALIGN_STATUS``
      - RO, W1C
      - 0
-     - ``[0]`` aligned, ``[1]`` failed, set by a limit or a collection time-out (sticky, write 1 to clear), ``[15:8]`` active links, ``[23:16]`` links that need a realignment
+     - ``[0]`` aligned, set when a collection is accepted and cleared when a realignment starts, ``[1]`` failed, set by a limit or a collection time-out (sticky, write 1 to clear), ``[15:8]`` active links, ``[23:16]`` links that need a realignment
    * - ``0x006``
      - ``READ_DELAY``
      - RO
@@ -249,7 +250,7 @@ Top registers
      - ``HYPERFRAME_BEATS``
      - RW
      - 0
-     - ``[16:0]`` beats a hyperframe, inactive copy
+     - ``[16:0]`` beats a hyperframe, inactive copy, 0 acts as 1
    * - ``0x010 + i``
      - ``LINK_STATUS``
      - RO, W1C
@@ -273,9 +274,9 @@ Top registers
 
 A lane field is ``{valid, link[2:0], lane[1:0]}``. Reads of the stripe registers, ``STRIPE_LENGTH`` and
 ``HYPERFRAME_BEATS`` return the inactive copy. ``COMMAND.commit`` switches the copies at the next hyperframe-start beat
-and clears itself then. With no alignment and no realignment pending it switches at once; while a realignment is
-pending it switches at the new alignment's first hyperframe-start beat. ``COMMAND.realign`` clears itself when the new
-alignment has collected its links.
+and clears itself then. With ``ALIGN_STATUS.aligned`` clear and no realignment pending it switches at once; while a
+realignment is pending it switches at the new alignment's first hyperframe-start beat. ``COMMAND.realign`` clears itself
+when the new alignment is accepted, and stays set while collections fail.
 
 Keep ``DELAY_LIMIT`` at or below 1,365 cycles while any link runs at the high rate. A lost link's writes run on while
 it is out, and a high-rate link writes a whole buffer of 256 words in about 1,480 cycles, so above that limit a link can
@@ -352,7 +353,8 @@ Partition ports
 
 A csr access is one cycle with ``csr_select`` high, carrying ``csr_write``, ``csr_addr`` and ``csr_wdata``. The
 partition acts on it at the next edge, and ``csr_rdata`` holds the read data from the second edge after the select cycle
-until the next access. Accesses are at least four cycles apart.
+until the next access. Accesses are at least four cycles apart. After ``rst_core_n`` rises, the first csr access may
+come in the fourth ``clk_core`` cycle. An earlier one may be ignored.
 
 Link words appear as described in the specification's core half section: ``link_valid`` for one cycle a word,
 ``link_count`` of 1 or 2, ``link_hyperframe`` on the first word of a hyperframe, ``link_time`` updated with it and
@@ -370,6 +372,8 @@ Requests that meet
      - the read has the port; a link is never read in two consecutive cycles, so the write goes the next cycle
    * - Stripe write while a commit is pending
      - refused with ``reg_error``, the copy is unchanged
+   * - ``COMMAND.commit`` while a commit is pending
+     - merged with it
    * - ``COMMAND.commit`` and ``COMMAND.realign`` in one write
      - both take effect; the switch happens at the first hyperframe-start beat of the new alignment
    * - Guarded partition write while enabled or acknowledged

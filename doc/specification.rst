@@ -117,9 +117,10 @@ The framer hunts for the hyperframe start code. On a code it starts a word count
 hyperframe later (24,576 words at the high rate, 8,192 at the low rate). When the code comes exactly there, the link
 is locked and that hyperframe is the first one extracted. A code at any other place restarts the count from that code.
 While locked the framer keeps its own count. At every expected hyperframe start without the code, and at every code
-away from an expected start, the miss count rises by one; a code at an expected start clears it. When the miss count
+away from an expected start, the miss count rises by one; a code at an expected start clears it. A code away from an
+expected start that ends sync starts the count of the new hunt. When the miss count
 reaches ``LOSS_THRESHOLD`` (a value of 0 acts as 1) the link goes back to hunting and its state shows lost. A disabled
-link is held hunting.
+link is held hunting and ignores start codes until its enable is acknowledged.
 
 Container extractor
 ~~~~~~~~~~~~~~~~~~~
@@ -159,12 +160,12 @@ Core half
 ~~~~~~~~~
 
 The core half pops one word a cycle whenever one is present and presents it on ``link_data``, ``link_count`` and
-``link_hyperframe`` with ``link_valid`` high for that cycle. When a word with the hyperframe flag is popped,
-``frame_count`` of that cycle is captured and shown on ``link_time`` from the same cycle until the next hyperframe word.
+``link_hyperframe`` with ``link_valid`` high for that cycle. ``link_time`` is the ``frame_count`` input of two cycles
+before the cycle in which ``link_valid`` and ``link_hyperframe`` are high, and it holds until the next hyperframe word.
 ``link_state`` is the framer state, synchronized: hunting (``2'b00``), locked (``2'b01``) or lost (``2'b11``). The codes
-change one bit a step, except from lost to hunting when a lost link is disabled. The core half therefore takes a new
-state only after its synchronized code has been unchanged for two cycles. While the rx half is in reset, the core half
-shows lost at once.
+change one bit a step, except from lost to hunting when a lost link is disabled or its rx reset ends. The core half
+therefore takes a new state only after its synchronized code has been unchanged for two cycles. While the rx half is in
+reset, the core half shows lost at once.
 
 Register slice
 ~~~~~~~~~~~~~~
@@ -223,11 +224,12 @@ the same due time, so the output's hyperframe cadence follows the links and not 
 kept when any link is lost.
 
 A software request (``COMMAND.realign``) starts a full realignment, which waits for every bonded link as the first
-alignment does. When no bonded link is active any longer and no realignment is pending, a new alignment starts by
-itself over the bonded links that are locked, without waiting for links that are down. It waits until at least one
-bonded link is locked. It keeps the larger of the old read delay and its own, so that a link that comes back later with
-its old delay still fits. A change of ``BOND_LINKS`` takes effect at once: a link taken out becomes inactive, and a link
-added is admitted as a lost link that has locked again.
+alignment does. It stops the beats at once, and they resume at the new alignment's first hyperframe-start beat. When no
+bonded link is active any longer and no realignment is pending, a new alignment starts by itself over the bonded links
+that are locked, without waiting for links that are down. It waits until at least one bonded link is locked. It keeps
+the larger of the old read delay and its own, so that a link that comes back later with its old delay still fits. A
+change of ``BOND_LINKS`` takes effect at once: a link taken out becomes inactive, and a link added is admitted as a lost
+link that has locked again.
 
 Loss and readmission
 ~~~~~~~~~~~~~~~~~~~~
