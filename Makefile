@@ -66,7 +66,7 @@ CI_TARGETS += ci-early
 signoff:
 	$(MAKE) --no-print-directory link-signoff
 	$(MAKE) --no-print-directory top-signoff
-	$(MAKE) --no-print-directory -k link-gray checks
+	$(MAKE) --no-print-directory -k link-gray link-rx-clock checks
 
 .PHONY: all ci FORCE
 all: $(ALL_TARGETS)

@@ -61,8 +61,8 @@ set scan_band 5.4
 # Clock trees
 # Both trees use the LVT BUFx12, with non-default rules on the root nets. Clusters of at most 12 sinks within 20 um
 # keep the free rx_clk registers within 60 ps of the gated buffer entries, where the default clusters spread them
-# over 82 ps. The budgets are the specification's insertion and skew at the slow corner, in ps, and clk_core's skew
-# is the flat limit.
+# over 82 ps. The budgets are the specification's insertion and skew at the slow corner, in ps. clk_core has no
+# budget inside the partition, so its flat limits are printed.
 set repair_corners {SS FF}
 set clock_buffer BUFx12_ASAP7_75t_L
 set clock_wire_layer M5
@@ -70,7 +70,7 @@ set clock_ndr root_only
 set clock_cluster_size 12
 set clock_cluster_diameter 20
 set clock_budgets {
-    clk_core {250 100}
+    clk_core {595 100}
     rx_clk   {350 80}
 }
 
