@@ -58,9 +58,9 @@ reason = "CSR read data and error, held from done until the next request and tak
 
 [[crossing]]
 scheme = "static"
-from = ["u_link*.csr_rdata"]
+from = ["u_link*.csr_rdata[24]", "u_link*.csr_rdata[25]", "u_link*.csr_rdata[26]", "u_link*.csr_rdata[27]", "u_link*.csr_rdata[28]", "u_link*.csr_rdata[29]", "u_link*.csr_rdata[30]"]
 to = ["u_regs_core.access_rdata"]
-reason = "only the partitions' read-data bits 30 to 24 reach here untimed: every register of the link map reads zero there, so each partition ties them low and they never change; the other bits are timed on clk_core"
+reason = "the partitions' read-data bits 30 to 24, which have no arc in the partition's view: every register of the link map reads zero there, so each partition ties them low and they never change"
 
 # IR feed points, the chip grid's connections on every fourth M7 strap of a net (43.2 um apart) and at most 40 um
 # apart along it; written by flow/acb_top/power_sources.tcl (make top-power-sources)
