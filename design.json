@@ -155,6 +155,7 @@
    "+test=rate_change",
    "+test=registers",
    "+test=containers",
+   "+test=skips",
    "+test=latency"
   ]
  },

@@ -1758,6 +1758,100 @@ module acb_tb;
     check_status(8'hF0, 8'h0F);
   endtask
 
+  // Stripes that skip words: link 0 bonded alone, a beat that reads it and a beat with no lane, each advancing it,
+  // so every second word is dropped. Four beats follow, in which link 0 is first advanced without a read and link 1,
+  // which joins the bond at the switch, is advanced twice between its reads. Link 1 is then dropped by its wait limit.
+  task automatic run_skips();
+    stripe_t halves;
+    stripe_t quarters;
+    logic [31:0] data;
+    int hyperframes;
+    power_up(8'h00);
+    link_skew[0] = longint'($urandom_range(0, 2000));
+    link_skew[1] = link_skew[0] + 8 * NS;
+    for (int i = 0; i < 2; i++) begin
+      configure_link(i, RATE_HIGH, full_table(RATE_HIGH, CONTAINERS));
+    end
+
+    // Read one word in two
+    halves = '0;
+    halves.last = 4'd1;
+    halves.hyperframe_beats = 17'(hyperframe_sram_words(MAX_SAMPLES));
+    for (int s = 0; s < 4; s++) begin
+      halves.beats[0].lanes[s] = lane_field(0, s);
+    end
+    halves.beats[0].advance = 8'h01;
+    halves.beats[1].advance = 8'h01;
+
+    // Advance each link in three beats of four, link 0 first without a read
+    quarters = '0;
+    quarters.last = 4'd3;
+    quarters.hyperframe_beats = 17'(4 * hyperframe_sram_words(MAX_SAMPLES) / 3);
+    for (int s = 0; s < 4; s++) begin
+      quarters.beats[0].lanes[4 + s] = lane_field(1, s);
+      quarters.beats[2].lanes[4 + s] = lane_field(1, s);
+      quarters.beats[3].lanes[s] = lane_field(0, s);
+    end
+    quarters.beats[1].lanes[0] = lane_field(0, 0);
+    quarters.beats[1].lanes[1] = lane_field(0, 1);
+    quarters.beats[2].lanes[2] = lane_field(0, 2);
+    quarters.beats[2].lanes[3] = lane_field(0, 3);
+    quarters.beats[3].lanes[6] = lane_field(1, 3);
+    quarters.beats[3].lanes[7] = lane_field(1, 2);
+    quarters.beats[0].advance = 8'h03;
+    quarters.beats[1].advance = 8'h02;
+    quarters.beats[2].advance = 8'h01;
+    quarters.beats[3].advance = 8'h03;
+
+    // Bond link 0 alone, with link 1 locked beside it
+    u_monitor.progress_beats = 2 * MAX_SAMPLES * 16;
+    for (int i = 0; i < 2; i++) begin
+      write_register(link_register(i, CONTROL), 32'd1);
+    end
+    start_streams(8'h03, 1500 * NS);
+    check_enables(8'h03);
+    write_stripe(halves);
+    commit_at_once(halves);
+    align_reserve = 16;
+    write_register(ALIGN_RESERVE, align_reserve);
+    write_register(BOND_LINKS, 32'h01);
+    hold_until_lock(8'h03, 1);
+    wait_hyperframes(1, 3 * 66700 * NS, "the first alignment");
+    if (u_monitor.first_start_mask != 8'h0F) begin
+      fail($sformatf("first hyperframe-start beat has mask %b, expected 00001111", u_monitor.first_start_mask));
+    end
+    expect_register(READ_DELAY, 32'hFFFF, ALIGN_MARGIN + align_reserve, "read delay of link 0 alone");
+    $display("PROGRESS %0t ps %s: link 0 aligned alone, one word in two read", $time, test_name);
+    run_traffic(5 * US);
+    check_no_losses(8'h01);
+    check_status(8'h01, 8'h00);
+
+    // Switch to four beats and add link 1, both at the next hyperframe-start beat
+    write_stripe(quarters);
+    write_register(COMMAND, 32'd2);
+    u_monitor.set_stripe(quarters, 1'b0);
+    write_register(BOND_LINKS, 32'h03);
+    hyperframes = u_monitor.hyperframes;
+    wait_hyperframes(hyperframes + 1, 70 * US, "the switch to four beats");
+    expect_register(COMMAND, 32'h2, 32'h0, "commit after the switch to four beats");
+    if (u_monitor.last_start_mask != 8'hF0 || u_monitor.admissions[1] != 1) begin
+      fail($sformatf("link 1 not admitted at the switch, start mask %b", u_monitor.last_start_mask));
+    end
+    read_register(LINK_STATUS + 1, data);
+    $display("PROGRESS %0t ps %s: four beats, link 1 admitted with delay %0d cycles", $time, test_name, data[15:0]);
+    run_traffic(5 * US);
+    check_no_losses(8'h03);
+    check_status(8'h03, 8'h00);
+
+    // Drop link 1 by its wait limit, link 0 skipping on
+    u_monitor.allow_loss[1] = 1'b1;
+    write_register(WAIT_LIMIT + 1, 32'd0);
+    wait_loss(1, 1, 5 * US, "link 1 to be dropped");
+    expect_register(LINK_STATUS + 1, 32'h0021_0000, 32'h0020_0000, "loss of link 1 by its wait limit");
+    run_traffic(3 * US);
+    check_status(8'h01, 8'h02);
+  endtask
+
   // Latency from a credit to its beat, with narrow containers
   task automatic run_latency();
     container_table_t narrow;
@@ -1850,6 +1944,7 @@ module acb_tb;
       "rate_change": run_rate_change();
       "registers": run_registers();
       "containers": run_containers();
+      "skips": run_skips();
       "latency": run_latency();
       default: fail($sformatf("no run named %s", test_name));
     endcase
