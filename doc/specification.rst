@@ -267,9 +267,13 @@ inactive copy and sets ``COMMAND.commit``; the copies switch at the next hyperfr
 shares. A write to the inactive copy while a commit is pending is refused with ``reg_error``.
 
 A beat reads link ``L`` when one of its lanes uses ``L`` and ``L`` has advanced (or a hyperframe has started) since its
-last read. A beat is issued when the hyperframe-start beat is due or the hyperframe is under way, a credit is available,
-every link that it reads is active and has its word written to the SRAM, and none of those links was read in the
-previous cycle. A link is never read in two consecutive cycles, so a waiting write gets the port the next cycle.
+last read. Every advance moves the link on by one word, whether or not the beat read it, so a word that the stripe
+skips is dropped from the link's buffer and the next read takes the word after it. The first beat that reads or
+advances a link in a hyperframe starts from its hyperframe-start word. A beat is issued when the hyperframe-start beat
+is due or the hyperframe is under way, a credit is available, every link that it reads is active and has its word
+written to the SRAM, every link that it reads or advances first in the hyperframe has recorded its hyperframe-start
+address, and none of the links that it reads was read in the previous cycle. A link is never read in two consecutive
+cycles, so a waiting write gets the port the next cycle.
 
 Read pipeline
 ~~~~~~~~~~~~~

@@ -16,6 +16,7 @@ module acb_deskew (
   // Read control from the scheduler
   input  logic         active,
   input  logic         read_enable,
+  input  logic         read_advance,
   input  logic         read_start,
 
   // Status to the alignment manager and scheduler
@@ -214,11 +215,14 @@ module acb_deskew (
   assign read_address = read_start ? start_pointer[7:0] : read_pointer[7:0];
 
   // Read address counter, parked on the latest hyperframe start while inactive
+  // Every advance moves it on by a word, read or not, so that skipped words leave the buffer.
   always_ff @(posedge clk_core) begin
     if (!core_rst_n) begin
       read_pointer <= '0;
-    end else if (read_enable) begin
-      read_pointer <= read_start ? start_step : read_step;
+    end else if (read_start) begin
+      read_pointer <= read_advance ? start_step : start_pointer;
+    end else if (read_advance) begin
+      read_pointer <= read_step;
     end else if (!active) begin
       read_pointer <= start_pointer;
     end
@@ -300,13 +304,13 @@ module acb_deskew (
         words_ready <= ready_words;
       end
       nearly_full <= active & (held_words >= 9'd240) & (held_words <= 9'd259);
-      overflow <= active & ((push & ~push_accept) | (write_issue & (ready_words == 9'd256)) | (read_enable & read_start & overrun));
+      overflow <= active & ((push & ~push_accept) | (write_issue & (ready_words == 9'd256)) | (read_start & overrun));
       link_state <= partition_state;
     end
   end
 
   // Scheduler contract
-  assert property (@(posedge clk_core) disable iff (!core_rst_n) !read_start || read_enable);
+  assert property (@(posedge clk_core) disable iff (!core_rst_n) !read_start || read_enable || read_advance);
   assert property (@(posedge clk_core) disable iff (!core_rst_n) !(read_enable && sram_ce && !sram_we));
 
 endmodule

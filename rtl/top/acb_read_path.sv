@@ -16,6 +16,7 @@ module acb_read_path (
   input  logic [1023:0] read_data,
   output logic [7:0]    deskew_active,
   output logic [7:0]    read_enable,
+  output logic [7:0]    read_advance,
   output logic [7:0]    read_start,
 
   // Register block
@@ -148,6 +149,7 @@ module acb_read_path (
     .link_state       (link_state),
     .start_event      (start_event),
     .read_enable      (read_enable),
+    .read_advance     (read_advance),
     .read_start       (read_start),
     .active_links     (active_links),
     .admit_links      (admit_links),

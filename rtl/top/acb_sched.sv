@@ -13,6 +13,7 @@ module acb_sched (
 
   // Read control, registered at the SRAM pins
   output logic [7:0]       read_enable,
+  output logic [7:0]       read_advance,
   output logic [7:0]       read_start,
 
   // Alignment manager
@@ -59,10 +60,14 @@ module acb_sched (
   logic [7:0]       event_settled;
   logic [7:0]       ready_one;
   logic [7:0]       ready_two;
-  logic [7:0]       recent_read;
+  logic [7:0]       ready_three;
+  logic [7:0]       recent_advance;
   logic [7:0]       recent_start;
+  logic [7:0]       count_ok;
+  logic [7:0]       count_more;
   logic [7:0]       words_available;
-  logic [7:0]       read_before;
+  logic [7:0]       advance_issued;
+  logic [7:0]       advance_before;
   logic [7:0]       start_issued;
   logic [7:0]       start_before;
 
@@ -90,6 +95,8 @@ module acb_sched (
 
   logic [7:0]       beat_links;
   logic [7:0]       reads;
+  logic [7:0]       advances;
+  logic [7:0]       start_unknown;
   logic [7:0]       word_ok;
   logic [7:0]       link_ok;
   logic             blocked;
@@ -144,55 +151,67 @@ module acb_sched (
   end
 
   // Qualify the stale word counts
-  // The count registered here covers reads decided three or more cycles before the decision
-  // that uses it. A read two cycles before asks for a second word, and so does one three
-  // cycles before, as a cycle of margin against the slice. A start read in either cycle blocks
-  // the link until the count comes from the new address.
+  // The read address moves on at every advance. The count registered here covers advances
+  // decided three or more cycles before the decision that uses it. An advance two cycles
+  // before asks for a second word, and so does one three cycles before, as a cycle of margin
+  // against the slice. An advance decided now asks for one word more, and is taken in here
+  // so that the decision itself compares nothing new. A start move now or in either earlier
+  // cycle blocks the link until the count comes from the new address.
   always_comb begin
     for (int link = 0; link < 8; link++) begin
       ready_one[link] = |words_ready[9 * link +: 9];
       ready_two[link] = |words_ready[9 * link + 1 +: 8];
+      ready_three[link] = (|words_ready[9 * link + 2 +: 7]) | (&words_ready[9 * link +: 2]);
     end
   end
 
-  assign recent_read = read_issued | read_before;
+  assign recent_advance = advance_issued | advance_before;
   assign recent_start = start_issued | start_before;
+  assign count_ok = (recent_advance & ready_two) | (~recent_advance & ready_one);
+  assign count_more = (recent_advance & ready_three) | (~recent_advance & ready_two);
 
   always_ff @(posedge clk_core) begin
     if (!core_rst_n) begin
       words_available <= '0;
       read_issued <= '0;
-      read_before <= '0;
+      advance_issued <= '0;
+      advance_before <= '0;
       start_issued <= '0;
       start_before <= '0;
     end else begin
-      words_available <= ~recent_start & ((recent_read & ready_two) | (~recent_read & ready_one));
+      words_available <= ~read_start & ~recent_start & ((read_advance & count_more) | (~read_advance & count_ok));
       read_issued <= read_enable;
-      read_before <= read_issued;
+      advance_issued <= read_advance;
+      advance_before <= advance_issued;
       start_issued <= read_start;
       start_before <= start_issued;
     end
   end
 
   // Decide the beat
+  // An advance that would move a link from a start address not yet recorded waits like a
+  // read of the start word, since the slice takes the address as it stands.
   assign beat_links = active_links | (admit_links & {8{~under_way}});
   assign reads = current_uses & need_word & beat_links;
+  assign advances = current_entry[55:48] & beat_links;
+  assign start_unknown = advances & start_read & ~start_fresh;
   assign word_ok = words_available & (start_fresh | ~start_read);
   assign link_ok = word_ok & ~read_issued & link_locked & ~overflow_seen;
-  assign blocked = |(reads & ~link_ok);
+  assign blocked = |((reads & ~link_ok) | start_unknown);
   assign go = schedule_run & (under_way | (start_due & settled));
   assign issue = go & credit_available & ~blocked;
   assign issue_start = issue & ~under_way;
   assign issue_end = issue & (under_way ? beats_last : ~current_more);
 
   assign read_enable = reads & {8{issue}};
-  assign read_start = read_enable & start_read;
+  assign read_advance = advances & {8{issue}};
+  assign read_start = (reads | advances) & start_read & {8{issue}};
   assign beat_take = issue;
   assign start_beat = issue_start;
   assign table_switch = issue_start & commit_pending & (current_copy != active_copy);
 
   // Detect losses
-  assign waiting = reads & ~word_ok & {8{go}};
+  assign waiting = ((reads & ~word_ok) | start_unknown) & {8{go}};
 
   always_comb begin
     for (int link = 0; link < 8; link++) begin
@@ -329,13 +348,14 @@ module acb_sched (
   end
 
   // Track the word that each link needs
+  // The first read or advance of a link in a hyperframe moves it from its start address.
   always_ff @(posedge clk_core) begin
     if (!core_rst_n) begin
       need_word <= '1;
       start_read <= '1;
     end else if (issue) begin
       need_word <= (need_word & ~reads) | current_entry[55:48];
-      start_read <= start_read & ~reads;
+      start_read <= start_read & ~(reads | advances);
     end else if (!under_way) begin
       need_word <= '1;
       start_read <= '1;
@@ -343,8 +363,8 @@ module acb_sched (
   end
 
   // Track the start words not yet read
-  // A start word that no read took during its own hyperframe is dropped at the end of it,
-  // so that a start read never returns to the word of an earlier hyperframe.
+  // A start word that no start move took during its own hyperframe is dropped at the end of
+  // it, so that a start move never returns to the word of an earlier hyperframe.
   assign fresh_consumed = start_fresh & ~read_start;
   assign fresh_mark_now = issue_start ? fresh_consumed : fresh_marked;
 

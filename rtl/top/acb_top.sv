@@ -80,6 +80,7 @@ module acb_top (
   logic [7:0][127:0]  read_data;
   logic [7:0]         active;
   logic [7:0]         read_enable;
+  logic [7:0]         read_advance;
   logic [7:0]         read_start;
 
   logic               access_request;
@@ -354,6 +355,7 @@ module acb_top (
     .partition_state (partition_state[0]),
     .active          (active[0]),
     .read_enable     (read_enable[0]),
+    .read_advance    (read_advance[0]),
     .read_start      (read_start[0]),
     .start_event     (start_event[0]),
     .start_time      (start_time[0]),
@@ -376,6 +378,7 @@ module acb_top (
     .partition_state (partition_state[1]),
     .active          (active[1]),
     .read_enable     (read_enable[1]),
+    .read_advance    (read_advance[1]),
     .read_start      (read_start[1]),
     .start_event     (start_event[1]),
     .start_time      (start_time[1]),
@@ -398,6 +401,7 @@ module acb_top (
     .partition_state (partition_state[2]),
     .active          (active[2]),
     .read_enable     (read_enable[2]),
+    .read_advance    (read_advance[2]),
     .read_start      (read_start[2]),
     .start_event     (start_event[2]),
     .start_time      (start_time[2]),
@@ -420,6 +424,7 @@ module acb_top (
     .partition_state (partition_state[3]),
     .active          (active[3]),
     .read_enable     (read_enable[3]),
+    .read_advance    (read_advance[3]),
     .read_start      (read_start[3]),
     .start_event     (start_event[3]),
     .start_time      (start_time[3]),
@@ -442,6 +447,7 @@ module acb_top (
     .partition_state (partition_state[4]),
     .active          (active[4]),
     .read_enable     (read_enable[4]),
+    .read_advance    (read_advance[4]),
     .read_start      (read_start[4]),
     .start_event     (start_event[4]),
     .start_time      (start_time[4]),
@@ -464,6 +470,7 @@ module acb_top (
     .partition_state (partition_state[5]),
     .active          (active[5]),
     .read_enable     (read_enable[5]),
+    .read_advance    (read_advance[5]),
     .read_start      (read_start[5]),
     .start_event     (start_event[5]),
     .start_time      (start_time[5]),
@@ -486,6 +493,7 @@ module acb_top (
     .partition_state (partition_state[6]),
     .active          (active[6]),
     .read_enable     (read_enable[6]),
+    .read_advance    (read_advance[6]),
     .read_start      (read_start[6]),
     .start_event     (start_event[6]),
     .start_time      (start_time[6]),
@@ -508,6 +516,7 @@ module acb_top (
     .partition_state (partition_state[7]),
     .active          (active[7]),
     .read_enable     (read_enable[7]),
+    .read_advance    (read_advance[7]),
     .read_start      (read_start[7]),
     .start_event     (start_event[7]),
     .start_time      (start_time[7]),
@@ -594,6 +603,7 @@ module acb_top (
     .read_data            (read_data),
     .deskew_active        (active),
     .read_enable          (read_enable),
+    .read_advance         (read_advance),
     .read_start           (read_start),
     .stripe_write         (stripe_write),
     .stripe_address       (stripe_address),
