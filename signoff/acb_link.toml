@@ -24,7 +24,7 @@ name = "fakeram_256x128"
 top = "acb_link_tb"
 files = ["model/acb_model_pkg.sv", "tb/acb_cpri_source.sv", "tb/acb_link_tb.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=words"]
+plusargs = ["+test=words", "+test=sync_losses", "+test=withdraw"]
 
 # Port budgets of the partition
 [[timing.port]]

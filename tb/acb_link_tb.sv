@@ -16,6 +16,7 @@ module acb_link_tb;
   localparam int RATE = 8'h01;
   localparam int STATUS = 8'h03;
   localparam int HYPERFRAMES = 8'h04;
+  localparam int SYNC_LOSSES = 8'h05;
   localparam int CONTAINER = 8'h10;
 
   // Run settings
@@ -172,6 +173,7 @@ module acb_link_tb;
   end
 
   initial begin
+    #(1 * NS);
     #(watchdog);
     fail($sformatf("watchdog: no verdict after %0d us", watchdog / US));
     finish_run();
@@ -200,6 +202,19 @@ module acb_link_tb;
     repeat (2) @(posedge clk_core);
     read_data = csr_rdata;
     @(posedge clk_core);
+  endtask
+
+  // Access at the bus's closest spacing, four cycles from select to select
+  task automatic csr_quick(bit write, int address, logic [31:0] data, output logic [31:0] read_data);
+    @(posedge clk_core);
+    csr_select <= 1'b1;
+    csr_write <= write;
+    csr_addr <= 8'(address);
+    csr_wdata <= data;
+    @(posedge clk_core);
+    csr_select <= 1'b0;
+    repeat (2) @(posedge clk_core);
+    read_data = csr_rdata;
   endtask
 
   task automatic write_register(int address, logic [31:0] data);
@@ -348,9 +363,152 @@ module acb_link_tb;
     end
   endtask
 
+  // Enable the link and wait for the acknowledge with nothing pending
+  task automatic enable_link();
+    logic [31:0] data;
+    write_register(CONTROL, 32'd1);
+    csr_access(1'b0, STATUS, 32'd0, data);
+    for (int tries = 0; tries < 40 && data[3:2] != 2'b01; tries++) begin
+      csr_access(1'b0, STATUS, 32'd0, data);
+    end
+    if (data[3:2] != 2'b01) begin
+      fail($sformatf("the enable was never acknowledged, STATUS %h", data));
+    end
+  endtask
+
+  // Poll STATUS until the link shows locked
+  task automatic wait_locked(longint limit, string what);
+    logic [31:0] data;
+    longint deadline;
+    deadline = $time + limit;
+    csr_access(1'b0, STATUS, 32'd0, data);
+    while (data[1:0] != STATE_LOCKED && $time < deadline) begin
+      #(1 * US);
+      csr_access(1'b0, STATUS, 32'd0, data);
+    end
+    if (data[1:0] != STATE_LOCKED) begin
+      fail($sformatf("no lock %s, STATUS %h", what, data));
+    end
+  endtask
+
+  // rx resets of several widths from locked, then a loss of sync by stray start codes
+  task automatic run_sync_losses();
+    longint widths [3];
+    string kind;
+    longint code_at;
+
+    // Configure, enable and lock
+    link_table = mixed_table();
+    map = sample_map(link_rate, link_table);
+    write_register(RATE, 32'd0);
+    for (int k = 0; k < CONTAINERS; k++) begin
+      if (link_table[k].enable) begin
+        write_register(CONTAINER + k, container_register(link_table[k]));
+      end
+    end
+    enable_link();
+    code_at = $time + 2 * US;
+    source_control(SOURCE_BEGIN, link_rate, link_table, code_at, 0);
+    checking = 1'b1;
+    wait_locked(code_at - $time + 2 * longint'(hyperframe_ps(link_rate)) + 5 * US, "before the first rx reset");
+
+    // Pulse rx_rst_n from locked: shorter than a cycle, 3 to 33 ns, and over a microsecond
+    widths[0] = longint'($urandom_range(50, 900));
+    widths[1] = longint'($urandom_range(3000, 33000));
+    widths[2] = longint'($urandom_range(1000, 3000)) * NS;
+    foreach (widths[n]) begin
+      #(longint'($urandom_range(0, 999999)));
+      checking = 1'b0;
+      rx_rst_n = 1'b0;
+      #(widths[n]);
+      rx_rst_n = 1'b1;
+      $display("PROGRESS %0t ps %s: rx_rst_n pulsed for %0d ps from locked", $time, test_name, widths[n]);
+      #(1 * US);
+      expect_register(STATUS, 32'h3, {30'd0, STATE_HUNTING}, "state after the rx reset");
+      expect_register(SYNC_LOSSES, 32'hFFFF, 32'd0, $sformatf("sync losses after an rx reset of %0d ps", widths[n]));
+      started = 1'b0;
+      checking = 1'b1;
+      wait_locked(2 * longint'(hyperframe_ps(link_rate)) + 5 * US, "after the rx reset");
+    end
+
+    // Two stray start codes reach the default threshold and count one loss
+    source_control(SOURCE_SPURIOUS, link_rate, link_table, 0, 0);
+    #(1 * US);
+    source_control(SOURCE_SPURIOUS, link_rate, link_table, 0, 0);
+    #(1 * US);
+    expect_register(STATUS, 32'h3, {30'd0, STATE_LOST}, "state after two stray start codes");
+    expect_register(SYNC_LOSSES, 32'hFFFF, 32'd1, "sync losses after two stray start codes");
+    if (samples_checked == 0) begin
+      fail("no sample was checked");
+    end
+  endtask
+
+  // One disable on the csr bus at its closest spacing, then a guarded write that must take effect
+  task automatic disable_and_write(int attempt, string when, inout int refusals);
+    logic [31:0] data;
+    logic [31:0] target;
+    int polls;
+    csr_quick(1'b1, CONTROL, 32'd0, data);
+    csr_quick(1'b0, STATUS, 32'd0, data);
+    for (polls = 0; polls < 40 && data[3:2] != 2'b00; polls++) begin
+      csr_quick(1'b0, STATUS, 32'd0, data);
+    end
+    if (data[3:2] != 2'b00) begin
+      fail($sformatf("try %0d %s: the handshake never settled, STATUS %h", attempt, when, data));
+    end
+    target = 32'(attempt % 2);
+    csr_quick(1'b1, RATE, target, data);
+    csr_quick(1'b0, RATE, 32'd0, data);
+    if (data[0] != target[0]) begin
+      refusals++;
+      fail($sformatf("try %0d %s: RATE write refused after STATUS settled in %0d polls, RATE %h", attempt, when,
+                     polls, data));
+    end
+    csr_quick(1'b0, STATUS, 32'd0, data);
+    if (data[4]) begin
+      csr_quick(1'b1, STATUS, 32'h10, data);
+    end
+  endtask
+
+  // Disables that meet the handshake repeated by an rx reset, and disables before the acknowledge
+  task automatic run_withdraw();
+    int refusals;
+    longint width;
+    longint delay;
+
+    // Disable about 5 ns after an rx reset ends, its release swept over both clocks' phases
+    refusals = 0;
+    for (int attempt = 0; attempt < 100; attempt++) begin
+      enable_link();
+      #(longint'($urandom_range(0, 9999)));
+      width = longint'($urandom_range(3000, 33000));
+      delay = longint'(attempt) * 100 + longint'($urandom_range(0, 99));
+      rx_rst_n = 1'b0;
+      #(width);
+      rx_rst_n = 1'b1;
+      #(delay);
+      disable_and_write(attempt, $sformatf("(rx reset of %0d ps, disable %0d ps after it)", width, delay), refusals);
+    end
+    $display("PROGRESS %0t ps %s: %0d of 100 writes after an rx reset refused", $time, test_name, refusals);
+
+    // Disable four to six cycles after the enable, before the acknowledge can return
+    refusals = 0;
+    for (int attempt = 0; attempt < 50; attempt++) begin
+      logic [31:0] data;
+      #(longint'($urandom_range(0, 9999)));
+      csr_quick(1'b1, CONTROL, 32'd1, data);
+      repeat (attempt % 3) @(posedge clk_core);
+      disable_and_write(attempt, "(disable before the acknowledge)", refusals);
+    end
+    $display("PROGRESS %0t ps %s: %0d of 50 writes after an early disable refused", $time, test_name, refusals);
+  endtask
+
   // Run selection
   initial begin
     void'($value$plusargs("test=%s", test_name));
+    if (test_name == "sync_losses") begin
+      watchdog = 900 * US;
+    end
     if ($value$plusargs("period_ns=%f", period_ns)) begin
       core_period = longint'(period_ns * 1000.0);
     end
@@ -376,6 +534,8 @@ module acb_link_tb;
     #(100 * NS);
     case (test_name)
       "words": run_words();
+      "sync_losses": run_sync_losses();
+      "withdraw": run_withdraw();
       default: fail($sformatf("no run named %s", test_name));
     endcase
     finish_run();
