@@ -110,9 +110,10 @@ module acb_link_core_half (
 
   // Report counter events
   // Only a locked link counts as lost, because the rx half of a link that
-  // leaves reset after the core half also shows lost for a while.
+  // leaves reset after the core half also shows lost for a while. The lost
+  // shown for an rx reset is left out, whatever the width of the pulse.
   assign hyperframe_popped = link_valid && link_hyperframe;
-  assign sync_lost = (state_next == LOST) && (link_state == LOCKED);
+  assign sync_lost = rx_rst_n_sync && (state_stable == LOST) && (link_state == LOCKED);
 
   // Every valid word carries one or two samples
   assert property (@(posedge clk) disable iff (!rst_n_sync) (link_valid -> (link_count != 2'd0)));
