@@ -444,7 +444,7 @@ module acb_link_tb;
   endtask
 
   // One disable on the csr bus at its closest spacing, then a guarded write that must take effect
-  task automatic disable_and_write(int attempt, string when, inout int refusals);
+  task automatic disable_and_write(int attempt, string when, inout int refusals, inout int most_polls);
     logic [31:0] data;
     logic [31:0] target;
     int polls;
@@ -456,6 +456,7 @@ module acb_link_tb;
     if (data[3:2] != 2'b00) begin
       fail($sformatf("try %0d %s: the handshake never settled, STATUS %h", attempt, when, data));
     end
+    most_polls = (polls > most_polls) ? polls : most_polls;
     target = 32'(attempt % 2);
     csr_quick(1'b1, RATE, target, data);
     csr_quick(1'b0, RATE, 32'd0, data);
@@ -473,11 +474,13 @@ module acb_link_tb;
   // Disables that meet the handshake repeated by an rx reset, and disables before the acknowledge
   task automatic run_withdraw();
     int refusals;
+    int most_polls;
     longint width;
     longint delay;
 
     // Disable about 5 ns after an rx reset ends, its release swept over both clocks' phases
     refusals = 0;
+    most_polls = 0;
     for (int attempt = 0; attempt < 100; attempt++) begin
       enable_link();
       #(longint'($urandom_range(0, 9999)));
@@ -487,20 +490,24 @@ module acb_link_tb;
       #(width);
       rx_rst_n = 1'b1;
       #(delay);
-      disable_and_write(attempt, $sformatf("(rx reset of %0d ps, disable %0d ps after it)", width, delay), refusals);
+      disable_and_write(attempt, $sformatf("(rx reset of %0d ps, disable %0d ps after it)", width, delay), refusals,
+                        most_polls);
     end
-    $display("PROGRESS %0t ps %s: %0d of 100 writes after an rx reset refused", $time, test_name, refusals);
+    $display("PROGRESS %0t ps %s: %0d of 100 writes after an rx reset refused, STATUS pending for up to %0d polls",
+             $time, test_name, refusals, most_polls);
 
     // Disable four to six cycles after the enable, before the acknowledge can return
     refusals = 0;
+    most_polls = 0;
     for (int attempt = 0; attempt < 50; attempt++) begin
       logic [31:0] data;
       #(longint'($urandom_range(0, 9999)));
       csr_quick(1'b1, CONTROL, 32'd1, data);
       repeat (attempt % 3) @(posedge clk_core);
-      disable_and_write(attempt, "(disable before the acknowledge)", refusals);
+      disable_and_write(attempt, "(disable before the acknowledge)", refusals, most_polls);
     end
-    $display("PROGRESS %0t ps %s: %0d of 50 writes after an early disable refused", $time, test_name, refusals);
+    $display("PROGRESS %0t ps %s: %0d of 50 writes after an early disable refused, STATUS pending for up to %0d polls",
+             $time, test_name, refusals, most_polls);
   endtask
 
   // Run selection
