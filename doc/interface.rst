@@ -329,9 +329,9 @@ Partition registers
      - 0
      - entry ``k``: ``[12:0]`` start bit, ``[23:16]`` length in samples, ``[31]`` enable
 
-A guarded register is written only while ``CONTROL.enable`` is 0 and ``STATUS[2]`` is 0. Otherwise the write is
+A guarded register is written only while ``CONTROL.enable`` is 0 and ``STATUS[3:2]`` is 0. Otherwise the write is
 refused, the register keeps its value and ``STATUS.refused`` is set; the access itself ends without ``reg_error``.
-``STATUS.pending`` is ``CONTROL.enable`` differing from the acknowledge.
+``STATUS.pending`` is set while ``CONTROL.enable`` or the request held for the rx half differs from the acknowledge.
 
 Partition ports
 ---------------

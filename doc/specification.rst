@@ -170,13 +170,16 @@ Register slice
 ~~~~~~~~~~~~~~
 
 The link's registers live in ``clk_core`` and are reached over the csr bus from the top. The rx half keeps a shadow copy
-of ``RATE``, ``LOSS_THRESHOLD`` and the container table. Enabling is a handshake: when ``CONTROL.enable`` is set, the request crosses to the
-rx half, which loads its shadow copy and then acknowledges. When it is cleared, the rx half stops writing at a word
-boundary, returns the framer to hunting and withdraws its acknowledge. Writes to ``RATE``, ``LOSS_THRESHOLD`` and the container
-table are refused, and set the sticky ``STATUS.refused`` bit, unless ``CONTROL.enable`` is clear and the acknowledge has been
-withdrawn. The shadow copy therefore never changes while the rx half reads it. An enable that waits for its acknowledge
-(for example with ``rx_clk`` stopped) shows in ``STATUS.pending``. After an rx reset alone the handshake repeats by
-itself, since ``CONTROL.enable`` is kept in the core domain.
+of ``RATE``, ``LOSS_THRESHOLD`` and the container table. Enabling is a four-phase handshake. The core half sends a
+request, which crosses to the rx half, and the rx half loads its shadow copy and then acknowledges. When the request is
+withdrawn, the rx half stops writing at a word boundary, returns the framer to hunting and withdraws its acknowledge.
+The request takes the value of ``CONTROL.enable`` only while the acknowledge matches it, so an enable that is cleared
+before its acknowledge is still acknowledged and then withdrawn. Writes to ``RATE``, ``LOSS_THRESHOLD`` and the
+container table are refused, and set the sticky ``STATUS.refused`` bit, unless ``CONTROL.enable``, the request and the
+acknowledge are all clear. The shadow copy therefore never changes while the rx half reads it. ``STATUS.pending`` shows
+a handshake that has not settled, for example an enable with ``rx_clk`` stopped, or an enable cleared before its
+acknowledge until the rx half has acknowledged and withdrawn it. After an rx reset alone the handshake repeats by
+itself, since the request is kept in the core domain.
 
 Top ``acb_top``
 ---------------

@@ -81,7 +81,7 @@ reason = "overflow flag and its acknowledge, four-phase"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_register_slice.control_enable*", "u_shadow.enabled*"]
+from = ["u_register_slice.enable_request*", "u_shadow.enabled*"]
 reason = "enable request and acknowledge, four-phase"
 
 [[crossing]]

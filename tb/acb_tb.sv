@@ -1602,10 +1602,16 @@ module acb_tb;
     expect_register(link_register(7, STATUS), 32'h0C, 32'h08, "pending enable with rx_clk7 stopped");
     write_register(link_register(7, RATE), 32'h0);
     expect_register(link_register(7, RATE), 32'h1, 32'h1, "RATE written while the enable is pending");
+
+    // A withdrawn enable stays pending until the rx half has acknowledged and withdrawn it
     write_register(link_register(7, CONTROL), 32'h0);
-    expect_register(link_register(7, STATUS), 32'h0C, 32'h00, "withdrawn enable with rx_clk7 stopped");
+    #(1 * US);
+    expect_register(link_register(7, STATUS), 32'h0C, 32'h08, "withdrawn enable with rx_clk7 stopped");
+    write_register(link_register(7, RATE), 32'h0);
+    expect_register(link_register(7, RATE), 32'h1, 32'h1, "RATE refused while the withdrawn enable is pending");
     source_clock(7, RATE_LOW, $time);
     #(1 * US);
+    expect_register(link_register(7, STATUS), 32'h0C, 32'h00, "withdrawn enable after the clock returns");
     write_register(link_register(7, RATE), 32'h0);
     expect_register(link_register(7, RATE), 32'h1, 32'h0, "RATE written after the clock returns");
 

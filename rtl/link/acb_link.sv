@@ -68,7 +68,7 @@ module acb_link #(
   logic              overflow;
   logic              hyperframe_popped;
   logic              sync_lost;
-  logic              control_enable;
+  logic              enable_request;
   logic              rate;
   logic [3:0]        loss_threshold;
   logic [15:0][12:0] container_start;
@@ -143,7 +143,7 @@ module acb_link #(
     .clk              (rx_clk),
     .rst_n_sync       (rx_rst_n_sync),
     .half_rst_n       (rx_buffer_rst_n),
-    .enable_request   (control_enable),
+    .enable_request   (enable_request),
     .rate             (rate),
     .container_start  (container_start),
     .container_length (container_length),
@@ -242,7 +242,7 @@ module acb_link #(
     .overflow          (overflow),
     .hyperframe_popped (hyperframe_popped),
     .sync_lost         (sync_lost),
-    .control_enable    (control_enable),
+    .enable_request    (enable_request),
     .rate              (rate),
     .loss_threshold    (loss_threshold),
     .container_start   (container_start),

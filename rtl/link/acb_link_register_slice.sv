@@ -17,7 +17,7 @@ module acb_link_register_slice (
   input  logic              overflow,
   input  logic              hyperframe_popped,
   input  logic              sync_lost,
-  output logic              control_enable,
+  output logic              enable_request,
   output logic              rate,
   output logic [3:0]        loss_threshold,
   output logic [15:0][12:0] container_start,
@@ -40,8 +40,10 @@ module acb_link_register_slice (
   logic [7:0]  wdata_length_q;
   logic [12:0] wdata_low_q;
 
+  logic        control_enable;
   logic        ack_synced;
   logic        acknowledged;
+  logic        pending;
   logic        guard_open;
   logic        write_strobe;
   logic        read_strobe;
@@ -93,7 +95,8 @@ module acb_link_register_slice (
   assign read_strobe = select_q && !write_q;
   assign container_access = addr_q[7:4] == PAGE_CONTAINER;
   assign guarded_access = container_access || (addr_q == ADDR_RATE) || (addr_q == ADDR_LOSS_THRESHOLD);
-  assign guard_open = !control_enable && !acknowledged;
+  assign pending = (control_enable != acknowledged) || (enable_request != acknowledged);
+  assign guard_open = !control_enable && !enable_request && !acknowledged;
   assign refuse = write_strobe && guarded_access && !guard_open;
 
   // Write the enable
@@ -102,6 +105,17 @@ module acb_link_register_slice (
       control_enable <= 1'b0;
     end else if (write_strobe && (addr_q == ADDR_CONTROL)) begin
       control_enable <= wdata_low_q[0];
+    end
+  end
+
+  // Move the request to the enable only once the acknowledge matches it
+  // A request withdrawn before its acknowledge can still be acknowledged by
+  // the rx half, so it is held until then and withdrawn afterwards.
+  always_ff @(posedge clk) begin
+    if (!rst_n_sync) begin
+      enable_request <= 1'b0;
+    end else if (enable_request == acknowledged) begin
+      enable_request <= control_enable;
     end
   end
 
@@ -174,7 +188,7 @@ module acb_link_register_slice (
         ADDR_CONTROL: read_value[0] = control_enable;
         ADDR_RATE: read_value[0] = rate;
         ADDR_LOSS_THRESHOLD: read_value[3:0] = loss_threshold;
-        ADDR_STATUS: read_value[5:0] = {eb_overflow, refused, control_enable != acknowledged, acknowledged, link_state};
+        ADDR_STATUS: read_value[5:0] = {eb_overflow, refused, pending, acknowledged, link_state};
         ADDR_HYPERFRAMES: read_value[15:0] = hyperframes;
         ADDR_SYNC_LOSSES: read_value[15:0] = sync_losses;
         default: read_value = '0;
