@@ -391,7 +391,7 @@ module acb_link_tb;
     end
   endtask
 
-  // rx resets of several widths from locked, then a loss of sync by stray start codes
+  // Pulse rx_rst_n from locked at several widths, then end sync by stray start codes
   task automatic run_sync_losses();
     longint widths [3];
     string kind;
@@ -443,7 +443,7 @@ module acb_link_tb;
     end
   endtask
 
-  // One disable on the csr bus at its closest spacing, then a guarded write that must take effect
+  // Disable on the csr bus at its closest spacing, then write a guarded register, which must take effect
   task automatic disable_and_write(int attempt, string when, inout int refusals, inout int most_polls);
     logic [31:0] data;
     logic [31:0] target;
@@ -471,7 +471,7 @@ module acb_link_tb;
     end
   endtask
 
-  // Disables that meet the handshake repeated by an rx reset, and disables before the acknowledge
+  // Disable while the handshake repeats after an rx reset, and before an acknowledge
   task automatic run_withdraw();
     int refusals;
     int most_polls;
