@@ -155,7 +155,6 @@
    "+test=rate_change",
    "+test=registers",
    "+test=containers",
-   "+test=skips",
    "+test=latency"
   ]
  },

@@ -17,6 +17,13 @@ sdc = ["constraints/acb_top_func.sdc"]
 name = "shift"
 sdc = ["constraints/acb_top_shift.sdc"]
 
+# Bench runs beyond the twelve of the main bench
+[[extra_bench]]
+top = "acb_tb"
+files = ["model/acb_model_pkg.sv", "tb/acb_cpri_source.sv", "tb/acb_pool_fabric.sv", "tb/acb_pool_monitor.sv", "tb/acb_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=skips"]
+
 # Kit SRAM, deskew buffer of each link
 [[macro]]
 name = "fakeram_256x128"
