@@ -409,8 +409,8 @@ Bringing up a bond
 4. Write ``BOND_LINKS``. The first alignment waits until every bonded link is locked, and ``ALIGN_STATUS.aligned``
    shows when it is done.
 
-To change one link's rate or table while the others run, clear its ``CONTROL.enable``, wait for the acknowledge to
-clear, rewrite it and enable it again. Then write the new stripe table into the inactive copy and commit. The copies
+To change one link's rate or table while the others run, clear its ``CONTROL.enable``, wait until ``STATUS[3:2]``
+(acknowledge and pending) reads 0, rewrite it and enable it again. Then write the new stripe table into the inactive copy and commit. The copies
 switch at a hyperframe-start beat that every active link shares.
 
 Test
