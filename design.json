@@ -155,7 +155,10 @@
    "+test=rate_change",
    "+test=registers",
    "+test=containers",
-   "+test=latency"
+   "+test=latency",
+   "+test=auto_align",
+   "+test=readmit_late",
+   "+test=collect_span"
   ]
  },
  "spec": "doc/specification.rst",

@@ -318,8 +318,11 @@ module acb_tb;
     end
   end
 
+  // Wait out the watchdog, which a run may extend before it expires
   initial begin
-    #(watchdog);
+    while ($time < watchdog) begin
+      #(watchdog - $time);
+    end
     fail($sformatf("watchdog: no verdict after %0d us", watchdog / US));
     finish_run();
   end
@@ -1820,6 +1823,261 @@ module acb_tb;
     check_status(8'hFF, 8'h00);
   endtask
 
+  // Uniform stripe that reads only the given links, lane s from link s
+  function automatic stripe_t bonded_stripe(int frame_samples, logic [7:0] links);
+    stripe_t stripe;
+    stripe = uniform_stripe(frame_samples);
+    for (int b = 0; b < 4; b++) begin
+      for (int s = 0; s < LANES; s++) begin
+        if (!links[s]) begin
+          stripe.beats[b].lanes[s] = '0;
+        end
+      end
+    end
+    stripe.beats[3].advance = links;
+    return stripe;
+  endfunction
+
+  // Start code of a link that comes at least lead after now, on its own schedule
+  function automatic longint next_code(int link, longint lead);
+    longint code_at;
+    code_at = source_code[link];
+    while (code_at < $time + lead) begin
+      code_at += longint'(link_hyperframe_ps(link));
+    end
+    return code_at;
+  endfunction
+
+  // Stop the recovered clocks of the links that a run leaves idle, which saves simulation time
+  task automatic stop_idle_links(logic [7:0] links);
+    for (int i = 0; i < LINKS; i++) begin
+      if (!links[i]) begin
+        source_stop(i);
+      end
+    end
+  endtask
+
+  // Both links lost together, the later one back first, so that a new alignment by itself collects it alone
+  task automatic run_auto_align();
+    stripe_t stripe;
+    logic [31:0] data;
+    logic [31:0] status;
+    int read_delay;
+    longint code_at;
+    watchdog = 500 * US;
+    stripe = bonded_stripe(MAX_SAMPLES, 8'h03);
+    power_up(8'h00);
+    stop_idle_links(8'h03);
+    link_skew[0] = longint'($urandom_range(0, 999));
+    link_skew[1] = link_skew[0] + 200 * NS;
+    for (int i = 0; i < 2; i++) begin
+      configure_link(i, RATE_HIGH, full_table(RATE_HIGH, CONTAINERS));
+    end
+    u_monitor.progress_beats = 16 * MAX_SAMPLES;
+    bring_up(8'h03, stripe, 0);
+    hold_until_lock(8'h03, 1);
+    wait_first_alignment(8'h03);
+    read_register(READ_DELAY, data);
+    read_delay = int'(data[15:0]);
+    $display("PROGRESS %0t ps %s: delays %0d and %0d, read delay %0d", $time, test_name, link_delay[0],
+             link_delay[1], read_delay);
+    if (link_delay[1] < 198 || link_delay[1] > 202) begin
+      fail($sformatf("link 1 has delay %0d, expected 200", link_delay[1]));
+    end
+
+    // The first collection times out, since link 0's first hyperframe word comes before link 1 locks
+    write_register(ALIGN_STATUS, 32'h2);
+    run_traffic(1 * US);
+
+    // Reset both rx domains together and release link 1 100 ns later
+    code_at = next_code(1, 0);
+    u_monitor.allow_loss = 8'h03;
+    u_monitor.resync = 1'b1;
+    rx_rst_n[0] = 1'b0;
+    rx_rst_n[1] = 1'b0;
+    $display("PROGRESS %0t ps %s: rx_rst_n0 and rx_rst_n1 asserted", $time, test_name);
+    #(100 * NS);
+    rx_rst_n[1] = 1'b1;
+    #(500 * NS);
+    hold_clocks_until(code_at + longint'(link_hyperframe_ps(1)) - 3 * US);
+
+    // Link 1 relocks and a new alignment by itself takes it alone
+    read_register(ALIGN_STATUS, data);
+    for (int waited = 0; waited < 150 && !data[9]; waited++) begin
+      #(1 * US);
+      read_register(ALIGN_STATUS, data);
+    end
+    if (!data[9]) begin
+      fail($sformatf("link 1 never became active after its rx reset, ALIGN_STATUS %h", data));
+      finish_run();
+    end
+    rx_rst_n[0] = 1'b1;
+    $display("PROGRESS %0t ps %s: link 1 active alone, ALIGN_STATUS %h, rx_rst_n0 released", $time, test_name, data);
+    expect_register(READ_DELAY, 32'hFFFF, read_delay, "read delay kept by the new alignment");
+    expect_register(LINK_STATUS + 1, 32'h0003_FFFF, 32'h0001_0000 | link_delay[1], "link 1 after the new alignment");
+
+    // Link 0 relocks on its old line timing and must come back with its old delay
+    read_register(LINK_STATUS + 0, status);
+    for (int waited = 0; waited < 150 && u_monitor.admissions[0] < 2 && !status[17]; waited++) begin
+      #(1 * US);
+      read_register(LINK_STATUS + 0, status);
+    end
+    $display("PROGRESS %0t ps %s: LINK_STATUS of link 0 reads %h", $time, test_name, status);
+    if (u_monitor.admissions[0] < 2) begin
+      fail($sformatf("link 0 was not readmitted, LINK_STATUS %h", status));
+    end
+    #(2 * US);
+    u_monitor.allow_loss = 8'h00;
+    read_register(LINK_STATUS + 0, data);
+    if (data[17:16] != 2'b01 || data[15:0] > 16'd4) begin
+      fail($sformatf("LINK_STATUS of the readmitted link 0 is %h, expected active with its old delay of 0", data));
+    end
+    expect_register(LINK_STATUS + 1, 32'h0003_FFFF, 32'h0001_0000 | link_delay[1], "link 1 after the readmission");
+    expect_register(READ_DELAY, 32'hFFFF, read_delay, "read delay after the readmission");
+    if (u_monitor.losses[1] != 1) begin
+      fail($sformatf("link 1 was dropped %0d times, expected once by its rx reset", u_monitor.losses[1]));
+    end
+    run_traffic(2 * US);
+    check_status(8'h03, 8'h03);
+  endtask
+
+  // A slow-filling link that comes back near the late end of its readmission window
+  task automatic run_readmit_late();
+    container_table_t sparse;
+    stripe_t stripe;
+    logic [31:0] data;
+    int reserve;
+    int read_delay;
+    int shift;
+    int number;
+    longint code_at;
+    longint judged;
+
+    // Link 1 has one sample at IQ bit 0 and eleven near the end of the block, so its first word fills slowly
+    sparse = '0;
+    sparse[0] = container(0, 1);
+    for (int k = 0; k < 11; k++) begin
+      sparse[k + 1] = container(5000 + 64 * k, 1);
+    end
+
+    // Sixteen beats in which link 0 advances fifteen times and link 1 once. Link 1 is read in the first beat, so
+    // that both links show in the hyperframe-start beat, and the last beat is empty.
+    stripe = '0;
+    stripe.last = 4'd15;
+    stripe.hyperframe_beats = 17'(16 * hyperframe_sram_words(12));
+    for (int b = 0; b < 15; b++) begin
+      for (int s = 0; s < 4; s++) begin
+        stripe.beats[b].lanes[s] = lane_field(0, s);
+      end
+      stripe.beats[b].advance = 8'h01;
+    end
+    for (int s = 0; s < 4; s++) begin
+      stripe.beats[0].lanes[s + 4] = lane_field(1, s);
+    end
+    stripe.beats[0].advance = 8'h03;
+
+    power_up(8'h00);
+    stop_idle_links(8'h03);
+    link_skew[0] = longint'($urandom_range(0, 999));
+    link_skew[1] = link_skew[0] + 1040 * NS;
+    write_register(link_register(1, LOSS_THRESHOLD), 32'd0);
+    configure_link(0, RATE_HIGH, full_table(RATE_HIGH, CONTAINERS));
+    configure_link(1, RATE_HIGH, sparse);
+    for (int i = 0; i < 2; i++) begin
+      write_register(WAIT_LIMIT + i, wait_limit(RATE_HIGH, sample_map(RATE_HIGH, link_table[i]), real'(core_period)));
+    end
+    reserve = 209;
+    u_monitor.progress_beats = 16 * 768;
+    bring_up(8'h03, stripe, reserve);
+    hold_until_lock(8'h03, 1);
+    wait_hyperframes(1, 3 * 66700 * NS, "the first alignment");
+    for (int i = 0; i < 2; i++) begin
+      read_register(LINK_STATUS + i, data);
+      link_delay[i] = int'(data[15:0]);
+    end
+    read_register(READ_DELAY, data);
+    read_delay = int'(data[15:0]);
+    $display("PROGRESS %0t ps %s: delays %0d and %0d, read delay %0d", $time, test_name, link_delay[0],
+             link_delay[1], read_delay);
+    if (link_delay[0] != 0 || read_delay != link_delay[1] + ALIGN_MARGIN + reserve) begin
+      fail($sformatf("alignment with delays %0d and %0d and read delay %0d", link_delay[0], link_delay[1],
+                     read_delay));
+    end
+    write_register(ALIGN_STATUS, 32'h2);
+    run_traffic(3 * US);
+
+    // A stray start code ends link 1's sync
+    u_monitor.allow_loss[1] = 1'b1;
+    source_spurious_code(1);
+    wait_loss(1, 1, 2 * US, "link 1 to lose sync");
+    expect_register(LINK_STATUS + 1, 32'h0011_0000, 32'h0010_0000, "loss of link 1 by its state");
+
+    // Its line comes back later by D - d - 34 cycles, so that T - t is 34 at its next hyperframe word
+    shift = read_delay - link_delay[1] - 34;
+    code_at = next_code(1, 2 * US - longint'(shift) * core_period) + longint'(shift) * core_period;
+    number = int'(source_hyperframe[1]) + int'((code_at - source_code[1]) / longint'(link_hyperframe_ps(1)));
+    source_restart(1, code_at, number,
+                   int'(((code_at - $time - 10 * NS) * period_denominator(RATE_HIGH)) / period_numerator(RATE_HIGH)));
+    $display("PROGRESS %0t ps %s: link 1's line moved %0d cycles later, start code at %0d ps", $time, test_name,
+             shift, code_at);
+
+    // Wait for its start word to be judged, at the hyperframe at which it locks or the next one
+    judged = code_at + 2 * longint'(link_hyperframe_ps(1)) + 5 * US;
+    read_register(LINK_STATUS + 1, data);
+    while ($time < judged && !data[17] && !data[23] && u_monitor.admissions[1] < 2) begin
+      #(1 * US);
+      read_register(LINK_STATUS + 1, data);
+    end
+    #(2 * US);
+    read_register(LINK_STATUS + 1, data);
+    $display("PROGRESS %0t ps %s: LINK_STATUS of link 1 reads %h", $time, test_name, data);
+    if (data[17:16] != 2'b10 || data[23]) begin
+      fail($sformatf("LINK_STATUS of link 1 is %h, expected a realignment flag and no blocking loss", data));
+    end
+    if (u_monitor.admissions[1] != 1) begin
+      fail($sformatf("link 1 was readmitted %0d times with a start word that is not complete by its beat",
+                     u_monitor.admissions[1] - 1));
+    end
+    expect_register(READ_DELAY, 32'hFFFF, read_delay, "read delay");
+    check_no_losses(8'h01);
+    run_traffic(2 * US);
+    check_status(8'h01, 8'h02);
+  endtask
+
+  // Two low-rate links whose hyperframe words lie 4,455 to 4,466 cycles apart on the line
+  task automatic run_collect_span();
+    stripe_t stripe;
+    logic [31:0] data;
+    stripe = bonded_stripe(60, 8'h0C);
+    power_up(8'hFF);
+    stop_idle_links(8'h0C);
+    link_skew[2] = longint'($urandom_range(0, 999));
+    link_skew[3] = link_skew[2] + 4455 * NS + longint'($urandom_range(0, 11000));
+    for (int i = 2; i < 4; i++) begin
+      configure_link(i, RATE_LOW, full_table(RATE_LOW, 2));
+    end
+    $display("PROGRESS %0t ps %s: link 3 %0d ps behind link 2", $time, test_name, link_skew[3] - link_skew[2]);
+    failed_allowed = 1'b1;
+    write_register(DELAY_LIMIT, 32'hFFFF);
+    bring_up(8'h0C, stripe, 0);
+    hold_until_lock(8'h0C, 1);
+
+    // Let two collections see both links' hyperframe words
+    while ($time < link_code[3] + 3 * longint'(link_hyperframe_ps(3)) + 5 * US) begin
+      #(1 * US);
+    end
+    read_register(ALIGN_STATUS, data);
+    $display("PROGRESS %0t ps %s: ALIGN_STATUS %h after two collections", $time, test_name, data);
+    if (data[0] || u_monitor.hyperframes != 0) begin
+      read_register(LINK_STATUS + 3, data);
+      fail($sformatf("the links aligned although their hyperframe words lie over 4,444 cycles apart, LINK_STATUS of link 3 %h",
+                     data));
+    end else if (!data[1]) begin
+      fail("ALIGN_STATUS.failed is clear after collections over 4,444 cycles");
+    end
+    expect_register(READ_DELAY, 32'hFFFF, 32'h0, "read delay with no alignment");
+  endtask
+
   // Run selection
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -1851,6 +2109,9 @@ module acb_tb;
       "registers": run_registers();
       "containers": run_containers();
       "latency": run_latency();
+      "auto_align": run_auto_align();
+      "readmit_late": run_readmit_late();
+      "collect_span": run_collect_span();
       default: fail($sformatf("no run named %s", test_name));
     endcase
     finish_run();
