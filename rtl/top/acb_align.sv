@@ -39,15 +39,16 @@ module acb_align (
 
   localparam logic [15:0] ALIGN_MARGIN = 16'd36;
 
-  // Readmission accepts a start from 32 cycles before its due time, four cycles below the
-  // alignment margin, because a link's timestamp moves by one or two cycles between
-  // hyperframes through the elastic buffer's synchronizers.
-  localparam logic [23:0] READMIT_MARGIN = 24'd32;
+  // Readmission accepts a start from 32 cycles plus the reserve before its due time, four
+  // cycles inside the alignment's own window, because a link's timestamp moves by one or two
+  // cycles between hyperframes through the elastic buffer's synchronizers.
+  localparam logic [16:0] READMIT_MARGIN = 17'd32;
   localparam logic [16:0] READMIT_LATE = 17'd4;
 
   // The collection window stays open 32 cycles past the span, so that a start which
   // arrived inside it can still leave the processing queue.
   localparam logic [12:0] WINDOW_CYCLES = 13'd4476;
+  localparam logic [15:0] SPAN_LIMIT = 16'd4444;
 
   typedef enum logic [1:0] {
     LOCK_WAIT,
@@ -58,6 +59,7 @@ module acb_align (
 
   typedef enum logic [2:0] {
     FINISH_SPREAD,
+    FINISH_SPAN,
     FINISH_SUM,
     FINISH_KEEP,
     FINISH_CHECK,
@@ -99,6 +101,7 @@ module acb_align (
   logic signed [15:0] spread_min;
   logic signed [15:0] spread_max;
   logic [15:0]        spread;
+  logic               span_exceeded;
   logic [16:0]        delay_sum;
   logic [2:0]         finish_link;
   logic [23:0]        origin_time;
@@ -133,6 +136,7 @@ module acb_align (
   logic               choice_found;
   logic               pick;
   logic [7:0]         picked;
+  logic [7:0]         delay_kept;
 
   logic               locks_complete;
   logic               collect_start;
@@ -151,6 +155,7 @@ module acb_align (
   logic               collect_first;
   logic signed [15:0] collect_offset;
   logic               due_accept;
+  logic [16:0]        readmit_floor;
   logic               candidate_early;
   logic               candidate_recent;
   logic               candidate_within;
@@ -181,7 +186,7 @@ module acb_align (
   assign collect_start = (mode == LOCK_WAIT) && locks_complete;
   assign collect_timeout = (mode == COLLECT) && window_open && (window_count == WINDOW_CYCLES);
   assign collect_done = (mode == COLLECT) && (target != 8'd0) && (collected == target);
-  assign finish_fail = (mode == FINISH) && (finish_step == FINISH_CHECK) && (delay_sum > {1'b0, delay_limit});
+  assign finish_fail = (mode == FINISH) && (finish_step == FINISH_CHECK) && ((delay_sum > {1'b0, delay_limit}) || span_exceeded);
   assign finish_done = (mode == FINISH) && (finish_step == FINISH_DUE);
   assign bond_empty = ((active_links | admit_links) & bond_links) == 8'd0;
   assign restart_automatic = (mode == RUN) && bond_empty;
@@ -251,6 +256,12 @@ module acb_align (
 
   assign picked = pick ? (8'd1 << choice_link) : 8'd0;
 
+  // Take the kept delay of the first collected link in a new alignment by itself
+  // Its time less that delay is the old base, so the links that it does not collect keep
+  // their delays and are readmitted in their old places. A link that needs a realignment
+  // has no valid delay, and a full alignment measures from the first link's own time.
+  assign delay_kept = (mode == COLLECT) ? ({8{automatic_mode}} & ~realign_needed) : 8'hFF;
+
   // Queue the starts
   // A start that is not eligible when it is looked at is dropped. It belongs to a link
   // outside the collection, or to an active link whose hyperframe already has a due time.
@@ -276,6 +287,8 @@ module acb_align (
     end else if (process_kind == KIND_CANDIDATE) begin
       adder_left = due_time;
       adder_right = operand_time;
+    end else if (collect_first) begin
+      adder_right = {8'd0, operand_delay};
     end
     adder_sum = adder_add ? (adder_left + adder_right) : (adder_left - adder_right);
   end
@@ -299,7 +312,7 @@ module acb_align (
             process_state <= PROCESS_ARITH;
             process_link <= choice_link;
             operand_time <= link_time[choice_link];
-            operand_delay <= delay[choice_link];
+            operand_delay <= delay_kept[choice_link] ? delay[choice_link] : 16'd0;
             if (mode == COLLECT) begin
               process_kind <= KIND_COLLECT;
             end else if (eligible_due[choice_link]) begin
@@ -341,7 +354,7 @@ module acb_align (
   assign decide_candidate = decide && (process_kind == KIND_CANDIDATE) && (mode == RUN) && !restart && eligible_candidate[process_link] && link_locked[process_link];
 
   assign collect_first = (collected == 8'd0);
-  assign collect_offset = collect_first ? 16'sd0 : result_a[15:0];
+  assign collect_offset = collect_first ? operand_delay : result_a[15:0];
 
   // A new due time must lie more than 32,768 cycles after the last one, so that a start
   // of an active link that comes after its own start beat is not taken for the next one.
@@ -353,7 +366,8 @@ module acb_align (
   // Both bounds allow four cycles, because a link's timestamp moves by a cycle or two
   // between hyperframes through the elastic buffer's synchronizers. A start up to four
   // cycles ahead of the earliest link's place is taken with a delay of zero.
-  assign candidate_early = !result_a[23] && (result_a >= READMIT_MARGIN);
+  assign readmit_floor = {1'b0, align_reserve} + READMIT_MARGIN;
+  assign candidate_early = !result_a[23] && ((result_a[22:16] != 7'd0) || ({1'b0, result_a[15:0]} >= readmit_floor));
   assign candidate_recent = (result_a[23:16] == 8'd0) && ({1'b0, result_a[15:0]} <= ({1'b0, read_delay} + READMIT_LATE));
   assign candidate_within = candidate_early && candidate_recent;
   assign candidate_belongs = !result_a[23] || (result_a[22:15] == 8'hFF);
@@ -386,12 +400,17 @@ module acb_align (
       spread_max <= '0;
     end else if (mode != COLLECT || collect_timeout) begin
       collected <= '0;
+
+      // Keep the first link's base as the origin unless a collected link came earlier
+      if ((mode == FINISH) && (finish_step == FINISH_SPREAD) && !spread_min[15]) begin
+        spread_min <= '0;
+      end
     end else if (decide_collect) begin
       collected[process_link] <= 1'b1;
       if (collect_first) begin
-        reference_time <= operand_time;
-        spread_min <= '0;
-        spread_max <= '0;
+        reference_time <= result_a;
+        spread_min <= collect_offset;
+        spread_max <= collect_offset;
       end else if (collect_offset < spread_min) begin
         spread_min <= collect_offset;
       end else if (collect_offset > spread_max) begin
@@ -406,6 +425,7 @@ module acb_align (
       finish_step <= FINISH_SPREAD;
       finish_link <= '0;
       spread <= '0;
+      span_exceeded <= 1'b0;
       delay_sum <= '0;
       origin_time <= '0;
       read_delay <= '0;
@@ -415,6 +435,13 @@ module acb_align (
     end else begin
       case (finish_step)
         FINISH_SPREAD: begin
+          spread <= spread_max - spread_min;
+          finish_step <= FINISH_SPAN;
+        end
+        // Fail a collection whose times span more than 4,444 cycles, then measure the
+        // spread from the origin
+        FINISH_SPAN: begin
+          span_exceeded <= (spread > SPAN_LIMIT);
           spread <= spread_max - spread_min;
           finish_step <= FINISH_SUM;
         end
