@@ -206,7 +206,8 @@ address and time, and whether it is active. Alignment is by address: all active 
 in the same beat, the hyperframe-start beat.
 
 First alignment waits until every bonded link is locked. From the first hyperframe word seen after that, each bonded
-link must deliver a hyperframe word within 4,444 cycles (one buffer span at the low rate). Otherwise
+link must deliver a hyperframe word within 4,444 cycles (one buffer span at the low rate). The manager compares the
+times of the collected words with that span, and waits 32 cycles longer for the words in its processing queue. Otherwise
 ``ALIGN_STATUS.failed`` is set and collection starts again with the next hyperframe word. With times ``t_i`` and the
 earliest ``t_0``, each link's delay is ``d_i = t_i - t_0`` and the read delay is ``D = max(d_i) + 36 + ALIGN_RESERVE``
 cycles, computed in 17 bits. The 36-cycle margin is two SRAM words at the low rate (8 samples at 230.4 Msps, 34.7 ns)
@@ -225,9 +226,12 @@ kept when any link is lost.
 A software request (``COMMAND.realign``) starts a full realignment, which waits for every bonded link as the first
 alignment does. When no bonded link is active any longer and no realignment is pending, a new alignment starts by
 itself over the bonded links that are locked, without waiting for links that are down. It waits until at least one
-bonded link is locked. It keeps the larger of the old read delay and its own, so that a link that comes back later with
-its old delay still fits. A change of ``BOND_LINKS`` takes effect at once: a link taken out becomes inactive, and a link
-added is admitted as a lost link that has locked again.
+bonded link is locked. It measures the links that it collects from the old base, which is the time of the first
+collected link less that link's delay (or its time alone when the link needs a realignment), and moves the base only
+to a collected link that comes earlier. Links that it does not collect keep their delays, so they are readmitted in
+their old places in whatever order the links come back. It keeps the larger of the old read delay and its own, so that
+a link that comes back later with its old delay still fits. A change of ``BOND_LINKS`` takes effect at once: a link
+taken out becomes inactive, and a link added is admitted as a lost link that has locked again.
 
 Loss and readmission
 ~~~~~~~~~~~~~~~~~~~~
@@ -249,12 +253,14 @@ high rate, longer than the pipeline takes to issue the waiting beats. A lost lin
 A lost link's write address runs free, and no overflow is counted for it until it is active again. A lost bonded link
 whose ``link_state`` is locked (again, or still, when it was dropped by the wait limit, an overflow or the blocking
 rule) is timestamped at its next hyperframe word. With the due time ``T`` of that hyperframe's start beat, the link is
-readmitted when ``32 <= T - t_j <= D + 4``. Both bounds allow four cycles beyond the alignment's own window, because a
-link's timestamp moves by a cycle or two between hyperframes through the elastic buffer's synchronizers, and the 36-cycle
-margin covers the loss at the lower bound. Its delay becomes ``d_j = t_j - (T - D)``, or zero when that is negative, its
-read address is set to that start word, and it is active from that beat. Otherwise ``LINK_STATUS.realign`` tells software that the link needs a full
-realignment. A hyperframe word that arrives before ``T`` is known waits up to ``D`` cycles for it. A loss found in the
-cycle of a beat decision takes effect from the next decision.
+readmitted when ``32 + ALIGN_RESERVE <= T - t_j <= D + 4``. Both bounds allow four cycles beyond the alignment's own
+window, whose latest link runs at ``36 + ALIGN_RESERVE``, because a link's timestamp moves by a cycle or two between
+hyperframes through the elastic buffer's synchronizers. The 36-cycle margin covers the loss at the lower bound, and the
+reserve keeps a link that fills its first word slowly from being admitted before that word can be complete. The
+readmitted link's delay becomes ``d_j = t_j - (T - D)``, or zero when that is negative, its read address is set to that
+start word, and it is active from that beat. Otherwise ``LINK_STATUS.realign`` tells software that the link needs a
+full realignment. A hyperframe word that arrives before ``T`` is known waits up to ``D`` cycles for it. A loss found in
+the cycle of a beat decision takes effect from the next decision.
 
 Read scheduler
 ~~~~~~~~~~~~~~

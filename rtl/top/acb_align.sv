@@ -40,7 +40,7 @@ module acb_align (
   localparam logic [15:0] ALIGN_MARGIN = 16'd36;
 
   // Readmission accepts a start from 32 cycles plus the reserve before its due time, four
-  // cycles inside the alignment's own window, because a link's timestamp moves by one or two
+  // cycles beyond the alignment's own window, because a link's timestamp moves by one or two
   // cycles between hyperframes through the elastic buffer's synchronizers.
   localparam logic [16:0] READMIT_MARGIN = 17'd32;
   localparam logic [16:0] READMIT_LATE = 17'd4;
