@@ -366,7 +366,6 @@ module acb_align (
   // Both bounds allow four cycles, because a link's timestamp moves by a cycle or two
   // between hyperframes through the elastic buffer's synchronizers. A start up to four
   // cycles ahead of the earliest link's place is taken with a delay of zero.
-  assign readmit_floor = {1'b0, align_reserve} + READMIT_MARGIN;
   assign candidate_early = !result_a[23] && ((result_a[22:16] != 7'd0) || ({1'b0, result_a[15:0]} >= readmit_floor));
   assign candidate_recent = (result_a[23:16] == 8'd0) && ({1'b0, result_a[15:0]} <= ({1'b0, read_delay} + READMIT_LATE));
   assign candidate_within = candidate_early && candidate_recent;
@@ -501,6 +500,15 @@ module acb_align (
 
   for (genvar link = 0; link < 8; link++) begin : g_delay
     assign link_delay[16 * link +: 16] = delay[link];
+  end
+
+  // Register the readmission floor, which follows ALIGN_RESERVE from the register block
+  always_ff @(posedge clk_core) begin
+    if (!core_rst_n) begin
+      readmit_floor <= READMIT_MARGIN;
+    end else begin
+      readmit_floor <= {1'b0, align_reserve} + READMIT_MARGIN;
+    end
   end
 
   // Track the hyperframe-start beat
