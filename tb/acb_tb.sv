@@ -1776,8 +1776,9 @@ module acb_tb;
     logic [31:0] data;
     int hyperframes;
     power_up(8'h00);
+    // Give link 1 link 0's skew, since a link added later must land within four cycles of the alignment's latest
     link_skew[0] = longint'($urandom_range(0, 2000));
-    link_skew[1] = link_skew[0] + 8 * NS;
+    link_skew[1] = link_skew[0];
     for (int i = 0; i < 2; i++) begin
       configure_link(i, RATE_HIGH, full_table(RATE_HIGH, CONTAINERS));
     end
