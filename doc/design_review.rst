@@ -615,3 +615,156 @@ ECO.
      - minor
      - Adopted. The specification gives the aims in a table.
      - specification
+
+Review of the alignment, scheduler and handshake mends
+------------------------------------------------------
+
+The alignment manager, the readmission window, the read scheduler, the core half's loss count and the register slice's
+enable handshake were changed, together with the documented behaviour of ``ALIGN_STATUS.aligned``, ``COMMAND.realign``
+and ``COMMAND.commit``, csr access after a core reset, the disabled framer, ``HYPERFRAME_BEATS`` of 0 and the bonded
+lines' common frequency. The changed plan was reviewed against the requirements alone, and each case was worked
+through the RTL of the same revision. Cases M1, M4, M7 and M9 were also reproduced in simulation with scenarios that
+are not part of the testbench. No fix has been decided yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - The readmission floor follows ``ALIGN_RESERVE`` as it is written, but the read delay keeps the reserve of the
+       alignment that set it. Two high-rate links are aligned with no reserve at delays 0 and 199, so ``D`` is 235.
+       Software then writes ``ALIGN_RESERVE`` = 40 ahead of a later realignment. Link 1 loses sync and relocks at its
+       old place, so ``T - t`` is 36, below the floor of 72. It is flagged for realignment and never rejoins, and only
+       ``COMMAND.realign``, which stops every link's beats, brings it back. A reserve lowered after the alignment
+       admits a slow-filling link before its first word can be complete, the case that the floor was raised for.
+     - moderate
+     - Proposed: capture the reserve with the read delay when an alignment is accepted (also when a new alignment by
+       itself keeps the old read delay), and take the floor from the captured value.
+     - nothing
+   * - M2
+     - A link added to ``BOND_LINKS`` is admitted only within four cycles of the aligned links' span, whatever the
+       reserve, since the reserve now raises both bounds of the window. Link 0 is aligned alone with
+       ``ALIGN_RESERVE`` = 100, so ``D`` is 136. Link 1, added 20 cycles later on the line, gives ``T - t`` of 116,
+       below the floor of 132, and is flagged. The specification says that an added link is admitted as a relocked
+       link, but every link later than the latest aligned link needs a full realignment, which stops the beats of
+       the running links.
+     - moderate
+     - Proposed: give the late headroom its own register, added to the read delay only, and keep ``ALIGN_RESERVE`` for
+       the fill time of slow tables, added to both. Otherwise state in the integration notes that a link added later
+       must lie within the aligned span and needs ``COMMAND.realign`` if it does not.
+     - ``skips`` (an added link at the aligned link's own skew only)
+   * - M3
+     - When a new alignment by itself moves the base earlier by ``x``, it keeps the old read delay instead of the old
+       read delay plus ``x``, and the delays of the links that it does not collect stay on the old base. Links 0, 1
+       and 2 run with delays 0, 400 and 800, so ``D`` is 836. A credit stall drops links 0 and 1, which stay locked,
+       while link 2 is down. The new alignment collects link 1 first, and link 0's time reads 3 cycles early, so the
+       base moves 3 cycles and ``D`` stays 836. Link 2 comes back at its old place with 2 cycles of its own movement,
+       so ``T - t`` is 31 and it is flagged, although it kept its place.
+     - moderate
+     - Proposed: when the base moves earlier by ``x``, keep the larger of the old read delay plus ``x`` and the new
+       one, and add ``x`` to the kept delays of links not collected. ``DELAY_LIMIT`` applies to the result.
+     - nothing
+   * - M4
+     - A change of ``BOND_LINKS`` that leaves no bonded link active starts a new alignment by itself, which measures
+       from a kept delay of another bond and keeps that bond's read delay. Links 0 and 1 are aligned at delays 0 and
+       1,002 (``D`` = 1,038). Software moves the bond to links 1 and 2, link 2 being 500 cycles after link 1, by
+       writing ``BOND_LINKS`` with 0 and then 6. The new alignment measures from link 1's time less 1,002, so link 2's
+       delay is 1,501 and ``D`` is 1,537, above ``DELAY_LIMIT``. The collection fails at every hyperframe and the bond
+       never aligns until ``COMMAND.realign``, after which ``D`` is 534. When link 2 is collected first instead, the
+       bond is accepted with the old ``D`` of 1,038. The same holds for any link taken out of the bond and put back.
+     - moderate
+     - Proposed: start a full alignment, as ``COMMAND.realign`` does, when a write of ``BOND_LINKS`` leaves no bonded
+       link active, and mark a link's kept delay invalid when it leaves ``BOND_LINKS``. An invalid delay is treated as
+       that of a link that needs a realignment.
+     - nothing
+   * - M5
+     - A new alignment by itself clears the realignment flags of every link, including links that it did not
+       collect and that no alignment has measured since they were flagged. Links 0, 1 and 2 run with delays 0, 300
+       and 600 (``D`` = 636). Link 2 relocks 200 cycles late, is flagged and then loses lock again. Links 0 and 1 are
+       dropped, and a new alignment by itself collects link 0 and clears link 2's flag, so software no longer sees
+       that link 2 needs a realignment. If links 0 and 1 are then dropped again and link 2 locks first, the next new
+       alignment measures from link 2's time less its stale 600 cycles, 200 cycles late. Link 0 comes back at its
+       old place with ``T - t`` of 836, above ``D + 4``, and is flagged, while the link that moved runs.
+     - moderate
+     - Proposed: clear a link's realignment flag only when a full alignment or a readmission measures that link.
+     - nothing
+   * - M6
+     - A collection writes each collected link's offset into its kept delay before the alignment is accepted, and a
+       failed collection leaves the raw offset there, negative when the link came earlier than the first link's base.
+       In the case of M3 a fourth bonded link, locked when the collection starts, loses lock during the window. The
+       collection times out and link 0 keeps a delay of -3 (65,533 as stored). When link 0 is collected first in the next new alignment by itself, its
+       24-bit time less 65,533 puts the origin 65,536 cycles early, so the first hyperframe-start beat is due at once
+       and is issued as soon as the start words are written, without the 36-cycle margin. The latest link is then
+       read at its write address and can be dropped by its wait limit.
+     - moderate
+     - Proposed: keep the collected offsets apart and write the kept delays only when the collection is accepted,
+       after the base has been settled.
+     - nothing
+   * - M7
+     - An advance that reads nothing does not wait for the link's word, so a stripe that advances a link more often
+       than it writes, without reading it, carries the read address past the write address. Two high-rate links are
+       bonded. Link 0 has every container and is read in every beat, link 1 has two samples a basic frame and is
+       advanced once in four beats and never read. Link 1's read address runs ahead, its held count wraps into the
+       blocking range within about 2 us, and link 0, which waits for its words at every beat, is dropped by the
+       blocking rule. Link 1 is later dropped by an overflow.
+     - moderate
+     - Proposed: a beat is issued only when every link that it advances has its word written, as for a read. The
+       port rule stays with reads.
+     - nothing (``skips`` advances unread words of a link that is also read every stripe)
+   * - M8
+     - The interface lets the bonded lines' phases wander by a few cycles, while readmission allows four cycles beyond
+       the alignment's window, which the specification spends on the synchronizers' one or two cycles. The latest link
+       aligned at ``T - t = 36 + ALIGN_RESERVE`` drifts 3 cycles later, is lost by an rx reset and reads 2 cycles late
+       when it relocks, so ``T - t`` is ``31 + ALIGN_RESERVE`` and it is flagged. Before the floor took the reserve, a
+       reserve of a few cycles absorbed such a drift.
+     - moderate
+     - Proposed: bound the wander in the interface, in cycles since the alignment, and derive both bounds of the
+       readmission window from that bound plus 2 cycles. ``DELAY_LIMIT``'s reset value then keeps the same extra
+       cycles below the blocking mark.
+     - nothing
+   * - M9
+     - An enable set while ``rx_clk`` is stopped and then cleared leaves the request set, because the acknowledge
+       never arrives, and an rx reset leaves it set as well. ``STATUS[3:2]`` stays at ``2'b10`` and every write of
+       ``RATE`` or the container table is refused until ``rx_clk`` runs, so the integration notes' rule of waiting for
+       ``STATUS[3:2]`` to read 0 never ends for a link whose SerDes is down. When ``rx_clk`` returns, the rx half is
+       briefly enabled with the old table before the request is withdrawn.
+     - minor
+     - Proposed: let the request follow ``CONTROL.enable`` at once while the core copy of the rx reset is asserted,
+       since the rx half loads its shadow copy only after that copy is released. State in the integration notes that
+       a link with a stopped ``rx_clk`` is reconfigured under its rx reset.
+     - nothing (``link_withdraw`` covers the running clock)
+   * - M10
+     - ``ALIGN_STATUS.aligned`` is documented as cleared when a realignment starts, but it also clears when a new
+       alignment by itself starts, and a commit then switches the copies at once. After all bonded links are dropped
+       by a credit stall, a commit written for the next hyperframe-start beat takes effect immediately.
+     - minor
+     - Proposed: state in the interface that a new alignment by itself also clears ``aligned``, so that a commit
+       then switches at once.
+     - nothing
+
+The following changed rules were found sound:
+
+- The collection window of 4,444 cycles plus 32 for the processing queue, which holds at most eight starts of three
+  cycles each, with the span judged on the collected times.
+- A full realignment that stops the beats at once, ``COMMAND.realign`` that stays set while collections fail, and a
+  commit written with or during a pending realignment that switches at the accepted alignment's first
+  hyperframe-start beat. Stripe writes are refused with ``reg_error`` meanwhile, as specified.
+- The word count after advances. A decision needs one word plus one for each advance two cycles and one cycle before
+  it, and the qualified counts give that with a cycle of margin.
+- The first read or advance of a link in a hyperframe, which starts from its hyperframe-start word and waits until
+  that address is recorded.
+- The readmission window's width of the largest delay plus 8 cycles, computed in 17 bits, and ``DELAY_LIMIT`` applied
+  to the read delay that a new alignment by itself keeps.
+- ``SYNC_LOSSES``, which leaves out the loss shown for an rx reset of any width. The core copy of the rx reset is
+  asserted at once. A sync loss only a few core cycles ahead of an rx reset is not counted, since it cannot be told
+  apart from the reset.
+- The four-phase enable handshake with ``rx_clk`` running, at any phase of a disable, and the guard that needs
+  ``CONTROL.enable``, the request and the acknowledge all clear.
+- The first csr access in the fourth ``clk_core`` cycle after a core reset, the disabled framer that ignores start
+  codes until its enable is acknowledged, ``HYPERFRAME_BEATS`` of 0 acting as 1, and the bonded lines' common
+  frequency, without which a 100 ppm offset moves a link by about 7 cycles a hyperframe.
