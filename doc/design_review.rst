@@ -654,9 +654,9 @@ are not part of the testbench. No fix has been decided yet.
        link, but every link later than the latest aligned link needs a full realignment, which stops the beats of
        the running links.
      - moderate
-     - Proposed: give the late headroom its own register, added to the read delay only, and keep ``ALIGN_RESERVE`` for
-       the fill time of slow tables, added to both. Otherwise state in the integration notes that a link added later
-       must lie within the aligned span and needs ``COMMAND.realign`` if it does not.
+     - Adopted in the text, with no RTL change. The integration notes state that an added link must lie within four
+       cycles of the bonded links' span and otherwise joins at ``COMMAND.realign``. A separate late headroom would be a
+       new register.
      - ``skips`` (an added link at the aligned link's own skew only)
    * - M3
      - When a new alignment by itself moves the base earlier by ``x``, it keeps the old read delay instead of the old
@@ -723,9 +723,9 @@ are not part of the testbench. No fix has been decided yet.
        when it relocks, so ``T - t`` is ``31 + ALIGN_RESERVE`` and it is flagged. Before the floor took the reserve, a
        reserve of a few cycles absorbed such a drift.
      - moderate
-     - Proposed: bound the wander in the interface, in cycles since the alignment, and derive both bounds of the
-       readmission window from that bound plus 2 cycles. ``DELAY_LIMIT``'s reset value then keeps the same extra
-       cycles below the blocking mark.
+     - Adopted in the text, with no RTL change. The interface bounds each line's wander at two cycles from its phase
+       at the alignment, which with the synchronizers' one or two cycles stays inside the four cycles that readmission
+       allows.
      - nothing
    * - M9
      - An enable set while ``rx_clk`` is stopped and then cleared leaves the request set, because the acknowledge
@@ -743,9 +743,8 @@ are not part of the testbench. No fix has been decided yet.
        alignment by itself starts, and a commit then switches the copies at once. After all bonded links are dropped
        by a credit stall, a commit written for the next hyperframe-start beat takes effect immediately.
      - minor
-     - Proposed: state in the interface that a new alignment by itself also clears ``aligned``, so that a commit
-       then switches at once.
-     - nothing
+     - Adopted in the text. The interface states that a new alignment by itself also clears ``aligned``.
+     - interface, ``ALIGN_STATUS``
 
 The following changed rules were found sound:
 

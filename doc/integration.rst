@@ -413,6 +413,11 @@ To change one link's rate or table while the others run, clear its ``CONTROL.ena
 (acknowledge and pending) reads 0, rewrite it and enable it again. Then write the new stripe table into the inactive copy and commit. The copies
 switch at a hyperframe-start beat that every active link shares.
 
+A link that you add to ``BOND_LINKS`` while the bond runs is admitted as a relocked link. Its line must lie between
+four cycles before the earliest bonded link's and four cycles after the latest one's. Otherwise
+``LINK_STATUS.realign`` is set, and the link joins only at a full realignment (``COMMAND.realign``), which stops the
+beats of the running links.
+
 Test
 ----
 

@@ -20,7 +20,8 @@ Top ports
      - 1
      - 
      - recovered clock of link N (0 to 7), 368.64 or 122.88 MHz. The lines of bonded links must be locked to one
-       frequency, as CPRI links from one master are. Their phases may differ and wander by a few cycles.
+       frequency, as CPRI links from one master are. Their phases may differ, and each may wander by up to two cycles
+       from its phase at the alignment.
    * - ``rx_rst_nN``
      - in
      - 1
@@ -235,7 +236,7 @@ Top registers
      - ``ALIGN_STATUS``
      - RO, W1C
      - 0
-     - ``[0]`` aligned, set when a collection is accepted and cleared when a realignment starts, ``[1]`` failed, set by a limit or a collection time-out (sticky, write 1 to clear), ``[15:8]`` active links, ``[23:16]`` links that need a realignment
+     - ``[0]`` aligned, set when a collection is accepted and cleared when a realignment or a new alignment by itself starts, ``[1]`` failed, set by a limit or a collection time-out (sticky, write 1 to clear), ``[15:8]`` active links, ``[23:16]`` links that need a realignment
    * - ``0x006``
      - ``READ_DELAY``
      - RO
