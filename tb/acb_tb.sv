@@ -2179,6 +2179,60 @@ module acb_tb;
     expect_register(READ_DELAY, 32'hFFFF, 32'h0, "read delay with no alignment");
   endtask
 
+  // A stripe that advances link 1 more often than it writes and never reads it
+  task automatic run_advance_wait();
+    container_table_t sparse;
+    stripe_t stripe;
+    logic [31:0] data;
+    stripe = bonded_stripe(MAX_SAMPLES, 8'h01);
+    stripe.beats[3].advance = 8'h03;
+    power_up(8'h00);
+    stop_idle_links(8'h03);
+    link_skew[0] = longint'($urandom_range(0, 999));
+    link_skew[1] = link_skew[0] + 100 * NS;
+    configure_link(0, RATE_HIGH, full_table(RATE_HIGH, CONTAINERS));
+
+    // Give link 1 two samples a basic frame, a word in 521 cycles, while the stripe advances it every 6 cycles or so
+    sparse = '0;
+    sparse[0] = container(0, 1);
+    sparse[1] = container(64, 1);
+    configure_link(1, RATE_HIGH, sparse, 1'b1);
+    write_register(WAIT_LIMIT + 1, 32'hFFFF);
+    u_monitor.progress_beats = 16 * MAX_SAMPLES;
+    bring_up(8'h03, stripe, 0);
+    hold_until_lock(8'h03, 1);
+    wait_hyperframes(1, 3 * 66700 * NS, "the first alignment");
+    read_register(LINK_STATUS + 1, data);
+    $display("PROGRESS %0t ps %s: aligned, LINK_STATUS of link 1 reads %h", $time, test_name, data);
+
+    // Expect the beats to wait for link 1's words until link 0 fills and blocking drops link 1
+    for (int waited = 0; waited < 20 && data[23:20] == 4'd0; waited++) begin
+      #(1 * US);
+      read_register(LINK_STATUS + 1, data);
+    end
+    $display("PROGRESS %0t ps %s: LINK_STATUS of link 1 reads %h", $time, test_name, data);
+    if (data[23:16] != 8'h80) begin
+      fail($sformatf("LINK_STATUS of link 1 is %h, expected a loss by blocking alone", data));
+    end
+    check_no_losses(8'h01);
+
+    // Expect the wait limit to drop link 1 first once it is readmitted
+    write_register(WAIT_LIMIT + 1, 32'd300);
+    write_register(LINK_STATUS + 1, 32'h00F0_0000);
+    read_register(LINK_STATUS + 1, data);
+    for (int waited = 0; waited < 90 && data[23:20] == 4'd0; waited++) begin
+      #(1 * US);
+      read_register(LINK_STATUS + 1, data);
+    end
+    $display("PROGRESS %0t ps %s: wait limit 300, LINK_STATUS of link 1 reads %h", $time, test_name, data);
+    if (data[23:16] != 8'h20) begin
+      fail($sformatf("LINK_STATUS of link 1 is %h, expected a loss by its wait limit alone", data));
+    end
+    run_traffic(2 * US);
+    check_no_losses(8'h01);
+    check_status(8'h01, 8'h02);
+  endtask
+
   // Run selection
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -2214,6 +2268,7 @@ module acb_tb;
       "auto_align": run_auto_align();
       "readmit_late": run_readmit_late();
       "collect_span": run_collect_span();
+      "advance_wait": run_advance_wait();
       default: fail($sformatf("no run named %s", test_name));
     endcase
     finish_run();
