@@ -2202,8 +2202,11 @@ module acb_tb;
     bring_up(8'h03, stripe, 0);
     hold_until_lock(8'h03, 1);
     wait_hyperframes(1, 3 * 66700 * NS, "the first alignment");
+    read_register(ALIGN_STATUS, data);
+    $display("PROGRESS %0t ps %s: aligned, ALIGN_STATUS reads %h", $time, test_name, data);
+    write_register(ALIGN_STATUS, 32'h2);
     read_register(LINK_STATUS + 1, data);
-    $display("PROGRESS %0t ps %s: aligned, LINK_STATUS of link 1 reads %h", $time, test_name, data);
+    $display("PROGRESS %0t ps %s: LINK_STATUS of link 1 reads %h", $time, test_name, data);
 
     // Expect the beats to wait for link 1's words until link 0 fills and blocking drops link 1
     for (int waited = 0; waited < 20 && data[23:20] == 4'd0; waited++) begin
