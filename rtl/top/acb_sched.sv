@@ -96,7 +96,6 @@ module acb_sched (
   logic [7:0]       beat_links;
   logic [7:0]       reads;
   logic [7:0]       advances;
-  logic [7:0]       start_unknown;
   logic [7:0]       word_ok;
   logic [7:0]       link_ok;
   logic             blocked;
@@ -189,15 +188,15 @@ module acb_sched (
   end
 
   // Decide the beat
-  // An advance that would move a link from a start address not yet recorded waits like a
-  // read of the start word, since the slice takes the address as it stands.
+  // An advance waits for the link's word as a read does, read or not, so that the read address
+  // never passes the write address. A first advance also waits for the start address, since
+  // the slice takes the address as it stands. The port rule holds for reads only.
   assign beat_links = active_links | (admit_links & {8{~under_way}});
   assign reads = current_uses & need_word & beat_links;
   assign advances = current_entry[55:48] & beat_links;
-  assign start_unknown = advances & start_read & ~start_fresh;
   assign word_ok = words_available & (start_fresh | ~start_read);
   assign link_ok = word_ok & ~read_issued & link_locked & ~overflow_seen;
-  assign blocked = |((reads & ~link_ok) | start_unknown);
+  assign blocked = |((reads & ~link_ok) | (advances & ~word_ok));
   assign go = schedule_run & (under_way | (start_due & settled));
   assign issue = go & credit_available & ~blocked;
   assign issue_start = issue & ~under_way;
@@ -211,7 +210,7 @@ module acb_sched (
   assign table_switch = issue_start & commit_pending & (current_copy != active_copy);
 
   // Detect losses
-  assign waiting = ((reads & ~word_ok) | start_unknown) & {8{go}};
+  assign waiting = (reads | advances) & ~word_ok & {8{go}};
 
   always_comb begin
     for (int link = 0; link < 8; link++) begin
