@@ -281,10 +281,12 @@ A beat reads link ``L`` when one of its lanes uses ``L`` and ``L`` has advanced 
 last read. Every advance moves the link on by one word, whether or not the beat read it, so a word that the stripe
 skips is dropped from the link's buffer and the next read takes the word after it. The first beat that reads or
 advances a link in a hyperframe starts from its hyperframe-start word. A beat is issued when the hyperframe-start beat
-is due or the hyperframe is under way, a credit is available, every link that it reads is active and has its word
-written to the SRAM, every link that it reads or advances first in the hyperframe has recorded its hyperframe-start
-address, and none of the links that it reads was read in the previous cycle. A link is never read in two consecutive
-cycles, so a waiting write gets the port the next cycle.
+is due or the hyperframe is under way, a credit is available, every link that it reads is active, every link that it
+reads or advances has its word written to the SRAM, every link that it reads or advances first in the hyperframe has
+recorded its hyperframe-start address, and none of the links that it reads was read in the previous cycle. A beat that
+waits for a link that it only advances counts towards that link's wait limit and the blocking rule, so a stripe that
+advances a link faster than the link writes drops that link. A link is never read in two consecutive cycles, so a
+waiting write gets the port the next cycle.
 
 Read pipeline
 ~~~~~~~~~~~~~
