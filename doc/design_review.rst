@@ -713,9 +713,10 @@ are not part of the testbench. No fix has been decided yet.
        blocking range within about 2 us, and link 0, which waits for its words at every beat, is dropped by the
        blocking rule. Link 1 is later dropped by an overflow.
      - moderate
-     - Proposed: a beat is issued only when every link that it advances has its word written, as for a read. The
-       port rule stays with reads.
-     - nothing (``skips`` advances unread words of a link that is also read every stripe)
+     - Adopted. A beat is issued only when every link that it reads or advances has its word written, judged from the
+       same registered word count as a read, and the port rule stays with reads. A beat that waits on an advance
+       counts towards that link's wait limit and the blocking rule.
+     - ``advance_wait``, with ``skips`` for unread advances of a link that is also read
    * - M8
      - The interface lets the bonded lines' phases wander by a few cycles, while readmission allows four cycles beyond
        the alignment's window, which the specification spends on the synchronizers' one or two cycles. The latest link
