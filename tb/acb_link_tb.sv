@@ -471,6 +471,80 @@ module acb_link_tb;
     end
   endtask
 
+  // Stop rx_clk, enable and disable, write a guarded register under the rx reset, then restart both
+  task automatic reconfigure_stopped(int attempt, inout int refusals, inout int most_polls);
+    logic [31:0] data;
+    logic [31:0] target;
+    int polls;
+    longint restart_gap;
+
+    // Leave the request unanswered with rx_clk stopped
+    source_control(SOURCE_STOP, link_rate, '0, 0, 0);
+    #(100 * NS);
+    csr_quick(1'b1, CONTROL, 32'd1, data);
+    #(longint'($urandom_range(0, 200000)));
+    csr_quick(1'b1, CONTROL, 32'd0, data);
+    csr_quick(1'b0, STATUS, 32'd0, data);
+    if (data[3:2] != 2'b10) begin
+      fail($sformatf("try %0d: STATUS %h with the enable cleared and rx_clk stopped, expected pending", attempt, data));
+    end
+
+    // Wait for the handshake to settle under the rx reset, then write RATE
+    rx_rst_n = 1'b0;
+    #(longint'($urandom_range(0, 20000)));
+    csr_quick(1'b0, STATUS, 32'd0, data);
+    for (polls = 0; polls < 40 && data[3:2] != 2'b00; polls++) begin
+      csr_quick(1'b0, STATUS, 32'd0, data);
+    end
+    if (data[3:2] != 2'b00) begin
+      fail($sformatf("try %0d: the handshake never settled under the rx reset with rx_clk stopped, STATUS %h",
+                     attempt, data));
+    end
+    most_polls = (polls > most_polls) ? polls : most_polls;
+    csr_quick(1'b0, RATE, 32'd0, data);
+    target = {31'd0, !data[0]};
+    csr_quick(1'b1, RATE, target, data);
+    csr_quick(1'b0, RATE, 32'd0, data);
+    if (data[0] != target[0]) begin
+      refusals++;
+      fail($sformatf("try %0d: RATE write under the rx reset refused, RATE %h", attempt, data));
+    end
+    csr_quick(1'b0, STATUS, 32'd0, data);
+    if (data[4]) begin
+      csr_quick(1'b1, STATUS, 32'h10, data);
+    end
+
+    // Restart rx_clk and end the rx reset in either order
+    restart_gap = longint'($urandom_range(0, 50000));
+    if (attempt % 2 == 0) begin
+      source_control(SOURCE_CLOCK, link_rate, '0, $time + longint'($urandom_range(0, 8137)), 0);
+      #(restart_gap);
+      rx_rst_n = 1'b1;
+    end else begin
+      rx_rst_n = 1'b1;
+      #(restart_gap);
+      source_control(SOURCE_CLOCK, link_rate, '0, $time + longint'($urandom_range(0, 8137)), 0);
+    end
+    $display("PROGRESS %0t ps %s: try %0d, rx_clk and rx_rst_n back %0d ps apart, STATUS settled in %0d polls",
+             $time, test_name, attempt, restart_gap, polls);
+
+    // Watch STATUS for 2 us, in which the withdrawn request must not be acknowledged
+    for (int watch = 0; watch < 500; watch++) begin
+      csr_quick(1'b0, STATUS, 32'd0, data);
+      if (data[2]) begin
+        fail($sformatf("try %0d: STATUS %h, the rx half acknowledged the withdrawn request", attempt, data));
+        break;
+      end
+    end
+    if (data[3:2] != 2'b00) begin
+      fail($sformatf("try %0d: STATUS %h at the end of the watch, expected nothing pending", attempt, data));
+    end
+    csr_quick(1'b0, RATE, 32'd0, data);
+    if (data[0] != target[0]) begin
+      fail($sformatf("try %0d: RATE %h after the rx reset, expected %0d", attempt, data, target[0]));
+    end
+  endtask
+
   // Disable while the handshake repeats after an rx reset, and before an acknowledge
   task automatic run_withdraw();
     int refusals;
@@ -508,6 +582,16 @@ module acb_link_tb;
     end
     $display("PROGRESS %0t ps %s: %0d of 50 writes after an early disable refused, STATUS pending for up to %0d polls",
              $time, test_name, refusals, most_polls);
+
+    // Enable and disable with rx_clk stopped, then reconfigure under the rx reset
+    refusals = 0;
+    most_polls = 0;
+    for (int attempt = 0; attempt < 8; attempt++) begin
+      reconfigure_stopped(attempt, refusals, most_polls);
+    end
+    $display("PROGRESS %0t ps %s: %0d of 8 writes under the rx reset with rx_clk stopped refused, STATUS pending for %0d polls",
+             $time, test_name, refusals, most_polls);
+    enable_link();
   endtask
 
   // Run selection
