@@ -110,9 +110,12 @@ module acb_link_register_slice (
 
   // Move the request to the enable only once the acknowledge matches it
   // A request withdrawn before its acknowledge can still be acknowledged by
-  // the rx half, so it is held until then and withdrawn afterwards.
+  // the rx half, so it is held until then and withdrawn afterwards. Clear it
+  // while the rx half is in reset, which also resets the rx synchronizer and
+  // shadow copy. A request that followed the enable there could fall just as
+  // the reset copy is released, while the rx half already samples it.
   always_ff @(posedge clk) begin
-    if (!rst_n_sync) begin
+    if (!rst_n_sync || !rx_released) begin
       enable_request <= 1'b0;
     end else if (enable_request == acknowledged) begin
       enable_request <= control_enable;
