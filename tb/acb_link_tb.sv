@@ -547,6 +547,8 @@ module acb_link_tb;
 
   // Disable while the handshake repeats after an rx reset, and before an acknowledge
   task automatic run_withdraw();
+    logic [31:0] data;
+    int polls;
     int refusals;
     int most_polls;
     longint width;
@@ -574,7 +576,6 @@ module acb_link_tb;
     refusals = 0;
     most_polls = 0;
     for (int attempt = 0; attempt < 50; attempt++) begin
-      logic [31:0] data;
       #(longint'($urandom_range(0, 9999)));
       csr_quick(1'b1, CONTROL, 32'd1, data);
       repeat (attempt % 3) @(posedge clk_core);
@@ -591,7 +592,29 @@ module acb_link_tb;
     end
     $display("PROGRESS %0t ps %s: %0d of 8 writes under the rx reset with rx_clk stopped refused, STATUS pending for %0d polls",
              $time, test_name, refusals, most_polls);
-    enable_link();
+
+    // Enable under the rx reset with rx_clk stopped, acknowledged once both are back
+    source_control(SOURCE_STOP, link_rate, '0, 0, 0);
+    #(100 * NS);
+    rx_rst_n = 1'b0;
+    #(longint'($urandom_range(0, 20000)));
+    csr_quick(1'b1, CONTROL, 32'd1, data);
+    csr_quick(1'b0, STATUS, 32'd0, data);
+    if (data[3:2] != 2'b10) begin
+      fail($sformatf("STATUS %h with an enable under the rx reset, expected pending", data));
+    end
+    source_control(SOURCE_CLOCK, link_rate, '0, $time + longint'($urandom_range(0, 8137)), 0);
+    #(longint'($urandom_range(0, 20000)));
+    rx_rst_n = 1'b1;
+    csr_quick(1'b0, STATUS, 32'd0, data);
+    for (polls = 0; polls < 100 && data[3:2] != 2'b01; polls++) begin
+      csr_quick(1'b0, STATUS, 32'd0, data);
+    end
+    if (data[3:2] != 2'b01) begin
+      fail($sformatf("an enable written under the rx reset was never acknowledged, STATUS %h", data));
+    end
+    $display("PROGRESS %0t ps %s: an enable written under the rx reset acknowledged %0d polls after it ended",
+             $time, test_name, polls);
   endtask
 
   // Run selection
