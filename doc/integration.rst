@@ -411,7 +411,10 @@ Bringing up a bond
 
 To change one link's rate or table while the others run, clear its ``CONTROL.enable``, wait until ``STATUS[3:2]``
 (acknowledge and pending) reads 0, rewrite it and enable it again. Then write the new stripe table into the inactive copy and commit. The copies
-switch at a hyperframe-start beat that every active link shares.
+switch at a hyperframe-start beat that every active link shares. A link whose ``rx_clk`` is stopped, for example with
+its SerDes down, cannot settle the handshake, so reconfigure it under its rx reset. With its ``rx_rst_nN`` asserted,
+``STATUS[3:2]`` reads 0 once ``CONTROL.enable`` is clear. An enable written meanwhile is acknowledged after the reset
+ends with ``rx_clk`` running.
 
 Test
 ----

@@ -333,6 +333,8 @@ Partition registers
 A guarded register is written only while ``CONTROL.enable`` is 0 and ``STATUS[3:2]`` is 0. Otherwise the write is
 refused, the register keeps its value and ``STATUS.refused`` is set; the access itself ends without ``reg_error``.
 ``STATUS.pending`` is set while ``CONTROL.enable`` or the request held for the rx half differs from the acknowledge.
+While the link's rx half is in reset, the request and the acknowledge are held clear, so with ``CONTROL.enable`` at 0
+``STATUS[3:2]`` reads 0 even if ``rx_clk`` is stopped.
 
 Partition ports
 ---------------

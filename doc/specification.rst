@@ -175,12 +175,16 @@ of ``RATE``, ``LOSS_THRESHOLD`` and the container table. Enabling is a four-phas
 request, which crosses to the rx half, and the rx half loads its shadow copy and then acknowledges. When the request is
 withdrawn, the rx half stops writing at a word boundary, returns the framer to hunting and withdraws its acknowledge.
 The request takes the value of ``CONTROL.enable`` only while the acknowledge matches it, so an enable that is cleared
-before its acknowledge is still acknowledged and then withdrawn. Writes to ``RATE``, ``LOSS_THRESHOLD`` and the
-container table are refused, and set the sticky ``STATUS.refused`` bit, unless ``CONTROL.enable``, the request and the
-acknowledge are all clear. The shadow copy therefore never changes while the rx half reads it. ``STATUS.pending`` shows
-a handshake that has not settled, for example an enable with ``rx_clk`` stopped, or an enable cleared before its
-acknowledge until the rx half has acknowledged and withdrawn it. After an rx reset alone the handshake repeats by
-itself, since the request is kept in the core domain.
+before its acknowledge is still acknowledged and then withdrawn. While the rx half is in reset, the core half holds the
+request clear and counts the acknowledge as clear. The rx half's request synchronizer and shadow copy are in reset
+then too, and the request is raised again only after the core half has seen the rx reset released, so the rx half
+never acts on a request from before its reset. Writes to ``RATE``, ``LOSS_THRESHOLD`` and the container table are
+refused, and set the sticky ``STATUS.refused`` bit, unless ``CONTROL.enable``, the request and the acknowledge are all
+clear. The shadow copy therefore never changes while the rx half reads it. ``STATUS.pending`` shows a handshake that
+has not settled, for example an enable with ``rx_clk`` stopped, or an enable cleared before its acknowledge until the
+rx half has acknowledged and withdrawn it. An enable cleared with ``rx_clk`` stopped stays pending until the rx reset
+is asserted, so a link whose ``rx_clk`` is stopped is reconfigured under its rx reset. After an rx reset alone the
+handshake repeats by itself, since ``CONTROL.enable`` is kept in the core domain.
 
 Top ``acb_top``
 ---------------
