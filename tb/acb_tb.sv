@@ -2179,6 +2179,173 @@ module acb_tb;
     expect_register(READ_DELAY, 32'hFFFF, 32'h0, "read delay with no alignment");
   endtask
 
+  // Two high-rate links 200 cycles apart, aligned with no reserve
+  task automatic align_pair(stripe_t stripe, int skew_ns, logic [7:0] bond);
+    power_up(8'h00);
+    stop_idle_links(8'h03);
+    link_skew[0] = longint'($urandom_range(0, 999));
+    link_skew[1] = link_skew[0] + longint'(skew_ns) * NS;
+    for (int i = 0; i < 2; i++) begin
+      write_register(link_register(i, LOSS_THRESHOLD), 32'd0);
+      configure_link(i, RATE_HIGH, full_table(RATE_HIGH, CONTAINERS));
+    end
+    u_monitor.progress_beats = 16 * MAX_SAMPLES;
+    enable_links(8'h03);
+    start_streams(8'h03, 1500 * NS);
+    write_stripe(stripe);
+    commit_at_once(stripe);
+    write_register(BOND_LINKS, {24'd0, bond});
+    hold_until_lock(8'h03, 1);
+    wait_first_alignment(bond);
+    $display("PROGRESS %0t ps %s: delays %0d and %0d", $time, test_name, link_delay[0], link_delay[1]);
+  endtask
+
+  // Poll a link's status until it is readmitted or flagged
+  task automatic wait_rejoin(int link, int admissions, int limit_us, output logic [31:0] status);
+    read_register(LINK_STATUS + link, status);
+    for (int waited = 0; waited < limit_us && !status[17] && u_monitor.admissions[link] < admissions; waited++) begin
+      #(1 * US);
+      read_register(LINK_STATUS + link, status);
+    end
+    $display("PROGRESS %0t ps %s: LINK_STATUS of link %0d reads %h", $time, test_name, link, status);
+  endtask
+
+  // ALIGN_RESERVE raised after the alignment, then the latest link relocks at its old place
+  task automatic run_reserve_kept();
+    logic [31:0] data;
+    int read_delay;
+    watchdog = 400 * US;
+    align_pair(bonded_stripe(MAX_SAMPLES, 8'h03), 200, 8'h03);
+    read_register(READ_DELAY, data);
+    read_delay = int'(data[15:0]);
+    run_traffic(2 * US);
+
+    // The new reserve waits for the next realignment, so T - t of 36 still admits link 1
+    write_register(ALIGN_RESERVE, 32'd40);
+    u_monitor.allow_loss[1] = 1'b1;
+    source_spurious_code(1);
+    wait_loss(1, 1, 2 * US, "link 1 to lose sync");
+    wait_rejoin(1, 2, 200, data);
+    if (u_monitor.admissions[1] < 2 || data[17]) begin
+      fail($sformatf("link 1 at its old place was not readmitted after ALIGN_RESERVE was raised, LINK_STATUS %h", data));
+      finish_run();
+    end
+    #(2 * US);
+    u_monitor.allow_loss[1] = 1'b0;
+    expect_register(READ_DELAY, 32'hFFFF, read_delay, "read delay after the readmission");
+    expect_register(LINK_STATUS + 1, 32'h0003_0000, 32'h0001_0000, "readmitted link 1");
+    run_traffic(2 * US);
+    check_status(8'h03, 8'h02);
+  endtask
+
+  // A bond moved to another link through BOND_LINKS of 0 aligns afresh
+  task automatic run_bond_rewrite();
+    logic [31:0] data;
+    watchdog = 400 * US;
+    align_pair(bonded_stripe(MAX_SAMPLES, 8'h03), 1000, 8'h03);
+    run_traffic(2 * US);
+
+    // Link 1's delay of about 1,000 belongs to the old bond and must not set the new base
+    u_monitor.allow_loss = 8'h03;
+    u_monitor.monitoring = 1'b0;
+    write_register(BOND_LINKS, 32'h00);
+    write_register(BOND_LINKS, 32'h02);
+    $display("PROGRESS %0t ps %s: BOND_LINKS written 0 and then 2", $time, test_name);
+    read_register(ALIGN_STATUS, data);
+    for (int waited = 0; waited < 150 && !(data[0] && data[9]); waited++) begin
+      #(1 * US);
+      read_register(ALIGN_STATUS, data);
+    end
+    $display("PROGRESS %0t ps %s: ALIGN_STATUS reads %h", $time, test_name, data);
+    if (!(data[0] && data[9])) begin
+      fail($sformatf("link 1 alone never aligned, ALIGN_STATUS %h", data));
+    end
+    expect_register(LINK_STATUS + 1, 32'h0003_FFFF, 32'h0001_0000, "link 1 aligned alone, delay 0");
+    expect_register(READ_DELAY, 32'hFFFF, ALIGN_MARGIN, "read delay of link 1 alone");
+  endtask
+
+  // A flagged link that is down keeps its flag through a new alignment by itself
+  task automatic run_flag_kept();
+    logic [31:0] data;
+    longint code_at;
+    watchdog = 400 * US;
+    align_pair(bonded_stripe(MAX_SAMPLES, 8'h01), 200, 8'h01);
+
+    // Link 1 joins the bond 200 cycles after the aligned link and is flagged
+    write_register(BOND_LINKS, 32'h03);
+    wait_rejoin(1, 1, 80, data);
+    if (!data[17] || u_monitor.admissions[1] != 0) begin
+      fail($sformatf("link 1 added 200 cycles late was not flagged, LINK_STATUS %h", data));
+      finish_run();
+    end
+
+    // Hold link 1 down and drop link 0, which relocks and is aligned alone
+    code_at = next_code(0, 0);
+    rx_rst_n[1] = 1'b0;
+    u_monitor.allow_loss = 8'h03;
+    u_monitor.resync = 1'b1;
+    rx_rst_n[0] = 1'b0;
+    #(100 * NS);
+    rx_rst_n[0] = 1'b1;
+    $display("PROGRESS %0t ps %s: rx_rst_n1 held, rx_rst_n0 pulsed", $time, test_name);
+    #(500 * NS);
+    hold_clocks_until(code_at + longint'(link_hyperframe_ps(0)) - 3 * US);
+    read_register(ALIGN_STATUS, data);
+    for (int waited = 0; waited < 150 && !data[8]; waited++) begin
+      #(1 * US);
+      read_register(ALIGN_STATUS, data);
+    end
+    $display("PROGRESS %0t ps %s: ALIGN_STATUS reads %h", $time, test_name, data);
+    if (!data[8]) begin
+      fail($sformatf("link 0 never became active again, ALIGN_STATUS %h", data));
+      finish_run();
+    end
+    expect_register(LINK_STATUS + 1, 32'h0003_0000, 32'h0002_0000, "link 1, not measured by the new alignment");
+  endtask
+
+  // A failed new alignment by itself leaves the kept delays as they were
+  task automatic run_collect_fail();
+    logic [31:0] data;
+    int shift;
+    int number;
+    longint code_at;
+    watchdog = 400 * US;
+    failed_allowed = 1'b1;
+    align_pair(bonded_stripe(MAX_SAMPLES, 8'h03), 200, 8'h03);
+    run_traffic(2 * US);
+
+    // Every collection now fails on DELAY_LIMIT
+    write_register(DELAY_LIMIT, 32'd100);
+    u_monitor.allow_loss = 8'h03;
+    u_monitor.monitoring = 1'b0;
+
+    // Both links lose sync, and link 1's line comes back 60 cycles later
+    source_spurious_code(0);
+    source_spurious_code(1);
+    #(1 * US);
+    shift = 60;
+    code_at = next_code(1, 2 * US) + longint'(shift) * core_period;
+    number = int'(source_hyperframe[1]) + int'((code_at - source_code[1]) / longint'(link_hyperframe_ps(1)));
+    source_restart(1, code_at, number,
+                   int'(((code_at - $time - 10 * NS) * period_denominator(RATE_HIGH)) / period_numerator(RATE_HIGH)));
+    $display("PROGRESS %0t ps %s: both links lost, link 1's line moved %0d cycles later", $time, test_name, shift);
+
+    // Wait for collections over both links
+    while ($time < code_at + 2 * longint'(link_hyperframe_ps(1)) + 5 * US) begin
+      #(1 * US);
+    end
+    read_register(link_register(1, STATUS), data);
+    $display("PROGRESS %0t ps %s: STATUS of link 1 reads %h", $time, test_name, data);
+    read_register(ALIGN_STATUS, data);
+    $display("PROGRESS %0t ps %s: ALIGN_STATUS reads %h", $time, test_name, data);
+    if (data[0] || !data[1]) begin
+      fail($sformatf("ALIGN_STATUS %h, expected failed collections", data));
+    end
+    for (int i = 0; i < 2; i++) begin
+      expect_register(LINK_STATUS + i, 32'h0000_FFFF, link_delay[i], "kept delay after failed collections");
+    end
+  endtask
+
   // Run selection
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -2214,6 +2381,10 @@ module acb_tb;
       "auto_align": run_auto_align();
       "readmit_late": run_readmit_late();
       "collect_span": run_collect_span();
+      "reserve_kept": run_reserve_kept();
+      "bond_rewrite": run_bond_rewrite();
+      "flag_kept": run_flag_kept();
+      "collect_fail": run_collect_fail();
       default: fail($sformatf("no run named %s", test_name));
     endcase
     finish_run();
