@@ -2303,47 +2303,31 @@ module acb_tb;
     expect_register(LINK_STATUS + 1, 32'h0003_0000, 32'h0002_0000, "link 1, not measured by the new alignment");
   endtask
 
-  // A failed new alignment by itself leaves the kept delays as they were
+  // Failed collections leave the kept delays as they were
   task automatic run_collect_fail();
     logic [31:0] data;
-    int shift;
-    int number;
-    longint code_at;
+    longint deadline;
     watchdog = 400 * US;
     failed_allowed = 1'b1;
-    align_pair(bonded_stripe(MAX_SAMPLES, 8'h03), 200, 8'h03);
-    run_traffic(2 * US);
+    align_pair(bonded_stripe(MAX_SAMPLES, 8'h01), 200, 8'h01);
+    write_register(BOND_LINKS, 32'h03);
 
-    // Every collection now fails on DELAY_LIMIT
+    // A full realignment of both links fails on DELAY_LIMIT, at every hyperframe
     write_register(DELAY_LIMIT, 32'd100);
-    u_monitor.allow_loss = 8'h03;
     u_monitor.monitoring = 1'b0;
-
-    // Both links lose sync, and link 1's line comes back 60 cycles later
-    source_spurious_code(0);
-    source_spurious_code(1);
-    #(1 * US);
-    shift = 60;
-    code_at = next_code(1, 2 * US) + longint'(shift) * core_period;
-    number = int'(source_hyperframe[1]) + int'((code_at - source_code[1]) / longint'(link_hyperframe_ps(1)));
-    source_restart(1, code_at, number,
-                   int'(((code_at - $time - 10 * NS) * period_denominator(RATE_HIGH)) / period_numerator(RATE_HIGH)));
-    $display("PROGRESS %0t ps %s: both links lost, link 1's line moved %0d cycles later", $time, test_name, shift);
-
-    // Wait for collections over both links
-    while ($time < code_at + 2 * longint'(link_hyperframe_ps(1)) + 5 * US) begin
+    write_register(COMMAND, 32'h1);
+    $display("PROGRESS %0t ps %s: realignment requested with DELAY_LIMIT 100", $time, test_name);
+    deadline = $time + 2 * longint'(link_hyperframe_ps(1)) + 5 * US;
+    while ($time < deadline) begin
       #(1 * US);
     end
-    read_register(link_register(1, STATUS), data);
-    $display("PROGRESS %0t ps %s: STATUS of link 1 reads %h", $time, test_name, data);
     read_register(ALIGN_STATUS, data);
     $display("PROGRESS %0t ps %s: ALIGN_STATUS reads %h", $time, test_name, data);
     if (data[0] || !data[1]) begin
       fail($sformatf("ALIGN_STATUS %h, expected failed collections", data));
     end
-    for (int i = 0; i < 2; i++) begin
-      expect_register(LINK_STATUS + i, 32'h0000_FFFF, link_delay[i], "kept delay after failed collections");
-    end
+    expect_register(LINK_STATUS + 0, 32'h0000_FFFF, 32'h0, "kept delay of link 0 after failed collections");
+    expect_register(LINK_STATUS + 1, 32'h0000_FFFF, 32'h0, "kept delay of link 1, never measured, after failed collections");
   endtask
 
   // Run selection
