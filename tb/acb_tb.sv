@@ -2218,6 +2218,9 @@ module acb_tb;
     align_pair(bonded_stripe(MAX_SAMPLES, 8'h03), 200, 8'h03);
     read_register(READ_DELAY, data);
     read_delay = int'(data[15:0]);
+
+    // The first collection times out, since link 0's first hyperframe word comes before link 1 locks
+    write_register(ALIGN_STATUS, 32'h2);
     run_traffic(2 * US);
 
     // The new reserve waits for the next realignment, so T - t of 36 still admits link 1

@@ -127,6 +127,12 @@ module acb_align (
   logic [23:0]        check_difference;
   // verilator lint_on UNUSEDSIGNAL
   logic [15:0]        finish_delay;
+  logic [16:0]        moved_delay;
+  logic [15:0]        offset [8];
+  logic [15:0]        reserve_kept;
+  logic [7:0]         delay_valid;
+  logic               keep_base;
+  logic               automatic_collect;
 
   logic [7:0]         eligible_collect;
   logic [7:0]         eligible_due;
@@ -182,7 +188,10 @@ module acb_align (
   end
 
   // Decide the mode changes
-  assign locks_complete = automatic_mode ? |(bond_links & link_locked) : ((bond_links != 8'd0) && ((bond_links & ~link_locked) == 8'd0));
+  // A new alignment by itself needs a bonded link whose delay belongs to the current bond
+  assign keep_base = |(bond_links & delay_valid);
+  assign automatic_collect = automatic_mode && keep_base;
+  assign locks_complete = automatic_collect ? |(bond_links & link_locked) : ((bond_links != 8'd0) && ((bond_links & ~link_locked) == 8'd0));
   assign collect_start = (mode == LOCK_WAIT) && locks_complete;
   assign collect_timeout = (mode == COLLECT) && window_open && (window_count == WINDOW_CYCLES);
   assign collect_done = (mode == COLLECT) && (target != 8'd0) && (collected == target);
@@ -207,11 +216,12 @@ module acb_align (
       if (command_realign) begin
         automatic_mode <= 1'b0;
       end else if (restart_automatic) begin
-        automatic_mode <= 1'b1;
+        automatic_mode <= keep_base;
       end
     end else if (collect_start) begin
       mode <= COLLECT;
-      target <= automatic_mode ? (bond_links & link_locked) : bond_links;
+      automatic_mode <= automatic_collect;
+      target <= automatic_collect ? (bond_links & link_locked) : bond_links;
     end else if (collect_done) begin
       mode <= FINISH;
     end else if (finish_done) begin
@@ -259,8 +269,9 @@ module acb_align (
   // Take the kept delay of the first collected link in a new alignment by itself
   // Its time less that delay is the old base, so the links that it does not collect keep
   // their delays and are readmitted in their old places. A link that needs a realignment
-  // has no valid delay, and a full alignment measures from the first link's own time.
-  assign delay_kept = (mode == COLLECT) ? ({8{automatic_mode}} & ~realign_needed) : 8'hFF;
+  // has no valid delay, nor has a link whose delay was kept from an earlier bond, and a
+  // full alignment measures from the first link's own time.
+  assign delay_kept = (mode == COLLECT) ? ({8{automatic_mode}} & ~realign_needed & delay_valid) : 8'hFF;
 
   // Queue the starts
   // A start that is not eligible when it is looked at is dropped. It belongs to a link
@@ -428,6 +439,7 @@ module acb_align (
       delay_sum <= '0;
       origin_time <= '0;
       read_delay <= '0;
+      moved_delay <= '0;
     end else if (mode != FINISH || restart) begin
       finish_step <= FINISH_SPREAD;
       finish_link <= '0;
@@ -445,14 +457,16 @@ module acb_align (
           finish_step <= FINISH_SUM;
         end
         FINISH_SUM: begin
-          delay_sum <= {1'b0, spread} + {1'b0, ALIGN_MARGIN} + {1'b0, align_reserve};
+          delay_sum <= {1'b0, spread} + {1'b0, ALIGN_MARGIN} + {1'b0, reserve_kept};
+          moved_delay <= {1'b0, read_delay} - {spread_min[15], spread_min};
           finish_step <= FINISH_KEEP;
         end
         // Keep the larger read delay after an automatic alignment, so that a link that
-        // comes back later with its old delay still fits. DELAY_LIMIT applies to the kept value.
+        // comes back later with its old delay still fits. The old read delay grows by the
+        // cycles that the base moved earlier. DELAY_LIMIT applies to the kept value.
         FINISH_KEEP: begin
-          if (automatic_mode && ({1'b0, read_delay} > delay_sum)) begin
-            delay_sum <= {1'b0, read_delay};
+          if (automatic_mode && (moved_delay > delay_sum)) begin
+            delay_sum <= moved_delay;
           end
           finish_step <= FINISH_CHECK;
         end
@@ -477,8 +491,24 @@ module acb_align (
     end
   end
 
+  // Hold the collected offsets until the alignment is accepted
+  always_ff @(posedge clk_core) begin
+    if (!core_rst_n) begin
+      for (int link = 0; link < 8; link++) begin
+        offset[link] <= '0;
+      end
+    end else begin
+      for (int link = 0; link < 8; link++) begin
+        if (decide_collect && (process_link == 3'(link))) begin
+          offset[link] <= collect_offset;
+        end
+      end
+    end
+  end
+
   // Keep the delay of each link
-  assign finish_delay = delay[finish_link] - spread_min;
+  // Bonded links that the alignment did not collect move with the base as well.
+  assign finish_delay = (target[finish_link] ? offset[finish_link] : delay[finish_link]) - spread_min;
 
   always_ff @(posedge clk_core) begin
     if (!core_rst_n) begin
@@ -487,9 +517,7 @@ module acb_align (
       end
     end else begin
       for (int link = 0; link < 8; link++) begin
-        if (decide_collect && (process_link == 3'(link))) begin
-          delay[link] <= collect_offset;
-        end else if ((mode == FINISH) && (finish_step == FINISH_DELAYS) && (finish_link == 3'(link)) && target[link]) begin
+        if ((mode == FINISH) && (finish_step == FINISH_DELAYS) && (finish_link == 3'(link)) && (target[link] || bond_links[link])) begin
           delay[link] <= finish_delay;
         end else if (admit_set[link]) begin
           delay[link] <= readmit_delay;
@@ -498,16 +526,38 @@ module acb_align (
     end
   end
 
+  // Mark the delays measured in the current bond
+  always_ff @(posedge clk_core) begin
+    if (!core_rst_n) begin
+      delay_valid <= '0;
+    end else if (finish_done) begin
+      delay_valid <= (delay_valid | target) & bond_links;
+    end else begin
+      delay_valid <= (delay_valid | admit_set) & bond_links;
+    end
+  end
+
   for (genvar link = 0; link < 8; link++) begin : g_delay
     assign link_delay[16 * link +: 16] = delay[link];
   end
 
-  // Register the readmission floor, which follows ALIGN_RESERVE from the register block
+  // Take ALIGN_RESERVE while a full alignment waits for its links
+  // A new alignment by itself keeps the reserve of the full alignment that set the base,
+  // so that the readmission floor fits every kept delay.
+  always_ff @(posedge clk_core) begin
+    if (!core_rst_n) begin
+      reserve_kept <= '0;
+    end else if ((mode == LOCK_WAIT) && !automatic_collect) begin
+      reserve_kept <= align_reserve;
+    end
+  end
+
+  // Register the readmission floor
   always_ff @(posedge clk_core) begin
     if (!core_rst_n) begin
       readmit_floor <= READMIT_MARGIN;
     end else begin
-      readmit_floor <= {1'b0, align_reserve} + READMIT_MARGIN;
+      readmit_floor <= {1'b0, reserve_kept} + READMIT_MARGIN;
     end
   end
 
@@ -577,8 +627,10 @@ module acb_align (
       align_failed <= 1'b0;
       loss_cause <= '0;
     end else begin
-      if (command_realign || finish_done) begin
+      if (command_realign) begin
         realign_needed <= '0;
+      end else if (finish_done) begin
+        realign_needed <= realign_needed & ~target & bond_links;
       end else begin
         realign_needed <= (realign_needed | realign_set) & ~admit_set & bond_links;
       end
