@@ -213,11 +213,13 @@ First alignment waits until every bonded link is locked. From the first hyperfra
 link must deliver a hyperframe word within 4,444 cycles (one buffer span at the low rate). The manager compares the
 times of the collected words with that span, and waits 32 cycles longer for the words in its processing queue. Otherwise
 ``ALIGN_STATUS.failed`` is set and collection starts again with the next hyperframe word. With times ``t_i`` and the
-earliest ``t_0``, each link's delay is ``d_i = t_i - t_0`` and the read delay is ``D = max(d_i) + 36 + ALIGN_RESERVE``
-cycles, computed in 17 bits. The 36-cycle margin is two SRAM words at the low rate (8 samples at 230.4 Msps, 34.7 ns)
+earliest ``t_0``, each link's delay is ``d_i = t_i - t_0`` and the read delay is ``D = max(d_i) + 36 + R`` cycles,
+computed in 17 bits. The reserve ``R`` is ``ALIGN_RESERVE`` as it reads when the collection starts, so a value written
+later takes effect at the next full alignment. The 36-cycle margin is two SRAM words at the low rate (8 samples at 230.4 Msps, 34.7 ns)
 with every container in use. A link whose container table fills its first SRAM word more slowly needs the difference in
 ``ALIGN_RESERVE``, because its hyperframe-start word is complete only at its fourth sample. When ``D`` exceeds
-``DELAY_LIMIT`` the alignment fails, ``ALIGN_STATUS.failed`` is set and collection starts again. The reset value of
+``DELAY_LIMIT`` the alignment fails, ``ALIGN_STATUS.failed`` is set and collection starts again. The kept delays
+change only when an alignment is accepted. The reset value of
 ``DELAY_LIMIT`` (1,320 cycles) keeps the earliest high-rate link below the blocking mark of 240 words at the start beat:
 (240 - 4) words at 0.1728 words a cycle is 1,365 cycles, less the 36-cycle margin. Otherwise the read delay is kept, and
 every collected link becomes active at the hyperframe-start beat due at ``t_0 + D``.
@@ -230,13 +232,19 @@ kept when any link is lost.
 A software request (``COMMAND.realign``) starts a full realignment, which waits for every bonded link as the first
 alignment does. It stops the beats at once, and they resume at the new alignment's first hyperframe-start beat. When no
 bonded link is active any longer and no realignment is pending, a new alignment starts by itself over the bonded links
-that are locked, without waiting for links that are down. It waits until at least one bonded link is locked. It measures
-the links that it collects from the old base, which is the time of the first collected link less that link's delay (or
-its time alone when the link needs a realignment), and moves the base only to a collected link that comes earlier. Links
-that it does not collect keep their delays, so they are readmitted in their old places in whatever order the links come
-back. It keeps the larger of the old read delay and its own, so that a link that comes back later with its old delay
-still fits. A change of ``BOND_LINKS`` takes effect at once: a link taken out becomes inactive, and a link added is
-admitted as a lost link that has locked again.
+that are locked, without waiting for links that are down. It waits until at least one bonded link is locked, and it
+keeps the reserve ``R`` of the full alignment. It measures the links that it collects from the old base, which is the
+time of the first collected link less that link's delay (or its time alone when the link needs a realignment or has no
+delay measured in the present bond), and moves the base only to a collected link that comes earlier. Links that it does
+not collect keep their places, so they are readmitted there in whatever order the links come back. When the base moves
+earlier by ``x`` cycles, their delays and the old read delay grow by ``x``. The new alignment keeps the larger of that
+read delay and its own, so that a link that comes back later with its old delay still fits. It clears the realignment
+flags of the links that it collects only.
+
+A change of ``BOND_LINKS`` takes effect at once: a link taken out becomes inactive and its delay is no longer kept, and
+a link added is admitted as a lost link that has locked again. When no bonded link is active any longer and none of the
+bonded links has a delay measured in the present bond (for example after ``BOND_LINKS`` is written with 0), the next
+alignment is a full alignment.
 
 Loss and readmission
 ~~~~~~~~~~~~~~~~~~~~
@@ -258,8 +266,8 @@ high rate, longer than the pipeline takes to issue the waiting beats. A lost lin
 A lost link's write address runs free, and no overflow is counted for it until it is active again. A lost bonded link
 whose ``link_state`` is locked (again, or still, when it was dropped by the wait limit, an overflow or the blocking
 rule) is timestamped at its next hyperframe word. With the due time ``T`` of that hyperframe's start beat, the link is
-readmitted when ``32 + ALIGN_RESERVE <= T - t_j <= D + 4``. Both bounds allow four cycles beyond the alignment's own
-window, whose latest link runs at ``36 + ALIGN_RESERVE``, because a link's timestamp moves by a cycle or two between
+readmitted when ``32 + R <= T - t_j <= D + 4``, with the reserve ``R`` of the alignment that set ``D``. Both bounds
+allow four cycles beyond the alignment's own window, whose latest link runs at ``36 + R``, because a link's timestamp moves by a cycle or two between
 hyperframes through the elastic buffer's synchronizers. The 36-cycle margin covers the loss at the lower bound, and the
 reserve keeps a link that fills its first word slowly from being admitted before that word can be complete. The
 readmitted link's delay becomes ``d_j = t_j - (T - D)``, or zero when that is negative, its read address is set to that
