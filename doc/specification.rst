@@ -239,11 +239,9 @@ bonded link is active any longer and no realignment is pending, a new alignment 
 that are locked, without waiting for links that are down. It waits until at least one bonded link is locked, and it
 keeps the reserve ``R`` of the full alignment. It measures the links that it collects from the old base, which is the
 time of the first collected link less that link's delay (or its time alone when the link needs a realignment or has no
-delay measured in the present bond), and moves the base only to a collected link that comes earlier. Links that it does
-not collect keep their places, so they are readmitted there in whatever order the links come back. When the base moves
-earlier by ``x`` cycles, their delays and the old read delay grow by ``x``. The new alignment keeps the larger of that
-read delay and its own, so that a link that comes back later with its old delay still fits. It clears the realignment
-flags of the links that it collects only.
+delay measured in the present bond). Links that it does not collect keep their places, so they are readmitted there in
+whatever order the links come back. The new alignment keeps the larger of the old read delay and its own, so that a link
+that comes back later with its old delay still fits. It clears the realignment flags of the links that it collects only.
 
 A change of ``BOND_LINKS`` takes effect at once: a link taken out becomes inactive and its delay is no longer kept, and
 a link added is admitted as a lost link that has locked again. When no bonded link is active any longer and none of the

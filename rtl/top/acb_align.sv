@@ -127,7 +127,6 @@ module acb_align (
   logic [23:0]        check_difference;
   // verilator lint_on UNUSEDSIGNAL
   logic [15:0]        finish_delay;
-  logic [16:0]        moved_delay;
   logic [15:0]        offset [8];
   logic [15:0]        reserve_kept;
   logic [7:0]         delay_valid;
@@ -439,7 +438,6 @@ module acb_align (
       delay_sum <= '0;
       origin_time <= '0;
       read_delay <= '0;
-      moved_delay <= '0;
     end else if (mode != FINISH || restart) begin
       finish_step <= FINISH_SPREAD;
       finish_link <= '0;
@@ -458,15 +456,13 @@ module acb_align (
         end
         FINISH_SUM: begin
           delay_sum <= {1'b0, spread} + {1'b0, ALIGN_MARGIN} + {1'b0, reserve_kept};
-          moved_delay <= {1'b0, read_delay} - {spread_min[15], spread_min};
           finish_step <= FINISH_KEEP;
         end
         // Keep the larger read delay after an automatic alignment, so that a link that
-        // comes back later with its old delay still fits. The old read delay grows by the
-        // cycles that the base moved earlier. DELAY_LIMIT applies to the kept value.
+        // comes back later with its old delay still fits. DELAY_LIMIT applies to the kept value.
         FINISH_KEEP: begin
-          if (automatic_mode && (moved_delay > delay_sum)) begin
-            delay_sum <= moved_delay;
+          if (automatic_mode && ({1'b0, read_delay} > delay_sum)) begin
+            delay_sum <= {1'b0, read_delay};
           end
           finish_step <= FINISH_CHECK;
         end
@@ -507,8 +503,7 @@ module acb_align (
   end
 
   // Keep the delay of each link
-  // Bonded links that the alignment did not collect move with the base as well.
-  assign finish_delay = (target[finish_link] ? offset[finish_link] : delay[finish_link]) - spread_min;
+  assign finish_delay = offset[finish_link] - spread_min;
 
   always_ff @(posedge clk_core) begin
     if (!core_rst_n) begin
@@ -517,7 +512,7 @@ module acb_align (
       end
     end else begin
       for (int link = 0; link < 8; link++) begin
-        if ((mode == FINISH) && (finish_step == FINISH_DELAYS) && (finish_link == 3'(link)) && (target[link] || bond_links[link])) begin
+        if ((mode == FINISH) && (finish_step == FINISH_DELAYS) && (finish_link == 3'(link)) && target[link]) begin
           delay[link] <= finish_delay;
         end else if (admit_set[link]) begin
           delay[link] <= readmit_delay;
