@@ -624,7 +624,8 @@ enable handshake were changed, together with the documented behaviour of ``ALIGN
 and ``COMMAND.commit``, csr access after a core reset, the disabled framer, ``HYPERFRAME_BEATS`` of 0 and the bonded
 lines' common frequency. The changed plan was reviewed against the requirements alone, and each case was worked
 through the RTL of the same revision. Cases M1, M4, M7 and M9 were also reproduced in simulation with scenarios that
-are not part of the testbench. No fix has been decided yet.
+are not part of the testbench. The disposition of each finding follows. Each RTL fix has a run that fails on the RTL
+before it.
 
 .. list-table::
    :header-rows: 1
@@ -643,9 +644,9 @@ are not part of the testbench. No fix has been decided yet.
        ``COMMAND.realign``, which stops every link's beats, brings it back. A reserve lowered after the alignment
        admits a slow-filling link before its first word can be complete, the case that the floor was raised for.
      - moderate
-     - Proposed: capture the reserve with the read delay when an alignment is accepted (also when a new alignment by
-       itself keeps the old read delay), and take the floor from the captured value.
-     - nothing
+     - Adopted. A full alignment takes ``ALIGN_RESERVE`` when its collection starts, a new alignment by itself keeps
+       that reserve, and the readmission floor is 32 plus the kept reserve.
+     - ``reserve_kept``
    * - M2
      - A link added to ``BOND_LINKS`` is admitted only within four cycles of the aligned links' span, whatever the
        reserve, since the reserve now raises both bounds of the window. Link 0 is aligned alone with
@@ -666,9 +667,12 @@ are not part of the testbench. No fix has been decided yet.
        base moves 3 cycles and ``D`` stays 836. Link 2 comes back at its old place with 2 cycles of its own movement,
        so ``T - t`` is 31 and it is flagged, although it kept its place.
      - moderate
-     - Proposed: when the base moves earlier by ``x``, keep the larger of the old read delay plus ``x`` and the new
-       one, and add ``x`` to the kept delays of links not collected. ``DELAY_LIMIT`` applies to the result.
-     - nothing
+     - No change. The base cannot move earlier: the first link that a new alignment by itself collects is the first
+       to arrive, and every later one arrives after it, so no collected link's offset is below the first link's kept
+       delay. The same holds for the negative offset of M6. Left open: a link readmitted up to four cycles ahead of
+       the base keeps a delay of 0, so a new alignment by itself that collects it first sets the base up to four
+       cycles late, which the other links' readmission window must absorb.
+     - reasoning (no input reaches the case)
    * - M4
      - A change of ``BOND_LINKS`` that leaves no bonded link active starts a new alignment by itself, which measures
        from a kept delay of another bond and keeps that bond's read delay. Links 0 and 1 are aligned at delays 0 and
@@ -678,10 +682,9 @@ are not part of the testbench. No fix has been decided yet.
        never aligns until ``COMMAND.realign``, after which ``D`` is 534. When link 2 is collected first instead, the
        bond is accepted with the old ``D`` of 1,038. The same holds for any link taken out of the bond and put back.
      - moderate
-     - Proposed: start a full alignment, as ``COMMAND.realign`` does, when a write of ``BOND_LINKS`` leaves no bonded
-       link active, and mark a link's kept delay invalid when it leaves ``BOND_LINKS``. An invalid delay is treated as
-       that of a link that needs a realignment.
-     - nothing
+     - Adopted. A delay is kept only while its link stays in ``BOND_LINKS`` and is never used as the base once it is
+       not kept. When no bonded link has a kept delay, the next alignment is a full one.
+     - ``bond_rewrite``
    * - M5
      - A new alignment by itself clears the realignment flags of every link, including links that it did not
        collect and that no alignment has measured since they were flagged. Links 0, 1 and 2 run with delays 0, 300
@@ -691,8 +694,9 @@ are not part of the testbench. No fix has been decided yet.
        alignment measures from link 2's time less its stale 600 cycles, 200 cycles late. Link 0 comes back at its
        old place with ``T - t`` of 836, above ``D + 4``, and is flagged, while the link that moved runs.
      - moderate
-     - Proposed: clear a link's realignment flag only when a full alignment or a readmission measures that link.
-     - nothing
+     - Adopted. An accepted alignment clears the realignment flags of the links that it collected only, and
+       ``COMMAND.realign`` still clears all of them.
+     - ``flag_kept``
    * - M6
      - A collection writes each collected link's offset into its kept delay before the alignment is accepted, and a
        failed collection leaves the raw offset there, negative when the link came earlier than the first link's base.
@@ -702,9 +706,10 @@ are not part of the testbench. No fix has been decided yet.
        and is issued as soon as the start words are written, without the 36-cycle margin. The latest link is then
        read at its write address and can be dropped by its wait limit.
      - moderate
-     - Proposed: keep the collected offsets apart and write the kept delays only when the collection is accepted,
-       after the base has been settled.
-     - nothing
+     - Adopted for the case that arises, a positive offset of a link that a failed collection took (see M3 for the
+       negative one). Collected offsets are held apart and written to the kept delays only after the alignment passes
+       its checks.
+     - ``collect_fail``
    * - M7
      - An advance that reads nothing does not wait for the link's word, so a stripe that advances a link more often
        than it writes, without reading it, carries the read address past the write address. Two high-rate links are
@@ -735,10 +740,12 @@ are not part of the testbench. No fix has been decided yet.
        ``STATUS[3:2]`` to read 0 never ends for a link whose SerDes is down. When ``rx_clk`` returns, the rx half is
        briefly enabled with the old table before the request is withdrawn.
      - minor
-     - Proposed: let the request follow ``CONTROL.enable`` at once while the core copy of the rx reset is asserted,
-       since the rx half loads its shadow copy only after that copy is released. State in the integration notes that
-       a link with a stopped ``rx_clk`` is reconfigured under its rx reset.
-     - nothing (``link_withdraw`` covers the running clock)
+     - Adopted with a change. The request is cleared, rather than made to follow ``CONTROL.enable``, while the core
+       half sees the rx half in reset, because the rx half's request synchronizer leaves reset two to three
+       ``clk_core`` cycles before the core copy of that reset, and a request that followed the enable could race the
+       release. With the enable clear, ``STATUS[3:2]`` then reads 0 under the rx reset even with ``rx_clk`` stopped.
+       The integration notes say that a link with a stopped ``rx_clk`` is reconfigured under its rx reset.
+     - ``link_withdraw``
    * - M10
      - ``ALIGN_STATUS.aligned`` is documented as cleared when a realignment starts, but it also clears when a new
        alignment by itself starts, and a commit then switches the copies at once. After all bonded links are dropped
