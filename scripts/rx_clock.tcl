@@ -75,7 +75,7 @@ progress "reading [dict get $inputs spef]"
 read_spef [dict get $inputs spef]
 
 # Require parasitics on every driven net
-# A driver without a net (the tree builder's dummy loads) and a tie cell need none.
+# A driver without a net (the tree builder's dummy loads), a tie cell and an unread input port need none.
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
 set annotation [split [sta::redirect_string_end] "\n"]
@@ -91,15 +91,18 @@ foreach line $annotation {
         continue
     }
     set pin [get_pins -quiet $name]
+    set port [get_ports -quiet $name]
     set net [expr {[llength $pin] ? [get_nets -quiet -of_objects $pin] : "NULL"}]
     if {[llength $pin] && ($net in {"" NULL} || [string match TIE* [get_property [get_cells -of_objects $pin] ref_name]])} {
+        incr exempt
+    } elseif {[llength $port] && ![llength [get_pins -quiet -of_objects [get_nets -quiet $name]]]} {
         incr exempt
     } else {
         lappend bare $name
     }
 }
 verdict parasitics [expr {![llength $bare]}] \
-    "[llength $bare] drivers without full parasitics [lrange $bare 0 4], $exempt without a net or tied"
+    "[llength $bare] drivers without full parasitics [lrange $bare 0 4], $exempt without a net, tied or unread"
 
 # Read the constraints with the built trees
 progress "reading [dict get $inputs sdc]"
@@ -114,16 +117,17 @@ if {![llength $sinks]} {
     finish
 }
 
-# Judge each edge pair of the latency report
+# Judge the rising edge of the latency report
 # The report takes the latest late arrival and the earliest early arrival over the same flops, with the constraints'
-# derates, so its skew holds the on-chip variation of the tree.
+# derates, so its skew holds the on-chip variation of the tree. Every rx_clk flop takes the rising edge.
 sta::redirect_string_begin
 report_clock_latency -clocks rx_clk -digits 1
 set report [split [sta::redirect_string_end] "\n"]
 set edges 0
 set section ""
 foreach line $report {
-    if {[regexp {^(rise|fall) -> (rise|fall)$} $line section]} {
+    if {$line eq "rise -> rise"} {
+        set section $line
         set network {}
         set latency {}
         continue
@@ -141,18 +145,17 @@ foreach line $report {
             finish
         }
         incr edges
-        set label [string map {" -> " _} $section]
         lassign $network early_value early_pin late_value late_pin
-        verdict insertion_$label [expr {[lindex $latency 1] <= [dict get $limits insertion]}] [format \
+        verdict insertion [expr {[lindex $latency 1] <= [dict get $limits insertion]}] [format \
             "latest rx_clk arrival %.1f ps at %s, limit %s ps" [lindex $latency 1] $late_pin \
             [dict get $limits insertion]]
-        verdict skew_$label [expr {$skew <= [dict get $limits skew]}] [format \
+        verdict skew [expr {$skew <= [dict get $limits skew]}] [format \
             "%.1f ps from the earliest early arrival %.1f ps at %s to the latest %.1f ps, limit %s ps" $skew \
             [lindex $latency 0] $early_pin [lindex $latency 1] [dict get $limits skew]]
         set section ""
     }
 }
 if {!$edges} {
-    verdict latency_report 0 "no rx_clk latency and skew in: [join [lrange $report 0 12] { | }]"
+    verdict latency_report 0 "no rising rx_clk latency and skew in: [join [lrange $report 0 12] { | }]"
 }
 finish

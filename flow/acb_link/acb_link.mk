@@ -160,7 +160,7 @@ link-rx-clock-case: $(LINK_BUILD)/6_final.odb
 	@echo "link: rx_clk check on a detoured framer clock"
 	CASE_DB=$< CASE_OUT=$(LINK_BUILD)/cases/rx_clock_detour CASE_CELLS='u_framer.*' CASE_MATCH='miss_count\[0\]' \
 	    CASE_PIN=CLK $(LINK_OPENROAD) tests/cases/detour.tcl 2>&1 | tee $(LINK_BUILD)/cases/rx_clock_detour_build.log
-	flow/common/expect_fail.sh $(LINK_BUILD)/cases/rx_clock_detour.log "insertion_rise_rise skew_rise_rise" \
+	flow/common/expect_fail.sh $(LINK_BUILD)/cases/rx_clock_detour.log "insertion skew" \
 	    $(call LINK_RX_CLOCK,$(LINK_BUILD)/cases/rx_clock_detour.v,$(LINK_BUILD)/cases/rx_clock_detour.spef)
 
 # Full sign-off of the partition in both modes at every corner
