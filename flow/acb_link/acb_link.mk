@@ -139,29 +139,28 @@ link-gray: $(LINK_VIEWS)
 link-gray-case: $(LINK_BUILD)/6_final.odb
 	@mkdir -p $(LINK_BUILD)/cases
 	@echo "link: Gray pointer check on a detoured pointer bit"
-	CASE_DB=$< CASE_OUT=$(LINK_BUILD)/cases/gray_detour CASE_CELLS='u_elastic_buffer.u_write_gray_sync.*' \
-	    CASE_MATCH='sync_stage1\[2\]' CASE_PIN=D $(LINK_OPENROAD) tests/cases/detour.tcl 2>&1 | \
+	CASE_DB=$< CASE_OUT=$(LINK_BUILD)/cases/gray_detour $(LINK_OPENROAD) tests/cases/gray_detour.tcl 2>&1 | \
 	    tee $(LINK_BUILD)/cases/gray_detour_build.log
 	flow/common/expect_fail.sh $(LINK_BUILD)/cases/gray_detour.log "write_gray_bit2 write_gray_spread" \
 	    $(call LINK_GRAY,$(LINK_BUILD)/cases/gray_detour.odb,$(LINK_BUILD)/cases/gray_detour.spef)
 
 # rx_clk insertion and skew of the routed partition
-# The check must fail on a copy of the partition with one framer flop's clock detoured round the core.
-LINK_RX_CLOCK = env RX_NETLIST=$(1) RX_SPEF=$(2) taskset -c $(LINK_CORES) sta -no_init -no_splash -threads $(LINK_THREADS) \
-    -exit scripts/rx_clock.tcl
+# The check must fail on a copy of the partition's netlist with every clock buffer in front of one framer flop
+# swapped for the weakest hold buffer.
+LINK_RX_CLOCK = env RX_NETLIST=$(1) RX_SPEF=$(LINK_BUILD)/6_final.spef taskset -c $(LINK_CORES) sta -no_init -no_splash \
+    -threads $(LINK_THREADS) -exit scripts/rx_clock.tcl
 
 link-rx-clock: $(LINK_BUILD)/6_final.odb
 	@echo "link: rx_clk insertion and skew"
-	$(call LINK_RX_CLOCK,$(LINK_BUILD)/6_final.v,$(LINK_BUILD)/6_final.spef) 2>&1 | \
-	    tee $(LINK_BUILD)/reports/rx_clock.txt
+	$(call LINK_RX_CLOCK,$(LINK_BUILD)/6_final.v) 2>&1 | tee $(LINK_BUILD)/reports/rx_clock.txt
 
 link-rx-clock-case: $(LINK_BUILD)/6_final.odb
 	@mkdir -p $(LINK_BUILD)/cases
-	@echo "link: rx_clk check on a detoured framer clock"
-	CASE_DB=$< CASE_OUT=$(LINK_BUILD)/cases/rx_clock_detour CASE_CELLS='u_framer.*' CASE_MATCH='miss_count\[0\]' \
-	    CASE_PIN=CLK $(LINK_OPENROAD) tests/cases/detour.tcl 2>&1 | tee $(LINK_BUILD)/cases/rx_clock_detour_build.log
-	flow/common/expect_fail.sh $(LINK_BUILD)/cases/rx_clock_detour.log "insertion skew" \
-	    $(call LINK_RX_CLOCK,$(LINK_BUILD)/cases/rx_clock_detour.v,$(LINK_BUILD)/cases/rx_clock_detour.spef)
+	@echo "link: rx_clk check with weak clock buffers in front of a framer flop"
+	CASE_DB=$< CASE_OUT=$(LINK_BUILD)/cases/rx_clock_weak $(LINK_OPENROAD) tests/cases/rx_clock_weak.tcl 2>&1 | \
+	    tee $(LINK_BUILD)/cases/rx_clock_weak_build.log
+	flow/common/expect_fail.sh $(LINK_BUILD)/cases/rx_clock_weak.log "insertion skew" \
+	    $(call LINK_RX_CLOCK,$(LINK_BUILD)/cases/rx_clock_weak.v)
 
 # Full sign-off of the partition in both modes at every corner
 link-signoff: $(LINK_BUILD)/6_final.gds $(LINK_VIEWS)

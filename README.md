@@ -14,6 +14,17 @@ flat clock script, so the block is not signed off as a whole: the flat clk_core 
 open. Release 1.0 (tag `v1.0`, runs link-5 and top-10) had the trunk budget and the clock cells' threshold voltage
 open as well.
 
+Since release 1.1 the RTL has changed. Tests at the block's and the partition's ports found six faults: a new
+alignment by itself lost the places of links earlier than its first link, two advances of a link between its reads
+counted as one, a slow-filling link readmitted near the late end of its window was dropped by blocking at every
+hyperframe and never flagged, the collection accepted hyperframe words up to 4,476 cycles apart, `SYNC_LOSSES` counted
+an rx reset, and the enable handshake acknowledged a withdrawn request after an rx reset. Each is mended, with a bench
+run that fails on the RTL before the mend. A review of the changed plan (the design review, "Review of the alignment,
+scheduler and handshake mends") found ten more cases, of which six were mended in the RTL in the same way, three in
+the documents, and one was shown not to arise. The sign-off command's function checks pass at both levels on the
+changed RTL. Neither level has been laid out from it yet, so the layout figures below are those of runs link-6 and
+top-12, built from the RTL of release 1.1 (commit adcece3), and the block is not signed off at the current commit.
+
 Since release 1.0, the top's routed ECO stage trims the clock on the routed wires (every clock cell LVT, the partition
 pins brought into their budget window), checks hold with the FF corner alone and mends small misses with finishing
 steps (the specification, Clocking and floorplan; `runs/top11.rst`). The partition gives every clock cell, its tree's
@@ -29,7 +40,7 @@ The specification, the interface, the integration notes, the design review and t
 
 ## Targets and results
 
-Figures come from runs link-6 and top-12, both built by `make` from synthesis on the committed files. Run link-6 is
+Figures come from runs link-6 and top-12, both built by `make` from synthesis on the committed files and both of the RTL of release 1.1; the mutant and coverage rows give the current RTL's figures as well. Run link-6 is
 run link-5's partition flow with its clock cells given their LVT twins after fill (commit 3c06718). Run top-12 is the
 top synthesized against run link-6's views; its routed ECO stage ended at commit 7c37604, and `make top-signoff` at
 that commit went on through fill, the final stage, the GDS and the top's full sign-off; `make link-gray checks` then
@@ -45,7 +56,7 @@ model and are estimates.
 | clk_core insertion, flat | <= 595 ps | 101.5 ps inside the partition (SS, from its view) | 554.6 ps at a top register (`make check-flat-clock`) |
 | clk_core skew, flat | <= 100 ps | 30.0 ps inside the partition (SS, final report) | 143.0 ps, from 411.6 ps (early) to 554.6 ps (miss); 111.5 ps in a trial on run top-10, balanced on the routed wires, with timing unrepaired |
 | clk_core budget, pin to partition pin | registers' midpoint less the partition's insertion from its view (101.5 ps in run link-6's), within 10 ps (specification, Clocking and floorplan) | - | 410.0 to 415.4 ps against 398.8 to 418.8 ps (final report) |
-| rx_clk insertion and skew | <= 350 ps, <= 80 ps | 224.3 ps, 68.7 ps (SS, final report) | no rx flops at the top |
+| rx_clk insertion and skew | <= 350 ps, <= 80 ps | 224.3 ps, 68.7 ps (SS, the flow's final clock report, which judges nothing; see Status) | no rx flops at the top |
 | Output rate, eight links at the high rate | >= 5,529 Msps | 5,529.6 Msps (bench `workload`) | same bench |
 | Read latency | <= 5 cycles | - | 4 pipeline edges (RTL assertion); credit to `pool_valid` 6 cycles at the ports |
 | Cells (estimates) | 22,000, 16,000, 192,000 | 11,707 at EB_DEPTH 24 (13,218 in the final database) | 41,712 of its own at synthesis, 49,149 in the final database |
@@ -60,13 +71,22 @@ model and are estimates.
 
 ## Status
 
-The design is not signed off: both levels pass the sign-off command and every project script but one passes; the
-flat clock script misses the flat skew (below).
+The design is not signed off. The RTL changed after runs link-6 and top-12, and neither level has been laid out from
+the changed RTL, so the layout checks of the sign-off command and the project's scripts on final databases have not
+run on it. On the RTL of release 1.1, both levels passed the sign-off command and every project script but one passed;
+the flat clock script misses the flat skew (below).
 
-The RTL is frozen at commit adcece3, the last commit that changed `rtl/`. A later RTL change needs a reason from a
-report, a review or a failing test.
+The RTL last changed at commit fac8c3d. Every change since adcece3 mends a fault that a bench run shows failing on
+the RTL before it (`tb/README.rst` lists the runs). A later RTL change needs a reason from a report, a review or a
+failing test.
 
-Signed off by the sign-off command:
+On the current RTL (`make ci` at the commit that this README describes), the sign-off command's lock, design, bench,
+coverage and mutant checks pass at both levels. The top bench has 21 runs, the twelve of the design's bench entry and
+nine in an extra bench of the top's configuration, and the partition bench has three. At commit fac8c3d the top's
+checks gave 99.3% of lines, 98.8% of branches and 26 of 30 mutants (20 of 20 control), and the partition's
+(commit 2ed4e89 with the last partition change merged, on its branch) 99.3%, 99.2%, 29 of 30 and 20 of 20.
+
+Signed off by the sign-off command, on the RTL of release 1.1:
 
 - The partition, run link-6: SIGNOFF PASS (28 checks passed), setup +178.1 ps and hold +7.5 ps at FF, static IR drop
   0.21% (`runs/link6.rst`).
@@ -121,6 +141,22 @@ Open, on a row of `signoff/pending` with its figure and cause:
   There, single branches spread their registers over up to 72.3 ps, because the leaf nets route mostly on M2 to M4 at
   about 4.4 times the wire resistance that the tree was built on. A trial tree built on the leaf nets' figure spread
   them no less (`runs/top12.rst`).
+
+Open, and not a pending row, since the sign-off command has not yet judged the new layouts:
+
+- The layouts of both levels from the changed RTL. The partition's `make` from synthesis, with the rx_clk check
+  (`make link-rx-clock`, below) and its full sign-off, and then the top's from synthesis against the new partition's
+  views, its full sign-off and the project's scripts, must be run again. Scripts of earlier ECO steps that the new
+  layout does not need will stay in the tree, outside the build and CI, with the commit at which they run.
+- The rx_clk insertion and skew check (`make link-rx-clock`, in `make signoff`) reads the final partition's netlist
+  and extraction at SS with the constraints' derates and fails above 350 ps or 80 ps. It passed (219.4 ps, 65.3 ps)
+  on a routed partition of the changed RTL before the last partition change, extracted by hand, and no run record
+  holds it yet. Run link-6's 224.3 ps and 68.7 ps in the table are from the flow's clock report, which prints the
+  figures and judges nothing. On its bad input (`make link-rx-clock-case`, the five clock buffers in front of a
+  framer flop swapped for the kit's weakest hold buffer) the same partition failed both items, with 531.4 ps and
+  361.0 ps.
+- The top's static crossing entry now names only the partitions' tied read-data bits 30 to 24. The top's sign-off has
+  not run since, so it is not yet shown to pass with it.
 
 Not met, and not a pending row: the cell estimates. The partition is about half its estimate and the top's own logic
 2.6 times its estimate, with neither padded nor cut.
