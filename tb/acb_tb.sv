@@ -2298,12 +2298,27 @@ module acb_tb;
     check_status(8'h03, 8'h02);
   endtask
 
-  // A bond moved to another link through BOND_LINKS of 0 aligns afresh
+  // A bond moved to another link through BOND_LINKS of 0 aligns afresh, and a bond whose only kept delay is link 2's
+  // aligns again by itself while its other link stays down
   task automatic run_bond_rewrite();
     logic [31:0] data;
-    watchdog = 400 * US;
+    longint code_at;
+    longint lock_at;
+    watchdog = 500 * US;
     align_pair(bonded_stripe(MAX_SAMPLES, 8'h03), 1000, 8'h03);
     run_traffic(2 * US);
+
+    // Start link 2 so that it locks 12 us after link 1's next start code at the earliest
+    source_clock(2, RATE_HIGH, $time + longint'($urandom_range(0, 8137)));
+    configure_link(2, RATE_HIGH, full_table(RATE_HIGH, CONTAINERS));
+    enable_links(8'h04);
+    code_at = next_code(1, 3 * US) - longint'(link_hyperframe_ps(2)) + 12 * US;
+    if (code_at < $time + 1500 * NS) begin
+      code_at = $time + 1500 * NS;
+    end
+    link_code[2] = code_at;
+    source_begin(2, code_at, 0);
+    lock_at = code_at + longint'(link_hyperframe_ps(2));
 
     // Link 1's delay of about 1,000 belongs to the old bond and must not set the new base
     u_monitor.allow_loss = 8'h03;
@@ -2322,6 +2337,62 @@ module acb_tb;
     end
     expect_register(LINK_STATUS + 1, 32'h0003_FFFF, 32'h0001_0000, "link 1 aligned alone, delay 0");
     expect_register(READ_DELAY, 32'hFFFF, ALIGN_MARGIN, "read delay of link 1 alone");
+
+    // Move the bond to link 2 before it locks, and take links 0 and 1 down
+    write_register(BOND_LINKS, 32'h04);
+    write_stripe(bonded_stripe(MAX_SAMPLES, 8'h04));
+    commit_at_once(bonded_stripe(MAX_SAMPLES, 8'h04));
+    if ($time > lock_at - 2 * US) begin
+      fail("link 2 locked before the bond moved to it");
+    end
+    u_monitor.allow_loss = 8'h07;
+    rx_rst_n[0] = 1'b0;
+    rx_rst_n[1] = 1'b0;
+    source_stop(0);
+    source_stop(1);
+    $display("PROGRESS %0t ps %s: BOND_LINKS written 4, links 0 and 1 held in rx reset", $time, test_name);
+    hold_clocks_until(lock_at - 3 * US);
+
+    // Expect a full alignment of link 2 alone
+    read_register(ALIGN_STATUS, data);
+    for (int waited = 0; waited < 150 && !(data[0] && data[10]); waited++) begin
+      #(1 * US);
+      read_register(ALIGN_STATUS, data);
+    end
+    $display("PROGRESS %0t ps %s: ALIGN_STATUS reads %h", $time, test_name, data);
+    if (!(data[0] && data[10])) begin
+      fail($sformatf("link 2 alone never aligned, ALIGN_STATUS %h", data));
+      finish_run();
+    end
+    expect_register(LINK_STATUS + 2, 32'h0003_FFFF, 32'h0001_0000, "link 2 aligned alone, delay 0");
+
+    // Bond link 3 too, which is never enabled, so that link 2 holds the only kept delay
+    write_register(BOND_LINKS, 32'h0C);
+    #(2 * US);
+    expect_register(ALIGN_STATUS, 32'h00FF_FF01, 32'h0000_0401, "link 2 active with link 3 bonded and down");
+    expect_register(LINK_STATUS + 2, 32'h00F3_0000, 32'h0001_0000, "link 2 before its rx reset");
+
+    // Pulse link 2's rx reset and expect a new alignment by itself that does not wait for link 3
+    rx_rst_n[2] = 1'b0;
+    #(100 * NS);
+    rx_rst_n[2] = 1'b1;
+    $display("PROGRESS %0t ps %s: rx_rst_n2 pulsed", $time, test_name);
+    #(500 * NS);
+    code_at = next_code(2, 0);
+    hold_clocks_until(code_at + longint'(link_hyperframe_ps(2)) - 3 * US);
+    read_register(ALIGN_STATUS, data);
+    for (int waited = 0; waited < 150 && !(data[0] && data[10]); waited++) begin
+      #(1 * US);
+      read_register(ALIGN_STATUS, data);
+    end
+    $display("PROGRESS %0t ps %s: ALIGN_STATUS reads %h", $time, test_name, data);
+    if (!(data[0] && data[10])) begin
+      fail($sformatf("link 2 never aligned again while link 3 stayed down, ALIGN_STATUS %h", data));
+      finish_run();
+    end
+    expect_register(LINK_STATUS + 2, 32'h0003_FFFF, 32'h0001_0000, "link 2 after the new alignment, delay 0");
+    expect_register(LINK_STATUS + 3, 32'h0003_0000, 32'h0, "link 3, down and not flagged");
+    expect_register(READ_DELAY, 32'hFFFF, ALIGN_MARGIN, "read delay kept by the new alignment");
   endtask
 
   // A flagged link that is down keeps its flag through a new alignment by itself
