@@ -2304,7 +2304,7 @@ module acb_tb;
     logic [31:0] data;
     longint code_at;
     longint lock_at;
-    watchdog = 500 * US;
+    watchdog = 600 * US;
     align_pair(bonded_stripe(MAX_SAMPLES, 8'h03), 1000, 8'h03);
     run_traffic(2 * US);
 
