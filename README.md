@@ -66,8 +66,8 @@ model and are estimates.
 | Starting utilization | 58% | 57.8% | 49.5% in run top-5's final database (not measured again) |
 | Global route overflow | 0 | 0 | 0 |
 | DRC, LVS | no class beyond a stock block's | DRC and LVS pass in sign-off | DRC and LVS pass in sign-off; 0 router markers |
-| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 | 27 of 30, 20 of 20 (sign-off) |
-| Coverage | 90% of lines and branches | 99.3% lines, 99.2% branches | 98.7% lines, 98.1% branches (sign-off) |
+| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 (current RTL: the same) | 27 of 30, 20 of 20 (sign-off; current RTL: the same) |
+| Coverage | 90% of lines and branches | 99.3% lines, 99.2% branches (current RTL: the same) | 98.7% lines, 98.1% branches (sign-off; current RTL: 99.3%, 98.8%) |
 
 ## Status
 
@@ -80,11 +80,12 @@ The RTL last changed at commit fac8c3d. Every change since adcece3 mends a fault
 the RTL before it (`tb/README.rst` lists the runs). A later RTL change needs a reason from a report, a review or a
 failing test.
 
-On the current RTL (`make ci` at the commit that this README describes), the sign-off command's lock, design, bench,
-coverage and mutant checks pass at both levels. The top bench has 21 runs, the twelve of the design's bench entry and
-nine in an extra bench of the top's configuration, and the partition bench has three. At commit fac8c3d the top's
-checks gave 99.3% of lines, 98.8% of branches and 26 of 30 mutants (20 of 20 control), and the partition's
-(commit 2ed4e89 with the last partition change merged, on its branch) 99.3%, 99.2%, 29 of 30 and 20 of 20.
+On the current RTL, the sign-off command's lock, design, bench, coverage and mutant checks pass at both levels. The
+top bench has 21 runs, the twelve of the design's bench entry and nine in an extra bench of the top's configuration,
+and the partition bench has three. In `make ci` at commit 23ca5a8 (a clean clone, empty HOME, nine cores, 30 minutes,
+exit 0) the top's checks gave 99.3% of lines, 98.8% of branches and 27 of 30 mutants (20 of 20 control), and the
+partition's 99.3%, 99.2%, 29 of 30 and 20 of 20. The top synthesized against the placed partition's views in the
+same run to 42,642 cells of its own, and both levels' early sign-off passed.
 
 Signed off by the sign-off command, on the RTL of release 1.1:
 
