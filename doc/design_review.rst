@@ -134,7 +134,7 @@ The specification that took the second set of fixes was reviewed again against t
    * - C1
      - Readmission had no lower bound on the link's time. A link relocking 2,000 cycles early passes ``t_j + 36 <= T``, but by ``T`` it has written 352 words into a 256-word buffer, so its lanes carry samples 1,024 samples away from the others with ``pool_mask`` high.
      - serious
-     - Readmission needs ``32 + ALIGN_RESERVE <= T - t_j <= D + 4``, otherwise the link is flagged for realignment. A lost link counts no overflow until it is active again.
+     - Readmission needs ``32 + R <= T - t_j <= D + 4``, with the reserve ``R`` that the alignment took, otherwise the link is flagged for realignment. A lost link counts no overflow until it is active again.
      - ``rx_reset`` (a link that comes back too late is flagged)
    * - C2
      - A readmitted link kept its old delay. When it is again the first active link, the due time moves by the change of its delay, and a healthy link waits past its wait limit.
@@ -221,7 +221,7 @@ requirements alone.
    * - D2
      - With the margin taken as two SRAM words at the high rate (11 cycles) and no reserve, the latest link would run at ``T - t = 11`` and fail the lower bound of 32 after an rx reset. With a reserve of 100, a link with a slow container table is admitted at 32 cycles, before its first word may be complete. The hyperframe-start beat then waits for that word, and with ``D`` near ``DELAY_LIMIT`` an early high-rate link passes the blocking mark meanwhile, so the slow link is dropped at every hyperframe and never flagged.
      - serious
-     - The first case does not arise, because the margin is 36 cycles at every rate (two words at the low rate), so the latest link runs at ``T - t`` of at least 36. For the second, the lower bound of readmission includes the reserve (``32 + ALIGN_RESERVE``), four cycles beyond the alignment's own window, so a link that comes back later than that is flagged for realignment.
+     - The first case does not arise, because the margin is 36 cycles at every rate (two words at the low rate), so the latest link runs at ``T - t`` of at least 36. For the second, the lower bound of readmission includes the reserve that the alignment took (``32 + R``), four cycles beyond the alignment's own window, so a link that comes back later than that is flagged for realignment.
      - ``rx_reset`` (readmission of the latest link), ``readmit_late`` (a slow-filling link back at ``T - t = 34`` with ``D`` of 1,284 cycles is flagged)
    * - D3
      - Hanging each SRAM clock on its partition's trunk net clocks it about 115 ps before the registers at SS, which alone breaks the 100 ps flat skew limit. The read path's slack after placement shows that the early clock is not needed for setup.
