@@ -754,6 +754,33 @@ before it.
      - Adopted in the text. The interface states that a new alignment by itself also clears ``aligned``.
      - interface, ``ALIGN_STATUS``
 
+One more case was found after the review, by the partition's sign-off, whose gate simulation runs the top bench from
+random starts, and then in the RTL bench with seeds 2 to 5:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M11
+     - A running link that changes rate is no longer readmitted when it comes back later than its aligned place. In
+       the ``rate_change`` run link 5 goes from the high to the low rate with ``ALIGN_RESERVE`` = 40, and its
+       hyperframe word comes back later through the low rate's longer pipeline. With the readmission floor at
+       ``32 + R`` (72 cycles), ``T - t_j`` falls below it at most rx phases, and the link is flagged for a
+       realignment instead of readmitted. Before the floor took the reserve, the reserve gave such a link its
+       headroom. The integration notes' rate change, which needs no realignment, then fails, and so does the
+       requirement that a lost link is readmitted without disturbing the others.
+     - serious
+     - Open. The floor must judge whether the link's hyperframe-start word can be complete by ``T`` rather than
+       take the whole reserve for every link, for example by leaving out at ``T`` a readmitted link whose start word
+       is not yet written and flagging it then. This replaces the mend of the slow-filling case (D2) and settles M1,
+       M2 and M8 with it.
+     - ``rate_change`` (fails with seeds 2 to 5 and in gate simulation from random starts; passes with seed 1)
+
 The following changed rules were found sound:
 
 - The collection window of 4,444 cycles plus 32 for the processing queue, which holds at most eight starts of three

@@ -244,3 +244,16 @@ area without taps and fill. The record that each row cites is beside this file.
      - not routed
      - not measured
      - ``runs/top12.rst``
+   * - link-7
+     - ``acb_link``, EB_DEPTH 24
+     - run link-6's flow on the changed RTL (rx reset not counted as a sync loss, enable request held until answered
+       and cleared under the rx reset), from synthesis in a clean clone of commit fac8c3d; full sign-off SIGNOFF FAIL
+       on gate simulation of the top's ``rate_change`` run and on the record (wire length), 26 passed; rx_clk 223.3 ps
+       and 68.7 ps by ``make link-rx-clock``
+     - +174.8 ps (sign-off)
+     - 0
+     - +4.3 ps (sign-off, FF)
+     - 0
+     - 0 router markers, DRC and LVS pass
+     - 2,203.7 um2
+     - ``runs/link7.rst``

@@ -22,8 +22,11 @@ an rx reset, and the enable handshake acknowledged a withdrawn request after an 
 run that fails on the RTL before the mend. A review of the changed plan (the design review, "Review of the alignment,
 scheduler and handshake mends") found ten more cases, of which six were mended in the RTL in the same way, three in
 the documents, and one was shown not to arise. The sign-off command's function checks pass at both levels on the
-changed RTL. Neither level has been laid out from it yet, so the layout figures below are those of runs link-6 and
-top-12, built from the RTL of release 1.1 (commit adcece3), and the block is not signed off at the current commit.
+changed RTL, but the readmission floor that mends the slow-filling case now also turns away a link that comes back
+later after a rate change (the design review, M11): the `rate_change` run passes with seed 1 only, and the
+partition's sign-off failed on it in gate simulation. The partition has been laid out from the changed RTL (run
+link-7, `runs/link7.rst`), the top has not, so the layout figures below are those of runs link-6 and top-12, built
+from the RTL of release 1.1 (commit adcece3), and the block is not signed off at the current commit.
 
 Since release 1.0, the top's routed ECO stage trims the clock on the routed wires (every clock cell LVT, the partition
 pins brought into their budget window), checks hold with the FF corner alone and mends small misses with finishing
@@ -36,7 +39,7 @@ report passes at both levels. The trunk budget and the clock cells' threshold vo
 The specification, the interface, the integration notes, the design review and the hand-off release notes are in
 `doc/`. Run records are in `runs/`, with the pictures of run top-12: the clk_core nets by layer
 (`runs/acb_top_clock_nets.png`), the global route's usage map (`runs/acb_top_congestion.png`), and the partition's GDS
-(`runs/acb_link_final.png`, run link-4, whose final figures runs link-5 and link-6 repeat).
+(`runs/acb_link_final.png`, run link-7).
 
 ## Targets and results
 
@@ -71,9 +74,9 @@ model and are estimates.
 
 ## Status
 
-The design is not signed off. The RTL changed after runs link-6 and top-12, and neither level has been laid out from
-the changed RTL, so the layout checks of the sign-off command and the project's scripts on final databases have not
-run on it. On the RTL of release 1.1, both levels passed the sign-off command and every project script but one passed;
+The design is not signed off. The RTL changed after runs link-6 and top-12. Run link-7, the partition of the changed
+RTL, failed its full sign-off in gate simulation, on the `rate_change` run (M11 below), and in the record check, and
+the top has not been laid out from the changed RTL. On the RTL of release 1.1, both levels passed the sign-off command and every project script but one passed;
 the flat clock script misses the flat skew (below).
 
 The RTL last changed at commit fac8c3d. Every change since adcece3 mends a fault that a bench run shows failing on
@@ -145,17 +148,23 @@ Open, on a row of `signoff/pending` with its figure and cause:
 
 Open, and not a pending row, since the sign-off command has not yet judged the new layouts:
 
-- The layouts of both levels from the changed RTL. The partition's `make` from synthesis, with the rx_clk check
-  (`make link-rx-clock`, below) and its full sign-off, and then the top's from synthesis against the new partition's
-  views, its full sign-off and the project's scripts, must be run again. Scripts of earlier ECO steps that the new
+- Readmission after a rate change (the design review, M11, serious). The floor of `32 + R` that mends the
+  slow-filling case turns away a running link that comes back later through the low rate's longer pipeline, so the
+  `rate_change` run fails with seeds 2 to 5 and in gate simulation from random starts, and passes with seed 1, which
+  CI and the sign-off bench use. The mend must judge whether the link's start word is complete by its due time
+  instead. The run stays in as a listed miss.
+- The layouts from the changed RTL. Run link-7 is the partition of the current RTL: 13,253 cells, setup +174.8 ps and
+  hold +4.3 ps at FF in its sign-off, rx_clk 223.3 ps and 68.7 ps by the new check, and a full sign-off that
+  failed gate simulation on `rate_change` and the record check, whose wire length is still run link-6's
+  (`runs/link7.rst`). The top must be built from synthesis against its
+  views, with its full sign-off and the project's scripts, once M11 is mended. Scripts of earlier ECO steps that the new
   layout does not need will stay in the tree, outside the build and CI, with the commit at which they run.
 - The rx_clk insertion and skew check (`make link-rx-clock`, in `make signoff`) reads the final partition's netlist
-  and extraction at SS with the constraints' derates and fails above 350 ps or 80 ps. It passed (219.4 ps, 65.3 ps)
-  on a routed partition of the changed RTL before the last partition change, extracted by hand, and no run record
-  holds it yet. Run link-6's 224.3 ps and 68.7 ps in the table are from the flow's clock report, which prints the
-  figures and judges nothing. On its bad input (`make link-rx-clock-case`, the five clock buffers in front of a
-  framer flop swapped for the kit's weakest hold buffer) the same partition failed both items, with 531.4 ps and
-  361.0 ps.
+  and extraction at SS with the constraints' derates and fails above 350 ps or 80 ps. On run link-7 it passed with
+  223.3 ps and 68.7 ps, and on its bad input (`make link-rx-clock-case`, the five clock buffers in front of a framer
+  flop swapped for the kit's weakest hold buffer) it failed both items, with 524.4 ps and 350.5 ps
+  (`runs/link7.rst`). Run link-6's 224.3 ps and 68.7 ps in the table are from the flow's clock report, which prints
+  the figures and judges nothing.
 - The top's static crossing entry now names only the partitions' tied read-data bits 30 to 24. The top's sign-off has
   not run since, so it is not yet shown to pass with it.
 
