@@ -43,12 +43,13 @@ The specification, the interface, the integration notes, the design review and t
 
 ## Targets and results
 
-Figures come from runs link-6 and top-12, both built by `make` from synthesis on the committed files and both of the RTL of release 1.1; the mutant and coverage rows give the current RTL's figures as well. Run link-6 is
-run link-5's partition flow with its clock cells given their LVT twins after fill (commit 3c06718). Run top-12 is the
-top synthesized against run link-6's views; its routed ECO stage ended at commit 7c37604, and `make top-signoff` at
-that commit went on through fill, the final stage, the GDS and the top's full sign-off; `make link-gray checks` then
-ran on the final databases of both levels at commit f234e7e. Figures on SRAM paths rest on the kit's typical-only SRAM
-model and are estimates.
+Figures come from runs link-6 and top-12, both built by `make` from synthesis on the committed files and both of the RTL
+of release 1.1; the mutant and coverage rows give the current RTL's figures as well. Run link-6 is run link-5's
+partition flow with its clock cells given their LVT twins after fill (commit 3c06718). Run top-12 is the top synthesized
+against run link-6's views; its routed ECO stage ended at commit 7c37604, and `make top-signoff` at that commit went on
+through fill, the final stage, the GDS and the top's full sign-off; `make link-gray checks` then ran on the final
+databases of both levels at commit f234e7e. Figures on SRAM paths rest on the kit's typical-only SRAM model and are
+estimates.
 
 | Target | Limit | Partition `acb_link` (run link-6) | Top `acb_top` (run top-12) |
 |---|---|---|---|
@@ -75,9 +76,9 @@ model and are estimates.
 ## Status
 
 The design is not signed off. The RTL changed after runs link-6 and top-12. Run link-7, the partition of the changed
-RTL, failed its full sign-off in gate simulation, on the `rate_change` run (M11 below), and in the record check, and
-the top has not been laid out from the changed RTL. On the RTL of release 1.1, both levels passed the sign-off command and every project script but one passed;
-the flat clock script misses the flat skew (below).
+RTL, failed its full sign-off in gate simulation, on the `rate_change` run (M11 below), and in the record check, and the
+top has not been laid out from the changed RTL. On the RTL of release 1.1, both levels passed the sign-off command and
+every project script but one passed; the flat clock script misses the flat skew (below).
 
 The RTL last changed at commit fac8c3d. Every change since adcece3 mends a fault that a bench run shows failing on
 the RTL before it (`tb/README.rst` lists the runs). A later RTL change needs a reason from a report, a review or a
