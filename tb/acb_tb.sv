@@ -2184,6 +2184,7 @@ module acb_tb;
     container_table_t sparse;
     stripe_t stripe;
     logic [31:0] data;
+    int hyperframes;
     stripe = bonded_stripe(MAX_SAMPLES, 8'h01);
     stripe.beats[3].advance = 8'h03;
     power_up(8'h00);
@@ -2219,8 +2220,17 @@ module acb_tb;
     end
     check_no_losses(8'h01);
 
-    // Expect the wait limit to drop link 1 first once it is readmitted
+    // Expect the wait limit to drop link 1 first once it runs again. Its start word is complete
+    // only at its fourth sample, about 521 cycles after its hyperframe word, so a realignment
+    // with a reserve of 600 cycles brings it back and every readmission finds the word written.
     write_register(WAIT_LIMIT + 1, 32'd300);
+    write_register(ALIGN_RESERVE, 32'd600);
+    u_monitor.allow_loss = 8'h03;
+    u_monitor.resync = 1'b1;
+    hyperframes = u_monitor.hyperframes;
+    write_register(COMMAND, 32'd1);
+    wait_hyperframes(hyperframes + 1, 70 * US, "the realignment");
+    u_monitor.allow_loss = 8'h00;
     write_register(LINK_STATUS + 1, 32'h00F0_0000);
     read_register(LINK_STATUS + 1, data);
     for (int waited = 0; waited < 90 && data[23:20] == 4'd0; waited++) begin
@@ -2265,6 +2275,69 @@ module acb_tb;
       read_register(LINK_STATUS + link, status);
     end
     $display("PROGRESS %0t ps %s: LINK_STATUS of link %0d reads %h", $time, test_name, link, status);
+  endtask
+
+  // A link that fills its start word at once comes back later inside the reserve of its alignment
+  task automatic run_readmit_near();
+    stripe_t stripe;
+    logic [31:0] data;
+    int reserve;
+    int read_delay;
+    int shift;
+    int number;
+    int expected;
+    longint code_at;
+    watchdog = 500 * US;
+    stripe = bonded_stripe(MAX_SAMPLES, 8'h03);
+    power_up(8'h00);
+    stop_idle_links(8'h03);
+    link_skew[0] = longint'($urandom_range(0, 999));
+    link_skew[1] = link_skew[0] + 200 * NS;
+    for (int i = 0; i < 2; i++) begin
+      write_register(link_register(i, LOSS_THRESHOLD), 32'd0);
+      configure_link(i, RATE_HIGH, full_table(RATE_HIGH, CONTAINERS));
+    end
+    reserve = 40;
+    u_monitor.progress_beats = 16 * MAX_SAMPLES;
+    bring_up(8'h03, stripe, reserve);
+    hold_until_lock(8'h03, 1);
+    wait_first_alignment(8'h03);
+    read_register(READ_DELAY, data);
+    read_delay = int'(data[15:0]);
+    $display("PROGRESS %0t ps %s: delays %0d and %0d, read delay %0d", $time, test_name, link_delay[0],
+             link_delay[1], read_delay);
+    write_register(ALIGN_STATUS, 32'h2);
+    run_traffic(2 * US);
+
+    // A stray start code ends link 1's sync, and its line comes back so that T - t is 34 at its next
+    // hyperframe word: below 32 + R, above the floor of 32, and its start word is complete within a few cycles
+    u_monitor.allow_loss[1] = 1'b1;
+    source_spurious_code(1);
+    wait_loss(1, 1, 2 * US, "link 1 to lose sync");
+    shift = read_delay - link_delay[1] - 34;
+    code_at = next_code(1, 2 * US - longint'(shift) * core_period) + longint'(shift) * core_period;
+    number = int'(source_hyperframe[1]) + int'((code_at - source_code[1]) / longint'(link_hyperframe_ps(1)));
+    source_restart(1, code_at, number,
+                   int'(((code_at - $time - 10 * NS) * period_denominator(RATE_HIGH)) / period_numerator(RATE_HIGH)));
+    $display("PROGRESS %0t ps %s: link 1's line moved %0d cycles later, start code at %0d ps", $time, test_name,
+             shift, code_at);
+    wait_rejoin(1, 2, 2 * int'(link_hyperframe_ps(1) / US) + 10, data);
+    if (u_monitor.admissions[1] < 2 || data[17]) begin
+      fail($sformatf("link 1, %0d cycles later and with its start word written, was not readmitted, LINK_STATUS %h",
+                     shift, data));
+      finish_run();
+    end
+    #(2 * US);
+    u_monitor.allow_loss[1] = 1'b0;
+    read_register(LINK_STATUS + 1, data);
+    expected = read_delay - 34;
+    if (data[17:16] != 2'b01 || int'(data[15:0]) < expected - 3 || int'(data[15:0]) > expected + 3) begin
+      fail($sformatf("LINK_STATUS of link 1 is %h, expected active with a delay of about %0d", data, expected));
+    end
+    expect_register(READ_DELAY, 32'hFFFF, read_delay, "read delay after the readmission");
+    run_traffic(2 * US);
+    check_no_losses(8'h01);
+    check_status(8'h03, 8'h02);
   endtask
 
   // ALIGN_RESERVE raised after the alignment, then the latest link relocks at its old place
@@ -2497,6 +2570,7 @@ module acb_tb;
       "readmit_late": run_readmit_late();
       "collect_span": run_collect_span();
       "advance_wait": run_advance_wait();
+      "readmit_near": run_readmit_near();
       "reserve_kept": run_reserve_kept();
       "bond_rewrite": run_bond_rewrite();
       "flag_kept": run_flag_kept();

@@ -13,6 +13,7 @@ module acb_align (
   input  logic [7:0]    link_locked,
   input  logic [7:0]    link_loss,
   input  logic [31:0]   loss_event,
+  input  logic [7:0]    start_written,
   input  logic          start_beat,
   output logic [7:0]    active_links,
   output logic [7:0]    admit_links,
@@ -39,9 +40,10 @@ module acb_align (
 
   localparam logic [15:0] ALIGN_MARGIN = 16'd36;
 
-  // Readmission accepts a start from 32 cycles plus the reserve before its due time, four
-  // cycles beyond the alignment's own window, because a link's timestamp moves by one or two
-  // cycles between hyperframes through the elastic buffer's synchronizers.
+  // Readmission accepts a start from 32 cycles before its due time, four cycles beyond the
+  // 36-cycle margin, because a link's timestamp moves by one or two cycles between
+  // hyperframes through the elastic buffer's synchronizers. A readmitted link whose start
+  // word is not written by the due time is left out then instead.
   localparam logic [16:0] READMIT_MARGIN = 17'd32;
   localparam logic [16:0] READMIT_LATE = 17'd4;
 
@@ -160,7 +162,6 @@ module acb_align (
   logic               collect_first;
   logic signed [15:0] collect_offset;
   logic               due_accept;
-  logic [16:0]        readmit_floor;
   logic               candidate_early;
   logic               candidate_recent;
   logic               candidate_within;
@@ -170,6 +171,10 @@ module acb_align (
   logic [7:0]         realign_set;
   logic [7:0]         wait_set;
   logic [15:0]        readmit_delay;
+  logic [7:0]         readmitted;
+  logic [7:0]         written;
+  logic               due_passed;
+  logic [7:0]         leave_out;
 
   // Keep the latest hyperframe time of each link
   always_ff @(posedge clk_core) begin
@@ -376,7 +381,7 @@ module acb_align (
   // Both bounds allow four cycles, because a link's timestamp moves by a cycle or two
   // between hyperframes through the elastic buffer's synchronizers. A start up to four
   // cycles ahead of the earliest link's place is taken with a delay of zero.
-  assign candidate_early = !result_a[23] && ((result_a[22:16] != 7'd0) || ({1'b0, result_a[15:0]} >= readmit_floor));
+  assign candidate_early = !result_a[23] && ((result_a[22:16] != 7'd0) || ({1'b0, result_a[15:0]} >= READMIT_MARGIN));
   assign candidate_recent = (result_a[23:16] == 8'd0) && ({1'b0, result_a[15:0]} <= ({1'b0, read_delay} + READMIT_LATE));
   assign candidate_within = candidate_early && candidate_recent;
   assign candidate_belongs = !result_a[23] || (result_a[22:15] == 8'hFF);
@@ -547,17 +552,9 @@ module acb_align (
     end
   end
 
-  // Register the readmission floor
-  always_ff @(posedge clk_core) begin
-    if (!core_rst_n) begin
-      readmit_floor <= READMIT_MARGIN;
-    end else begin
-      readmit_floor <= {1'b0, reserve_kept} + READMIT_MARGIN;
-    end
-  end
-
   // Track the hyperframe-start beat
   assign due_distance = frame_count - due_time;
+  assign due_passed = (mode == RUN) && !start_taken && !start_beat && !due_distance[23];
 
   always_ff @(posedge clk_core) begin
     if (!core_rst_n) begin
@@ -578,23 +575,43 @@ module acb_align (
     end
   end
 
+  // Leave out a readmitted link whose start word is not written when its beat falls due
+  // From the due time until the beat goes out, a readmitted link must show its start word in
+  // the SRAM. The registered count lags the slice by a cycle, so the check never admits a word
+  // that the scheduler cannot yet see. Links admitted by an alignment are not checked: their
+  // reserve is in the read delay.
+  always_ff @(posedge clk_core) begin
+    if (!core_rst_n) begin
+      written <= '0;
+    end else begin
+      written <= start_written;
+    end
+  end
+
+  assign leave_out = (readmitted | admit_set) & ~written & {8{due_passed}};
+
   // Admit and drop links
   always_ff @(posedge clk_core) begin
     if (!core_rst_n) begin
       active_links <= '0;
       admit_links <= '0;
+      readmitted <= '0;
     end else if (restart) begin
       active_links <= '0;
       admit_links <= '0;
+      readmitted <= '0;
     end else if (finish_done) begin
       active_links <= '0;
       admit_links <= target & ~link_loss;
+      readmitted <= '0;
     end else if (start_beat) begin
       active_links <= (active_links | admit_links) & ~link_loss & bond_links;
       admit_links <= '0;
+      readmitted <= '0;
     end else begin
       active_links <= active_links & ~link_loss & bond_links;
-      admit_links <= (admit_links | admit_set) & ~link_loss & bond_links;
+      admit_links <= (admit_links | admit_set) & ~link_loss & bond_links & ~leave_out;
+      readmitted <= (readmitted | admit_set) & ~link_loss & bond_links & ~leave_out;
     end
   end
 
@@ -627,7 +644,7 @@ module acb_align (
       end else if (finish_done) begin
         realign_needed <= realign_needed & ~target & bond_links;
       end else begin
-        realign_needed <= (realign_needed | realign_set) & ~admit_set & bond_links;
+        realign_needed <= (realign_needed | realign_set | leave_out) & ~(start_beat ? (admit_links & ~link_loss) : 8'd0) & bond_links;
       end
       if (command_realign) begin
         realign_pending <= 1'b1;

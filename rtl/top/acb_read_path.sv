@@ -60,6 +60,7 @@ module acb_read_path (
   logic [7:0]       link_locked;
   logic [7:0]       link_loss;
   logic [31:0]      loss_event;
+  logic [7:0]       start_written;
 
   logic             active_copy;
   logic             start_copy;
@@ -85,6 +86,11 @@ module acb_read_path (
   logic [7:0]       crossbar_mask;
   logic [255:0]     crossbar_data;
 
+  // A link's start word is in the SRAM once its slice counts a word from it
+  for (genvar link = 0; link < 8; link++) begin : g_written
+    assign start_written[link] = |words_ready[9 * link +: 9];
+  end
+
   acb_align u_align (
     .clk_core           (clk_core),
     .core_rst_n         (core_rst_n),
@@ -94,6 +100,7 @@ module acb_read_path (
     .link_locked        (link_locked),
     .link_loss          (link_loss),
     .loss_event         (loss_event),
+    .start_written      (start_written),
     .start_beat         (start_beat),
     .active_links       (active_links),
     .admit_links        (admit_links),
