@@ -417,7 +417,8 @@ its SerDes down, cannot settle the handshake, so reconfigure it under its rx res
 ends with ``rx_clk`` running.
 
 A link that you add to ``BOND_LINKS`` while the bond runs is admitted as a relocked link. Its line must lie between
-four cycles before the earliest bonded link's and four cycles after the latest one's. Otherwise
+four cycles before the earliest bonded link's and ``4 + ALIGN_RESERVE`` cycles after the latest one's, with the reserve
+of the alignment that runs, and its hyperframe-start word must be in its SRAM when the start beat falls due. Otherwise
 ``LINK_STATUS.realign`` is set, and the link joins only at a full realignment (``COMMAND.realign``), which stops the
 beats of the running links.
 

@@ -226,7 +226,7 @@ Top registers
      - ``ALIGN_RESERVE``
      - RW
      - 0
-     - ``[15:0]`` reserve added to the read delay and to the readmission floor, cycles
+     - ``[15:0]`` reserve added to the read delay, cycles
    * - ``0x004``
      - ``DELAY_LIMIT``
      - RW

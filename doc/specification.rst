@@ -268,13 +268,15 @@ high rate, longer than the pipeline takes to issue the waiting beats. A lost lin
 A lost link's write address runs free, and no overflow is counted for it until it is active again. A lost bonded link
 whose ``link_state`` is locked (again, or still, when it was dropped by the wait limit, an overflow or the blocking
 rule) is timestamped at its next hyperframe word. With the due time ``T`` of that hyperframe's start beat, the link is
-readmitted when ``32 + R <= T - t_j <= D + 4``, with the reserve ``R`` of the alignment that set ``D``. Both bounds
-allow four cycles beyond the alignment's own window, whose latest link runs at ``36 + R``, because a link's timestamp moves by a cycle or two between
-hyperframes through the elastic buffer's synchronizers. The 36-cycle margin covers the loss at the lower bound, and the
-reserve keeps a link that fills its first word slowly from being admitted before that word can be complete. The
-readmitted link's delay becomes ``d_j = t_j - (T - D)``, or zero when that is negative, its read address is set to that
-start word, and it is active from that beat. Otherwise ``LINK_STATUS.realign`` tells software that the link needs a
-full realignment. A hyperframe word that arrives before ``T`` is known waits up to ``D`` cycles for it. A loss found in
+readmitted when ``32 <= T - t_j <= D + 4``. Both bounds allow four cycles beyond the 36-cycle margin and the read
+delay, because a link's timestamp moves by a cycle or two between hyperframes through the elastic buffer's
+synchronizers, and the 36-cycle margin covers the loss at the lower bound. The readmitted link's delay becomes
+``d_j = t_j - (T - D)``, or zero when that is negative, and its read address is set to that start word. Its
+hyperframe-start word must be in its SRAM by ``T``: from ``T`` until the start beat is issued, a readmitted link whose
+start word is not yet written is left out again and ``LINK_STATUS.realign`` is set, so that a link which fills its
+first word slowly never holds the start beat. Otherwise it is active from that beat, and its realignment flag clears
+then. A link whose hyperframe word lies outside the bounds is not readmitted, and ``LINK_STATUS.realign`` tells
+software that the link needs a full realignment. A hyperframe word that arrives before ``T`` is known waits up to ``D`` cycles for it. A loss found in
 the cycle of a beat decision takes effect from the next decision.
 
 Read scheduler
