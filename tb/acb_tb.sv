@@ -2340,6 +2340,160 @@ module acb_tb;
     check_status(8'h03, 8'h02);
   endtask
 
+  // A link whose start word fills at once but whose next words come late is readmitted near the floor
+  task automatic run_readmit_uneven();
+    container_table_t uneven;
+    stripe_t stripe;
+    logic [31:0] data;
+    int reserve;
+    int read_delay;
+    int shift;
+    int number;
+    int admissions;
+    longint code_at;
+
+    // Link 1 has four samples at IQ bit 0, then eight from bit 5504, so its second word completes about 200 cycles
+    // after its first
+    uneven = '0;
+    uneven[0] = container(0, 4);
+    uneven[1] = container(5504, 8);
+
+    // Sixteen beats in which link 0 advances fifteen times and link 1 once
+    stripe = '0;
+    stripe.last = 4'd15;
+    stripe.hyperframe_beats = 17'(16 * hyperframe_sram_words(12));
+    for (int b = 0; b < 15; b++) begin
+      for (int s = 0; s < 4; s++) begin
+        stripe.beats[b].lanes[s] = lane_field(0, s);
+      end
+      stripe.beats[b].advance = 8'h01;
+    end
+    for (int s = 0; s < 4; s++) begin
+      stripe.beats[0].lanes[s + 4] = lane_field(1, s);
+    end
+    stripe.beats[0].advance = 8'h03;
+
+    watchdog = 700 * US;
+    power_up(8'h00);
+    stop_idle_links(8'h03);
+    link_skew[0] = longint'($urandom_range(0, 999));
+    link_skew[1] = link_skew[0] + 1040 * NS;
+    write_register(link_register(1, LOSS_THRESHOLD), 32'd0);
+    configure_link(0, RATE_HIGH, full_table(RATE_HIGH, CONTAINERS));
+    configure_link(1, RATE_HIGH, uneven);
+    for (int i = 0; i < 2; i++) begin
+      write_register(WAIT_LIMIT + i, wait_limit(RATE_HIGH, sample_map(RATE_HIGH, link_table[i]), real'(core_period)));
+    end
+    reserve = 209;
+    u_monitor.progress_beats = 16 * 768;
+    bring_up(8'h03, stripe, reserve);
+    hold_until_lock(8'h03, 1);
+    wait_hyperframes(1, 3 * 66700 * NS, "the first alignment");
+    for (int i = 0; i < 2; i++) begin
+      read_register(LINK_STATUS + i, data);
+      link_delay[i] = int'(data[15:0]);
+    end
+    read_register(READ_DELAY, data);
+    read_delay = int'(data[15:0]);
+    $display("PROGRESS %0t ps %s: delays %0d and %0d, read delay %0d", $time, test_name, link_delay[0],
+             link_delay[1], read_delay);
+    write_register(ALIGN_STATUS, 32'h2);
+    run_traffic(3 * US);
+
+    // A stray start code ends link 1's sync, and its line comes back so that T - t is 34
+    u_monitor.allow_loss[1] = 1'b1;
+    source_spurious_code(1);
+    wait_loss(1, 1, 2 * US, "link 1 to lose sync");
+    shift = read_delay - link_delay[1] - 34;
+    code_at = next_code(1, 2 * US - longint'(shift) * core_period) + longint'(shift) * core_period;
+    number = int'(source_hyperframe[1]) + int'((code_at - source_code[1]) / longint'(link_hyperframe_ps(1)));
+    source_restart(1, code_at, number,
+                   int'(((code_at - $time - 10 * NS) * period_denominator(RATE_HIGH)) / period_numerator(RATE_HIGH)));
+    $display("PROGRESS %0t ps %s: link 1's line moved %0d cycles later, start code at %0d ps", $time, test_name,
+             shift, code_at);
+
+    // Expect one readmission, ended at its first hold-up with the realignment flag
+    wait_rejoin(1, 2, 2 * int'(link_hyperframe_ps(1) / US) + 10, data);
+    for (int waited = 0; waited < 10 && !data[17]; waited++) begin
+      #(1 * US);
+      read_register(LINK_STATUS + 1, data);
+    end
+    $display("PROGRESS %0t ps %s: LINK_STATUS of link 1 reads %h after %0d admissions", $time, test_name, data,
+             u_monitor.admissions[1]);
+    admissions = u_monitor.admissions[1];
+    for (int h = 0; h < 3; h++) begin
+      #(longint'(link_hyperframe_ps(1)));
+      read_register(LINK_STATUS + 1, data);
+      if (!data[17] || data[16]) begin
+        fail($sformatf("LINK_STATUS of link 1 is %h one to three hyperframes later, expected the flag and inactive",
+                       data));
+      end
+    end
+    $display("PROGRESS %0t ps %s: LINK_STATUS of link 1 reads %h, %0d admissions", $time, test_name, data,
+             u_monitor.admissions[1]);
+    if (admissions > 2 || u_monitor.admissions[1] != admissions) begin
+      fail($sformatf("link 1 was readmitted %0d times, expected once and then left out", u_monitor.admissions[1] - 1));
+    end
+    expect_register(READ_DELAY, 32'hFFFF, read_delay, "read delay");
+    check_no_losses(8'h01);
+    run_traffic(2 * US);
+    check_status(8'h01, 8'h02);
+  endtask
+
+  // A new alignment by itself leaves out a locked link that needs a realignment
+  task automatic run_flag_collect();
+    logic [31:0] data;
+    int read_delay;
+    int shift;
+    int number;
+    longint code_at;
+    watchdog = 600 * US;
+    align_pair(bonded_stripe(MAX_SAMPLES, 8'h03), 200, 8'h03);
+    read_register(READ_DELAY, data);
+    read_delay = int'(data[15:0]);
+    write_register(ALIGN_STATUS, 32'h2);
+    run_traffic(2 * US);
+
+    // Link 1 comes back 12 cycles later than its place, below the floor, and is flagged
+    u_monitor.allow_loss = 8'h03;
+    source_spurious_code(1);
+    wait_loss(1, 1, 2 * US, "link 1 to lose sync");
+    shift = 12;
+    code_at = next_code(1, 2 * US - longint'(shift) * core_period) + longint'(shift) * core_period;
+    number = int'(source_hyperframe[1]) + int'((code_at - source_code[1]) / longint'(link_hyperframe_ps(1)));
+    source_restart(1, code_at, number,
+                   int'(((code_at - $time - 10 * NS) * period_denominator(RATE_HIGH)) / period_numerator(RATE_HIGH)));
+    wait_rejoin(1, 2, 2 * int'(link_hyperframe_ps(1) / US) + 10, data);
+    if (!data[17]) begin
+      fail($sformatf("link 1, %0d cycles late, was not flagged, LINK_STATUS %h", shift, data));
+      finish_run();
+    end
+
+    // Link 0 is reset, and the new alignment by itself must wait for it rather than take link 1
+    u_monitor.resync = 1'b1;
+    rx_rst_n[0] = 1'b0;
+    $display("PROGRESS %0t ps %s: link 1 flagged, rx_rst_n0 asserted", $time, test_name);
+    #(int'(link_hyperframe_ps(1) / NS) * NS + 5 * US);
+    rx_rst_n[0] = 1'b1;
+    $display("PROGRESS %0t ps %s: rx_rst_n0 released", $time, test_name);
+    read_register(ALIGN_STATUS, data);
+    for (int waited = 0; waited < 250 && !data[8]; waited++) begin
+      #(1 * US);
+      read_register(ALIGN_STATUS, data);
+    end
+    $display("PROGRESS %0t ps %s: ALIGN_STATUS reads %h", $time, test_name, data);
+    if (data[15:8] != 8'h01) begin
+      fail($sformatf("ALIGN_STATUS %h, expected link 0 active alone after the new alignment", data));
+      finish_run();
+    end
+    #(2 * US);
+    u_monitor.allow_loss = 8'h00;
+    expect_register(READ_DELAY, 32'hFFFF, read_delay, "read delay kept by the new alignment");
+    expect_register(LINK_STATUS + 0, 32'h0003_FFFF, 32'h0001_0000, "link 0 after the new alignment");
+    expect_register(LINK_STATUS + 1, 32'h0003_0000, 32'h0002_0000, "link 1, still flagged");
+    run_traffic(2 * US);
+  endtask
+
   // ALIGN_RESERVE raised after the alignment, then the latest link relocks at its old place
   task automatic run_reserve_kept();
     logic [31:0] data;
@@ -2571,6 +2725,8 @@ module acb_tb;
       "collect_span": run_collect_span();
       "advance_wait": run_advance_wait();
       "readmit_near": run_readmit_near();
+      "readmit_uneven": run_readmit_uneven();
+      "flag_collect": run_flag_collect();
       "reserve_kept": run_reserve_kept();
       "bond_rewrite": run_bond_rewrite();
       "flag_kept": run_flag_kept();

@@ -42,8 +42,8 @@ module acb_align (
 
   // Readmission accepts a start from 32 cycles before its due time, four cycles beyond the
   // 36-cycle margin, because a link's timestamp moves by one or two cycles between
-  // hyperframes through the elastic buffer's synchronizers. A readmitted link whose start
-  // word is not written by the due time is left out then instead.
+  // hyperframes through the elastic buffer's synchronizers. A readmitted link that is not
+  // ready for its beats is flagged instead, at the due time or at its first wait.
   localparam logic [16:0] READMIT_MARGIN = 17'd32;
   localparam logic [16:0] READMIT_LATE = 17'd4;
 
@@ -172,7 +172,8 @@ module acb_align (
   logic [7:0]         wait_set;
   logic [15:0]        readmit_delay;
   logic [7:0]         readmitted;
-  logic [7:0]         written;
+  logic [7:0]         rejoined;
+  logic [7:0]         held_up;
   logic               due_passed;
   logic [7:0]         leave_out;
 
@@ -195,7 +196,7 @@ module acb_align (
   // A new alignment by itself needs a bonded link whose delay belongs to the current bond
   assign keep_base = |(bond_links & delay_valid);
   assign automatic_collect = automatic_mode && keep_base;
-  assign locks_complete = automatic_collect ? |(bond_links & link_locked) : ((bond_links != 8'd0) && ((bond_links & ~link_locked) == 8'd0));
+  assign locks_complete = automatic_collect ? |(bond_links & link_locked & ~realign_needed) : ((bond_links != 8'd0) && ((bond_links & ~link_locked) == 8'd0));
   assign collect_start = (mode == LOCK_WAIT) && locks_complete;
   assign collect_timeout = (mode == COLLECT) && window_open && (window_count == WINDOW_CYCLES);
   assign collect_done = (mode == COLLECT) && (target != 8'd0) && (collected == target);
@@ -225,7 +226,7 @@ module acb_align (
     end else if (collect_start) begin
       mode <= COLLECT;
       automatic_mode <= automatic_collect;
-      target <= automatic_collect ? (bond_links & link_locked) : bond_links;
+      target <= automatic_collect ? (bond_links & link_locked & ~realign_needed) : bond_links;
     end else if (collect_done) begin
       mode <= FINISH;
     end else if (finish_done) begin
@@ -254,7 +255,7 @@ module acb_align (
   // readmission checks that compare against it.
   assign eligible_collect = (mode == COLLECT) ? (target & ~collected) : 8'd0;
   assign eligible_due = ((mode == RUN) && start_taken) ? active_links : 8'd0;
-  assign eligible_candidate = (mode == RUN) ? (bond_links & ~active_links & ~admit_links) : 8'd0;
+  assign eligible_candidate = (mode == RUN) ? (bond_links & ~active_links & ~admit_links & ~realign_needed) : 8'd0;
   assign choice = |(pending & eligible_due) ? (pending & eligible_due) : (pending & (eligible_collect | eligible_candidate));
   assign choice_found = |choice;
   assign pick = (process_state == PROCESS_IDLE) && choice_found;
@@ -576,19 +577,17 @@ module acb_align (
   end
 
   // Leave out a readmitted link whose start word is not written when its beat falls due
-  // From the due time until the beat goes out, a readmitted link must show its start word in
-  // the SRAM. The registered count lags the slice by a cycle, so the check never admits a word
-  // that the scheduler cannot yet see. Links admitted by an alignment are not checked: their
-  // reserve is in the read delay.
-  always_ff @(posedge clk_core) begin
-    if (!core_rst_n) begin
-      written <= '0;
-    end else begin
-      written <= start_written;
+  // The slice's count has the same age here as the scheduler's at its first start-beat
+  // decision. Links admitted by an alignment are not checked, since their reserve is in the
+  // read delay.
+  assign leave_out = (readmitted | admit_set) & ~start_written & {8{due_passed}};
+
+  // Flag a rejoined link that holds up the beats before the next start beat
+  always_comb begin
+    for (int link = 0; link < 8; link++) begin
+      held_up[link] = rejoined[link] & (loss_event[4 * link + 1] | loss_event[4 * link + 3]);
     end
   end
-
-  assign leave_out = (readmitted | admit_set) & ~written & {8{due_passed}};
 
   // Admit and drop links
   always_ff @(posedge clk_core) begin
@@ -596,18 +595,22 @@ module acb_align (
       active_links <= '0;
       admit_links <= '0;
       readmitted <= '0;
+      rejoined <= '0;
     end else if (restart) begin
       active_links <= '0;
       admit_links <= '0;
       readmitted <= '0;
+      rejoined <= '0;
     end else if (finish_done) begin
       active_links <= '0;
       admit_links <= target & ~link_loss;
       readmitted <= '0;
+      rejoined <= '0;
     end else if (start_beat) begin
       active_links <= (active_links | admit_links) & ~link_loss & bond_links;
       admit_links <= '0;
       readmitted <= '0;
+      rejoined <= readmitted & ~link_loss & bond_links;
     end else begin
       active_links <= active_links & ~link_loss & bond_links;
       admit_links <= (admit_links | admit_set) & ~link_loss & bond_links & ~leave_out;
@@ -644,7 +647,7 @@ module acb_align (
       end else if (finish_done) begin
         realign_needed <= realign_needed & ~target & bond_links;
       end else begin
-        realign_needed <= (realign_needed | realign_set | leave_out) & ~(start_beat ? (admit_links & ~link_loss) : 8'd0) & bond_links;
+        realign_needed <= (realign_needed | realign_set | leave_out | held_up) & bond_links;
       end
       if (command_realign) begin
         realign_pending <= 1'b1;
