@@ -134,7 +134,7 @@ The specification that took the second set of fixes was reviewed again against t
    * - C1
      - Readmission had no lower bound on the link's time. A link relocking 2,000 cycles early passes ``t_j + 36 <= T``, but by ``T`` it has written 352 words into a 256-word buffer, so its lanes carry samples 1,024 samples away from the others with ``pool_mask`` high.
      - serious
-     - Readmission needs ``32 + R <= T - t_j <= D + 4``, with the reserve ``R`` that the alignment took, otherwise the link is flagged for realignment. A lost link counts no overflow until it is active again.
+     - Readmission needs ``32 <= T - t_j <= D + 4``, otherwise the link is flagged for realignment. A lost link counts no overflow until it is active again.
      - ``rx_reset`` (a link that comes back too late is flagged)
    * - C2
      - A readmitted link kept its old delay. When it is again the first active link, the due time moves by the change of its delay, and a healthy link waits past its wait limit.
@@ -221,7 +221,7 @@ requirements alone.
    * - D2
      - With the margin taken as two SRAM words at the high rate (11 cycles) and no reserve, the latest link would run at ``T - t = 11`` and fail the lower bound of 32 after an rx reset. With a reserve of 100, a link with a slow container table is admitted at 32 cycles, before its first word may be complete. The hyperframe-start beat then waits for that word, and with ``D`` near ``DELAY_LIMIT`` an early high-rate link passes the blocking mark meanwhile, so the slow link is dropped at every hyperframe and never flagged.
      - serious
-     - The first case does not arise, because the margin is 36 cycles at every rate (two words at the low rate), so the latest link runs at ``T - t`` of at least 36. For the second, the lower bound of readmission includes the reserve that the alignment took (``32 + R``), four cycles beyond the alignment's own window, so a link that comes back later than that is flagged for realignment.
+     - The first case does not arise, because the margin is 36 cycles at every rate (two words at the low rate), so the latest link runs at ``T - t`` of at least 36. For the second, a readmitted link whose hyperframe-start word is not in its SRAM when the start beat falls due is left out then and flagged for realignment, so it never holds the beat (see M11).
      - ``rx_reset`` (readmission of the latest link), ``readmit_late`` (a slow-filling link back at ``T - t = 34`` with ``D`` of 1,284 cycles is flagged)
    * - D3
      - Hanging each SRAM clock on its partition's trunk net clocks it about 115 ps before the registers at SS, which alone breaks the 100 ps flat skew limit. The read path's slack after placement shows that the early clock is not needed for setup.
@@ -644,8 +644,8 @@ before it.
        ``COMMAND.realign``, which stops every link's beats, brings it back. A reserve lowered after the alignment
        admits a slow-filling link before its first word can be complete, the case that the floor was raised for.
      - moderate
-     - Adopted. A full alignment takes ``ALIGN_RESERVE`` when its collection starts, a new alignment by itself keeps
-       that reserve, and the readmission floor is 32 plus the kept reserve.
+     - Adopted. A full alignment takes ``ALIGN_RESERVE`` when its collection starts and a new alignment by itself keeps
+       that reserve. The readmission floor no longer takes the reserve since M11, which settles the case by itself.
      - ``reserve_kept``
    * - M2
      - A link added to ``BOND_LINKS`` is admitted only within four cycles of the aligned links' span, whatever the
@@ -655,9 +655,8 @@ before it.
        link, but every link later than the latest aligned link needs a full realignment, which stops the beats of
        the running links.
      - moderate
-     - Adopted in the text, with no RTL change. The integration notes state that an added link must lie within four
-       cycles of the bonded links' span and otherwise joins at ``COMMAND.realign``. A separate late headroom would be a
-       new register.
+     - Settled by M11. An added link may lie up to ``4 + ALIGN_RESERVE`` cycles after the latest bonded link, with its
+       start word in its SRAM when the start beat falls due, and the integration notes say so.
      - ``skips`` (an added link at the aligned link's own skew only)
    * - M3
      - When a new alignment by itself moves the base earlier by ``x``, it keeps the old read delay instead of the old
@@ -729,9 +728,9 @@ before it.
        when it relocks, so ``T - t`` is ``31 + ALIGN_RESERVE`` and it is flagged. Before the floor took the reserve, a
        reserve of a few cycles absorbed such a drift.
      - moderate
-     - Adopted in the text, with no RTL change. The interface bounds each line's wander at two cycles from its phase
-       at the alignment, which with the synchronizers' one or two cycles stays inside the four cycles that readmission
-       allows.
+     - Adopted in the text. The interface bounds each line's wander at two cycles from its phase at the alignment,
+       which with the synchronizers' one or two cycles stays inside the four cycles that readmission allows. Since
+       M11 the floor of 32 leaves the latest link ``4 + R`` cycles.
      - nothing
    * - M9
      - An enable set while ``rx_clk`` is stopped and then cleared leaves the request set, because the acknowledge
@@ -775,11 +774,12 @@ random starts, and then in the RTL bench with seeds 2 to 5:
        headroom. The integration notes' rate change, which needs no realignment, then fails, and so does the
        requirement that a lost link is readmitted without disturbing the others.
      - serious
-     - Open. The floor must judge whether the link's hyperframe-start word can be complete by ``T`` rather than
-       take the whole reserve for every link, for example by leaving out at ``T`` a readmitted link whose start word
-       is not yet written and flagging it then. This replaces the mend of the slow-filling case (D2) and settles M1,
-       M2 and M8 with it.
-     - ``rate_change`` (fails with seeds 2 to 5 and in gate simulation from random starts; passes with seed 1)
+     - Adopted. The floor is 32 cycles again. From ``T`` until the start beat is issued, a readmitted link whose
+       hyperframe-start word is not yet in its SRAM is left out and flagged for realignment, and a readmitted link's
+       flag clears when it becomes active. This replaces the mend of the slow-filling case (D2) and settles M1, M2 and
+       M8.
+     - ``rate_change`` (passes with seeds 1 to 5), ``readmit_near`` (a full link back 42 cycles late with a reserve of
+       40, which the floor of ``32 + R`` flagged), ``readmit_late``
 
 The following changed rules were found sound:
 

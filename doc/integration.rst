@@ -416,11 +416,18 @@ its SerDes down, cannot settle the handshake, so reconfigure it under its rx res
 ``STATUS[3:2]`` reads 0 once ``CONTROL.enable`` is clear. An enable written meanwhile is acknowledged after the reset
 ends with ``rx_clk`` running.
 
+A rate change moves the link's hyperframe words by the difference between the two rates' pipelines, about 21 cycles
+later at the low rate than at the high rate (the design review, N2). The link rejoins in place only if that keeps it
+inside its readmission bounds, given below. To change the latest link to the low rate, the running alignment must have
+been made with ``ALIGN_RESERVE`` of at least that difference plus what its tables need, and the earliest link can move
+at most four cycles earlier.
+
 A link that you add to ``BOND_LINKS`` while the bond runs is admitted as a relocked link. Its line must lie between
-four cycles before the earliest bonded link's and ``4 + ALIGN_RESERVE`` cycles after the latest one's, with the reserve
-of the alignment that runs, and its hyperframe-start word must be in its SRAM when the start beat falls due. Otherwise
+four cycles before that of the bonded link whose delay reads 0 in ``LINK_STATUS`` and ``READ_DELAY - 32`` cycles after
+it, and its hyperframe-start word must be in its SRAM when the start beat falls due. A link that comes back near the
+late bound must also complete its later words in time, as ``ALIGN_RESERVE`` provides at an alignment. Otherwise
 ``LINK_STATUS.realign`` is set, and the link joins only at a full realignment (``COMMAND.realign``), which stops the
-beats of the running links.
+beats of the running links. A flagged link is not readmitted by itself, even when it comes back at its old place.
 
 Test
 ----

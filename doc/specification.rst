@@ -220,8 +220,9 @@ times of the collected words with that span, and waits 32 cycles longer for the 
 earliest ``t_0``, each link's delay is ``d_i = t_i - t_0`` and the read delay is ``D = max(d_i) + 36 + R`` cycles,
 computed in 17 bits. The reserve ``R`` is ``ALIGN_RESERVE`` as it reads when the collection starts, so a value written
 later takes effect at the next full alignment. The 36-cycle margin is two SRAM words at the low rate (8 samples at 230.4 Msps, 34.7 ns)
-with every container in use. A link whose container table fills its first SRAM word more slowly needs the difference in
-``ALIGN_RESERVE``, because its hyperframe-start word is complete only at its fourth sample. When ``D`` exceeds
+with every container in use. A link whose container table completes any SRAM word later after its hyperframe word
+than a full table does needs the difference in ``ALIGN_RESERVE``. The hyperframe-start word, for example, is complete
+only at its fourth sample. When ``D`` exceeds
 ``DELAY_LIMIT`` the alignment fails, ``ALIGN_STATUS.failed`` is set and collection starts again. The kept delays
 change only when an alignment is accepted. The reset value of
 ``DELAY_LIMIT`` (1,320 cycles) keeps the earliest high-rate link below the blocking mark of 240 words at the start beat:
@@ -236,12 +237,12 @@ kept when any link is lost.
 A software request (``COMMAND.realign``) starts a full realignment, which waits for every bonded link as the first
 alignment does. It stops the beats at once, and they resume at the new alignment's first hyperframe-start beat. When no
 bonded link is active any longer and no realignment is pending, a new alignment starts by itself over the bonded links
-that are locked, without waiting for links that are down. It waits until at least one bonded link is locked, and it
-keeps the reserve ``R`` of the full alignment. It measures the links that it collects from the old base, which is the
-time of the first collected link less that link's delay (or its time alone when the link needs a realignment or has no
-delay measured in the present bond). Links that it does not collect keep their places, so they are readmitted there in
-whatever order the links come back. The new alignment keeps the larger of the old read delay and its own, so that a link
-that comes back later with its old delay still fits. It clears the realignment flags of the links that it collects only.
+that are locked and not flagged for realignment, without waiting for links that are down. It waits until at least one
+such link is locked, and it keeps the reserve ``R`` of the full alignment. It measures the links that it collects from
+the old base, which is the time of the first collected link less that link's delay (or its time alone when the link has
+no delay measured in the present bond). Links that it does not collect keep their places, so they are readmitted there
+in whatever order the links come back. The new alignment keeps the larger of the old read delay and its own, so that a
+link that comes back later with its old delay still fits. A flagged link keeps its flag until a full realignment.
 
 A change of ``BOND_LINKS`` takes effect at once: a link taken out becomes inactive and its delay is no longer kept, and
 a link added is admitted as a lost link that has locked again. When no bonded link is active any longer and none of the
@@ -271,12 +272,13 @@ rule) is timestamped at its next hyperframe word. With the due time ``T`` of tha
 readmitted when ``32 <= T - t_j <= D + 4``. Both bounds allow four cycles beyond the 36-cycle margin and the read
 delay, because a link's timestamp moves by a cycle or two between hyperframes through the elastic buffer's
 synchronizers, and the 36-cycle margin covers the loss at the lower bound. The readmitted link's delay becomes
-``d_j = t_j - (T - D)``, or zero when that is negative, and its read address is set to that start word. Its
-hyperframe-start word must be in its SRAM by ``T``: from ``T`` until the start beat is issued, a readmitted link whose
-start word is not yet written is left out again and ``LINK_STATUS.realign`` is set, so that a link which fills its
-first word slowly never holds the start beat. Otherwise it is active from that beat, and its realignment flag clears
-then. A link whose hyperframe word lies outside the bounds is not readmitted, and ``LINK_STATUS.realign`` tells
-software that the link needs a full realignment. A hyperframe word that arrives before ``T`` is known waits up to ``D`` cycles for it. A loss found in
+``d_j = t_j - (T - D)``, or zero when that is negative, and its read address is set to that start word. From ``T``
+until the start beat is issued, a readmitted link whose start word is not yet written, as the slice's registered word
+count shows it to the scheduler, is left out again and flagged. Otherwise it is active from that beat. A readmitted
+link that is lost by its wait limit or by blocking before the next hyperframe-start beat is flagged as well, because
+its later words come too late for the place that it took. A link whose hyperframe word lies outside the bounds is not
+readmitted and is flagged. A flagged link (``LINK_STATUS.realign``) needs a full realignment: it is neither readmitted
+nor collected by a new alignment by itself, so it never holds up the beats of the others twice. A hyperframe word that arrives before ``T`` is known waits up to ``D`` cycles for it. A loss found in
 the cycle of a beat decision takes effect from the next decision.
 
 Read scheduler
