@@ -802,3 +802,121 @@ The following changed rules were found sound:
 - The first csr access in the fourth ``clk_core`` cycle after a core reset, the disabled framer that ignores start
   codes until its enable is acknowledged, ``HYPERFRAME_BEATS`` of 0 acting as 1, and the bonded lines' common
   frequency, without which a 100 ppm offset moves a link by about 7 cycles a hyperframe.
+
+Review of the readmission check at the due time
+-----------------------------------------------
+
+The changed readmission rule was reviewed against the requirements and the changed plan: the readmission window
+``32 <= T - t_j <= D + 4``, the check that leaves out at the due time a readmitted link whose hyperframe-start word is
+not in its SRAM, the realignment flag that now clears at the start beat, ``ALIGN_RESERVE`` in the read delay only, and
+the integration notes' bounds for a link added to ``BOND_LINKS``. Each case was worked through the RTL of the same
+revision. The runs ``readmit_near``, ``readmit_late``, ``rate_change``, ``flag_kept`` and ``auto_align`` pass with
+seed 1. Cases N1 and N2 were reproduced in simulation with scenarios that are not part of the testbench, and the
+others rest on the RTL and the plan as noted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - N1
+     - The check looks at the start word only, while the reserve that it replaces covered the slowest word of the
+       table. Link 0 has a full high-rate table and link 1 has four samples at IQ bit 0 and eight from IQ bit 5,504,
+       so its first word is complete at once and its second only with the samples at the end of the block, about 240
+       cycles later. With ``ALIGN_RESERVE`` = 209 the delays are 0 and 1,039 and ``D`` is 1,284. Link 1 loses sync and
+       its line comes back 211 cycles later, so ``T - t`` is 33 (delay 1,251). Its start word is written by ``T``, so
+       it is readmitted. The beat that reads its second word (beat 16) then waits while link 0 passes 240 words, and
+       link 1 is dropped by the blocking rule 183 cycles after the start beat. The same happens at every hyperframe,
+       so the bond's output stalls for about 160 cycles in each, and ``LINK_STATUS`` shows blocking and no
+       realignment flag. Under the floor of ``32 + R`` the link was flagged and the others ran on. Note that the
+       reserve rule of the specification counts the first word only, so it gives this table no reserve at all.
+     - serious
+     - Proposed: derive the reserve from the table's latest word (the largest lag of any word behind a full table)
+       and keep it for each link, add the largest to the read delay, and make a link's readmission floor 32 plus its
+       own reserve. The start-word check can stay as a guard. In the first hyperframe after a readmission, a beat that
+       waits for the readmitted link could also leave it out and flag it instead of holding the others.
+     - nothing (``readmit_late`` has a slow first word only)
+   * - N2
+     - The failing case of M11 remains at ``ALIGN_RESERVE`` = 0, the reset value, which the bring-up steps keep for
+       full tables. The low rate's longer pipeline moves a link's hyperframe word about 21 cycles later, and the
+       readmission window allows only 4 cycles beyond the latest aligned link. In the ``rate_change`` set-up with a
+       reserve of 0 and link 5 as the latest link (delay 19, ``D`` = 55, so ``T - t`` was 36), link 5 goes to the low
+       rate, is flagged for a realignment and is never readmitted over the next three reads of ``LINK_STATUS``. With
+       link 5 as the earliest link (``D`` = 53) it came back at ``T - t`` = 32, exactly on the floor. Only the reserve
+       of 40 in ``rate_change`` makes that run pass, and no document asks for it.
+     - serious
+     - Proposed: derive in the specification the extra delay that a change to the low rate brings (21 cycles in
+       simulation, plus the synchronizers' one or two), and state in the integration notes' rate change and bring-up
+       steps that a bond in which a link may change rate needs ``ALIGN_RESERVE`` of at least that much. Otherwise a
+       separate late headroom for readmission is needed.
+     - ``rate_change`` (with a reserve of 40 only)
+   * - N3
+     - The leave-out sets ``LINK_STATUS.realign``, and a new alignment by itself treats a flagged link as one without
+       a delay, although the left-out link was readmitted at a measured place and its delay is kept. Links 0, 1 and 2
+       run with delays 0, 300 and 600 and ``ALIGN_RESERVE`` = 0, so ``D`` is 636. Link 1 is re-enabled with a table
+       whose first word fills more than 336 cycles after its hyperframe word, comes back at its old place and is left
+       out and flagged at each start beat. Link 0 is then held in rx reset, and a credit stall drops link 2, which stays
+       locked. The new alignment by itself collects links 1 and 2. Link 1 comes first and is measured from its own time,
+       so the base moves 300 cycles later and ``D`` stays 636. When link 0 relocks at its old place, ``T - t`` is 936,
+       above ``D + 4``, and it is flagged, so only ``COMMAND.realign``, which stops the beats, brings it back.
+     - moderate
+     - Proposed: keep the realignment flag for a start outside the window, and record a leave-out as a sticky cause of
+       loss of its own in ``LINK_STATUS``, so that the left-out link keeps a valid delay for a new alignment by itself.
+     - nothing
+   * - N4
+     - A left-out link is judged again at its next hyperframe word, since candidates are not filtered by the flag, and
+       its flag clears when it becomes active. The integration notes say instead that a flagged link joins only at
+       ``COMMAND.realign``. A link whose start word is written within a cycle or two of ``T`` is left out in some
+       hyperframes and readmitted in others, because its timestamp moves by a cycle or two between hyperframes.
+       Software that polls ``LINK_STATUS`` once a hyperframe then reads the flag set in one poll and clear in the next,
+       and following the notes it requests a realignment that stops every link's beats although the link would rejoin
+       by itself.
+     - moderate
+     - Proposed: state in the specification and the integration notes that a left-out link is judged again at every
+       hyperframe, and give the leave-out its own sticky cause bit as in N3, so that the realignment flag keeps its
+       meaning.
+     - nothing (``readmit_late`` reads the flag once)
+   * - N5
+     - The check is a cycle stricter than the plan and than the scheduler. The start word counts as written at ``T``
+       only when its SRAM write was issued by ``T - 3``, because the slice registers its word count and the alignment
+       manager registers it again. A write issued at ``T - 2`` is in the SRAM by ``T``, and the earliest start beat,
+       decided at ``T + 1``, would find it ready, but the link is left out and flagged. A testbench written from the
+       specification disagrees with the RTL for that cycle.
+     - minor
+     - Proposed: judge the leave-out in the first cycle in which the start beat can be decided (the registered due
+       flag) rather than at ``T``, or state the check in the specification in terms of the registered count.
+     - nothing
+   * - N6
+     - The integration notes give an added link's late bound as ``4 + ALIGN_RESERVE`` cycles after the latest bonded
+       link "with the reserve of the alignment that runs", which software cannot read back. After an alignment with no
+       reserve (``D`` = 36 over one link), ``ALIGN_RESERVE`` = 100 is written for a later realignment, and a link added
+       60 cycles after the bonded link is within the notes' bound as read from the register. Its ``T - t`` is -24, so
+       it is flagged. After a new alignment by itself that kept a larger old read delay, the true bound also lies
+       further out than the notes say.
+     - minor
+     - Proposed: give the bounds in values that software reads, from 4 cycles before the place of delay 0 to
+       ``READ_DELAY - 32`` cycles after it, with the place taken from any active link's time and ``LINK_STATUS`` delay.
+     - nothing
+
+The following changed rules were found sound:
+
+- The lower bound of 32 without the reserve, which settles M1 and M8. A value of ``ALIGN_RESERVE`` written after the
+  alignment no longer changes which links are readmitted.
+- The check applied from ``T`` until the start beat goes out, to every readmitted link, including one whose start is
+  judged after ``T`` while the beat is held by credits or by an active link's word. The left-out link is removed from
+  ``admit_links`` before the scheduler's first decision of the start beat, so it never holds that beat.
+- The word count of a slice that has just been admitted. Its read address is parked on the start word while it is
+  inactive, so the count moves from the start pointer to the read pointer without a step. A start word that is
+  overwritten after the admission drops the link by an overflow.
+- A link left out at ``T``, which is inactive again, counts no overflow, keeps its flag when it is lost later and is
+  judged again at its next hyperframe word.
+- Links made active by an alignment, full or by itself, which are not checked, because their start words are covered by
+  the read delay. A readmitted link up to four cycles ahead of the base keeps a delay of 0 and has its start word
+  written long before ``T``.
+- A change of ``BOND_LINKS`` during the check, which removes a taken-out link from the readmitted set and its flag.
+- ``DELAY_LIMIT`` at 1,320. Because a slow start word no longer holds the start beat, the earliest link's fill at the
+  start beat stays as derived in the specification, apart from the later words of N1.
