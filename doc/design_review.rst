@@ -806,7 +806,7 @@ The following changed rules were found sound:
 Review of the readmission check at the due time
 -----------------------------------------------
 
-The changed readmission rule was reviewed against the requirements and the changed plan: the readmission window
+The changed readmission rule of commit f1965cc was reviewed against the requirements and the changed plan: the readmission window
 ``32 <= T - t_j <= D + 4``, the check that leaves out at the due time a readmitted link whose hyperframe-start word is
 not in its SRAM, the realignment flag that now clears at the start beat, ``ALIGN_RESERVE`` in the read delay only, and
 the integration notes' bounds for a link added to ``BOND_LINKS``. Each case was worked through the RTL of the same
@@ -835,11 +835,12 @@ others rest on the RTL and the plan as noted.
        realignment flag. Under the floor of ``32 + R`` the link was flagged and the others ran on. Note that the
        reserve rule of the specification counts the first word only, so it gives this table no reserve at all.
      - serious
-     - Proposed: derive the reserve from the table's latest word (the largest lag of any word behind a full table)
-       and keep it for each link, add the largest to the read delay, and make a link's readmission floor 32 plus its
-       own reserve. The start-word check can stay as a guard. In the first hyperframe after a readmission, a beat that
-       waits for the readmitted link could also leave it out and flag it instead of holding the others.
-     - nothing (``readmit_late`` has a slow first word only)
+     - Adopted in the form of the last proposal. A readmitted link that is lost by its wait limit or by blocking
+       before the next hyperframe-start beat is flagged, and a flagged link is not readmitted again (N4), so the stall
+       happens once. The specification's reserve rule now covers any word that completes late. A reserve for each link
+       would be a new register.
+     - ``readmit_uneven`` (this case: one readmission, then the flag, where the link was readmitted at every
+       hyperframe)
    * - N2
      - The failing case of M11 remains at ``ALIGN_RESERVE`` = 0, the reset value, which the bring-up steps keep for
        full tables. The low rate's longer pipeline moves a link's hyperframe word about 21 cycles later, and the
@@ -849,11 +850,10 @@ others rest on the RTL and the plan as noted.
        link 5 as the earliest link (``D`` = 53) it came back at ``T - t`` = 32, exactly on the floor. Only the reserve
        of 40 in ``rate_change`` makes that run pass, and no document asks for it.
      - serious
-     - Proposed: derive in the specification the extra delay that a change to the low rate brings (21 cycles in
-       simulation, plus the synchronizers' one or two), and state in the integration notes' rate change and bring-up
-       steps that a bond in which a link may change rate needs ``ALIGN_RESERVE`` of at least that much. Otherwise a
-       separate late headroom for readmission is needed.
-     - ``rate_change`` (with a reserve of 40 only)
+     - Adopted in the text. The integration notes give the move of about 21 cycles and ask for ``ALIGN_RESERVE`` of
+       at least that much when the latest link may go to the low rate, and say that the earliest link can move at
+       most four cycles earlier. The figure is this simulation's and was not derived from the pipeline.
+     - ``rate_change`` (with a reserve of 40, passes with seeds 1 to 5)
    * - N3
      - The leave-out sets ``LINK_STATUS.realign``, and a new alignment by itself treats a flagged link as one without
        a delay, although the left-out link was readmitted at a measured place and its delay is kept. Links 0, 1 and 2
@@ -864,9 +864,9 @@ others rest on the RTL and the plan as noted.
        so the base moves 300 cycles later and ``D`` stays 636. When link 0 relocks at its old place, ``T - t`` is 936,
        above ``D + 4``, and it is flagged, so only ``COMMAND.realign``, which stops the beats, brings it back.
      - moderate
-     - Proposed: keep the realignment flag for a start outside the window, and record a leave-out as a sticky cause of
-       loss of its own in ``LINK_STATUS``, so that the left-out link keeps a valid delay for a new alignment by itself.
-     - nothing
+     - Adopted with a change. A new alignment by itself collects no flagged link, so a flagged link never sets its
+       base, and the flag keeps its one meaning. A new cause bit was not added.
+     - ``flag_collect`` (a flagged link stays out of the new alignment that waits for link 0)
    * - N4
      - A left-out link is judged again at its next hyperframe word, since candidates are not filtered by the flag, and
        its flag clears when it becomes active. The integration notes say instead that a flagged link joins only at
@@ -876,10 +876,9 @@ others rest on the RTL and the plan as noted.
        and following the notes it requests a realignment that stops every link's beats although the link would rejoin
        by itself.
      - moderate
-     - Proposed: state in the specification and the integration notes that a left-out link is judged again at every
-       hyperframe, and give the leave-out its own sticky cause bit as in N3, so that the realignment flag keeps its
-       meaning.
-     - nothing (``readmit_late`` reads the flag once)
+     - Adopted the other way round. A flagged link is not readmitted by itself, as the integration notes say, so the
+       flag stays set until a full realignment.
+     - ``readmit_uneven`` (the flag and no readmission over three more hyperframes)
    * - N5
      - The check is a cycle stricter than the plan and than the scheduler. The start word counts as written at ``T``
        only when its SRAM write was issued by ``T - 3``, because the slice registers its word count and the alignment
@@ -887,9 +886,9 @@ others rest on the RTL and the plan as noted.
        decided at ``T + 1``, would find it ready, but the link is left out and flagged. A testbench written from the
        specification disagrees with the RTL for that cycle.
      - minor
-     - Proposed: judge the leave-out in the first cycle in which the start beat can be decided (the registered due
-       flag) rather than at ``T``, or state the check in the specification in terms of the registered count.
-     - nothing
+     - Adopted. The check reads the slice's registered count directly, with the same age as the scheduler's count
+       at its first start-beat decision, and the specification names the registered count.
+     - reasoning (a one-cycle case is not reached on purpose by any run)
    * - N6
      - The integration notes give an added link's late bound as ``4 + ALIGN_RESERVE`` cycles after the latest bonded
        link "with the reserve of the alignment that runs", which software cannot read back. After an alignment with no
@@ -898,8 +897,7 @@ others rest on the RTL and the plan as noted.
        it is flagged. After a new alignment by itself that kept a larger old read delay, the true bound also lies
        further out than the notes say.
      - minor
-     - Proposed: give the bounds in values that software reads, from 4 cycles before the place of delay 0 to
-       ``READ_DELAY - 32`` cycles after it, with the place taken from any active link's time and ``LINK_STATUS`` delay.
+     - Adopted in the text, as proposed.
      - nothing
 
 The following changed rules were found sound:
