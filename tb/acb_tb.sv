@@ -2054,36 +2054,36 @@ module acb_tb;
     longint code_at;
     longint judged;
 
-    // Link 1 has one sample at IQ bit 0 and eleven near the end of the block, so its first word fills slowly
+    // Link 0 has one sample at IQ bit 0 and eleven near the end of the block, so its first word fills slowly
     sparse = '0;
     sparse[0] = container(0, 1);
     for (int k = 0; k < 11; k++) begin
       sparse[k + 1] = container(5000 + 64 * k, 1);
     end
 
-    // Sixteen beats in which link 0 advances fifteen times and link 1 once. Link 1 is read in the first beat, so
+    // Sixteen beats in which link 1 advances fifteen times and link 0 once. Link 0 is read in the first beat, so
     // that both links show in the hyperframe-start beat, and the last beat is empty.
     stripe = '0;
     stripe.last = 4'd15;
     stripe.hyperframe_beats = 17'(16 * hyperframe_sram_words(12));
     for (int b = 0; b < 15; b++) begin
       for (int s = 0; s < 4; s++) begin
-        stripe.beats[b].lanes[s] = lane_field(0, s);
+        stripe.beats[b].lanes[s] = lane_field(1, s);
       end
-      stripe.beats[b].advance = 8'h01;
+      stripe.beats[b].advance = 8'h02;
     end
     for (int s = 0; s < 4; s++) begin
-      stripe.beats[0].lanes[s + 4] = lane_field(1, s);
+      stripe.beats[0].lanes[s + 4] = lane_field(0, s);
     end
     stripe.beats[0].advance = 8'h03;
 
     power_up(8'h00);
     stop_idle_links(8'h03);
-    link_skew[0] = longint'($urandom_range(0, 999));
-    link_skew[1] = link_skew[0] + 1040 * NS;
-    write_register(link_register(1, LOSS_THRESHOLD), 32'd0);
-    configure_link(0, RATE_HIGH, full_table(RATE_HIGH, CONTAINERS));
-    configure_link(1, RATE_HIGH, sparse);
+    link_skew[1] = longint'($urandom_range(0, 999));
+    link_skew[0] = link_skew[1] + 1040 * NS;
+    write_register(link_register(0, LOSS_THRESHOLD), 32'd0);
+    configure_link(1, RATE_HIGH, full_table(RATE_HIGH, CONTAINERS));
+    configure_link(0, RATE_HIGH, sparse);
     for (int i = 0; i < 2; i++) begin
       write_register(WAIT_LIMIT + i, wait_limit(RATE_HIGH, sample_map(RATE_HIGH, link_table[i]), real'(core_period)));
     end
@@ -2100,49 +2100,49 @@ module acb_tb;
     read_delay = int'(data[15:0]);
     $display("PROGRESS %0t ps %s: delays %0d and %0d, read delay %0d", $time, test_name, link_delay[0],
              link_delay[1], read_delay);
-    if (link_delay[0] != 0 || read_delay != link_delay[1] + ALIGN_MARGIN + reserve) begin
+    if (link_delay[1] != 0 || read_delay != link_delay[0] + ALIGN_MARGIN + reserve) begin
       fail($sformatf("alignment with delays %0d and %0d and read delay %0d", link_delay[0], link_delay[1],
                      read_delay));
     end
     write_register(ALIGN_STATUS, 32'h2);
     run_traffic(3 * US);
 
-    // A stray start code ends link 1's sync
-    u_monitor.allow_loss[1] = 1'b1;
-    source_spurious_code(1);
-    wait_loss(1, 1, 2 * US, "link 1 to lose sync");
-    expect_register(LINK_STATUS + 1, 32'h0011_0000, 32'h0010_0000, "loss of link 1 by its state");
+    // A stray start code ends link 0's sync
+    u_monitor.allow_loss[0] = 1'b1;
+    source_spurious_code(0);
+    wait_loss(0, 1, 2 * US, "link 0 to lose sync");
+    expect_register(LINK_STATUS + 0, 32'h0011_0000, 32'h0010_0000, "loss of link 0 by its state");
 
     // Its line comes back later by D - d - 34 cycles, so that T - t is 34 at its next hyperframe word
-    shift = read_delay - link_delay[1] - 34;
-    code_at = next_code(1, 2 * US - longint'(shift) * core_period) + longint'(shift) * core_period;
-    number = int'(source_hyperframe[1]) + int'((code_at - source_code[1]) / longint'(link_hyperframe_ps(1)));
-    source_restart(1, code_at, number,
+    shift = read_delay - link_delay[0] - 34;
+    code_at = next_code(0, 2 * US - longint'(shift) * core_period) + longint'(shift) * core_period;
+    number = int'(source_hyperframe[0]) + int'((code_at - source_code[0]) / longint'(link_hyperframe_ps(0)));
+    source_restart(0, code_at, number,
                    int'(((code_at - $time - 10 * NS) * period_denominator(RATE_HIGH)) / period_numerator(RATE_HIGH)));
-    $display("PROGRESS %0t ps %s: link 1's line moved %0d cycles later, start code at %0d ps", $time, test_name,
+    $display("PROGRESS %0t ps %s: link 0's line moved %0d cycles later, start code at %0d ps", $time, test_name,
              shift, code_at);
 
     // Wait for its start word to be judged, at the hyperframe at which it locks or the next one
-    judged = code_at + 2 * longint'(link_hyperframe_ps(1)) + 5 * US;
-    read_register(LINK_STATUS + 1, data);
-    while ($time < judged && !data[17] && !data[23] && u_monitor.admissions[1] < 2) begin
+    judged = code_at + 2 * longint'(link_hyperframe_ps(0)) + 5 * US;
+    read_register(LINK_STATUS + 0, data);
+    while ($time < judged && !data[17] && !data[23] && u_monitor.admissions[0] < 2) begin
       #(1 * US);
-      read_register(LINK_STATUS + 1, data);
+      read_register(LINK_STATUS + 0, data);
     end
     #(2 * US);
-    read_register(LINK_STATUS + 1, data);
-    $display("PROGRESS %0t ps %s: LINK_STATUS of link 1 reads %h", $time, test_name, data);
+    read_register(LINK_STATUS + 0, data);
+    $display("PROGRESS %0t ps %s: LINK_STATUS of link 0 reads %h", $time, test_name, data);
     if (data[17:16] != 2'b10 || data[23]) begin
-      fail($sformatf("LINK_STATUS of link 1 is %h, expected a realignment flag and no blocking loss", data));
+      fail($sformatf("LINK_STATUS of link 0 is %h, expected a realignment flag and no blocking loss", data));
     end
-    if (u_monitor.admissions[1] != 1) begin
-      fail($sformatf("link 1 was readmitted %0d times with a start word that is not complete by its beat",
-                     u_monitor.admissions[1] - 1));
+    if (u_monitor.admissions[0] != 1) begin
+      fail($sformatf("link 0 was readmitted %0d times with a start word that is not complete by its beat",
+                     u_monitor.admissions[0] - 1));
     end
     expect_register(READ_DELAY, 32'hFFFF, read_delay, "read delay");
-    check_no_losses(8'h01);
+    check_no_losses(8'h02);
     run_traffic(2 * US);
-    check_status(8'h01, 8'h02);
+    check_status(8'h02, 8'h01);
   endtask
 
   // Two low-rate links whose hyperframe words lie 4,455 to 4,466 cycles apart on the line
@@ -2447,7 +2447,7 @@ module acb_tb;
     int shift;
     int number;
     longint code_at;
-    watchdog = 600 * US;
+    watchdog = 800 * US;
     align_pair(bonded_stripe(MAX_SAMPLES, 8'h03), 200, 8'h03);
     read_register(READ_DELAY, data);
     read_delay = int'(data[15:0]);
@@ -2491,6 +2491,24 @@ module acb_tb;
     expect_register(READ_DELAY, 32'hFFFF, read_delay, "read delay kept by the new alignment");
     expect_register(LINK_STATUS + 0, 32'h0003_FFFF, 32'h0001_0000, "link 0 after the new alignment");
     expect_register(LINK_STATUS + 1, 32'h0003_0000, 32'h0002_0000, "link 1, still flagged");
+    run_traffic(2 * US);
+
+    // With link 0 out of the bond only a flagged link is left, so the next alignment is a full one over link 1
+    u_monitor.allow_loss = 8'h03;
+    u_monitor.resync = 1'b1;
+    write_register(BOND_LINKS, 32'h02);
+    $display("PROGRESS %0t ps %s: BOND_LINKS 02 with link 1 flagged", $time, test_name);
+    read_register(ALIGN_STATUS, data);
+    for (int waited = 0; waited < 150 && data[15:8] != 8'h02; waited++) begin
+      #(1 * US);
+      read_register(ALIGN_STATUS, data);
+    end
+    $display("PROGRESS %0t ps %s: ALIGN_STATUS reads %h", $time, test_name, data);
+    if (data[23:16] != 8'h00 || data[15:8] != 8'h02 || !data[0]) begin
+      fail($sformatf("ALIGN_STATUS %h, expected link 1 aligned alone and no flag", data));
+    end
+    #(2 * US);
+    u_monitor.allow_loss = 8'h00;
     run_traffic(2 * US);
   endtask
 
@@ -2665,10 +2683,16 @@ module acb_tb;
   task automatic run_collect_fail();
     logic [31:0] data;
     longint deadline;
-    watchdog = 400 * US;
+    watchdog = 500 * US;
     failed_allowed = 1'b1;
     align_pair(bonded_stripe(MAX_SAMPLES, 8'h01), 200, 8'h01);
+
+    // Link 1, added 200 cycles after link 0's place, is flagged at its next hyperframe word
     write_register(BOND_LINKS, 32'h03);
+    wait_rejoin(1, 2, 2 * int'(link_hyperframe_ps(1) / US) + 10, data);
+    if (!data[17]) begin
+      fail($sformatf("link 1, added 200 cycles late, was not flagged, LINK_STATUS %h", data));
+    end
 
     // A full realignment of both links fails on DELAY_LIMIT, at every hyperframe
     write_register(DELAY_LIMIT, 32'd100);
@@ -2686,6 +2710,7 @@ module acb_tb;
     end
     expect_register(LINK_STATUS + 0, 32'h0000_FFFF, 32'h0, "kept delay of link 0 after failed collections");
     expect_register(LINK_STATUS + 1, 32'h0000_FFFF, 32'h0, "kept delay of link 1, never measured, after failed collections");
+    expect_register(LINK_STATUS + 1, 32'h0002_0000, 32'h0002_0000, "flag of link 1 while the realignment fails");
   endtask
 
   // Run selection

@@ -193,8 +193,9 @@ module acb_align (
   end
 
   // Decide the mode changes
-  // A new alignment by itself needs a bonded link whose delay belongs to the current bond
-  assign keep_base = |(bond_links & delay_valid);
+  // A new alignment by itself needs a bonded link, not flagged, whose delay belongs to the
+  // current bond. Otherwise the next alignment is a full one.
+  assign keep_base = |(bond_links & delay_valid & ~realign_needed);
   assign automatic_collect = automatic_mode && keep_base;
   assign locks_complete = automatic_collect ? |(bond_links & link_locked & ~realign_needed) : ((bond_links != 8'd0) && ((bond_links & ~link_locked) == 8'd0));
   assign collect_start = (mode == LOCK_WAIT) && locks_complete;
@@ -543,8 +544,7 @@ module acb_align (
   end
 
   // Take ALIGN_RESERVE while a full alignment waits for its links
-  // A new alignment by itself keeps the reserve of the full alignment that set the base,
-  // so that the readmission floor fits every kept delay.
+  // A new alignment by itself keeps the reserve of the full alignment that set the base.
   always_ff @(posedge clk_core) begin
     if (!core_rst_n) begin
       reserve_kept <= '0;
@@ -642,9 +642,7 @@ module acb_align (
       align_failed <= 1'b0;
       loss_cause <= '0;
     end else begin
-      if (command_realign) begin
-        realign_needed <= '0;
-      end else if (finish_done) begin
+      if (finish_done) begin
         realign_needed <= realign_needed & ~target & bond_links;
       end else begin
         realign_needed <= (realign_needed | realign_set | leave_out | held_up) & bond_links;
