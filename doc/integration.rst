@@ -410,24 +410,29 @@ Bringing up a bond
    shows when it is done.
 
 To change one link's rate or table while the others run, clear its ``CONTROL.enable``, wait until ``STATUS[3:2]``
-(acknowledge and pending) reads 0, rewrite it and enable it again. Then write the new stripe table into the inactive copy and commit. The copies
-switch at a hyperframe-start beat that every active link shares. A link whose ``rx_clk`` is stopped, for example with
+(acknowledge and pending) reads 0 and rewrite it. Write the new stripe table into the inactive copy and commit, and
+enable the link again once ``COMMAND.commit`` reads 0. The copies switch at a hyperframe-start beat that every active
+link shares, so the link rejoins on the new table. A link that rejoins on a stripe table written for its old setting can
+hold up the beats in its first hyperframe, and it is then flagged. A link whose ``rx_clk`` is stopped, for example with
 its SerDes down, cannot settle the handshake, so reconfigure it under its rx reset. With its ``rx_rst_nN`` asserted,
 ``STATUS[3:2]`` reads 0 once ``CONTROL.enable`` is clear. An enable written meanwhile is acknowledged after the reset
 ends with ``rx_clk`` running.
 
-A rate change moves the link's hyperframe words by the difference between the two rates' pipelines, about 21 cycles
-later at the low rate than at the high rate (the design review, N2). The link rejoins in place only if that keeps it
-inside its readmission bounds, given below. To change the latest link to the low rate, the running alignment must have
-been made with ``ALIGN_RESERVE`` of at least that difference plus what its tables need, and the earliest link can move
-at most four cycles earlier.
+A rate or table change moves the link's hyperframe words, because a link is timestamped when the first sample of its
+hyperframe ends. With the first container at IQ bit 0, a change to the low rate moves them about 21 cycles later (the
+design review, N2), and a first container placed later in the IQ block moves them by the time its bits take on the
+line. The link rejoins in place only if that keeps it inside its readmission bounds, given below. To move the latest
+link later, the running alignment must have been made with ``ALIGN_RESERVE`` of at least that move plus what its tables
+need, and the earliest link can move at most four cycles earlier.
 
 A link that you add to ``BOND_LINKS`` while the bond runs is admitted as a relocked link. Its line must lie between
-four cycles before that of the bonded link whose delay reads 0 in ``LINK_STATUS`` and ``READ_DELAY - 32`` cycles after
-it, and its hyperframe-start word must be in its SRAM when the start beat falls due. A link that comes back near the
+four cycles before the base and ``READ_DELAY - 32`` cycles after it, where the base is the line time of any active
+link less its ``LINK_STATUS`` delay, and its hyperframe-start word must be in its SRAM when the start beat falls due. A link that comes back near the
 late bound must also complete its later words in time, as ``ALIGN_RESERVE`` provides at an alignment. Otherwise
 ``LINK_STATUS.realign`` is set, and the link joins only at a full realignment (``COMMAND.realign``), which stops the
-beats of the running links. A flagged link is not readmitted by itself, even when it comes back at its old place.
+beats of the running links. A flagged link is not readmitted by itself, even when it comes back at its old place, and
+its flag stays set until the realignment is accepted. When only flagged links remain in the bond with a kept delay, the
+next alignment is a full one by itself.
 
 Test
 ----

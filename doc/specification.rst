@@ -220,9 +220,9 @@ times of the collected words with that span, and waits 32 cycles longer for the 
 earliest ``t_0``, each link's delay is ``d_i = t_i - t_0`` and the read delay is ``D = max(d_i) + 36 + R`` cycles,
 computed in 17 bits. The reserve ``R`` is ``ALIGN_RESERVE`` as it reads when the collection starts, so a value written
 later takes effect at the next full alignment. The 36-cycle margin is two SRAM words at the low rate (8 samples at 230.4 Msps, 34.7 ns)
-with every container in use. A link whose container table completes any SRAM word later after its hyperframe word
-than a full table does needs the difference in ``ALIGN_RESERVE``. The hyperframe-start word, for example, is complete
-only at its fourth sample. When ``D`` exceeds
+with every container in use. A link whose table completes an SRAM word later than an even spread of its own samples
+over the basic frame would needs the largest such lag in ``ALIGN_RESERVE``. The hyperframe-start word of a sparse table,
+for example, is complete only at its fourth sample. When ``D`` exceeds
 ``DELAY_LIMIT`` the alignment fails, ``ALIGN_STATUS.failed`` is set and collection starts again. The kept delays
 change only when an alignment is accepted. The reset value of
 ``DELAY_LIMIT`` (1,320 cycles) keeps the earliest high-rate link below the blocking mark of 240 words at the start beat:
@@ -242,12 +242,13 @@ such link is locked, and it keeps the reserve ``R`` of the full alignment. It me
 the old base, which is the time of the first collected link less that link's delay (or its time alone when the link has
 no delay measured in the present bond). Links that it does not collect keep their places, so they are readmitted there
 in whatever order the links come back. The new alignment keeps the larger of the old read delay and its own, so that a
-link that comes back later with its old delay still fits. A flagged link keeps its flag until a full realignment.
+link that comes back later with its old delay still fits. A flagged link keeps its flag until a full alignment is
+accepted, which clears the flags of every bonded link.
 
-A change of ``BOND_LINKS`` takes effect at once: a link taken out becomes inactive and its delay is no longer kept, and
-a link added is admitted as a lost link that has locked again. When no bonded link is active any longer and none of the
-bonded links has a delay measured in the present bond (for example after ``BOND_LINKS`` is written with 0), the next
-alignment is a full alignment.
+A change of ``BOND_LINKS`` takes effect at once. A link taken out becomes inactive, its delay is no longer kept (although
+``LINK_STATUS`` still shows it) and its realignment flag clears. A link added is judged as a lost link that has locked
+again. When no bonded link is active any longer and none of the bonded links that are not flagged has a delay measured
+in the present bond (for example after ``BOND_LINKS`` is written with 0), the next alignment is a full alignment.
 
 Loss and readmission
 ~~~~~~~~~~~~~~~~~~~~
