@@ -918,3 +918,173 @@ The following changed rules were found sound:
 - A change of ``BOND_LINKS`` during the check, which removes a taken-out link from the readmitted set and its flag.
 - ``DELAY_LIMIT`` at 1,320. Because a slow start word no longer holds the start beat, the earliest link's fill at the
   start beat stays as derived in the specification, apart from the later words of N1.
+
+Review of the realignment flag rules
+------------------------------------
+
+The realignment flag rules of the specification at commit 7020103 and the alignment manager of commit c0d538a were
+reviewed against the requirements and the changed plan: the readmission window ``32 <= T - t_j <= D + 4``, the
+leave-out from ``T`` until the start beat of a readmitted link whose start word is not written, the flag for a rejoined
+link that is lost by its wait limit or by blocking before the next start beat, the flag that keeps a link out of
+readmission and out of a new alignment by itself, ``ALIGN_RESERVE`` in the read delay only with the reserve rule for any
+late word, and the integration notes on rate changes and added links. The runs ``readmit_uneven`` and
+``flag_collect`` pass with seed 1. Cases P1, P2, P3, P4, P6 and P7 were reproduced in simulation with scenarios that
+are not part of the testbench, and the others rest on the RTL and the plan as noted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The first-hyperframe rule only catches a hold-up that ends in a loss. Link 0 has a full high-rate table and
+       link 1 the table of N1 (four samples at IQ bit 0, eight from IQ bit 5,504), with the stripe of
+       ``readmit_uneven``, ``WAIT_LIMIT`` of 42 and 254 cycles from their longest gaps and ``ALIGN_RESERVE`` = 209.
+       With link 1 100 ns behind link 0 the delays are 0 and 101 and ``D`` is 346. Link 1 loses sync and its line
+       comes back 211 cycles later, so ``T - t`` is 34. Its start word is written by ``T`` and it is readmitted.
+       Link 0 stays far below the blocking mark, and the longest wait for link 1 is 175 cycles against 171 at its
+       aligned place, below its wait limit, so no loss and no flag follow. The last beats of each hyperframe now
+       wait for link 1's last words beyond the next due time. The next start beat goes out 66,674 cycles after the
+       previous one instead of 66,666, which the testbench's pool monitor reports as a cadence error, and every later
+       start beat stays 8 cycles behind its due time. ``LINK_STATUS`` of link 1 reads active and unflagged over four
+       hyperframes. By reasoning, the step grows with the part of the reserve that the link lacks, up to its wait
+       limit, and every link's output moves with it.
+     - serious
+     - Proposed: treat a wait for a rejoined link's word that holds the next hyperframe-start beat past its due time
+       as a hold-up, so the link is flagged at the end of its first hyperframe. The manager sees both the wait and the
+       due time. A start beat held only by credits must not count, to avoid flagging a healthy link.
+     - nothing (``readmit_uneven`` covers the case that ends in blocking)
+   * - P2
+     - A rate change whose stripe commit comes after the link rejoins leaves the link flagged. In the
+       ``rate_change`` set-up (``ALIGN_RESERVE`` = 40, link 5 from the high rate with three containers to the low
+       rate with two), the new stripe table was written and committed only after link 5 had been readmitted. The
+       integration notes allow this, because they give the commit after the enable with no deadline. Link 5 rejoins
+       on the old table, whose beats take its words faster than it now writes them, is dropped by blocking in its
+       first hyperframe and is flagged (``LINK_STATUS`` 0x00920015). After the commit it stays out over three
+       hyperframes. By reasoning, before the first-hyperframe rule it was dropped once and readmitted at the next
+       hyperframe on the new table. Now only ``COMMAND.realign``, which stops every link's beats, or the
+       ``BOND_LINKS`` route of P7 brings it back.
+     - moderate
+     - Proposed: in the integration notes, write and commit the new stripe table while the link is still disabled,
+       before it is enabled again. The lanes of an inactive link go out masked, so the new table does not disturb
+       the running links meanwhile.
+     - ``rate_change`` (a commit before the readmission only)
+   * - P3
+     - A bond whose bonded links are all flagged or down stops, and ``ALIGN_STATUS`` shows no failure. Two high-rate
+       links are aligned at delays 0 and 201 (``D`` = 237). Link 1 relocks 12 cycles late and is flagged. Software
+       then takes link 0 out of the bond (``BOND_LINKS`` = 2), for example to replace its SerDes. No bonded link is
+       active, so a new alignment by itself starts, but its only bonded link is flagged, so it never collects.
+       ``ALIGN_STATUS`` read 0x00020000 over four hyperframes (not aligned, not failed, no active link) and the output
+       stayed stopped until ``COMMAND.realign``, after which link 1 ran alone. By reasoning, the same stop follows
+       without a register write when the last running link is left out or flagged by the first-hyperframe rule while
+       the other bonded links are flagged. When one of them is down for good, even ``COMMAND.realign`` waits for it
+       until software takes it out of the bond.
+     - moderate
+     - Proposed: a new alignment by itself takes its base only from unflagged links, so when every bonded link is
+       flagged or has no kept delay the next alignment is a full one, which clears the flags as ``COMMAND.realign``
+       does. The integration notes should say that ``ALIGN_STATUS`` with aligned and failed clear and every locked
+       bonded link flagged needs ``COMMAND.realign``, after links that are down are taken out of ``BOND_LINKS``.
+     - nothing (``flag_collect`` covers a bond whose unflagged link comes back)
+   * - P4
+     - The move of a link at a rate change depends on its container table, and a table change moves the link as
+       well. The timestamp belongs to the first link word of basic frame 0, which is emitted in the IQ word in which
+       the first sample ends (the specification, Container extractor, and the extractor's RTL). The move of about 21
+       cycles in the integration notes holds only when that is IQ word 0. Each later IQ word adds 5.4 cycles at a
+       change from the high to the low rate (8.14 ns against 2.71 ns a word), so a latest link whose first container
+       starts at IQ bit 1,024 (IQ word 16) moves about 108 cycles, and a reserve of 21 plus its table's need leaves
+       it flagged. At one rate, the latest of two high-rate links (delays 0 and 201, ``ALIGN_RESERVE`` = 0) was
+       disabled and enabled again with its first container moved from IQ bit 0 to IQ bit 1,024. It was flagged
+       (``LINK_STATUS`` 0x001200C9), while the same steps with its table unchanged readmitted it with a delay of 202.
+       By the extractor's timing it comes back about 43 cycles later, below the floor. The notes present a table
+       change as one that the other links ride through. The bound also applies to every link within 17 cycles of the
+       latest, not to the latest alone.
+     - moderate
+     - Proposed: say in the integration notes that a rate or table change moves the link's timestamp to the IQ word in
+       which its new first sample ends (2.71 ns a word at the high rate, 8.14 ns at the low rate), plus about 21
+       cycles from the high to the low rate. The link rejoins in place only when ``36 + R + max(d_i) - d_j`` less
+       that move stays at 32 or more plus what its new table needs, and only four cycles earlier at most for the
+       earliest link. Otherwise plan a full realignment.
+     - ``rate_change`` (first container at IQ bit 0 only)
+   * - P5
+     - Read as written, the reserve rule asks for more than ``DELAY_LIMIT`` for every table with fewer samples than a
+       full one. It compares each word's completion after the hyperframe word with a full table's. A table with two
+       samples a basic frame at IQ bit 0 completes word ``k`` about ``260 + 521k`` cycles after its hyperframe word,
+       and a full low-rate table about ``17(k + 1)`` cycles, so the difference at word 10 is about 5,280 cycles. N1's
+       own table completes its word 31 about 2,840 cycles after its hyperframe word against about 560, yet N1 set a
+       reserve of 209. The stripe reads such a link at its own pace, so only the words that are late against that
+       pace need the reserve. The rule gives no number that a testbench can check.
+     - moderate
+     - Proposed: measure each word against the link's own pace. Word ``k`` of a link with ``w`` words a basic frame is
+       due ``k * 260.4 / w`` ns after the hyperframe word, and the reserve is the largest amount by which a word
+       completes later than that, less the 17 cycles of a full low-rate table's first word. The stripe must read the
+       link no faster than ``w`` words a basic frame, and the reference model can compute the reserve of each table.
+     - nothing
+   * - P6
+     - ``COMMAND.realign`` clears every flag when it is written, before the collection, so a realignment that fails
+       leaves no link marked. Two high-rate links are aligned at delays 0 and 201, and link 1 relocks 12 cycles late
+       and is flagged. The scenario then lowered ``DELAY_LIMIT`` to 100 and requested a realignment, and
+       ``ALIGN_STATUS`` read 0x00000002 and ``LINK_STATUS`` of link 1 read 0x001000C9 over three hyperframes. In
+       service the same happens when the flagged link moved far, for example 1,200 cycles later, so that ``D`` is
+       1,437 against the limit of 1,320. Software then sees a failed alignment with every link stopped and no link
+       marked, although the flag had named the cause.
+     - minor
+     - Proposed: clear the flags when the full alignment is accepted, as the RTL already does for the links that an
+       alignment collects, and not when ``COMMAND.realign`` is written.
+     - nothing (``collect_fail`` covers failed collections without flags)
+   * - P7
+     - The RTL clears a link's flag when the link leaves ``BOND_LINKS``, which the specification does not state, and
+       a link added again is judged as an added link. In the case of P2, writing ``BOND_LINKS`` with 0xDF and then
+       0xFF made link 5 active again (``LINK_STATUS`` 0x00910015) without a realignment. A link outside the window is
+       flagged again when it is added back, as a second scenario showed. The integration notes say that a flagged
+       link joins only at a full realignment, so software is not told of the way back that leaves the others
+       running. Note that ``LINK_STATUS[15:0]`` still shows the old delay of a link that left the bond (201 in the
+       scenario), although that delay is no longer kept.
+     - minor
+     - Proposed: state in the specification that a link taken out of ``BOND_LINKS`` loses its flag with its kept
+       delay, and in the integration notes that adding it back retries it as an added link without stopping the
+       others, with one hold-up for each retry of a link of N1's kind. ``LINK_STATUS[15:0]`` should read 0 for a link
+       without a kept delay, or the interface should say that it shows the last one.
+     - nothing
+   * - P8
+     - The integration notes give an added link's bounds from the bonded link whose delay reads 0. A link readmitted up
+       to four cycles ahead of the base also reads 0, so the early bound taken from it lies up to eight cycles ahead of
+       the base, and a link added there is flagged. When the link at the base leaves the bond (links 0 and 1 at
+       delays 0 and 200, link 0 taken out), no bonded link reads 0 and the notes give no bound, although ``D`` and
+       the base are kept.
+     - minor
+     - Proposed: give the bounds from any active link ``k``. The added link's line must lie from ``d_k + 4`` cycles
+       before that link's to ``READ_DELAY - 32 - d_k`` cycles after it.
+     - nothing
+   * - P9
+     - The alignment manager's comment on the kept reserve still says that the reserve keeps the readmission floor
+       fitting every kept delay, although the floor no longer takes the reserve.
+     - minor
+     - Proposed: say that a new alignment by itself keeps the reserve so that its read delay still covers the tables
+       of the full alignment.
+     - nothing
+
+The following rules were found sound:
+
+- A link lost in the cycle of a start beat. A readmitted link cannot be lost by its wait limit or by blocking in the
+  cycle of a start beat that reads or advances it, because such a beat is issued only when its word is written. A
+  loss by state or overflow in that cycle leaves the link lost, unflagged and a candidate again. The start-word check
+  stops in the start-beat cycle, and a link left out in the cycle before is already out of the beat's links at the
+  decision (RTL).
+- A stall caused by another link does not flag a healthy rejoined link by blocking. While the beats wait for the other
+  link, the rejoined link's buffer fills with the rest, so it is not the waiting link when a buffer reaches 240 words.
+  After the stall the beats drain every buffer in step and reach its write address only when the other fills are back
+  where the alignment put them (reasoning).
+- A wait limit set from the longest gap between completed words plus about 20 cycles holds for a rejoined link
+  anywhere in the window, because a beat waits for a word at most from the completion of the word before it. In P1
+  the longest wait was 175 cycles against 171 at the aligned place and a limit of 254.
+- A flagged link is neither a candidate nor collected by a new alignment by itself, its kept delay never sets the
+  base, and an accepted alignment by itself keeps the flags of the links that it did not collect (``flag_collect``
+  and the RTL).
+- The mark of a rejoined link that leaves ``BOND_LINKS`` is cleared only at the next start beat. This is harmless,
+  because a link outside the bond is inactive and no beat waits for it.
+- ``ALIGN_RESERVE`` in the read delay only. ``DELAY_LIMIT`` applies to the read delay with the reserve, so the earliest
+  link's fill at the start beat stays below the blocking mark as derived in the specification.
