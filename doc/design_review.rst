@@ -954,9 +954,11 @@ are not part of the testbench, and the others rest on the RTL and the plan as no
        hyperframes. By reasoning, the step grows with the part of the reserve that the link lacks, up to its wait
        limit, and every link's output moves with it.
      - serious
-     - Proposed: treat a wait for a rejoined link's word that holds the next hyperframe-start beat past its due time
-       as a hold-up, so the link is flagged at the end of its first hyperframe. The manager sees both the wait and the
-       due time. A start beat held only by credits must not count, to avoid flagging a healthy link.
+     - Open, and stated in the specification. The slip comes once, is bounded by the link's wait limit, and the
+       start beats keep it until the next full realignment. Flagging the link at the end of its first hyperframe, as
+       proposed, would come after the slip and would not undo it. Only a floor that takes each table's own reserve
+       avoids it, and that needs a reserve for each link, a new register, while the floor of ``32 + R`` turned away
+       the rate change of M11.
      - nothing (``readmit_uneven`` covers the case that ends in blocking)
    * - P2
      - A rate change whose stripe commit comes after the link rejoins leaves the link flagged. In the
@@ -969,9 +971,7 @@ are not part of the testbench, and the others rest on the RTL and the plan as no
        hyperframe on the new table. Now only ``COMMAND.realign``, which stops every link's beats, or the
        ``BOND_LINKS`` route of P7 brings it back.
      - moderate
-     - Proposed: in the integration notes, write and commit the new stripe table while the link is still disabled,
-       before it is enabled again. The lanes of an inactive link go out masked, so the new table does not disturb
-       the running links meanwhile.
+     - Adopted in the text, as proposed: the link is enabled again once ``COMMAND.commit`` reads 0.
      - ``rate_change`` (a commit before the readmission only)
    * - P3
      - A bond whose bonded links are all flagged or down stops, and ``ALIGN_STATUS`` shows no failure. Two high-rate
@@ -984,11 +984,10 @@ are not part of the testbench, and the others rest on the RTL and the plan as no
        the other bonded links are flagged. When one of them is down for good, even ``COMMAND.realign`` waits for it
        until software takes it out of the bond.
      - moderate
-     - Proposed: a new alignment by itself takes its base only from unflagged links, so when every bonded link is
-       flagged or has no kept delay the next alignment is a full one, which clears the flags as ``COMMAND.realign``
-       does. The integration notes should say that ``ALIGN_STATUS`` with aligned and failed clear and every locked
-       bonded link flagged needs ``COMMAND.realign``, after links that are down are taken out of ``BOND_LINKS``.
-     - nothing (``flag_collect`` covers a bond whose unflagged link comes back)
+     - Adopted in the RTL at commit aecb7cd. When no bonded link that keeps a delay is free of the flag, the next
+       alignment is a full one, and its acceptance clears the flags.
+     - ``flag_collect`` (link 0 taken out of the bond leaves flagged link 1, which then aligns in full; it waited for
+       ever at commit c0d538a)
    * - P4
      - The move of a link at a rate change depends on its container table, and a table change moves the link as
        well. The timestamp belongs to the first link word of basic frame 0, which is emitted in the IQ word in which
@@ -1003,12 +1002,13 @@ are not part of the testbench, and the others rest on the RTL and the plan as no
        change as one that the other links ride through. The bound also applies to every link within 17 cycles of the
        latest, not to the latest alone.
      - moderate
-     - Proposed: say in the integration notes that a rate or table change moves the link's timestamp to the IQ word in
+     - Adopted in the integration notes, in words rather than with the formula. Proposed: say in the integration notes that a rate or table change moves the link's timestamp to the IQ word in
        which its new first sample ends (2.71 ns a word at the high rate, 8.14 ns at the low rate), plus about 21
        cycles from the high to the low rate. The link rejoins in place only when ``36 + R + max(d_i) - d_j`` less
        that move stays at 32 or more plus what its new table needs, and only four cycles earlier at most for the
        earliest link. Otherwise plan a full realignment.
-     - ``rate_change`` (first container at IQ bit 0 only)
+     - ``rate_change`` (first container at IQ bit 0 only); the integration notes now state the move in words and
+       the bounds that it must keep
    * - P5
      - Read as written, the reserve rule asks for more than ``DELAY_LIMIT`` for every table with fewer samples than a
        full one. It compares each word's completion after the hyperframe word with a full table's. A table with two
@@ -1018,7 +1018,7 @@ are not part of the testbench, and the others rest on the RTL and the plan as no
        reserve of 209. The stripe reads such a link at its own pace, so only the words that are late against that
        pace need the reserve. The rule gives no number that a testbench can check.
      - moderate
-     - Proposed: measure each word against the link's own pace. Word ``k`` of a link with ``w`` words a basic frame is
+     - Adopted in the specification. The reference model does not compute the reserve. Proposed: measure each word against the link's own pace. Word ``k`` of a link with ``w`` words a basic frame is
        due ``k * 260.4 / w`` ns after the hyperframe word, and the reserve is the largest amount by which a word
        completes later than that, less the 17 cycles of a full low-rate table's first word. The stripe must read the
        link no faster than ``w`` words a basic frame, and the reference model can compute the reserve of each table.
@@ -1032,9 +1032,8 @@ are not part of the testbench, and the others rest on the RTL and the plan as no
        1,437 against the limit of 1,320. Software then sees a failed alignment with every link stopped and no link
        marked, although the flag had named the cause.
      - minor
-     - Proposed: clear the flags when the full alignment is accepted, as the RTL already does for the links that an
-       alignment collects, and not when ``COMMAND.realign`` is written.
-     - nothing (``collect_fail`` covers failed collections without flags)
+     - Adopted in the RTL at commit aecb7cd, as proposed.
+     - ``collect_fail`` (link 1's flag stays while the realignment fails; it was cleared at commit c0d538a)
    * - P7
      - The RTL clears a link's flag when the link leaves ``BOND_LINKS``, which the specification does not state, and
        a link added again is judged as an added link. In the case of P2, writing ``BOND_LINKS`` with 0xDF and then
@@ -1044,7 +1043,7 @@ are not part of the testbench, and the others rest on the RTL and the plan as no
        running. Note that ``LINK_STATUS[15:0]`` still shows the old delay of a link that left the bond (201 in the
        scenario), although that delay is no longer kept.
      - minor
-     - Proposed: state in the specification that a link taken out of ``BOND_LINKS`` loses its flag with its kept
+     - Adopted in the text, with the specification saying that the last delay is shown. Proposed: state in the specification that a link taken out of ``BOND_LINKS`` loses its flag with its kept
        delay, and in the integration notes that adding it back retries it as an added link without stopping the
        others, with one hold-up for each retry of a link of N1's kind. ``LINK_STATUS[15:0]`` should read 0 for a link
        without a kept delay, or the interface should say that it shows the last one.
@@ -1056,15 +1055,14 @@ are not part of the testbench, and the others rest on the RTL and the plan as no
        delays 0 and 200, link 0 taken out), no bonded link reads 0 and the notes give no bound, although ``D`` and
        the base are kept.
      - minor
-     - Proposed: give the bounds from any active link ``k``. The added link's line must lie from ``d_k + 4`` cycles
+     - Adopted in the text, with the base as any active link's line time less its delay. Proposed: give the bounds from any active link ``k``. The added link's line must lie from ``d_k + 4`` cycles
        before that link's to ``READ_DELAY - 32 - d_k`` cycles after it.
      - nothing
    * - P9
      - The alignment manager's comment on the kept reserve still says that the reserve keeps the readmission floor
        fitting every kept delay, although the floor no longer takes the reserve.
      - minor
-     - Proposed: say that a new alignment by itself keeps the reserve so that its read delay still covers the tables
-       of the full alignment.
+     - Adopted. The comment now says only that the reserve is kept.
      - nothing
 
 The following rules were found sound:

@@ -220,9 +220,10 @@ times of the collected words with that span, and waits 32 cycles longer for the 
 earliest ``t_0``, each link's delay is ``d_i = t_i - t_0`` and the read delay is ``D = max(d_i) + 36 + R`` cycles,
 computed in 17 bits. The reserve ``R`` is ``ALIGN_RESERVE`` as it reads when the collection starts, so a value written
 later takes effect at the next full alignment. The 36-cycle margin is two SRAM words at the low rate (8 samples at 230.4 Msps, 34.7 ns)
-with every container in use. A link whose table completes an SRAM word later than an even spread of its own samples
-over the basic frame would needs the largest such lag in ``ALIGN_RESERVE``. The hyperframe-start word of a sparse table,
-for example, is complete only at its fourth sample. When ``D`` exceeds
+with every container in use. The stripe reads a link with ``w`` words a basic frame at that pace, so its word ``k``
+is due about ``k * 260.4 / w`` ns after its hyperframe word. A link whose table completes a word later than that needs
+the largest such lag, less the 17 cycles in which a full low-rate table completes its first word, in
+``ALIGN_RESERVE``. The hyperframe-start word of a sparse table, for example, is complete only at its fourth sample. When ``D`` exceeds
 ``DELAY_LIMIT`` the alignment fails, ``ALIGN_STATUS.failed`` is set and collection starts again. The kept delays
 change only when an alignment is accepted. The reset value of
 ``DELAY_LIMIT`` (1,320 cycles) keeps the earliest high-rate link below the blocking mark of 240 words at the start beat:
