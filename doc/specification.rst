@@ -280,7 +280,10 @@ count shows it to the scheduler, is left out again and flagged. Otherwise it is 
 link that is lost by its wait limit or by blocking before the next hyperframe-start beat is flagged as well, because
 its later words come too late for the place that it took. A link whose hyperframe word lies outside the bounds is not
 readmitted and is flagged. A flagged link (``LINK_STATUS.realign``) needs a full realignment: it is neither readmitted
-nor collected by a new alignment by itself, so it never holds up the beats of the others twice. A hyperframe word that arrives before ``T`` is known waits up to ``D`` cycles for it. A loss found in
+nor collected by a new alignment by itself, so it never holds up the beats of the others twice. Note that a link readmitted
+later than its aligned place keeps less headroom than the alignment gave it. If its table needs the reserve for a later
+word, the beats of its first hyperframe can wait for that word up to its wait limit without a loss, and the
+hyperframe-start beats then run that much later against their due times until the next full realignment. A hyperframe word that arrives before ``T`` is known waits up to ``D`` cycles for it. A loss found in
 the cycle of a beat decision takes effect from the next decision.
 
 Read scheduler
