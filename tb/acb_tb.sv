@@ -2474,6 +2474,13 @@ module acb_tb;
     rx_rst_n[0] = 1'b0;
     $display("PROGRESS %0t ps %s: link 1 flagged, rx_rst_n0 asserted", $time, test_name);
     #(int'(link_hyperframe_ps(1) / NS) * NS + 5 * US);
+    expect_register(ALIGN_STATUS, 32'h0000_FF01, 32'h0, "no link taken while link 0 is down and link 1 flagged");
+
+    // Taken out and added again, link 1 has neither flag nor delay, and must still not set a new base
+    write_register(BOND_LINKS, 32'h01);
+    write_register(BOND_LINKS, 32'h03);
+    #(int'(link_hyperframe_ps(1) / NS) * NS + 5 * US);
+    expect_register(ALIGN_STATUS, 32'h0000_FF01, 32'h0, "no link taken while link 0 is down and link 1 keeps no delay");
     rx_rst_n[0] = 1'b1;
     $display("PROGRESS %0t ps %s: rx_rst_n0 released", $time, test_name);
     read_register(ALIGN_STATUS, data);

@@ -133,6 +133,7 @@ module acb_align (
   logic [15:0]        reserve_kept;
   logic [7:0]         delay_valid;
   logic               keep_base;
+  logic [7:0]         base_links;
   logic               automatic_collect;
 
   logic [7:0]         eligible_collect;
@@ -193,11 +194,12 @@ module acb_align (
   end
 
   // Decide the mode changes
-  // A new alignment by itself needs a bonded link, not flagged, whose delay belongs to the
-  // current bond. Otherwise the next alignment is a full one.
-  assign keep_base = |(bond_links & delay_valid & ~realign_needed);
+  // A new alignment by itself collects only bonded links that keep a delay of the current
+  // bond and are not flagged, so that its base stays. Without one the next alignment is full.
+  assign keep_base = |base_links;
   assign automatic_collect = automatic_mode && keep_base;
-  assign locks_complete = automatic_collect ? |(bond_links & link_locked & ~realign_needed) : ((bond_links != 8'd0) && ((bond_links & ~link_locked) == 8'd0));
+  assign base_links = bond_links & delay_valid & ~realign_needed;
+  assign locks_complete = automatic_collect ? |(base_links & link_locked) : ((bond_links != 8'd0) && ((bond_links & ~link_locked) == 8'd0));
   assign collect_start = (mode == LOCK_WAIT) && locks_complete;
   assign collect_timeout = (mode == COLLECT) && window_open && (window_count == WINDOW_CYCLES);
   assign collect_done = (mode == COLLECT) && (target != 8'd0) && (collected == target);
@@ -227,7 +229,7 @@ module acb_align (
     end else if (collect_start) begin
       mode <= COLLECT;
       automatic_mode <= automatic_collect;
-      target <= automatic_collect ? (bond_links & link_locked & ~realign_needed) : bond_links;
+      target <= automatic_collect ? (base_links & link_locked) : bond_links;
     end else if (collect_done) begin
       mode <= FINISH;
     end else if (finish_done) begin
@@ -274,9 +276,8 @@ module acb_align (
 
   // Take the kept delay of the first collected link in a new alignment by itself
   // Its time less that delay is the old base, so the links that it does not collect keep
-  // their delays and are readmitted in their old places. A link that needs a realignment
-  // has no valid delay, nor has a link whose delay was kept from an earlier bond, and a
-  // full alignment measures from the first link's own time.
+  // their delays and are readmitted in their old places. A full alignment measures from the
+  // first link's own time.
   assign delay_kept = (mode == COLLECT) ? ({8{automatic_mode}} & ~realign_needed & delay_valid) : 8'hFF;
 
   // Queue the starts
