@@ -432,7 +432,12 @@ late bound must also complete its later words in time, as ``ALIGN_RESERVE`` prov
 ``LINK_STATUS.realign`` is set, and the link joins only at a full realignment (``COMMAND.realign``), which stops the
 beats of the running links. A flagged link is not readmitted by itself, even when it comes back at its old place, and
 its flag stays set until the realignment is accepted. When only flagged links remain in the bond with a kept delay, the
-next alignment is a full one by itself.
+next alignment is a full one by itself. Write a new bond in one write, since a collection under way keeps the links that
+it started with.
+
+A new alignment by itself waits for a bonded link that keeps a delay, and a full realignment waits for every bonded
+link. With such a link down and the others flagged, ``ALIGN_STATUS`` shows neither aligned nor failed and no active
+link. Take a link that stays down out of ``BOND_LINKS`` before you write ``COMMAND.realign``.
 
 Test
 ----
