@@ -1086,3 +1086,101 @@ The following rules were found sound:
   because a link outside the bond is inactive and no beat waits for it.
 - ``ALIGN_RESERVE`` in the read delay only. ``DELAY_LIMIT`` applies to the read delay with the reserve, so the earliest
   link's fill at the start beat stays below the blocking mark as derived in the specification.
+
+Review of the final readmission rules
+-------------------------------------
+
+The readmission and realignment flag rules of the specification at commit f53044f and the alignment manager of commit
+aecb7cd were reviewed against the requirements and the changed plan, with weight on the two latest changes: a bond in
+which no bonded link that keeps a delay is free of the flag aligns in full by itself, and the flags clear when a full
+alignment is accepted or the link leaves ``BOND_LINKS``. Each case was worked through the RTL of the same revision. The
+runs ``flag_collect`` and ``collect_fail`` pass with seed 1. Cases Q1 and Q3 were reproduced in simulation with a
+scenario that is not part of the testbench, and Q2 rests on the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Q1
+     - The choice of a full alignment looks at flags and kept delays, not at lock, so a bond whose only unflagged
+       links are down stops with a healthy flagged link, and ``COMMAND.realign`` does not help. Two high-rate links
+       are aligned at delays 0 and 201 (``D`` = 237). Link 1 relocks 12 cycles late and is flagged, and link 0 runs
+       alone. Link 0's SerDes then goes down (``rx_rst_n0`` held asserted). Link 0 still keeps its delay and is not
+       flagged, so the new alignment by itself waits for it, and link 1 stays out although it is locked.
+       ``ALIGN_STATUS`` read 0x00020000 after three hyperframes and ``COMMAND`` read 0, so nothing tells you whether
+       the bond waits for a link or has failed. ``COMMAND.realign``, which the integration notes give as the way back
+       for a flagged link, waits for every bonded link. Two hyperframes after it ``ALIGN_STATUS`` still read
+       0x00020000 and ``COMMAND`` read 1, and after link 1 was taken out of the bond and added again it read 0 with
+       the realignment still waiting for link 0. Only taking link 0 out of ``BOND_LINKS`` brings link 1 back. The same stop follows when the full
+       alignment by itself waits for an added link whose line has not come up. P3 named this case and its fix covered
+       the flagged half only.
+     - moderate
+     - Proposed: say in the integration notes that a bond with no active link, ``ALIGN_STATUS.failed`` clear, no
+       realignment pending and flagged links waits for its unflagged links or, in a full alignment, for every bonded
+       link, and that you take a link that is down for good out of ``BOND_LINKS`` before you write
+       ``COMMAND.realign``. ``ALIGN_STATUS`` could also show the links that the alignment waits for in its free bits
+       ``[31:24]``.
+     - ``flag_collect`` (link 0 down for one hyperframe and 5 us, with no check while it is down)
+   * - Q2
+     - A change of ``BOND_LINKS`` during a collection does not take effect at once, as the specification says, but
+       at the next collection. The collection keeps the bonded links of its start as its target, waits for them, takes
+       their times into the span and the read delay, and admits them. Since commit aecb7cd a ``BOND_LINKS`` write that
+       leaves only flagged links starts such a collection at once, so a bond rewritten in two steps meets it. Links
+       0, 1 and 2 run at delays 300, 501 and 0 (``D`` = 537), and links 1 and 2 are flagged. You write
+       ``BOND_LINKS`` = 0x06 to take link 0 out, and the full alignment by itself collects over links 1 and 2. A
+       microsecond later you take link 2 out too (``BOND_LINKS`` = 0x02) and clear its enable for a table change.
+       The collection still waits for link 2, times out 4,476 cycles after link 1's word and sets
+       ``ALIGN_STATUS.failed``, and link 1 aligns alone only at its next hyperframe, 66.7 us later. If link 2 stays
+       enabled, its time, about 500 cycles ahead of link 1's, becomes the base, so link 1 runs at a delay of about
+       500 and ``D`` of about 537 instead of 36 until the next full alignment. A link 1,300 cycles apart fails the
+       collection on ``DELAY_LIMIT`` once.
+     - minor
+     - Proposed: clear a link that leaves ``BOND_LINKS`` from the target and the collected links in every cycle of a
+       collection, as it is cleared from the active and admitted links. Otherwise state in the specification that a
+       change of ``BOND_LINKS`` during a collection applies from the next collection, and tell you in the integration
+       notes to write a new bond in one write.
+     - nothing
+   * - Q3
+     - A new alignment by itself takes the base from the first collected link's time alone when that link keeps no
+       delay, so a link that kept its place is flagged when it comes back and the link that moved runs. In the case of
+       Q1, with link 0 still down, link 1 is brought back by the route that the specification gives, taking it out
+       of ``BOND_LINKS`` and adding it again (0x01, then 0x03). Its flag and kept delay clear, and the new alignment
+       by itself, which still waits for an unflagged locked link, collects link 1 alone with no delay. The base moves
+       to link 1's time, 213 cycles after the old base, and ``D`` stays 237. When link 0 comes back at its old place,
+       ``T - t`` is 450, above ``D + 4``, and link 0 is flagged. The scenario read ``LINK_STATUS`` 0x00120000 for link 0 and
+       0x00110000 for link 1, and ``ALIGN_STATUS`` 0x00010201. By reasoning, the same follows without a register write when link 2, added to a running bond of links 0 and 1 while
+       its line is down, first locks while links 0 and 1 are both down (an rx reset of a SerDes quad, for example).
+       It is collected alone, the base moves to its time, up to ``D - 32`` cycles late, and link 0 is flagged on
+       its return.
+     - moderate
+     - Proposed: a new alignment by itself collects only links that keep a delay. A bonded link without one, added
+       or taken out and added again, is judged as an added link once the alignment runs. When no locked link keeps a
+       delay, the alignment waits, as it does now for a link that is down.
+     - nothing
+
+The following rules were found sound:
+
+- The choice between a full alignment and a new alignment by itself is made again in every cycle in which the
+  alignment waits for locks. A rejoined link that is flagged by the first-hyperframe rule in the cycle in which it
+  leaves the bond empty therefore still makes the next alignment a full one, although the restart saw it unflagged
+  (RTL).
+- Flags are set only in the running mode, by the judgement of a candidate, the start-word check at the due time and
+  the first-hyperframe rule, so no flag is set during a collection, and an active link is never flagged. Without a
+  ``BOND_LINKS`` write the bond reaches the full alignment by itself only through a rejoined link flagged by the
+  first-hyperframe rule after the other links were flagged (RTL).
+- A failed collection, on the span, ``DELAY_LIMIT`` or a time-out, keeps every flag, and a full alignment that
+  restarts after a failure stays a full one. ``ALIGN_STATUS[23:16]`` and ``LINK_STATUS[17]`` show the flagged links
+  meanwhile (``collect_fail`` and the RTL).
+- A full alignment by itself takes ``ALIGN_RESERVE`` as it reads when it waits for locks and does not keep the old
+  read delay, as ``COMMAND.realign`` does. Because it measures every bonded link, clearing every bonded link's flag at
+  its acceptance is right, and a link flagged earlier is collected like the others (``flag_collect``).
+- ``COMMAND.realign`` written during a full alignment by itself restarts it as a realignment and sets
+  ``COMMAND[0]``. A commit pending when the bond empties switches at once, as after M10, because no beats run and no
+  realignment is pending (RTL).
+- A new alignment by itself clears no flag, and a flagged link's stale delay never sets the base or the target
+  (RTL and ``flag_collect``).
