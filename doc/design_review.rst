@@ -1120,12 +1120,8 @@ scenario that is not part of the testbench, and Q2 rests on the RTL.
        alignment by itself waits for an added link whose line has not come up. P3 named this case and its fix covered
        the flagged half only.
      - moderate
-     - Proposed: say in the integration notes that a bond with no active link, ``ALIGN_STATUS.failed`` clear, no
-       realignment pending and flagged links waits for its unflagged links or, in a full alignment, for every bonded
-       link, and that you take a link that is down for good out of ``BOND_LINKS`` before you write
-       ``COMMAND.realign``. ``ALIGN_STATUS`` could also show the links that the alignment waits for in its free bits
-       ``[31:24]``.
-     - ``flag_collect`` (link 0 down for one hyperframe and 5 us, with no check while it is down)
+     - Adopted in the integration notes, without the new status bits, which would be a new feature.
+     - ``flag_collect`` (now checks that nothing is taken while link 0 is down)
    * - Q2
      - A change of ``BOND_LINKS`` during a collection does not take effect at once, as the specification says, but
        at the next collection. The collection keeps the bonded links of its start as its target, waits for them, takes
@@ -1140,10 +1136,8 @@ scenario that is not part of the testbench, and Q2 rests on the RTL.
        500 and ``D`` of about 537 instead of 36 until the next full alignment. A link 1,300 cycles apart fails the
        collection on ``DELAY_LIMIT`` once.
      - minor
-     - Proposed: clear a link that leaves ``BOND_LINKS`` from the target and the collected links in every cycle of a
-       collection, as it is cleared from the active and admitted links. Otherwise state in the specification that a
-       change of ``BOND_LINKS`` during a collection applies from the next collection, and tell you in the integration
-       notes to write a new bond in one write.
+     - Adopted in the text, the second way: the specification says that a collection keeps the links that it
+       started with, and the integration notes ask for a new bond in one write.
      - nothing
    * - Q3
      - A new alignment by itself takes the base from the first collected link's time alone when that link keeps no
@@ -1158,10 +1152,9 @@ scenario that is not part of the testbench, and Q2 rests on the RTL.
        It is collected alone, the base moves to its time, up to ``D - 32`` cycles late, and link 0 is flagged on
        its return.
      - moderate
-     - Proposed: a new alignment by itself collects only links that keep a delay. A bonded link without one, added
-       or taken out and added again, is judged as an added link once the alignment runs. When no locked link keeps a
-       delay, the alignment waits, as it does now for a link that is down.
-     - nothing
+     - Adopted in the RTL at commit 1f5fe2e, as proposed.
+     - ``flag_collect`` (link 1 taken out and added again while link 0 is down is not collected; at commit aecb7cd
+       it set a new base and link 0 was flagged on its return)
 
 The following rules were found sound:
 
