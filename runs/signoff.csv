@@ -1,19 +1,19 @@
 name,figure,value
 acb_link,bench_latency_cycles,6
 acb_link,bench_output_msps,5529.6
-acb_link,cell_area_um2,2195.79
+acb_link,cell_area_um2,2203.68
 acb_link,core_area_um2,2876.6
 acb_link,die_area_um2,3054.24
 acb_link,excepted_endpoints,1896
 acb_link,exceptions,10
-acb_link,hold_slack_ns,0.007473
+acb_link,hold_slack_ns,0.004267
 acb_link,max_delays_ns,0.6
 acb_link,period_ns,1
-acb_link,power_mw,2.31384
-acb_link,setup_slack_ns,0.17808
-acb_link,synth_cells,11707
-acb_link,timed_endpoints,12542
-acb_link,wire_length_um,64100
+acb_link,power_mw,2.33514
+acb_link,setup_slack_ns,0.174785
+acb_link,synth_cells,11642
+acb_link,timed_endpoints,12546
+acb_link,wire_length_um,66863.7
 acb_top,bench_latency_cycles,6
 acb_top,bench_output_msps,5529.6
 acb_top,cell_area_um2,7771.17
