@@ -248,8 +248,9 @@ area without taps and fill. The record that each row cites is beside this file.
      - ``acb_link``, EB_DEPTH 24
      - run link-6's flow on the changed RTL (rx reset not counted as a sync loss, enable request held until answered
        and cleared under the rx reset), from synthesis in a clean clone of commit fac8c3d; full sign-off SIGNOFF FAIL
-       on gate simulation of the top's ``rate_change`` run and on the record (wire length), 26 passed; rx_clk 223.3 ps
-       and 68.7 ps by ``make link-rx-clock``
+       on gate simulation of the top's ``rate_change`` run and on the record (wire length), 26 passed; again at commit
+       8d5b77c with the mended top RTL, SIGNOFF PASS (27 passed) with its figures recorded; rx_clk 223.3 ps and
+       68.7 ps by ``make link-rx-clock``
      - +174.8 ps (sign-off)
      - 0
      - +4.3 ps (sign-off, FF)
