@@ -95,7 +95,8 @@ A second full sign-off, ``signoff run signoff/acb_link.toml -j 6 --out build/acb
 8d5b77c on the same layout with the mended top RTL (``runs/link7_signoff.txt``), gave SIGNOFF PASS with 27 checks
 passed. Gate simulation passed all 24 items, ``rate_change`` among them, and the run wrote the partition's figures to
 ``runs/signoff.csv`` in place of run link-6's, so its record check is not applicable there. Mutants: 29 of 30 (survivor
-19, the read strobe on writes, argued in the testbench guide), 18 of 20 in control logic, by the design's own bench.
+19, the read strobe on writes, argued in the testbench guide) and 20 of 20 in control logic (18 by the design's own
+bench).
 Coverage: 99.3% of lines and 99.2% of branches by the design's own bench.
 
 ::
