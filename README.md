@@ -19,14 +19,19 @@ alignment by itself lost the places of links earlier than its first link, two ad
 counted as one, a slow-filling link readmitted near the late end of its window was dropped by blocking at every
 hyperframe and never flagged, the collection accepted hyperframe words up to 4,476 cycles apart, `SYNC_LOSSES` counted
 an rx reset, and the enable handshake acknowledged a withdrawn request after an rx reset. Each is mended, with a bench
-run that fails on the RTL before the mend. A review of the changed plan (the design review, "Review of the alignment,
-scheduler and handshake mends") found ten more cases, of which six were mended in the RTL in the same way, three in
-the documents, and one was shown not to arise. The sign-off command's function checks pass at both levels on the
-changed RTL, but the readmission floor that mends the slow-filling case now also turns away a link that comes back
-later after a rate change (the design review, M11): the `rate_change` run passes with seed 1 only, and the
-partition's sign-off failed on it in gate simulation. The partition has been laid out from the changed RTL (run
-link-7, `runs/link7.rst`), the top has not, so the layout figures below are those of runs link-6 and top-12, built
-from the RTL of release 1.1 (commit adcece3), and the block is not signed off at the current commit.
+run that fails on the RTL before the mend. Four reviews of the changed plan followed (the design review, from "Review
+of the alignment, scheduler and handshake mends" on), and each case that they mended in the RTL has a run that fails
+before its mend. The readmission rules changed most. A lost link is readmitted from 32 cycles before its due time,
+whatever the reserve, so that a link whose rate changes can rejoin. A readmitted link whose start word is not written
+by the due time, or that is lost by its wait limit or by blocking in its first hyperframe, is flagged for realignment.
+A flagged link waits for a full realignment, and a new alignment by itself takes only links that keep a delay. One
+finding stays open: a link readmitted later than its place can hold the beats of its first hyperframe up to its wait
+limit, and the start beats keep that slip (the design review, P1).
+
+On the current RTL every top run passes with seeds 1 to 5, and the sign-off command's function checks pass at both
+levels. The partition of the current RTL (run link-7, `runs/link7.rst`) passes its full sign-off. The top has not
+been laid out from it, so the top's layout figures below are those of run top-12 on run link-6, built from the RTL of
+release 1.1 (commit adcece3), and the block is not signed off at the current commit.
 
 Since release 1.0, the top's routed ECO stage trims the clock on the routed wires (every clock cell LVT, the partition
 pins brought into their budget window), checks hold with the FF corner alone and mends small misses with finishing
@@ -60,7 +65,7 @@ estimates.
 | clk_core insertion, flat | <= 595 ps | 101.5 ps inside the partition (SS, from its view) | 554.6 ps at a top register (`make check-flat-clock`) |
 | clk_core skew, flat | <= 100 ps | 30.0 ps inside the partition (SS, final report) | 143.0 ps, from 411.6 ps (early) to 554.6 ps (miss); 111.5 ps in a trial on run top-10, balanced on the routed wires, with timing unrepaired |
 | clk_core budget, pin to partition pin | registers' midpoint less the partition's insertion from its view (101.5 ps in run link-6's), within 10 ps (specification, Clocking and floorplan) | - | 410.0 to 415.4 ps against 398.8 to 418.8 ps (final report) |
-| rx_clk insertion and skew | <= 350 ps, <= 80 ps | 224.3 ps, 68.7 ps (SS, the flow's final clock report, which judges nothing; see Status) | no rx flops at the top |
+| rx_clk insertion and skew | <= 350 ps, <= 80 ps | 224.3 ps, 68.7 ps (SS, the flow's final clock report, which judges nothing); run link-7: 223.3 ps, 68.7 ps (`make link-rx-clock`) | no rx flops at the top |
 | Output rate, eight links at the high rate | >= 5,529 Msps | 5,529.6 Msps (bench `workload`) | same bench |
 | Read latency | <= 5 cycles | - | 4 pipeline edges (RTL assertion); credit to `pool_valid` 6 cycles at the ports |
 | Cells (estimates) | 22,000, 16,000, 192,000 | 11,707 at EB_DEPTH 24 (13,218 in the final database) | 41,712 of its own at synthesis, 49,149 in the final database |
@@ -70,26 +75,32 @@ estimates.
 | Starting utilization | 58% | 57.8% | 49.5% in run top-5's final database (not measured again) |
 | Global route overflow | 0 | 0 | 0 |
 | DRC, LVS | no class beyond a stock block's | DRC and LVS pass in sign-off | DRC and LVS pass in sign-off; 0 router markers |
-| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 (current RTL: the same) | 27 of 30, 20 of 20 (sign-off; current RTL: the same) |
-| Coverage | 90% of lines and branches | 99.3% lines, 99.2% branches (current RTL: the same) | 98.7% lines, 98.1% branches (sign-off; current RTL: 99.3%, 98.8%) |
+| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 (current RTL: the same) | 27 of 30, 20 of 20 (sign-off; current RTL: the same, 26 of 30 by the design's own bench) |
+| Coverage | 90% of lines and branches | 99.3% lines, 99.2% branches (current RTL: the same) | 98.7% lines, 98.1% branches (sign-off; current RTL: 99.5%, 99.0%) |
 
 ## Status
 
 The design is not signed off. The RTL changed after runs link-6 and top-12. Run link-7, the partition of the changed
-RTL, failed its full sign-off in gate simulation, on the `rate_change` run (M11 below), and in the record check, and the
-top has not been laid out from the changed RTL. On the RTL of release 1.1, both levels passed the sign-off command and
-every project script but one passed; the flat clock script misses the flat skew (below).
+RTL, passes its full sign-off with the current top RTL, and the top has not been laid out from the changed RTL. On the
+RTL of release 1.1, both levels passed the sign-off command and every project script but one passed; the flat clock
+script misses the flat skew (below).
 
-The RTL last changed at commit fac8c3d. Every change since adcece3 mends a fault that a bench run shows failing on
-the RTL before it (`tb/README.rst` lists the runs). A later RTL change needs a reason from a report, a review or a
-failing test.
+The RTL last changed at commit 1f5fe2e, and the partition's at fac8c3d. Every change since adcece3 mends a fault that
+a bench run shows failing on the RTL before it (`tb/README.rst` lists the runs). A later RTL change needs a reason from
+a report, a review or a failing test.
 
 On the current RTL, the sign-off command's lock, design, bench, coverage and mutant checks pass at both levels. The
-top bench has 21 runs, the twelve of the design's bench entry and nine in an extra bench of the top's configuration,
-and the partition bench has three. In `make ci` at commit 23ca5a8 (a clean clone, empty HOME, nine cores, 30 minutes,
-exit 0) the top's checks gave 99.3% of lines, 98.8% of branches and 27 of 30 mutants (20 of 20 control), and the
-partition's 99.3%, 99.2%, 29 of 30 and 20 of 20. The top synthesized against the placed partition's views in the
-same run to 42,642 cells of its own, and both levels' early sign-off passed.
+top bench has 24 runs, the twelve of the design's bench entry and twelve in an extra bench of the top's configuration,
+and the partition bench has three. The top's bench, coverage and mutant checks at commit 1f5fe2e gave 99.5% of lines,
+99.0% of branches and 27 of 30 mutants (26 by the design's own bench, 20 of 20 control). Run link-7's full sign-off at
+commit 8d5b77c gave the partition's 99.3%, 99.2%, 29 of 30 and 20 of 20. The top synthesizes to 42,670 cells of its
+own against run link-7's views (run top-13's synthesis).
+
+Signed off by the sign-off command on the current RTL:
+
+- The partition, run link-7: SIGNOFF PASS (27 checks passed) at commit 8d5b77c, setup +174.8 ps and hold +4.3 ps at
+  FF (a port path whose budget follows the tree; run link-6 had +178.1 ps and +7.5 ps), static IR drop 0.26%, its
+  figures now in `runs/signoff.csv` (`runs/link7.rst`).
 
 Signed off by the sign-off command, on the RTL of release 1.1:
 
@@ -149,17 +160,17 @@ Open, on a row of `signoff/pending` with its figure and cause:
 
 Open, and not a pending row, since the sign-off command has not yet judged the new layouts:
 
-- Readmission after a rate change (the design review, M11, serious). The floor of `32 + R` that mends the
-  slow-filling case turns away a running link that comes back later through the low rate's longer pipeline, so the
-  `rate_change` run fails with seeds 2 to 5 and in gate simulation from random starts, and passes with seed 1, which
-  CI and the sign-off bench use. The mend must judge whether the link's start word is complete by its due time
-  instead. The run stays in as a listed miss.
-- The layouts from the changed RTL. Run link-7 is the partition of the current RTL: 13,253 cells, setup +174.8 ps and
-  hold +4.3 ps at FF in its sign-off, rx_clk 223.3 ps and 68.7 ps by the new check, and a full sign-off that
-  failed gate simulation on `rate_change` and the record check, whose wire length is still run link-6's
-  (`runs/link7.rst`). The top must be built from synthesis against its
-  views, with its full sign-off and the project's scripts, once M11 is mended. Scripts of earlier ECO steps that the new
-  layout does not need will stay in the tree, outside the build and CI, with the commit at which they run.
+- A link readmitted later than its aligned place (the design review, P1, serious in the review). It keeps less
+  headroom than the alignment gave it, so where its table needs the reserve for a later word, the beats of its first
+  hyperframe can wait for that word up to its wait limit without a loss, and the hyperframe-start beats keep the slip
+  until the next full realignment. The specification states it. A floor that takes each table's own reserve would
+  avoid it, but needs a reserve register for each link, and the floor of `32 + R` turned away a link whose rate
+  changes (M11). No run covers the case.
+- The top of the current RTL. Run top-13 is being built by `make top-gds` from synthesis against run link-7's views, on
+  ten threads; it has not reached its routed ECO stage, and the top's full sign-off, `make -k link-gray link-rx-clock
+  checks` and its run record are still to come. The README's top figures stay run top-12's until then. Scripts of
+  earlier ECO steps that the new layout does not need will stay in the tree, outside the build and CI, with the commit
+  at which they run.
 - The rx_clk insertion and skew check (`make link-rx-clock`, in `make signoff`) reads the final partition's netlist
   and extraction at SS with the constraints' derates and fails above 350 ps or 80 ps. On run link-7 it passed with
   223.3 ps and 68.7 ps, and on its bad input (`make link-rx-clock-case`, the five clock buffers in front of a framer
