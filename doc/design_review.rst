@@ -1177,3 +1177,89 @@ The following rules were found sound:
   realignment is pending (RTL).
 - A new alignment by itself clears no flag, and a flagged link's stale delay never sets the base or the target
   (RTL and ``flag_collect``).
+
+Review of the base of a new alignment by itself
+-----------------------------------------------
+
+The rule of commit 1f5fe2e was reviewed against the requirements and the changed plan (the specification, Alignment
+manager, and the integration notes, Bringing up a bond). A new alignment by itself now collects only bonded links that
+keep a delay measured in the present bond and are not flagged, and a bonded link without a kept delay is judged as an
+added link once the alignment runs. Each case was worked through ``rtl/top/acb_align.sv`` of the same revision. R1 was
+reproduced with a scenario that drives the alignment manager alone in Verilator and is not part of the testbench,
+together with a control run of the same steps without the ``BOND_LINKS`` write. R2 and R3 rest on the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A single ``BOND_LINKS`` write during the collection still lets a link without a kept delay set the base. The
+       collection keeps its target, but the kept delay of a link taken out clears at once, and ``delay_kept`` reads
+       the live mark, so the taken-out link is measured from its own time when its word is the first collected.
+       Links 0, 1 and 2 are aligned at delays 0, 100 and 200 (``D`` = 236, base at frame 1,000). Every link drops,
+       links 1 and 2 relock while link 0 stays down, and the new alignment by itself collects over links 1 and 2.
+       You then take link 1 out of the bond in one write (``BOND_LINKS`` = 0x05), as the integration notes allow.
+       Link 1's word comes first and is taken with a delay of 0, so the origin moves from 67,667 to 67,767, 100
+       cycles late, and link 2 runs at a delay of 100 instead of 200 with ``D`` kept at 236. Link 0 relocks at its
+       old place, ``T - t`` is 336, above ``D + 4``, and link 0 is flagged while link 2 runs. The control run without
+       the write kept the origin at 67,667 and readmitted link 0 unflagged.
+     - moderate
+     - Proposed: take the kept delays of a new alignment by itself from its target, which holds only links that kept
+       a delay when it started (``delay_kept`` as ``{8{automatic_mode}} & target`` during the collection), so a link
+       taken out during the collection is still measured from the old base. State in the specification that a
+       collected link keeps its delay until the collection ends.
+     - nothing
+   * - R2
+     - A locked link without a kept delay now waits while the kept links are down, and neither the status nor the
+       integration notes tell you so. Links 0 and 1 run at delays 0 and 201 (``D`` = 237). You add link 2
+       (``BOND_LINKS`` = 0x07) while its line is down, and before its line comes up a quad rx reset takes links 0
+       and 1 down, where their SerDes stay. Link 2 then locks. ``keep_base`` is set by links 0 and 1, so
+       ``locks_complete`` waits for one of them and link 2 is never collected. ``ALIGN_STATUS`` reads 0x00000000
+       (no flag, no failure, no active link) and ``LINK_STATUS`` of link 2 shows it unflagged and inactive for as
+       long as links 0 and 1 stay down. The integration notes describe the stop only with the other links flagged,
+       so software that sees a locked, unflagged link 2 has no rule to follow. Taking links 0 and 1 out of
+       ``BOND_LINKS`` clears ``keep_base`` and link 2 then aligns in full by itself, which is the only way back.
+     - moderate
+     - Proposed: extend the integration notes. A new alignment by itself waits for a bonded link that keeps a delay
+       even when links added since the last alignment are locked, and those links show neither active nor flagged
+       meanwhile. Take every link that stays down out of ``BOND_LINKS``, and the bond then aligns in full by itself.
+       A status bit for the wait would be a new feature.
+     - nothing (``flag_collect`` covers the wait with the other link flagged)
+   * - R3
+     - A new alignment by itself whose target link drops before its first word waits with no time-out, and the
+       ``BOND_LINKS`` route of the integration notes does not end it. The window opens only at the first collected
+       word, and the target is fixed at the cycle in which the first kept link locks. Links 0 and 1 run at delays 0
+       and 201. Both drop, link 0 relocks first, and the collection starts with target 0x01. Link 0 loses sync again
+       30 us later, before its next hyperframe word, and stays down, while link 1 relocks and stays locked. The
+       collection waits for link 0 with ``ALIGN_STATUS`` at 0x00000000, and link 1, which keeps a delay and is not
+       flagged, is never collected, although the specification says that the alignment goes on once one such link is
+       locked. Taking link 0 out of ``BOND_LINKS`` does not help, because the collection keeps the links that it
+       started with. Only ``COMMAND.realign`` ends it, and that gives up link 1's kept place.
+     - minor
+     - Proposed: restart a new alignment by itself in ``LOCK_WAIT`` when a target link is lost before the window opens,
+       so the target is taken again from the kept links that are locked then. State in the specification that a
+       collection which has seen no word has no time-out.
+     - nothing
+
+The following rules were found sound:
+
+- A bond whose bonded links keep no delay, after ``BOND_LINKS`` is rewritten with new links or every kept link is
+  taken out, has ``keep_base`` clear. The restart then chooses a full alignment, which takes ``ALIGN_RESERVE`` and
+  waits for every bonded link (RTL).
+- An rx reset of every kept link leaves their delays kept, because a loss does not clear ``delay_valid``. The new
+  alignment by itself collects the first of them to relock, measures it from the old base, and readmits the others in
+  their places (RTL, and the control run of R1).
+- The choice between the two kinds of alignment is taken again in every cycle of ``LOCK_WAIT``. A kept link taken out
+  while the alignment waits turns it into a full one with the current ``ALIGN_RESERVE``, and a new alignment by itself
+  never starts from a full one, because ``keep_base`` cannot be set while no alignment runs (RTL).
+- A link without a kept delay whose word arrives ahead of the kept links is not collected, and its words are dropped
+  during the collection. Once the alignment runs it is judged against the old base as an added link, flagged when
+  it lies more than four cycles ahead of that base and readmitted inside the bounds of the integration notes (RTL).
+- Every link in the target of a new alignment by itself keeps a delay when the collection starts, so the first
+  collected link sets the base from its kept delay unless a ``BOND_LINKS`` write intervenes (R1). A readmitted
+  added link gains a kept delay and can set the base of a later alignment (RTL).
