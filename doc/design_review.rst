@@ -1184,7 +1184,7 @@ Review of the base of a new alignment by itself
 The rule of commit 1f5fe2e was reviewed against the requirements and the changed plan (the specification, Alignment
 manager, and the integration notes, Bringing up a bond). A new alignment by itself now collects only bonded links that
 keep a delay measured in the present bond and are not flagged, and a bonded link without a kept delay is judged as an
-added link once the alignment runs. Each case was worked through ``rtl/top/acb_align.sv`` of the same revision. R1 was
+added link once the alignment runs. Each case was worked through the alignment manager's RTL of the same revision. R1 was
 reproduced with a scenario that drives the alignment manager alone in Verilator and is not part of the testbench,
 together with a control run of the same steps without the ``BOND_LINKS`` write. R2 and R3 rest on the RTL.
 
@@ -1239,7 +1239,8 @@ together with a control run of the same steps without the ``BOND_LINKS`` write. 
        collection waits for link 0 with ``ALIGN_STATUS`` at 0x00000000, and link 1, which keeps a delay and is not
        flagged, is never collected, although the specification says that the alignment goes on once one such link is
        locked. Taking link 0 out of ``BOND_LINKS`` does not help, because the collection keeps the links that it
-       started with. Only ``COMMAND.realign`` ends it, and that gives up link 1's kept place.
+       started with. Only ``COMMAND.realign`` after that write ends it, as a full alignment over link 1, which gives up
+       the kept base.
      - minor
      - Proposed: restart a new alignment by itself in ``LOCK_WAIT`` when a target link is lost before the window opens,
        so the target is taken again from the kept links that are locked then. State in the specification that a
