@@ -22,7 +22,7 @@ sdc = ["constraints/acb_top_shift.sdc"]
 top = "acb_tb"
 files = ["model/acb_model_pkg.sv", "tb/acb_cpri_source.sv", "tb/acb_pool_fabric.sv", "tb/acb_pool_monitor.sv", "tb/acb_tb.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=skips", "+test=auto_align", "+test=readmit_late", "+test=collect_span", "+test=advance_wait", "+test=readmit_near", "+test=readmit_uneven", "+test=flag_collect",
+plusargs = ["+test=skips", "+test=auto_align", "+test=readmit_late", "+test=collect_span", "+test=advance_wait", "+test=readmit_near", "+test=readmit_uneven", "+test=flag_collect", "+test=bond_midway",
             "+test=reserve_kept",
             "+test=bond_rewrite", "+test=flag_kept", "+test=collect_fail"]
 

@@ -2340,6 +2340,86 @@ module acb_tb;
     check_status(8'h03, 8'h02);
   endtask
 
+  // A link leaves the bond while the new alignment by itself collects it
+  task automatic run_bond_midway();
+    logic [31:0] data;
+    logic [31:0] status;
+    int read_delay;
+    watchdog = 500 * US;
+    power_up(8'h00);
+    stop_idle_links(8'h07);
+    link_skew[0] = longint'($urandom_range(0, 999));
+    link_skew[1] = link_skew[0] + 100 * NS;
+    link_skew[2] = link_skew[0] + 200 * NS;
+    for (int i = 0; i < 3; i++) begin
+      configure_link(i, RATE_HIGH, full_table(RATE_HIGH, CONTAINERS));
+    end
+    u_monitor.progress_beats = 16 * MAX_SAMPLES;
+    bring_up(8'h07, bonded_stripe(MAX_SAMPLES, 8'h07), 0);
+    hold_until_lock(8'h07, 1);
+    wait_first_alignment(8'h07);
+    read_register(READ_DELAY, data);
+    read_delay = int'(data[15:0]);
+    $display("PROGRESS %0t ps %s: delays %0d, %0d and %0d, read delay %0d", $time, test_name, link_delay[0],
+             link_delay[1], link_delay[2], read_delay);
+    write_register(ALIGN_STATUS, 32'h2);
+    run_traffic(1 * US);
+
+    // Hold link 0 in rx reset, and drop links 1 and 2 by a credit stall, after which they are still locked
+    u_monitor.allow_loss = 8'h07;
+    rx_rst_n[0] = 1'b0;
+    u_fabric.draining = 1'b0;
+    $display("PROGRESS %0t ps %s: rx_rst_n0 asserted, credits stop", $time, test_name);
+    read_register(ALIGN_STATUS, data);
+    for (int waited = 0; waited < 40 && data[15:8] != 0; waited++) begin
+      #(250 * NS);
+      read_register(ALIGN_STATUS, data);
+    end
+    if (data[15:8] != 0) begin
+      fail($sformatf("links %b are still active after the stall", data[15:8]));
+      finish_run();
+    end
+
+    // The new alignment by itself now waits for the next start words of links 1 and 2. Take link 1 out of the bond
+    // meanwhile, so that its word, which comes first, is collected from outside the bond.
+    u_monitor.resync = 1'b1;
+    u_fabric.draining = 1'b1;
+    write_register(BOND_LINKS, 32'h05);
+    $display("PROGRESS %0t ps %s: credits return, BOND_LINKS 05 while links 1 and 2 are collected", $time, test_name);
+    read_register(ALIGN_STATUS, data);
+    for (int waited = 0; waited < 150 && !data[10]; waited++) begin
+      #(1 * US);
+      read_register(ALIGN_STATUS, data);
+    end
+    if (!data[10]) begin
+      fail($sformatf("link 2 never became active after the stall, ALIGN_STATUS %h", data));
+      finish_run();
+    end
+    rx_rst_n[0] = 1'b1;
+    $display("PROGRESS %0t ps %s: link 2 active, ALIGN_STATUS %h, rx_rst_n0 released", $time, test_name, data);
+    read_register(LINK_STATUS + 2, data);
+    if (data[17:16] != 2'b01 || int'(data[15:0]) < link_delay[2] - 2 || int'(data[15:0]) > link_delay[2] + 2) begin
+      fail($sformatf("LINK_STATUS of link 2 is %h, expected active with a delay of %0d from the old base", data,
+                     link_delay[2]));
+    end
+
+    // Link 0 relocks on its old line timing and must come back with its old delay
+    read_register(LINK_STATUS + 0, status);
+    for (int waited = 0; waited < 150 && u_monitor.admissions[0] < 2 && !status[17]; waited++) begin
+      #(1 * US);
+      read_register(LINK_STATUS + 0, status);
+    end
+    $display("PROGRESS %0t ps %s: LINK_STATUS of link 0 reads %h", $time, test_name, status);
+    #(2 * US);
+    u_monitor.allow_loss = 8'h00;
+    read_register(LINK_STATUS + 0, data);
+    if (data[17:16] != 2'b01 || data[15:0] > 16'd4) begin
+      fail($sformatf("LINK_STATUS of link 0 is %h, expected active with its old delay of 0", data));
+    end
+    expect_register(READ_DELAY, 32'hFFFF, read_delay, "read delay after the readmission");
+    run_traffic(2 * US);
+  endtask
+
   // A link whose start word fills at once but whose next words come late is readmitted near the floor
   task automatic run_readmit_uneven();
     container_table_t uneven;
@@ -2759,6 +2839,7 @@ module acb_tb;
       "readmit_near": run_readmit_near();
       "readmit_uneven": run_readmit_uneven();
       "flag_collect": run_flag_collect();
+      "bond_midway": run_bond_midway();
       "reserve_kept": run_reserve_kept();
       "bond_rewrite": run_bond_rewrite();
       "flag_kept": run_flag_kept();

@@ -276,9 +276,10 @@ module acb_align (
 
   // Take the kept delay of the first collected link in a new alignment by itself
   // Its time less that delay is the old base, so the links that it does not collect keep
-  // their delays and are readmitted in their old places. A full alignment measures from the
-  // first link's own time.
-  assign delay_kept = (mode == COLLECT) ? ({8{automatic_mode}} & ~realign_needed & delay_valid) : 8'hFF;
+  // their delays and are readmitted in their old places. Every target link kept a delay when
+  // the collection started, and keeps it until the collection ends, even if it leaves the
+  // bond meanwhile. A full alignment measures from the first link's own time.
+  assign delay_kept = (mode == COLLECT) ? ({8{automatic_mode}} & target) : 8'hFF;
 
   // Queue the starts
   // A start that is not eligible when it is looked at is dropped. It belongs to a link
