@@ -1209,11 +1209,9 @@ together with a control run of the same steps without the ``BOND_LINKS`` write. 
        old place, ``T - t`` is 336, above ``D + 4``, and link 0 is flagged while link 2 runs. The control run without
        the write kept the origin at 67,667 and readmitted link 0 unflagged.
      - moderate
-     - Proposed: take the kept delays of a new alignment by itself from its target, which holds only links that kept
-       a delay when it started (``delay_kept`` as ``{8{automatic_mode}} & target`` during the collection), so a link
-       taken out during the collection is still measured from the old base. State in the specification that a
-       collected link keeps its delay until the collection ends.
-     - nothing
+     - Adopted in the RTL at commit ad2e36e and in the specification, as proposed.
+     - ``bond_midway`` (link 1 taken out while the new alignment waits for its word, after a credit stall; at
+       commit 1f5fe2e link 2 came back at delay 99 instead of 200 and link 0 was flagged)
    * - R2
      - A locked link without a kept delay now waits while the kept links are down, and neither the status nor the
        integration notes tell you so. Links 0 and 1 run at delays 0 and 201 (``D`` = 237). You add link 2
@@ -1225,10 +1223,7 @@ together with a control run of the same steps without the ``BOND_LINKS`` write. 
        so software that sees a locked, unflagged link 2 has no rule to follow. Taking links 0 and 1 out of
        ``BOND_LINKS`` clears ``keep_base`` and link 2 then aligns in full by itself, which is the only way back.
      - moderate
-     - Proposed: extend the integration notes. A new alignment by itself waits for a bonded link that keeps a delay
-       even when links added since the last alignment are locked, and those links show neither active nor flagged
-       meanwhile. Take every link that stays down out of ``BOND_LINKS``, and the bond then aligns in full by itself.
-       A status bit for the wait would be a new feature.
+     - Adopted in the integration notes, as proposed, without a status bit.
      - nothing (``flag_collect`` covers the wait with the other link flagged)
    * - R3
      - A new alignment by itself whose target link drops before its first word waits with no time-out, and the
@@ -1242,9 +1237,8 @@ together with a control run of the same steps without the ``BOND_LINKS`` write. 
        started with. Only ``COMMAND.realign`` after that write ends it, as a full alignment over link 1, which gives up
        the kept base.
      - minor
-     - Proposed: restart a new alignment by itself in ``LOCK_WAIT`` when a target link is lost before the window opens,
-       so the target is taken again from the kept links that are locked then. State in the specification that a
-       collection which has seen no word has no time-out.
+     - Adopted in the text only: the specification states that a collection which has seen no word has no
+       time-out, and the integration notes give the way out. The restart in ``LOCK_WAIT`` was not made.
      - nothing
 
 The following rules were found sound:

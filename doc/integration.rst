@@ -436,8 +436,11 @@ next alignment is a full one by itself. Write a new bond in one write, since a c
 it started with.
 
 A new alignment by itself waits for a bonded link that keeps a delay, and a full realignment waits for every bonded
-link. With such a link down and the others flagged, ``ALIGN_STATUS`` shows neither aligned nor failed and no active
-link. Take a link that stays down out of ``BOND_LINKS`` before you write ``COMMAND.realign``.
+link. While the links that keep a delay are down, ``ALIGN_STATUS`` shows neither aligned nor failed and no active link,
+and the other bonded links show neither active nor flagged, even when they are locked. The same holds when a
+collection has started on a link that is lost again before its first word. Take every link that stays down out of
+``BOND_LINKS``. The bond then aligns in full by itself, and a collection under way ends once you write
+``COMMAND.realign`` after that.
 
 Test
 ----

@@ -241,12 +241,13 @@ bonded link is active any longer and no realignment is pending, a new alignment 
 that keep a delay measured in the present bond, are not flagged for realignment and are locked, without waiting for
 links that are down. It waits until at least one such link is locked, and it keeps the reserve ``R`` of the full
 alignment. It measures the links that it collects from the old base, which is the time of the first collected link less
-that link's delay. Links that it does not collect keep their places, so they are readmitted there in whatever order the
+that link's delay, and a collected link keeps its delay until the collection ends, even if it leaves the bond. Links that it does not collect keep their places, so they are readmitted there in whatever order the
 links come back, and a bonded link without a kept delay is judged as an added link once the alignment runs. The new alignment keeps the larger of the old read delay and its own, so that a
 link that comes back later with its old delay still fits. A flagged link keeps its flag until a full alignment is
 accepted, which clears the flags of every bonded link.
 
-A change of ``BOND_LINKS`` takes effect at once, but a collection under way keeps the links that it started with. A link taken out becomes inactive, its delay is no longer kept (although
+A change of ``BOND_LINKS`` takes effect at once, but a collection under way keeps the links that it started with, and
+its window opens only at its first collected word, so a collection that has seen no word has no time-out. A link taken out becomes inactive, its delay is no longer kept (although
 ``LINK_STATUS`` still shows it) and its realignment flag clears. A link added is judged as a lost link that has locked
 again. When no bonded link is active any longer and none of the bonded links that are not flagged has a delay measured
 in the present bond (for example after ``BOND_LINKS`` is written with 0), the next alignment is a full alignment.
