@@ -19,12 +19,13 @@ alignment by itself lost the places of links earlier than its first link, two ad
 counted as one, a slow-filling link readmitted near the late end of its window was dropped by blocking at every
 hyperframe and never flagged, the collection accepted hyperframe words up to 4,476 cycles apart, `SYNC_LOSSES` counted
 an rx reset, and the enable handshake acknowledged a withdrawn request after an rx reset. Each is mended, with a bench
-run that fails on the RTL before the mend. Four reviews of the changed plan followed (the design review, from "Review
+run that fails on the RTL before the mend. Five reviews of the changed plan followed (the design review, from "Review
 of the alignment, scheduler and handshake mends" on), and each case that they mended in the RTL has a run that fails
 before its mend. The readmission rules changed most. A lost link is readmitted from 32 cycles before its due time,
 whatever the reserve, so that a link whose rate changes can rejoin. A readmitted link whose start word is not written
 by the due time, or that is lost by its wait limit or by blocking in its first hyperframe, is flagged for realignment.
-A flagged link waits for a full realignment, and a new alignment by itself takes only links that keep a delay. One
+A flagged link waits for a full realignment, and a new alignment by itself takes only links that keep a delay, with
+the delays that they had when it started. One
 finding stays open: a link readmitted later than its place can hold the beats of its first hyperframe up to its wait
 limit, and the start beats keep that slip (the design review, P1).
 
@@ -85,7 +86,7 @@ RTL, passes its full sign-off with the current top RTL, and the top has not been
 RTL of release 1.1, both levels passed the sign-off command and every project script but one passed; the flat clock
 script misses the flat skew (below).
 
-The RTL last changed at commit 1f5fe2e, and the partition's at fac8c3d. Every change since adcece3 mends a fault that
+The RTL last changed at commit ad2e36e, and the partition's at fac8c3d. Every change since adcece3 mends a fault that
 a bench run shows failing on the RTL before it (`tb/README.rst` lists the runs). A later RTL change needs a reason from
 a report, a review or a failing test.
 
