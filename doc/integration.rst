@@ -425,15 +425,15 @@ line. The link rejoins in place only if that keeps it inside its readmission bou
 link later, the running alignment must have been made with ``ALIGN_RESERVE`` of at least that move plus what its tables
 need, and the earliest link can move at most four cycles earlier.
 
-A link that you add to ``BOND_LINKS`` while the bond runs is admitted as a relocked link. Its line must lie between
-four cycles before the base and ``READ_DELAY - 32`` cycles after it, where the base is the line time of any active
-link less its ``LINK_STATUS`` delay, and its hyperframe-start word must be in its SRAM when the start beat falls due. A link that comes back near the
-late bound must also complete its later words in time, as ``ALIGN_RESERVE`` provides at an alignment. Otherwise
-``LINK_STATUS.realign`` is set, and the link joins only at a full realignment (``COMMAND.realign``), which stops the
-beats of the running links. A flagged link is not readmitted by itself, even when it comes back at its old place, and
-its flag stays set until the realignment is accepted. When only flagged links remain in the bond with a kept delay, the
-next alignment is a full one by itself. Write a new bond in one write, since a collection under way keeps the links that
-it started with.
+A link that you add to ``BOND_LINKS`` while the bond runs is admitted as a relocked link. Its line must lie between four
+cycles before the base and ``READ_DELAY - 32`` cycles after it, where the base is the line time of any active link less
+its ``LINK_STATUS`` delay, and its hyperframe-start word must be in its SRAM when the start beat falls due. A link that
+comes back near the late bound must also complete its later words in time, as ``ALIGN_RESERVE`` provides at an
+alignment. Otherwise ``LINK_STATUS.realign`` is set, and the link joins only at a full realignment
+(``COMMAND.realign``), which stops the beats of the running links. A flagged link is not readmitted by itself, even when
+it comes back at its old place, and its flag stays set until the realignment is accepted. When only flagged links remain
+in the bond with a kept delay, the next alignment is a full one by itself. Write a new bond in one write, since a
+collection under way keeps the links that it started with.
 
 A new alignment by itself waits for a bonded link that keeps a delay, and a full realignment waits for every bonded
 link. While the links that keep a delay are down, ``ALIGN_STATUS`` shows neither aligned nor failed and no active link,

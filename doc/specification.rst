@@ -219,21 +219,21 @@ times of the collected words with that span, and waits 32 cycles longer for the 
 ``ALIGN_STATUS.failed`` is set and collection starts again with the next hyperframe word. With times ``t_i`` and the
 earliest ``t_0``, each link's delay is ``d_i = t_i - t_0`` and the read delay is ``D = max(d_i) + 36 + R`` cycles,
 computed in 17 bits. The reserve ``R`` is ``ALIGN_RESERVE`` as it reads when the collection starts, so a value written
-later takes effect at the next full alignment. The 36-cycle margin is two SRAM words at the low rate (8 samples at 230.4 Msps, 34.7 ns)
-with every container in use. The stripe reads a link with ``w`` words a basic frame at that pace, so its word ``k``
-is due about ``k * 260.4 / w`` ns after its hyperframe word. A link whose table completes a word later than that needs
-the largest such lag, less the 17 cycles in which a full low-rate table completes its first word, in
-``ALIGN_RESERVE``. The hyperframe-start word of a sparse table, for example, is complete only at its fourth sample. When ``D`` exceeds
-``DELAY_LIMIT`` the alignment fails, ``ALIGN_STATUS.failed`` is set and collection starts again. The kept delays
-change only when an alignment is accepted. The reset value of
-``DELAY_LIMIT`` (1,320 cycles) keeps the earliest high-rate link below the blocking mark of 240 words at the start beat:
-(240 - 4) words at 0.1728 words a cycle is 1,365 cycles, less the 36-cycle margin. Otherwise the read delay is kept, and
-every collected link becomes active at the hyperframe-start beat due at ``t_0 + D``.
+later takes effect at the next full alignment. The 36-cycle margin is two SRAM words at the low rate (8 samples at 230.4
+Msps, 34.7 ns) with every container in use. The stripe reads a link with ``w`` words a basic frame at that pace, so its
+word ``k`` is due about ``k * 260.4 / w`` ns after its hyperframe word. A link whose table completes a word later than
+that needs the largest such lag, less the 17 cycles in which a full low-rate table completes its first word, in
+``ALIGN_RESERVE``. The hyperframe-start word of a sparse table, for example, is complete only at its fourth sample. When
+``D`` exceeds ``DELAY_LIMIT`` the alignment fails, ``ALIGN_STATUS.failed`` is set and collection starts again. The kept
+delays change only when an alignment is accepted. The reset value of ``DELAY_LIMIT`` (1,320 cycles) keeps the earliest
+high-rate link below the blocking mark of 240 words at the start beat: (240 - 4) words at 0.1728 words a cycle is 1,365
+cycles, less the 36-cycle margin. Otherwise the read delay is kept, and every collected link becomes active at the
+hyperframe-start beat due at ``t_0 + D``.
 
-For every later hyperframe, the beat falls due at ``t_f + D - d_f``, where ``f`` is the active link whose hyperframe word
-for that hyperframe arrives first. Since every active link's delay is measured against one base, any active link gives
-the same due time, so the output's hyperframe cadence follows the links and not the latest of them. The read delay is
-kept when any link is lost.
+For every later hyperframe, the beat falls due at ``t_f + D - d_f``, where ``f`` is the active link whose hyperframe
+word for that hyperframe arrives first. Since every active link's delay is measured against one base, any active link
+gives the same due time, so the output's hyperframe cadence follows the links and not the latest of them. The read delay
+is kept when any link is lost.
 
 A software request (``COMMAND.realign``) starts a full realignment, which waits for every bonded link as the first
 alignment does. It stops the beats at once, and they resume at the new alignment's first hyperframe-start beat. When no
@@ -241,16 +241,18 @@ bonded link is active any longer and no realignment is pending, a new alignment 
 that keep a delay measured in the present bond, are not flagged for realignment and are locked, without waiting for
 links that are down. It waits until at least one such link is locked, and it keeps the reserve ``R`` of the full
 alignment. It measures the links that it collects from the old base, which is the time of the first collected link less
-that link's delay, and a collected link keeps its delay until the collection ends, even if it leaves the bond. Links that it does not collect keep their places, so they are readmitted there in whatever order the
-links come back, and a bonded link without a kept delay is judged as an added link once the alignment runs. The new alignment keeps the larger of the old read delay and its own, so that a
-link that comes back later with its old delay still fits. A flagged link keeps its flag until a full alignment is
-accepted, which clears the flags of every bonded link.
+that link's delay, and a collected link keeps its delay until the collection ends, even if it leaves the bond. Links
+that it does not collect keep their places, so they are readmitted there in whatever order the links come back, and a
+bonded link without a kept delay is judged as an added link once the alignment runs. The new alignment keeps the larger
+of the old read delay and its own, so that a link that comes back later with its old delay still fits. A flagged link
+keeps its flag until a full alignment is accepted, which clears the flags of every bonded link.
 
 A change of ``BOND_LINKS`` takes effect at once, but a collection under way keeps the links that it started with, and
-its window opens only at its first collected word, so a collection that has seen no word has no time-out. A link taken out becomes inactive, its delay is no longer kept (although
-``LINK_STATUS`` still shows it) and its realignment flag clears. A link added is judged as a lost link that has locked
-again. When no bonded link is active any longer and none of the bonded links that are not flagged has a delay measured
-in the present bond (for example after ``BOND_LINKS`` is written with 0), the next alignment is a full alignment.
+its window opens only at its first collected word, so a collection that has seen no word has no time-out. A link taken
+out becomes inactive, its delay is no longer kept (although ``LINK_STATUS`` still shows it) and its realignment flag
+clears. A link added is judged as a lost link that has locked again. When no bonded link is active any longer and none
+of the bonded links that are not flagged has a delay measured in the present bond (for example after ``BOND_LINKS`` is
+written with 0), the next alignment is a full alignment.
 
 Loss and readmission
 ~~~~~~~~~~~~~~~~~~~~
@@ -272,20 +274,20 @@ high rate, longer than the pipeline takes to issue the waiting beats. A lost lin
 A lost link's write address runs free, and no overflow is counted for it until it is active again. A lost bonded link
 whose ``link_state`` is locked (again, or still, when it was dropped by the wait limit, an overflow or the blocking
 rule) is timestamped at its next hyperframe word. With the due time ``T`` of that hyperframe's start beat, the link is
-readmitted when ``32 <= T - t_j <= D + 4``. Both bounds allow four cycles beyond the 36-cycle margin and the read
-delay, because a link's timestamp moves by a cycle or two between hyperframes through the elastic buffer's
-synchronizers, and the 36-cycle margin covers the loss at the lower bound. The readmitted link's delay becomes
-``d_j = t_j - (T - D)``, or zero when that is negative, and its read address is set to that start word. From ``T``
-until the start beat is issued, a readmitted link whose start word is not yet written, as the slice's registered word
-count shows it to the scheduler, is left out again and flagged. Otherwise it is active from that beat. A readmitted
-link that is lost by its wait limit or by blocking before the next hyperframe-start beat is flagged as well, because
-its later words come too late for the place that it took. A link whose hyperframe word lies outside the bounds is not
-readmitted and is flagged. A flagged link (``LINK_STATUS.realign``) needs a full realignment: it is neither readmitted
-nor collected by a new alignment by itself, so it never holds up the beats of the others twice. Note that a link readmitted
-later than its aligned place keeps less headroom than the alignment gave it. If its table needs the reserve for a later
-word, the beats of its first hyperframe can wait for that word up to its wait limit without a loss, and the
-hyperframe-start beats then run that much later against their due times until the next full realignment. A hyperframe word that arrives before ``T`` is known waits up to ``D`` cycles for it. A loss found in
-the cycle of a beat decision takes effect from the next decision.
+readmitted when ``32 <= T - t_j <= D + 4``. Both bounds allow four cycles beyond the 36-cycle margin and the read delay,
+because a link's timestamp moves by a cycle or two between hyperframes through the elastic buffer's synchronizers, and
+the 36-cycle margin covers the loss at the lower bound. The readmitted link's delay becomes ``d_j = t_j - (T - D)``, or
+zero when that is negative, and its read address is set to that start word. From ``T`` until the start beat is issued, a
+readmitted link whose start word is not yet written, as the slice's registered word count shows it to the scheduler, is
+left out again and flagged. Otherwise it is active from that beat. A readmitted link that is lost by its wait limit or
+by blocking before the next hyperframe-start beat is flagged as well, because its later words come too late for the
+place that it took. A link whose hyperframe word lies outside the bounds is not readmitted and is flagged. A flagged
+link (``LINK_STATUS.realign``) needs a full realignment: it is neither readmitted nor collected by a new alignment by
+itself, so it never holds up the beats of the others twice. Note that a link readmitted later than its aligned place
+keeps less headroom than the alignment gave it. If its table needs the reserve for a later word, the beats of its first
+hyperframe can wait for that word up to its wait limit without a loss, and the hyperframe-start beats then run that much
+later against their due times until the next full realignment. A hyperframe word that arrives before ``T`` is known
+waits up to ``D`` cycles for it. A loss found in the cycle of a beat decision takes effect from the next decision.
 
 Read scheduler
 ~~~~~~~~~~~~~~
@@ -341,12 +343,12 @@ derate on the macro.
 Credits and the pool bus
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each beat takes one credit, and each cycle with ``pool_credit`` high returns one. The registered credit is offered to the
-decision beside the counter, so a beat that waits only for a credit is decided in the cycle after the pulse and appears
-on ``pool_valid`` six cycles after it. With no credit the scheduler issues no beat and
-the deskew buffers fill. ``pool_ready`` is low while the core domain is in reset and until the credit counter has been
-cleared. A fall of ``pool_ready`` cancels every credit given before it. After ``pool_ready`` rises, the fabric gives one
-credit for each free entry of its buffer at once, and one more for each entry that it frees later.
+Each beat takes one credit, and each cycle with ``pool_credit`` high returns one. The registered credit is offered to
+the decision beside the counter, so a beat that waits only for a credit is decided in the cycle after the pulse and
+appears on ``pool_valid`` six cycles after it. With no credit the scheduler issues no beat and the deskew buffers fill.
+``pool_ready`` is low while the core domain is in reset and until the credit counter has been cleared. A fall of
+``pool_ready`` cancels every credit given before it. After ``pool_ready`` rises, the fabric gives one credit for each
+free entry of its buffer at once, and one more for each entry that it frees later.
 
 Register block
 ~~~~~~~~~~~~~~
@@ -355,8 +357,8 @@ The register port is a four-phase request and acknowledge handshake in ``cfg_clk
 west pins. The captured request is synchronized into ``clk_core``, the access runs there (a top register, or the csr bus
 to a partition), and its done flag is synchronized back. Address, write data and read data are held stable by the
 handshake, a qualified crossing. The cfg half holds a synchronized copy of ``rst_core_n``: an access that meets a core
-reset ends with ``reg_error``, and new requests wait until the core is out of reset. The core half accepts a request only
-after it has seen the request low since its own reset ended.
+reset ends with ``reg_error``, and new requests wait until the core is out of reset. The core half accepts a request
+only after it has seen the request low since its own reset ended.
 
 Frame counter
 ~~~~~~~~~~~~~
@@ -500,12 +502,12 @@ routed wires.
 
 ``cfg_clk`` and its registers get the tree builder's tree from the west pin. Every clock cell is LVT, including the
 clock gates, the tree builder adds no dummy loads, and no repair step puts an SLVT or undersized cell on a clock net:
-the tree stage bars RVT and SLVT cells while the tree builder repairs its root nets, and the trim gives any clock
-cell that is still not LVT its LVT twin (none in run top-12). The partition's tree builder adds dummy loads to balance its leaves and takes them of any threshold voltage, so the
-partition's flow gives every cell on its clock networks its LVT twin after fill, with the same footprint and wires.
-Where the routed ECO's last round leaves a few register clock pins over the stage's clock slew limit, the driving
-leaf buffer takes the next larger LVT size and only its nets are routed again; no buffer is added to a clock net
-there.
+the tree stage bars RVT and SLVT cells while the tree builder repairs its root nets, and the trim gives any clock cell
+that is still not LVT its LVT twin (none in run top-12). The partition's tree builder adds dummy loads to balance its
+leaves and takes them of any threshold voltage, so the partition's flow gives every cell on its clock networks its LVT
+twin after fill, with the same footprint and wires. Where the routed ECO's last round leaves a few register clock pins
+over the stage's clock slew limit, the driving leaf buffer takes the next larger LVT size and only its nets are routed
+again; no buffer is added to a clock net there.
 
 The budgets follow from the two flat limits. Every figure here is a late arrival at SS with the constraints' 5%
 derate, as the flow's clock reports and the flat clock script give them:
