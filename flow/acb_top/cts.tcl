@@ -127,6 +127,73 @@ foreach tap $taps {
     dict set tap_sources $name $input
 }
 
+# Split clock gates whose registers lie far apart
+# A gate's registers can lie on both sides of a slice (run top-13: link 0's 128 lane registers over 178 um), and the
+# tree behind such a gate took about 200 ps, which set the tap target and so every register's insertion. Each group of
+# its registers, split at the widest gaps until none spans more than 60 um, gets a copy of the gate with the same
+# inputs at its centre, hung on its own nearest tap.
+set split_span 60.0
+proc split_groups {points span} {
+    set groups {}
+    set todo [list $points]
+    while {[llength $todo]} {
+        set todo [lassign $todo group]
+        if {[lindex $group end 0] - [lindex $group 0 0] <= $span || [llength $groups] + [llength $todo] >= 3} {
+            lappend groups $group
+            continue
+        }
+        set cut 1
+        set widest -1.0
+        for {set index 1} {$index < [llength $group]} {incr index} {
+            set gap [expr {[lindex $group $index 0] - [lindex $group [expr {$index - 1}] 0]}]
+            if {$gap > $widest} {
+                set widest $gap
+                set cut $index
+            }
+        }
+        lappend todo [lrange $group 0 [expr {$cut - 1}]] [lrange $group $cut end]
+    }
+    return $groups
+}
+set copies 0
+foreach iterm $register_loads {
+    set gate [$iterm getInst]
+    if {![string match ICG* [[$gate getMaster] getName]]} {
+        continue
+    }
+    set points {}
+    foreach sink [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$sink isInputSignal]} {
+            lassign [[$sink getInst] getLocation] x y
+            lappend points [list [expr {$x / double($units)}] [expr {$y / double($units)}] $sink]
+        }
+    }
+    set groups [split_groups [lsort -real -index 0 $points] $split_span]
+    foreach group [lrange $groups 1 end] {
+        set name [$gate getName]_part[incr copies]
+        set copy [odb::dbInst_create $block [$gate getMaster] $name]
+        set x [expr {[tcl::mathop::+ {*}[lmap point $group {lindex $point 0}]] / [llength $group]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap point $group {lindex $point 1}]] / [llength $group]}]
+        $copy setLocation [expr {round($x * $units)}] [expr {round($y * $units)}]
+        $copy setPlacementStatus PLACED
+        foreach pin {ENA SE} {
+            [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+        }
+        set output [odb::dbNet_create $block ${name}_gclk]
+        $output setSigType CLOCK
+        [$copy findITerm GCLK] connect $output
+        foreach point $group {
+            set sink [lindex $point 2]
+            $sink disconnect
+            $sink connect $output
+        }
+        lappend register_loads [$copy findITerm CLK]
+        puts [format "top: clock gate %s split, %d registers at %.1f %.1f um to %s" [$gate getName] [llength $group] \
+            $x $y $name]
+    }
+}
+puts "top: $copies clock gate copies"
+
 # Hang each register and clock gate on its nearest tap
 dict for {name net} $tap_nets {
     dict set tap_registers $name {}
