@@ -194,6 +194,20 @@ foreach iterm $register_loads {
 }
 puts "top: $copies clock gate copies"
 
+# Size the clock gates up
+# An ICGx1 drives the wire to its tree's first buffer with about 130 ps of slew once the leaf nets are routed on M2 to
+# M4, where the tree stage's estimate saw little (run top-13's global routes: 77.5 ps in u_deskew5's lane 3 gate, the
+# latest register at 597.9 ps), so every gate takes the x3 drive before its tree is built.
+set gate_size [$db findMaster ICGx3_ASAP7_75t_L]
+set sized 0
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        $inst swapMaster $gate_size
+        incr sized
+    }
+}
+puts "top: $sized clock gates sized to ICGx3_ASAP7_75t_L"
+
 # Hang each register and clock gate on its nearest tap
 dict for {name net} $tap_nets {
     dict set tap_registers $name {}
