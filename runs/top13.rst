@@ -1,0 +1,60 @@
+Run top-13: the top of the current RTL on run link-7's views
+============================================================
+
+Run top-13 is the top built by ``make top-gds`` from synthesis against run link-7's views, in a clone of commit
+ad2e36e (the current RTL) with run link-7's build folder, on ten threads on cores 5 to 14. It had not passed the flat
+clock gate ahead of detailed routing when this record was written, so nothing below is routed or signed off.
+
+Synthesis gave 42,544 cells of the top's own. Global placement and its repair left the top at 48% utilization with
+setup +12.0 ps at SS on the placement estimate, and global routing ended with no overflow in every try below.
+
+Tree stage and gate
+-------------------
+
+The gate runs the flat clock script on the tree stage's database with the aim of 518 ps and on the global routes'
+netlist and parasitics with the aim of 585 ps, and waives skew up to the pending figure plus 10 ps (153 ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Try
+     - Tap target
+     - Tree stage, latest register
+     - Global routes, latest register
+     - Global routes, skew
+   * - 1, flow of commit ad2e36e
+     - 499.3 ps
+     - 521.1 ps (MISS)
+     - 586.9 ps at ``u_core_reset_sync.release_stage1`` (MISS)
+     - 146.1 ps (waived)
+   * - 2, clock gates split (commit 6f5eb1e)
+     - 473.9 ps
+     - 496.3 ps
+     - 597.9 ps at ``u_deskew5.g_lane[3].sample[2]`` (MISS)
+     - 177.6 ps (MISS)
+   * - 3, clock gates sized to ICGx3 (commit dbc9c63)
+     - see below
+     - see below
+     - see below
+     - see below
+
+In the first try the tap target came from one branch of tap n3. Link 0's lane gate drove 128 registers that the
+placer had spread from x = 66 um to x = 244 um, and its tree took about 200 ps from the gate's input to the registers,
+where the other gates of that tap took 110 to 145 ps. The taps are equalized to the latest branch, so every register
+came about 25 ps later than it needed to. The tree stage now gives such a gate a copy for each group of its registers
+that spans no more than 60 um (seven copies here), and the tap target fell by 25.4 ps.
+
+On the second try's global routes the latest register sat behind ``u_deskew5.g_lane[3]``'s gate, whose ICGx1 drove the
+wire to its tree's first buffer with 132 ps of slew and 77.5 ps of delay once the leaf nets were routed on M2 to M4.
+The tree stage's estimate, made with the clock wires' M6 figure, did not show it. The third try gives every clock gate
+the x3 drive before its tree is built.
+
+::
+
+    clock_gate: MISS 5_1_global_route_insertion: latest clk_core arrival 597.9 ps at u_deskew5.g_lane[3].sample[2]$_DFF_P_/CLK, limit 585 ps
+         1   10.4  132.1   77.5 1417.5 ^ u_deskew5.g_lane[3].u_lane_gate.u_icg/GCLK (ICGx1_ASAP7_75t_L)
+         4    7.4   22.5   51.5 1469.1 ^ clkbuf_0_u_deskew5.g_lane[3].u_lane_gate.gclk/Y (BUFx12_ASAP7_75t_L)
+
+Not done in this run: detailed routing, the routed ECO stage, fill, the final stage, the GDS, the top's full sign-off
+and the project's scripts on it. The clock gate copies have not been through sign-off's equivalence or structure
+checks.

@@ -94,8 +94,8 @@ On the current RTL, the sign-off command's lock, design, bench, coverage and mut
 top bench has 24 runs, the twelve of the design's bench entry and twelve in an extra bench of the top's configuration,
 and the partition bench has three. The top's bench, coverage and mutant checks at commit 1f5fe2e gave 99.5% of lines,
 99.0% of branches and 27 of 30 mutants (26 by the design's own bench, 20 of 20 control). Run link-7's full sign-off at
-commit 8d5b77c gave the partition's 99.3%, 99.2%, 29 of 30 and 20 of 20. The top synthesizes to 42,670 cells of its
-own against run link-7's views (run top-13's synthesis).
+commit 8d5b77c gave the partition's 99.3%, 99.2%, 29 of 30 and 20 of 20. The top synthesizes to 42,544 cells of its
+own against run link-7's views (run top-13's synthesis at commit ad2e36e).
 
 Signed off by the sign-off command on the current RTL:
 
@@ -167,11 +167,13 @@ Open, and not a pending row, since the sign-off command has not yet judged the n
   until the next full realignment. The specification states it. A floor that takes each table's own reserve would
   avoid it, but needs a reserve register for each link, and the floor of `32 + R` turned away a link whose rate
   changes (M11). No run covers the case.
-- The top of the current RTL. Run top-13 is being built by `make top-gds` from synthesis against run link-7's views, on
-  ten threads; it has not reached its routed ECO stage, and the top's full sign-off, `make -k link-gray link-rx-clock
-  checks` and its run record are still to come. The README's top figures stay run top-12's until then. Scripts of
-  earlier ECO steps that the new layout does not need will stay in the tree, outside the build and CI, with the commit
-  at which they run.
+- The top of the current RTL. Run top-13 (`runs/top13.rst`) is built by `make top-gds` from synthesis against run
+  link-7's views, on ten threads. Its flat clock gate ahead of detailed routing missed twice on the global routes
+  (586.9 ps and 597.9 ps against the aim of 585 ps). The tree stage now splits a clock gate whose registers lie far
+  apart and sizes every clock gate to ICGx3, and a third try was under way. Detailed routing, the routed ECO stage,
+  the top's full sign-off, `make -k link-gray link-rx-clock checks` and the run record's figures are still to come,
+  and the README's top figures stay run top-12's until then. Scripts of earlier ECO steps that the new layout does not
+  need will stay in the tree, outside the build and CI, with the commit at which they run.
 - The rx_clk insertion and skew check (`make link-rx-clock`, in `make signoff`) reads the final partition's netlist
   and extraction at SS with the constraints' derates and fails above 350 ps or 80 ps. On run link-7 it passed with
   223.3 ps and 68.7 ps, and on its bad input (`make link-rx-clock-case`, the five clock buffers in front of a framer
