@@ -262,12 +262,12 @@ area without taps and fill. The record that each row cites is beside this file.
      - ``acb_top``
      - the current RTL (commit ad2e36e) from synthesis against run link-7's views, ten threads; the flat clock gate
        ahead of detailed routing missed in two tries (global routes 586.9 ps and 597.9 ps against the aim of 585 ps),
-       the second after clock gates were split by their registers' spread; a third try with every clock gate sized to
-       ICGx3 was under way; not routed
-     - -22.8 ps (global routes, second try, left to the routed ECO)
-     - -147.6 ps
-     - 0.0 ps (global routes, FF)
+       the second after clock gates were split by their registers' spread; the third, with every clock gate sized to
+       ICGx3, passed it (552.3 ps), and detailed routing was under way
+     - -82.5 ps (global routes, third try, left to the routed ECO)
+     - 25 endpoints
+     - -2.3 ps (global routes, FF)
      - 0
      - not routed
-     - 7,814 um2 (global routes, second try)
+     - not summed
      - ``runs/top13.rst``

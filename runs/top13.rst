@@ -2,8 +2,9 @@ Run top-13: the top of the current RTL on run link-7's views
 ============================================================
 
 Run top-13 is the top built by ``make top-gds`` from synthesis against run link-7's views, in a clone of commit
-ad2e36e (the current RTL) with run link-7's build folder, on ten threads on cores 5 to 14. It had not passed the flat
-clock gate ahead of detailed routing when this record was written, so nothing below is routed or signed off.
+ad2e36e (the current RTL) with run link-7's build folder, on ten threads on cores 5 to 14. Its third try passed the flat
+clock gate ahead of detailed routing, and detailed routing was under way when this record was written, so nothing
+below is routed or signed off.
 
 Synthesis gave 42,544 cells of the top's own. Global placement and its repair left the top at 48% utilization with
 setup +12.0 ps at SS on the placement estimate, and global routing ended with no overflow in every try below.
@@ -33,10 +34,10 @@ netlist and parasitics with the aim of 585 ps, and waives skew up to the pending
      - 597.9 ps at ``u_deskew5.g_lane[3].sample[2]`` (MISS)
      - 177.6 ps (MISS)
    * - 3, clock gates sized to ICGx3 (commit dbc9c63)
-     - see below
-     - see below
-     - see below
-     - see below
+     - 452.0 ps
+     - 478.1 ps
+     - 552.3 ps at ``u_deskew5.g_lane[3].sample[1]``
+     - 148.2 ps (waived)
 
 In the first try the tap target came from one branch of tap n3. Link 0's lane gate drove 128 registers that the
 placer had spread from x = 66 um to x = 244 um, and its tree took about 200 ps from the gate's input to the registers,
@@ -47,7 +48,16 @@ that spans no more than 60 um (seven copies here), and the tap target fell by 25
 On the second try's global routes the latest register sat behind ``u_deskew5.g_lane[3]``'s gate, whose ICGx1 drove the
 wire to its tree's first buffer with 132 ps of slew and 77.5 ps of delay once the leaf nets were routed on M2 to M4.
 The tree stage's estimate, made with the clock wires' M6 figure, did not show it. The third try gives every clock gate
-the x3 drive before its tree is built.
+the x3 drive before its tree is built. Its registers lie at 436.5 to 478.1 ps at the tree stage and 463.8 to 554.5 ps
+on the global routes, the partition pins at 347.9 to 351.6 ps, and the gate passed, against run top-12's 483.2 ps and
+559.8 ps.
+
+The global routes of the third try leave setup at -82.5 ps at SS on 25 endpoints and hold at -2.3 ps at FF on 23,
+which the gate leaves to the routed ECO stage (runs top-12's and top-11's started near -22 ps). The worst path runs
+from ``u_read_path.u_align.active_links[1]`` through the readmission candidate logic to ``operand_time[22]``. A
+placement clone buffer on it (``clone15364``, BUFx4 with 12 loads) takes 228.5 ps on the global routes, and the
+capture clock, on tap n4, comes 48.5 ps before the launch clock on tap n3. Whether the ECO rounds close it has not been
+seen.
 
 ::
 
