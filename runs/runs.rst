@@ -263,11 +263,11 @@ area without taps and fill. The record that each row cites is beside this file.
      - the current RTL (commit ad2e36e) from synthesis against run link-7's views, ten threads; the flat clock gate
        ahead of detailed routing missed in two tries (global routes 586.9 ps and 597.9 ps against the aim of 585 ps),
        the second after clock gates were split by their registers' spread; the third, with every clock gate sized to
-       ICGx3, passed it (552.3 ps), and detailed routing was under way
+       ICGx3, passed it (552.3 ps), and detailed routing ended with 0 markers; the routed ECO stage had just started
      - -82.5 ps (global routes, third try, left to the routed ECO)
      - 25 endpoints
      - -2.3 ps (global routes, FF)
      - 0
-     - not routed
+     - 0 router markers (detailed route)
      - not summed
      - ``runs/top13.rst``

@@ -3,8 +3,9 @@ Run top-13: the top of the current RTL on run link-7's views
 
 Run top-13 is the top built by ``make top-gds`` from synthesis against run link-7's views, in a clone of commit
 ad2e36e (the current RTL) with run link-7's build folder, on ten threads on cores 5 to 14. Its third try passed the flat
-clock gate ahead of detailed routing, and detailed routing was under way when this record was written, so nothing
-below is routed or signed off.
+clock gate ahead of detailed routing, and detailed routing (about 31 minutes) ended with 0 DRC markers, 0 antenna
+violations and no unrouted net. The routed ECO stage had just started when this record was written, so nothing below
+is signed off.
 
 Synthesis gave 42,544 cells of the top's own. Global placement and its repair left the top at 48% utilization with
 setup +12.0 ps at SS on the placement estimate, and global routing ended with no overflow in every try below.
@@ -65,6 +66,6 @@ seen.
          1   10.4  132.1   77.5 1417.5 ^ u_deskew5.g_lane[3].u_lane_gate.u_icg/GCLK (ICGx1_ASAP7_75t_L)
          4    7.4   22.5   51.5 1469.1 ^ clkbuf_0_u_deskew5.g_lane[3].u_lane_gate.gclk/Y (BUFx12_ASAP7_75t_L)
 
-Not done in this run: detailed routing, the routed ECO stage, fill, the final stage, the GDS, the top's full sign-off
+Not done in this run: the routed ECO stage, fill, the final stage, the GDS, the top's full sign-off
 and the project's scripts on it. The clock gate copies have not been through sign-off's equivalence or structure
 checks.

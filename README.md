@@ -171,7 +171,7 @@ Open, and not a pending row, since the sign-off command has not yet judged the n
   link-7's views, on ten threads. Its flat clock gate ahead of detailed routing missed twice on the global routes
   (586.9 ps and 597.9 ps against the aim of 585 ps). The tree stage now splits a clock gate whose registers lie far
   apart and sizes every clock gate to ICGx3, and the third try passed the gate with 552.3 ps, leaving setup at
-  -82.5 ps on the global routes to the routed ECO stage. Detailed routing was under way. The routed ECO stage,
+  -82.5 ps on the global routes to the routed ECO stage. Detailed routing ended with 0 markers. The routed ECO stage,
   the top's full sign-off, `make -k link-gray link-rx-clock checks` and the run record's figures are still to come,
   and the README's top figures stay run top-12's until then. Scripts of earlier ECO steps that the new layout does not
   need will stay in the tree, outside the build and CI, with the commit at which they run.
