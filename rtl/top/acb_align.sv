@@ -132,6 +132,7 @@ module acb_align (
   logic [15:0]        offset [8];
   logic [15:0]        reserve_kept;
   logic [7:0]         delay_valid;
+  logic [7:0]         flag_released;
   logic               keep_base;
   logic [7:0]         base_links;
   logic               automatic_collect;
@@ -531,13 +532,17 @@ module acb_align (
   end
 
   // Mark the delays measured in the current bond
+  // A flagged link that leaves locked gives up its delay with its flag, so that it never sets
+  // the base of a new alignment by itself and is judged as an added link when it locks again.
+  assign flag_released = (realign_needed | leave_out | held_up) & ~link_locked;
+
   always_ff @(posedge clk_core) begin
     if (!core_rst_n) begin
       delay_valid <= '0;
     end else if (finish_done) begin
-      delay_valid <= (delay_valid | target) & bond_links;
+      delay_valid <= ((delay_valid & ~flag_released) | target) & bond_links;
     end else begin
-      delay_valid <= (delay_valid | admit_set) & bond_links;
+      delay_valid <= ((delay_valid & ~flag_released) | admit_set) & bond_links;
     end
   end
 
@@ -644,10 +649,12 @@ module acb_align (
       align_failed <= 1'b0;
       loss_cause <= '0;
     end else begin
+      // A flag holds while its link stays locked, and clears when the link leaves locked (sync
+      // loss or rx reset), since the link then comes back as any lost link does.
       if (finish_done) begin
-        realign_needed <= realign_needed & ~target & bond_links;
+        realign_needed <= realign_needed & ~target & bond_links & link_locked;
       end else begin
-        realign_needed <= (realign_needed | realign_set | leave_out | held_up) & bond_links;
+        realign_needed <= (realign_needed | realign_set | leave_out | held_up) & bond_links & link_locked;
       end
       if (command_realign) begin
         realign_pending <= 1'b1;
