@@ -369,8 +369,9 @@ you need not time the release against a clock. In ``test_mode`` the synchronizer
    * - ``rx_rst_nN``
      - Link N's rx half and its elastic buffer are cleared and ``rx_dataN`` is ignored. The partition shows the link
        lost at once, so the top drops it if it is active, and the other links go on. After release the enable
-       handshake repeats by itself if ``CONTROL.enable`` is set, and the link locks again and is readmitted (the
-       specification, Loss and readmission).
+       handshake repeats by itself if ``CONTROL.enable`` is set, and the link locks again and is readmitted when its
+       hyperframe words lie inside its bounds (the specification, Loss and readmission). The reset clears the link's
+       realignment flag.
    * - ``rst_core_n``
      - Every core register, the elastic buffers, the deskew buffers, the alignment and the credits are cleared.
        ``pool_ready`` stays low until the credit counter is cleared. An access in progress ends with ``reg_error``
@@ -430,8 +431,11 @@ cycles before the base and ``READ_DELAY - 32`` cycles after it, where the base i
 its ``LINK_STATUS`` delay, and its hyperframe-start word must be in its SRAM when the start beat falls due. A link that
 comes back near the late bound must also complete its later words in time, as ``ALIGN_RESERVE`` provides at an
 alignment. Otherwise ``LINK_STATUS.realign`` is set, and the link joins only at a full realignment
-(``COMMAND.realign``), which stops the beats of the running links. A flagged link is not readmitted by itself, even when
-it comes back at its old place, and its flag stays set until the realignment is accepted. When only flagged links remain
+(``COMMAND.realign``), which stops the beats of the running links. A flagged link that stays locked is not readmitted
+by itself, even when it comes back at its old place, and its flag stays set until the realignment is accepted. A flagged
+link that loses sync or is held in rx reset loses its flag and its kept delay, and it is readmitted when it locks again
+inside its bounds. So a link whose ``rx_clk`` stopped and runs again in phase with its old line, whose framer gives one
+late hyperframe word and then loses sync, comes back at its old place. When only flagged links remain
 in the bond with a kept delay, the next alignment is a full one by itself. Write a new bond in one write, since a
 collection under way keeps the links that it started with.
 

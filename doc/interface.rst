@@ -256,7 +256,7 @@ Top registers
      - ``LINK_STATUS``
      - RO, W1C
      - 0
-     - link ``i``: ``[15:0]`` delay ``d_i``, ``[16]`` active, ``[17]`` needs a realignment, sticky causes of loss (write 1 to clear): ``[20]`` state, ``[21]`` wait limit, ``[22]`` overflow, ``[23]`` blocking
+     - link ``i``: ``[15:0]`` delay ``d_i``, ``[16]`` active, ``[17]`` needs a realignment (clears when the link leaves locked), sticky causes of loss (write 1 to clear): ``[20]`` state, ``[21]`` wait limit, ``[22]`` overflow, ``[23]`` blocking
    * - ``0x018 + i``
      - ``WAIT_LIMIT``
      - RW

@@ -245,7 +245,7 @@ that link's delay, and a collected link keeps its delay until the collection end
 that it does not collect keep their places, so they are readmitted there in whatever order the links come back, and a
 bonded link without a kept delay is judged as an added link once the alignment runs. The new alignment keeps the larger
 of the old read delay and its own, so that a link that comes back later with its old delay still fits. A flagged link
-keeps its flag until a full alignment is accepted, which clears the flags of every bonded link.
+keeps its flag while it stays locked, until a full alignment is accepted, which clears the flags of every bonded link.
 
 A change of ``BOND_LINKS`` takes effect at once, but a collection under way keeps the links that it started with, and
 its window opens only at its first collected word, so a collection that has seen no word has no time-out. A link taken
@@ -282,8 +282,11 @@ readmitted link whose start word is not yet written, as the slice's registered w
 left out again and flagged. Otherwise it is active from that beat. A readmitted link that is lost by its wait limit or
 by blocking before the next hyperframe-start beat is flagged as well, because its later words come too late for the
 place that it took. A link whose hyperframe word lies outside the bounds is not readmitted and is flagged. A flagged
-link (``LINK_STATUS.realign``) needs a full realignment: it is neither readmitted nor collected by a new alignment by
-itself, so it never holds up the beats of the others twice. Note that a link readmitted later than its aligned place
+link (``LINK_STATUS.realign``) that stays locked needs a full realignment: it is neither readmitted nor collected by a
+new alignment by itself, so it never holds up the beats of the others twice. When a flagged link's ``link_state`` leaves
+locked (sync loss or rx reset), its flag clears and its delay is no longer kept, so that it never sets the base of a new
+alignment by itself. When it locks again it is judged as an added link, at its next hyperframe word, like any lost link.
+Note that a link readmitted later than its aligned place
 keeps less headroom than the alignment gave it. If its table needs the reserve for a later word, the beats of its first
 hyperframe can wait for that word up to its wait limit without a loss, and the hyperframe-start beats then run that much
 later against their due times until the next full realignment. A hyperframe word that arrives before ``T`` is known
