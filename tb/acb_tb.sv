@@ -2742,15 +2742,14 @@ module acb_tb;
       finish_run();
     end
 
-    // Hold link 1 down and drop link 0, which relocks and is aligned alone
+    // Drop link 0, which relocks and is aligned alone while link 1 stays locked and flagged
     code_at = next_code(0, 0);
-    rx_rst_n[1] = 1'b0;
     u_monitor.allow_loss = 8'h03;
     u_monitor.resync = 1'b1;
     rx_rst_n[0] = 1'b0;
     #(100 * NS);
     rx_rst_n[0] = 1'b1;
-    $display("PROGRESS %0t ps %s: rx_rst_n1 held, rx_rst_n0 pulsed", $time, test_name);
+    $display("PROGRESS %0t ps %s: rx_rst_n0 pulsed", $time, test_name);
     #(500 * NS);
     hold_clocks_until(code_at + longint'(link_hyperframe_ps(0)) - 3 * US);
     read_register(ALIGN_STATUS, data);
@@ -2800,6 +2799,152 @@ module acb_tb;
     expect_register(LINK_STATUS + 1, 32'h0002_0000, 32'h0002_0000, "flag of link 1 while the realignment fails");
   endtask
 
+  // A bonded link's rx_clk stops until blocking drops it, and runs again with its line in phase. Its framer, which
+  // counted no words meanwhile, gives one late hyperframe word that flags the link, then loses sync and locks again
+  // on the line's own starts, and the link must come back at its old place.
+  task automatic run_clock_return();
+    stripe_t stripe;
+    logic [31:0] data;
+    int delay;
+    int number;
+    bit flagged;
+    longint stopped_at;
+    longint code_at;
+    watchdog = 800 * US;
+    stripe = bonded_stripe(MAX_SAMPLES, 8'h2D);
+    power_up(8'h00);
+    stop_idle_links(8'h2D);
+    for (int i = 0; i < LINKS; i++) begin
+      link_skew[i] = longint'($urandom_range(0, 60000));
+    end
+    for (int i = 0; i < LINKS; i++) begin
+      if (i == 0 || i == 2 || i == 3 || i == 5) begin
+        configure_link(i, RATE_HIGH, full_table(RATE_HIGH, CONTAINERS));
+        write_register(WAIT_LIMIT + i, 32'hFFFF);
+      end
+    end
+
+    // Three misses end link 3's sync, so that its framer still gives its late hyperframe word
+    write_register(link_register(3, LOSS_THRESHOLD), 32'd3);
+    u_monitor.progress_beats = 16 * MAX_SAMPLES;
+    bring_up(8'h2D, stripe, 0);
+    hold_until_lock(8'h2D, 1);
+    wait_first_alignment(8'h2D);
+    delay = link_delay[3];
+    $display("PROGRESS %0t ps %s: delays %0d %0d %0d %0d of links 0, 2, 3 and 5", $time, test_name, link_delay[0],
+             link_delay[2], link_delay[3], link_delay[5]);
+    write_register(ALIGN_STATUS, 32'h2);
+    run_traffic(2 * US);
+
+    // Stop rx_clk3; the beats wait for link 3 until an early link's backlog drops it by blocking
+    u_monitor.allow_loss[3] = 1'b1;
+    stopped_at = $time;
+    source_stop(3);
+    $display("PROGRESS %0t ps %s: rx_clk3 stopped", $time, test_name);
+    wait_loss(3, 1, 5 * US, "link 3 to be dropped");
+    read_register(LINK_STATUS + 3, data);
+    $display("PROGRESS %0t ps %s: LINK_STATUS of link 3 reads %h after the drop", $time, test_name, data);
+    if (data[17:16] != 2'b00 || !data[23]) begin
+      fail($sformatf("link 3 with rx_clk3 stopped shows LINK_STATUS %h, expected dropped by blocking", data));
+    end
+
+    // About 7 us after the stop, rx_clk3 runs again with the line on its old schedule
+    #(stopped_at + 7 * US - $time);
+    code_at = next_code(3, 2 * US);
+    number = int'(source_hyperframe[3]) + int'((code_at - source_code[3] + 1000) / longint'(link_hyperframe_ps(3)));
+    source_restart(3, code_at, number,
+                   int'(((code_at - $time - 10 * NS) * period_denominator(RATE_HIGH)) / period_numerator(RATE_HIGH)));
+    $display("PROGRESS %0t ps %s: rx_clk3 runs again, its next start code at %0d ps", $time, test_name, code_at);
+
+    // Link 3 is flagged by its late hyperframe word, then back at its old place within a few hyperframes
+    flagged = 1'b0;
+    for (int waited = 0; waited < 6 * int'(link_hyperframe_ps(3) / US) && u_monitor.admissions[3] < 2; waited++) begin
+      #(1 * US);
+      if (waited % 10 == 0) begin
+        read_register(LINK_STATUS + 3, data);
+        if (data[17] && !flagged) begin
+          $display("PROGRESS %0t ps %s: link 3 flagged, LINK_STATUS %h", $time, test_name, data);
+        end
+        flagged |= data[17];
+      end
+    end
+    if (!flagged) begin
+      fail("link 3 was never seen flagged, so its framer gave no late hyperframe word");
+    end
+    if (u_monitor.admissions[3] < 2) begin
+      read_register(LINK_STATUS + 3, data);
+      fail($sformatf("link 3, back in phase after its clock stopped, was never readmitted, LINK_STATUS %h", data));
+      finish_run();
+    end
+    #(2 * US);
+    u_monitor.allow_loss[3] = 1'b0;
+    read_register(LINK_STATUS + 3, data);
+    $display("PROGRESS %0t ps %s: link 3 readmitted, LINK_STATUS %h", $time, test_name, data);
+    if (data[17:16] != 2'b01 || int'(data[15:0]) < delay - 3 || int'(data[15:0]) > delay + 3) begin
+      fail($sformatf("LINK_STATUS of link 3 is %h, expected active at its old delay of %0d", data, delay));
+    end
+    run_traffic(2 * US);
+    check_no_losses(8'h25);
+    check_status(8'h2D, 8'h08);
+  endtask
+
+  // A flagged link whose rx reset ends with its line back at its old place is readmitted there
+  task automatic run_flag_reset();
+    stripe_t stripe;
+    logic [31:0] data;
+    int read_delay;
+    int shift;
+    int number;
+    longint code_at;
+    watchdog = 800 * US;
+    stripe = bonded_stripe(MAX_SAMPLES, 8'h03);
+    align_pair(stripe, 200, 8'h03);
+    read_register(READ_DELAY, data);
+    read_delay = int'(data[15:0]);
+    run_traffic(2 * US);
+
+    // A stray start code ends link 1's sync, and its line comes back 100 cycles later, outside its bounds
+    u_monitor.allow_loss[1] = 1'b1;
+    source_spurious_code(1);
+    wait_loss(1, 1, 2 * US, "link 1 to lose sync");
+    shift = 100;
+    code_at = next_code(1, 2 * US - longint'(shift) * core_period) + longint'(shift) * core_period;
+    number = int'(source_hyperframe[1]) + int'((code_at - source_code[1]) / longint'(link_hyperframe_ps(1)));
+    source_restart(1, code_at, number,
+                   int'(((code_at - $time - 10 * NS) * period_denominator(RATE_HIGH)) / period_numerator(RATE_HIGH)));
+    $display("PROGRESS %0t ps %s: link 1's line moved %0d cycles later", $time, test_name, shift);
+    wait_rejoin(1, 2, 2 * int'(link_hyperframe_ps(1) / US) + 10, data);
+    if (!data[17] || u_monitor.admissions[1] != 1) begin
+      fail($sformatf("link 1, %0d cycles late, was not flagged, LINK_STATUS %h", shift, data));
+      finish_run();
+    end
+
+    // An rx reset of link 1, which comes back at its old place
+    rx_rst_n[1] = 1'b0;
+    source_stop(1);
+    $display("PROGRESS %0t ps %s: rx_rst_n1 asserted", $time, test_name);
+    #(300 * NS);
+    code_at = next_code(1, 2 * US + longint'(shift) * core_period) - longint'(shift) * core_period;
+    number = int'(source_hyperframe[1]) +
+             int'((code_at + longint'(shift) * core_period - source_code[1] + 1000) / longint'(link_hyperframe_ps(1)));
+    source_restart(1, code_at, number,
+                   int'(((code_at - $time - 10 * NS) * period_denominator(RATE_HIGH)) / period_numerator(RATE_HIGH)));
+    @(posedge rx_clk[1]);
+    rx_rst_n[1] <= 1'b1;
+    $display("PROGRESS %0t ps %s: rx_rst_n1 released, link 1's line back at its old place", $time, test_name);
+    wait_admission(1, 2, 4 * longint'(link_hyperframe_ps(1)), "link 1 to be readmitted after its rx reset");
+    #(2 * US);
+    u_monitor.allow_loss[1] = 1'b0;
+    read_register(LINK_STATUS + 1, data);
+    $display("PROGRESS %0t ps %s: link 1 readmitted, LINK_STATUS %h", $time, test_name, data);
+    if (data[17:16] != 2'b01 || int'(data[15:0]) < link_delay[1] - 3 || int'(data[15:0]) > link_delay[1] + 3) begin
+      fail($sformatf("LINK_STATUS of link 1 is %h, expected active at its old delay of %0d", data, link_delay[1]));
+    end
+    expect_register(READ_DELAY, 32'hFFFF, read_delay, "read delay after the readmission");
+    run_traffic(2 * US);
+    check_no_losses(8'h01);
+  endtask
+
   // Run selection
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -2844,6 +2989,8 @@ module acb_tb;
       "bond_rewrite": run_bond_rewrite();
       "flag_kept": run_flag_kept();
       "collect_fail": run_collect_fail();
+      "clock_return": run_clock_return();
+      "flag_reset": run_flag_reset();
       default: fail($sformatf("no run named %s", test_name));
     endcase
     finish_run();
