@@ -876,8 +876,9 @@ others rest on the RTL and the plan as noted.
        and following the notes it requests a realignment that stops every link's beats although the link would rejoin
        by itself.
      - moderate
-     - Adopted the other way round. A flagged link is not readmitted by itself, as the integration notes say, so the
-       flag stays set until a full realignment.
+     - Adopted the other way round. A flagged link that stays locked is not readmitted by itself, as the integration
+       notes say, so the flag stays set until a full realignment or until the link leaves locked (see the review of
+       the flag release).
      - ``readmit_uneven`` (the flag and no readmission over three more hyperframes)
    * - N5
      - The check is a cycle stricter than the plan and than the scheduler. The start word counts as written at ``T``
@@ -910,7 +911,7 @@ The following changed rules were found sound:
 - The word count of a slice that has just been admitted. Its read address is parked on the start word while it is
   inactive, so the count moves from the start pointer to the read pointer without a step. A start word that is
   overwritten after the admission drops the link by an overflow.
-- A link left out at ``T``, which is inactive again, counts no overflow, keeps its flag when it is lost later and is
+- A link left out at ``T``, which is inactive again, counts no overflow, keeps its flag while it stays locked and is
   judged again at its next hyperframe word.
 - Links made active by an alignment, full or by itself, which are not checked, because their start words are covered by
   the read delay. A readmitted link up to four cycles ahead of the base keeps a delay of 0 and has its start word
@@ -1258,3 +1259,99 @@ The following rules were found sound:
 - Every link in the target of a new alignment by itself keeps a delay when the collection starts, so the first
   collected link sets the base from its kept delay unless a ``BOND_LINKS`` write intervenes (R1). A readmitted
   added link gains a kept delay and can set the base of a later alignment (RTL).
+
+Review of the flag release
+--------------------------
+
+The rule of commit c6808f8 and its documents (commit 2e2e556) were reviewed against the requirements and the changed
+plan (the specification, Alignment manager and Loss and readmission, the integration notes and the register map). A
+flag now holds only while its link stays locked, and a flagged link whose ``link_state`` leaves locked loses its flag
+and its kept delay. The review also covered ``delay_kept``, which holds the delays of the links that a new alignment by
+itself collects until the collection ends (R1). Each case was worked through the alignment manager's RTL of the same
+revision. F1 to F3 were reproduced with testbench runs at seed 1, each compared with the alignment manager of commit
+99eb260, before the change. F4 to F6 rest on the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - ``flag_kept`` held flagged link 1 in rx reset while a new alignment by itself collected link 0, and expected
+       the flag kept. Under the release the reset clears it (``LINK_STATUS`` 0x00000000), so the run fails, and the
+       testbench guide and N4 still describe a flag that holds until a full realignment.
+     - moderate
+     - Adopted. ``flag_kept`` keeps link 1 locked and flagged while link 0 is reset and collected, which still checks
+       M5 (an alignment leaves the flag of a link that it did not collect); the stale base of M5 is avoided because
+       the kept delay clears with the flag. The guide and N4 were brought into line.
+     - ``flag_kept``
+   * - F2
+     - A link flagged for holding up the beats does so again after every sync loss. In the set-up of
+       ``readmit_uneven`` (``D`` = 1,284, link 1 back at ``T - t`` = 34 with its second word about 200 cycles late)
+       link 1 is dropped by blocking in its first hyperframe and flagged. A stray start code then ends its sync at the
+       same line place, twice. Each loss clears the flag, link 1 relocks at the same place, is readmitted, and the
+       beats wait until link 0 reaches the blocking mark again: 4 admissions and 4 losses in all, against 2 and 2
+       before the change, where the flag stayed set.
+     - moderate
+     - Open. The proposed mend releases on a sync loss only the flags set by the window check, and keeps a flag set
+       by a hold-up or a leave-out until a full alignment, a removal from ``BOND_LINKS`` or an rx reset or cleared
+       ``CONTROL.enable`` (the link state then shows hunting rather than lost). It changes the RTL after the top's
+       layout started, so it was not made. The specification and the integration notes state the behaviour.
+     - ``flag_release_stall`` (fails; a listed miss, not in the default run list)
+   * - F3
+     - A flagged link that leaves locked while a failing full realignment waits loses its flag for good, because
+       flags are set only while the bond runs. Link 0 is aligned alone, link 1 is added 200 cycles late and flagged,
+       ``DELAY_LIMIT`` is lowered to 100 and ``COMMAND.realign`` is written, so every collection fails. ``rx_rst_n1``
+       is then pulsed for 100 ns. Three hyperframes later ``ALIGN_STATUS`` reads 0x00000002 and no link is flagged,
+       while link 1 shows locked.
+     - minor
+     - Open. The proposed mend keeps flags while a realignment is pending (``link_locked | realign_pending`` in the
+       release), for the same reason as F2 not made. The specification states it.
+     - ``flag_release_fail`` (fails; a listed miss, not in the default run list)
+   * - F4
+     - A cleared ``CONTROL.enable`` also clears the flag, since the framer then hunts, but the specification named
+       only a sync loss and an rx reset. The ``ALIGN_STATUS[23:16]`` row did not say that those bits follow
+       ``LINK_STATUS[17]``, and the specification still said that a flagged link never holds up the beats twice.
+     - minor
+     - Adopted in the specification and the register map.
+     - nothing
+   * - F5
+     - A link whose ``rx_clk`` stops still shows locked, because the state that its core half synchronizes is frozen.
+       A flag set from a late word after a short run of the clock then never clears, and a full realignment takes
+       the link into its target and fails at every hyperframe while its clock stays stopped. This was so before the
+       change as well.
+     - minor
+     - Adopted in the integration notes: hold a link whose SerDes is down in rx reset, which shows it lost and clears
+       its flag.
+     - nothing
+   * - F6
+     - A short stop of ``rx_clk`` can give a late hyperframe word inside the bounds. Links 0 and 1 run at delays 0
+       and 201 (``D`` = 237). ``rx_clk0`` stops for 100 cycles, link 0 is dropped by its wait limit, and its late word
+       arrives at ``T - t`` = 137, so it is readmitted unflagged with a delay of 100. Its framer then loses sync, and
+       the delay of 100 stays kept. If link 1 is dropped while link 0 relocks, a new alignment by itself collects link
+       0 alone and sets the base 100 cycles early, and link 1, back at its old place, is flagged.
+     - minor
+     - Open. Such a readmission is a link measured at a new place, as any readmission is. The proposed mend drops
+       the kept delay of a link lost by its state in its first hyperframe after a readmission. Not reproduced.
+     - nothing
+
+The following rules were found sound:
+
+- The case of the change. A link whose ``rx_clk`` stops just after its start code and runs again 3 us later in phase
+  with its old line is flagged by its framer's late word, loses sync, and is readmitted with a delay of 202 against
+  its old 201, with ``D`` unchanged (``flag_release_stop``, which fails at commit 99eb260; ``clock_return`` covers the
+  same case with a drop by blocking).
+- A released link never holds an unflagged kept delay, even for a cycle. The flag and the kept delay clear at the same
+  edge, from the registered flag and the registered lock, so ``base_links`` never sees the link as a base (RTL).
+- No flag is set on an unlocked link, and none outside the running mode, so the target of a new alignment by itself is
+  never released during its collection (RTL).
+- A released link is judged as an added link. Its candidate check does not ask for a kept delay, and its delay comes
+  from its own time (RTL, ``flag_release_stop``, ``flag_reset``).
+- ``delay_kept`` during a collection of a new alignment by itself, for a target that leaves ``BOND_LINKS`` (RTL,
+  ``bond_midway`` and ``auto_align``).
+- ``COMMAND.realign``, rx resets of any width and removals from ``BOND_LINKS`` clear flags as written (RTL,
+  ``flag_collect``, ``flag_reset``).

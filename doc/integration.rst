@@ -433,9 +433,12 @@ comes back near the late bound must also complete its later words in time, as ``
 alignment. Otherwise ``LINK_STATUS.realign`` is set, and the link joins only at a full realignment
 (``COMMAND.realign``), which stops the beats of the running links. A flagged link that stays locked is not readmitted
 by itself, even when it comes back at its old place, and its flag stays set until the realignment is accepted. A flagged
-link that loses sync or is held in rx reset loses its flag and its kept delay, and it is readmitted when it locks again
-inside its bounds. So a link whose ``rx_clk`` stopped and runs again in phase with its old line, whose framer gives one
-late hyperframe word and then loses sync, comes back at its old place. When only flagged links remain
+link that loses sync, is held in rx reset or is disabled loses its flag and its kept delay, and it is readmitted when
+it locks again inside its bounds. So a link whose ``rx_clk`` stopped and runs again in phase with its old line, whose
+framer gives one late hyperframe word and then loses sync, comes back at its old place. Note that a link that is
+readmitted, holds up the beats and is flagged can do so again after each sync loss. A link whose ``rx_clk`` is stopped
+still shows locked, because its state is frozen, so a flag set then does not clear and a full realignment would wait
+for its words. Hold a link whose SerDes is down in rx reset, which shows it lost and clears its flag. When only flagged links remain
 in the bond with a kept delay, the next alignment is a full one by itself. Write a new bond in one write, since a
 collection under way keeps the links that it started with.
 

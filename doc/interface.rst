@@ -236,7 +236,7 @@ Top registers
      - ``ALIGN_STATUS``
      - RO, W1C
      - 0
-     - ``[0]`` aligned, set when a collection is accepted and cleared when a realignment or a new alignment by itself starts, ``[1]`` failed, set by a limit or a collection time-out (sticky, write 1 to clear), ``[15:8]`` active links, ``[23:16]`` links that need a realignment
+     - ``[0]`` aligned, set when a collection is accepted and cleared when a realignment or a new alignment by itself starts, ``[1]`` failed, set by a limit or a collection time-out (sticky, write 1 to clear), ``[15:8]`` active links, ``[23:16]`` links that need a realignment, as ``LINK_STATUS[17]``
    * - ``0x006``
      - ``READ_DELAY``
      - RO
@@ -256,7 +256,7 @@ Top registers
      - ``LINK_STATUS``
      - RO, W1C
      - 0
-     - link ``i``: ``[15:0]`` delay ``d_i``, ``[16]`` active, ``[17]`` needs a realignment (clears when the link leaves locked), sticky causes of loss (write 1 to clear): ``[20]`` state, ``[21]`` wait limit, ``[22]`` overflow, ``[23]`` blocking
+     - link ``i``: ``[15:0]`` delay ``d_i``, ``[16]`` active, ``[17]`` needs a realignment (cleared when the link leaves locked, the specification, Loss and readmission), sticky causes of loss (write 1 to clear): ``[20]`` state, ``[21]`` wait limit, ``[22]`` overflow, ``[23]`` blocking
    * - ``0x018 + i``
      - ``WAIT_LIMIT``
      - RW

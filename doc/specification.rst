@@ -283,14 +283,17 @@ left out again and flagged. Otherwise it is active from that beat. A readmitted 
 by blocking before the next hyperframe-start beat is flagged as well, because its later words come too late for the
 place that it took. A link whose hyperframe word lies outside the bounds is not readmitted and is flagged. A flagged
 link (``LINK_STATUS.realign``) that stays locked needs a full realignment: it is neither readmitted nor collected by a
-new alignment by itself, so it never holds up the beats of the others twice. When a flagged link's ``link_state`` leaves
-locked (sync loss or rx reset), its flag clears and its delay is no longer kept, so that it never sets the base of a new
-alignment by itself. When it locks again it is judged as an added link, at its next hyperframe word, like any lost link.
-Note that a link readmitted later than its aligned place
-keeps less headroom than the alignment gave it. If its table needs the reserve for a later word, the beats of its first
-hyperframe can wait for that word up to its wait limit without a loss, and the hyperframe-start beats then run that much
-later against their due times until the next full realignment. A hyperframe word that arrives before ``T`` is known
-waits up to ``D`` cycles for it. A loss found in the cycle of a beat decision takes effect from the next decision.
+new alignment by itself, so it does not hold up the beats of the others again while it stays locked. When a flagged
+link's ``link_state`` leaves locked (a sync loss, an rx reset or a cleared ``CONTROL.enable``), its flag clears and its
+delay is no longer kept, so that it never sets the base of a new alignment by itself. When it locks again it is judged
+as an added link, at its next hyperframe word, like any lost link. Note that the release does not depend on why the link
+was flagged. A link flagged for holding up the beats is readmitted again when it relocks inside its bounds, so it can
+hold them up once after each sync loss, and a flag also clears while a failing full realignment waits (the design
+review, Review of the flag release, F2 and F3). Note that a link readmitted later than its aligned place keeps less
+headroom than the alignment gave it. If its table needs the reserve for a later word, the beats of its first hyperframe
+can wait for that word up to its wait limit without a loss, and the hyperframe-start beats then run that much later
+against their due times until the next full realignment. A hyperframe word that arrives before ``T`` is known waits up
+to ``D`` cycles for it. A loss found in the cycle of a beat decision takes effect from the next decision.
 
 Read scheduler
 ~~~~~~~~~~~~~~

@@ -2945,6 +2945,224 @@ module acb_tb;
     check_no_losses(8'h01);
   endtask
 
+  // A link readmitted near the floor with a late second word, flagged at its first hold-up, then losing sync
+  // twice at the same line place. Each loss clears its flag, so it is readmitted and holds up the beats again.
+  task automatic run_flag_release_stall();
+    container_table_t uneven;
+    stripe_t stripe;
+    logic [31:0] data;
+    int reserve;
+    int read_delay;
+    int shift;
+    int number;
+    int admissions;
+    int losses;
+    bit released;
+    longint code_at;
+
+    // Set up as readmit_uneven: link 1 fills its start word at once and its second about 200 cycles later
+    uneven = '0;
+    uneven[0] = container(0, 4);
+    uneven[1] = container(5504, 8);
+    stripe = '0;
+    stripe.last = 4'd15;
+    stripe.hyperframe_beats = 17'(16 * hyperframe_sram_words(12));
+    for (int b = 0; b < 15; b++) begin
+      for (int s = 0; s < 4; s++) begin
+        stripe.beats[b].lanes[s] = lane_field(0, s);
+      end
+      stripe.beats[b].advance = 8'h01;
+    end
+    for (int s = 0; s < 4; s++) begin
+      stripe.beats[0].lanes[s + 4] = lane_field(1, s);
+    end
+    stripe.beats[0].advance = 8'h03;
+
+    watchdog = 1200 * US;
+    power_up(8'h00);
+    stop_idle_links(8'h03);
+    link_skew[0] = longint'($urandom_range(0, 999));
+    link_skew[1] = link_skew[0] + 1040 * NS;
+    write_register(link_register(1, LOSS_THRESHOLD), 32'd0);
+    configure_link(0, RATE_HIGH, full_table(RATE_HIGH, CONTAINERS));
+    configure_link(1, RATE_HIGH, uneven);
+    for (int i = 0; i < 2; i++) begin
+      write_register(WAIT_LIMIT + i, wait_limit(RATE_HIGH, sample_map(RATE_HIGH, link_table[i]), real'(core_period)));
+    end
+    reserve = 209;
+    u_monitor.progress_beats = 16 * 768;
+    bring_up(8'h03, stripe, reserve);
+    hold_until_lock(8'h03, 1);
+    wait_hyperframes(1, 3 * 66700 * NS, "the first alignment");
+    for (int i = 0; i < 2; i++) begin
+      read_register(LINK_STATUS + i, data);
+      link_delay[i] = int'(data[15:0]);
+    end
+    read_register(READ_DELAY, data);
+    read_delay = int'(data[15:0]);
+    $display("PROGRESS %0t ps %s: delays %0d and %0d, read delay %0d", $time, test_name, link_delay[0],
+             link_delay[1], read_delay);
+    write_register(ALIGN_STATUS, 32'h2);
+    run_traffic(3 * US);
+
+    // Move link 1's line so that T - t is 34, and expect one readmission ended by the flag
+    u_monitor.allow_loss[1] = 1'b1;
+    source_spurious_code(1);
+    wait_loss(1, 1, 2 * US, "link 1 to lose sync");
+    shift = read_delay - link_delay[1] - 34;
+    code_at = next_code(1, 2 * US - longint'(shift) * core_period) + longint'(shift) * core_period;
+    number = int'(source_hyperframe[1]) + int'((code_at - source_code[1]) / longint'(link_hyperframe_ps(1)));
+    source_restart(1, code_at, number,
+                   int'(((code_at - $time - 10 * NS) * period_denominator(RATE_HIGH)) / period_numerator(RATE_HIGH)));
+    $display("PROGRESS %0t ps %s: link 1's line moved %0d cycles later", $time, test_name, shift);
+    wait_rejoin(1, 2, 2 * int'(link_hyperframe_ps(1) / US) + 10, data);
+    for (int waited = 0; waited < 10 && !data[17]; waited++) begin
+      #(1 * US);
+      read_register(LINK_STATUS + 1, data);
+    end
+    if (!data[17]) begin
+      fail($sformatf("link 1 was not flagged after its first hold-up, LINK_STATUS %h", data));
+      finish_run();
+    end
+    admissions = u_monitor.admissions[1];
+    losses = u_monitor.losses[1];
+    $display("PROGRESS %0t ps %s: flagged, LINK_STATUS %h, %0d admissions, %0d losses", $time, test_name, data,
+             admissions, losses);
+
+    // Two sync losses at the same line place
+    for (int round = 1; round <= 2; round++) begin
+      write_register(LINK_STATUS + 1, 32'h00F0_0000);
+      source_spurious_code(1);
+      released = 1'b0;
+      for (int waited = 0; waited < 20 && !released; waited++) begin
+        #(1 * US);
+        read_register(LINK_STATUS + 1, data);
+        released = !data[17];
+      end
+      $display("PROGRESS %0t ps %s: sync loss %0d, LINK_STATUS of link 1 reads %h", $time, test_name, round, data);
+      read_register(LINK_STATUS + 1, data);
+      for (int waited = 0; waited < 3 * int'(link_hyperframe_ps(1) / US) && !data[17]; waited++) begin
+        #(1 * US);
+        read_register(LINK_STATUS + 1, data);
+      end
+      $display("PROGRESS %0t ps %s: after sync loss %0d, LINK_STATUS %h, %0d admissions, %0d losses", $time, test_name,
+               round, data, u_monitor.admissions[1], u_monitor.losses[1]);
+    end
+
+    // A flagged link must not hold up the others' beats a second time
+    if (u_monitor.admissions[1] != admissions || u_monitor.losses[1] != losses) begin
+      fail($sformatf("link 1 was readmitted %0d more times and dropped %0d more times after its flag",
+                     u_monitor.admissions[1] - admissions, u_monitor.losses[1] - losses));
+    end
+    check_no_losses(8'h01);
+  endtask
+
+  // A realignment that fails on DELAY_LIMIT while the flagged link that causes it is reset
+  task automatic run_flag_release_fail();
+    logic [31:0] data;
+    longint deadline;
+    watchdog = 700 * US;
+    failed_allowed = 1'b1;
+    align_pair(bonded_stripe(MAX_SAMPLES, 8'h01), 200, 8'h01);
+
+    // Link 1, added 200 cycles after link 0's place, is flagged
+    write_register(BOND_LINKS, 32'h03);
+    wait_rejoin(1, 2, 2 * int'(link_hyperframe_ps(1) / US) + 10, data);
+    if (!data[17]) begin
+      fail($sformatf("link 1, added 200 cycles late, was not flagged, LINK_STATUS %h", data));
+      finish_run();
+    end
+
+    // Request a realignment that fails on DELAY_LIMIT, then pulse link 1's rx reset
+    write_register(DELAY_LIMIT, 32'd100);
+    u_monitor.monitoring = 1'b0;
+    write_register(COMMAND, 32'h1);
+    #(20 * US);
+    expect_register(LINK_STATUS + 1, 32'h0002_0000, 32'h0002_0000, "flag of link 1 before its rx reset");
+    rx_rst_n[1] = 1'b0;
+    #(100 * NS);
+    rx_rst_n[1] = 1'b1;
+    $display("PROGRESS %0t ps %s: rx_rst_n1 pulsed during the failing realignment", $time, test_name);
+    deadline = $time + 3 * longint'(link_hyperframe_ps(1)) + 5 * US;
+    while ($time < deadline) begin
+      #(1 * US);
+    end
+    read_register(ALIGN_STATUS, data);
+    $display("PROGRESS %0t ps %s: ALIGN_STATUS reads %h", $time, test_name, data);
+    if (data[0] || !data[1]) begin
+      fail($sformatf("ALIGN_STATUS %h, expected the realignment to go on failing", data));
+    end
+    read_register(link_register(1, STATUS), data);
+    $display("PROGRESS %0t ps %s: STATUS of link 1 reads %h", $time, test_name, data);
+    read_register(LINK_STATUS + 1, data);
+    $display("PROGRESS %0t ps %s: LINK_STATUS of link 1 reads %h", $time, test_name, data);
+    if (!data[17]) begin
+      fail($sformatf("LINK_STATUS of link 1 is %h while the realignment fails on it, expected its flag", data));
+    end
+  endtask
+
+  // A running link whose rx_clk stops just after its start code and runs again in phase with its old line
+  task automatic run_flag_release_stop();
+    logic [31:0] data;
+    int read_delay;
+    int number;
+    longint code_at;
+    longint restart_at;
+    watchdog = 700 * US;
+    align_pair(bonded_stripe(MAX_SAMPLES, 8'h03), 200, 8'h03);
+    for (int i = 0; i < 2; i++) begin
+      write_register(WAIT_LIMIT + i, wait_limit(RATE_HIGH, sample_map(RATE_HIGH, link_table[i]), real'(core_period)));
+    end
+    read_register(READ_DELAY, data);
+    read_delay = int'(data[15:0]);
+    write_register(ALIGN_STATUS, 32'h2);
+    run_traffic(2 * US);
+
+    // Stop rx_clk1 while its hyperframe word is in the partition. The start beat may wait for that word up to
+    // the wait limit and the next one falls due on time again, so the cadence is not checked meanwhile.
+    u_monitor.cadence_tolerance = 100.0;
+    code_at = next_code(1, 2 * US);
+    #(code_at + 20 * NS - $time);
+    u_monitor.allow_loss[1] = 1'b1;
+    source_stop(1);
+    $display("PROGRESS %0t ps %s: rx_clk1 stopped 20 ns after its start code", $time, test_name);
+    wait_loss(1, 1, 5 * US, "link 1 to be dropped");
+
+    // Run it again 3 us later with its line where it would have been
+    restart_at = $time + 3 * US;
+    code_at = code_at + longint'(link_hyperframe_ps(1));
+    number = int'(source_hyperframe[1]) + 1;
+    #(restart_at - $time);
+    source_restart(1, code_at, number,
+                   int'(((code_at - $time - 10 * NS) * period_denominator(RATE_HIGH)) / period_numerator(RATE_HIGH)));
+    $display("PROGRESS %0t ps %s: rx_clk1 runs again, start code %0d at %0d ps", $time, test_name, number, code_at);
+    for (int waited = 0; waited < 10; waited++) begin
+      #(1 * US);
+      read_register(LINK_STATUS + 1, data);
+      if (data[17]) begin
+        break;
+      end
+    end
+    $display("PROGRESS %0t ps %s: LINK_STATUS of link 1 reads %h", $time, test_name, data);
+
+    // Expect it back at its old place
+    for (int waited = 0; waited < 4 * int'(link_hyperframe_ps(1) / US) && u_monitor.admissions[1] < 2; waited++) begin
+      #(1 * US);
+    end
+    #(2 * US);
+    read_register(LINK_STATUS + 1, data);
+    $display("PROGRESS %0t ps %s: LINK_STATUS of link 1 reads %h, %0d admissions", $time, test_name, data,
+             u_monitor.admissions[1]);
+    if (data[17:16] != 2'b01 || int'(data[15:0]) < link_delay[1] - 3 || int'(data[15:0]) > link_delay[1] + 3) begin
+      fail($sformatf("LINK_STATUS of link 1 is %h, expected active with its old delay of %0d", data, link_delay[1]));
+    end
+    u_monitor.allow_loss[1] = 1'b0;
+    u_monitor.cadence_tolerance = 8.0;
+    expect_register(READ_DELAY, 32'hFFFF, read_delay, "read delay after the readmission");
+    run_traffic(2 * US);
+    check_no_losses(8'h01);
+  endtask
+
   // Run selection
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -2991,6 +3209,9 @@ module acb_tb;
       "collect_fail": run_collect_fail();
       "clock_return": run_clock_return();
       "flag_reset": run_flag_reset();
+      "flag_release_stall": run_flag_release_stall();
+      "flag_release_fail": run_flag_release_fail();
+      "flag_release_stop": run_flag_release_stop();
       default: fail($sformatf("no run named %s", test_name));
     endcase
     finish_run();
