@@ -21,6 +21,44 @@ set internal [partition_insertion $::env(TOP_LINK_LIB_SLOW)]
 # Reorder the scan chains by clock leaf
 # Neighbouring flops of a chain then share a leaf, so the shift paths see little skew and need few hold buffers.
 source flow/acb_top/scan_reorder.tcl
+
+# Remove buffers left without a load
+# Stitching or reordering a chain can take every load off a placement buffer that fed scan inputs, and its output
+# net is then never routed or extracted (place8668 in run top-14).
+set removed 0
+set found 1
+while {$found} {
+    set found 0
+    foreach inst [$block getInsts] {
+        if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+            continue
+        }
+        set loaded 0
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal]} {
+                continue
+            }
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
+                set loaded 1
+            }
+        }
+        if {$loaded} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$iterm isOutputSignal]} {
+                odb::dbNet_destroy $net
+            }
+        }
+        puts "top: removed [$inst getName], a buffer without a load"
+        odb::dbInst_destroy $inst
+        incr removed
+        set found 1
+    }
+}
+puts "top: $removed buffers without a load removed"
 estimate_parasitics -placement
 
 # Repair setup, then hold at both corners
