@@ -66,6 +66,9 @@ seen.
          1   10.4  132.1   77.5 1417.5 ^ u_deskew5.g_lane[3].u_lane_gate.u_icg/GCLK (ICGx1_ASAP7_75t_L)
          4    7.4   22.5   51.5 1469.1 ^ clkbuf_0_u_deskew5.g_lane[3].u_lane_gate.gclk/Y (BUFx12_ASAP7_75t_L)
 
-Not done in this run: the routed ECO stage, fill, the final stage, the GDS, the top's full sign-off
-and the project's scripts on it. The clock gate copies have not been through sign-off's equivalence or structure
-checks.
+Run top-13 was not finished. The alignment manager changed at commit c6808f8 (the flag release), so the top was
+laid out again from synthesis as run top-14 (``runs/top14.rst``). Before that, the routed ECO stage was started on run
+top-13's routed database at commit 99eb260 on five threads, to see whether it closes the setup figure above. Its first
+round's setup repair read -74.0 ps on 30 endpoints before and +2.1 ps after (26 cells resized, 22 of them by threshold
+voltage, one clone), and the stage was stopped in that round's route. Fill, the final stage, the GDS, the top's full
+sign-off and the project's scripts were not run on run top-13.
