@@ -483,7 +483,10 @@ routed wires.
    clock wires as double-width M6 (7.5 ohm and 0.185 fF a micron).
 2. A local tree from each tap to the top registers and clock gates nearest to it, built by the tree builder with the
    tap as its root, and a tree behind each clock gate, with clusters of up to 32 registers within 50 um and of up to
-   8 clock gates within 60 um. The tree builder balances neither a gate's registers against the ungated registers
+   8 clock gates within 60 um. Before the trees are built, every clock gate takes the x3 drive (ICGx3), and a gate
+   whose registers span more than 60 um is copied for each group of them, split at the widest gaps, so that no gated
+   tree runs across a slice (run top-13 had a gate whose 128 registers spread over 178 um, and an ICGx1 that drove
+   its tree's first wire with 132 ps of slew). The tree builder balances neither a gate's registers against the ungated registers
    of its tap nor one gate's tree against another's, so a tap's branches (each clock gate, and each subtree that no
    gate drives) came up to 80 ps apart. Each branch therefore gets a count of delay buffers in front of its input,
    computed from its gap to the tap's latest branch, and the taps are then equalized on the midpoint of their

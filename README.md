@@ -19,15 +19,19 @@ alignment by itself lost the places of links earlier than its first link, two ad
 counted as one, a slow-filling link readmitted near the late end of its window was dropped by blocking at every
 hyperframe and never flagged, the collection accepted hyperframe words up to 4,476 cycles apart, `SYNC_LOSSES` counted
 an rx reset, and the enable handshake acknowledged a withdrawn request after an rx reset. Each is mended, with a bench
-run that fails on the RTL before the mend. Five reviews of the changed plan followed (the design review, from "Review
+run that fails on the RTL before the mend. Six reviews of the changed plan followed (the design review, from "Review
 of the alignment, scheduler and handshake mends" on), and each case that they mended in the RTL has a run that fails
 before its mend. The readmission rules changed most. A lost link is readmitted from 32 cycles before its due time,
 whatever the reserve, so that a link whose rate changes can rejoin. A readmitted link whose start word is not written
 by the due time, or that is lost by its wait limit or by blocking in its first hyperframe, is flagged for realignment.
-A flagged link waits for a full realignment, and a new alignment by itself takes only links that keep a delay, with
-the delays that they had when it started. One
-finding stays open: a link readmitted later than its place can hold the beats of its first hyperframe up to its wait
-limit, and the start beats keep that slip (the design review, P1).
+A flagged link that stays locked waits for a full realignment. A flagged link that loses sync, is held in rx reset or
+is disabled loses its flag and its kept delay, and is readmitted when it locks again inside its bounds, so a link
+whose `rx_clk` stopped and runs again in its place comes back (run `clock_return`). A new alignment by itself takes
+only links that keep a delay, with the delays that they had when it started. Four findings stay open: a link
+readmitted later than its place can hold the beats of its first hyperframe up to its wait limit, and the start beats
+keep that slip (the design review, P1); a link flagged for holding up the beats can do so again after each sync loss
+(F2); a flag clears while a failing full realignment waits for its link (F3); and a delay measured from a stopped
+framer's late word inside the bounds stays kept after the sync loss that follows (F6).
 
 On the current RTL every top run passes with seeds 1 to 5, and the sign-off command's function checks pass at both
 levels. The partition of the current RTL (run link-7, `runs/link7.rst`) passes its full sign-off. The top has not
@@ -86,14 +90,16 @@ RTL, passes its full sign-off with the current top RTL, and the top has not been
 RTL of release 1.1, both levels passed the sign-off command and every project script but one passed; the flat clock
 script misses the flat skew (below).
 
-The RTL last changed at commit ad2e36e, and the partition's at fac8c3d. Every change since adcece3 mends a fault that
+The RTL last changed at commit c6808f8, and the partition's at fac8c3d. Every change since adcece3 mends a fault that
 a bench run shows failing on the RTL before it (`tb/README.rst` lists the runs). A later RTL change needs a reason from
 a report, a review or a failing test.
 
 On the current RTL, the sign-off command's lock, design, bench, coverage and mutant checks pass at both levels. The
-top bench has 24 runs, the twelve of the design's bench entry and twelve in an extra bench of the top's configuration,
-and the partition bench has three. The top's bench, coverage and mutant checks at commit 1f5fe2e gave 99.5% of lines,
-99.0% of branches and 27 of 30 mutants (26 by the design's own bench, 20 of 20 control). Run link-7's full sign-off at
+top bench has 28 runs in its default list, the twelve of the design's bench entry and sixteen in an extra bench of the
+top's configuration, and two more runs that fail on the current RTL, the listed misses of design review findings F2
+and F3 (`tb/README.rst`); the partition bench has three. Every run of the default list passes with seeds 1 to 5. The
+top's bench, coverage and mutant checks at commit bb8fc2a gave 99.5% of lines, 99.0% of branches and 27 of 30 mutants
+(26 by the design's own bench, 20 of 20 control; survivors 12, 13 and 25). Run link-7's full sign-off at
 commit 8d5b77c gave the partition's 99.3%, 99.2%, 29 of 30 and 20 of 20. The top synthesizes to 42,544 cells of its
 own against run link-7's views (run top-13's synthesis at commit ad2e36e).
 
