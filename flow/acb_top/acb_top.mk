@@ -81,7 +81,7 @@ $(eval $(call top_stage,4_1_cts,flow/acb_top/cts.tcl flow/acb_top/clocks.tcl,$(T
 $(eval $(call top_stage,4_2_cts_repair,flow/acb_top/cts_repair.tcl flow/acb_top/scan_reorder.tcl flow/acb_top/clocks.tcl,$(TOP_BUILD)/4_1_cts.odb))
 $(eval $(call top_stage,5_1_global_route,flow/acb_top/global_route.tcl flow/acb_top/clocks.tcl,$(TOP_BUILD)/4_2_cts_repair.odb))
 $(eval $(call top_stage,5_2_route,flow/acb_top/detail_route.tcl,$(TOP_BUILD)/5_1_global_route.odb))
-$(eval $(call top_stage,5_4_fill,flow/acb_top/fill.tcl,$(TOP_BUILD)/5_3_eco.odb))
+$(eval $(call top_stage,5_4_fill,flow/acb_top/fill.tcl,$(TOP_BUILD)/5_3_margin.odb))
 $(eval $(call top_stage,6_final,flow/acb_top/final.tcl flow/acb_top/clocks.tcl,$(TOP_BUILD)/5_4_fill.odb))
 
 # Flat clock gate ahead of detailed routing
@@ -170,6 +170,19 @@ $(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_3_eco.inputs
 	TOP_BUILD=$(TOP_BUILD) TOP_CORES=$(TOP_CORES) TOP_THREADS=$(TOP_THREADS) flow/acb_top/eco_rounds.sh 2>&1 | \
 	    tee $(TOP_BUILD)/logs/5_3_eco.log
 	@test -f $@
+
+# Setup margin on the routed ECO's result
+# Threshold voltage swaps keep every wire, so the ECO's extraction stays valid; hold is judged again at FF alone.
+$(TOP_BUILD)/5_3_margin.inputs: $(TOP_BUILD)/5_3_eco.odb FORCE
+	@$(STAMP) $@ flow/acb_top/margin.tcl flow/acb_top/eco_hold.tcl flow/acb_top/clocks.tcl $(TOP_COMMON) \
+	    $(TOP_LINK_VIEWS) $(TOP_BUILD)/5_3_eco.inputs
+
+$(TOP_BUILD)/5_3_margin.odb: $(TOP_BUILD)/5_3_margin.inputs
+	@echo "top: stage 5_3_margin"
+	$(TOP_OPENROAD) flow/acb_top/margin.tcl 2>&1 | tee $(TOP_BUILD)/logs/5_3_margin.log
+	ECO_CHECK_DB=$@ ECO_CHECK_SPEF=$(TOP_BUILD)/5_3_eco.spef $(TOP_OPENROAD) flow/acb_top/eco_hold.tcl 2>&1 | \
+	    tee $(TOP_BUILD)/logs/5_3_margin_hold.log
+	grep -q '^eco_check: pass hold_alone' $(TOP_BUILD)/logs/5_3_margin_hold.log
 
 top-floorplan: $(TOP_BUILD)/2_5_scan_swap.odb
 
