@@ -1,0 +1,93 @@
+Run top-14: the top of the current RTL on run link-7's views
+============================================================
+
+Run top-14 is the top built by ``make top-gds`` from synthesis against run link-7's views, in the checkout of commit
+c6808f8 (the RTL with the flag release), on ten threads on cores 0 to 9. The partition was not touched. Figures below
+are from the stages' logs and reports in the build folder, and the lines quoted are copied from them.
+
+Synthesis gave 42,804 cells of the top's own (34,789 um2). Placement and its repair left the top at 48% utilization
+with setup +8.0 ps at SS on the placement estimate (from -15.5 ps before repair). Global routing ended with no
+overflow (13.6% usage).
+
+Flat clock gate
+---------------
+
+The gate passed on its second try. On the first, the tree stage and the global routes met their aims with room, but
+the parasitics item failed at both::
+
+    clock_gate: ok   4_2_cts_repair_insertion: latest clk_core arrival 480.9 ps at u_read_path.u_align.link_time[1][8]$_SDFFCE_PN0P_/CLK, limit 518 ps
+    clock_gate: ok   5_1_global_route_insertion: latest clk_core arrival 520.3 ps at u_deskew1.start_time[5]$_SDFFE_PN0P_/CLK, limit 585 ps
+    clock_gate: waived 5_1_global_route_skew: 111.9 ps from the earliest early arrival 408.4 ps at u_read_path.u_align.delay[3][3]$_SDFFCE_PN0P_/CLK to the latest 520.3 ps, limit 77 ps (pending row flat_clock_skew)
+    clock_gate: MISS 5_1_global_route_parasitics: 1 drivers without full parasitics place8668/Y, 1409 without a net or tied
+
+``place8668`` is a BUFx2 that placement put on the scan path from ``u_lanes.g_link[1].landed_word[96]`` to
+``landed_word[85]``. Scan stitching then connected that scan input elsewhere, and the buffer was left driving a net
+with no load, which is never routed or extracted. The tree repair stage now removes buffers without a load after the
+chains are stitched and reordered (commit e9d4137). It removed this one, and the second try read the same
+insertion and skew and passed (13 checks, 0 misses). The global routes left setup at -22.4 ps at SS on 4 endpoints
+(``u_align.operand_time``) and hold at -11.0 ps at FF on 13 scan inputs to the routed ECO.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Tree stage, latest register
+     - Global routes, latest register
+     - Global routes, skew
+   * - top-12 (release 1.1)
+     - 483.2 ps
+     - 559.8 ps
+     - 144.9 ps
+   * - top-13, third try
+     - 478.1 ps
+     - 552.3 ps
+     - 148.2 ps
+   * - top-14
+     - 480.9 ps
+     - 520.3 ps
+     - 111.9 ps
+
+Detailed routing took 40 minutes and ended with 0 DRC markers, 0 antenna violations and no unrouted net.
+
+Routed ECO
+----------
+
+The first round sized 255 clock buffer steps and split leaf buffers, repaired setup from -27.2 ps to +1.4 ps and
+inserted 509 hold buffers, then routed the top again. Its gate::
+
+    eco_check: MISS setup        worst -33.88 ps at SS, margin 1.0 ps
+    eco_check: MISS hold_fast    worst -20.28 ps, margin 1.0 ps
+    eco_check: MISS slew         8 pins over their limit
+    eco_check: pass markers      0 router markers
+    eco_check: MISS clock_slew   101 register clock pins over 58 ps at SS, worst 144.8 ps at u_read_path.u_stripe_table.g_copy\[0\].g_beat\[7\].high_word\[5\]$_DFF_P_
+
+On the first routed wires, 16 register clock pins were already over 58 ps, up to 122 ps, all on 32-load leaf nets of
+taps n2 to n5. After the round's new route the worst pins sit on the stripe table's gated leaf nets: the leaf of
+``g_beat[7].u_high_gate``'s copy 23 kept its driver and its 12 loads, but its wire grew from 93 um (mostly M3 and M4)
+to 150 um with 59 um of M5 and 17 um of M6, and its capacitance from 18.1 fF to 29.2 fF. The second round started on
+that result.
+
+The second round sized 25 clock buffer steps, split one leaf buffer, took setup to +3.3 ps on its estimate and put in
+107 hold buffers, then routed the top again::
+
+    eco_check: MISS setup        worst -29.79 ps at SS, margin 1.0 ps
+    eco_check: pass hold_slow    worst 16.96 ps, margin 1.0 ps
+    eco_check: MISS hold_fast    worst -1.70 ps, margin 1.0 ps
+    eco_check: MISS slew         4 pins over their limit
+    eco_check: pass markers      0 router markers
+    eco_check: MISS clock_slew   12 register clock pins over 58 ps at SS, worst 61.2 ps at u_read_path.u_stripe_table.g_copy\[0\].g_beat\[5\].high_word\[21\]$_DFF_P_
+
+The clock edges came back close to the gate's limit, but setup fell by 33 ps again with the new wires. The worst path
+runs from ``u_sched.under_way`` through the scheduler's entry logic to ``u_sched.next_entry[35]``, whose launch clock
+comes at 497.8 ps and capture clock at 443.2 ps. It passes a 33-load buffer net (``place6273``, 45.1 fF) whose
+OR4x1 load then takes 176.6 ps, and a hold buffer that an earlier round put in front of the endpoint
+(``hold15918``, HB3xp67, 84.0 ps)::
+
+    33   45.1   29.6   60.5 1068.4 v place6273/Y (BUFx10_ASAP7_75t_L)
+     1    0.9   26.3  176.6 1244.9 v _62775_/Y (OR4x1_ASAP7_75t_SL)
+     1    0.9   31.2   84.0 1374.2 v hold15918/Y (HB3xp67_ASAP7_75t_R)
+                             -29.8   slack (VIOLATED)
+
+Each round repairs setup to about 0 ps on the old wires, with 10 ps of setup kept by hold repair, and the new route
+then moves these paths by about 30 ps. A setup miss of 10 ps or more is no finishing step's to mend, so the stage
+needs its third round to leave less. The third round started at 17:05.

@@ -33,10 +33,11 @@ keep that slip (the design review, P1); a link flagged for holding up the beats 
 (F2); a flag clears while a failing full realignment waits for its link (F3); and a delay measured from a stopped
 framer's late word inside the bounds stays kept after the sync loss that follows (F6).
 
-On the current RTL every top run passes with seeds 1 to 5, and the sign-off command's function checks pass at both
-levels. The partition of the current RTL (run link-7, `runs/link7.rst`) passes its full sign-off. The top has not
-been laid out from it, so the top's layout figures below are those of run top-12 on run link-6, built from the RTL of
-release 1.1 (commit adcece3), and the block is not signed off at the current commit.
+On the current RTL every top run of the default list passes with seeds 1 to 5, and the sign-off command's function
+checks pass at both levels. The partition of the current RTL (run link-7, `runs/link7.rst`) passes its full sign-off.
+The top's layout of the current RTL (run top-14) is routed but not finished, so the top's layout figures below are
+those of run top-12 on run link-6, built from the RTL of release 1.1 (commit adcece3), and the block is not signed
+off at the current commit.
 
 Since release 1.0, the top's routed ECO stage trims the clock on the routed wires (every clock cell LVT, the partition
 pins brought into their budget window), checks hold with the FF corner alone and mends small misses with finishing
@@ -86,7 +87,8 @@ estimates.
 ## Status
 
 The design is not signed off. The RTL changed after runs link-6 and top-12. Run link-7, the partition of the changed
-RTL, passes its full sign-off with the current top RTL, and the top has not been laid out from the changed RTL. On the
+RTL, passes its full sign-off with the current top RTL, and the top's layout of the changed RTL (run top-14) has not
+yet passed its routed ECO stage. On the
 RTL of release 1.1, both levels passed the sign-off command and every project script but one passed; the flat clock
 script misses the flat skew (below).
 
@@ -100,8 +102,8 @@ top's configuration, and two more runs that fail on the current RTL, the listed 
 and F3 (`tb/README.rst`); the partition bench has three. Every run of the default list passes with seeds 1 to 5. The
 top's bench, coverage and mutant checks at commit bb8fc2a gave 99.5% of lines, 99.0% of branches and 27 of 30 mutants
 (26 by the design's own bench, 20 of 20 control; survivors 12, 13 and 25). Run link-7's full sign-off at
-commit 8d5b77c gave the partition's 99.3%, 99.2%, 29 of 30 and 20 of 20. The top synthesizes to 42,544 cells of its
-own against run link-7's views (run top-13's synthesis at commit ad2e36e).
+commit 8d5b77c gave the partition's 99.3%, 99.2%, 29 of 30 and 20 of 20. The top synthesizes to 42,804 cells of its
+own against run link-7's views (run top-14's synthesis at commit c6808f8).
 
 Signed off by the sign-off command on the current RTL:
 
@@ -173,14 +175,18 @@ Open, and not a pending row, since the sign-off command has not yet judged the n
   until the next full realignment. The specification states it. A floor that takes each table's own reserve would
   avoid it, but needs a reserve register for each link, and the floor of `32 + R` turned away a link whose rate
   changes (M11). No run covers the case.
-- The top of the current RTL. Run top-13 (`runs/top13.rst`) is built by `make top-gds` from synthesis against run
-  link-7's views, on ten threads. Its flat clock gate ahead of detailed routing missed twice on the global routes
-  (586.9 ps and 597.9 ps against the aim of 585 ps). The tree stage now splits a clock gate whose registers lie far
-  apart and sizes every clock gate to ICGx3, and the third try passed the gate with 552.3 ps, leaving setup at
-  -82.5 ps on the global routes to the routed ECO stage. Detailed routing ended with 0 markers. The routed ECO stage,
-  the top's full sign-off, `make -k link-gray link-rx-clock checks` and the run record's figures are still to come,
-  and the README's top figures stay run top-12's until then. Scripts of earlier ECO steps that the new layout does not
-  need will stay in the tree, outside the build and CI, with the commit at which they run.
+- The top of the current RTL. Run top-14 (`runs/top14.rst`) is built by `make top-gds` from synthesis against run
+  link-7's views, on ten threads, from the RTL of commit c6808f8. Run top-13 (`runs/top13.rst`), of the RTL before
+  the flag release, was left unfinished. Run top-14's flat clock gate ahead of detailed routing passed on its second
+  try with 480.9 ps at the tree stage and 520.3 ps and 111.9 ps of skew on the global routes, after the tree repair
+  stage began to remove buffers that scan stitching leaves without a load. Detailed routing ended with 0 markers. The
+  routed ECO stage was still in its rounds at the time of writing, with setup at -29.8 ps and 12 register clock pins
+  over the gate's 58 ps after its second round (`runs/top14.rst`), so the top's full sign-off, `make -k link-gray
+  link-rx-clock checks` on it and the run record's final figures are still to come, and the README's top figures stay
+  run top-12's. A setup margin stage after the routed ECO (commit d04fb57) swaps threshold voltages so that the top's
+  setup does not fall below run top-12's +12.9 ps; it has not yet run on a finished ECO. No script or patch of an
+  earlier ECO or metal change is kept outside the flow: both levels are laid out again from the RTL, and every ECO
+  script under `flow/` is a step of the current stages.
 - The rx_clk insertion and skew check (`make link-rx-clock`, in `make signoff`) reads the final partition's netlist
   and extraction at SS with the constraints' derates and fails above 350 ps or 80 ps. On run link-7 it passed with
   223.3 ps and 68.7 ps, and on its bad input (`make link-rx-clock-case`, the five clock buffers in front of a framer
