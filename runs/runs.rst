@@ -263,7 +263,8 @@ area without taps and fill. The record that each row cites is beside this file.
      - the current RTL (commit ad2e36e) from synthesis against run link-7's views, ten threads; the flat clock gate
        ahead of detailed routing missed in two tries (global routes 586.9 ps and 597.9 ps against the aim of 585 ps),
        the second after clock gates were split by their registers' spread; the third, with every clock gate sized to
-       ICGx3, passed it (552.3 ps), and detailed routing ended with 0 markers; the routed ECO stage had just started
+       ICGx3, passed it (552.3 ps), and detailed routing ended with 0 markers; left unfinished after the flag release
+       (its first ECO round, in a trial, took setup from -74.0 ps to +2.1 ps on the old wires)
      - -82.5 ps (global routes, third try, left to the routed ECO)
      - 25 endpoints
      - -2.3 ps (global routes, FF)
@@ -271,3 +272,15 @@ area without taps and fill. The record that each row cites is beside this file.
      - 0 router markers (detailed route)
      - not summed
      - ``runs/top13.rst``
+   * - top-14
+     - ``acb_top``
+     - the RTL of commit c6808f8 from synthesis against run link-7's views, ten threads; the flat clock gate passed on
+       its second try (global routes 520.3 ps, skew 111.9 ps) after buffers left without a load by scan stitching
+       were removed; detailed routing ended with 0 markers; the routed ECO was in its third round at the time of writing
+     - -29.8 ps (routed ECO, second round's gate)
+     - 
+     - -1.7 ps (second round's gate, FF)
+     - 0
+     - 0 router markers
+     - not summed
+     - ``runs/top14.rst``
