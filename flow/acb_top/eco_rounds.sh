@@ -58,7 +58,7 @@ round_stamp() {
 
 # Tell whether a verdict misses only what a finishing step mends
 # A finishing step keeps every wire but a few: the threshold voltage step swaps cells on the failing setup paths,
-# for a miss of less than 10 ps, the hold step puts a delay cell in front of each endpoint that misses at FF alone by
+# for a miss of less than 40 ps, the hold step puts a delay cell in front of each endpoint that misses at FF alone by
 # less than 10 ps, the slew step sizes up the drivers of at most 10 pins over their slew limit, the clock slew step
 # sizes up the clock buffers of at most 10 register clock pins over the gate's edge limit, and the open-net step
 # routes the nets that the gate found open again.
@@ -71,7 +71,8 @@ finishable() {
     if grep '^eco_check: MISS' "$log" | grep -qvE 'MISS (setup|parasitics|hold_alone|slew|clock_slew) '; then
         return 1
     fi
-    awk '/^eco_check: MISS (setup|hold_alone) / {if ($5 <= -10.0) bad = 1}
+    awk '/^eco_check: MISS setup / {if ($5 <= -40.0) bad = 1}
+         /^eco_check: MISS hold_alone / {if ($5 <= -10.0) bad = 1}
          /^eco_check: MISS (slew|clock_slew) / {if ($4 > 10) bad = 1} END {exit bad}' "$log"
 }
 
@@ -134,7 +135,9 @@ done
 
 # Finish a result that misses only a small setup figure or open nets
 # Every round routes the whole top again, and the new wires move setup by up to 13 ps (run top-9), so a further round
-# of the same kind would miss again. Where only setup misses, by less than 10 ps, a threshold voltage step swaps cells
+# of the same kind would miss again. In run top-14 each of three rounds repaired setup on the old wires and lost
+# 27 to 34 ps to its new route, while swaps alone closed 31 ps on the same paths in a trial. Where only setup misses,
+# by less than 40 ps, a threshold voltage step swaps cells
 # on the failing paths (flow/acb_top/vt_eco.tcl), which keeps every wire. Where the gate finds open nets, the open-net
 # step routes those nets alone again (flow/acb_top/eco_open.tcl); run top-9's full reroute left two, on M1. Each
 # step's result is extracted and judged again, four steps at most. The arguments are the verdict, the database and
