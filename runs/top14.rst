@@ -88,6 +88,24 @@ OR4x1 load then takes 176.6 ps, and a hold buffer that an earlier round put in f
      1    0.9   31.2   84.0 1374.2 v hold15918/Y (HB3xp67_ASAP7_75t_R)
                              -29.8   slack (VIOLATED)
 
-Each round repairs setup to about 0 ps on the old wires, with 10 ps of setup kept by hold repair, and the new route
-then moves these paths by about 30 ps. A setup miss of 10 ps or more is no finishing step's to mend, so the stage
-needs its third round to leave less. The third round started at 17:05.
+The third round repaired setup from -29.8 ps to +5.6 ps on the old wires (two pin swaps), sized seven clock buffers
+and put in 28 hold buffers. After its new route::
+
+    eco_check: MISS setup        worst -27.16 ps at SS, margin 1.0 ps
+    eco_check: pass hold_fast    worst 3.28 ps, margin 1.0 ps
+    eco_check: MISS slew         9 pins over their limit
+    eco_check: pass markers      0 router markers
+    eco_check: pass clock_slew   0 register clock pins over 58 ps at SS, worst 57.5 ps at u_read_path.u_stripe_table.g_copy\[0\].g_beat\[10\].high_word\[13\]$_DFF_P_
+    eco_check: MISS hold_alone   worst 3.28 ps at FF alone, 11 endpoints under their margin (1.0 ps, 6.0 ps from a port)
+    eco: not clean after 3 rounds and the finishing steps
+
+Each round repaired setup to a few picoseconds on the old wires, and its new route then took 27 to 34 ps off the
+scheduler's paths, so further rounds of the same kind would not converge. The clock edges and hold did converge. A
+setup miss of 10 ps or more was no finishing step's to mend, so the stage stopped. In a trial of the setup margin
+script on the first round's input (the same routed wires), threshold voltage swaps alone, which keep every wire, took
+setup from -31.4 ps to +17.3 ps with 26 swaps. The threshold voltage finishing step now takes a setup miss of up to
+40 ps (commit 79548cf), and the stage was started again at 17:56 from its kept rounds. It was in its finishing steps
+when this record was written.
+
+Not done in this run: a clean routed ECO, the setup margin stage, fill, the final stage, the GDS, the top's full
+sign-off and the project's scripts on it, and the pictures.

@@ -180,10 +180,12 @@ Open, and not a pending row, since the sign-off command has not yet judged the n
   the flag release, was left unfinished. Run top-14's flat clock gate ahead of detailed routing passed on its second
   try with 480.9 ps at the tree stage and 520.3 ps and 111.9 ps of skew on the global routes, after the tree repair
   stage began to remove buffers that scan stitching leaves without a load. Detailed routing ended with 0 markers. The
-  routed ECO stage was still in its rounds at the time of writing, with setup at -29.8 ps and 12 register clock pins
-  over the gate's 58 ps after its second round (`runs/top14.rst`), so the top's full sign-off, `make -k link-gray
-  link-rx-clock checks` on it and the run record's final figures are still to come, and the README's top figures stay
-  run top-12's. A setup margin stage after the routed ECO (commit d04fb57) swaps threshold voltages so that the top's
+  routed ECO stage stopped after its three rounds: each repaired setup on the old wires and lost 27 to 34 ps to its
+  new route (-27.2 ps after the third), while the clock edges (57.5 ps, inside the gate's 58 ps) and hold converged.
+  Its threshold voltage finishing step, which keeps every wire, now takes a setup miss of up to 40 ps (commit
+  79548cf), and the stage was started again from its kept rounds; it had not ended when this README was written
+  (`runs/top14.rst`). The top's full sign-off, `make -k link-gray link-rx-clock checks` on it and the run record's
+  final figures are still to come, and the README's top figures stay run top-12's. A setup margin stage after the routed ECO (commit d04fb57) swaps threshold voltages so that the top's
   setup does not fall below run top-12's +12.9 ps; it has not yet run on a finished ECO. No script or patch of an
   earlier ECO or metal change is kept outside the flow: both levels are laid out again from the RTL, and every ECO
   script under `flow/` is a step of the current stages.
