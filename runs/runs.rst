@@ -276,10 +276,11 @@ area without taps and fill. The record that each row cites is beside this file.
      - ``acb_top``
      - the RTL of commit c6808f8 from synthesis against run link-7's views, ten threads; the flat clock gate passed on
        its second try (global routes 520.3 ps, skew 111.9 ps) after buffers left without a load by scan stitching
-       were removed; detailed routing ended with 0 markers; the routed ECO was in its third round at the time of writing
-     - -29.8 ps (routed ECO, second round's gate)
+       were removed; detailed routing ended with 0 markers; the routed ECO stopped after three rounds on setup lost to
+       each new route, and was started again with a wider threshold voltage finishing step
+     - -27.2 ps (routed ECO, third round's gate)
      - 
-     - -1.7 ps (second round's gate, FF)
+     - +3.3 ps (third round's gate, FF)
      - 0
      - 0 router markers
      - not summed
