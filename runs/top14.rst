@@ -5,7 +5,9 @@ Run top-14 is the top built by ``make top-gds`` from synthesis against run link-
 c6808f8 (the RTL with the flag release), on ten threads on cores 0 to 9. The partition was not touched. Figures below
 are from the stages' logs and reports in the build folder, and the lines quoted are copied from them.
 
-Synthesis gave 42,804 cells of the top's own (34,789 um2). Placement and its repair left the top at 48% utilization
+Synthesis gave 42,804 cells of the top's own (34,789 um2). The tree stage made 49 clock gate copies for gates whose
+registers spread more than 60 um, 38 of them in the stripe table and three with a single register (run top-13 had
+seven). Placement and its repair left the top at 48% utilization
 with setup +8.0 ps at SS on the placement estimate (from -15.5 ps before repair). Global routing ended with no
 overflow (13.6% usage).
 
