@@ -106,8 +106,16 @@ scheduler's paths, so further rounds of the same kind would not converge. The cl
 setup miss of 10 ps or more was no finishing step's to mend, so the stage stopped. In a trial of the setup margin
 script on the first round's input (the same routed wires), threshold voltage swaps alone, which keep every wire, took
 setup from -31.4 ps to +17.3 ps with 26 swaps. The threshold voltage finishing step now takes a setup miss of up to
-40 ps (commit 79548cf), and the stage was started again at 17:56 from its kept rounds. It was in its finishing steps
-when this record was written.
+40 ps (commit 79548cf), and the stage was started again at 17:56 from its kept rounds. The third round's verdict now
+counts as finishable, and the first finishing step (slew) sized two drivers::
+
+    eco: round 3 misses only what a finishing step mends
+    slew fix: pass 0, place6383 from BUFx6f_ASAP7_75t_L to BUFx8_ASAP7_75t_L for _71013_/B1 at 328.6 ps
+    slew fix: pass 0, place10130 from BUFx2_ASAP7_75t_L to BUFx3_ASAP7_75t_L for _66889_/B1 at 331.4 ps
+    slew fix: pass 1, place6383 from BUFx8_ASAP7_75t_L to BUFx10_ASAP7_75t_L for _64536_/B1 at 323.7 ps
+
+Its four nets were being routed again when this record was written, with the hold and threshold voltage steps still
+to come.
 
 Not done in this run: a clean routed ECO, the setup margin stage, fill, the final stage, the GDS, the top's full
 sign-off and the project's scripts on it, and the pictures.
