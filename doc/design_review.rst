@@ -1355,3 +1355,75 @@ The following rules were found sound:
   ``bond_midway`` and ``auto_align``).
 - ``COMMAND.realign``, rx resets of any width and removals from ``BOND_LINKS`` clear flags as written (RTL,
   ``flag_collect``, ``flag_reset``).
+
+Review of the clock gate copies
+-------------------------------
+
+The plan's clock gate rule (the specification, Clocking and floorplan, item 2: every clock gate takes the x3 drive,
+and a gate whose registers span more than 60 um is copied for each group of them) and its code in the top's tree
+stage were reviewed against the requirements. The review replayed the split on run top-14's detail-placed database,
+read the tree stage's database and its log, and read the routed database's clock nets. Timing figures are from the
+tree stage's placement estimate, not from routed parasitics. No sign-off check was run for the review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The original gate keeps the group of registers with the lowest x, but it is hung on the tap nearest its old
+       place, and the tree builder then moves it to those registers. Its ungated feed from the tap therefore runs
+       across slices. Link 0's lane gate starts at x = 231.0 um, keeps 38 registers at x = 49.6 to 69.6 um, is
+       hung on tap n3 (x = 241.4 um) and ends at x = 59.7 um, fed by a 140 um net, while tap n0 is 29 um away. All 37
+       gates that were split end on a tap that is not their nearest, among them the 32 stripe table gates, whose
+       feeds from tap n3 cross SRAM 3. On tap n3, which set the taps' target of 456.5 ps, taking link 1's original
+       gate off its shared feed moved the latest branch by about 5 ps.
+     - serious
+     - Open. The proposed mend moves the original gate to its own group's centre before the taps are chosen. It
+       changes the tree stage after run top-14 was routed, so it waits for the next layout of the top.
+     - nothing
+   * - C2
+     - The cap on groups is four, not three, since the test runs before a split adds two groups, and a group that the
+       cap leaves over 60 um is not reported (link 6, a group of 60.5 um). The specification names no cap.
+     - minor
+     - Open, with C1.
+     - nothing
+   * - C3
+     - The span is measured in x only. Link 5's copy 44 holds 117 registers in a box of 59.0 by 57.2 um and is the
+       latest branch of tap s5, although unsplit gates of 128 registers come out as deep.
+     - minor
+     - Open, with C1. The specification's "span" is meant in x.
+     - nothing
+   * - C4
+     - A split at the widest gap can take off a single register. Copies 19, 46 and 49 each drive one register,
+       with three or four balance buffers in front, ten buffers in all that switch every cycle.
+     - minor
+     - Open, with C1. A smallest group (8 registers, for example) would avoid it.
+     - nothing
+   * - C5
+     - Copies are numbered by one count over the whole top, so a change in one gate's groups renames every later
+       copy. No project file names a copy today.
+     - minor
+     - Open, with C1. Numbering each gate's copies on their own keeps the names.
+     - nothing
+   * - C6
+     - A copy is placed at its group's centre of cell origins with no check against the SRAMs, so a group on both
+       sides of SRAM 3 could put it inside the macro before legalization. Argued only. No copy of run top-14 did.
+     - minor
+     - Open, with C1.
+     - nothing
+
+The following were found sound on run top-14's tree stage database:
+
+- Every one of the 49 copies has its original's ENA and SE nets, and its clock comes from ``clk_core`` through a tap,
+  so a copy opens and closes with its original in every mode, shift included.
+- Enable timing: at the placement estimate the worst ENA setup slack of a copy is 198.5 ps and the worst ENA hold
+  slack 118.4 ps.
+- ICGx3 has the same clock pin capacitance as ICGx1 (2.27 fF) and about 1 nW more leakage at TT.
+- The copies' registers join other taps after scan stitching. One scan link that this made between two taps read
+  -13.1 ps of hold at FF at the tree stage, and the tree repair stage's chain reorder brought it to -2.3 ps, left to
+  the routed ECO.
