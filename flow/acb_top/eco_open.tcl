@@ -43,7 +43,8 @@ foreach name $names {
 # starts again. In that trial the third start met 45 markers within a fifth of the die, since the router takes the
 # kept wires as fixed, as in run top-9's trials. So after two stops, or where markers remain, the step takes out every
 # signal wire, keeps the guides and routes the whole top again, as a round of the ECO does, which ended with 0 markers
-# in every round of runs top-9 and top-10.
+# in every round of runs top-9 and top-10. The route around kept wires stops after six passes: in run top-14's slew
+# step it held 24 and then 38 markers from its third pass to its twentieth, some 25 minutes.
 proc count_markers {report} {
     set markers 0
     set channel [open $report]
@@ -60,7 +61,7 @@ set markers -1
 for {set attempt 1} {$attempt <= 2} {incr attempt} {
     utl::teeStringBegin
     set failed [catch {
-        detailed_route -output_drc $build/reports/5_3_hold_drc.rpt -droute_end_iter 20 -verbose 1
+        detailed_route -output_drc $build/reports/5_3_hold_drc.rpt -droute_end_iter 6 -verbose 1
     } error]
     set said [utl::teeStringEnd]
     if {!$failed} {
