@@ -114,8 +114,39 @@ counts as finishable, and the first finishing step (slew) sized two drivers::
     slew fix: pass 0, place10130 from BUFx2_ASAP7_75t_L to BUFx3_ASAP7_75t_L for _66889_/B1 at 331.4 ps
     slew fix: pass 1, place6383 from BUFx8_ASAP7_75t_L to BUFx10_ASAP7_75t_L for _64536_/B1 at 323.7 ps
 
-Its four nets were being routed again when this record was written, with the hold and threshold voltage steps still
-to come.
+The slew step's route did not end clean. Its four nets were routed around the kept wires, where the router stopped
+on a scan enable pin without an access point (DRT-1231), took that net out too and held 24 markers from its third pass
+to its twentieth. The whole top was then routed again on the same guides and ended with the same 24 markers, all on
+``net6383`` (``place6383``'s 16 loads, from x = 179 to 281 um across SRAM 3 and the stripe table) and ``net6384``
+(its input, 13 loads). They are shorts, end-of-line and cut spacing where the two nets reach the stripe table's
+OA22x2 inputs. The gate on that result::
+
+    eco_check: MISS setup        worst -29.42 ps at SS, margin 1.0 ps
+    eco_check: pass hold_fast    worst 3.58 ps, margin 1.0 ps
+    eco_check: pass slew         0 pins over their limit
+    eco_check: MISS markers      24 router markers
+    eco_check: pass clock_slew   0 register clock pins over 58 ps at SS, worst 57.5 ps at u_frame_counter.frame_count\[22\]$_SDFF_PN0_
+    eco_check: MISS hold_alone   worst 3.58 ps at FF alone, 9 endpoints under their margin (1.0 ps, 6.0 ps from a port)
+    eco: not clean after 3 rounds and the finishing steps
+
+The incremental global route of the two resized nets had run their pin connections along M2 through the stripe table
+for up to 3.4 um (round 3's guides reached each pin from above). A second try routed the step's nets globally on M3
+to M7 only, which kept M2 to each pin's own cell, but the router held 38 markers on the same two nets around the kept
+wires and again after routing the whole top (setup -34.60 ps, hold +1.34 ps at FF, 0 slew pins). That change was
+taken back. The route around the kept wires now stops after six passes rather than 20 (commit a82b80d), which saved
+about 20 minutes on the second try.
+
+The sized driver moved 0.27 um and its loads stayed, so the markers come from the new guides of those two nets in
+the most crowded part of the top, not from the size. Threshold voltage alone does not mend the slew. In a trial on
+round 3's result (``make top-trial-slew-vt``, which swaps the two drivers and keeps every wire), ``place10130`` in
+SLVT cleared its pin, but ``place6383`` in SLVT left all eight pins of ``net6383`` over the kit's 320 ps, at up to
+330.1 ps against 338.3 ps, because most of their edge comes from the wire::
+
+    trial: place6383 from BUFx6f_ASAP7_75t_L to BUFx6f_ASAP7_75t_SL
+    trial: place10130 from BUFx2_ASAP7_75t_L to BUFx2_ASAP7_75t_SL
+    _64590_/B1                            320.00  330.08  -10.08 (VIOLATED)
+    _71013_/B1                            320.00  320.31   -0.31 (VIOLATED)
 
 Not done in this run: a clean routed ECO, the setup margin stage, fill, the final stage, the GDS, the top's full
-sign-off and the project's scripts on it, and the pictures.
+sign-off and the project's scripts on it, and the pictures. Run top-14's best routed result is round 3's
+(``eco3``, 0 markers, setup -27.16 ps at SS, hold +3.28 ps at FF, nine pins over the slew limit).

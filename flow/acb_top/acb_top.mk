@@ -26,7 +26,7 @@ export TOP_LINK_LEF TOP_LINK_LIB_SLOW TOP_LINK_LIB_FAST
 ALL_TARGETS += top-place top-gds top-views
 
 .PHONY: top-synth top-floorplan top-place top-cts top-clock-gate top-route top-gds top-views top-signoff top-trial-gr-clock \
-    top-trial-routed-balance top-trial-clock-layers top-trial-leaf-rc
+    top-trial-routed-balance top-trial-clock-layers top-trial-leaf-rc top-trial-slew-vt top-trial-slew-keep-guides
 
 # Synthesis in ORFS
 # The partitions are black boxes by their Liberty view. The platform overwrites DONT_USE_CELLS, so the list goes
@@ -268,6 +268,21 @@ top-power-sources: $(TOP_BUILD)/2_4_pdn.odb
 top-trial-gr-clock: $(TOP_BUILD)/4_2_cts_repair.odb
 	@mkdir -p $(BUILD)/trials
 	$(TOP_OPENROAD) flow/acb_top/trials/gr_clock_shift.tcl 2>&1 | tee $(BUILD)/trials/gr_clock_shift.log
+
+# Trials on a routed ECO result's slew misses, for runs/ (run top-14: round 3's result and its two sized drivers)
+# The first times the drivers in SLVT and writes nothing; the second writes only into build/trials/slew_keep_guides.
+TRIAL_ECO_RESULT ?= $(TOP_BUILD)/eco3
+TRIAL_SLEW_DRIVERS ?= place6383 place10130
+top-trial-slew-vt:
+	@mkdir -p $(BUILD)/trials
+	TRIAL_DB=$(TRIAL_ECO_RESULT)/5_3_hold.odb TRIAL_SPEF=$(TRIAL_ECO_RESULT)/5_3_hold.spef \
+	    TRIAL_DRIVERS="$(TRIAL_SLEW_DRIVERS)" $(TOP_OPENROAD) flow/acb_top/trials/slew_vt.tcl 2>&1 | \
+	    tee $(BUILD)/trials/slew_vt.log | grep -E '^trial:|^_|^Pin|^\[ERROR'
+
+top-trial-slew-keep-guides:
+	@mkdir -p $(BUILD)/trials
+	TOP_THREADS=$(TOP_THREADS) TOP_CORES=$(TOP_CORES) flow/acb_top/trials/slew_keep_guides.sh $(TRIAL_ECO_RESULT) \
+	    $(BUILD)/trials/slew_keep_guides 2>&1 | tee $(BUILD)/trials/slew_keep_guides.log
 
 # Trial: the tree built on the leaf nets' routed wire figure, timed on the tree stage's estimate and on global routes
 # It copies the placed top and writes only into build/trials/leaf_rc.

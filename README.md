@@ -35,7 +35,8 @@ framer's late word inside the bounds stays kept after the sync loss that follows
 
 On the current RTL every top run of the default list passes with seeds 1 to 5, and the sign-off command's function
 checks pass at both levels. The partition of the current RTL (run link-7, `runs/link7.rst`) passes its full sign-off.
-The top's layout of the current RTL (run top-14) is routed but not finished, so the top's layout figures below are
+The top's layout of the current RTL (run top-14) is routed, but its routed ECO stage stopped short of a clean
+result, so the top's layout figures below are
 those of run top-12 on run link-6, built from the RTL of release 1.1 (commit adcece3), and the block is not signed
 off at the current commit.
 
@@ -175,6 +176,12 @@ Open, and not a pending row, since the sign-off command has not yet judged the n
   until the next full realignment. The specification states it. A floor that takes each table's own reserve would
   avoid it, but needs a reserve register for each link, and the floor of `32 + R` turned away a link whose rate
   changes (M11). No run covers the case.
+- The clock gate copies of the top's tree stage (the design review, Review of the clock gate copies). A gate that
+  is split keeps its first group of registers but stays on the tap nearest its old place, so its ungated feed runs
+  across slices (C1, serious in its review): all 37 split gates of run top-14 end on a tap that is not their
+  nearest, and one such feed adds about 5 ps to the branch that set the taps' target. Five minor findings (C2 to
+  C6) concern the split rule and the copies' names and places. The mends change the tree stage, so they wait for the
+  next layout of the top.
 - The top of the current RTL. Run top-14 (`runs/top14.rst`) is built by `make top-gds` from synthesis against run
   link-7's views, on ten threads, from the RTL of commit c6808f8. Run top-13 (`runs/top13.rst`), of the RTL before
   the flag release, was left unfinished. Run top-14's flat clock gate ahead of detailed routing passed on its second
@@ -183,10 +190,18 @@ Open, and not a pending row, since the sign-off command has not yet judged the n
   routed ECO stage stopped after its three rounds: each repaired setup on the old wires and lost 27 to 34 ps to its
   new route (-27.2 ps after the third), while the clock edges (57.5 ps, inside the gate's 58 ps) and hold converged.
   Its threshold voltage finishing step, which keeps every wire, now takes a setup miss of up to 40 ps (commit
-  79548cf), and the stage was started again from its kept rounds; it had not ended when this README was written
-  (`runs/top14.rst`). The top's full sign-off, `make -k link-gray link-rx-clock checks` on it and the run record's
-  final figures are still to come, and the README's top figures stay run top-12's. A setup margin stage after the routed ECO (commit d04fb57) swaps threshold voltages so that the top's
-  setup does not fall below run top-12's +12.9 ps; it has not yet run on a finished ECO. No script or patch of an
+  79548cf), so the third round's result went to the finishing steps. The first of them, which sized the drivers of
+  nine pins over the slew limit, did not route clean: the router held 24 markers on two of the resized nets, where
+  they reach the stripe table's inputs, around the kept wires and again after routing the whole top on the same
+  guides, and 38 on a second try with their global routes kept off M2 (`runs/top14.rst`). The stage therefore
+  stopped, and run top-14's best routed result is the third round's (0 markers, setup -27.2 ps at SS, hold +3.3 ps
+  at FF, nine pins over the slew limit). Threshold voltage alone does not bring those pins inside the limit (eight pins
+  at up to 330.1 ps with both drivers in SLVT, against 320 ps, in `make top-trial-slew-vt`), since their edge comes
+  mostly from the wire. The setup margin stage
+  after the routed ECO (commit d04fb57), which swaps threshold voltages so that the top's setup does not fall below
+  run top-12's +12.9 ps, has not yet run on a finished ECO. The top's full sign-off, `make -k link-gray link-rx-clock
+  checks` on it, the pictures and the run record's final figures are still to come, and the README's top figures
+  stay run top-12's. No script or patch of an
   earlier ECO or metal change is kept outside the flow: both levels are laid out again from the RTL, and every ECO
   script under `flow/` is a step of the current stages.
 - The rx_clk insertion and skew check (`make link-rx-clock`, in `make signoff`) reads the final partition's netlist
