@@ -136,8 +136,17 @@ wires and again after routing the whole top (setup -34.60 ps, hold +1.34 ps at F
 taken back. The route around the kept wires now stops after six passes rather than 20 (commit a82b80d), which saved
 about 20 minutes on the second try.
 
-The sized driver moved 0.27 um and its loads stayed, so the markers come from the new guides of those two nets in
-the most crowded part of the top, not from the size. Threshold voltage alone does not mend the slew. In a trial on
+A trial then kept the round's own guides for the two nets and left out the step's global route (the steps of
+``make top-trial-slew-keep-guides``, run in a scratch folder on ten threads). It held 39 markers around the kept
+wires and the same 39 after routing the whole top, 20 of them on ``net6383`` and 19 on ``net6384``::
+
+    eco open: attempt 2 routed with 39 markers
+    eco open: routing every signal net again on its guides
+    report: 5_3_open drc_markers 39
+
+Round 3 routed the same guides with 0 markers and the BUFx6f driver, so the markers follow the resized driver
+(BUFx10, moved 0.27 um by legalization), not the guides. Why a larger driver leaves shorts along its nets' loads was
+not found. Threshold voltage alone does not mend the slew. In a trial on
 round 3's result (``make top-trial-slew-vt``, which swaps the two drivers and keeps every wire), ``place10130`` in
 SLVT cleared its pin, but ``place6383`` in SLVT left all eight pins of ``net6383`` over the kit's 320 ps, at up to
 330.1 ps against 338.3 ps, because most of their edge comes from the wire::

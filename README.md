@@ -193,7 +193,8 @@ Open, and not a pending row, since the sign-off command has not yet judged the n
   79548cf), so the third round's result went to the finishing steps. The first of them, which sized the drivers of
   nine pins over the slew limit, did not route clean: the router held 24 markers on two of the resized nets, where
   they reach the stripe table's inputs, around the kept wires and again after routing the whole top on the same
-  guides, and 38 on a second try with their global routes kept off M2 (`runs/top14.rst`). The stage therefore
+  guides, 38 on a second try with their global routes kept off M2, and 39 in a trial on the round's own guides,
+  so the markers follow the resized driver rather than its nets' guides (`runs/top14.rst`). The stage therefore
   stopped, and run top-14's best routed result is the third round's (0 markers, setup -27.2 ps at SS, hold +3.3 ps
   at FF, nine pins over the slew limit). Threshold voltage alone does not bring those pins inside the limit (eight pins
   at up to 330.1 ps with both drivers in SLVT, against 320 ps, in `make top-trial-slew-vt`), since their edge comes
