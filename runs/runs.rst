@@ -277,7 +277,9 @@ area without taps and fill. The record that each row cites is beside this file.
      - the RTL of commit c6808f8 from synthesis against run link-7's views, ten threads; the flat clock gate passed on
        its second try (global routes 520.3 ps, skew 111.9 ps) after buffers left without a load by scan stitching
        were removed; detailed routing ended with 0 markers; the routed ECO stopped after three rounds on setup lost to
-       each new route, and was started again with a wider threshold voltage finishing step
+       each new route, and was started again with a wider threshold voltage finishing step, whose first step (slew)
+       did not route clean (24, then 38 markers on two resized nets), so the stage stopped with the third round's
+       result as the best
      - -27.2 ps (routed ECO, third round's gate)
      - 
      - +3.3 ps (third round's gate, FF)
