@@ -1383,39 +1383,42 @@ tree stage's placement estimate, not from routed parasitics. No sign-off check w
        feeds from tap n3 cross SRAM 3. On tap n3, which set the taps' target of 456.5 ps, taking link 1's original
        gate off its shared feed moved the latest branch by about 5 ps.
      - serious
-     - Open. The proposed mend moves the original gate to its own group's centre before the taps are chosen. It
-       changes the tree stage after run top-14 was routed, so it waits for the next layout of the top.
-     - nothing
+     - Mended in the tree stage: every gate and copy is placed at its group's centre before the taps are chosen.
+       On the detail-placed database of a trial on early partition views, all 176 gates and copies hang on the tap
+       nearest their registers' centre. The next layout of the top is the first to carry it.
+     - nothing on a routed top
    * - C2
      - The cap on groups is four, not three, since the test runs before a split adds two groups, and a group that the
        cap leaves over 60 um is not reported (link 6, a group of 60.5 um). The specification names no cap.
      - minor
-     - Open, with C1.
-     - nothing
+     - Mended: the cap of four groups is a named setting and stated in the specification, and every group over
+       60 um is printed.
+     - nothing on a routed top
    * - C3
      - The span is measured in x only. Link 5's copy 44 holds 117 registers in a box of 59.0 by 57.2 um and is the
        latest branch of tap s5, although unsplit gates of 128 registers come out as deep.
      - minor
-     - Open, with C1. The specification's "span" is meant in x.
+     - Open. The specification now says that the span is measured in x.
      - nothing
    * - C4
      - A split at the widest gap can take off a single register. Copies 19, 46 and 49 each drive one register,
        with three or four balance buffers in front, ten buffers in all that switch every cycle.
      - minor
-     - Open, with C1. A smallest group (8 registers, for example) would avoid it.
-     - nothing
+     - Mended: a cut must leave eight registers on each side unless its gap is over 20 um.
+     - nothing on a routed top
    * - C5
      - Copies are numbered by one count over the whole top, so a change in one gate's groups renames every later
        copy. No project file names a copy today.
      - minor
-     - Open, with C1. Numbering each gate's copies on their own keeps the names.
-     - nothing
+     - Mended: each gate's copies are numbered from 1.
+     - nothing on a routed top
    * - C6
      - A copy is placed at its group's centre of cell origins with no check against the SRAMs, so a group on both
        sides of SRAM 3 could put it inside the macro before legalization. Argued only. No copy of run top-14 did.
      - minor
-     - Open, with C1.
-     - nothing
+     - Mended: a centre inside a macro with its halo, or inside a placement blockage, moves to the nearest free
+       point on a box edge within the core.
+     - nothing on a routed top
 
 The following were found sound on run top-14's tree stage database:
 
@@ -1427,3 +1430,148 @@ The following were found sound on run top-14's tree stage database:
 - The copies' registers join other taps after scan stitching. One scan link that this made between two taps read
   -13.1 ps of hold at FF at the tree stage, and the tree repair stage's chain reorder brought it to -2.3 ps, left to
   the routed ECO.
+
+Review of the changed clock gate split
+--------------------------------------
+
+The mends of C1 to C6 changed the clock gate rule of the specification (Clocking and floorplan, item 2), so the
+changed rule and its code in the tree stage and the tree repair stage were reviewed twice against the requirements,
+first as drafted and then as mended. Both reviews replayed the split, or ran the tree stage itself, on the databases
+of a trial of the top built on early partition views (the placed partition's views, eight threads, an empty build
+folder). That trial is not a layout of the top: its partition clock pins carry the unbuffered flops of the placed
+partition, so its tree repair stage inserted 16,084 hold buffers and failed to legalize them. Timing below is from
+the placement estimate with the trial's tree, not from routed wires. No sign-off check was run for the reviews.
+
+The draft's findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The copies share their gate's ENA and SE nets, which then reach across slices with no buffer. Link 0's lane
+       gate enable, behind an INVx1, came to 889 ps of slew against 320 ps, and 40 pins went over their slew limit,
+       with no repair before global routing.
+     - serious
+     - Mended: the tree repair stage runs repair_design after the tree. In the trial it buffered 10 nets (22
+       buffers) and resized 4 cells, and left no slew violation.
+     - the trial's tree repair log
+   * - S2
+     - The gate kept whichever group the split queue gave first. Over the 37 split gates the originals stood
+       2,350 um from their enable drivers, against 1,367 um had each kept the group nearest its driver.
+     - minor
+     - Mended: the gate keeps the group nearest its enable driver, and the copies are numbered in order of x.
+     - nothing on a routed top
+   * - S3
+     - The eight-register floor can rule out the real gap. Five registers 60 um from 120 others gave a group of
+       eight over 62.5 um.
+     - minor
+     - Mended: a gap over 20 um may leave fewer than eight registers.
+     - a case in tclsh
+   * - S4
+     - Where the registers are spread evenly the cut falls on rounding, and groups were split in queue order.
+       128 registers evenly over 178 um gave groups of 10, 37, 46 and 35, one of them over 63 um.
+     - minor
+     - Mended: the widest group is cut first, and among gaps within 0.5 um of the widest the one nearest the
+       middle by count is taken. The same case now gives four groups of 32 over 43.4 um.
+     - a case in tclsh
+   * - S5
+     - The keep-out move tested each macro box once, and an SRAM's box and its partition's overlap, so a centre
+       could be moved from one into the other and back inside the SRAM.
+     - minor
+     - Mended: the point moves to the nearest edge point that no box covers.
+     - nothing on a routed top
+   * - S6
+     - The pin channels beside the SRAMs, which are placement blockages, were not kept out.
+     - minor
+     - Mended: every placement blockage is kept out.
+     - nothing on a routed top
+   * - S7
+     - A centre moved out of a partition's upper half could land above the die, and legalization then fails
+       (DPL-0036).
+     - minor
+     - Mended: only points inside the core are taken.
+     - nothing on a routed top
+   * - S8
+     - The span is measured in x only, so a gate spread in y is neither split nor reported. The trial's largest y
+       span is 59.7 um.
+     - minor
+     - Open, as C3.
+     - nothing
+   * - S9
+     - The rule claimed that no gated tree runs across a slice, while the code bounds the span at 60 um in x.
+     - minor
+     - Mended in the specification, which now states the 60 um bound.
+     - nothing
+
+The mended rule's findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - A cut is chosen one at a time, without a check that four groups can still meet 60 um. A row of 128 registers
+       1.4 um apart gives four groups of 43.4 um, but with one gap near its end 0.6 um wider it leaves a group of
+       81.2 um. A register 21 um out gets a copy of its own.
+     - minor
+     - Open. Such a group is reported.
+     - nothing
+   * - T2
+     - Gates that are not split still hung on the tap nearest their old place: 36 of the trial's 87 unsplit gates,
+       among them the 32 stripe table low gates and the lane gates of links 3 and 4.
+     - minor
+     - Mended: every gate, split or not, is placed at its group's centre before the taps are chosen. A replay of
+       the tree stage's split and tap choice on the trial's detail-placed database found all 176 gates and copies
+       on the tap nearest their registers' centre, and the placement legal.
+     - the replay
+   * - T3
+     - The keep-out move looks only straight along x and y, so near a box corner it can move a point much further
+       than needed (141.6 um against about 1 um in the worst of 11,296 test points). No group centre of the trial
+       fell in a keep-out box.
+     - minor
+     - Open.
+     - nothing
+   * - T4
+     - A gate with no register, or with an unconnected GCLK or ENA, stopped the stage with a Tcl error.
+     - minor
+     - Mended: such a gate is reported and left alone, and an unconnected ENA or SE is not copied.
+     - nothing, since no such gate is in the netlist
+   * - T5
+     - A group over 60 um was reported as kept by the original gate, even where a copy takes it.
+     - minor
+     - Mended: the report names the gate and the group alone.
+     - nothing
+   * - T6
+     - Which group the gate keeps follows its enable driver's place, so a later layout can rename copies (the
+       closest call in the trial is 9.3 um). No project file names a copy.
+     - minor
+     - Open.
+     - nothing
+   * - T7
+     - The specification did not say that a group can stay over 60 um, that the middle is taken by count, or what
+       a gate driven from a port keeps.
+     - minor
+     - Mended in the specification.
+     - nothing
+
+Found sound in the second review: the split code run on the trial's detail-placed database gives the trial's
+result (37 gates split into 89 groups, 52 copies, no group over 60 um); the loop always ends; every copy takes its
+gate's ENA and SE nets and its clock through a tap, so it opens and closes with its gate in both modes; no gate
+overlaps a macro halo or a blockage after legalization; the split gates' enables met setup by 140.5 ps and hold by
+132.8 ps at the tree stage; and the trial's top registers arrived at 415.5 to 460.1 ps at SS. The trial's tree
+stage ran the rule as it stood before the mends of T2, T4, T5 and T7. Not checked: routed
+timing of the shared enable nets, the sign-off equivalence check with copied gates, and the power of the copies.
+The trial also showed 140.2 ps of negative enable setup slack at the unsplit ``u_deskew7`` entry gates at the tree
+stage, which was not read further, since the trial's partition views time the partitions' outputs without their
+clock tree.

@@ -484,14 +484,21 @@ routed wires.
 2. A local tree from each tap to the top registers and clock gates nearest to it, built by the tree builder with the
    tap as its root, and a tree behind each clock gate, with clusters of up to 32 registers within 50 um and of up to
    8 clock gates within 60 um. Before the trees are built, every clock gate takes the x3 drive (ICGx3), and a gate
-   whose registers span more than 60 um is copied for each group of them, split at the widest gaps, so that no gated
-   tree runs across a slice (run top-13 had a gate whose 128 registers spread over 178 um, and an ICGx1 that drove
-   its tree's first wire with 132 ps of slew). The tree builder balances neither a gate's registers against the ungated registers
-   of its tap nor one gate's tree against another's, so a tap's branches (each clock gate, and each subtree that no
-   gate drives) came up to 80 ps apart. Each branch therefore gets a count of delay buffers in front of its input,
-   computed from its gap to the tap's latest branch, and the taps are then equalized on the midpoint of their
-   earliest and latest register in the same way, with the tap buffer size that comes nearest. The count is made in
-   two passes: a first at 26 ps a buffer, and a second that adds or takes out one buffer where the measured delay
+   whose registers span more than 60 um in x is copied for each group of them, so that a gated tree spans no more
+   than 60 um in x, about a slice's width (run top-13 had a gate whose 128 registers spread over 178 um, and an ICGx1
+   that drove its tree's first wire with 132 ps of slew). The widest group is cut first, at its widest gap that
+   leaves at least eight registers on each side or is itself over 20 um, and among gaps within 0.5 um of the widest
+   at the one nearest the middle by count, four groups at most. A group that the cap or the smallest group leaves
+   over 60 um is reported. The gate keeps the group nearest its enable driver (the group nearest its own place where
+   a port drives the enable), and the copies take the others in order of x, numbered from 1 for each gate. Every gate
+   and copy stands at its group's centre, outside the macros, their halos and the placement blockages, before the
+   taps are chosen, so that each hangs on the tap nearest its own registers. The copies share their gate's enable
+   nets, which the tree repair stage then buffers. The tree builder balances neither a gate's registers against the
+   ungated registers of its tap nor one gate's tree against another's, so a tap's branches (each clock gate, and each
+   subtree that no gate drives) came up to 80 ps apart. Each branch therefore gets a count of delay buffers in front
+   of its input, computed from its gap to the tap's latest branch, and the taps are then equalized on the midpoint of
+   their earliest and latest register in the same way, with the tap buffer size that comes nearest. The count is made
+   in two passes: a first at 26 ps a buffer, and a second that adds or takes out one buffer where the measured delay
    left a branch off by more than half a buffer. The last balance buffer of each branch is then sized (BUFx2 to
    BUFx24) to come nearest to its tap's latest branch. No leaf is padded.
 3. Two stubs from each north tap's input, before any delay buffer, one to its slice's partition pin and one to its

@@ -129,55 +129,217 @@ foreach tap $taps {
 
 # Split clock gates whose registers lie far apart
 # A gate's registers can lie on both sides of a slice (run top-13: link 0's 128 lane registers over 178 um), and the
-# tree behind such a gate took about 200 ps, which set the tap target and so every register's insertion. Each group of
-# its registers, split at the widest gaps until none spans more than 60 um, gets a copy of the gate with the same
-# inputs at its centre, hung on its own nearest tap.
+# tree behind such a gate took about 200 ps, which set the tap target and so every register's insertion. Its
+# registers, in order of x, are cut at the widest gap that leaves at least eight registers on each side or is itself
+# over 20 um, and among gaps within 0.5 um of the widest at the one nearest the middle by count, the widest group
+# first, until none spans more than 60 um in x, with four groups at most. The original gate keeps the group nearest
+# its enable driver, and each other group, in order of x, gets a copy with the same inputs, named after its gate and
+# numbered from 1 for each gate. Every gate and copy stands at its group's centre, outside the macros and blockages,
+# before the taps are chosen, so that each hangs on the tap nearest its own registers. A group left over 60 um by the
+# cap or by the smallest group is reported.
 set split_span 60.0
-proc split_groups {points span} {
-    set groups {}
-    set todo [list $points]
-    while {[llength $todo]} {
-        set todo [lassign $todo group]
-        if {[lindex $group end 0] - [lindex $group 0 0] <= $span || [llength $groups] + [llength $todo] >= 3} {
-            lappend groups $group
-            continue
-        }
-        set cut 1
-        set widest -1.0
-        for {set index 1} {$index < [llength $group]} {incr index} {
-            set gap [expr {[lindex $group $index 0] - [lindex $group [expr {$index - 1}] 0]}]
-            if {$gap > $widest} {
-                set widest $gap
-                set cut $index
+set split_cap 4
+set split_smallest 8
+set lone_gap 20.0
+set gap_tolerance 0.5
+proc span_of {group} {
+    return [expr {[lindex $group end 0] - [lindex $group 0 0]}]
+}
+proc split_groups {points span cap smallest} {
+    global lone_gap gap_tolerance
+    set groups [list $points]
+    set done {}
+    while {[llength $groups] < $cap} {
+        set widest -1
+        set widest_span $span
+        for {set index 0} {$index < [llength $groups]} {incr index} {
+            set group_span [span_of [lindex $groups $index]]
+            if {[lsearch -exact $done $index] < 0 && $group_span > $widest_span} {
+                set widest $index
+                set widest_span $group_span
             }
         }
-        lappend todo [lrange $group 0 [expr {$cut - 1}]] [lrange $group $cut end]
+        if {$widest < 0} {
+            break
+        }
+        set group [lindex $groups $widest]
+        set count [llength $group]
+        set cuts {}
+        for {set index 1} {$index < $count} {incr index} {
+            set gap [expr {[lindex $group $index 0] - [lindex $group [expr {$index - 1}] 0]}]
+            if {($index >= $smallest && $count - $index >= $smallest) || $gap > $lone_gap} {
+                lappend cuts [list $index $gap]
+            }
+        }
+        set cut 0
+        if {[llength $cuts]} {
+            set widest_gap [lindex [lsort -real -index 1 $cuts] end 1]
+            set best_offset $count
+            foreach item $cuts {
+                lassign $item index gap
+                if {$gap >= $widest_gap - $gap_tolerance && abs(2 * $index - $count) < $best_offset} {
+                    set cut $index
+                    set best_offset [expr {abs(2 * $index - $count)}]
+                }
+            }
+        }
+        if {!$cut} {
+            lappend done $widest
+            continue
+        }
+        set groups [lreplace $groups $widest $widest [lrange $group 0 [expr {$cut - 1}]] [lrange $group $cut end]]
+        set done [lmap index $done {expr {$index > $widest ? $index + 1 : $index}}]
     }
     return $groups
 }
+
+# Keep a point out of the macros with their halos and out of the placement blockages
+# The point goes to the nearest place on a box edge that no box covers and that lies in the core.
+set keep_out {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend keep_out [list [expr {[$box xMin] / double($units) - 2.5}] [expr {[$box yMin] / double($units) - 2.5}] \
+            [expr {[$box xMax] / double($units) + 2.5}] [expr {[$box yMax] / double($units) + 2.5}]]
+    }
+}
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend keep_out [list [expr {[$box xMin] / double($units)}] [expr {[$box yMin] / double($units)}] \
+        [expr {[$box xMax] / double($units)}] [expr {[$box yMax] / double($units)}]]
+}
+set core_box [$block getCoreArea]
+set core_edges [list [expr {[$core_box xMin] / double($units)}] [expr {[$core_box yMin] / double($units)}] \
+    [expr {[$core_box xMax] / double($units) - 2.0}] [expr {[$core_box yMax] / double($units) - 2.0}]]
+proc covered {x y} {
+    global keep_out
+    foreach box $keep_out {
+        lassign $box x0 y0 x1 y1
+        if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+            return 1
+        }
+    }
+    return 0
+}
+proc outside_macros {x y} {
+    global keep_out core_edges
+    if {![covered $x $y]} {
+        return [list $x $y]
+    }
+    lassign $core_edges core_x0 core_y0 core_x1 core_y1
+    set best {}
+    set best_distance 1e9
+    foreach box $keep_out {
+        lassign $box x0 y0 x1 y1
+        foreach point [list [list $x0 $y] [list $x1 $y] [list $x $y0] [list $x $y1]] {
+            lassign $point px py
+            if {$px < $core_x0 || $px > $core_x1 || $py < $core_y0 || $py > $core_y1 || [covered $px $py]} {
+                continue
+            }
+            set distance [expr {hypot($px - $x, $py - $y)}]
+            if {$distance < $best_distance} {
+                set best $point
+                set best_distance $distance
+            }
+        }
+    }
+    if {![llength $best]} {
+        error "no place outside the macros near $x $y um"
+    }
+    return $best
+}
+proc group_centre {group} {
+    set x [expr {[tcl::mathop::+ {*}[lmap point $group {lindex $point 0}]] / [llength $group]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap point $group {lindex $point 1}]] / [llength $group]}]
+    return [outside_macros $x $y]
+}
+proc place_at {inst x y} {
+    global units
+    $inst setLocation [expr {round($x * $units)}] [expr {round($y * $units)}]
+    $inst setPlacementStatus PLACED
+}
+
+# Split each gate and place its groups
 set copies 0
+set split_gates 0
+set wide_groups 0
 foreach iterm $register_loads {
     set gate [$iterm getInst]
     if {![string match ICG* [[$gate getMaster] getName]]} {
         continue
     }
+    set gated [[$gate findITerm GCLK] getNet]
+    if {$gated eq "NULL"} {
+        puts "top: clock gate [$gate getName] drives nothing"
+        continue
+    }
     set points {}
-    foreach sink [[[$gate findITerm GCLK] getNet] getITerms] {
+    foreach sink [$gated getITerms] {
         if {[$sink isInputSignal]} {
             lassign [[$sink getInst] getLocation] x y
             lappend points [list [expr {$x / double($units)}] [expr {$y / double($units)}] $sink]
         }
     }
-    set groups [split_groups [lsort -real -index 0 $points] $split_span]
-    foreach group [lrange $groups 1 end] {
-        set name [$gate getName]_part[incr copies]
+    if {![llength $points]} {
+        puts "top: clock gate [$gate getName] drives no register"
+        continue
+    }
+    set groups [split_groups [lsort -real -index 0 $points] $split_span $split_cap $split_smallest]
+    foreach group $groups {
+        if {[span_of $group] > $split_span} {
+            puts [format "top: clock gate %s has a group of %d registers over %.1f um" [$gate getName] \
+                [llength $group] [span_of $group]]
+            incr wide_groups
+        }
+    }
+
+    # A gate that is not split goes to its registers' centre as well
+    if {[llength $groups] < 2} {
+        place_at $gate {*}[group_centre [lindex $groups 0]]
+        continue
+    }
+    incr split_gates
+
+    # The gate keeps the group nearest its enable driver, or its own place where a port drives the enable
+    lassign [$gate getLocation] driver_x driver_y
+    set driver_x [expr {$driver_x / double($units)}]
+    set driver_y [expr {$driver_y / double($units)}]
+    set enable [[$gate findITerm ENA] getNet]
+    foreach driver [expr {$enable eq "NULL" ? {} : [$enable getITerms]}] {
+        if {[$driver isOutputSignal]} {
+            lassign [[$driver getInst] getLocation] driver_x driver_y
+            set driver_x [expr {$driver_x / double($units)}]
+            set driver_y [expr {$driver_y / double($units)}]
+        }
+    }
+    set kept 0
+    set kept_distance 1e9
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+        lassign [group_centre [lindex $groups $index]] x y
+        set distance [expr {hypot($x - $driver_x, $y - $driver_y)}]
+        if {$distance < $kept_distance} {
+            set kept $index
+            set kept_distance $distance
+        }
+    }
+    lassign [group_centre [lindex $groups $kept]] x y
+    place_at $gate $x $y
+    puts [format "top: clock gate %s split, keeps %d registers at %.1f %.1f um" [$gate getName] \
+        [llength [lindex $groups $kept]] $x $y]
+
+    # Each other group gets a copy
+    set part 0
+    foreach group [lreplace $groups $kept $kept] {
+        set name [$gate getName]_part[incr part]
+        incr copies
         set copy [odb::dbInst_create $block [$gate getMaster] $name]
-        set x [expr {[tcl::mathop::+ {*}[lmap point $group {lindex $point 0}]] / [llength $group]}]
-        set y [expr {[tcl::mathop::+ {*}[lmap point $group {lindex $point 1}]] / [llength $group]}]
-        $copy setLocation [expr {round($x * $units)}] [expr {round($y * $units)}]
-        $copy setPlacementStatus PLACED
+        lassign [group_centre $group] x y
+        place_at $copy $x $y
         foreach pin {ENA SE} {
-            [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+            set net [[$gate findITerm $pin] getNet]
+            if {$net ne "NULL"} {
+                [$copy findITerm $pin] connect $net
+            }
         }
         set output [odb::dbNet_create $block ${name}_gclk]
         $output setSigType CLOCK
@@ -192,7 +354,7 @@ foreach iterm $register_loads {
             $x $y $name]
     }
 }
-puts "top: $copies clock gate copies"
+puts "top: $split_gates clock gates split, $copies copies, $wide_groups groups over $split_span um"
 
 # Size the clock gates up
 # An ICGx1 drives the wire to its tree's first buffer with about 130 ps of slew once the leaf nets are routed on M2 to

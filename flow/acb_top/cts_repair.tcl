@@ -61,6 +61,11 @@ while {$found} {
 puts "top: $removed buffers without a load removed"
 estimate_parasitics -placement
 
+# Repair slew and capacitance on the split clock gates' enables
+# A gate's copies share its ENA and SE nets, which then reach across slices: in a trial of the split, link 0's lane
+# gate enable came to 889 ps of slew behind an INVx1.
+repair_design
+
 # Repair setup, then hold at both corners
 # About 2,500 scan inputs and every SRAM input are short of hold, by up to 50 ps. A BUFx2 gives about 10 ps at FF,
 # and with buffers alone one run took 20,000 of them, so the kit's delay cells are freed for hold repair only. The
