@@ -610,7 +610,7 @@ flat clock script at both corners with its limits tightened to the stage's aim:
      - 518 ps
      - 70 ps
    * - Global route
-     - the global routes' own parasitics, after the stage's repair and incremental route
+     - the global routes' own parasitics, after the stage's repairs and incremental routes
      - 585 ps
      - 77 ps
 

@@ -99,7 +99,7 @@ puts "eco: $sized clock buffer size steps"
 
 # Repair slew and capacitance on the extracted wires
 # The routed wires of some long data nets leave their loads over the kit's 320 ps limit at SS.
-repair_design -slew_margin 5 -cap_margin 5
+repair_design -slew_margin 10 -cap_margin 10
 
 # Size up the drivers of the nets whose edge is still slow
 # With the wires read from SPEF, repair_design takes each net for repaired without buffering it (EST-0027: it falls
@@ -107,7 +107,9 @@ repair_design -slew_margin 5 -cap_margin 5
 # placement's repair buffers and the loads of their long routed wires. Sizing a driver keeps its net's wires, so
 # the extracted figures stay valid. Each pass sizes every driver of a missing pin one step up within its family
 # and Vt, and times again, eight passes at most; a driver without a larger size, or a macro's, is listed.
-set slew_limit 315.0
+# The aim is 10% under the kit's limit, because the round's new route moves a long net's edge by that much: in run
+# top-14 every round sized to 315 ps and its route left four to nine pins over 320 ps, up to 338.3 ps.
+set slew_limit 288.0
 proc slew_violators {} {
     utl::teeStringBegin
     report_check_types -max_slew -violators
@@ -141,50 +143,55 @@ proc larger_size {master} {
     }
     return $best
 }
-set slew_steps 0
-for {set pass 0} {$pass < 8} {incr pass} {
-    set drivers {}
-    foreach item [slew_violators] {
-        lassign $item pin limit slew
-        if {$slew <= $slew_limit} {
-            continue
-        }
-        set slash [string last / $pin]
-        set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-        if {$inst eq "NULL"} {
-            continue
-        }
-        set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                dict set drivers [[$iterm getInst] getName] 1
+proc size_slew_drivers {label} {
+    global block slew_limit
+    set steps_total 0
+    for {set pass 0} {$pass < 8} {incr pass} {
+        set drivers {}
+        foreach item [slew_violators] {
+            lassign $item pin limit slew
+            if {$slew <= $slew_limit} {
+                continue
+            }
+            set slash [string last / $pin]
+            set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+            if {$inst eq "NULL"} {
+                continue
+            }
+            set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    dict set drivers [[$iterm getInst] getName] 1
+                }
             }
         }
-    }
-    set steps 0
-    set slew_stuck {}
-    foreach name [dict keys $drivers] {
-        set master [[[$block findInst $name] getMaster] getName]
-        set larger [larger_size $master]
-        if {$larger eq ""} {
-            lappend slew_stuck "$name ($master)"
-            continue
+        set steps 0
+        set slew_stuck {}
+        foreach name [dict keys $drivers] {
+            set master [[[$block findInst $name] getMaster] getName]
+            set larger [larger_size $master]
+            if {$larger eq ""} {
+                lappend slew_stuck "$name ($master)"
+                continue
+            }
+            if {[catch {replace_cell $name $larger} error]} {
+                lappend slew_stuck "$name ($master: $error)"
+                continue
+            }
+            incr steps
         }
-        if {[catch {replace_cell $name $larger} error]} {
-            lappend slew_stuck "$name ($master: $error)"
-            continue
+        puts "eco: slew pass $pass $label, [dict size $drivers] drivers of pins over $slew_limit ps, $steps sized up"
+        if {[llength $slew_stuck]} {
+            puts "eco: cannot size up [join [lrange $slew_stuck 0 9] {, }]"
         }
-        incr steps
+        incr steps_total $steps
+        if {!$steps} {
+            break
+        }
     }
-    puts "eco: slew pass $pass, [dict size $drivers] drivers of pins over $slew_limit ps, $steps sized up"
-    if {[llength $slew_stuck]} {
-        puts "eco: cannot size up [join [lrange $slew_stuck 0 9] {, }]"
-    }
-    incr slew_steps $steps
-    if {!$steps} {
-        break
-    }
+    return $steps_total
 }
+set slew_steps [size_slew_drivers "before timing repair"]
 
 # Repair setup with the extracted wires
 # The global routes left a few tens of ps of setup on long nets of the alignment manager, which sizing and
@@ -199,6 +206,10 @@ unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_R HB2xp67_A
     HB3xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_R}]
 repair_timing -hold -setup_margin 10 -hold_margin 5 -verbose
 set_dont_use [get_lib_cells {HB*xp67_ASAP7*}]
+
+# Size the slew drivers again after the timing repairs
+# Setup repair sizes loads up and hold repair hangs delay cells on nets, both after the first slew pass.
+incr slew_steps [size_slew_drivers "after timing repair"]
 
 # Split the loads of a clock buffer that the largest size does not mend
 # Such a buffer drives a leaf whose registers lie far apart on a detoured wire. A second buffer on the same input

@@ -9,7 +9,9 @@ estimate_parasitics -placement
 buffer_ports -inputs -outputs
 
 # Repair slew, capacitance, fanout and long wires
-repair_design
+# The aim is 10% under the kit's limits, because the routed wires of a long net come out slower than the estimate:
+# in run top-14 a 16-load net across SRAM 3 came out at up to 338.3 ps once routed.
+repair_design -slew_margin 10 -cap_margin 10
 
 # Repair setup
 # Hold waits for the clock tree, where the partitions' and the SRAMs' latencies are known.
