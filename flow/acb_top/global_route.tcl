@@ -22,34 +22,10 @@ set routed [utl::teeStringEnd]
 # -79.7 ps.
 estimate_parasitics -global_routing
 set block [ord::get_db_block]
-
-# Note every cell's place, and legalize only the cells that moved or changed since
-# Unlocked, the legalizer shifted cells all over the top (5,300 um in all) to make room for the hold buffers, the
-# incremental route then routed 27,000 nets anew, and setup fell from +6.9 ps after the repair to -132.6 ps.
-proc cell_places {block} {
-    set places {}
-    foreach inst [$block getInsts] {
-        dict set places [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-    }
-    return $places
+set before_places {}
+foreach inst [$block getInsts] {
+    dict set before_places [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
-proc legalize_changed {block before_places} {
-    set locked {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[dict exists $before_places $name] && [$inst getPlacementStatus] eq "PLACED" &&
-            [dict get $before_places $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
-    detailed_placement
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
-    check_placement -verbose
-}
-set before_places [cell_places $block]
 global_route -start_incremental
 
 # Repair slew and capacitance 20% under the kit's limits
@@ -66,22 +42,26 @@ unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_R HB2xp67_A
     HB3xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_R}]
 repair_timing -hold -setup_margin 20 -hold_margin 0 -max_buffer_percent 10
 set_dont_use [get_lib_cells {HB*xp67_ASAP7*}]
-legalize_changed $block $before_places
+# Legalize only the new and resized cells. Unlocked, the legalizer shifted cells all over the top (5,300 um in all)
+# to make room for the hold buffers, the incremental route then routed 27,000 nets anew, and setup fell from +6.9 ps
+# after the repair to -132.6 ps.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before_places $name] && [$inst getPlacementStatus] eq "PLACED" &&
+        [dict get $before_places $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
 utl::teeStringBegin
 global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_repair.rpt -verbose
 set rerouted [utl::teeStringEnd]
-
-# Repair slew once more on the repaired nets' routes
-# Setup and hold repair buffer and size after the slew repair. In a trial on early partition views, a buffer that
-# setup repair put at one end of a 212 um net gave its load 381 ps of slew once the net was routed.
-estimate_parasitics -global_routing
-set before_places [cell_places $block]
-global_route -start_incremental
-repair_design -slew_margin 20 -cap_margin 20
-legalize_changed $block $before_places
-utl::teeStringBegin
-global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_slew.rpt -verbose
-set slew_rerouted [utl::teeStringEnd]
 global_connect
 
 # Check the antenna rules on the guides
@@ -102,7 +82,7 @@ foreach inst [$block getInsts] {
 report_tree 5_1_global_route $core_registers $link_pins [partition_insertion $::env(TOP_LINK_LIB_SLOW)]
 report_slack 5_1_global_route
 set channel [open $build/reports/5_1_global_route.txt a]
-foreach {route said} [list first $routed incremental $rerouted slew $slew_rerouted] {
+foreach {route said} [list first $routed incremental $rerouted] {
     if {![regexp -line {^Total\s+\d+\s+\d+\s+([0-9.]+)%\s+(\d+) / +(\d+) / +(\d+)} $said -> usage across along overflow]} {
         error "global route: no congestion summary after the $route route"
     }
