@@ -62,6 +62,42 @@ check_placement -verbose
 utl::teeStringBegin
 global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_repair.rpt -verbose
 set rerouted [utl::teeStringEnd]
+
+# Route again the nets whose routes miss a pin
+# Hold repair legalizes as it inserts, and the incremental route kept the old routes of four nets whose driver it
+# had moved (run top-15: "Missing route to pin place7430/Y in net net7430"), which left them without parasitics.
+# Each such net is disconnected and connected again at its driver, which marks it for one more incremental route.
+proc missing_routes {} {
+    utl::teeStringBegin
+    estimate_parasitics -global_routing
+    set said [utl::teeStringEnd]
+    set nets {}
+    foreach line [split $said "\n"] {
+        if {[regexp {Missing route to pin (\S+) in net (\S+)\.$} [string trim $line] -> pin net]} {
+            dict set nets $net $pin
+        }
+    }
+    return $nets
+}
+set missing [missing_routes]
+puts "global route: [dict size $missing] nets with a pin off their route"
+if {[dict size $missing]} {
+    global_route -start_incremental
+    dict for {name pin} $missing {
+        set net [$block findNet $name]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                $iterm disconnect
+                $iterm connect $net
+            }
+        }
+    }
+    global_route -end_incremental
+    set missing [missing_routes]
+    if {[dict size $missing]} {
+        error "global route: [dict size $missing] nets still miss a pin: [dict keys $missing]"
+    }
+}
 global_connect
 
 # Check the antenna rules on the guides
