@@ -111,3 +111,13 @@ The worst hold at FF, +4.3 ps against run link-6's +7.5 ps, is a port path (``cs
 
 Not run on this partition: the Gray pointer script's bad input (``make link-gray-case``), the partition's scan shift
 and the cell report on its final database, and everything at the top, which has not been built on these views.
+
+Rebuilt on a new machine
+------------------------
+
+On a new machine of the same kind, with an empty build folder, ``make link-views link-gds`` at commit 184d15f built
+the partition again from synthesis on the same six threads (no partition RTL, constraint or flow file had changed).
+Its final report, ``make link-gray`` (16 checks) and ``make link-rx-clock`` (223.3 ps, 68.7 ps) gave the figures above
+exactly, and its full sign-off at commit e0b4109 gave SIGNOFF PASS (28 checks passed, setup +174.8 ps, hold +4.3 ps)
+with the record within its bounds (``runs/top15.rst``).
+

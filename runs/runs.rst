@@ -287,3 +287,18 @@ area without taps and fill. The record that each row cites is beside this file.
      - 0 router markers
      - not summed
      - ``runs/top14.rst``
+   * - top-15
+     - ``acb_top``
+     - the RTL of commit c6808f8 from synthesis against run link-7's views, rebuilt with the partition on a new
+       machine, ten threads, with the tree stage that places every clock gate and copy at its registers' centre and
+       slew repaired 20% under the limit at the global route stage; the tree stage's latest register came to 462.0 ps
+       (run top-14: 480.9 ps); the global route stage's first try crashed in a second slew repair, which was taken
+       out; the second try ended without overflow, and the flat clock gate stopped the route on four nets whose
+       routes miss their moved drivers; started again with a step that routes such nets again
+     - +11.4 ps (tree repair stage)
+     - 0
+     - -1.8 ps (tree repair stage, FF)
+     - 0 (global route, second try)
+     - not routed
+     - not summed
+     - ``runs/top15.rst``

@@ -35,10 +35,11 @@ framer's late word inside the bounds stays kept after the sync loss that follows
 
 On the current RTL every top run of the default list passes with seeds 1 to 5, and the sign-off command's function
 checks pass at both levels. The partition of the current RTL (run link-7, `runs/link7.rst`) passes its full sign-off.
-The top's layout of the current RTL (run top-14) is routed, but its routed ECO stage stopped short of a clean
-result, so the top's layout figures below are
-those of run top-12 on run link-6, built from the RTL of release 1.1 (commit adcece3), and the block is not signed
-off at the current commit.
+No layout of the top from the current RTL has finished. The last finished layout of the top is run top-12, built on
+run link-6 from the RTL of release 1.1 (commit adcece3), so the top's layout figures below are run top-12's, and the
+block is not signed off at the current commit. That layout still carries the four top faults above that release 1.1
+had (the lost places of earlier links, the two advances counted as one, the slow-filling link dropped unflagged and
+the collection time-out), and run link-6 the partition's two.
 
 Since release 1.0, the top's routed ECO stage trims the clock on the routed wires (every clock cell LVT, the partition
 pins brought into their budget window), checks hold with the FF corner alone and mends small misses with finishing
@@ -88,10 +89,9 @@ estimates.
 ## Status
 
 The design is not signed off. The RTL changed after runs link-6 and top-12. Run link-7, the partition of the changed
-RTL, passes its full sign-off with the current top RTL, and the top's layout of the changed RTL (run top-14) has not
-yet passed its routed ECO stage. On the
-RTL of release 1.1, both levels passed the sign-off command and every project script but one passed; the flat clock
-script misses the flat skew (below).
+RTL, passes its full sign-off with the current top RTL. No layout of the top from the changed RTL has finished (see
+Open). On the RTL of release 1.1, both levels passed the sign-off command and every project script but one passed;
+the flat clock script misses the flat skew (below).
 
 The RTL last changed at commit c6808f8, and the partition's at fac8c3d. Every change since adcece3 mends a fault that
 a bench run shows failing on the RTL before it (`tb/README.rst` lists the runs). A later RTL change needs a reason from
@@ -110,7 +110,8 @@ Signed off by the sign-off command on the current RTL:
 
 - The partition, run link-7: SIGNOFF PASS (27 checks passed) at commit 8d5b77c, setup +174.8 ps and hold +4.3 ps at
   FF (a port path whose budget follows the tree; run link-6 had +178.1 ps and +7.5 ps), static IR drop 0.26%, its
-  figures now in `runs/signoff.csv` (`runs/link7.rst`).
+  figures now in `runs/signoff.csv` (`runs/link7.rst`). Rebuilt by `make` from an empty build folder on a new
+  machine, it gave the same final report and, at commit e0b4109, SIGNOFF PASS again (28 checks passed).
 
 Signed off by the sign-off command, on the RTL of release 1.1:
 
@@ -176,35 +177,27 @@ Open, and not a pending row, since the sign-off command has not yet judged the n
   until the next full realignment. The specification states it. A floor that takes each table's own reserve would
   avoid it, but needs a reserve register for each link, and the floor of `32 + R` turned away a link whose rate
   changes (M11). No run covers the case.
-- The clock gate copies of the top's tree stage (the design review, Review of the clock gate copies). A gate that
-  is split keeps its first group of registers but stays on the tap nearest its old place, so its ungated feed runs
-  across slices (C1, serious in its review): all 37 split gates of run top-14 end on a tap that is not their
-  nearest, and one such feed adds about 5 ps to the branch that set the taps' target. Five minor findings (C2 to
-  C6) concern the split rule and the copies' names and places. The mends change the tree stage, so they wait for the
-  next layout of the top.
-- The top of the current RTL. Run top-14 (`runs/top14.rst`) is built by `make top-gds` from synthesis against run
-  link-7's views, on ten threads, from the RTL of commit c6808f8. Run top-13 (`runs/top13.rst`), of the RTL before
-  the flag release, was left unfinished. Run top-14's flat clock gate ahead of detailed routing passed on its second
-  try with 480.9 ps at the tree stage and 520.3 ps and 111.9 ps of skew on the global routes, after the tree repair
-  stage began to remove buffers that scan stitching leaves without a load. Detailed routing ended with 0 markers. The
-  routed ECO stage stopped after its three rounds: each repaired setup on the old wires and lost 27 to 34 ps to its
-  new route (-27.2 ps after the third), while the clock edges (57.5 ps, inside the gate's 58 ps) and hold converged.
-  Its threshold voltage finishing step, which keeps every wire, now takes a setup miss of up to 40 ps (commit
-  79548cf), so the third round's result went to the finishing steps. The first of them, which sized the drivers of
-  nine pins over the slew limit, did not route clean: the router held 24 markers on two of the resized nets, where
-  they reach the stripe table's inputs, around the kept wires and again after routing the whole top on the same
-  guides, 38 on a second try with their global routes kept off M2, and 39 in a trial on the round's own guides,
-  so the markers follow the resized driver rather than its nets' guides (`runs/top14.rst`). The stage therefore
-  stopped, and run top-14's best routed result is the third round's (0 markers, setup -27.2 ps at SS, hold +3.3 ps
-  at FF, nine pins over the slew limit). Threshold voltage alone does not bring those pins inside the limit (eight pins
-  at up to 330.1 ps with both drivers in SLVT, against 320 ps, in `make top-trial-slew-vt`), since their edge comes
-  mostly from the wire. The setup margin stage
-  after the routed ECO (commit d04fb57), which swaps threshold voltages so that the top's setup does not fall below
-  run top-12's +12.9 ps, has not yet run on a finished ECO. The top's full sign-off, `make -k link-gray link-rx-clock
-  checks` on it, the pictures and the run record's final figures are still to come, and the README's top figures
-  stay run top-12's. No script or patch of an
-  earlier ECO or metal change is kept outside the flow: both levels are laid out again from the RTL, and every ECO
-  script under `flow/` is a step of the current stages.
+- The clock gate split of the top's tree stage. The mends of the copies' review (the design review, Review of the
+  clock gate copies, C1 to C6) and of two reviews of the changed rule (Review of the changed clock gate split) are in
+  the tree stage and its repair stage: every gate and copy is placed at its registers' centre before the taps are
+  chosen, and the copies' shared enables are buffered after the tree. No routed top carries them yet. Open and minor:
+  the span is measured in x only (C3, S8), a cut is chosen one at a time, so a group can stay over 60 um where four
+  could meet it (T1, reported when it happens), the keep-out move looks only along x and y (T3), and a copy's name
+  follows its gate's enable driver (T6).
+- The top of the current RTL. Run top-14 (`runs/top14.rst`) stopped in its routed ECO stage: every new route put four
+  to nine pins back over the slew limit, and the step that sized their drivers did not route clean. Run top-15
+  (`runs/top15.rst`) is built by `make top-gds` from synthesis against run link-7's views, on ten threads, at commits
+  e0b4109 to 89ee8f7, with the mended tree stage and slew aims 20% under the kit's limit at the global route stage
+  (10% at placement and in the routed ECO's rounds), set from a trial's ratio of routed to estimated slew. Its tree
+  stage, with the gates at their registers' centre, lowered the latest register to 462.0 ps (run top-14: 480.9 ps).
+  Its global route stage ended without overflow at its second try, with setup at -47.3 ps at SS left to the routed
+  ECO, but the flat clock gate ahead of detailed routing stopped the route, because four nets whose drivers hold
+  repair had moved kept routes that miss them. The stage now routes such nets again (commit 89ee8f7) and was started
+  again from the tree repair stage's database; detailed routing, the routed ECO, fill, the final stage and the GDS
+  have not run. The top's full sign-off, the project's scripts on it, the hand-off views and the pictures are still to
+  come, and the README's top figures stay run top-12's. The trials of run top-14's slew misses (`make
+  top-trial-slew-vt` and `make top-trial-slew-keep-guides`, under `flow/acb_top/trials/`) read that run's third ECO
+  round and ran at commit 184d15f. No flow stage, `make` or CI runs them.
 - The rx_clk insertion and skew check (`make link-rx-clock`, in `make signoff`) reads the final partition's netlist
   and extraction at SS with the constraints' derates and fails above 350 ps or 80 ps. On run link-7 it passed with
   223.3 ps and 68.7 ps, and on its bad input (`make link-rx-clock-case`, the five clock buffers in front of a framer
