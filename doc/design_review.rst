@@ -1385,7 +1385,8 @@ tree stage's placement estimate, not from routed parasitics. No sign-off check w
      - serious
      - Mended in the tree stage: every gate and copy is placed at its group's centre before the taps are chosen.
        On the detail-placed database of a trial on early partition views, all 176 gates and copies hang on the tap
-       nearest their registers' centre. The next layout of the top is the first to carry it.
+       nearest their registers' centre. In run top-15's tree stage the tap target came to 431.8 ps (run top-14:
+       456.5 ps) and the tree repair stage's latest register to 462.0 ps (run top-14: 480.9 ps).
      - nothing on a routed top
    * - C2
      - The cap on groups is four, not three, since the test runs before a split adds two groups, and a group that the
