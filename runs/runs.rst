@@ -294,7 +294,8 @@ area without taps and fill. The record that each row cites is beside this file.
        slew repaired 20% under the limit at the global route stage; the tree stage's latest register came to 462.0 ps
        (run top-14: 480.9 ps); the global route stage's first try crashed in a second slew repair, which was taken
        out; the second try ended without overflow, and the flat clock gate stopped the route on four nets whose
-       routes miss their moved drivers; started again with a step that routes such nets again
+       routes miss their moved drivers; a step that connects those drivers again did not get them routed, so the
+       stage now stops on them
      - +11.4 ps (tree repair stage)
      - 0
      - -1.8 ps (tree repair stage, FF)

@@ -121,8 +121,18 @@ old routes (``Fail to restore routing segments from guides for net net7430. The 
 place7430/Y``). Commit 89ee8f7 finds such nets from the estimate's warnings after the incremental route, connects
 each one's driver again so that one more incremental route takes it, and stops the stage if any is left. A test of
 that step on the saved database, in a new session, was not conclusive: a route restored from the guides there missed
-pins on 124 nets, and its incremental route ended on congestion (the test left out the stage's layer adjustment). The
-stage was started again at 11:31.
+pins on 124 nets, and its incremental route ended on congestion (the test left out the stage's layer adjustment).
+
+The third try, at commit 89ee8f7, repeated the second up to its incremental route and found the same four nets. The
+new step's incremental route did not take them (the router restored their old routes from the guides again), so the
+stage stopped as written::
+
+    global route: 4 nets with a pin off their route
+    Error: global_route.tcl, 100 global route: 4 nets still miss a pin: net7430 net11642 _30000_ {u_deskew1.push_word\[47\]}
+
+Connecting a driver again does not mark its net for the incremental route. Ways not yet tried: lock every placed
+cell while hold repair inserts its buffers, so that its own legalization moves none of them, or move each such driver
+by a site and back inside the incremental route.
 
 Not run yet in this run: detailed routing, the routed ECO, the setup margin stage, fill, the final stage, the GDS, the
 top's full sign-off, the project's scripts on the top, the hand-off views and the pictures.

@@ -192,12 +192,13 @@ Open, and not a pending row, since the sign-off command has not yet judged the n
   stage, with the gates at their registers' centre, lowered the latest register to 462.0 ps (run top-14: 480.9 ps).
   Its global route stage ended without overflow at its second try, with setup at -47.3 ps at SS left to the routed
   ECO, but the flat clock gate ahead of detailed routing stopped the route, because four nets whose drivers hold
-  repair had moved kept routes that miss them. The stage now routes such nets again (commit 89ee8f7) and was started
-  again from the tree repair stage's database; detailed routing, the routed ECO, fill, the final stage and the GDS
-  have not run. The top's full sign-off, the project's scripts on it, the hand-off views and the pictures are still to
-  come, and the README's top figures stay run top-12's. The trials of run top-14's slew misses (`make
-  top-trial-slew-vt` and `make top-trial-slew-keep-guides`, under `flow/acb_top/trials/`) read that run's third ECO
-  round and ran at commit 184d15f. No flow stage, `make` or CI runs them.
+  repair had moved kept routes that miss them. A step that connects those drivers again for one more incremental route
+  (commit 89ee8f7) found the same four nets but the router kept their old routes, so the global route stage now stops
+  with the four nets named. Detailed routing, the routed ECO, fill, the final stage and the GDS have not run. The
+  top's full sign-off, the project's scripts on it, the hand-off views and the pictures are still to come, and the
+  README's top figures stay run top-12's. The trials of run top-14's slew misses (`make top-trial-slew-vt` and `make
+  top-trial-slew-keep-guides`, under `flow/acb_top/trials/`) read that run's third ECO round and ran at commit
+  184d15f. No flow stage, `make` or CI runs them.
 - The rx_clk insertion and skew check (`make link-rx-clock`, in `make signoff`) reads the final partition's netlist
   and extraction at SS with the constraints' derates and fails above 350 ps or 80 ps. On run link-7 it passed with
   223.3 ps and 68.7 ps, and on its bad input (`make link-rx-clock-case`, the five clock buffers in front of a framer
