@@ -24,7 +24,7 @@ files = ["model/acb_model_pkg.sv", "tb/acb_cpri_source.sv", "tb/acb_pool_fabric.
 timescale = "1ns/1ps"
 plusargs = ["+test=skips", "+test=auto_align", "+test=readmit_late", "+test=collect_span", "+test=advance_wait", "+test=readmit_near", "+test=readmit_uneven", "+test=flag_collect", "+test=bond_midway",
             "+test=reserve_kept",
-            "+test=bond_rewrite", "+test=flag_kept", "+test=collect_fail", "+test=clock_return", "+test=flag_reset", "+test=flag_release_stop"]
+            "+test=bond_rewrite", "+test=flag_kept", "+test=collect_fail", "+test=clock_return", "+test=flag_reset", "+test=flag_release_stop", "+test=stale_start"]
 
 # Kit SRAM, deskew buffer of each link
 [[macro]]

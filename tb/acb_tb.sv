@@ -3163,6 +3163,71 @@ module acb_tb;
     check_no_losses(8'h01);
   endtask
 
+  // A bonded link that the stripe leaves unread for a hyperframe, whose clock then stops before its next start code
+  task automatic run_stale_start();
+    container_table_t sparse;
+    stripe_t alone;
+    stripe_t both;
+    logic [31:0] data;
+    int hyperframes;
+    watchdog = 400 * US;
+    alone = bonded_stripe(MAX_SAMPLES, 8'h01);
+    both = alone;
+    both.beats[0].lanes[1] = lane_field(1, 0);
+    power_up(8'h00);
+    stop_idle_links(8'h03);
+    link_skew[0] = longint'($urandom_range(0, 999));
+    link_skew[1] = link_skew[0] + 100 * NS;
+    configure_link(0, RATE_HIGH, full_table(RATE_HIGH, CONTAINERS));
+
+    // Give link 1 one sample a basic frame, 64 words a hyperframe, so that it goes a hyperframe unread without an
+    // overflow
+    sparse = '0;
+    sparse[0] = container(0, 1);
+    configure_link(1, RATE_HIGH, sparse);
+    write_register(WAIT_LIMIT + 1, 32'd0);
+    u_monitor.progress_beats = 16 * MAX_SAMPLES;
+
+    // Bond both links with a stripe that reads link 0 alone
+    bring_up(8'h03, alone, 0);
+    hold_until_lock(8'h03, 1);
+    wait_hyperframes(1, 3 * 66700 * NS, "the first alignment");
+    if (u_monitor.first_start_mask != 8'h01) begin
+      fail($sformatf("first hyperframe-start beat has mask %b, expected 00000001", u_monitor.first_start_mask));
+    end
+    expect_register(LINK_STATUS + 1, 32'h0003_0000, 32'h0001_0000, "link 1 active and unread");
+    read_register(ALIGN_STATUS, data);
+    $display("PROGRESS %0t ps %s: aligned with link 1 active and unread, ALIGN_STATUS reads %h", $time, test_name,
+             data);
+    write_register(ALIGN_STATUS, 32'h2);
+
+    // Stop rx_clk1 in the first hyperframe, so that link 1 stays locked but records no start word for the next
+    #(3 * US);
+    source_stop(1);
+    $display("PROGRESS %0t ps %s: rx_clk1 stopped", $time, test_name);
+
+    // Switch at the next hyperframe-start beat to a stripe that reads link 1 in beat 0
+    write_stripe(both);
+    write_register(COMMAND, 32'd2);
+    u_monitor.set_stripe(both, 1'b0);
+    hyperframes = u_monitor.hyperframes;
+    wait_hyperframes(hyperframes + 1, 70 * US, "the switch to the stripe that reads link 1");
+
+    // Expect the start beat to wait for link 1's new start word, so that the wait limit drops link 1
+    if (u_monitor.last_start_mask != 8'h01) begin
+      fail($sformatf("the start beat after the switch has mask %b, so it read link 1 without a new start word",
+                     u_monitor.last_start_mask));
+    end
+    read_register(LINK_STATUS + 1, data);
+    $display("PROGRESS %0t ps %s: LINK_STATUS of link 1 reads %h after the switch", $time, test_name, data);
+    if (data[17:16] != 2'b00 || data[23:20] != 4'h2) begin
+      fail($sformatf("LINK_STATUS of link 1 is %h, expected inactive and dropped by its wait limit", data));
+    end
+    run_traffic(2 * US);
+    check_no_losses(8'h01);
+    check_status(8'h01, 8'h02);
+  endtask
+
   // Run selection
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -3212,6 +3277,7 @@ module acb_tb;
       "flag_release_stall": run_flag_release_stall();
       "flag_release_fail": run_flag_release_fail();
       "flag_release_stop": run_flag_release_stop();
+      "stale_start": run_stale_start();
       default: fail($sformatf("no run named %s", test_name));
     endcase
     finish_run();

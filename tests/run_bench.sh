@@ -8,7 +8,7 @@ build=${ACB_BENCH_BUILD:-$root/build/verif/bench}
 threads=${ACB_BENCH_THREADS:-4}
 seed=${ACB_BENCH_SEED:-1}
 runs=(workload mixed staggered loss rx_reset core_reset cfg_reset stall rate_change registers containers skips
-      latency auto_align readmit_late collect_span advance_wait readmit_near readmit_uneven flag_collect bond_midway reserve_kept bond_rewrite flag_kept collect_fail clock_return flag_reset flag_release_stop link_words
+      latency auto_align readmit_late collect_span advance_wait readmit_near readmit_uneven flag_collect bond_midway reserve_kept bond_rewrite flag_kept collect_fail clock_return flag_reset flag_release_stop stale_start link_words
       link_sync_losses link_withdraw)
 if [ $# -gt 0 ]; then
     runs=("$@")

@@ -98,7 +98,7 @@ a bench run shows failing on the RTL before it (`tb/README.rst` lists the runs).
 a report, a review or a failing test.
 
 On the current RTL, the sign-off command's lock, design, bench, coverage and mutant checks pass at both levels. The
-top bench has 28 runs in its default list, the twelve of the design's bench entry and sixteen in an extra bench of the
+top bench has 29 runs in its default list, the twelve of the design's bench entry and seventeen in an extra bench of the
 top's configuration, and two more runs that fail on the current RTL, the listed misses of design review findings F2
 and F3 (`tb/README.rst`); the partition bench has three. Every run of the default list passes with seeds 1 to 5. The
 top's bench, coverage and mutant checks at commit bb8fc2a gave 99.5% of lines, 99.0% of branches and 27 of 30 mutants
