@@ -113,7 +113,7 @@ check-flat-clock-early:
 # Each check must fail on its bad input from tests/cases
 CHECKS_CASES := $(CHECKS_BUILD)/cases
 
-check-cases: check-cases-quick check-floorplan-top-case check-flat-hold-case top-clock-gate-case
+check-cases: check-cases-quick check-floorplan-top-case check-flat-hold-case top-clock-gate-case top-missing-routes-case
 	@echo "checks: flat clock check on a detoured clk_core branch"
 	@test -n "$(CHECKS_TOP_DB)" -a -n "$(CHECKS_LINK_TREE_DB)" || \
 	    { echo "checks: no placed top or no partition with its clock tree"; exit 1; }

@@ -79,7 +79,7 @@ $(eval $(call top_stage,3_3_repair,flow/acb_top/repair.tcl,$(TOP_BUILD)/3_2_scan
 $(eval $(call top_stage,3_4_detail_place,flow/acb_top/detail_place.tcl,$(TOP_BUILD)/3_3_repair.odb))
 $(eval $(call top_stage,4_1_cts,flow/acb_top/cts.tcl flow/acb_top/clocks.tcl,$(TOP_BUILD)/3_4_detail_place.odb))
 $(eval $(call top_stage,4_2_cts_repair,flow/acb_top/cts_repair.tcl flow/acb_top/scan_reorder.tcl flow/acb_top/clocks.tcl,$(TOP_BUILD)/4_1_cts.odb))
-$(eval $(call top_stage,5_1_global_route,flow/acb_top/global_route.tcl flow/acb_top/clocks.tcl,$(TOP_BUILD)/4_2_cts_repair.odb))
+$(eval $(call top_stage,5_1_global_route,flow/acb_top/global_route.tcl flow/acb_top/clocks.tcl flow/acb_top/missing_routes.tcl,$(TOP_BUILD)/4_2_cts_repair.odb))
 $(eval $(call top_stage,5_2_route,flow/acb_top/detail_route.tcl,$(TOP_BUILD)/5_1_global_route.odb))
 $(eval $(call top_stage,5_4_fill,flow/acb_top/fill.tcl,$(TOP_BUILD)/5_3_margin.odb))
 $(eval $(call top_stage,6_final,flow/acb_top/final.tcl flow/acb_top/clocks.tcl,$(TOP_BUILD)/5_4_fill.odb))
@@ -206,6 +206,22 @@ top-eco-check-case: $(TOP_BUILD)/5_3_eco.odb
 	        { echo "top: the gate does not name the open net $$net"; exit 1; }; \
 	done
 	@echo "top: the ECO gate failed on the moved buffer and named its nets"
+
+# The global route stage's check must find the nets of buffers moved under their stored guides, and its mend must
+# route every one of them again
+.PHONY: top-missing-routes-case
+top-missing-routes-case: $(TOP_BUILD)/5_1_global_route.odb
+	@mkdir -p $(TOP_BUILD)/cases
+	CASE_DB=$< CASE_OUT=$(TOP_BUILD)/cases/stale_guides.odb $(TOP_OPENROAD) tests/cases/stale_guides.tcl 2>&1 | \
+	    tee $(TOP_BUILD)/cases/stale_guides_case.log | grep '^stale_guides:'
+	CASE_DB=$(TOP_BUILD)/cases/stale_guides.odb $(TOP_OPENROAD) tests/cases/missing_routes_check.tcl \
+	    > $(TOP_BUILD)/cases/missing_routes.log 2>&1
+	grep '^missing_routes:' $(TOP_BUILD)/cases/missing_routes.log
+	grep -q '^missing_routes: before [1-9]' $(TOP_BUILD)/cases/missing_routes.log || \
+	    { echo "top: the check found no net off its route"; exit 1; }
+	grep -q '^missing_routes: after 0 nets' $(TOP_BUILD)/cases/missing_routes.log || \
+	    { echo "top: nets still miss a pin after the mend"; exit 1; }
+	@echo "top: the missing route check found the moved buffers' nets and the mend routed them"
 
 
 # Report of the placed top: slack per clock at the slow corner, the SRAM read paths, cells, area and chains

@@ -38,10 +38,24 @@ repair_design -slew_margin 20 -cap_margin 20
 # Hold was repaired with the tree, so this round adds buffers only for the routed wires, with the same delay cells
 # and setup margin as there.
 repair_timing -setup -setup_margin 5 -repair_tns 100
+
+# Lock every placed cell while hold repair inserts its buffers
+# In run top-15 hold repair printed a placement summary over 48,399 cells, and four nets then kept routes that missed
+# their drivers' new places. Locked, no placed cell can move while the buffers go in.
+set held {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+    }
+}
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_R \
     HB3xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_R}]
 repair_timing -hold -setup_margin 20 -hold_margin 0 -max_buffer_percent 10
 set_dont_use [get_lib_cells {HB*xp67_ASAP7*}]
+foreach inst $held {
+    $inst setPlacementStatus PLACED
+}
 # Legalize only the new and resized cells. Unlocked, the legalizer shifted cells all over the top (5,300 um in all)
 # to make room for the hold buffers, the incremental route then routed 27,000 nets anew, and setup fell from +6.9 ps
 # after the repair to -132.6 ps.
@@ -64,35 +78,11 @@ global_route -end_incremental -congestion_report_file $build/reports/5_1_congest
 set rerouted [utl::teeStringEnd]
 
 # Route again the nets whose routes miss a pin
-# Hold repair legalizes as it inserts, and the incremental route kept the old routes of four nets whose driver it
-# had moved (run top-15: "Missing route to pin place7430/Y in net net7430"), which left them without parasitics.
-# Each such net is disconnected and connected again at its driver, which marks it for one more incremental route.
-proc missing_routes {} {
-    utl::teeStringBegin
-    estimate_parasitics -global_routing
-    set said [utl::teeStringEnd]
-    set nets {}
-    foreach line [split $said "\n"] {
-        if {[regexp {Missing route to pin (\S+) in net (\S+)\.$} [string trim $line] -> pin net]} {
-            dict set nets $net $pin
-        }
-    }
-    return $nets
-}
+source flow/acb_top/missing_routes.tcl
 set missing [missing_routes]
 puts "global route: [dict size $missing] nets with a pin off their route"
 if {[dict size $missing]} {
-    global_route -start_incremental
-    dict for {name pin} $missing {
-        set net [$block findNet $name]
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                $iterm disconnect
-                $iterm connect $net
-            }
-        }
-    }
-    global_route -end_incremental
+    route_missing $missing
     set missing [missing_routes]
     if {[dict size $missing]} {
         error "global route: [dict size $missing] nets still miss a pin: [dict keys $missing]"
