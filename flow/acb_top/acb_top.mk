@@ -216,9 +216,13 @@ top-missing-routes-case: $(TOP_BUILD)/5_1_global_route.odb
 	    tee $(TOP_BUILD)/cases/stale_guides_case.log | grep '^stale_guides:'
 	CASE_DB=$(TOP_BUILD)/cases/stale_guides.odb $(TOP_OPENROAD) tests/cases/missing_routes_check.tcl \
 	    > $(TOP_BUILD)/cases/missing_routes.log 2>&1
-	grep '^missing_routes:' $(TOP_BUILD)/cases/missing_routes.log
+	grep '^missing_routes: [ab]' $(TOP_BUILD)/cases/missing_routes.log
 	grep -q '^missing_routes: before [1-9]' $(TOP_BUILD)/cases/missing_routes.log || \
 	    { echo "top: the check found no net off its route"; exit 1; }
+	for net in $$(sed -n 's/^stale_guides: moved .*, net //p' $(TOP_BUILD)/cases/stale_guides_case.log); do \
+	    grep -qxF "missing_routes: missed $$net" $(TOP_BUILD)/cases/missing_routes.log || \
+	        { echo "top: the check does not name the moved buffer's net $$net"; exit 1; }; \
+	done
 	grep -q '^missing_routes: after 0 nets' $(TOP_BUILD)/cases/missing_routes.log || \
 	    { echo "top: nets still miss a pin after the mend"; exit 1; }
 	@echo "top: the missing route check found the moved buffers' nets and the mend routed them"

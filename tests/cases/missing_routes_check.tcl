@@ -17,6 +17,9 @@ global_route -end_incremental
 source flow/acb_top/missing_routes.tcl
 set missing [missing_routes]
 puts "missing_routes: before [dict size $missing] nets"
+foreach name [dict keys $missing] {
+    puts "missing_routes: missed $name"
+}
 if {[dict size $missing]} {
     route_missing $missing
     set missing [missing_routes]

@@ -15,7 +15,7 @@ if {[llength $names] < 8} {
     error "stale_guides: fewer than eight placed buffers in $::env(CASE_DB)"
 }
 
-# Move every 500th buffer 20 sites along its row
+# Move every 500th buffer 60 sites along its row
 set moved 0
 for {set index 0} {$index < [llength $names] && $moved < 8} {incr index 500} {
     set inst [$block findInst [lindex $names $index]]
@@ -26,8 +26,12 @@ for {set index 0} {$index < [llength $names] && $moved < 8} {incr index 500} {
         }
     }
     lassign [$inst getLocation] x y
-    $inst setLocation [expr {$x + 20 * $site_width}] $y
-    puts "stale_guides: moved [$inst getName]"
+    $inst setLocation [expr {$x + 60 * $site_width}] $y
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+            puts "stale_guides: moved [$inst getName], net [[$iterm getNet] getName]"
+        }
+    }
     incr moved
 }
 write_db $::env(CASE_OUT)
