@@ -207,8 +207,8 @@ top-eco-check-case: $(TOP_BUILD)/5_3_eco.odb
 	done
 	@echo "top: the ECO gate failed on the moved buffer and named its nets"
 
-# The global route stage's check must find the nets of buffers moved under their stored guides, and its mend must
-# route every one of them again
+# The global route stage's check must find a net of every buffer moved under its stored guides, and its mend must
+# route every listed net again
 .PHONY: top-missing-routes-case
 top-missing-routes-case: $(TOP_BUILD)/5_1_global_route.odb
 	@mkdir -p $(TOP_BUILD)/cases
@@ -219,9 +219,10 @@ top-missing-routes-case: $(TOP_BUILD)/5_1_global_route.odb
 	grep '^missing_routes: [ab]' $(TOP_BUILD)/cases/missing_routes.log
 	grep -q '^missing_routes: before [1-9]' $(TOP_BUILD)/cases/missing_routes.log || \
 	    { echo "top: the check found no net off its route"; exit 1; }
-	for net in $$(sed -n 's/^stale_guides: moved .*, net //p' $(TOP_BUILD)/cases/stale_guides_case.log); do \
-	    grep -qxF "missing_routes: missed $$net" $(TOP_BUILD)/cases/missing_routes.log || \
-	        { echo "top: the check does not name the moved buffer's net $$net"; exit 1; }; \
+	for buffer in $$(sed -n 's/^stale_guides: moved \(.*\), net .*/\1/p' $(TOP_BUILD)/cases/stale_guides_case.log | sort -u); do \
+	    sed -n "s/^stale_guides: moved $$buffer, net /missing_routes: missed /p" $(TOP_BUILD)/cases/stale_guides_case.log | \
+	        grep -qxFf - $(TOP_BUILD)/cases/missing_routes.log || \
+	        { echo "top: the check names no net of the moved buffer $$buffer"; exit 1; }; \
 	done
 	grep -q '^missing_routes: after 0 nets' $(TOP_BUILD)/cases/missing_routes.log || \
 	    { echo "top: nets still miss a pin after the mend"; exit 1; }

@@ -15,9 +15,9 @@ if {[llength $names] < 8} {
     error "stale_guides: fewer than eight placed buffers in $::env(CASE_DB)"
 }
 
-# Move every 500th buffer 60 sites along its row
+# Move every 250th buffer 60 sites along its row
 set moved 0
-for {set index 0} {$index < [llength $names] && $moved < 8} {incr index 500} {
+for {set index 0} {$index < [llength $names] && $moved < 8} {incr index 250} {
     set inst [$block findInst [lindex $names $index]]
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
