@@ -219,11 +219,11 @@ top-missing-routes-case: $(TOP_BUILD)/5_1_global_route.odb
 	grep '^missing_routes: [ab]' $(TOP_BUILD)/cases/missing_routes.log
 	grep -q '^missing_routes: before [1-9]' $(TOP_BUILD)/cases/missing_routes.log || \
 	    { echo "top: the check found no net off its route"; exit 1; }
-	for buffer in $$(sed -n 's/^stale_guides: moved \(.*\), net .*/\1/p' $(TOP_BUILD)/cases/stale_guides_case.log | sort -u); do \
-	    sed -n "s/^stale_guides: moved $$buffer, net /missing_routes: missed /p" $(TOP_BUILD)/cases/stale_guides_case.log | \
-	        grep -qxFf - $(TOP_BUILD)/cases/missing_routes.log || \
-	        { echo "top: the check names no net of the moved buffer $$buffer"; exit 1; }; \
-	done
+	awk 'FNR == NR { if (index($$0, "missing_routes: missed ") == 1) missed[substr($$0, 24)] = 1; next } \
+	    index($$0, "stale_guides: moved ") == 1 { rest = substr($$0, 21); at = index(rest, ", net "); \
+	        buffer = substr(rest, 1, at - 1); buffers[buffer] = 1; if (substr(rest, at + 6) in missed) named[buffer] = 1 } \
+	    END { for (buffer in buffers) if (!(buffer in named)) { print "top: the check names no net of the moved buffer " buffer; \
+	        failed = 1 } exit failed }' $(TOP_BUILD)/cases/missing_routes.log $(TOP_BUILD)/cases/stale_guides_case.log
 	grep -q '^missing_routes: after 0 nets' $(TOP_BUILD)/cases/missing_routes.log || \
 	    { echo "top: nets still miss a pin after the mend"; exit 1; }
 	@echo "top: the missing route check found the moved buffers' nets and the mend routed them"

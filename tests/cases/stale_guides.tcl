@@ -21,14 +21,14 @@ for {set index 0} {$index < [llength $names] && $moved < 8} {incr index 250} {
     set inst [$block findInst [lindex $names $index]]
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && ![llength [$net getGuides]]} {
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && ![llength [$net getGuides]]} {
             error "stale_guides: net [$net getName] has no stored guides"
         }
     }
     lassign [$inst getLocation] x y
     $inst setLocation [expr {$x + 60 * $site_width}] $y
     foreach iterm [$inst getITerms] {
-        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
             puts "stale_guides: moved [$inst getName], net [[$iterm getNet] getName]"
         }
     }
