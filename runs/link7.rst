@@ -119,5 +119,7 @@ On a new machine of the same kind, with an empty build folder, ``make link-views
 the partition again from synthesis on the same six threads (no partition RTL, constraint or flow file had changed).
 Its final report, ``make link-gray`` (16 checks) and ``make link-rx-clock`` (223.3 ps, 68.7 ps) gave the figures above
 exactly, and its full sign-off at commit e0b4109 gave SIGNOFF PASS (28 checks passed, setup +174.8 ps, hold +4.3 ps)
-with the record within its bounds (``runs/top15.rst``).
+with the record within its bounds (``runs/top15.rst``). On a second new machine the same ``make`` at commit 050c3f0
+gave the same final report again (13,253 cells, setup +169.5 ps, hold at FF +8.1 ps and +6.3 ps), and its full
+sign-off at commit 299a4cd gave SIGNOFF PASS with 28 checks passed and the same setup and hold (``runs/top16.rst``).
 

@@ -303,3 +303,16 @@ area without taps and fill. The record that each row cites is beside this file.
      - not routed
      - not summed
      - ``runs/top15.rst``
+   * - top-16
+     - ``acb_top``
+     - the RTL of commit c6808f8 from synthesis against run link-7's views, rebuilt with the partition on a new
+       machine, ten threads, with every placed cell locked during the global route stage's hold repair and a mend
+       for routes that miss a pin; the stages through the tree repair stage gave run top-15's figures, the global
+       route stage left no net off its route, and the flat clock gate passed
+     - -82.1 ps (global route stage)
+     - -1,089.1 ps
+     - 0.0 ps (global route stage, FF)
+     - 0
+     - detailed routing under way
+     - not summed
+     - ``runs/top16.rst``

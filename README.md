@@ -110,8 +110,9 @@ Signed off by the sign-off command on the current RTL:
 
 - The partition, run link-7: SIGNOFF PASS (27 checks passed) at commit 8d5b77c, setup +174.8 ps and hold +4.3 ps at
   FF (a port path whose budget follows the tree; run link-6 had +178.1 ps and +7.5 ps), static IR drop 0.26%, its
-  figures now in `runs/signoff.csv` (`runs/link7.rst`). Rebuilt by `make` from an empty build folder on a new
-  machine, it gave the same final report and, at commit e0b4109, SIGNOFF PASS again (28 checks passed).
+  figures now in `runs/signoff.csv` (`runs/link7.rst`). Rebuilt by `make` from an empty build folder on two new
+  machines, it gave the same final report each time and SIGNOFF PASS again (28 checks passed) at commits e0b4109 and
+  299a4cd.
 
 Signed off by the sign-off command, on the RTL of release 1.1:
 
@@ -186,17 +187,18 @@ Open, and not a pending row, since the sign-off command has not yet judged the n
   follows its gate's enable driver (T6).
 - The top of the current RTL. Run top-14 (`runs/top14.rst`) stopped in its routed ECO stage: every new route put four
   to nine pins back over the slew limit, and the step that sized their drivers did not route clean. Run top-15
-  (`runs/top15.rst`) is built by `make top-gds` from synthesis against run link-7's views, on ten threads, at commits
-  e0b4109 to 89ee8f7, with the mended tree stage and slew aims 20% under the kit's limit at the global route stage
-  (10% at placement and in the routed ECO's rounds), set from a trial's ratio of routed to estimated slew. Its tree
-  stage, with the gates at their registers' centre, lowered the latest register to 462.0 ps (run top-14: 480.9 ps).
-  Its global route stage ended without overflow at its second try, with setup at -47.3 ps at SS left to the routed
-  ECO, but the flat clock gate ahead of detailed routing stopped the route, because four nets whose drivers hold
-  repair had moved kept routes that miss them. A step that connects those drivers again for one more incremental route
-  (commit 89ee8f7) found the same four nets but the router kept their old routes, so the global route stage now stops
-  with the four nets named. Detailed routing, the routed ECO, fill, the final stage and the GDS have not run. The
-  top's full sign-off, the project's scripts on it, the hand-off views and the pictures are still to come, and the
-  README's top figures stay run top-12's. The trials of run top-14's slew misses (`make top-trial-slew-vt` and `make
+  (`runs/top15.rst`), with the mended tree stage and slew aims 20% under the kit's limit at the global route stage
+  (10% at placement and in the routed ECO's rounds), stopped in its global route stage on four nets whose routes
+  missed drivers that hold repair's legalization had moved. The global route stage now locks every placed cell
+  during hold repair, and routes again any net that the estimate finds off a pin, by moving the pin's cell 40 sites
+  in one incremental route and back in a second (`make top-missing-routes-case` shows the check finding such nets
+  and the mend leaving none). Run top-16 (`runs/top16.rst`), built by `make top-gds` at commit 299a4cd on a new
+  machine, repeated run top-15's figures through the tree repair stage; its global route stage left no net off its
+  route, with setup at -82.1 ps at SS (the CSR read path) and hold at 0.0 ps at FF left to the routed ECO, and the
+  flat clock gate passed. Detailed routing had started when these figures were taken. The routed ECO, fill, the
+  final stage, the GDS, the top's full sign-off, the project's scripts on it, the hand-off views and the pictures are
+  still to come, so `make signoff` has not yet run to its end on the current RTL, and the README's top figures stay
+  run top-12's. The trials of run top-14's slew misses (`make top-trial-slew-vt` and `make
   top-trial-slew-keep-guides`, under `flow/acb_top/trials/`) read that run's third ECO round and ran at commit
   184d15f. No flow stage, `make` or CI runs them.
 - The rx_clk insertion and skew check (`make link-rx-clock`, in `make signoff`) reads the final partition's netlist
