@@ -308,11 +308,12 @@ area without taps and fill. The record that each row cites is beside this file.
      - the RTL of commit c6808f8 from synthesis against run link-7's views, rebuilt with the partition on a new
        machine, ten threads, with every placed cell locked during the global route stage's hold repair and a mend
        for routes that miss a pin; the stages through the tree repair stage gave run top-15's figures, the global
-       route stage left no net off its route, and the flat clock gate passed
+       route stage left no net off its route, the flat clock gate passed, and detailed routing ended clean; the
+       routed ECO stage had started
      - -82.1 ps (global route stage)
      - -1,089.1 ps
      - 0.0 ps (global route stage, FF)
      - 0
-     - detailed routing under way
+     - 0 router markers
      - not summed
      - ``runs/top16.rst``

@@ -100,8 +100,18 @@ A net of every moved buffer was among the 16. The same mend had first been tried
 that missed 79 and 51 nets, and it left none. On those, a move of one site and back within one incremental route,
 connecting the driver again, or clearing the net's guides each left most of the nets missed.
 
+Detailed routing
+----------------
+
+Detailed routing ran after the gate in 34.5 minutes and ended clean::
+
+    report: 5_2_route drc_markers 0
+    report: 5_2_route antenna_violations 0
+    report: 5_2_route unrouted_nets 0
+
 Not run yet
 -----------
 
-Detailed routing started after the gate. The routed ECO, the setup margin stage, fill, the final stage, the GDS, the
-top's full sign-off, the project's scripts on the top, the hand-off views and the pictures have not run in this run.
+The routed ECO stage started after detailed routing. Its result, the setup margin stage, fill, the final stage, the
+GDS, the top's full sign-off, the project's scripts on the top, the hand-off views and the pictures are not part of
+this record.
