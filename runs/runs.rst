@@ -309,7 +309,8 @@ area without taps and fill. The record that each row cites is beside this file.
        machine, ten threads, with every placed cell locked during the global route stage's hold repair and a mend
        for routes that miss a pin; the stages through the tree repair stage gave run top-15's figures, the global
        route stage left no net off its route, the flat clock gate passed, and detailed routing ended clean; the
-       routed ECO stage had started
+       routed ECO's first round left setup at -22.3 ps, hold at -6.2 ps at FF and 0 router markers, and its second
+       round had started
      - -82.1 ps (global route stage)
      - -1,089.1 ps
      - 0.0 ps (global route stage, FF)

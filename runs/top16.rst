@@ -109,9 +109,25 @@ Detailed routing ran after the gate in 34.5 minutes and ended clean::
     report: 5_2_route antenna_violations 0
     report: 5_2_route unrouted_nets 0
 
+Routed ECO, first round
+-----------------------
+
+The routed ECO stage's first round sized 236 clock cells, split 51 clock nets, sized 5 slew drivers, routed 51,988
+nets again with 0 router markers, and its gate on the new extraction read::
+
+    eco_check: MISS setup        worst -22.31 ps at SS, margin 1.0 ps
+    eco_check: pass hold_slow    worst 1.33 ps, margin 1.0 ps
+    eco_check: MISS hold_fast    worst -6.21 ps, margin 1.0 ps
+    eco_check: MISS slew         2 pins over their limit
+    eco_check: pass markers      0 router markers
+    eco_check: MISS clock_slew   76 register clock pins over 58 ps at SS, worst 71.5 ps at u_read_path.u_stripe_table.g_copy\[0\].g_beat\[3\].low_word\[9\]$_DFF_P_
+    eco_check: MISS hold_alone   worst -6.21 ps at FF alone, 30 endpoints under their margin (1.0 ps, 6.0 ps from a port)
+
+Run top-14's best round (its third) had left setup at -27.16 ps and nine slew pins. The stage went on to its second
+round.
+
 Not run yet
 -----------
 
-The routed ECO stage started after detailed routing. Its result, the setup margin stage, fill, the final stage, the
-GDS, the top's full sign-off, the project's scripts on the top, the hand-off views and the pictures are not part of
-this record.
+The routed ECO's later rounds, the setup margin stage, fill, the final stage, the GDS, the top's full sign-off, the
+project's scripts on the top, the hand-off views and the pictures are not part of this record.

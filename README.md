@@ -196,7 +196,9 @@ Open, and not a pending row, since the sign-off command has not yet judged the n
   machine, repeated run top-15's figures through the tree repair stage; its global route stage left no net off its
   route, with setup at -82.1 ps at SS (the CSR read path) and hold at 0.0 ps at FF left to the routed ECO, and the
   flat clock gate passed, and detailed routing ended with 0 markers, 0 antenna violations and no unrouted net. The
-  routed ECO stage had started when these figures were taken. Its result, fill, the final stage, the GDS, the top's full sign-off, the project's scripts on it, the hand-off views and the pictures are
+  routed ECO's first round left setup at -22.3 ps at SS, hold at -6.2 ps at FF, two slew pins and 76 register clock
+  pins over the gate's 58 ps, with 0 router markers. Its second round had started when these figures were taken.
+  The routed ECO's result, fill, the final stage, the GDS, the top's full sign-off, the project's scripts on it, the hand-off views and the pictures are
   still to come, so `make signoff` has not yet run to its end on the current RTL, and the README's top figures stay
   run top-12's. The trials of run top-14's slew misses (`make top-trial-slew-vt` and `make
   top-trial-slew-keep-guides`, under `flow/acb_top/trials/`) read that run's third ECO round and ran at commit
