@@ -311,9 +311,9 @@ area without taps and fill. The record that each row cites is beside this file.
        route stage left no net off its route, the flat clock gate passed, and detailed routing ended clean; the
        routed ECO's first round left setup at -22.3 ps, hold at -6.2 ps at FF and 0 router markers, and its second
        round had started
-     - -82.1 ps (global route stage)
-     - -1,089.1 ps
-     - 0.0 ps (global route stage, FF)
+     - -22.3 ps (routed ECO, first round's gate; global route stage: -82.1 ps)
+     - 
+     - -6.2 ps (first round's gate, FF)
      - 0
      - 0 router markers
      - not summed
