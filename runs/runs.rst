@@ -318,3 +318,16 @@ area without taps and fill. The record that each row cites is beside this file.
      - 0 router markers
      - not summed
      - ``runs/top16.rst``
+   * - top-17
+     - ``acb_top``
+     - run top-16's RTL, constraints and flow at commit 484023b, rebuilt with the partition on a new machine, ten
+       threads; the tree repair stage gave run top-16's figures, the global route stage left no net off its route,
+       the flat clock gate passed, and detailed routing ended clean; the machine stopped in the routed ECO's first
+       round, before any round was judged
+     - -15.9 ps (global route stage; flat clock gate: -17.8 ps)
+     - 
+     - -6.3 ps (global route stage, FF)
+     - 0
+     - 0 router markers
+     - 7,740 um2 (global route stage)
+     - ``runs/top17.rst``
