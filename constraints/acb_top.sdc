@@ -119,3 +119,15 @@ set reset_inputs [get_ports {rst_core_n cfg_rst_n rx_rst_n*}]
 set_max_delay 1000 -ignore_clock_latency -from $reset_inputs
 # The reset pins are asynchronous and have no hold relation, and the bound above stays.
 set_false_path -hold -from $reset_inputs
+
+# Partition read-data select
+set csr_select_registers [get_cells {u_regs_core.csr_target*}]
+set csr_capture_registers [get_cells {u_regs_core.access_rdata*}]
+# The register block's core half sets csr_target on the edge that ends its DECODE state, and access_rdata takes the
+# partitions' read data through that select only on the edge that ends CSR_READ, after EXECUTE and CSR_ACT. The
+# select's paths into access_rdata therefore have three cycles, of which setup is given two. The assertion in
+# acb_regs_core that csr_target never changes on the edge into CSR_READ holds the two cycles in every bench run. The
+# partitions' read data itself changes on the edge into CSR_READ and keeps its one cycle.
+set_multicycle_path 2 -setup -from $csr_select_registers -to $csr_capture_registers
+# The hold check of the two-cycle select paths above stays on the launch edge.
+set_multicycle_path 1 -hold -from $csr_select_registers -to $csr_capture_registers

@@ -353,4 +353,7 @@ module acb_regs_core (
   // One select cycle an access
   assert property (@(posedge clk_core) disable iff (!core_rst_n) !((|csr_select) && (state != EXECUTE)));
 
+  // The partition select holds through CSR_ACT into CSR_READ, so its paths into access_rdata have two cycles
+  assert property (@(posedge clk_core) disable iff (!core_rst_n) !((state == CSR_READ) && (csr_target != $past(csr_target))));
+
 endmodule
