@@ -331,3 +331,16 @@ area without taps and fill. The record that each row cites is beside this file.
      - 0 router markers
      - 7,740 um2 (global route stage)
      - ``runs/top17.rst``
+   * - top-18
+     - ``acb_top``
+     - run top-17's RTL and flow with the partition select's read-back paths given two setup cycles (commit
+       29a10fd), rebuilt with the partition on a new machine, ten threads; the global route stage left no net off
+       its route and one setup miss on a read-data path, the flat clock gate passed, and detailed routing ended
+       clean
+     - -69.4 ps (global route stage, 1 endpoint; flat clock gate: -72.1 ps)
+     - 
+     - -0.1 ps (global route stage, FF)
+     - 0
+     - 0 router markers
+     - 7,758 um2 (global route stage)
+     - ``runs/top18.rst``

@@ -93,16 +93,19 @@ RTL, passes its full sign-off with the current top RTL. No layout of the top fro
 Open). On the RTL of release 1.1, both levels passed the sign-off command and every project script but one passed;
 the flat clock script misses the flat skew (below).
 
-The RTL last changed at commit c6808f8, and the partition's at fac8c3d. Every change since adcece3 mends a fault that
-a bench run shows failing on the RTL before it (`tb/README.rst` lists the runs). A later RTL change needs a reason from
-a report, a review or a failing test.
+The RTL's logic last changed at commit c6808f8, and the partition's at fac8c3d. Every logic change since adcece3
+mends a fault that a bench run shows failing on the RTL before it (`tb/README.rst` lists the runs). Commit 29a10fd
+added an assertion alone to the register block's core half: the partition select `csr_target` never changes on the
+edge into CSR_READ, which holds the two setup cycles that the top's constraints now give the select's paths into the
+CSR read-back register (`runs/top18.rst` gives the reason and the bad input that fails it). A later RTL change needs
+a reason from a report, a review or a failing test.
 
 On the current RTL, the sign-off command's lock, design, bench, coverage and mutant checks pass at both levels. The
 top bench has 29 runs in its default list, the twelve of the design's bench entry and seventeen in an extra bench of the
 top's configuration, and two more runs that fail on the current RTL, the listed misses of design review findings F2
 and F3 (`tb/README.rst`); the partition bench has three. Every run of the default list passes with seeds 1 to 5. The
-top's bench, coverage and mutant checks at commit bb8fc2a gave 99.5% of lines, 99.0% of branches and 27 of 30 mutants
-(26 by the design's own bench, 20 of 20 control; survivors 12, 13 and 25). Run link-7's full sign-off at
+top's bench, coverage and mutant checks at commit 29a10fd gave 99.5% of lines, 99.0% of branches and 27 of 30 mutants
+(26 by the design's own bench, 20 of 20 control; survivors 12, 13 and 25), as at commit bb8fc2a. Run link-7's full sign-off at
 commit 8d5b77c gave the partition's 99.3%, 99.2%, 29 of 30 and 20 of 20. The top synthesizes to 42,804 cells of its
 own against run link-7's views (run top-14's synthesis at commit c6808f8).
 
@@ -110,9 +113,9 @@ Signed off by the sign-off command on the current RTL:
 
 - The partition, run link-7: SIGNOFF PASS (27 checks passed) at commit 8d5b77c, setup +174.8 ps and hold +4.3 ps at
   FF (a port path whose budget follows the tree; run link-6 had +178.1 ps and +7.5 ps), static IR drop 0.26%, its
-  figures now in `runs/signoff.csv` (`runs/link7.rst`). Rebuilt by `make` from an empty build folder on two new
-  machines, it gave the same final report each time and SIGNOFF PASS again (28 checks passed) at commits e0b4109 and
-  299a4cd.
+  figures now in `runs/signoff.csv` (`runs/link7.rst`). Rebuilt by `make` from an empty build folder on four new
+  machines, it gave the same final report each time and SIGNOFF PASS again (28 checks passed) at commits e0b4109,
+  299a4cd, 484023b and 29a10fd.
 
 Signed off by the sign-off command, on the RTL of release 1.1:
 
@@ -192,15 +195,22 @@ Open, and not a pending row, since the sign-off command has not yet judged the n
   missed drivers that hold repair's legalization had moved. The global route stage now locks every placed cell
   during hold repair, and routes again any net that the estimate finds off a pin, by moving the pin's cell 40 sites
   in one incremental route and back in a second (`make top-missing-routes-case` shows the check finding such nets
-  and the mend leaving none). Run top-16 (`runs/top16.rst`), built by `make top-gds` at commit 299a4cd on a new
-  machine, repeated run top-15's figures through the tree repair stage; its global route stage left no net off its
-  route, with setup at -82.1 ps at SS (the CSR read path) and hold at 0.0 ps at FF left to the routed ECO, and the
-  flat clock gate passed, and detailed routing ended with 0 markers, 0 antenna violations and no unrouted net. The
-  routed ECO's first round left setup at -22.3 ps at SS, hold at -6.2 ps at FF, two slew pins and 76 register clock
-  pins over the gate's 58 ps, with 0 router markers. Its second round had started when these figures were taken.
-  The routed ECO's result, fill, the final stage, the GDS, the top's full sign-off, the project's scripts on it, the hand-off views and the pictures are
-  still to come, so `make signoff` has not yet run to its end on the current RTL, and the README's top figures stay
-  run top-12's. The trials of run top-14's slew misses (`make top-trial-slew-vt` and `make
+  and the mend leaving none). Runs top-16 (`runs/top16.rst`, commit 299a4cd) and top-17 (`runs/top17.rst`, commit
+  484023b), each built by `make top-gds` with the partition on a new machine, left no net off its route, passed the
+  flat clock gate and ended detailed routing with 0 markers, 0 antenna violations and no unrouted net; their setup
+  misses after global routing were on the CSR read-back register (-82.1 ps and -15.9 ps at SS). Run top-16's routed
+  ECO's first round left setup at -22.3 ps at SS, hold at -6.2 ps at FF, two slew pins and 76 register clock pins
+  over the gate's 58 ps, with 0 router markers; run top-17 stopped in that round. The read-back register takes the
+  partitions' read data through the select `csr_target` two states after the select is set, and the select's round
+  trip to the partitions and back was the worst of its paths by about 108 ps on a placed top; the constraints now
+  give those paths two cycles for setup, held by an RTL assertion (commit 29a10fd). Run top-18 (`runs/top18.rst`,
+  commit 29a10fd) is the top with that exception, built by `make top-gds` after the partition on a new machine. Its
+  global route stage left setup at -69.4 ps on one endpoint, a read-data path from `u_link2` that keeps its one
+  cycle, and hold at -0.1 ps at FF, with no net off its route; the flat clock gate passed, and detailed routing
+  ended with 0 markers, 0 antenna violations and no unrouted net in 28 minutes. The routed ECO's
+  result, fill, the final stage, the GDS, the top's full sign-off, the project's scripts on it, the hand-off views
+  and the pictures are still to come, so `make signoff` has not yet run to its end on the current RTL, and the
+  README's top figures stay run top-12's. The trials of run top-14's slew misses (`make top-trial-slew-vt` and `make
   top-trial-slew-keep-guides`, under `flow/acb_top/trials/`) read that run's third ECO round and ran at commit
   184d15f. No flow stage, `make` or CI runs them.
 - The rx_clk insertion and skew check (`make link-rx-clock`, in `make signoff`) reads the final partition's netlist
