@@ -41,8 +41,7 @@ block is not signed off at the current commit. That layout still carries the fou
 had (the lost places of earlier links, the two advances counted as one, the slow-filling link dropped unflagged and
 the collection time-out), and run link-6 the partition's two. The mend of the readmission of a link whose `rx_clk`
 stopped and ran again in its place (commit c6808f8, run `clock_return`) mends a fault of a rule made after release
-1.1 (commit c0d538a) and is
-not laid out in any finished top.
+1.1 (commit c0d538a) and is not laid out in any finished top.
 
 Since release 1.0, the top's routed ECO stage trims the clock on the routed wires (every clock cell LVT, the partition
 pins brought into their budget window), checks hold with the FF corner alone and mends small misses with finishing
