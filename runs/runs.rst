@@ -336,10 +336,11 @@ area without taps and fill. The record that each row cites is beside this file.
      - run top-17's RTL and flow with the partition select's read-back paths given two setup cycles (commit
        29a10fd), rebuilt with the partition on a new machine, ten threads; the global route stage left no net off
        its route and one setup miss on a read-data path, the flat clock gate passed, and detailed routing ended
-       clean
-     - -69.4 ps (global route stage, 1 endpoint; flat clock gate: -72.1 ps)
+       clean; the routed ECO's first round left setup at -21.3 ps on the read scheduler, hold at -12.5 ps at FF,
+       127 register clock pins over 58 ps and 0 router markers, and its second round had started
+     - -21.3 ps (routed ECO, first round's gate; global route stage: -69.4 ps)
      - 
-     - -0.1 ps (global route stage, FF)
+     - -12.5 ps (first round's gate, FF)
      - 0
      - 0 router markers
      - 7,758 um2 (global route stage)

@@ -120,3 +120,37 @@ third optimization iteration to 43, 2, 1, 1 and 0, and ended clean::
     report: 5_2_route unrouted_nets 0
 
 The routed ECO stage extracted the routed top and started its first round at about 02:45.
+
+Routed ECO, first round
+-----------------------
+
+On the extracted routed top the round found 5 setup endpoints and repaired them to +6.1 ps (8 cells resized, 6 of
+them to another threshold voltage), inserted 386 hold buffers for 359 endpoints (to +5.0 ps), took 235 clock buffer
+size steps and 2 slew driver size steps, split 55 clock nets, and routed 51,806 nets again with 0 router markers. Its gate on the
+new extraction read::
+
+    eco_check: MISS setup        worst -21.30 ps at SS, margin 1.0 ps
+    eco_check: pass hold_slow    worst 5.96 ps, margin 1.0 ps
+    eco_check: MISS hold_fast    worst -12.52 ps, margin 1.0 ps
+    eco_check: pass slew         0 pins over their limit
+    eco_check: pass markers      0 router markers
+    eco_check: MISS clock_slew   127 register clock pins over 58 ps at SS, worst 77.1 ps at u_read_path.u_stripe_table.g_copy\[0\].g_beat\[15\].low_word\[0\]$_DFF_P_
+    eco_check: MISS hold_alone   worst -12.52 ps at FF alone, 35 endpoints under their margin (1.0 ps, 6.0 ps from a port)
+
+Run top-16's first round had read -22.31 ps, -6.21 ps, two slew pins and 76 clock pins. The CSR read-back register
+is no longer among the setup misses. Read on the round's database and extraction with both corners loaded, the six
+clk_core setup misses at SS all end on the read scheduler's ``u_read_path.u_sched.next_entry`` (bits 19, 24, 43,
+34, 12 and 18, -21.3 to -0.3 ps). The worst starts at ``u_sched.under_way``, whose clock arrives at 501.3 ps, while
+``next_entry[19]`` is clocked at 423.7 ps, 77.6 ps earlier; its path passes a hold delay cell of the same round
+(``hold16249``, HB3xp67, 71.8 ps) just ahead of the register. So the round's hold repair put a delay cell on the
+setup path of a register whose clock is early, and its reroute then took the rest. The hold misses at FF alone
+are a partition's rx input (``u_link4/rx_data[14]``, -18.5 ps) and the scan inputs of stripe table registers
+(``u_read_path.u_stripe_table``, down to -11.5 ps), whose clock nets the round had split and sized.
+
+The stage went on to its second round at 03:27, and the work stopped before that round was judged.
+
+Not run
+-------
+
+The routed ECO's later rounds and finishing steps, the setup margin stage, fill, the final stage, the GDS, the top's
+full sign-off, the project's scripts on the top, the hand-off views and the pictures.
