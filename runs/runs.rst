@@ -337,10 +337,11 @@ area without taps and fill. The record that each row cites is beside this file.
        29a10fd), rebuilt with the partition on a new machine, ten threads; the global route stage left no net off
        its route and one setup miss on a read-data path, the flat clock gate passed, and detailed routing ended
        clean; the routed ECO's first round left setup at -21.3 ps on the read scheduler, hold at -12.5 ps at FF,
-       127 register clock pins over 58 ps and 0 router markers, and its second round had started
-     - -21.3 ps (routed ECO, first round's gate; global route stage: -69.4 ps)
+       127 register clock pins over 58 ps and 0 router markers; the second left setup at -11.5 ps, hold at
+       -0.04 ps at FF, no clock pin over 58 ps and 0 router markers, and its third round had started
+     - -11.5 ps (routed ECO, second round's gate; global route stage: -69.4 ps)
      - 
-     - -12.5 ps (first round's gate, FF)
+     - -0.04 ps (second round's gate, FF)
      - 0
      - 0 router markers
      - 7,758 um2 (global route stage)

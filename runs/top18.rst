@@ -147,10 +147,25 @@ setup path of a register whose clock is early, and its reroute then took the res
 are a partition's rx input (``u_link4/rx_data[14]``, -18.5 ps) and the scan inputs of stripe table registers
 (``u_read_path.u_stripe_table``, down to -11.5 ps), whose clock nets the round had split and sized.
 
-The stage went on to its second round at 03:27, and the work stopped before that round was judged.
+Routed ECO, second round
+------------------------
+
+The second round started at 03:27 on the first round's result, routed 52,260 nets again with 0 router markers, and
+its gate read at 04:07::
+
+    eco_check: MISS setup        worst -11.48 ps at SS, margin 1.0 ps
+    eco_check: pass hold_slow    worst 10.36 ps, margin 1.0 ps
+    eco_check: MISS hold_fast    worst -0.04 ps, margin 1.0 ps
+    eco_check: pass slew         0 pins over their limit
+    eco_check: pass markers      0 router markers
+    eco_check: pass clock_slew   0 register clock pins over 58 ps at SS, worst 57.3 ps at u_read_path.u_stripe_table.g_copy\[1\].g_beat\[8\].low_word\[0\]$_DFF_P_
+    eco_check: MISS hold_alone   worst -0.04 ps at FF alone, 14 endpoints under their margin (1.0 ps, 6.0 ps from a port)
+
+Run top-14's best round had left setup at -27.2 ps. The stage went on to its third round, and the work stopped
+before that round was judged.
 
 Not run
 -------
 
-The routed ECO's later rounds and finishing steps, the setup margin stage, fill, the final stage, the GDS, the top's
+The routed ECO's third round and finishing steps, the setup margin stage, fill, the final stage, the GDS, the top's
 full sign-off, the project's scripts on the top, the hand-off views and the pictures.

@@ -212,8 +212,9 @@ Open, and not a pending row, since the sign-off command has not yet judged the n
   ended with 0 markers, 0 antenna violations and no unrouted net in 28 minutes. The routed ECO's first round left
   setup at -21.3 ps at SS, now on the read scheduler's `next_entry` (a register clocked 77.6 ps before its source,
   with a delay cell of the round's hold repair on the path), hold at -12.5 ps at FF, no slew pin and 127 register
-  clock pins over the gate's 58 ps, with 0 router markers; its second round had started when these figures were
-  taken. The routed ECO's
+  clock pins over the gate's 58 ps, with 0 router markers. Its second round left setup at -11.5 ps at SS, hold at
+  -0.04 ps at FF (14 endpoints under the gate's 1 ps margin), no slew pin, no register clock pin over 58 ps and 0
+  router markers; its third round had started when these figures were taken. The routed ECO's
   result, fill, the final stage, the GDS, the top's full sign-off, the project's scripts on it, the hand-off views
   and the pictures are still to come, so `make signoff` has not yet run to its end on the current RTL, and the
   README's top figures stay run top-12's. The trials of run top-14's slew misses (`make top-trial-slew-vt` and `make
